@@ -254,14 +254,15 @@ Ingress
 -------
 
 The MAC cluster presents one word per cycle with ``ingress_valid``.
-A word is taken in each cycle in which ``ingress_valid`` and
-``ingress_ready`` are both high.
+A word is taken in each cycle in which ``ingress_valid`` is high and
+``ingress_ready`` is high or was high in one of the two cycles before.
 ``ingress_ready`` comes straight from a register, and the block takes up to two
 words after it falls, so the cluster may act on it one cycle late.
 In normal operation ``ingress_ready`` stays high, so the block accepts one
 word in every cycle, with or without gaps.
-It is low only during and after a ``clk`` reset until the initialization sweep
-ends, and for as long as a slice holds ``disp_ready`` low.
+It is low during and after a ``clk`` reset until the initialization sweep
+ends, and while the top's frame buffer is short of room, which happens only
+when a slice holds ``disp_ready`` low or a cut frame is filled out (below).
 
 A frame is a run of words from a word with ``ingress_start`` to the next word
 with ``ingress_end`` (both on one word for a frame of 8 bytes or less).
@@ -269,6 +270,12 @@ with ``ingress_end`` (both on one word for a frame of 8 bytes or less).
 The parser drops a frame whole and counts it when its length lies outside 32
 to 2,000 bytes, when its word count disagrees with ``ingress_bytes``, or when
 a start arrives before the previous frame's end (the earlier frame is dropped).
+A fault that shows on a word taken no later than three cycles after the
+frame's second word always drops the frame whole (without gaps, up to word 5).
+One that shows later may find the frame already leaving for its slice.
+The frame is then cut after word ``ceil(L/8)``, or filled out to that word
+with zero words, so that the slice gets exactly the words that
+``ingress_bytes`` gives, and it is counted as cut.
 Words outside a frame are ignored and counted.
 
 Frames are classified on a key of 61 bits:
