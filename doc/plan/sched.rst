@@ -1,0 +1,293 @@
+Scheduler and header insertion
+==============================
+
+The egress unit (``dpe_egress``) takes the frames that the queue manager holds
+and sends them to the slice's modulator port.
+Its scheduler picks one frame at a time by deficit round robin within each
+bonding group, serves the groups in turn, and sends each frame on a channel of
+its group whose credit covers it.
+Header insertion then reads the flow's DSID and sequence number from the flow
+table, builds the 12-byte DOCSIS MAC header in front of the frame and shifts
+the frame's words by 12 bytes.
+The unit sends one word in every cycle while frames with credit are waiting.
+
+.. list-table:: Egress submodules
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``dpe_scheduler``
+     - Head lengths, bonding group state, decisions, channel choice, dequeues
+   * - ``dpe_credit``
+     - Channel credits, credit returns and ``mod_credit_init``
+   * - ``dpe_flow_table``
+     - Flow table in ``sram_256x64``, its sweep, slot windows and ring commands
+   * - ``dpe_header_insert``
+     - Frame headers, realignment and the registered modulator outputs
+   * - ``dpe_crc16``
+     - X.25 CRC-16 over a fixed number of bytes (the HCS)
+   * - ``dpe_find_next``, ``dpe_find_first``
+     - Round-robin search used for flows, groups and channels
+   * - ``dpe_egress_regs``
+     - Registers 0x0300 to 0x03FF and the frame and word counters
+
+Ports
+-----
+
+The unit has the common ports of a unit (``clk``, ``reset``, ``scan_en``,
+``ready``, ``init_done`` and the register port), the head, dequeue and read
+ports of the queue manager given in the unit connections of the plan, and the
+slice's modulator pins.
+Every modulator output leaves a register, and every modulator input goes
+straight to a register, because the pins have 500 ps of the period outside
+the slice.
+
+.. list-table:: What the unit expects of the queue manager
+   :header-rows: 1
+
+   * - Signal
+     - Rule
+   * - ``head_*``
+     - One event for each frame that becomes the head of its flow's queue, and
+       never a second one for a flow before that head is dequeued
+   * - ``head_group``
+     - Below ``BONDING_GROUPS``, because the front refuses larger groups
+   * - ``deq_valid``
+     - Names a flow only after its head was announced; held until ``deq_ready``
+   * - ``rd_*``
+     - Frames in dequeue order, with the words of one frame in consecutive
+       cycles while ``rd_ready`` is high
+   * - next head
+     - Announced, when that frame is complete, no later than the last word of
+       the frame before it
+
+The last rule keeps a flow's visit going.
+A head that comes later ends the visit early when other flows of the group
+are waiting, which costs fairness and never correctness.
+A gap in a frame's words would leave a gap on the modulator port, which the
+port does not allow.
+
+Decisions
+---------
+
+A decision is made in one cycle (E) from registered state, at most once in
+every four cycles, and commits the frame: its flow, its channel and its
+credit.
+
+.. list-table:: Timing of one decision, from the decision cycle E
+   :header-rows: 1
+
+   * - Cycle
+     - Scheduler and credits
+     - Flow table
+   * - E
+     - Choose the group and take its current flow, length and deficit
+     -
+   * - E+1
+     - ``deq_valid`` high; choose the channel
+     - Read the flow's entry
+   * - E+2
+     - Take the blocks from the channel's credit
+     - Register the read data
+   * - E+3
+     - Refresh each group's list of channels with credit
+     - New sequence number and deficit; header fields to header insertion;
+       new deficit to the group
+   * - E+4
+     - Next decision possible
+     - Write the entry back
+
+A decision waits while a ring command of the flow table is pending, while a
+dequeue waits for ``deq_ready``, and while four frames are committed and have
+not yet started on the port.
+A flow's next frame can therefore follow four cycles after its previous one,
+or as soon as its head is announced, whichever is later.
+
+Deficit round robin
+-------------------
+
+Every bonding group keeps the set of its flows that have an announced head, and
+visits them in increasing flow number from the flow it visited last, wrapping
+at 255.
+A visit adds the flow's quantum to its stored deficit and sends the head frame
+at once, which the quantum always covers because it is at least 2,000 bytes.
+Each frame takes its length ``L`` in bytes from the deficit.
+The visit goes on to the flow's next frame while the deficit covers it.
+
+A visit ends in one of two ways:
+
+* the flow's next head is announced and is longer than the deficit, which the
+  flow keeps for its next visit
+* the flow has no announced head, the queue manager has delivered every frame
+  of the group that was dequeued, and another flow of the group is waiting
+
+The scheduler cannot see a queue empty, only a head that is not announced, so
+it cannot clear the deficit when a queue empties.
+It stores at most 1,999 bytes instead, which leaves every deficit that a visit
+ends with by the first rule unchanged and gives a flow that returns from an
+empty queue at most one frame of extra service.
+A flow left with quantum 0, as after a reset, still sends one frame on each
+visit, and its deficit stays 0.
+
+A flow's deficit within a visit is held in its group's register and updated
+three cycles after each decision, so the next frame of the visit never waits
+for the flow table.
+The stored deficit is used only at the start of a visit.
+The groups that can send are served in round-robin order, starting after the
+group served last.
+A group can send when its current flow's head is announced, its deficit covers
+the head or the visit has just started, and a channel of its set has the
+blocks.
+
+Channels and credits
+--------------------
+
+A frame of ``L`` bytes needs ``ceil((L + 12)/64)`` blocks.
+The group's channel set is programmed from the ring.
+Among the channels of the set whose credit covers the frame, the scheduler
+takes the first one after the channel that the group used last, in increasing
+channel number and wrapping after 33.
+Frames of one group are therefore spread across its channels.
+A change of a channel set applies to decisions from the second cycle after
+the register write.
+
+Each channel's credit is a 12-bit count of 64-byte blocks.
+A return adds ``mod_credit_blocks`` to its channel two cycles after it is at
+the pins and saturates at 4,095.
+A decision takes the blocks two cycles after cycle E.
+A return and a decision on one channel in one cycle both apply.
+
+After reset every credit is zero.
+When ``ready`` rises at the end of the slice's initialization sweep, the unit
+pulses ``mod_credit_init`` for one cycle.
+Returns at the pins in that cycle or before are ignored, and every return from
+the next cycle on is counted.
+A return for a channel above 33 is ignored.
+
+Flow table
+----------
+
+The flow table is one ``sram_256x64``, one entry for each flow of the slice.
+
+.. list-table:: Flow table entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Owner
+   * - ``[19:0]``
+     - DSID
+     - ring
+   * - ``[35:20]``
+     - Packet sequence number, of the flow's next frame
+     - datapath (ring with command 3)
+   * - ``[49:36]``
+     - Quantum in bytes, 2,000 to 16,383
+     - ring
+   * - ``[60:50]``
+     - Deficit in bytes, at most 1,999
+     - datapath
+   * - ``[63:61]``
+     - Zero
+     -
+
+The table runs one operation in each window of four cycles: the read in the
+window's first cycle and the write-back in its last.
+A window belongs to the dequeue of one decision or to one ring command.
+A pending ring command takes the next free window, and the scheduler makes no
+decision in that window.
+One ring access takes more than ten cycles of ``ring_clk``, which is over
+25 windows, so ring commands take at most one window in 25.
+The port needs a decision only every six cycles, the length of a frame of
+minimum size, so the lost window does not show at the port.
+
+.. list-table:: Slot table of the flow table
+   :header-rows: 1
+
+   * - Slot
+     - Dequeue window
+     - Ring window
+     - Sweep
+   * - 0
+     - Read the entry
+     - Read the entry
+     - Write zero
+   * - 1
+     - Register the read data
+     - Register the read data
+     - Write zero
+   * - 2
+     - New sequence number and deficit
+     - Merge the written fields
+     - Write zero
+   * - 3
+     - Write the entry
+     - Write the entry (commands 2 and 3)
+     - Write zero
+
+Windows never overlap, so a read always sees the write of the window before
+it, and two operations never meet on one address within a window.
+The write-back keeps the fields that it does not own exactly as it read them.
+A ring write between two frames of one flow applies from the second frame on,
+with the sequence number going on from the first.
+A ring read returns the entry after every decision made before its window.
+The sweep writes all 256 entries to zero in the 256 cycles after reset, and
+``init_done`` rises when it ends.
+
+Header insertion
+----------------
+
+The header of each frame is built three cycles after its decision from the
+flow table's read and the announced length, and waits with its channel in a
+four-entry queue.
+Header insertion starts the frame's first word when the header is ready and
+the frame's first word is waiting on ``rd_*``.
+The header's bytes are those of the modulator header table in the interface
+chapter, with LEN equal to ``L + 6``.
+Each later output word carries the upper four bytes of the previous input word
+in its bytes 0 to 3 and the lower four of the current one in bytes 4 to 7.
+A frame whose last input word holds 5 to 8 bytes ends with one more output
+word, which carries only those upper bytes.
+``mod_last_bytes`` is ``(L + 12) mod 8``, with 0 meaning 8.
+
+.. list-table:: Output words of a frame of ``L`` bytes
+   :header-rows: 1
+
+   * - Word
+     - Bytes 0 to 3
+     - Bytes 4 to 7
+   * - 0
+     - FC, MAC_PARM, LEN
+     - 0x95, DSID
+   * - 1
+     - Sequence number, HCS
+     - Frame bytes 0 to 3
+   * - ``k`` from 2
+     - Frame bytes ``8k - 12`` to ``8k - 9``
+     - Frame bytes ``8k - 8`` to ``8k - 5``
+
+The HCS is computed over bytes 0 to 9 in one cycle from the registered header
+fields.
+
+Sizes
+-----
+
+The state of each bonding group is a 256-bit set of waiting flows, its current
+flow, length and deficit, its 34-bit channel set and the list of its channels
+with credit, about 380 flip-flops.
+The flow search is shared by the groups, because a group starts a visit at
+most once per decision.
+The head length of every flow (256 of 11 bits) and the 34 credits do not
+depend on the number of groups.
+The cell count for each value of ``BONDING_GROUPS`` is kept with the unit's
+synthesis runs.
+
+Verification
+------------
+
+The unit testbench in ``tests/unit/egress`` drives the unit alone, with a model
+of the queue manager and of the modulator.
+It checks the HCS against the X.25 check value 0x906E, every header field and
+payload byte on the port, the credit rules and the sequence numbers, and it
+prints the egress words per cycle over a backlog with credit, which must be
+exactly 1.0.

@@ -1,0 +1,97 @@
+Nodes 1 to 4: scheduler and header insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each flow's DSID, sequence number, quantum and deficit are one entry of the
+flow table, reached through ``FLOW_COMMAND``.
+To set a flow's DSID and quantum, you write ``FLOW_DSID`` and
+``FLOW_QUANTUM`` and then ``FLOW_COMMAND`` with the flow and operation 2.
+Operation 3 also sets the sequence number from ``FLOW_SEQUENCE``, so the
+flow's next frame carries that number.
+To read an entry, you write ``FLOW_COMMAND`` with operation 1, wait until its
+busy bit reads 0, and read the four field registers.
+The command is carried out within twelve cycles of ``clk``, so the busy bit
+is normally 0 again by the time you can read it.
+
+The deficit is never set from the ring, and operation 2 leaves the sequence
+number as the datapath left it.
+A frame already decided before the command's window carries the old DSID,
+and every later frame carries the new one.
+
+.. list-table:: Nodes 1 to 4, 0x0300 to 0x03FF
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x0300
+     - ``FLOW_COMMAND``
+     - rw
+     - ``[31]`` busy (read only), ``[17:16]`` operation: 1 read, 2 write DSID
+       and quantum, 3 write DSID, quantum and sequence number; ``[7:0]`` flow
+     - 0
+   * - 0x0301
+     - ``FLOW_DSID``
+     - rw
+     - ``[19:0]`` DSID
+     - 0
+   * - 0x0302
+     - ``FLOW_SEQUENCE``
+     - rw
+     - ``[15:0]`` sequence number of the flow's next frame
+     - 0
+   * - 0x0303
+     - ``FLOW_QUANTUM``
+     - rw
+     - ``[13:0]`` quantum in bytes
+     - 0
+   * - 0x0304
+     - ``FLOW_DEFICIT``
+     - r
+     - ``[10:0]`` deficit in bytes that the flow keeps for its next visit
+     - 0
+   * - 0x0305
+     - ``GROUPS``
+     - r
+     - ``[4:0]`` number of bonding groups, ``BONDING_GROUPS``
+     - 8
+   * - 0x0310 + 2g
+     - ``GROUP_CHANNELS_LOW_g``
+     - rw
+     - ``[31:0]`` channels 0 to 31 (SC-QAM) that bonding group ``g`` may use
+     - 0
+   * - 0x0311 + 2g
+     - ``GROUP_CHANNELS_HIGH_g``
+     - rw
+     - ``[1:0]`` channels 32 and 33 (OFDM) that bonding group ``g`` may use
+     - 0
+   * - 0x0340 + c
+     - ``CREDIT_c``
+     - r
+     - ``[11:0]`` blocks of 64 bytes that channel ``c`` may still take
+     - 0
+   * - 0x0380
+     - ``FRAMES_SENT``
+     - r
+     - Frames sent on the modulator port (snapshot)
+     - 0
+   * - 0x0381
+     - ``WORDS_SENT``
+     - r
+     - Words sent on the modulator port, headers included (snapshot)
+     - 0
+
+``g`` runs from 0 to ``BONDING_GROUPS`` - 1 and ``c`` from 0 to 33.
+The flow's fields in the data registers are those of the last read command,
+or of your own writes since.
+A write to ``FLOW_COMMAND``, ``FLOW_DSID``, ``FLOW_SEQUENCE`` or
+``FLOW_QUANTUM`` while busy answers busy and is not taken.
+A write command with a quantum below 2,000 answers error and is not taken,
+and so does operation 0.
+The credits are read live, and the two counters through the node's snapshot.
+
+After reset every channel set is empty, so no frame leaves until you program
+the channel sets and the flow table.
+A group whose channel set is empty keeps its frames queued, and its cell
+limit keeps it from taking the other groups' cells.
