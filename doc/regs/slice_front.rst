@@ -1,0 +1,115 @@
+Nodes 1 to 4: shaper and admission
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each flow's token bucket is one entry of the shaper's memory, reached through
+``COMMAND``.
+To set a flow's rate and depth, you write ``RATE`` and ``DEPTH`` and then
+``COMMAND`` with the flow and the write bit.
+To read an entry, you write ``COMMAND`` with the write bit 0, wait until its
+busy bit reads 0, and read ``RATE``, ``DEPTH``, ``TOKENS`` and ``STAMP``.
+A write to ``RATE``, ``DEPTH`` or ``COMMAND`` while busy answers busy and is
+not taken.
+The command is carried out within twelve cycles of ``clk``, so the busy bit is
+normally 0 again by the time you can read it.
+
+A command first refills the bucket at the rate it had, exactly as a frame's
+decision does, and then a write replaces the rate and depth.
+The bucket's tokens and time stamp are never set from the ring.
+A flow that has just been written therefore starts with the tokens it held,
+which are 0 after a reset, and fills at its new rate.
+
+.. list-table:: Nodes 1 to 4, 0x0100 to 0x01FF
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x0100
+     - ``RATE``
+     - rw
+     - ``[15:0]`` refill in 1/16 byte per time unit
+     - 0
+   * - 0x0101
+     - ``DEPTH``
+     - rw
+     - ``[7:0]`` bucket depth in units of 1,024 bytes
+     - 0
+   * - 0x0102
+     - ``TOKENS``
+     - r
+     - ``[23:0]`` tokens in 1/16 byte, two's complement, after the last read
+       command's refill
+     - 0
+   * - 0x0103
+     - ``STAMP``
+     - r
+     - ``[15:0]`` time count of the last read command
+     - 0
+   * - 0x0104
+     - ``COMMAND``
+     - rw
+     - ``[31]`` busy (read only), ``[16]`` write, ``[7:0]`` flow
+     - 0
+   * - 0x0105
+     - ``TIME_UNIT``
+     - rw
+     - ``[15:0]`` cycles of ``clk`` in one time unit, minus one
+     - 0x07FF
+   * - 0x0106
+     - ``FREE_CELLS``
+     - r
+     - ``[8:0]`` cells not held by admitted frames
+     - 256
+   * - 0x0110 + g
+     - ``GROUP_LIMIT_g``
+     - rw
+     - ``[8:0]`` most cells that bonding group ``g`` may hold
+     - 256
+   * - 0x0120 + g
+     - ``GROUP_CELLS_g``
+     - r
+     - ``[8:0]`` cells that bonding group ``g`` holds
+     - 0
+   * - 0x0140 + k
+     - ``FLOW_GROUPS_k``
+     - rw
+     - ``[4j+3:4j]`` bonding group of flow ``8k + j``, for ``j`` from 0 to 7
+     - 0
+   * - 0x0180
+     - ``CONFORMING``
+     - r
+     - Frames admitted
+     - 0
+   * - 0x0181
+     - ``TOKEN_DROPS``
+     - r
+     - Frames dropped because the bucket held less than their length
+     - 0
+   * - 0x0182
+     - ``CELL_DROPS``
+     - r
+     - Frames dropped for want of free cells, with enough tokens
+     - 0
+   * - 0x0183
+     - ``GROUP_DROPS``
+     - r
+     - Frames dropped by their group's limit, with enough tokens and free cells
+     - 0
+
+``g`` runs from 0 to ``BONDING_GROUPS`` - 1 and ``k`` from 0 to 31.
+A frame dropped for more than one reason counts once, under the first reason
+in the order of the table.
+A ``FLOW_GROUPS_k`` write that names a group of ``BONDING_GROUPS`` or more
+answers error and changes none of its eight flows.
+A time unit of ``TIME_UNIT`` + 1 cycles runs from 1 cycle to 65,536 cycles;
+a write restarts the unit, so the next step of the time count comes
+``TIME_UNIT`` + 1 cycles after the write.
+
+Change a flow's group only while the flow has no frame queued.
+A queued frame keeps the group it was admitted under, and its cells return to
+that group, so a change under traffic would leave one flow's queue split
+between two groups.
+Lowering ``GROUP_LIMIT_g`` below ``GROUP_CELLS_g`` drops the group's frames
+until its count falls below the new limit.
