@@ -1,0 +1,10 @@
+// Netlist with half its cells SLVT
+module cells_slvt (input a, input b, input clk, output q);
+  wire n1;
+  wire n2;
+  wire n3;
+  NAND2xp5_ASAP7_75t_SL u_nand (.A(a), .B(b), .Y(n1));
+  INVx2_ASAP7_75t_SL u_inv (.A(n1), .Y(n2));
+  BUFx2_ASAP7_75t_R u_buf (.A(n2), .Y(n3));
+  DFFHQNx1_ASAP7_75t_R u_flop (.CLK(clk), .D(n3), .QN(q));
+endmodule
