@@ -18,21 +18,16 @@ def verilog_counts(path):
     text = re.sub(r"/\*.*?\*/|//[^\n]*", "", open(path).read(), flags=re.S)
     for statement in text.split(";"):
         words = statement.split()
+        if words and words[0] == "endmodule":
+            current = None
+            statement = statement.split("endmodule", 1)[1]
+            words = words[1:]
         if not words:
             continue
         if words[0] == "module":
             current = re.split(r"[\s(#]", statement.split("module", 1)[1].strip())[0]
             modules[current] = Counter()
             continue
-        if words[0] == "endmodule":
-            current = None
-            words = words[1:]
-            if not words:
-                continue
-            if words[0] == "module":
-                current = re.split(r"[\s(#]", statement.split("module", 1)[1].strip())[0]
-                modules[current] = Counter()
-                continue
         if current is None or words[0] in KEYWORDS:
             continue
         match = re.match(r"\s*([A-Za-z_][\w$]*)\s*(#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(", statement, re.S)
