@@ -28,4 +28,345 @@ module dpe_classifier
   input  logic        snapshot
 );
 
+  localparam int WAYS = 4;
+  localparam int OVERFLOW_ENTRIES = 8;
+  localparam logic [2:0] OVERFLOW_TABLE = 3'd4;
+
+  // Index of a key in one way: key[7:0] XOR a fold of key[60:8] that
+  // differs per way. Change the fold here only.
+  function automatic logic [7:0] way_index(input int way, input logic [60:0] key);
+    logic [55:0] rest;
+    logic [7:0] part;
+    logic [7:0] index;
+    int shift;
+    rest = {3'd0, key[60:8]};
+    index = key[7:0];
+    for (int j = 0; j < 7; j++) begin
+      part = rest[8*j +: 8];
+      shift = (way * j) % 8;
+      index = index ^ 8'(part << shift) ^ 8'(part >> (8 - shift));
+    end
+    return index;
+  endfunction
+
+  // initialization sweep
+  logic [8:0] sweep;
+  logic sweeping;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sweep <= '0;
+    end else if (!sweep[8]) begin
+      sweep <= sweep + 9'd1;
+    end
+  end
+
+  assign sweeping = !sweep[8];
+  assign init_done = sweep[8];
+
+  // ring data and command registers
+  logic [60:0] key_data;
+  logic        entry_valid;
+  logic [9:0]  entry_flow;
+  logic        command_busy;
+  logic        command_write;
+  logic [2:0]  command_table;
+  logic [7:0]  command_index;
+  logic        read_wait;
+  logic        ring_go;
+
+  // a way command takes a cycle that no lookup uses
+  assign ring_go = command_busy & !read_wait & !lookup_valid;
+
+  // ways
+  logic [WAYS-1:0][63:0] way_rdata;
+  logic [WAYS-1:0][7:0] lookup_index;
+  logic [WAYS-1:0][7:0] data_index;
+  logic [WAYS-1:0][60:0] read_key;
+  logic [63:0] way_wdata;
+
+  // The data registers stay 0 until the sweep ends, because the register
+  // port answers busy until then, so the sweep writes them as its zeros.
+  assign way_wdata = {entry_valid, key_data[60:8], entry_flow};
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_way
+    logic way_ce;
+    logic way_we;
+    logic way_command;
+    logic [7:0] way_addr;
+
+    assign lookup_index[w] = way_index(w, lookup_key);
+    assign data_index[w] = way_index(w, key_data);
+    assign read_key[w] = {way_rdata[w][62:10], way_index(w, {way_rdata[w][62:10], command_index})};
+
+    assign way_command = ring_go & (command_table == 3'(w));
+    assign way_ce = sweeping | lookup_valid | way_command;
+    assign way_we = sweeping | (way_command & command_write);
+    assign way_addr = sweeping ? sweep[7:0] : (lookup_valid ? lookup_index[w] : command_index);
+
+    sram_256x64 u_way (
+      .clk(clk),
+      .ce(way_ce),
+      .we(way_we),
+      .addr(way_addr),
+      .wdata(way_wdata),
+      .rdata(way_rdata[w])
+    );
+  end
+
+  // overflow table
+  logic [OVERFLOW_ENTRIES-1:0] overflow_valid;
+  logic [OVERFLOW_ENTRIES-1:0][60:0] overflow_key;
+  logic [OVERFLOW_ENTRIES-1:0][9:0] overflow_flow;
+
+  // lookup stage 1: overflow compare
+  logic        first_valid;
+  logic [60:0] first_key;
+  logic [3:0]  first_tag;
+  logic        overflow_hit;
+  logic [9:0]  overflow_match_flow;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_valid <= 1'b0;
+    end else begin
+      first_valid <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_valid) begin
+      first_key <= lookup_key;
+      first_tag <= lookup_tag;
+    end
+  end
+
+  always_comb begin
+    overflow_hit = 1'b0;
+    overflow_match_flow = '0;
+    for (int i = OVERFLOW_ENTRIES - 1; i >= 0; i--) begin
+      if (overflow_valid[i] && (overflow_key[i] == first_key)) begin
+        overflow_hit = 1'b1;
+        overflow_match_flow = overflow_flow[i];
+      end
+    end
+  end
+
+  // lookup stage 2: register the read data
+  logic        second_valid;
+  logic [52:0] second_rest;
+  logic [3:0]  second_tag;
+  logic        second_overflow_hit;
+  logic [9:0]  second_overflow_flow;
+  logic [WAYS-1:0][63:0] second_rdata;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      second_valid <= 1'b0;
+    end else begin
+      second_valid <= first_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_valid) begin
+      second_rest <= first_key[60:8];
+      second_tag <= first_tag;
+      second_overflow_hit <= overflow_hit;
+      second_overflow_flow <= overflow_match_flow;
+      second_rdata <= way_rdata;
+    end
+  end
+
+  // compare the ways, first hit wins
+  logic       way_hit;
+  logic [9:0] way_flow;
+
+  always_comb begin
+    way_hit = 1'b0;
+    way_flow = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (second_rdata[w][63] && (second_rdata[w][62:10] == second_rest)) begin
+        way_hit = 1'b1;
+        way_flow = second_rdata[w][9:0];
+      end
+    end
+  end
+
+  logic result_overflow;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_valid <= 1'b0;
+      result_hit <= 1'b0;
+      result_overflow <= 1'b0;
+    end else begin
+      result_valid <= second_valid;
+      result_hit <= second_valid & (way_hit | second_overflow_hit);
+      result_overflow <= second_valid & !way_hit & second_overflow_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_valid) begin
+      result_tag <= second_tag;
+      result_flow <= way_hit ? way_flow : second_overflow_flow;
+    end
+  end
+
+  // counters
+  logic [31:0] hits_count;
+  logic [31:0] misses_count;
+  logic [31:0] overflow_count;
+
+  dpe_event_counter u_hits (
+    .clk(clk),
+    .reset(reset),
+    .event_valid(result_valid & result_hit),
+    .snapshot(snapshot),
+    .value(hits_count)
+  );
+
+  dpe_event_counter u_misses (
+    .clk(clk),
+    .reset(reset),
+    .event_valid(result_valid & !result_hit),
+    .snapshot(snapshot),
+    .value(misses_count)
+  );
+
+  dpe_event_counter u_overflow (
+    .clk(clk),
+    .reset(reset),
+    .event_valid(result_overflow),
+    .snapshot(snapshot),
+    .value(overflow_count)
+  );
+
+  // decode register accesses
+  logic csr_busy;
+  logic command_bad;
+  logic [2:0] new_table;
+  logic [7:0] new_index;
+
+  assign csr_busy = sweeping | command_busy;
+  assign new_table = csr_wdata[10:8];
+  assign new_index = csr_wdata[7:0];
+  assign command_bad = (new_table > OVERFLOW_TABLE) | ((new_table == OVERFLOW_TABLE) & (new_index >= 8'(OVERFLOW_ENTRIES)));
+
+  logic take_write;
+  assign take_write = csr_valid & csr_write & !csr_busy;
+
+  // data registers, also loaded by reads of an entry
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      key_data <= '0;
+      entry_valid <= 1'b0;
+      entry_flow <= '0;
+    end else if (read_wait) begin
+      key_data <= read_key[command_table[1:0]];
+      entry_valid <= way_rdata[command_table[1:0]][63];
+      entry_flow <= way_rdata[command_table[1:0]][9:0];
+    end else if (take_write) begin
+      case (csr_addr)
+        8'h00: key_data[31:0] <= csr_wdata;
+        8'h01: key_data[60:32] <= csr_wdata[28:0];
+        8'h02: begin
+          entry_valid <= csr_wdata[31];
+          entry_flow <= csr_wdata[9:0];
+        end
+        8'h03: begin
+          if (!command_bad && (new_table == OVERFLOW_TABLE) && !csr_wdata[16]) begin
+            key_data <= overflow_key[new_index[2:0]];
+            entry_valid <= overflow_valid[new_index[2:0]];
+            entry_flow <= overflow_flow[new_index[2:0]];
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // commands
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      command_busy <= 1'b0;
+      command_write <= 1'b0;
+      command_table <= '0;
+      command_index <= '0;
+      read_wait <= 1'b0;
+    end else if (take_write && (csr_addr == 8'h03) && !command_bad) begin
+      command_busy <= (new_table != OVERFLOW_TABLE);
+      command_write <= csr_wdata[16];
+      command_table <= new_table;
+      command_index <= new_index;
+    end else if (ring_go) begin
+      command_busy <= !command_write;
+      read_wait <= !command_write;
+    end else if (read_wait) begin
+      command_busy <= 1'b0;
+      read_wait <= 1'b0;
+    end
+  end
+
+  // overflow entries written from the register port
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      overflow_valid <= '0;
+      overflow_key <= '0;
+      overflow_flow <= '0;
+    end else if (take_write && (csr_addr == 8'h03) && !command_bad && (new_table == OVERFLOW_TABLE) && csr_wdata[16]) begin
+      overflow_valid[new_index[2:0]] <= entry_valid;
+      overflow_key[new_index[2:0]] <= key_data;
+      overflow_flow[new_index[2:0]] <= entry_flow;
+    end
+  end
+
+  // answer the register port
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      csr_done <= 1'b0;
+      csr_status <= CSR_OK;
+      csr_rdata <= '0;
+    end else begin
+      csr_done <= csr_valid;
+      csr_status <= CSR_OK;
+      csr_rdata <= '0;
+      if (csr_valid) begin
+        if (csr_write) begin
+          case (csr_addr)
+            8'h00, 8'h01, 8'h02: begin
+              if (csr_busy) begin
+                csr_status <= CSR_BUSY;
+              end
+            end
+            8'h03: begin
+              if (csr_busy) begin
+                csr_status <= CSR_BUSY;
+              end else if (command_bad) begin
+                csr_status <= CSR_ERROR;
+              end
+            end
+            default: csr_status <= CSR_ERROR;
+          endcase
+        end else if (sweeping) begin
+          csr_status <= CSR_BUSY;
+        end else begin
+          case (csr_addr)
+            8'h00: csr_rdata <= key_data[31:0];
+            8'h01: csr_rdata <= {3'd0, key_data[60:32]};
+            8'h02: csr_rdata <= {entry_valid, 21'd0, entry_flow};
+            8'h03: csr_rdata <= {command_busy, 14'd0, command_write, 5'd0, command_table, command_index};
+            8'h04: csr_rdata <= data_index;
+            8'h10: csr_rdata <= hits_count;
+            8'h11: csr_rdata <= misses_count;
+            8'h12: csr_rdata <= overflow_count;
+            default: csr_status <= CSR_ERROR;
+          endcase
+        end
+      end
+    end
+  end
+
 endmodule

@@ -16,6 +16,7 @@ module dpe_frame_fifo (
   // late faults from the parser
   input  logic        abort_valid,
   input  logic [3:0]  abort_tag,
+  output logic        cut,
 
   // lookup results
   input  logic        result_valid,
@@ -37,5 +38,101 @@ module dpe_frame_fifo (
   output logic [9:0]  head_flow,
   input  logic        pop
 );
+
+  // Five words wait for the lookup at one word per cycle, and ready needs
+  // six free entries for the words still in flight when it falls.
+  localparam int DEPTH = 11;
+  localparam int RESERVE = 6;
+
+  logic [DEPTH-1:0]       entry_valid;
+  logic [DEPTH-1:0][63:0] entry_data;
+  logic [DEPTH-1:0]       entry_start;
+  logic [DEPTH-1:0]       entry_last;
+  logic [DEPTH-1:0][10:0] entry_bytes;
+  logic [DEPTH-1:0]       entry_done;
+  logic [DEPTH-1:0]       entry_miss;
+  logic [DEPTH-1:0]       entry_abort;
+  logic [DEPTH-1:0][9:0]  entry_flow;
+
+  logic [3:0] head;
+  logic [3:0] count;
+  logic abort_taken;
+
+  // step the pointers
+  function automatic logic [3:0] next_entry(input logic [3:0] entry);
+    return (entry == 4'(DEPTH - 1)) ? 4'd0 : entry + 4'd1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      if (write) begin
+        tail <= next_entry(tail);
+      end
+      if (pop) begin
+        head <= next_entry(head);
+      end
+      count <= count + 4'(write) - 4'(pop);
+    end
+  end
+
+  assign room = (count <= 4'(DEPTH - RESERVE));
+
+  // An abort counts only while its start word is still unread, because the
+  // frame has begun to leave once dispatch reads it.
+  assign abort_taken = abort_valid & entry_valid[abort_tag] & entry_start[abort_tag] & !(pop & (head == abort_tag));
+  assign cut = abort_valid & !abort_taken;
+
+  // update the entries
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (write && (tail == 4'(i))) begin
+          entry_valid[i] <= 1'b1;
+        end else if (pop && (head == 4'(i))) begin
+          entry_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (write && (tail == 4'(i))) begin
+        entry_data[i] <= write_data;
+        entry_start[i] <= write_start;
+        entry_last[i] <= write_last;
+        entry_bytes[i] <= write_bytes;
+        entry_done[i] <= write_done;
+        entry_abort[i] <= write_abort;
+      end else begin
+        if (result_valid && (result_tag == 4'(i))) begin
+          entry_done[i] <= 1'b1;
+        end
+        if (abort_taken && (abort_tag == 4'(i))) begin
+          entry_abort[i] <= 1'b1;
+        end
+      end
+      if (result_valid && (result_tag == 4'(i))) begin
+        entry_miss[i] <= !result_hit;
+        entry_flow[i] <= result_flow;
+      end
+    end
+  end
+
+  // show the head
+  assign head_valid = entry_valid[head];
+  assign head_data = entry_data[head];
+  assign head_start = entry_start[head];
+  assign head_last = entry_last[head];
+  assign head_bytes = entry_bytes[head];
+  assign head_done = entry_done[head];
+  assign head_drop = entry_miss[head] | entry_abort[head];
+  assign head_flow = entry_flow[head];
 
 endmodule

@@ -23,4 +23,46 @@ module dpe_ingress (
   output logic [10:0] word_bytes
 );
 
+  logic ready_q;
+  logic ready_last;
+  logic ready_before;
+  logic window;
+  logic valid_q;
+
+  // Register the pins with no reset and no enable, because the port leaves
+  // no time for a gate in front of the flops.
+  always_ff @(posedge clk) begin
+    valid_q <= ingress_valid;
+    word_data <= ingress_data;
+    word_start <= ingress_start;
+    word_end <= ingress_end;
+    word_bytes <= ingress_bytes;
+  end
+
+  // drive ready from a flop
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready & room;
+    end
+  end
+
+  assign ingress_ready = ready_q;
+
+  // keep the acceptance window beside the pin registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_last <= 1'b0;
+      ready_before <= 1'b0;
+      window <= 1'b0;
+    end else begin
+      ready_last <= ready_q;
+      ready_before <= ready_last;
+      window <= ready_q | ready_last | ready_before;
+    end
+  end
+
+  assign word_valid = valid_q & window;
+
 endmodule

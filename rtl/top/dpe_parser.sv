@@ -42,4 +42,251 @@ module dpe_parser
   input  logic        snapshot
 );
 
+  typedef enum logic [1:0] {
+    IDLE,
+    WRITE,
+    WAIT_END,
+    SKIP
+  } mode_t;
+
+  mode_t mode;
+  logic [7:0] count;
+  logic [7:0] words;
+  logic [3:0] tag;
+
+  // word held until the next one shows whether it ends the frame
+  logic        hold_valid;
+  logic [63:0] hold_data;
+  logic        hold_start;
+  logic        hold_last;
+  logic [10:0] hold_bytes;
+  logic        hold_abort;
+
+  logic in_range;
+  logic [7:0] new_words;
+  logic [7:0] next_count;
+  logic open_write;
+  logic new_frame;
+  logic body_word;
+  logic cut_by_start;
+  logic early_end;
+  logic overlong;
+  logic fault;
+  logic fault_on_hold;
+  logic fault_on_write;
+  logic length_drop;
+  logic stray;
+  logic vlan_tagged;
+
+  // classify the incoming word
+  assign in_range = (word_bytes >= 11'(MIN_FRAME_BYTES)) && (word_bytes <= 11'(MAX_FRAME_BYTES));
+  assign new_words = word_bytes[10:3] + {7'd0, |word_bytes[2:0]};
+  assign next_count = count + 8'd1;
+  assign open_write = (mode == WRITE);
+  assign new_frame = word_valid & word_start;
+  assign body_word = word_valid & !word_start;
+  assign cut_by_start = new_frame & ((mode == WRITE) | (mode == WAIT_END));
+  assign early_end = body_word & open_write & word_end & (next_count != words);
+  assign overlong = body_word & (mode == WAIT_END);
+  assign length_drop = new_frame & !in_range;
+  assign stray = body_word & (mode == IDLE);
+  assign fault = cut_by_start | early_end | overlong | (new_frame & in_range & word_end);
+
+  // Fold a fault into the start entry while it is held or being written,
+  // because an abort by tag needs the entry to be in the FIFO already.
+  assign fault_on_hold = new_frame & in_range & word_end;
+  assign fault_on_write = hold_valid & hold_start & (cut_by_start | early_end);
+
+  // write the held word
+  assign fifo_write = hold_valid & (hold_last | word_valid);
+  assign fifo_data = hold_data;
+  assign fifo_start = hold_start;
+  assign fifo_last = hold_last | new_frame;
+  assign fifo_bytes = hold_bytes;
+  assign fifo_abort = hold_start & (hold_abort | fault_on_write);
+  assign fifo_done = fifo_abort;
+
+  // track the open frame
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mode <= IDLE;
+      count <= '0;
+      words <= '0;
+    end else if (new_frame) begin
+      count <= 8'd1;
+      words <= new_words;
+      if (!in_range) begin
+        mode <= SKIP;
+      end else if (word_end) begin
+        mode <= IDLE;
+      end else begin
+        mode <= WRITE;
+      end
+    end else if (body_word) begin
+      case (mode)
+        WRITE: begin
+          count <= next_count;
+          if (word_end) begin
+            mode <= IDLE;
+          end else if (next_count == words) begin
+            mode <= WAIT_END;
+          end
+        end
+        WAIT_END, SKIP: begin
+          if (word_end) begin
+            mode <= IDLE;
+          end else begin
+            mode <= SKIP;
+          end
+        end
+        default: begin
+          mode <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // load the hold register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_valid <= 1'b0;
+      hold_start <= 1'b0;
+      hold_last <= 1'b0;
+      hold_abort <= 1'b0;
+    end else if ((new_frame & in_range) | (body_word & open_write)) begin
+      hold_valid <= 1'b1;
+      hold_start <= word_start;
+      hold_last <= word_end | (!word_start & (next_count == words));
+      hold_abort <= fault_on_hold;
+    end else if (fifo_write) begin
+      hold_valid <= 1'b0;
+      hold_start <= 1'b0;
+      hold_last <= 1'b0;
+      hold_abort <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      hold_data <= word_data;
+      hold_bytes <= word_bytes;
+    end
+  end
+
+  // remember where the start word went
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tag <= '0;
+    end else if (fifo_write & hold_start) begin
+      tag <= fifo_tail;
+    end
+  end
+
+  // abort a frame whose start word is already in the FIFO
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      abort_valid <= 1'b0;
+      abort_tag <= '0;
+    end else begin
+      abort_valid <= (cut_by_start | early_end | overlong) & !fault_on_write;
+      abort_tag <= tag;
+    end
+  end
+
+  // Build the key from the held start word and the second word, and send it
+  // with the entry that the start word is written to in this cycle.
+  assign vlan_tagged = (word_data[39:32] == 8'h81) && (word_data[47:40] == 8'h00);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= body_word & open_write & (count == 8'd1) & !word_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (body_word & open_write & (count == 8'd1)) begin
+      lookup_key[60] <= vlan_tagged;
+      lookup_key[59:48] <= vlan_tagged ? {word_data[51:48], word_data[63:56]} : 12'd0;
+      lookup_key[47:0] <= {hold_data[7:0], hold_data[15:8], hold_data[23:16],
+                           hold_data[31:24], hold_data[39:32], hold_data[47:40]};
+      lookup_tag <= fifo_tail;
+    end
+  end
+
+  // counters
+  logic [31:0] words_count;
+  logic [31:0] frames_count;
+  logic [31:0] length_count;
+  logic [31:0] malformed_count;
+  logic [31:0] stray_count;
+
+  dpe_event_counter u_words (
+    .clk(clk),
+    .reset(reset),
+    .event_valid(word_valid),
+    .snapshot(snapshot),
+    .value(words_count)
+  );
+
+  dpe_event_counter u_frames (
+    .clk(clk),
+    .reset(reset),
+    .event_valid(new_frame),
+    .snapshot(snapshot),
+    .value(frames_count)
+  );
+
+  dpe_event_counter u_length (
+    .clk(clk),
+    .reset(reset),
+    .event_valid(length_drop),
+    .snapshot(snapshot),
+    .value(length_count)
+  );
+
+  dpe_event_counter u_malformed (
+    .clk(clk),
+    .reset(reset),
+    .event_valid(fault),
+    .snapshot(snapshot),
+    .value(malformed_count)
+  );
+
+  dpe_event_counter u_stray (
+    .clk(clk),
+    .reset(reset),
+    .event_valid(stray),
+    .snapshot(snapshot),
+    .value(stray_count)
+  );
+
+  // answer register reads
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      csr_done <= 1'b0;
+      csr_status <= CSR_OK;
+      csr_rdata <= '0;
+    end else begin
+      csr_done <= csr_valid;
+      csr_status <= CSR_OK;
+      csr_rdata <= '0;
+      if (csr_valid) begin
+        if (csr_write) begin
+          csr_status <= CSR_ERROR;
+        end else begin
+          case (csr_addr)
+            8'h00: csr_rdata <= words_count;
+            8'h01: csr_rdata <= frames_count;
+            8'h02: csr_rdata <= length_count;
+            8'h03: csr_rdata <= malformed_count;
+            8'h04: csr_rdata <= stray_count;
+            default: csr_status <= CSR_ERROR;
+          endcase
+        end
+      end
+    end
+  end
+
 endmodule
