@@ -1,7 +1,9 @@
 // Slice egress: scheduler, credits and header insertion
 module dpe_egress
   import dpe_pkg::*;
-(
+#(
+  parameter int GROUPS = BONDING_GROUPS
+) (
   input  logic                  clk,
   input  logic                  reset,
   input  logic                  scan_en,
@@ -50,20 +52,183 @@ module dpe_egress
   input  logic                  snapshot
 );
 
-  // outputs held idle until the body lands
-  assign init_done = 1'b0;
-  assign deq_valid = 1'b0;
-  assign deq_flow = '0;
-  assign rd_ready = 1'b0;
-  assign mod_valid = 1'b0;
-  assign mod_data = '0;
-  assign mod_start = 1'b0;
-  assign mod_end = 1'b0;
-  assign mod_last_bytes = '0;
-  assign mod_channel = '0;
-  assign mod_credit_init = 1'b0;
-  assign csr_done = 1'b0;
-  assign csr_rdata = '0;
-  assign csr_status = CSR_OK;
+  // scheduler to credits and flow table
+  logic [CHANNELS-1:0][11:0] credit;
+  logic [GROUPS-1:0][CHANNELS-1:0] channel_set;
+  logic take_valid;
+  logic [5:0] take_channel;
+  logic [5:0] take_blocks;
+  logic window_free;
+  logic op_valid;
+  logic [7:0] op_flow;
+  logic [10:0] op_bytes;
+  logic op_first;
+  logic [14:0] op_deficit;
+  logic [GROUP_BITS-1:0] op_group;
+  logic [5:0] op_channel;
+  logic update_valid;
+  logic [GROUP_BITS-1:0] update_group;
+  logic [14:0] update_deficit;
+
+  // flow table to header insertion
+  logic header_valid;
+  logic [19:0] header_dsid;
+  logic [15:0] header_sequence;
+  logic [10:0] header_bytes;
+  logic [5:0] header_channel;
+  logic [GROUP_BITS-1:0] header_group;
+  logic frame_started;
+  logic frame_delivered;
+  logic [GROUP_BITS-1:0] delivered_group;
+
+  // ring commands
+  logic command_valid;
+  logic [1:0] command_operation;
+  logic [7:0] command_flow;
+  logic [19:0] command_dsid;
+  logic [15:0] command_sequence;
+  logic [13:0] command_quantum;
+  logic command_done;
+  logic [19:0] result_dsid;
+  logic [15:0] result_sequence;
+  logic [13:0] result_quantum;
+  logic [10:0] result_deficit;
+
+  dpe_scheduler #(
+    .GROUPS(GROUPS)
+  ) u_scheduler (
+    .clk(clk),
+    .reset(reset),
+    .ready(ready),
+    .head_valid(head_valid),
+    .head_flow(head_flow),
+    .head_group(head_group),
+    .head_bytes(head_bytes),
+    .deq_valid(deq_valid),
+    .deq_ready(deq_ready),
+    .deq_flow(deq_flow),
+    .credit(credit),
+    .channel_set(channel_set),
+    .take_valid(take_valid),
+    .take_channel(take_channel),
+    .take_blocks(take_blocks),
+    .window_free(window_free),
+    .op_valid(op_valid),
+    .op_flow(op_flow),
+    .op_bytes(op_bytes),
+    .op_first(op_first),
+    .op_deficit(op_deficit),
+    .op_group(op_group),
+    .op_channel(op_channel),
+    .update_valid(update_valid),
+    .update_group(update_group),
+    .update_deficit(update_deficit),
+    .frame_started(frame_started),
+    .frame_delivered(frame_delivered),
+    .delivered_group(delivered_group)
+  );
+
+  dpe_credit u_credit (
+    .clk(clk),
+    .reset(reset),
+    .ready(ready),
+    .mod_credit_init(mod_credit_init),
+    .mod_credit_valid(mod_credit_valid),
+    .mod_credit_channel(mod_credit_channel),
+    .mod_credit_blocks(mod_credit_blocks),
+    .take_valid(take_valid),
+    .take_channel(take_channel),
+    .take_blocks(take_blocks),
+    .credit(credit)
+  );
+
+  dpe_flow_table u_flow_table (
+    .clk(clk),
+    .reset(reset),
+    .init_done(init_done),
+    .window_free(window_free),
+    .op_valid(op_valid),
+    .op_flow(op_flow),
+    .op_bytes(op_bytes),
+    .op_first(op_first),
+    .op_deficit(op_deficit),
+    .op_group(op_group),
+    .op_channel(op_channel),
+    .update_valid(update_valid),
+    .update_group(update_group),
+    .update_deficit(update_deficit),
+    .header_valid(header_valid),
+    .header_dsid(header_dsid),
+    .header_sequence(header_sequence),
+    .header_bytes(header_bytes),
+    .header_channel(header_channel),
+    .header_group(header_group),
+    .command_valid(command_valid),
+    .command_operation(command_operation),
+    .command_flow(command_flow),
+    .command_dsid(command_dsid),
+    .command_sequence(command_sequence),
+    .command_quantum(command_quantum),
+    .command_done(command_done),
+    .result_dsid(result_dsid),
+    .result_sequence(result_sequence),
+    .result_quantum(result_quantum),
+    .result_deficit(result_deficit)
+  );
+
+  dpe_header_insert u_header_insert (
+    .clk(clk),
+    .reset(reset),
+    .header_valid(header_valid),
+    .header_dsid(header_dsid),
+    .header_sequence(header_sequence),
+    .header_bytes(header_bytes),
+    .header_channel(header_channel),
+    .header_group(header_group),
+    .rd_valid(rd_valid),
+    .rd_ready(rd_ready),
+    .rd_data(rd_data),
+    .rd_end(rd_end),
+    .frame_started(frame_started),
+    .frame_delivered(frame_delivered),
+    .delivered_group(delivered_group),
+    .mod_valid(mod_valid),
+    .mod_data(mod_data),
+    .mod_start(mod_start),
+    .mod_end(mod_end),
+    .mod_last_bytes(mod_last_bytes),
+    .mod_channel(mod_channel)
+  );
+
+  dpe_egress_regs #(
+    .GROUPS(GROUPS)
+  ) u_regs (
+    .clk(clk),
+    .reset(reset),
+    .init_done(init_done),
+    .csr_valid(csr_valid),
+    .csr_write(csr_write),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_done(csr_done),
+    .csr_rdata(csr_rdata),
+    .csr_status(csr_status),
+    .snapshot(snapshot),
+    .command_valid(command_valid),
+    .command_operation(command_operation),
+    .command_flow(command_flow),
+    .command_dsid(command_dsid),
+    .command_sequence(command_sequence),
+    .command_quantum(command_quantum),
+    .command_done(command_done),
+    .result_dsid(result_dsid),
+    .result_sequence(result_sequence),
+    .result_quantum(result_quantum),
+    .result_deficit(result_deficit),
+    .channel_set(channel_set),
+    .credit(credit),
+    .frame_sent(mod_valid && mod_end),
+    .word_sent(mod_valid)
+  );
 
 endmodule

@@ -1,0 +1,388 @@
+// Egress scheduler
+module dpe_scheduler
+  import dpe_pkg::*;
+#(
+  parameter int GROUPS = BONDING_GROUPS
+) (
+  input  logic                               clk,
+  input  logic                               reset,
+  input  logic                               ready,
+
+  // head frames from the queue manager
+  input  logic                               head_valid,
+  input  logic [7:0]                         head_flow,
+  input  logic [GROUP_BITS-1:0]              head_group,
+  input  logic [10:0]                        head_bytes,
+
+  // dequeue to the queue manager
+  output logic                               deq_valid,
+  input  logic                               deq_ready,
+  output logic [7:0]                         deq_flow,
+
+  // credits and channel sets
+  input  logic [CHANNELS-1:0][11:0]          credit,
+  input  logic [GROUPS-1:0][CHANNELS-1:0]    channel_set,
+  output logic                               take_valid,
+  output logic [5:0]                         take_channel,
+  output logic [5:0]                         take_blocks,
+
+  // flow table operation of each decision
+  input  logic                               window_free,
+  output logic                               op_valid,
+  output logic [7:0]                         op_flow,
+  output logic [10:0]                        op_bytes,
+  output logic                               op_first,
+  output logic [14:0]                        op_deficit,
+  output logic [GROUP_BITS-1:0]              op_group,
+  output logic [5:0]                         op_channel,
+
+  // deficit after each frame
+  input  logic                               update_valid,
+  input  logic [GROUP_BITS-1:0]              update_group,
+  input  logic [14:0]                        update_deficit,
+
+  // header insertion progress
+  input  logic                               frame_started,
+  input  logic                               frame_delivered,
+  input  logic [GROUP_BITS-1:0]              delivered_group
+);
+
+  localparam int AHEAD_LIMIT = 4;
+
+  // head length of every flow, qualified by the waiting sets
+  logic [FLOWS-1:0][10:0] head_length;
+
+  // group state
+  logic [GROUPS-1:0][FLOWS-1:0] waiting;
+  logic [GROUPS-1:0] waiting_any;
+  logic [GROUPS-1:0] active;
+  logic [GROUPS-1:0] first;
+  logic [GROUPS-1:0] current_head;
+  logic [GROUPS-1:0] deficit_known;
+  logic [GROUPS-1:0] loaded;
+  logic [GROUPS-1:0][7:0] current_flow;
+  logic [GROUPS-1:0][10:0] current_bytes;
+  logic [GROUPS-1:0][5:0] current_blocks;
+  logic [GROUPS-1:0][14:0] deficit;
+  logic [GROUPS-1:0][2:0] outstanding;
+  logic [GROUPS-1:0][5:0] last_channel;
+  logic [GROUPS-1:0][CHANNELS-1:0] fit;
+  logic [GROUPS-1:0] fit_any;
+
+  // decision
+  logic [GROUPS-1:0] covered;
+  logic [GROUPS-1:0] eligible;
+  logic [GROUPS-1:0] visit_over;
+  logic [GROUP_BITS-1:0] last_group;
+  logic [GROUP_BITS-1:0] chosen;
+  logic chosen_found;
+  logic decide;
+  logic [GROUPS-1:0] chosen_mask;
+  logic [2:0] ahead;
+  logic started;
+
+  // channel choice
+  logic pick_valid;
+  logic [GROUP_BITS-1:0] pick_group;
+  logic [CHANNELS-1:0] pick_fit;
+  logic [5:0] pick_last;
+  logic [5:0] pick_blocks;
+  logic [5:0] pick_channel;
+  logic pick_found;
+
+  // visit start
+  logic [1:0] start_step;
+  logic [GROUPS-1:0] start_requests;
+  logic [GROUP_BITS-1:0] start_group;
+  logic [GROUP_BITS-1:0] start_last;
+  logic [GROUP_BITS-1:0] start_next;
+  logic start_any;
+  logic [7:0] start_flow;
+  logic [7:0] search_flow;
+  logic search_found;
+  logic [10:0] start_bytes;
+
+  localparam logic [1:0] START_IDLE = 2'd0;
+  localparam logic [1:0] START_SEARCH = 2'd1;
+  localparam logic [1:0] START_LOAD = 2'd2;
+
+  // blocks of 64 bytes for a frame and its header, rounded up
+  function automatic logic [5:0] blocks_of(input logic [10:0] bytes);
+    return 6'(({1'b0, bytes} + 12'd75) >> 6);
+  endfunction
+
+  // store announced head lengths
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < FLOWS; f++) begin
+      if (head_valid && head_flow == 8'(f)) begin
+        head_length[f] <= head_bytes;
+      end
+    end
+  end
+
+  // update the waiting sets
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int f = 0; f < FLOWS; f++) begin
+        if (reset) begin
+          waiting[g][f] <= 1'b0;
+        end else if (head_valid && head_group == GROUP_BITS'(g) && head_flow == 8'(f)) begin
+          waiting[g][f] <= 1'b1;
+        end else if (decide && chosen == GROUP_BITS'(g) && current_flow[g] == 8'(f)) begin
+          waiting[g][f] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (reset) begin
+        waiting_any[g] <= 1'b0;
+      end else begin
+        waiting_any[g] <= |waiting[g];
+      end
+    end
+  end
+
+  // list the channels whose credit covers each group's head
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (reset) begin
+          fit[g][c] <= 1'b0;
+        end else begin
+          fit[g][c] <= channel_set[g][c] && credit[c] >= {6'b0, current_blocks[g]};
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      fit_any[g] = |fit[g];
+    end
+  end
+
+  // find the groups that can send
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      covered[g] = deficit_known[g] && {4'b0, current_bytes[g]} <= deficit[g];
+      eligible[g] = active[g] && current_head[g] && (first[g] || covered[g]) && fit_any[g] && !loaded[g];
+      visit_over[g] = active[g] && !first[g] && deficit_known[g] && (current_head[g] ? !covered[g] : outstanding[g] == 3'd0 && waiting_any[g]);
+    end
+  end
+
+  dpe_find_next #(
+    .WIDTH(GROUPS),
+    .INDEX_BITS(GROUP_BITS)
+  ) u_group_choice (
+    .requests(eligible),
+    .last(last_group),
+    .found(chosen_found),
+    .index(chosen)
+  );
+
+  assign chosen_mask = GROUPS'(1) << chosen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      started <= 1'b0;
+    end else begin
+      started <= started | ready;
+    end
+  end
+
+  assign decide = started && chosen_found && window_free && !(deq_valid && !deq_ready) && ahead < 3'(AHEAD_LIMIT);
+
+  // commit the decision
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      deq_valid <= 1'b0;
+      op_valid <= 1'b0;
+      pick_valid <= 1'b0;
+      last_group <= GROUP_BITS'(GROUPS - 1);
+    end else begin
+      op_valid <= decide;
+      pick_valid <= decide;
+      if (decide) begin
+        deq_valid <= 1'b1;
+        last_group <= chosen;
+      end else if (deq_ready) begin
+        deq_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      deq_flow <= current_flow[chosen];
+      op_flow <= current_flow[chosen];
+      op_bytes <= current_bytes[chosen];
+      op_first <= |(first & chosen_mask);
+      op_deficit <= deficit[chosen];
+      op_group <= chosen;
+      pick_group <= chosen;
+      pick_fit <= fit[chosen];
+      pick_last <= last_channel[chosen];
+      pick_blocks <= current_blocks[chosen];
+    end
+  end
+
+  // count frames decided and not yet started on the port
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ahead <= '0;
+    end else begin
+      ahead <= ahead + 3'(decide) - 3'(frame_started);
+    end
+  end
+
+  // pick the channel after the group's last one
+  dpe_find_next #(
+    .WIDTH(CHANNELS),
+    .INDEX_BITS(6)
+  ) u_channel_choice (
+    .requests(pick_fit),
+    .last(pick_last),
+    .found(pick_found),
+    .index(pick_channel)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      take_valid <= 1'b0;
+    end else begin
+      take_valid <= pick_valid && pick_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      take_channel <= pick_channel;
+      take_blocks <= pick_blocks;
+      op_channel <= pick_channel;
+    end
+  end
+
+  // choose a group to start a visit
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      start_requests[g] = !active[g] && waiting_any[g];
+    end
+  end
+
+  dpe_find_next #(
+    .WIDTH(GROUPS),
+    .INDEX_BITS(GROUP_BITS)
+  ) u_start_choice (
+    .requests(start_requests),
+    .last(start_last),
+    .found(start_any),
+    .index(start_next)
+  );
+
+  // search the group's waiting flows after its last one
+  dpe_find_next #(
+    .WIDTH(FLOWS),
+    .INDEX_BITS(8)
+  ) u_flow_search (
+    .requests(waiting[start_group]),
+    .last(current_flow[start_group]),
+    .found(search_found),
+    .index(search_flow)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_step <= START_IDLE;
+      start_last <= GROUP_BITS'(GROUPS - 1);
+    end else begin
+      case (start_step)
+        START_IDLE: begin
+          if (start_any) begin
+            start_step <= START_SEARCH;
+            start_last <= start_next;
+          end
+        end
+        START_SEARCH: begin
+          start_step <= search_found ? START_LOAD : START_IDLE;
+        end
+        default: begin
+          start_step <= START_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_step == START_IDLE) begin
+      start_group <= start_next;
+    end
+    if (start_step == START_SEARCH) begin
+      start_flow <= search_flow;
+    end
+  end
+
+  assign start_bytes = head_length[start_flow];
+
+  // group registers
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (reset) begin
+        active[g] <= 1'b0;
+        first[g] <= 1'b0;
+        current_head[g] <= 1'b0;
+        deficit_known[g] <= 1'b0;
+        loaded[g] <= 1'b0;
+        current_flow[g] <= '0;
+        outstanding[g] <= '0;
+        last_channel[g] <= 6'(CHANNELS - 1);
+      end else begin
+        loaded[g] <= 1'b0;
+
+        // start a visit
+        if (start_step == START_LOAD && start_group == GROUP_BITS'(g)) begin
+          active[g] <= 1'b1;
+          first[g] <= 1'b1;
+          current_head[g] <= 1'b1;
+          loaded[g] <= 1'b1;
+          current_flow[g] <= start_flow;
+          current_bytes[g] <= start_bytes;
+          current_blocks[g] <= blocks_of(start_bytes);
+        end else if (visit_over[g]) begin
+          active[g] <= 1'b0;
+        end
+
+        // take the next head of the visited flow
+        if (head_valid && head_group == GROUP_BITS'(g) && active[g] && head_flow == current_flow[g]) begin
+          current_head[g] <= 1'b1;
+          loaded[g] <= 1'b1;
+          current_bytes[g] <= head_bytes;
+          current_blocks[g] <= blocks_of(head_bytes);
+        end
+
+        // commit a frame
+        if (decide && chosen == GROUP_BITS'(g)) begin
+          current_head[g] <= 1'b0;
+          first[g] <= 1'b0;
+          deficit_known[g] <= 1'b0;
+        end
+
+        // take the deficit left after the frame
+        if (update_valid && update_group == GROUP_BITS'(g)) begin
+          deficit_known[g] <= 1'b1;
+          deficit[g] <= update_deficit;
+        end
+
+        // track frames not yet delivered
+        outstanding[g] <= outstanding[g] + 3'(decide && chosen == GROUP_BITS'(g)) - 3'(frame_delivered && delivered_group == GROUP_BITS'(g));
+
+        if (take_valid && pick_group == GROUP_BITS'(g)) begin
+          last_channel[g] <= take_channel;
+        end
+      end
+    end
+  end
+
+endmodule
