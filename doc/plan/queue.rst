@@ -1,0 +1,373 @@
+Queue manager
+=============
+
+The queue manager (``dpe_queue``) stores the words of admitted frames in the
+slice's packet buffer, keeps one queue of frames for each of the 256 flows,
+tells the scheduler which frame heads each queue, and reads dequeued frames
+out to header insertion.
+The buffer is 256 cells of 32 bytes, spread over four banks.
+Each frame takes ``ceil(L/32)`` cells, found in a free map when its words
+arrive and returned to it as they are read.
+Two small memories hold the lists: a link memory with one entry per cell and
+a flow table with one entry per flow.
+
+.. list-table:: Queue manager modules
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``dpe_queue``
+     - Connects the units below
+   * - ``dpe_queue_write``
+     - Enqueue port, per-bank staging registers, cell chaining, link writes,
+       enqueue requests
+   * - ``dpe_queue_alloc``
+     - Free map, two-stage find-first, prefetched free cells, free count
+   * - ``dpe_queue_banks``
+     - Four ``sram_256x64`` banks, per-cycle arbitration, read data select
+   * - ``dpe_queue_lists``
+     - Flow table (``sram_256x34``) and link memory (``sram_256x32``), their
+       slot tables and sweep, enqueue and dequeue, successor register, head
+       events
+   * - ``dpe_queue_read``
+     - Dequeued frames, link walk, bank reads, output buffer, cell release
+   * - ``dpe_queue_fifo``
+     - Small first-in first-out buffer in flops, used for the buffers above
+   * - ``dpe_queue_regs``
+     - Registers 0x0200 to 0x02FF, counters and their snapshot copies
+
+Buffer banks
+------------
+
+Word ``i`` of a cell is at address ``c`` (the cell number) of one of the four
+banks, and the words of all frames rotate through the banks in the order they
+arrive.
+The writer keeps a two-bit bank count that steps with every word it takes, so
+word ``i`` of a frame that starts at bank ``s`` lies in bank ``(s + i) mod 4``
+and every cell of that frame starts at bank ``s``.
+The start bank goes with the frame's descriptor (below), so the reader can
+find each word.
+
+Every bank is arbitrated in every cycle, and the reader goes first.
+A word taken on ``enq_*`` is registered in the staging register of its own
+bank, one register of 72 bits (data and cell) for each bank.
+In each cycle every bank that the reader leaves alone writes its staged word,
+so the writer can write two or three banks in one cycle after the reader has
+held it back.
+
+The staging registers never overflow, and neither direction ever waits for
+the other:
+
+* A word staged in cycle ``t`` is written in one of the cycles ``t + 1`` to
+  ``t + 3``.
+  The reader reads one bank per cycle, in bank order within a frame, and
+  jumps to another bank only at the start of a frame.
+  Frames are at least four words long, so three consecutive reads contain at
+  most one jump and touch any one bank at most twice, which leaves a free
+  cycle for it.
+* The next word for the same bank is the fourth word after, so it arrives in
+  cycle ``t + 4`` or later and finds the register empty.
+* The reader therefore reads one word in every cycle in which it has a word
+  and room at its output, and the writer takes one word in every cycle in
+  which it has a free cell, for every frame length and every pattern of gaps
+  on either side.
+
+The bank read data is unknown outside a read, so ``dpe_queue_banks`` keeps
+the bank of each read for one cycle and selects that bank's data into the
+reader's register.
+Every macro's ``ce`` is held low while ``scan_en`` is high, so that scan
+shifting never writes the memories.
+
+Cells and the free map
+----------------------
+
+``dpe_queue_alloc`` keeps a flop for each cell, 1 when the cell is free.
+The find-first is split in two cycles.
+The first registers, for each group of 16 cells, whether one is free and the
+index of the lowest.
+The second takes the lowest group that has one, other than the group it took
+from in the cycle before (whose registered index is one cycle old), clears
+that cell's flop and pushes the cell into a prefetch buffer of four cells.
+The allocator thus finds one cell per cycle, or one every second cycle when
+only one group has free cells, against the writer's need of at most two cells
+per five cycles (back-to-back 33-byte frames).
+
+The writer takes a cell from the prefetch buffer at the first word of a frame
+and at every fourth word after it.
+``enq_ready`` comes from a flop and is low only while the prefetch buffer is
+empty, or while ``reset`` is asserted and until ``ready`` rises.
+Allocation never fails for an admitted frame.
+The front admits a frame only when its own free count covers the frame's
+cells, and it counts cells as free again only on ``rel_valid``.
+``rel_valid`` leaves one cycle after the frame's last cell is back in the map,
+so every cell that the front counts as free is in the map, in the prefetch
+buffer or at most two cycles from it.
+A word can therefore wait for a cell for at most a few cycles, and only when
+the pool has just run dry.
+
+Frame lists
+-----------
+
+A flow's queue is a chain of frames, and each frame is a chain of cells.
+A frame is described by a descriptor of 31 bits:
+
+.. list-table:: Frame descriptor
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - first
+     - 8
+     - First cell
+   * - aux
+     - 8
+     - Last cell when the frame has two or more cells; for a one-cell frame
+       (32 bytes), the start bank in bits ``[1:0]``
+   * - bytes
+     - 11
+     - Frame length in bytes
+   * - group
+     - 4
+     - Bonding group, as given on ``enq_group``
+
+The link entry of a frame's last cell holds the descriptor of the next frame
+of the same flow, written when that frame is enqueued.
+A last cell holds nothing else, so the entry is written whole and never read
+back first.
+Only a frame of two or more cells needs the start bank and the inner links,
+and these go in the link entries of its other cells.
+
+.. list-table:: Link memory entry (``sram_256x32``), by the cell's place in
+   its frame
+   :header-rows: 1
+
+   * - Cell
+     - Bits
+     - Field
+     - Written
+   * - first of two or more
+     - ``[7:0]``, ``[9:8]``, ``[20:10]``
+     - second cell, start bank, frame length in bytes
+     - by the writer, when the second cell is taken
+   * - middle
+     - ``[7:0]``
+     - next cell
+     - by the writer, when the next cell is taken
+   * - last, or the only one
+     - ``[7:0]``, ``[15:8]``, ``[26:16]``, ``[30:27]``
+     - next frame's first, aux, bytes, group
+     - by an enqueue to the flow, when the next frame arrives
+
+Bits not listed are written 0 and never used.
+
+.. list-table:: Flow table entry (``sram_256x34``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[7:0]``
+     - Head frame's first cell
+   * - ``[15:8]``
+     - Head frame's aux field
+   * - ``[19:16]``
+     - Head frame's group
+   * - ``[20]``
+     - Head frame has one cell
+   * - ``[28:21]``
+     - Tail frame's last cell
+   * - ``[29]``
+     - Queue not empty
+   * - ``[33:30]``
+     - 0
+
+No frame count is kept.
+The head frame is the only frame exactly when its last cell is the tail's
+last cell, and that is all that the queue needs to know.
+An entry of all zeros is an empty queue, which is what the sweep writes.
+
+Slot tables
+-----------
+
+A free-running two-bit count divides time into windows of four cycles, with
+slots 0 to 3.
+The flow table and the link memory are single-port, so each access has its
+slot.
+
+.. list-table:: Flow table slots
+   :header-rows: 1
+
+   * - Slot
+     - Access
+   * - 0
+     - Enqueue: read the flow's entry
+   * - 1
+     - Dequeue: read the flow's entry
+   * - 2
+     - Enqueue: write the entry back
+   * - 3
+     - Dequeue of the window before: write the entry back
+
+.. list-table:: Link memory slots
+   :header-rows: 1
+
+   * - Slot
+     - Owner
+     - Otherwise
+   * - 0
+     - Writer's link write
+     - Link walk of the reader
+   * - 1
+     - Successor fetch of a dequeue that missed (below)
+     - Writer, then link walk
+   * - 2
+     - Enqueue: write the descriptor into the tail's last cell
+     - Writer, then link walk
+   * - 3
+     - Dequeue: read the next frame's descriptor
+     - Writer, then link walk
+
+The writer asks for a link write at most once in four cycles and always gets
+one within three.
+The link walk takes any slot left, so it reads up to one link every two
+cycles and keeps ahead of the reader, which needs one every four cycles.
+During the sweep both memories are written in every cycle and nothing else
+has a slot.
+
+Enqueue and dequeue can meet on one flow in many ways, so the rule is simple.
+The operations of a flow take effect in the order enqueue of window ``k``,
+dequeue of window ``k``, enqueue of window ``k + 1``.
+An operation that reads the table before an earlier one of the same flow has
+written its result takes that result instead of the read data, field by field
+as a whole entry.
+This is the only case in which two accesses meet on one address, and the
+later operation always wins because it has already applied the earlier one.
+Two dequeues of one flow never meet this way, because the scheduler can ask
+for a flow's next frame only after its head event, which comes after the
+dequeue's table read.
+
+Enqueue
+-------
+
+When a frame's last word arrives, the writer hands its descriptor to the
+enqueue register, which waits for slot 0.
+Frames are at least four words long, so one register is enough.
+
+.. list-table:: Timing of an enqueue, from the window's slot 0
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - Read the flow's entry
+   * - 2
+     - Empty queue: the frame becomes head and tail, head event.
+       Otherwise: write the frame's descriptor into the tail's last cell,
+       and the frame becomes the tail.
+       Write the entry back.
+   * - 3
+     - ``head_valid`` for a frame that became head
+
+The frame's words are all in the banks three cycles after the last one
+arrives, before the enqueue's slot 0 can have passed, so the reader never
+sees a word that is still staged.
+
+Dequeue
+-------
+
+A dequeue is taken in slot 1.
+``deq_ready`` is high unless a dequeue is waiting for its slot, the reader's
+buffer of dequeued frames is full, or ``reset`` is asserted and ``ready`` has
+not risen.
+A dequeue that arrives in slot 1 starts in that cycle, and any other waits in
+a register for the next slot 1.
+
+To announce the next head, the dequeue needs the head's successor, which lies
+in the link entry of the head's last cell.
+The successor register keeps the flow of the latest dequeue and, when known,
+the descriptor of the frame after that flow's head.
+A dequeue of the same flow (a hit) announces its successor in the next cycle,
+so one flow can be dequeued once per window.
+A dequeue of another flow (a miss) reads the link entry first.
+
+.. list-table:: Timing of a dequeue, from the window's slot 0
+   :header-rows: 1
+
+   * - Cycle
+     - Hit
+     - Miss
+   * - 1
+     - Read the flow's entry; successor to the head registers
+     - Read the flow's entry
+   * - 2
+     - ``head_valid`` for the new head
+     -
+   * - 3
+     - Head frame to the reader; read the new head's last cell
+     - Head frame to the reader; read the head's last cell
+   * - 5
+     - Successor of the new head to the successor register
+     - New head known; on a repeated miss, read its last cell
+   * - 6
+     -
+     - ``head_valid`` for the new head
+   * - 7
+     - Write the entry back
+     - Write the entry back; successor of the new head to the successor
+       register after a repeated miss
+
+A dequeue that empties the queue writes the entry with the queue bit clear
+and makes no head event.
+A miss reads the new head's last cell only when the flow was also the one
+dequeued before, so that mixed traffic leaves the link memory's slots to the
+walk and one flow reaches the hit case from its third dequeue on.
+An enqueue that makes the head's successor, while the successor register
+holds the flow, writes the new descriptor into it as well.
+
+Head events come from three places, hit dequeues in slot 2, miss dequeues in
+slot 2 of the next window and enqueues in slot 3.
+A hit never follows a miss in the next window, because the flow of the miss
+is the flow in the successor register and its head is not yet announced, so
+no two events meet.
+
+Read path
+---------
+
+``dpe_queue_read`` takes each dequeued frame from a four-entry buffer.
+A one-cell frame needs no link.
+For a longer frame the walk reads the first cell's entry (second cell, start
+bank, length), then the middle cells' entries, and takes the last cell from
+the descriptor.
+The cells go into a two-entry buffer, from which the reader reads the banks,
+one word per cycle, while its four-word output buffer has room.
+
+A cell goes back into the free map when the read of its last word is issued.
+Its words are already read, and a new frame can write it only after the
+allocator, prefetch buffer and staging have passed, at least three cycles
+later.
+``rel_valid`` follows the frame's last cell by one cycle, with the group from
+the descriptor and ``rel_cells`` = ``ceil(L/32)``.
+
+``rd_start`` and ``rd_bytes`` come with a frame's first word and ``rd_end``
+with its last.
+The words of a frame leave in consecutive cycles while ``rd_ready`` is high,
+once its first word is out.
+
+Reset and initialization
+------------------------
+
+``reset`` empties every buffer and register, sets every cell free and starts
+the sweep, which writes zero to all 256 entries of the flow table and the
+link memory in 256 cycles.
+``init_done`` rises when the sweep ends.
+Until ``ready`` rises ``enq_ready`` and ``deq_ready`` are low, and no head,
+release or read word is sent.
+
+Verification
+------------
+
+The unit test in ``tests/unit/queue`` drives the queue manager alone in
+Verilator, with a model of the front and the scheduler that checks every word
+against a reference queue per flow.
+Its runs and the words per cycle they measure are listed in the test's
+README.
