@@ -71,7 +71,8 @@ module dpe_parser
   logic cut_by_start;
   logic early_end;
   logic overlong;
-  logic fault;
+  logic fault_on_open;
+  logic malformed;
   logic fault_on_hold;
   logic fault_on_write;
   logic length_drop;
@@ -90,7 +91,7 @@ module dpe_parser
   assign overlong = body_word & (mode == WAIT_END);
   assign length_drop = new_frame & !in_range;
   assign stray = body_word & (mode == IDLE);
-  assign fault = cut_by_start | early_end | overlong | (new_frame & in_range & word_end);
+  assign fault_on_open = cut_by_start | early_end | overlong;
 
   // Fold a fault into the start entry while it is held or being written,
   // because an abort by tag needs the entry to be in the FIFO already.
@@ -115,10 +116,10 @@ module dpe_parser
     end else if (new_frame) begin
       count <= 8'd1;
       words <= new_words;
-      if (!in_range) begin
-        mode <= SKIP;
-      end else if (word_end) begin
+      if (word_end) begin
         mode <= IDLE;
+      end else if (!in_range) begin
+        mode <= SKIP;
       end else begin
         mode <= WRITE;
       end
@@ -188,7 +189,7 @@ module dpe_parser
       abort_valid <= 1'b0;
       abort_tag <= '0;
     end else begin
-      abort_valid <= (cut_by_start | early_end | overlong) & !fault_on_write;
+      abort_valid <= fault_on_open & !fault_on_write;
       abort_tag <= tag;
     end
   end
@@ -214,6 +215,10 @@ module dpe_parser
       lookup_tag <= fifo_tail;
     end
   end
+
+  // Count a one-word frame when its start entry is written, because the
+  // start that follows it in the same cycle can end an older frame.
+  assign malformed = fault_on_open | (fifo_write & hold_start & hold_abort);
 
   // counters
   logic [31:0] words_count;
@@ -249,7 +254,7 @@ module dpe_parser
   dpe_event_counter u_malformed (
     .clk(clk),
     .reset(reset),
-    .event_valid(fault),
+    .event_valid(malformed),
     .snapshot(snapshot),
     .value(malformed_count)
   );
