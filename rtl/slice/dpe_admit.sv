@@ -45,6 +45,7 @@ module dpe_admit
   logic [6:0]          cells_room;
   logic [6:0]          cells_take;
   logic [8:0]          held_check;
+  logic [8:0]          free_check;
   logic [8:0]          limit_check;
   logic [8:0]          held_select;
   logic [8:0]          limit_select;
@@ -78,12 +79,13 @@ module dpe_admit
     group_check <= group_wait;
     cells_check <= cells_wait;
     held_check <= held_select;
+    free_check <= free_cells;
     limit_check <= limit_select;
   end
 
   // compare against the free pool and the group's limit
   always_ff @(posedge clk) begin
-    room_cells <= free_cells >= {2'd0, cells_check};
+    room_cells <= free_check >= {2'd0, cells_check};
     room_group <= {1'b0, held_check} + {3'd0, cells_check} <= {1'b0, limit_check};
     group_room <= group_check;
     cells_room <= cells_check;
