@@ -28,9 +28,9 @@ module dpe_frame_path (
   input  logic             csr_write,
   input  logic [7:0]       csr_addr,
   input  logic [31:0]      csr_wdata,
-  output logic             csr_done,
-  output logic [31:0]      csr_rdata,
-  output logic [1:0]       csr_status,
+  output logic [2:0]       csr_done,
+  output logic [2:0][31:0] csr_rdata,
+  output logic [2:0][1:0]  csr_status,
   input  logic             snapshot
 );
 
@@ -88,11 +88,6 @@ module dpe_frame_path (
   logic [3:0]  stage_verdict_valid;
   logic [3:0]  stage_verdict_conform;
 
-  // register port answers
-  logic [2:0]       unit_done;
-  logic [2:0][31:0] unit_rdata;
-  logic [2:0][1:0]  unit_status;
-
   // Take words only when the classifier has swept its ways and every slice
   // has raised disp_ready once, so that no frame meets a sweep.
   assign level_ready = init_done & (&slice_up);
@@ -140,9 +135,9 @@ module dpe_frame_path (
     .csr_write(csr_write),
     .csr_addr(csr_addr),
     .csr_wdata(csr_wdata),
-    .csr_done(unit_done[0]),
-    .csr_rdata(unit_rdata[0]),
-    .csr_status(unit_status[0]),
+    .csr_done(csr_done[0]),
+    .csr_rdata(csr_rdata[0]),
+    .csr_status(csr_status[0]),
     .snapshot(snapshot)
   );
 
@@ -161,9 +156,9 @@ module dpe_frame_path (
     .csr_write(csr_write),
     .csr_addr(csr_addr),
     .csr_wdata(csr_wdata),
-    .csr_done(unit_done[1]),
-    .csr_rdata(unit_rdata[1]),
-    .csr_status(unit_status[1]),
+    .csr_done(csr_done[1]),
+    .csr_rdata(csr_rdata[1]),
+    .csr_status(csr_status[1]),
     .snapshot(snapshot)
   );
 
@@ -223,9 +218,9 @@ module dpe_frame_path (
     .csr_write(csr_write),
     .csr_addr(csr_addr),
     .csr_wdata(csr_wdata),
-    .csr_done(unit_done[2]),
-    .csr_rdata(unit_rdata[2]),
-    .csr_status(unit_status[2]),
+    .csr_done(csr_done[2]),
+    .csr_rdata(csr_rdata[2]),
+    .csr_status(csr_status[2]),
     .snapshot(snapshot)
   );
 
@@ -255,10 +250,5 @@ module dpe_frame_path (
       .slice_up(slice_up[s])
     );
   end
-
-  // merge the answers, only one access is outstanding
-  assign csr_done = |unit_done;
-  assign csr_rdata = unit_rdata[0] | unit_rdata[1] | unit_rdata[2];
-  assign csr_status = unit_status[0] | unit_status[1] | unit_status[2];
 
 endmodule

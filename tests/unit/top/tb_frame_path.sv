@@ -83,9 +83,9 @@ module tb_frame_path;
   logic csr_write;
   logic [7:0] csr_addr;
   logic [31:0] csr_wdata;
-  logic csr_done;
-  logic [31:0] csr_rdata;
-  logic [1:0] csr_status;
+  logic [2:0] csr_done;
+  logic [2:0][31:0] csr_rdata;
+  logic [2:0][1:0] csr_status;
   logic snapshot;
 
   dpe_frame_path dut (
@@ -143,9 +143,9 @@ module tb_frame_path;
     csr_wdata = wdata;
     @(negedge clk);
     csr_valid = '0;
-    while (!csr_done) @(negedge clk);
-    rdata = csr_rdata;
-    status = csr_status;
+    while (!csr_done[unit]) @(negedge clk);
+    rdata = csr_rdata[unit];
+    status = csr_status[unit];
   endtask
 
   // retry while the unit answers busy
