@@ -1,0 +1,150 @@
+# Emuwren-DPE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+THREADS ?= 8
+PYTHON ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_NETLISTS ?= $(PDK_ROOT)/asap7/netlist
+
+include tools/tools.mk
+
+# Sources and constraints
+COMMON_RTL := rtl/common/dpe_pkg.sv $(filter-out rtl/common/dpe_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+SLICE_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL ?= $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
+SLICE_SDC ?= constraints/dpe_slice.sdc
+TOP_SDC ?= constraints/dpe_top.sdc
+
+# Kit views at the slow corner, every flavor
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SYNTH_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach flavor,RVT LVT SLVT,$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_2*.lib*))))
+MACROS := fakeram_256x64 fakeram7_256x32 fakeram7_256x34
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Cells the flow replaces or never needs, beside the withdrawn list
+FLOW_DONT_USE := DFFHQx4* DFFL* SDFL* DFFASR* ICG* DHL* DLL*
+
+CELLS := $(BUILD)/cells
+WITHDRAWN := $(CELLS)/withdrawn.txt
+STAMPS := $(BUILD)/stamps
+SLICE := $(BUILD)/dpe_slice
+TOP := $(BUILD)/dpe_top
+FLOW := flow
+
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_DIR=$(CURDIR)/$(FLOW) \
+  WITHDRAWN=$(CURDIR)/$(WITHDRAWN) FLOW_DONT_USE="$(FLOW_DONT_USE)"
+SLICE_ENV = $(LAYOUT_ENV) LEVEL=dpe_slice SDC=$(SLICE_SDC) OUT=$(SLICE) BLOCK_LEFS= BLOCK_LIBS= BLOCK_CHAINS=
+TOP_ENV = $(LAYOUT_ENV) LEVEL=dpe_top SDC=$(TOP_SDC) OUT=$(TOP) \
+  BLOCK_LEFS=$(SLICE)/abstract/dpe_slice.lef BLOCK_LIBS=$(SLICE)/abstract/dpe_slice_ss.lib \
+  BLOCK_CHAINS=$(SLICE)/scan_chains.txt
+
+.PHONY: all cells synth-slice synth-top floorplan-slice floorplan-top place-slice place-top place \
+  check check-cells check-floorplan check-cases bench signoff-early ci clean FORCE
+
+all: place
+
+# Content stamps: each is rewritten only when its inputs' hash moves
+$(STAMPS)/cells.hash: FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(FLOW)/cell_list.py $(wildcard $(KIT_NETLISTS)/*.cdl) $(SYNTH_LIBS)
+$(STAMPS)/synth-slice.hash: FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) $(WITHDRAWN) "$(FLOW_DONT_USE)"
+$(STAMPS)/synth-top.hash: FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(WITHDRAWN) "$(FLOW_DONT_USE)" \
+	  $(SLICE)/abstract/dpe_slice_ss.lib
+$(STAMPS)/floorplan-slice.hash: FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(SLICE)/synth/dpe_slice.v $(SLICE_SDC) $(FLOW)/platform.tcl \
+	  $(FLOW)/floorplan_slice.tcl $(FLOW)/pdn_slice.tcl $(FLOW)/scan_swap.tcl $(HOOK_DIR)/floorplan.tcl
+$(STAMPS)/place-slice.hash: FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(SLICE)/2_floorplan.odb $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl \
+	  $(FLOW)/abstract.tcl $(HOOK_DIR)/place.tcl "$(THREADS)"
+$(STAMPS)/floorplan-top.hash: FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(TOP)/synth/dpe_top.v $(TOP_SDC) $(FLOW)/platform.tcl \
+	  $(FLOW)/floorplan_top.tcl $(FLOW)/pdn_top.tcl $(FLOW)/scan_swap.tcl $(HOOK_DIR)/floorplan.tcl \
+	  $(SLICE)/abstract/dpe_slice.lef $(SLICE)/abstract/dpe_slice_ss.lib
+$(STAMPS)/place-top.hash: FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(TOP)/2_floorplan.odb $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl \
+	  $(HOOK_DIR)/place.tcl "$(THREADS)"
+
+# Withdrawn cell list, from the installed kit
+cells: $(WITHDRAWN)
+$(WITHDRAWN): $(STAMPS)/cells.hash
+	$(PYTHON) $(FLOW)/cell_list.py --platform $(PLATFORM_DIR) --netlists $(KIT_NETLISTS) -o $@
+
+# Synthesis
+synth-slice: $(SLICE)/synth/dpe_slice.v
+$(SLICE)/synth/dpe_slice.v: $(STAMPS)/synth-slice.hash $(WITHDRAWN)
+	$(call run_synth,dpe_slice,$(SLICE_RTL),$(SLICE_SDC),$(SLICE)/synth,,)
+	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level slice-synth $@ | tee $(SLICE)/synth/cells.txt
+
+synth-top: $(TOP)/synth/dpe_top.v
+$(TOP)/synth/dpe_top.v: $(STAMPS)/synth-top.hash $(WITHDRAWN) $(SLICE)/abstract/dpe_slice_ss.lib
+	$(call run_synth,dpe_top,$(TOP_RTL),$(TOP_SDC),$(TOP)/synth,dpe_slice,$(SLICE)/abstract/dpe_slice_ss.lib)
+	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level top-synth $@ | tee $(TOP)/synth/cells.txt
+
+# Slice floorplan and placement, then its abstract for the top
+floorplan-slice: $(SLICE)/2_floorplan.odb
+$(SLICE)/2_floorplan.odb: $(STAMPS)/floorplan-slice.hash $(SLICE)/synth/dpe_slice.v
+	mkdir -p $(SLICE)
+	$(call run_layout,$(SLICE_ENV) NETLIST=$(SLICE)/synth/dpe_slice.v,$(FLOW)/floorplan_slice.tcl,$(SLICE)/2_floorplan.log)
+
+place-slice: $(SLICE)/3_place.odb
+$(SLICE)/3_place.odb $(SLICE)/abstract/dpe_slice.lef $(SLICE)/abstract/dpe_slice_ss.lib &: \
+  $(STAMPS)/place-slice.hash $(SLICE)/2_floorplan.odb
+	$(call run_layout,$(SLICE_ENV) INPUT_DB=$(SLICE)/2_floorplan.odb,$(FLOW)/place.tcl,$(SLICE)/3_place.log)
+	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level slice-place $(SLICE)/3_place.def | tee $(SLICE)/cells.txt
+	$(call run_layout,$(SLICE_ENV) INPUT_DB=$(SLICE)/3_place.odb,$(FLOW)/abstract.tcl,$(SLICE)/abstract.log)
+
+# Top floorplan and placement
+floorplan-top: $(TOP)/2_floorplan.odb
+$(TOP)/2_floorplan.odb: $(STAMPS)/floorplan-top.hash $(TOP)/synth/dpe_top.v
+	mkdir -p $(TOP)
+	$(call run_layout,$(TOP_ENV) NETLIST=$(TOP)/synth/dpe_top.v,$(FLOW)/floorplan_top.tcl,$(TOP)/2_floorplan.log)
+
+place-top: $(TOP)/3_place.odb
+$(TOP)/3_place.odb: $(STAMPS)/place-top.hash $(TOP)/2_floorplan.odb
+	$(call run_layout,$(TOP_ENV) INPUT_DB=$(TOP)/2_floorplan.odb,$(FLOW)/place.tcl,$(TOP)/3_place.log)
+	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level top-place $(TOP)/3_place.def | tee $(TOP)/cells.txt
+
+place: place-slice place-top
+
+# Own checks
+check: check-cells check-floorplan
+check-cells: $(SLICE)/3_place.odb $(TOP)/3_place.odb
+	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level slice $(SLICE)/3_place.def
+	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level top $(TOP)/3_place.def
+check-floorplan: $(SLICE)/3_place.odb $(TOP)/3_place.odb
+	$(PYTHON) $(FLOW)/check_floorplan.py --level dpe_slice --build $(SLICE) --flow $(FLOW)
+	$(PYTHON) $(FLOW)/check_floorplan.py --level dpe_top --build $(TOP) --flow $(FLOW)
+
+# Each own check must fail on its bad case
+check-cases: $(WITHDRAWN)
+	! $(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level case tests/cases/cells_withdrawn.v
+	! $(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level case tests/cases/cells_slvt.v
+
+# Testbench and early sign-off
+bench:
+	signoff run signoff/dpe_slice.toml --only design,bench
+	signoff run signoff/dpe_top.toml --only design,bench
+
+signoff-early: $(SLICE)/3_place.odb $(TOP)/3_place.odb
+	signoff run signoff/dpe_slice.toml --early $(SLICE)/3_place.def
+	signoff run signoff/dpe_top.toml --early $(TOP)/3_place.def
+
+ci: check-cases
+	signoff run signoff/dpe_top.toml --only lock,design,bench
+	$(MAKE) place-slice check-floorplan-slice signoff-early-slice
+
+check-floorplan-slice: $(SLICE)/3_place.odb
+	$(PYTHON) $(FLOW)/check_floorplan.py --level dpe_slice --build $(SLICE) --flow $(FLOW)
+signoff-early-slice: $(SLICE)/3_place.odb
+	signoff run signoff/dpe_slice.toml --early $(SLICE)/3_place.def
+
+clean:
+	rm -rf $(SLICE) $(TOP) $(CELLS) $(STAMPS)

@@ -1,0 +1,24 @@
+# Slice abstract for the top
+
+source $::env(FLOW_DIR)/platform.tcl
+read_db $::env(INPUT_DB)
+source $platform/setRC.tcl
+file mkdir $::env(OUT)/abstract
+
+# Time the views without the driving cells, which would count into every arc
+set source [open $::env(SDC)]
+set constraints [open $::env(OUT)/abstract/no_drivers.sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![regexp {^\s*set_driving_cell} $line]} {
+    puts $constraints $line
+  }
+}
+close $source
+close $constraints
+read_sdc $::env(OUT)/abstract/no_drivers.sdc
+
+# Write the outline, pins and blockages, and the slow corner's timing
+estimate_parasitics -placement
+write_abstract_lef -bloat_occupied_layers $::env(OUT)/abstract/dpe_slice.lef
+write_timing_model -library_name dpe_slice_ss $::env(OUT)/abstract/dpe_slice_ss.lib
+puts "abstract: wrote $::env(OUT)/abstract"

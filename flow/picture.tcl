@@ -1,0 +1,20 @@
+# Layout picture
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_256x34} {
+  read_lef $platform/lef/$macro.lef
+}
+foreach lef [split [string trim $::env(BLOCK_LEFS)]] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Draw cells and power, without signal wires
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/Signal" visible false
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)
+exit

@@ -1,0 +1,216 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set clock_chains 4
+set ring_chain 4
+
+# Find the port or clock net that drives a clock pin, through gates and buffers
+proc clock_root {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [expr {[regexp {^ICG} [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set iterm [$driver findITerm $input]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$iterm getNet]
+  }
+  return ""
+}
+
+proc net_of_port {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Cut a port or pin net off its old driver, such as a tie cell
+proc free_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      $iterm disconnect
+      if {[regexp {^TIE} [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+}
+
+proc output_net {inst pin name} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc place_beside {inst anchor} {
+  lassign [$anchor getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Sort the scan flops by the clock that reaches them
+set flops [dict create clk {} ring_clk {}]
+set sync_second {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {![dict exists $flops $root]} {
+    error "scan_stitch: [$inst getName] is clocked from '$root'"
+  }
+  set name [$inst getName]
+  if {[regsub {(^|\.)second((\\?\[[0-9]+\\?\])?(\$_DFF_P_)?)$} $name {\1first\2} first]} {
+    dict set sync_second $first $inst
+    continue
+  }
+  dict lappend flops $root $inst
+}
+puts "scan_stitch: [llength [dict get $flops clk]] clk flops, [llength [dict get $flops ring_clk]] ring_clk flops,\
+  [dict size $sync_second] synchronizer second stages"
+
+# Order a strip down its west half and back up its east half
+proc strip_order {insts} {
+  set points {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend points [list $x $y $inst]
+  }
+  set points [lsort -integer -index 0 $points]
+  set half [expr {[llength $points] / 2}]
+  set west [lsort -integer -decreasing -index 1 [lrange $points 0 [expr {$half - 1}]]]
+  set east [lsort -integer -index 1 [lrange $points $half end]]
+  set order {}
+  foreach point [concat $west $east] {
+    lappend order [lindex $point 2]
+  }
+  return $order
+}
+
+# Follow each synchronizer's first stage with its own second stage
+proc with_seconds {order seconds} {
+  set result {}
+  foreach inst $order {
+    lappend result $inst
+    if {[dict exists $seconds [$inst getName]]} {
+      lappend result [dict get $seconds [$inst getName]]
+    }
+  }
+  return $result
+}
+
+# Cut the clk flops into strips west to east, one a chain
+set points {}
+foreach inst [dict get $flops clk] {
+  lappend points [list [lindex [$inst getLocation] 0] $inst]
+}
+set points [lsort -integer -index 0 $points]
+set count [llength $points]
+set chains {}
+for {set chain 0} {$chain < $clock_chains} {incr chain} {
+  set first [expr {$chain * $count / $clock_chains}]
+  set last [expr {($chain + 1) * $count / $clock_chains - 1}]
+  set strip {}
+  foreach point [lrange $points $first $last] {
+    lappend strip [lindex $point 1]
+  }
+  lappend chains [list clk [with_seconds [strip_order $strip] $sync_second]]
+}
+lappend chains [list ring_clk [with_seconds [strip_order [dict get $flops ring_clk]] $sync_second]]
+
+# Read each slice's chain lengths at the top
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dpe_slice"} {
+    lappend slices [list [$inst getName] $inst]
+  }
+}
+set slices [lsort -index 0 $slices]
+set slice_lengths [lrepeat 5 0]
+if {[llength $slices] > 0 && [file exists $::env(BLOCK_CHAINS)]} {
+  set handle [open $::env(BLOCK_CHAINS)]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^chain ([0-9]+) \S+ length ([0-9]+)} $line -> chain length]} {
+      lset slice_lengths $chain $length
+    }
+  }
+  close $handle
+}
+
+# Stitch each chain from its scan_in through own flops, then the slices in order, to its scan_out
+set report [open $::env(OUT)/scan_chains.txt w]
+set scan_enable [$block findNet scan_en]
+set clock_nets [dict create clk [$block findNet clk] ring_clk [$block findNet ring_clk]]
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  lassign [lindex $chains $chain] clock order
+  set signal [net_of_port "scan_in\[$chain\]"]
+  set anchor [lindex $order 0]
+  foreach inst $order {
+    [$inst findITerm SI] connect $signal
+    set signal [output_net $inst QN "scan_${chain}_[$inst getId]"]
+  }
+  set length [llength $order]
+  set lockups 0
+
+  # Pass through the slices, with a lockup latch ahead of each one
+  foreach slice $slices {
+    set slice_inst [lindex $slice 1]
+    set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_[lindex $slice 0]"]
+    [$latch findITerm CLK] connect [dict get $clock_nets $clock]
+    [$latch findITerm D] connect $signal
+    set signal [odb::dbNet_create $block "scan_${chain}_[lindex $slice 0]_in"]
+    [$latch findITerm Q] connect $signal
+    place_beside $latch $slice_inst
+    incr lockups
+    set pin [$slice_inst findITerm "scan_in\[$chain\]"]
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+    $pin connect $signal
+    set out_pin [$slice_inst findITerm "scan_out\[$chain\]"]
+    if {[$out_pin getNet] ne "NULL"} {
+      $out_pin disconnect
+    }
+    set signal [odb::dbNet_create $block "scan_${chain}_[lindex $slice 0]_out"]
+    $out_pin connect $signal
+    incr length [lindex $slice_lengths $chain]
+    set anchor $slice_inst
+  }
+
+  # Hold scan_out low outside shift
+  set port_net [net_of_port "scan_out\[$chain\]"]
+  free_net $port_net
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $signal
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $port_net
+  place_beside $gate $anchor
+
+  set inversion [expr {$length % 2 ? "inverted" : "true"}]
+  puts $report "chain $chain $clock length $length $inversion lockups $lockups first [[lindex $order 0] getName] last [[lindex $order end] getName]"
+  puts "scan_stitch: chain $chain on $clock, $length flops, $inversion, $lockups lockup latches"
+}
+close $report
