@@ -1,0 +1,3 @@
+# Floorplan settings of the router
+
+set_effort normal

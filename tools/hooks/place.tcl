@@ -1,0 +1,3 @@
+# Placement settings of the router
+
+set_effort normal
