@@ -55,7 +55,8 @@ module dpe_dispatch
 
   state_t state;
   logic [1:0] slice;
-  logic [7:0] remaining;
+  logic [10:0] remaining;
+  logic last_word;
   logic [SLICES-1:0][1:0] credit;
   logic [SLICES-1:0] can_send;
   logic [SLICES-1:0] spend;
@@ -77,14 +78,16 @@ module dpe_dispatch
   // choose this cycle's word
   logic frame_ready;
   logic [1:0] head_slice;
-  logic [7:0] head_words;
   logic send;
   logic send_fill;
   logic send_end;
 
   assign frame_ready = head_valid & head_start & head_done;
   assign head_slice = head_flow[9:8];
-  assign head_words = head_bytes[10:3] + {7'd0, |head_bytes[2:0]};
+
+  // Keep the bytes from the next word on, plus 8, so that the start word
+  // loads the count with no adder behind the FIFO's read mux.
+  assign last_word = (remaining[10:4] == 7'd0) | (remaining == 11'd16);
 
   always_comb begin
     pop = 1'b0;
@@ -106,7 +109,7 @@ module dpe_dispatch
         if (head_valid & can_send[slice]) begin
           pop = 1'b1;
           send = 1'b1;
-          send_end = (remaining == 8'd1);
+          send_end = last_word;
           spend[slice] = 1'b1;
         end
       end
@@ -114,7 +117,7 @@ module dpe_dispatch
         if (can_send[slice]) begin
           send = 1'b1;
           send_fill = 1'b1;
-          send_end = (remaining == 8'd1);
+          send_end = last_word;
           spend[slice] = 1'b1;
         end
       end
@@ -140,12 +143,12 @@ module dpe_dispatch
           end else if (send) begin
             state <= SEND;
             slice <= head_slice;
-            remaining <= head_words - 8'd1;
+            remaining <= head_bytes;
           end
         end
         SEND: begin
           if (send) begin
-            remaining <= remaining - 8'd1;
+            remaining <= remaining - 11'd8;
             if (send_end) begin
               state <= IDLE;
             end else if (head_last) begin
@@ -155,7 +158,7 @@ module dpe_dispatch
         end
         FILL: begin
           if (send) begin
-            remaining <= remaining - 8'd1;
+            remaining <= remaining - 11'd8;
             if (send_end) begin
               state <= IDLE;
             end

@@ -8,13 +8,19 @@ module dpe_event_counter (
 );
 
   logic [31:0] count;
+  logic counted;
 
-  // count and wrap
+  // Register the event beside the counter, because events arrive over long
+  // wires and the carry chain needs the whole cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
+      counted <= 1'b0;
       count <= '0;
-    end else if (event_valid) begin
-      count <= count + 32'd1;
+    end else begin
+      counted <= event_valid;
+      if (counted) begin
+        count <= count + 32'd1;
+      end
     end
   end
 
