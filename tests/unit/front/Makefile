@@ -2,7 +2,7 @@
 
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/front/unit
-TESTS := back_to_back lengths ring_phase cells wrap
+TESTS := back_to_back lengths ring_phase cells wrap reset
 SOURCES := $(addprefix $(ROOT)/, \
   rtl/common/dpe_pkg.sv \
   rtl/common/sram_256x64.sv \
@@ -27,7 +27,7 @@ test: $(BUILD)/Vfront_tb
 	test $$failed -eq 0
 
 $(BUILD)/Vfront_tb: $(SOURCES)
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module front_tb -Mdir $(BUILD) -o Vfront_tb $(SOURCES)
+	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module front_tb -Mdir $(BUILD) -o Vfront_tb $(SOURCES)
 
 lint:
 	verilator --lint-only -Wall --top-module dpe_front lint.vlt $(filter $(ROOT)/rtl/%,$(SOURCES)) $(ROOT)/tb/models/sram_model.sv $(ROOT)/tb/models/fakeram_256x64.sv

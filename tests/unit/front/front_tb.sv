@@ -401,16 +401,16 @@ module front_tb;
 
   // register access
   task automatic csr(input bit write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] read_data, output logic [1:0] status);
-    @(posedge clk);
-    csr_valid <= 1'b1;
-    csr_write <= write;
-    csr_addr <= address;
-    csr_wdata <= data;
-    @(posedge clk);
-    csr_valid <= 1'b0;
-    while (!csr_done) begin
+    @(negedge clk);
+    csr_valid = 1'b1;
+    csr_write = write;
+    csr_addr = address;
+    csr_wdata = data;
+    @(negedge clk);
+    csr_valid = 1'b0;
+    do begin
       @(posedge clk);
-    end
+    end while (!csr_done);
     read_data = csr_rdata;
     status = csr_status;
   endtask
@@ -495,10 +495,10 @@ module front_tb;
   // compare the counters with the model
   task automatic check_counters();
     logic [31:0] value;
-    @(posedge clk);
-    snapshot <= 1'b1;
-    @(posedge clk);
-    snapshot <= 1'b0;
+    @(negedge clk);
+    snapshot = 1'b1;
+    @(negedge clk);
+    snapshot = 1'b0;
     while (pending_releases.size() > 0) begin
       free_count += pending_releases[0].cells;
       group_count[pending_releases[0].group] -= pending_releases[0].cells;
@@ -513,11 +513,11 @@ module front_tb;
   endtask
 
   task automatic start_dut();
-    reset <= 1'b1;
-    csr_valid <= 1'b0;
-    snapshot <= 1'b0;
-    repeat (4) @(posedge clk);
-    reset <= 1'b0;
+    reset = 1'b1;
+    csr_valid = 1'b0;
+    snapshot = 1'b0;
+    repeat (4) @(negedge clk);
+    reset = 1'b0;
     model_reset();
     @(posedge clk);
     while (!init_done) begin
@@ -555,10 +555,12 @@ module front_tb;
     idle(8000);
     stall_one_in = 32;
     release_delay = 20;
+    watch_ready = 1;
     for (int i = 0; i < 3000; i++) begin
       queue_frame($urandom_range(4, 1), lengths[$urandom_range(3)], $urandom_range(3) == 0 ? $urandom_range(6) : 0);
     end
     drain();
+    watch_ready = 0;
     stall_one_in = 0;
     for (int f = 1; f <= 4; f++) begin
       check_flow(f);
@@ -652,6 +654,68 @@ module front_tb;
     check_flow(30);
   endtask
 
+  task automatic run_reset();
+    logic [31:0] value;
+    logic [1:0] status;
+    set_unit(8);
+    set_flow(7, 65535, 64);
+    idle(300);
+    for (int i = 0; i < 100; i++) begin
+      queue_frame(7, 68, 0);
+    end
+    while (started < 30) begin
+      @(posedge clk);
+    end
+
+    // reset in mid-traffic, and forget what was in flight
+    @(negedge clk);
+    reset = 1'b1;
+    repeat (4) begin
+      @(negedge clk);
+      check(!disp_ready && !verdict_valid && !enq_valid, "port active in reset");
+    end
+    stream.delete();
+    descriptors.delete();
+    admitted.delete();
+    releases.delete();
+    held.delete();
+    model_reset();
+    conforming = 0;
+    verdicts = 0;
+
+    // access in the first cycle after the reset
+    reset = 1'b0;
+    csr_valid = 1'b1;
+    csr_write = 1'b0;
+    csr_addr = RATE;
+    @(negedge clk);
+    csr_valid = 1'b0;
+    do begin
+      @(posedge clk);
+    end while (!csr_done);
+    check(csr_status == CSR_BUSY, $sformatf("access after reset answered %0d", csr_status));
+    while (!init_done) begin
+      check(!disp_ready, "disp_ready high during the sweep");
+      @(posedge clk);
+    end
+    repeat (2) @(posedge clk);
+    csr(1'b0, RATE, 32'd0, value, status);
+    check(status == CSR_OK && value == 32'd0, "rate not cleared by the reset");
+
+    // the flow was swept, so it drops until written again
+    queue_frame(7, 68, 0);
+    drain();
+    set_unit(8);
+    set_flow(7, 65535, 64);
+    idle(300);
+    for (int i = 0; i < 50; i++) begin
+      queue_frame(7, 68, 0);
+    end
+    drain();
+    check(conforming == 50, $sformatf("%0d of 50 frames conform after the reset", conforming));
+    check_flow(7);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
       test = "back_to_back";
@@ -669,6 +733,7 @@ module front_tb;
       "ring_phase": run_ring_phase();
       "cells": run_cells();
       "wrap": run_wrap();
+      "reset": run_reset();
       default: check(0, $sformatf("no test named %s", test));
     endcase
     check_counters();
