@@ -4,6 +4,7 @@ module dpe_classifier
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   output logic        init_done,
 
   // lookup request
@@ -134,11 +135,18 @@ module dpe_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup_valid) begin
-      first_key <= lookup_key;
-      first_tag <= lookup_tag;
-    end
+  logic first_clk;
+
+  dpe_clock_gate u_first_gate (
+    .clk(clk),
+    .enable(lookup_valid),
+    .scan_en(scan_en),
+    .gated_clk(first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_key <= lookup_key;
+    first_tag <= lookup_tag;
   end
 
   always_comb begin
@@ -168,14 +176,21 @@ module dpe_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (first_valid) begin
-      second_rest <= first_key[60:8];
-      second_tag <= first_tag;
-      second_overflow_hit <= overflow_hit;
-      second_overflow_flow <= overflow_match_flow;
-      second_rdata <= way_rdata;
-    end
+  logic second_clk;
+
+  dpe_clock_gate u_second_gate (
+    .clk(clk),
+    .enable(first_valid),
+    .scan_en(scan_en),
+    .gated_clk(second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_rest <= first_key[60:8];
+    second_tag <= first_tag;
+    second_overflow_hit <= overflow_hit;
+    second_overflow_flow <= overflow_match_flow;
+    second_rdata <= way_rdata;
   end
 
   // compare the ways, first hit wins
@@ -222,6 +237,7 @@ module dpe_classifier
   dpe_event_counter u_hits (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .event_valid(result_valid & result_hit),
     .snapshot(snapshot),
     .value(hits_count)
@@ -230,6 +246,7 @@ module dpe_classifier
   dpe_event_counter u_misses (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .event_valid(result_valid & !result_hit),
     .snapshot(snapshot),
     .value(misses_count)
@@ -238,6 +255,7 @@ module dpe_classifier
   dpe_event_counter u_overflow (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .event_valid(result_overflow),
     .snapshot(snapshot),
     .value(overflow_count)
@@ -311,16 +329,39 @@ module dpe_classifier
   end
 
   // overflow entries written from the register port
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      overflow_valid <= '0;
-      overflow_key <= '0;
-      overflow_flow <= '0;
-    end else if (take_write && (csr_addr == 8'h03) && !command_bad && (new_table == OVERFLOW_TABLE) && csr_wdata[16]) begin
-      overflow_valid[new_index[2:0]] <= entry_valid;
-      overflow_key[new_index[2:0]] <= key_data;
-      overflow_flow[new_index[2:0]] <= entry_flow;
+  logic overflow_write;
+
+  assign overflow_write = take_write && (csr_addr == 8'h03) && !command_bad && (new_table == OVERFLOW_TABLE) && csr_wdata[16];
+
+  for (genvar i = 0; i < OVERFLOW_ENTRIES; i++) begin : g_overflow
+    logic entry_clk;
+
+    dpe_clock_gate u_gate (
+      .clk(clk),
+      .enable(reset | (overflow_write && (new_index[2:0] == 3'(i)))),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    logic valid_q;
+    logic [60:0] key_q;
+    logic [9:0] flow_q;
+
+    always_ff @(posedge entry_clk) begin
+      if (reset) begin
+        valid_q <= 1'b0;
+        key_q <= '0;
+        flow_q <= '0;
+      end else begin
+        valid_q <= entry_valid;
+        key_q <= key_data;
+        flow_q <= entry_flow;
+      end
     end
+
+    assign overflow_valid[i] = valid_q;
+    assign overflow_key[i] = key_q;
+    assign overflow_flow[i] = flow_q;
   end
 
   // answer the register port

@@ -4,6 +4,7 @@ module dpe_dispatch
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   // head word of the frame FIFO
   input  logic        head_valid,
@@ -185,14 +186,21 @@ module dpe_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      bus_data <= send_fill ? 64'd0 : head_data;
-      bus_start <= (state == IDLE);
-      bus_end <= send_end;
-      bus_bytes <= head_bytes;
-      bus_flow <= head_flow[7:0];
-    end
+  logic bus_clk;
+
+  dpe_clock_gate u_bus_gate (
+    .clk(clk),
+    .enable(send),
+    .scan_en(scan_en),
+    .gated_clk(bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    bus_data <= send_fill ? 64'd0 : head_data;
+    bus_start <= (state == IDLE);
+    bus_end <= send_end;
+    bus_bytes <= head_bytes;
+    bus_flow <= head_flow[7:0];
   end
 
   // counters per port
@@ -205,6 +213,7 @@ module dpe_dispatch
     dpe_event_counter u_dispatched (
       .clk(clk),
       .reset(reset),
+      .scan_en(scan_en),
       .event_valid(bus_valid[s] & bus_start),
       .snapshot(snapshot),
       .value(dispatched_count[s])
@@ -213,6 +222,7 @@ module dpe_dispatch
     dpe_event_counter u_conforming (
       .clk(clk),
       .reset(reset),
+      .scan_en(scan_en),
       .event_valid(verdict_valid[s] & verdict_conform[s]),
       .snapshot(snapshot),
       .value(conforming_count[s])
@@ -221,6 +231,7 @@ module dpe_dispatch
     dpe_event_counter u_dropped (
       .clk(clk),
       .reset(reset),
+      .scan_en(scan_en),
       .event_valid(verdict_valid[s] & !verdict_conform[s]),
       .snapshot(snapshot),
       .value(dropped_count[s])
@@ -230,6 +241,7 @@ module dpe_dispatch
   dpe_event_counter u_cut (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .event_valid(cut),
     .snapshot(snapshot),
     .value(cut_count)

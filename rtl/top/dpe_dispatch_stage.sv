@@ -2,6 +2,7 @@
 module dpe_dispatch_stage (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   // bus from dispatch
   input  logic        bus_valid,
@@ -67,25 +68,56 @@ module dpe_dispatch_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < WORDS; i++) begin
-      if (bus_valid && (write == 2'(i))) begin
-        word_data[i] <= bus_data;
-        word_start[i] <= bus_start;
-        word_end[i] <= bus_end;
-        word_bytes[i] <= bus_bytes;
-        word_flow[i] <= bus_flow;
-      end
+  for (genvar i = 0; i < WORDS; i++) begin : g_word
+    logic word_clk;
+
+    dpe_clock_gate u_gate (
+      .clk(clk),
+      .enable(bus_valid && (write == 2'(i))),
+      .scan_en(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    logic [63:0] data_q;
+    logic start_q;
+    logic end_q;
+    logic [10:0] bytes_q;
+    logic [7:0] flow_q;
+
+    always_ff @(posedge word_clk) begin
+      data_q <= bus_data;
+      start_q <= bus_start;
+      end_q <= bus_end;
+      bytes_q <= bus_bytes;
+      flow_q <= bus_flow;
     end
+
+    assign word_data[i] = data_q;
+    assign word_start[i] = start_q;
+    assign word_end[i] = end_q;
+    assign word_bytes[i] = bytes_q;
+    assign word_flow[i] = flow_q;
   end
 
   // drive the slice pins
   assign disp_valid = (count != 2'd0);
-  assign disp_data = word_data[read];
-  assign disp_start = word_start[read];
-  assign disp_end = word_end[read];
-  assign disp_bytes = word_bytes[read];
-  assign disp_flow = word_flow[read];
+
+  always_comb begin
+    disp_data = '0;
+    disp_start = 1'b0;
+    disp_end = 1'b0;
+    disp_bytes = '0;
+    disp_flow = '0;
+    for (int i = 0; i < WORDS; i++) begin
+      if (read == 2'(i)) begin
+        disp_data = word_data[i];
+        disp_start = word_start[i];
+        disp_end = word_end[i];
+        disp_bytes = word_bytes[i];
+        disp_flow = word_flow[i];
+      end
+    end
+  end
 
   // return credits and verdicts
   always_ff @(posedge clk) begin

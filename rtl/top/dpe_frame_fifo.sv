@@ -2,6 +2,7 @@
 module dpe_frame_fifo (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   // writes from the parser
   output logic [3:0]  tail,
@@ -54,7 +55,8 @@ module dpe_frame_fifo (
   logic [DEPTH-1:0]       entry_abort;
   logic [DEPTH-1:0][9:0]  entry_flow;
 
-  logic [3:0] head;
+  logic [DEPTH-1:0] head;
+  logic [DEPTH-1:0] abort_entry;
   logic [3:0] count;
   logic abort_taken;
 
@@ -63,9 +65,11 @@ module dpe_frame_fifo (
     return (entry == 4'(DEPTH - 1)) ? 4'd0 : entry + 4'd1;
   endfunction
 
+  // Keep the head one-hot, because it selects the read mux of every field
+  // and dispatch decides on the result within the same cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
-      head <= '0;
+      head <= DEPTH'(1);
       tail <= '0;
       count <= '0;
     end else begin
@@ -73,7 +77,7 @@ module dpe_frame_fifo (
         tail <= next_entry(tail);
       end
       if (pop) begin
-        head <= next_entry(head);
+        head <= {head[DEPTH-2:0], head[DEPTH-1]};
       end
       count <= count + 4'(write) - 4'(pop);
     end
@@ -83,7 +87,13 @@ module dpe_frame_fifo (
 
   // An abort counts only while its start word is still unread, because the
   // frame has begun to leave once dispatch reads it.
-  assign abort_taken = abort_valid & entry_valid[abort_tag] & entry_start[abort_tag] & !(pop & (head == abort_tag));
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      abort_entry[i] = (abort_tag == 4'(i));
+    end
+  end
+
+  assign abort_taken = abort_valid & (|(abort_entry & entry_valid & entry_start & ~(head & {DEPTH{pop}})));
   assign cut = abort_valid & !abort_taken;
 
   // update the entries
@@ -94,27 +104,52 @@ module dpe_frame_fifo (
       for (int i = 0; i < DEPTH; i++) begin
         if (write && (tail == 4'(i))) begin
           entry_valid[i] <= 1'b1;
-        end else if (pop && (head == 4'(i))) begin
+        end else if (pop && head[i]) begin
           entry_valid[i] <= 1'b0;
         end
       end
     end
   end
 
+  // gate the clock of each entry's word
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    dpe_clock_gate u_gate (
+      .clk(clk),
+      .enable(write && (tail == 4'(i))),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    logic [63:0] data_q;
+    logic start_q;
+    logic last_q;
+    logic [10:0] bytes_q;
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= write_data;
+      start_q <= write_start;
+      last_q <= write_last;
+      bytes_q <= write_bytes;
+    end
+
+    assign entry_data[i] = data_q;
+    assign entry_start[i] = start_q;
+    assign entry_last[i] = last_q;
+    assign entry_bytes[i] = bytes_q;
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (write && (tail == 4'(i))) begin
-        entry_data[i] <= write_data;
-        entry_start[i] <= write_start;
-        entry_last[i] <= write_last;
-        entry_bytes[i] <= write_bytes;
         entry_done[i] <= write_done;
         entry_abort[i] <= write_abort;
       end else begin
         if (result_valid && (result_tag == 4'(i))) begin
           entry_done[i] <= 1'b1;
         end
-        if (abort_taken && (abort_tag == 4'(i))) begin
+        if (abort_taken && abort_entry[i]) begin
           entry_abort[i] <= 1'b1;
         end
       end
@@ -126,13 +161,27 @@ module dpe_frame_fifo (
   end
 
   // show the head
-  assign head_valid = entry_valid[head];
-  assign head_data = entry_data[head];
-  assign head_start = entry_start[head];
-  assign head_last = entry_last[head];
-  assign head_bytes = entry_bytes[head];
-  assign head_done = entry_done[head];
-  assign head_drop = entry_miss[head] | entry_abort[head];
-  assign head_flow = entry_flow[head];
+  always_comb begin
+    head_valid = 1'b0;
+    head_data = '0;
+    head_start = 1'b0;
+    head_last = 1'b0;
+    head_bytes = '0;
+    head_done = 1'b0;
+    head_drop = 1'b0;
+    head_flow = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (head[i]) begin
+        head_valid = head_valid | entry_valid[i];
+        head_data = head_data | entry_data[i];
+        head_start = head_start | entry_start[i];
+        head_last = head_last | entry_last[i];
+        head_bytes = head_bytes | entry_bytes[i];
+        head_done = head_done | entry_done[i];
+        head_drop = head_drop | entry_miss[i] | entry_abort[i];
+        head_flow = head_flow | entry_flow[i];
+      end
+    end
+  end
 
 endmodule

@@ -2,6 +2,7 @@
 module dpe_frame_path (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   output logic             init_done,
 
   // MAC cluster pins
@@ -113,6 +114,7 @@ module dpe_frame_path (
   dpe_parser u_parser (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .word_valid(word_valid),
     .word_data(word_data),
     .word_start(word_start),
@@ -144,6 +146,7 @@ module dpe_frame_path (
   dpe_classifier u_classifier (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .init_done(init_done),
     .lookup_valid(lookup_valid),
     .lookup_key(lookup_key),
@@ -165,6 +168,7 @@ module dpe_frame_path (
   dpe_frame_fifo u_frame_fifo (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .tail(fifo_tail),
     .write(fifo_write),
     .write_data(fifo_data),
@@ -195,6 +199,7 @@ module dpe_frame_path (
   dpe_dispatch u_dispatch (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .head_valid(head_valid),
     .head_data(head_data),
     .head_start(head_start),
@@ -229,6 +234,7 @@ module dpe_frame_path (
     dpe_dispatch_stage u_stage (
       .clk(clk),
       .reset(reset),
+      .scan_en(scan_en),
       .bus_valid(bus_valid[s]),
       .bus_data(bus_data),
       .bus_start(bus_start),

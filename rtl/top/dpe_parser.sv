@@ -4,6 +4,7 @@ module dpe_parser
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   // words from ingress
   input  logic        word_valid,
@@ -167,11 +168,18 @@ module dpe_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      hold_data <= word_data;
-      hold_bytes <= word_bytes;
-    end
+  logic hold_clk;
+
+  dpe_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(word_valid),
+    .scan_en(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= word_data;
+    hold_bytes <= word_bytes;
   end
 
   // remember where the start word went
@@ -206,14 +214,21 @@ module dpe_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (body_word & open_write & (count == 8'd1)) begin
-      lookup_key[60] <= vlan_tagged;
-      lookup_key[59:48] <= vlan_tagged ? {word_data[51:48], word_data[63:56]} : 12'd0;
-      lookup_key[47:0] <= {hold_data[7:0], hold_data[15:8], hold_data[23:16],
-                           hold_data[31:24], hold_data[39:32], hold_data[47:40]};
-      lookup_tag <= fifo_tail;
-    end
+  logic key_clk;
+
+  dpe_clock_gate u_key_gate (
+    .clk(clk),
+    .enable(body_word & open_write & (count == 8'd1)),
+    .scan_en(scan_en),
+    .gated_clk(key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    lookup_key[60] <= vlan_tagged;
+    lookup_key[59:48] <= vlan_tagged ? {word_data[51:48], word_data[63:56]} : 12'd0;
+    lookup_key[47:0] <= {hold_data[7:0], hold_data[15:8], hold_data[23:16],
+                         hold_data[31:24], hold_data[39:32], hold_data[47:40]};
+    lookup_tag <= fifo_tail;
   end
 
   // Count a one-word frame when its start entry is written, because the
@@ -230,6 +245,7 @@ module dpe_parser
   dpe_event_counter u_words (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .event_valid(word_valid),
     .snapshot(snapshot),
     .value(words_count)
@@ -238,6 +254,7 @@ module dpe_parser
   dpe_event_counter u_frames (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .event_valid(new_frame),
     .snapshot(snapshot),
     .value(frames_count)
@@ -246,6 +263,7 @@ module dpe_parser
   dpe_event_counter u_length (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .event_valid(length_drop),
     .snapshot(snapshot),
     .value(length_count)
@@ -254,6 +272,7 @@ module dpe_parser
   dpe_event_counter u_malformed (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .event_valid(malformed),
     .snapshot(snapshot),
     .value(malformed_count)
@@ -262,6 +281,7 @@ module dpe_parser
   dpe_event_counter u_stray (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .event_valid(stray),
     .snapshot(snapshot),
     .value(stray_count)

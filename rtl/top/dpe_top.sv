@@ -159,6 +159,7 @@ module dpe_top
   dpe_frame_path u_frame_path (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .init_done(init_done),
     .ingress_valid(ingress_valid),
     .ingress_ready(ingress_ready),

@@ -6,6 +6,7 @@ JOBS ?= 2
 
 RTL := $(ROOT)/rtl/common/dpe_pkg.sv \
        $(ROOT)/rtl/common/sram_256x64.sv \
+       $(ROOT)/rtl/common/dpe_clock_gate.sv \
        $(ROOT)/rtl/top/dpe_event_counter.sv \
        $(ROOT)/rtl/top/dpe_ingress.sv \
        $(ROOT)/rtl/top/dpe_parser.sv \
@@ -16,6 +17,7 @@ RTL := $(ROOT)/rtl/common/dpe_pkg.sv \
        $(ROOT)/rtl/top/dpe_frame_path.sv
 
 MODELS := $(ROOT)/tb/models/sram_model.sv \
+          $(ROOT)/tb/models/ICGx2_ASAP7_75t_R.sv \
           $(ROOT)/tb/models/fakeram_256x64.sv
 
 FRAME_PATH := $(BUILD)/frame_path/Vtb_frame_path

@@ -91,6 +91,7 @@ module tb_frame_path;
   dpe_frame_path dut (
     .clk(clk),
     .reset(reset),
+    .scan_en(1'b0),
     .init_done(init_done),
     .ingress_valid(ingress_valid),
     .ingress_ready(ingress_ready),
