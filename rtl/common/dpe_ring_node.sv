@@ -50,6 +50,10 @@ module dpe_ring_node
   logic active_sync;
   logic acknowledge_sync;
   logic [31:0] passed;
+  logic out_after_header;
+  logic drop_data;
+  logic sending;
+  logic pass;
 
   // Synchronize the clk side's flags without a reset, so that they are
   // correct in the first cycle after a ring reset ends.
@@ -122,7 +126,7 @@ module dpe_ring_node
           end
         end
         SEND_HEADER: begin
-          if (!out_valid) begin
+          if (!out_after_header) begin
             state <= SEND_DATA;
           end
         end
@@ -171,22 +175,25 @@ module dpe_ring_node
     end
   end
 
-  // output words
+  // Send the answer between messages, and drop whole any message that
+  // meets it.
+  assign sending = (state == SEND_HEADER && !out_after_header) || state == SEND_DATA;
+  assign pass = in_valid && !take && state != TAKE && !sending && !drop_data;
+
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
+      drop_data <= 1'b0;
+      out_after_header <= 1'b0;
       out_valid <= 1'b0;
-    end else if (state == SEND_HEADER) begin
-      // leave one empty cycle after a word passed on
-      out_valid <= !out_valid;
-    end else if (state == SEND_DATA) begin
-      out_valid <= 1'b1;
     end else begin
-      out_valid <= in_valid && !take && state != TAKE;
+      drop_data <= in_header && !pass;
+      out_after_header <= sending ? state == SEND_HEADER : pass && in_header;
+      out_valid <= sending || pass;
     end
   end
 
   always_ff @(posedge ring_clk) begin
-    if (state == SEND_HEADER) begin
+    if (state == SEND_HEADER && !out_after_header) begin
       out_data <= {write ? RING_CMD_WRITE : RING_CMD_READ, NODE + NODE_STEP, 1'b1, status, header_tail};
     end else if (state == SEND_DATA) begin
       out_data <= data;

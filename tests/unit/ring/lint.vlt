@@ -1,0 +1,3 @@
+`verilator_config
+// the shared package holds sizes for every level
+lint_off -rule UNUSEDPARAM -file "*/rtl/common/dpe_pkg.sv"

@@ -1,0 +1,557 @@
+// Register ring testbench
+
+module tb_ring;
+  import dpe_pkg::*;
+
+  localparam int NODES = 5;
+  localparam int TIMEOUT_RING_CYCLES = 200;
+  localparam logic [1:0] NO_ANSWER = 2'b11;
+  localparam logic [31:0] NO_DATA = 32'hDEAD_0000;
+
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+  logic reset;
+  logic ring_reset;
+  logic ready;
+  int sweep;
+  int sweep_cycles;
+
+  logic ring_in_valid;
+  logic [31:0] ring_in_data;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic slices_in_valid;
+  logic [31:0] slices_in_data;
+  logic [NODES-1:0] hop_valid;
+  logic [NODES-1:0][31:0] hop_data;
+
+  // unit ports of every node, unit u at page u + 1
+  logic [NODES-1:0] csr_write;
+  logic [NODES-1:0][7:0] csr_addr;
+  logic [NODES-1:0][31:0] csr_wdata;
+  logic [NODES-1:0] snapshot;
+  logic [NODES-1:0][2:0] csr_valid;
+  logic [NODES-1:0][2:0] csr_done;
+  logic [NODES-1:0][2:0][31:0] csr_rdata;
+  logic [NODES-1:0][2:0][1:0] csr_status;
+  int accesses [NODES][3];
+  int snapshots [NODES][3];
+
+  int errors;
+  int checks;
+  logic [31:0] sent_queue [$];
+  logic [31:0] heard_header [$];
+  logic [31:0] heard_data [$];
+  logic last_out_header;
+
+  // clocks, 900 MHz and 100 MHz
+  initial begin
+    clk = 1'b0;
+    forever #0.5555 clk = !clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #3.1;
+    forever #5.0 ring_clk = !ring_clk;
+  end
+
+  dpe_reset_sync u_reset_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .reset(reset)
+  );
+
+  dpe_reset_sync u_ring_reset_sync (
+    .clk(ring_clk),
+    .rst_n(ring_rst_n),
+    .test_mode(1'b0),
+    .reset(ring_reset)
+  );
+
+  // stand-in for the initialization sweep
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sweep <= 0;
+      ready <= 1'b0;
+    end else if (sweep < sweep_cycles) begin
+      sweep <= sweep + 1;
+    end else begin
+      ready <= 1'b1;
+    end
+  end
+
+  dpe_top_regs u_top (
+    .clk(clk),
+    .reset(reset),
+    .ready(ready),
+    .ring_clk(ring_clk),
+    .ring_reset(ring_reset),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .slices_in_valid(slices_in_valid),
+    .slices_in_data(slices_in_data),
+    .slices_out_valid(hop_valid[NODES-1]),
+    .slices_out_data(hop_data[NODES-1]),
+    .csr_write(csr_write[0]),
+    .csr_addr(csr_addr[0]),
+    .csr_wdata(csr_wdata[0]),
+    .snapshot(snapshot[0]),
+    .parser_csr_valid(csr_valid[0][0]),
+    .parser_csr_done(csr_done[0][0]),
+    .parser_csr_rdata(csr_rdata[0][0]),
+    .parser_csr_status(csr_status[0][0]),
+    .classifier_csr_valid(csr_valid[0][1]),
+    .classifier_csr_done(csr_done[0][1]),
+    .classifier_csr_rdata(csr_rdata[0][1]),
+    .classifier_csr_status(csr_status[0][1]),
+    .dispatch_csr_valid(csr_valid[0][2]),
+    .dispatch_csr_done(csr_done[0][2]),
+    .dispatch_csr_rdata(csr_rdata[0][2]),
+    .dispatch_csr_status(csr_status[0][2])
+  );
+
+  assign hop_valid[0] = slices_in_valid;
+  assign hop_data[0] = slices_in_data;
+
+  // four slice nodes in a chain
+  for (genvar slice = 1; slice < NODES; slice++) begin : g_slice
+    dpe_slice_regs u_regs (
+      .clk(clk),
+      .reset(reset),
+      .ready(ready),
+      .ring_clk(ring_clk),
+      .ring_reset(ring_reset),
+      .ring_in_valid(hop_valid[slice-1]),
+      .ring_in_data(hop_data[slice-1]),
+      .ring_out_valid(hop_valid[slice]),
+      .ring_out_data(hop_data[slice]),
+      .csr_write(csr_write[slice]),
+      .csr_addr(csr_addr[slice]),
+      .csr_wdata(csr_wdata[slice]),
+      .snapshot(snapshot[slice]),
+      .front_csr_valid(csr_valid[slice][0]),
+      .front_csr_done(csr_done[slice][0]),
+      .front_csr_rdata(csr_rdata[slice][0]),
+      .front_csr_status(csr_status[slice][0]),
+      .queue_csr_valid(csr_valid[slice][1]),
+      .queue_csr_done(csr_done[slice][1]),
+      .queue_csr_rdata(csr_rdata[slice][1]),
+      .queue_csr_status(csr_status[slice][1]),
+      .egress_csr_valid(csr_valid[slice][2]),
+      .egress_csr_done(csr_done[slice][2]),
+      .egress_csr_rdata(csr_rdata[slice][2]),
+      .egress_csr_status(csr_status[slice][2])
+    );
+  end
+
+  // three units on every node, the last one slow
+  for (genvar node = 0; node < NODES; node++) begin : g_node
+    for (genvar unit = 0; unit < 3; unit++) begin : g_unit
+      ring_unit_stub #(
+        .UNIT(8'(unit + 1)),
+        .LATENCY(unit == 2 ? 200 : 1 + 4 * unit)
+      ) u_stub (
+        .clk(clk),
+        .reset(reset),
+        .csr_valid(csr_valid[node][unit]),
+        .csr_write(csr_write[node]),
+        .csr_addr(csr_addr[node]),
+        .csr_wdata(csr_wdata[node]),
+        .csr_done(csr_done[node][unit]),
+        .csr_rdata(csr_rdata[node][unit]),
+        .csr_status(csr_status[node][unit]),
+        .snapshot(snapshot[node]),
+        .accesses(accesses[node][unit]),
+        .snapshots(snapshots[node][unit])
+      );
+    end
+  end
+
+  // send queued words, one a cycle
+  always @(posedge ring_clk) begin
+    if (sent_queue.size() != 0) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= sent_queue.pop_front();
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data <= '0;
+    end
+  end
+
+  // split returning words into messages
+  always @(posedge ring_clk) begin
+    if (ring_out_valid && !last_out_header) begin
+      heard_header.push_back(ring_out_data);
+      last_out_header <= 1'b1;
+    end else if (ring_out_valid) begin
+      heard_data.push_back(ring_out_data);
+      last_out_header <= 1'b0;
+    end else begin
+      if (last_out_header) begin
+        heard_data.push_back(NO_DATA);
+      end
+      last_out_header <= 1'b0;
+    end
+  end
+
+  function automatic logic [31:0] header(input logic [1:0] command, input int node, input logic [15:0] address);
+    return {command, 3'(node), 1'b0, 2'b00, 8'h5A, address};
+  endfunction
+
+  task automatic check(input bit condition, input string what);
+    checks++;
+    if (!condition) begin
+      errors++;
+      $display("ERROR %t: %s", $realtime, what);
+    end
+  endtask
+
+  // one message out, and the next message back
+  task automatic exchange(input logic [31:0] first, input logic [31:0] second,
+                          output logic [31:0] back_header, output logic [31:0] back_data);
+    int waited;
+    heard_header.delete();
+    heard_data.delete();
+    sent_queue.push_back(first);
+    sent_queue.push_back(second);
+    back_header = '0;
+    back_data = '0;
+    for (waited = 0; waited < TIMEOUT_RING_CYCLES; waited++) begin
+      @(posedge ring_clk);
+      if (heard_data.size() != 0) begin
+        break;
+      end
+    end
+    if (heard_data.size() != 0) begin
+      back_header = heard_header.pop_front();
+      back_data = heard_data.pop_front();
+    end else begin
+      back_header[26] = 1'b0;
+      back_header[25:24] = NO_ANSWER;
+    end
+  endtask
+
+  task automatic access(input bit write, input int node, input logic [15:0] address,
+                        input logic [31:0] wdata, output logic [1:0] status, output logic [31:0] rdata);
+    logic [31:0] request;
+    logic [31:0] back_header;
+    logic [31:0] back_data;
+    request = header(write ? RING_CMD_WRITE : RING_CMD_READ, node, address);
+    exchange(request, wdata, back_header, back_data);
+    status = back_header[25:24];
+    rdata = back_data;
+    if (back_header[26]) begin
+      check({back_header[31:27], back_header[23:0]} == {request[31:27], request[23:0]},
+            $sformatf("node %0d: response header %h to request %h", node, back_header, request));
+      if (write) begin
+        check(back_data == wdata, $sformatf("node %0d: write answered with %h", node, back_data));
+      end
+    end else begin
+      status = NO_ANSWER;
+    end
+  endtask
+
+  task automatic expect_access(input bit write, input int node, input logic [15:0] address,
+                               input logic [31:0] wdata, input logic [1:0] status_expected,
+                               input logic [31:0] rdata_expected, input bit check_rdata);
+    logic [1:0] status;
+    logic [31:0] rdata;
+    access(write, node, address, wdata, status, rdata);
+    check(status == status_expected,
+          $sformatf("node %0d %s %h: status %b, expected %b", node, write ? "write" : "read", address,
+                    status, status_expected));
+    if (check_rdata && status == status_expected) begin
+      check(rdata == rdata_expected,
+            $sformatf("node %0d read %h: %h, expected %h", node, address, rdata, rdata_expected));
+    end
+  endtask
+
+  function automatic int total_accesses();
+    int total = 0;
+    for (int node = 0; node < NODES; node++) begin
+      for (int unit = 0; unit < 3; unit++) begin
+        total += accesses[node][unit];
+      end
+    end
+    return total;
+  endfunction
+
+  task automatic wait_ready();
+    while (!ready) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic clk_reset();
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_pulse();
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b1;
+  endtask
+
+  // identity, scratch and errors of every node
+  task automatic test_common();
+    $display("test: common registers of every node");
+    for (int node = 0; node < NODES; node++) begin
+      logic [31:0] identity;
+      identity = {16'h4450, 8'(BONDING_GROUPS), node == 0 ? 8'h00 : 8'h01};
+      expect_access(1'b0, node, 16'h0000, 32'h0, RING_STATUS_OK, identity, 1'b1);
+      expect_access(1'b0, node, 16'h0001, 32'h0, RING_STATUS_OK, 32'h1, 1'b1);
+      expect_access(1'b1, node, 16'h0003, 32'hC0DE_0000 + node, RING_STATUS_OK, 32'h0, 1'b0);
+    end
+    for (int node = 0; node < NODES; node++) begin
+      expect_access(1'b0, node, 16'h0003, 32'h0, RING_STATUS_OK, 32'hC0DE_0000 + node, 1'b1);
+      expect_access(1'b1, node, 16'h0000, 32'hFFFF_FFFF, RING_STATUS_ERROR, 32'h0, 1'b0);
+      expect_access(1'b0, node, 16'h0000, 32'h0, RING_STATUS_OK, {16'h4450, 8'(BONDING_GROUPS), node == 0 ? 8'h00 : 8'h01}, 1'b1);
+      expect_access(1'b1, node, 16'h0001, 32'h0, RING_STATUS_ERROR, 32'h0, 1'b0);
+      expect_access(1'b0, node, 16'h0004, 32'h0, RING_STATUS_ERROR, 32'h0, 1'b0);
+      expect_access(1'b0, node, 16'h00FF, 32'h0, RING_STATUS_ERROR, 32'h0, 1'b0);
+      expect_access(1'b0, node, 16'h0400, 32'h0, RING_STATUS_ERROR, 32'h0, 1'b0);
+      expect_access(1'b1, node, 16'hFF03, 32'h0, RING_STATUS_ERROR, 32'h0, 1'b0);
+      expect_access(1'b0, node, 16'h0002, 32'h0, RING_STATUS_OK, 32'h0, 1'b1);
+    end
+  endtask
+
+  // every unit of every node, once each
+  task automatic test_units();
+    $display("test: unit register ports");
+    for (int node = 0; node < NODES; node++) begin
+      for (int unit = 0; unit < 3; unit++) begin
+        int previous;
+        int total;
+        logic [15:0] page;
+        page = 16'((unit + 1) << 8);
+        previous = accesses[node][unit];
+        total = total_accesses();
+        expect_access(1'b1, node, page | 16'h0011, 32'h1000_0000 * node + unit, RING_STATUS_OK, 32'h0, 1'b0);
+        expect_access(1'b0, node, page | 16'h0022, 32'h0, RING_STATUS_OK,
+                      (32'h1000_0000 * node + unit) ^ {8'(unit + 1), 16'h0000, 8'h22}, 1'b1);
+        expect_access(1'b1, node, page | 16'h00FE, 32'h0, RING_STATUS_BUSY, 32'h0, 1'b0);
+        expect_access(1'b0, node, page | 16'h00FF, 32'h0, RING_STATUS_ERROR, 32'h0, 1'b0);
+        check(accesses[node][unit] == previous + 4,
+              $sformatf("node %0d unit %0d: %0d accesses, expected 4", node, unit, accesses[node][unit] - previous));
+        check(total_accesses() == total + 4, $sformatf("node %0d unit %0d: accesses reached other units", node, unit));
+      end
+    end
+  endtask
+
+  // a write of 1 to SNAPSHOT pulses that node's units once
+  task automatic test_snapshot();
+    $display("test: snapshot");
+    for (int node = 0; node < NODES; node++) begin
+      int previous [NODES][3];
+      previous = snapshots;
+      expect_access(1'b1, node, 16'h0002, 32'h0000_0001, RING_STATUS_OK, 32'h0, 1'b0);
+      expect_access(1'b1, node, 16'h0002, 32'h0000_0002, RING_STATUS_OK, 32'h0, 1'b0);
+      for (int other = 0; other < NODES; other++) begin
+        for (int unit = 0; unit < 3; unit++) begin
+          check(snapshots[other][unit] == previous[other][unit] + (other == node ? 1 : 0),
+                $sformatf("snapshot of node %0d: node %0d unit %0d counted %0d", node, other, unit,
+                          snapshots[other][unit] - previous[other][unit]));
+        end
+      end
+    end
+  endtask
+
+  // messages that no node takes come back unchanged
+  task automatic test_pass();
+    logic [31:0] back_header;
+    logic [31:0] back_data;
+    logic [31:0] message [4];
+    $display("test: messages passed on");
+    message[0] = header(RING_CMD_NONE, 2, 16'h0003);
+    message[1] = header(2'b11, 1, 16'h0003);
+    message[2] = header(RING_CMD_READ, 6, 16'h0000);
+    message[3] = header(RING_CMD_WRITE, 3, 16'h0003) | 32'h0500_0000;
+    for (int index = 0; index < 4; index++) begin
+      exchange(message[index], 32'hDA7A_0000 + index, back_header, back_data);
+      check(back_header == message[index] && back_data == 32'hDA7A_0000 + index,
+            $sformatf("message %h %h came back as %h %h", message[index], 32'hDA7A_0000 + index,
+                      back_header, back_data));
+    end
+    expect_access(1'b0, 3, 16'h0003, 32'h0, RING_STATUS_OK, 32'hC0DE_0003, 1'b1);
+  endtask
+
+  // a lone request header is dropped, and words met while answering are
+  // dropped whole or passed whole
+  task automatic test_framing();
+    int total;
+    $display("test: lone header");
+    total = total_accesses();
+    sent_queue.push_back(header(RING_CMD_WRITE, 2, 16'h0003));
+    repeat (30) @(posedge ring_clk);
+    check(total_accesses() == total, "a lone header started an access");
+    expect_access(1'b0, 2, 16'h0003, 32'h0, RING_STATUS_OK, 32'hC0DE_0002, 1'b1);
+
+    $display("test: messages met while a node answers");
+    for (int delay = 16; delay < 40; delay++) begin
+      bit answered;
+      heard_header.delete();
+      heard_data.delete();
+      sent_queue.push_back(header(RING_CMD_READ, 2, 16'h0300));
+      sent_queue.push_back(32'h0);
+      repeat (delay) @(posedge ring_clk);
+      sent_queue.push_back(header(RING_CMD_NONE, 1, 16'h0123));
+      sent_queue.push_back(32'h0BAD_F00D);
+      repeat (60) @(posedge ring_clk);
+      answered = 1'b0;
+      while (heard_header.size() != 0) begin
+        logic [31:0] back_header;
+        logic [31:0] back_data;
+        back_header = heard_header.pop_front();
+        back_data = heard_data.pop_front();
+        if (back_header == (header(RING_CMD_READ, 2, 16'h0300) | 32'h0400_0000)) begin
+          answered = 1'b1;
+          check(back_data == (32'h2000_0002 ^ {8'h03, 24'h000000}), $sformatf("delay %0d: answer data %h", delay, back_data));
+        end else begin
+          check(back_header == header(RING_CMD_NONE, 1, 16'h0123) && back_data == 32'h0BAD_F00D,
+                $sformatf("delay %0d: message %h %h", delay, back_header, back_data));
+        end
+      end
+      check(answered, $sformatf("delay %0d: no answer", delay));
+    end
+  endtask
+
+  // clk reset alone: busy until the sweep ends, scratch cleared
+  task automatic test_clk_reset();
+    int total;
+    $display("test: clk reset alone");
+    clk_reset();
+    total = total_accesses();
+    expect_access(1'b0, 2, 16'h0003, 32'h0, RING_STATUS_BUSY, 32'h0, 1'b0);
+    expect_access(1'b1, 0, 16'h0111, 32'h1234_5678, RING_STATUS_BUSY, 32'h0, 1'b0);
+    check(total_accesses() == 0, "units accessed while the clk side was not ready");
+    wait_ready();
+    expect_access(1'b0, 2, 16'h0003, 32'h0, RING_STATUS_OK, 32'h0, 1'b1);
+
+    // a clk reset during a slow access answers busy
+    $display("test: clk reset during an access");
+    sent_queue.push_back(header(RING_CMD_WRITE, 4, 16'h0311));
+    sent_queue.push_back(32'h5555_AAAA);
+    repeat (12) @(posedge ring_clk);
+    check(accesses[4][2] == 1, "slow access not started");
+    heard_data.delete();
+    heard_header.delete();
+    clk_reset();
+    repeat (20) @(posedge ring_clk);
+    check(heard_data.size() == 1 && heard_header.size() == 1 && heard_header[0][26] &&
+          heard_header[0][25:24] == RING_STATUS_BUSY, "a reset during an access did not answer busy");
+    wait_ready();
+    repeat (30) @(posedge ring_clk);
+    check(total_accesses() == 0, "an access started again after the clk reset");
+    expect_access(1'b0, 4, 16'h0311, 32'h0, RING_STATUS_OK, 32'h0 ^ {8'h03, 16'h0000, 8'h11}, 1'b1);
+
+    // Shorten the sweep so that ready rises again before the ring side has
+    // dropped its request, which must not start a second access.
+    $display("test: clk reset during an access, short sweep");
+    sweep_cycles = 8;
+    total = accesses[4][2];
+    sent_queue.push_back(header(RING_CMD_WRITE, 4, 16'h0311));
+    sent_queue.push_back(32'h5555_AAAA);
+    repeat (12) @(posedge ring_clk);
+    check(accesses[4][2] == total + 1, "slow access not started");
+    heard_data.delete();
+    heard_header.delete();
+    clk_reset();
+    repeat (40) @(posedge ring_clk);
+    check(heard_header.size() == 1 && heard_header[0][25:24] == RING_STATUS_BUSY,
+          "a reset during an access did not answer busy");
+    check(total_accesses() == 0, "a request held across the clk reset started an access");
+    sweep_cycles = 256;
+    clk_reset();
+    wait_ready();
+  endtask
+
+  // read the slow unit of node 3 and count the writes that reached it
+  task automatic read_slow(input int previous, output int started, output logic [31:0] read_value);
+    logic [1:0] status;
+    access(1'b0, 3, 16'h0300, 32'h0, status, read_value);
+    check(status == RING_STATUS_OK, $sformatf("read after a ring reset: status %b", status));
+    started = accesses[3][2] - previous - 1;
+  endtask
+
+  // ring reset alone at every phase of a slow write
+  task automatic test_ring_reset();
+    logic [31:0] value;
+    $display("test: ring reset alone at each phase of an access");
+    expect_access(1'b1, 1, 16'h0003, 32'h5C5C_0001, RING_STATUS_OK, 32'h0, 1'b0);
+    expect_access(1'b1, 3, 16'h0300, 32'h0, RING_STATUS_OK, 32'h0, 1'b0);
+    value = 32'h0;
+    for (int delay = 0; delay < 48; delay++) begin
+      int previous;
+      int started;
+      logic [31:0] read_value;
+      previous = accesses[3][2];
+      sent_queue.push_back(header(RING_CMD_WRITE, 3, 16'h0300));
+      sent_queue.push_back(32'hAB00_0000 + delay);
+      repeat (delay) @(posedge ring_clk);
+      ring_reset_pulse();
+      sent_queue.delete();
+
+      // access in the first ring cycle after the reset ends, to the same unit
+      while (ring_reset) begin
+        @(posedge ring_clk);
+      end
+      read_slow(previous, started, read_value);
+      check(started == 0 || started == 1, $sformatf("ring reset after %0d cycles: %0d accesses", delay, started));
+      if (started == 1) begin
+        value = 32'hAB00_0000 + delay;
+      end
+      check(read_value == (value ^ {8'h03, 16'h0000, 8'h00}),
+            $sformatf("ring reset after %0d cycles: read %h, expected %h", delay, read_value,
+                      value ^ {8'h03, 16'h0000, 8'h00}));
+      expect_access(1'b0, 1, 16'h0003, 32'h0, RING_STATUS_OK, 32'h5C5C_0001, 1'b1);
+    end
+  endtask
+
+  initial begin
+    errors = 0;
+    checks = 0;
+    sweep_cycles = 256;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    last_out_header = 1'b0;
+    repeat (5) @(posedge ring_clk);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_ready();
+
+    test_common();
+    test_units();
+    test_snapshot();
+    test_pass();
+    test_framing();
+    test_clk_reset();
+    test_ring_reset();
+
+    $display("%0d checks, %0d errors", checks, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #2ms;
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
