@@ -433,7 +433,19 @@ A request whose node field names a node is taken by that node and not passed
 on.
 When the access ends, the node sends the response message in its place:
 the same header with the response bit set and the status filled in.
-Every other message passes through a node unchanged.
+Every other message passes through a node unchanged, apart from the node field
+in the slices.
+
+The four slices are identical, so a slice knows its place only from the node
+field.
+A slice takes a request whose node field is 1 at its ``ring_in``, and passes
+every header on with the node field one less (modulo 8), its own response
+included.
+Node 0 adds 4 to the node field of each header that returns from slice 3, so
+every message leaves ``ring_out`` of the top with the node field it entered
+with.
+A slice tested alone therefore answers requests to node 1, with the node field
+0 in its response.
 
 You must keep one request on the ring at a time, and send the next one only
 after the previous response has come back to ``ring_out``.
