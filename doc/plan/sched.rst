@@ -58,10 +58,11 @@ the slice.
      - Frames in dequeue order, with the words of one frame in consecutive
        cycles while ``rd_ready`` is high
    * - next head
-     - Announced, when that frame is complete, no later than the last word of
-       the frame before it
+     - Announced within eight cycles after the cycle in which the dequeue was
+       taken, or else only when the flow's next frame is enqueued
 
-The last rule keeps a flow's visit going.
+The last rule lets a visit wait for the flow's next head without waiting for
+the frame itself.
 A head that comes later ends the visit early when other flows of the group
 are waiting, which costs fairness and never correctness.
 A gap in a frame's words would leave a gap on the modulator port, which the
@@ -100,8 +101,8 @@ credit.
 A decision waits while a ring command of the flow table is pending, while a
 dequeue waits for ``deq_ready``, and while four frames are committed and have
 not yet started on the port.
-A flow's next frame can therefore follow four cycles after its previous one,
-or as soon as its head is announced, whichever is later.
+A flow's next frame can therefore be decided four cycles after its previous
+one, or in the cycle after its head is announced, whichever is later.
 
 Deficit round robin
 -------------------
@@ -118,8 +119,8 @@ A visit ends in one of two ways:
 
 * the flow's next head is announced and is longer than the deficit, which the
   flow keeps for its next visit
-* the flow has no announced head, the queue manager has delivered every frame
-  of the group that was dequeued, and another flow of the group is waiting
+* the flow has no announced head eight cycles after its last dequeue was
+  taken, and another flow of the group is waiting
 
 The scheduler cannot see a queue empty, only a head that is not announced, so
 it cannot clear the deficit when a queue empties.
@@ -133,6 +134,15 @@ A flow's deficit within a visit is held in its group's register and updated
 three cycles after each decision, so the next frame of the visit never waits
 for the flow table.
 The stored deficit is used only at the start of a visit.
+A head that arrives is compared with the deficit in the cycle in which it
+arrives, so a visit that ends hands over at once.
+
+One search, shared by the groups, finds each group's next flow ahead of time
+and reads its head length, so that a visit that ends hands over to the next
+flow in the same cycle.
+When the only flow waiting is the visited flow itself, the visit starts again
+in place with a new quantum, and the search is redone as soon as another flow
+of the group announces a head.
 The groups that can send are served in round-robin order, starting after the
 group served last.
 A group can send when its current flow's head is announced, its deficit covers
@@ -273,10 +283,10 @@ Sizes
 -----
 
 The state of each bonding group is a 256-bit set of waiting flows, its current
-flow, length and deficit, its 34-bit channel set and the list of its channels
-with credit, about 380 flip-flops.
-The flow search is shared by the groups, because a group starts a visit at
-most once per decision.
+and next flow with their lengths, its deficit, its 34-bit channel set and the
+list of its channels with credit, about 400 flip-flops.
+The flow search is shared by the groups, because a group needs a new next
+flow at most once per decision.
 The head length of every flow (256 of 11 bits) and the 34 credits do not
 depend on the number of groups.
 The cell count for each value of ``BONDING_GROUPS`` is kept with the unit's
@@ -286,8 +296,13 @@ Verification
 ------------
 
 The unit testbench in ``tests/unit/egress`` drives the unit alone, with a model
-of the queue manager and of the modulator.
+of the queue manager (dequeues start in slot 1 of its window, and the next head
+follows one cycle later for the flow dequeued last and five cycles later for
+any other) and a model of the modulator.
 It checks the HCS against the X.25 check value 0x906E, every header field and
-payload byte on the port, the credit rules and the sequence numbers, and it
-prints the egress words per cycle over a backlog with credit, which must be
+payload byte on the port, the channel sets, the credits and the sequence
+numbers, and it prints the egress words per cycle of each run, which must be
 exactly 1.0.
+A run is measured from the first frame that starts with another frame already
+announced or dequeued behind it, because the second frame of a burst can come
+late from the queue manager's own latency.

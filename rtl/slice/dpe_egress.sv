@@ -76,10 +76,7 @@ module dpe_egress
   logic [15:0] header_sequence;
   logic [10:0] header_bytes;
   logic [5:0] header_channel;
-  logic [GROUP_BITS-1:0] header_group;
   logic frame_started;
-  logic frame_delivered;
-  logic [GROUP_BITS-1:0] delivered_group;
 
   // ring commands
   logic command_valid;
@@ -123,9 +120,7 @@ module dpe_egress
     .update_valid(update_valid),
     .update_group(update_group),
     .update_deficit(update_deficit),
-    .frame_started(frame_started),
-    .frame_delivered(frame_delivered),
-    .delivered_group(delivered_group)
+    .frame_started(frame_started)
   );
 
   dpe_credit u_credit (
@@ -162,7 +157,6 @@ module dpe_egress
     .header_sequence(header_sequence),
     .header_bytes(header_bytes),
     .header_channel(header_channel),
-    .header_group(header_group),
     .command_valid(command_valid),
     .command_operation(command_operation),
     .command_flow(command_flow),
@@ -184,14 +178,11 @@ module dpe_egress
     .header_sequence(header_sequence),
     .header_bytes(header_bytes),
     .header_channel(header_channel),
-    .header_group(header_group),
     .rd_valid(rd_valid),
     .rd_ready(rd_ready),
     .rd_data(rd_data),
     .rd_end(rd_end),
     .frame_started(frame_started),
-    .frame_delivered(frame_delivered),
-    .delivered_group(delivered_group),
     .mod_valid(mod_valid),
     .mod_data(mod_data),
     .mod_start(mod_start),

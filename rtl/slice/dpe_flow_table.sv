@@ -27,7 +27,6 @@ module dpe_flow_table
   output logic [15:0]           header_sequence,
   output logic [10:0]           header_bytes,
   output logic [5:0]            header_channel,
-  output logic [GROUP_BITS-1:0] header_group,
 
   // ring commands
   input  logic                  command_valid,
@@ -214,7 +213,6 @@ module dpe_flow_table
       header_sequence <= entry_sequence;
       header_bytes <= op_bytes;
       header_channel <= op_channel;
-      header_group <= op_group;
     end
     if (entry_valid && entry_ring) begin
       result_dsid <= entry_dsid;

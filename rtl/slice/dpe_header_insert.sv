@@ -11,7 +11,6 @@ module dpe_header_insert
   input  logic [15:0]           header_sequence,
   input  logic [10:0]           header_bytes,
   input  logic [5:0]            header_channel,
-  input  logic [GROUP_BITS-1:0] header_group,
 
   // frame words from the queue manager
   input  logic                  rd_valid,
@@ -21,8 +20,6 @@ module dpe_header_insert
 
   // progress to the scheduler
   output logic                  frame_started,
-  output logic                  frame_delivered,
-  output logic [GROUP_BITS-1:0] delivered_group,
 
   // modulator port, registered
   output logic                  mod_valid,
@@ -48,7 +45,6 @@ module dpe_header_insert
     logic [15:0] hcs;
     logic [10:0] bytes;
     logic [5:0] channel;
-    logic [GROUP_BITS-1:0] group;
   } header_t;
 
   header_t queue [DEPTH];
@@ -68,7 +64,6 @@ module dpe_header_insert
   logic [31:0] carry;
   logic tail_word;
   logic [2:0] last_bytes;
-  logic [GROUP_BITS-1:0] group;
   logic take_word;
 
   // compute the HCS over header bytes 0 to 9
@@ -88,7 +83,6 @@ module dpe_header_insert
     incoming.hcs = hcs;
     incoming.bytes = header_bytes;
     incoming.channel = header_channel;
-    incoming.group = header_group;
   end
 
   // queue the headers in decision order
@@ -119,8 +113,6 @@ module dpe_header_insert
   assign rd_ready = step == STEP_BODY;
   assign take_word = rd_ready && rd_valid;
   assign frame_started = pop;
-  assign frame_delivered = take_word && rd_end;
-  assign delivered_group = group;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -150,7 +142,6 @@ module dpe_header_insert
       carry <= {head.hcs[15:8], head.hcs[7:0], head.sequence_number[7:0], head.sequence_number[15:8]};
       tail_word <= head.bytes[2:0] == 3'd0 || head.bytes[2:0] > 3'd4;
       last_bytes <= head.bytes[2:0] + 3'd4;
-      group <= head.group;
     end else if (take_word) begin
       carry <= rd_data[63:32];
     end

@@ -42,12 +42,11 @@ module dpe_scheduler
   input  logic [14:0]                        update_deficit,
 
   // header insertion progress
-  input  logic                               frame_started,
-  input  logic                               frame_delivered,
-  input  logic [GROUP_BITS-1:0]              delivered_group
+  input  logic                               frame_started
 );
 
   localparam int AHEAD_LIMIT = 4;
+  localparam logic [3:0] HEAD_WAIT = 4'd8;
 
   // head length of every flow, qualified by the waiting sets
   logic [FLOWS-1:0][10:0] head_length;
@@ -64,7 +63,7 @@ module dpe_scheduler
   logic [GROUPS-1:0][10:0] current_bytes;
   logic [GROUPS-1:0][5:0] current_blocks;
   logic [GROUPS-1:0][14:0] deficit;
-  logic [GROUPS-1:0][2:0] outstanding;
+  logic [GROUPS-1:0][3:0] head_wait;
   logic [GROUPS-1:0][5:0] last_channel;
   logic [GROUPS-1:0][CHANNELS-1:0] fit;
   logic [GROUPS-1:0] fit_any;
@@ -73,6 +72,8 @@ module dpe_scheduler
   logic [GROUPS-1:0] covered;
   logic [GROUPS-1:0] eligible;
   logic [GROUPS-1:0] visit_over;
+  logic [GROUPS-1:0][10:0] arriving_bytes;
+  logic [GROUPS-1:0] arriving_covered;
   logic [GROUP_BITS-1:0] last_group;
   logic [GROUP_BITS-1:0] chosen;
   logic chosen_found;
@@ -90,23 +91,30 @@ module dpe_scheduler
   logic [5:0] pick_channel;
   logic pick_found;
 
-  // visit start
-  logic [1:0] start_step;
-  logic [GROUPS-1:0] start_requests;
-  logic [GROUP_BITS-1:0] start_group;
-  logic [GROUP_BITS-1:0] start_last;
-  logic [GROUP_BITS-1:0] start_next;
-  logic start_any;
-  logic [7:0] start_flow;
+  // next visit, searched ahead
+  logic [GROUPS-1:0] next_valid;
+  logic [GROUPS-1:0][7:0] next_flow;
+  logic [GROUPS-1:0][10:0] next_bytes;
+  logic [GROUPS-1:0] own_next;
+  logic [GROUPS-1:0] restart;
+  logic [GROUPS-1:0] handover;
+  logic [GROUPS-1:0] stale_next;
+  logic [GROUPS-1:0] head_hit;
+  logic [1:0] search_step;
+  logic search_abort;
+  logic [GROUPS-1:0] search_requests;
+  logic [GROUP_BITS-1:0] search_group;
+  logic [GROUP_BITS-1:0] search_last;
+  logic [GROUP_BITS-1:0] search_next;
+  logic search_any;
   logic [7:0] search_flow;
+  logic [7:0] found_flow;
   logic search_found;
-  logic [10:0] start_bytes;
 
-  localparam logic [1:0] START_IDLE = 2'd0;
-  localparam logic [1:0] START_SEARCH = 2'd1;
-  localparam logic [1:0] START_LOAD = 2'd2;
+  localparam logic [1:0] SEARCH_IDLE = 2'd0;
+  localparam logic [1:0] SEARCH_FLOW = 2'd1;
+  localparam logic [1:0] SEARCH_FETCH = 2'd2;
 
-  // blocks of 64 bytes for a frame and its header, rounded up
   function automatic logic [5:0] blocks_of(input logic [10:0] bytes);
     return 6'(({1'b0, bytes} + 12'd75) >> 6);
   endfunction
@@ -152,7 +160,7 @@ module dpe_scheduler
         if (reset) begin
           fit[g][c] <= 1'b0;
         end else begin
-          fit[g][c] <= channel_set[g][c] && credit[c] >= {6'b0, current_blocks[g]};
+          fit[g][c] <= channel_set[g][c] && credit[c] >= {6'b0, head_hit[g] ? blocks_of(head_bytes) : current_blocks[g]};
         end
       end
     end
@@ -164,12 +172,16 @@ module dpe_scheduler
     end
   end
 
-  // find the groups that can send
+  // find the groups that can send, and the visits that end, counting a
+  // head that arrives in this cycle
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
+      head_hit[g] = head_valid && head_group == GROUP_BITS'(g) && active[g] && head_flow == current_flow[g];
       covered[g] = deficit_known[g] && {4'b0, current_bytes[g]} <= deficit[g];
       eligible[g] = active[g] && current_head[g] && (first[g] || covered[g]) && fit_any[g] && !loaded[g];
-      visit_over[g] = active[g] && !first[g] && deficit_known[g] && (current_head[g] ? !covered[g] : outstanding[g] == 3'd0 && waiting_any[g]);
+      arriving_bytes[g] = head_hit[g] ? head_bytes : current_bytes[g];
+      arriving_covered[g] = {4'b0, arriving_bytes[g]} <= deficit[g];
+      visit_over[g] = active[g] && !first[g] && deficit_known[g] && (current_head[g] || head_hit[g] ? !arriving_covered[g] : head_wait[g] == 4'd0 && waiting_any[g]);
     end
   end
 
@@ -265,66 +277,84 @@ module dpe_scheduler
     end
   end
 
-  // choose a group to start a visit
+  // Search each group's next flow ahead of time, so that a visit can hand
+  // over to the next one in the cycle in which it ends.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      start_requests[g] = !active[g] && waiting_any[g];
+      search_requests[g] = waiting_any[g] && !next_valid[g];
     end
   end
 
   dpe_find_next #(
     .WIDTH(GROUPS),
     .INDEX_BITS(GROUP_BITS)
-  ) u_start_choice (
-    .requests(start_requests),
-    .last(start_last),
-    .found(start_any),
-    .index(start_next)
+  ) u_search_choice (
+    .requests(search_requests),
+    .last(search_last),
+    .found(search_any),
+    .index(search_next)
   );
 
-  // search the group's waiting flows after its last one
   dpe_find_next #(
     .WIDTH(FLOWS),
     .INDEX_BITS(8)
   ) u_flow_search (
-    .requests(waiting[start_group]),
-    .last(current_flow[start_group]),
+    .requests(waiting[search_group]),
+    .last(current_flow[search_group]),
     .found(search_found),
     .index(search_flow)
   );
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      start_step <= START_IDLE;
-      start_last <= GROUP_BITS'(GROUPS - 1);
+      search_step <= SEARCH_IDLE;
+      search_last <= GROUP_BITS'(GROUPS - 1);
+      search_abort <= 1'b0;
     end else begin
-      case (start_step)
-        START_IDLE: begin
-          if (start_any) begin
-            start_step <= START_SEARCH;
-            start_last <= start_next;
+      case (search_step)
+        SEARCH_IDLE: begin
+          search_abort <= 1'b0;
+          if (search_any) begin
+            search_step <= SEARCH_FLOW;
+            search_last <= search_next;
           end
         end
-        START_SEARCH: begin
-          start_step <= search_found ? START_LOAD : START_IDLE;
+        SEARCH_FLOW: begin
+          search_step <= search_found ? SEARCH_FETCH : SEARCH_IDLE;
         end
         default: begin
-          start_step <= START_IDLE;
+          search_step <= SEARCH_IDLE;
         end
       endcase
+
+      // note a new head of the group, which passes over a result that names
+      // the visited flow itself
+      if (search_step != SEARCH_IDLE && head_valid && head_group == search_group) begin
+        search_abort <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start_step == START_IDLE) begin
-      start_group <= start_next;
+    if (search_step == SEARCH_IDLE) begin
+      search_group <= search_next;
     end
-    if (start_step == START_SEARCH) begin
-      start_flow <= search_flow;
+    if (search_step == SEARCH_FLOW) begin
+      found_flow <= search_flow;
     end
   end
 
-  assign start_bytes = head_length[start_flow];
+  // When the flow found ahead is the visited flow itself, a visit that ends
+  // with its head announced starts again in place, and the search is redone
+  // once another flow of the group waits, so that it is not passed over.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      own_next[g] = next_valid[g] && next_flow[g] == current_flow[g] && active[g];
+      restart[g] = own_next[g] && visit_over[g] && (current_head[g] || head_hit[g]);
+      handover[g] = next_valid[g] && !own_next[g] && (!active[g] || visit_over[g]);
+      stale_next[g] = own_next[g] && (head_valid && head_group == GROUP_BITS'(g) && head_flow != current_flow[g] || visit_over[g] && !current_head[g] && !head_hit[g]);
+    end
+  end
 
   // group registers
   always_ff @(posedge clk) begin
@@ -336,28 +366,15 @@ module dpe_scheduler
         deficit_known[g] <= 1'b0;
         loaded[g] <= 1'b0;
         current_flow[g] <= '0;
-        outstanding[g] <= '0;
+        next_valid[g] <= 1'b0;
+        head_wait[g] <= '0;
         last_channel[g] <= 6'(CHANNELS - 1);
       end else begin
         loaded[g] <= 1'b0;
 
-        // start a visit
-        if (start_step == START_LOAD && start_group == GROUP_BITS'(g)) begin
-          active[g] <= 1'b1;
-          first[g] <= 1'b1;
-          current_head[g] <= 1'b1;
-          loaded[g] <= 1'b1;
-          current_flow[g] <= start_flow;
-          current_bytes[g] <= start_bytes;
-          current_blocks[g] <= blocks_of(start_bytes);
-        end else if (visit_over[g]) begin
-          active[g] <= 1'b0;
-        end
-
         // take the next head of the visited flow
-        if (head_valid && head_group == GROUP_BITS'(g) && active[g] && head_flow == current_flow[g]) begin
+        if (head_hit[g]) begin
           current_head[g] <= 1'b1;
-          loaded[g] <= 1'b1;
           current_bytes[g] <= head_bytes;
           current_blocks[g] <= blocks_of(head_bytes);
         end
@@ -369,14 +386,46 @@ module dpe_scheduler
           deficit_known[g] <= 1'b0;
         end
 
+        // store the flow found ahead
+        if (search_step == SEARCH_FETCH && search_group == GROUP_BITS'(g) && !(search_abort && found_flow == current_flow[g])) begin
+          next_valid[g] <= 1'b1;
+          next_flow[g] <= found_flow;
+          next_bytes[g] <= head_length[found_flow];
+        end
+
+        // end the visit, start it again, or hand over to the next flow
+        if (stale_next[g]) begin
+          next_valid[g] <= 1'b0;
+        end
+        if (restart[g]) begin
+          first[g] <= 1'b1;
+        end else if (handover[g]) begin
+          active[g] <= 1'b1;
+          first[g] <= 1'b1;
+          current_head[g] <= 1'b1;
+          loaded[g] <= 1'b1;
+          next_valid[g] <= 1'b0;
+          current_flow[g] <= next_flow[g];
+          current_bytes[g] <= next_bytes[g];
+          current_blocks[g] <= blocks_of(next_bytes[g]);
+        end else if (visit_over[g]) begin
+          active[g] <= 1'b0;
+        end
+
         // take the deficit left after the frame
         if (update_valid && update_group == GROUP_BITS'(g)) begin
           deficit_known[g] <= 1'b1;
           deficit[g] <= update_deficit;
         end
 
-        // track frames not yet delivered
-        outstanding[g] <= outstanding[g] + 3'(decide && chosen == GROUP_BITS'(g)) - 3'(frame_delivered && delivered_group == GROUP_BITS'(g));
+        // The queue manager announces the next head of a dequeued flow within
+        // eight cycles of taking the dequeue, or not until the flow's next
+        // enqueue, so a visit waits that long before it ends for want of a head.
+        if (deq_valid && deq_ready && pick_group == GROUP_BITS'(g)) begin
+          head_wait[g] <= HEAD_WAIT;
+        end else if (head_wait[g] != 4'd0) begin
+          head_wait[g] <= head_wait[g] - 4'd1;
+        end
 
         if (take_valid && pick_group == GROUP_BITS'(g)) begin
           last_channel[g] <= take_channel;

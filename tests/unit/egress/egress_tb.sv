@@ -1,0 +1,789 @@
+// Egress unit testbench
+module egress_tb;
+  import dpe_pkg::*;
+
+  localparam int HIT_LATENCY = 1;
+  localparam int MISS_LATENCY = 5;
+  localparam int READ_LATENCY = 2;
+  localparam int RETURN_DELAY = 24;
+  localparam int INITIAL_BLOCKS = 255;
+
+  // A run may corrupt one expected value (+inject=NAME) to show that its
+  // check fails.
+  string inject;
+  bit show_gaps;
+
+  logic clk;
+  logic reset;
+  logic ready;
+  logic init_done;
+  logic head_valid;
+  logic [7:0] head_flow;
+  logic [GROUP_BITS-1:0] head_group;
+  logic [10:0] head_bytes;
+  logic deq_valid;
+  logic deq_ready;
+  logic [7:0] deq_flow;
+  logic rd_valid;
+  logic rd_ready;
+  logic [63:0] rd_data;
+  logic rd_start;
+  logic rd_end;
+  logic [10:0] rd_bytes;
+  logic mod_valid;
+  logic [63:0] mod_data;
+  logic mod_start;
+  logic mod_end;
+  logic [2:0] mod_last_bytes;
+  logic [5:0] mod_channel;
+  logic mod_credit_init;
+  logic mod_credit_valid;
+  logic [5:0] mod_credit_channel;
+  logic [7:0] mod_credit_blocks;
+  logic csr_valid;
+  logic csr_write;
+  logic [7:0] csr_addr;
+  logic [31:0] csr_wdata;
+  logic csr_done;
+  logic [31:0] csr_rdata;
+  logic [1:0] csr_status;
+  logic snapshot;
+
+  dpe_egress u_dut (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(1'b0),
+    .ready(ready),
+    .init_done(init_done),
+    .head_valid(head_valid),
+    .head_flow(head_flow),
+    .head_group(head_group),
+    .head_bytes(head_bytes),
+    .deq_valid(deq_valid),
+    .deq_ready(deq_ready),
+    .deq_flow(deq_flow),
+    .rd_valid(rd_valid),
+    .rd_ready(rd_ready),
+    .rd_data(rd_data),
+    .rd_start(rd_start),
+    .rd_end(rd_end),
+    .rd_bytes(rd_bytes),
+    .mod_valid(mod_valid),
+    .mod_data(mod_data),
+    .mod_start(mod_start),
+    .mod_end(mod_end),
+    .mod_last_bytes(mod_last_bytes),
+    .mod_channel(mod_channel),
+    .mod_credit_init(mod_credit_init),
+    .mod_credit_valid(mod_credit_valid),
+    .mod_credit_channel(mod_credit_channel),
+    .mod_credit_blocks(mod_credit_blocks),
+    .csr_valid(csr_valid),
+    .csr_write(csr_write),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_done(csr_done),
+    .csr_rdata(csr_rdata),
+    .csr_status(csr_status),
+    .snapshot(snapshot)
+  );
+
+  // HCS check value over the ASCII string 123456789
+  logic [71:0] check_string;
+  logic [15:0] check_crc;
+
+  assign check_string = {8'h39, 8'h38, 8'h37, 8'h36, 8'h35, 8'h34, 8'h33, 8'h32, 8'h31};
+
+  dpe_crc16 #(
+    .BYTES(9)
+  ) u_check (
+    .data(check_string),
+    .crc(check_crc)
+  );
+
+  int errors;
+  longint cycle;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  initial begin
+    clk = 1'b0;
+    forever #0.5 clk = ~clk;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // flow settings
+  int flow_group [FLOWS];
+  logic [19:0] flow_dsid [FLOWS];
+  logic [19:0] flow_dsid_old [FLOWS];
+  logic [15:0] expected_sequence [FLOWS];
+  logic [CHANNELS-1:0] group_channels [16];
+
+  // queue manager model
+  int queued_length [FLOWS][$];
+  int checked_length [FLOWS][$];
+  int queued_count [FLOWS];
+  int dequeued_count [FLOWS];
+  int sent_count [FLOWS];
+  longint sent_bytes [FLOWS];
+  bit announced [FLOWS];
+  longint announce_at [FLOWS];
+  int announce_pointer;
+  int last_dequeued;
+  longint dequeue_start;
+  int frames_waiting;
+
+  typedef struct {
+    int flow;
+    int number;
+    int length;
+    longint ready_at;
+  } read_frame_t;
+
+  read_frame_t read_queue [$];
+  int read_word;
+
+  function automatic logic [7:0] payload(input int flow, input int number, input int index);
+    return 8'((flow * 29 + number * 7 + index * 3) & 255);
+  endfunction
+
+  function automatic logic [15:0] reference_crc(input logic [7:0] bytes [12], input int count);
+    logic [15:0] state;
+    state = 16'hFFFF;
+    for (int i = 0; i < count; i++) begin
+      state = state ^ 16'(bytes[i]);
+      for (int b = 0; b < 8; b++) begin
+        if (state[0]) begin
+          state = (state >> 1) ^ 16'h8408;
+        end else begin
+          state = state >> 1;
+        end
+      end
+    end
+    return ~state;
+  endfunction
+
+  function automatic int announced_count();
+    int count;
+    count = 0;
+    for (int f = 0; f < FLOWS; f++) begin
+      count += int'(announced[f]);
+    end
+    return count;
+  endfunction
+
+  task automatic queue_frames(input int flow, input int count, input int length);
+    for (int i = 0; i < count; i++) begin
+      queued_length[flow].push_back(length);
+      checked_length[flow].push_back(length);
+      queued_count[flow]++;
+      frames_waiting++;
+    end
+  endtask
+
+  // hold deq_ready low now and then when asked
+  bit throttle;
+
+  always @(posedge clk) begin
+    deq_ready <= !throttle || (cycle % 7) < 4;
+  end
+
+  // announce heads, take dequeues
+  always @(posedge clk) begin
+    head_valid <= 1'b0;
+    if (!reset && deq_valid && deq_ready) begin
+      int flow;
+      read_frame_t frame;
+      flow = int'(deq_flow);
+      if (!announced[flow] || queued_length[flow].size() == 0) begin
+        fail($sformatf("dequeue of flow %0d without an announced head", flow));
+      end else begin
+        frame.flow = flow;
+        frame.number = dequeued_count[flow];
+        frame.length = queued_length[flow].pop_front();
+        frame.ready_at = cycle + READ_LATENCY;
+        read_queue.push_back(frame);
+        dequeued_count[flow]++;
+        frames_dequeued++;
+        frames_waiting--;
+        announced[flow] = 1'b0;
+        // The queue manager starts a dequeue in its window's slot 1 and
+        // announces the next head one cycle later when the flow was also the
+        // last one dequeued, or five cycles later when it must read a link.
+        dequeue_start = cycle + longint'((5 - int'(cycle % 4)) % 4);
+        announce_at[flow] = dequeue_start + (flow == last_dequeued ? HIT_LATENCY : MISS_LATENCY);
+        last_dequeued = flow;
+      end
+    end
+    if (!reset) begin
+      for (int i = 0; i < FLOWS; i++) begin
+        int flow;
+        flow = (announce_pointer + i) % FLOWS;
+        if (!announced[flow] && queued_length[flow].size() != 0 && announce_at[flow] <= cycle) begin
+          head_valid <= 1'b1;
+          head_flow <= 8'(flow);
+          head_group <= GROUP_BITS'(flow_group[flow]);
+          head_bytes <= 11'(queued_length[flow][0]);
+          announced[flow] = 1'b1;
+          announce_pointer = (flow + 1) % FLOWS;
+          break;
+        end
+      end
+    end
+  end
+
+  // deliver frame words in dequeue order
+  always @(posedge clk) begin
+    if (reset) begin
+      rd_valid <= 1'b0;
+      read_word = 0;
+    end else begin
+      if (rd_valid && rd_ready) begin
+        if (rd_end) begin
+          void'(read_queue.pop_front());
+          read_word = 0;
+        end else begin
+          read_word++;
+        end
+      end
+      rd_valid <= 1'b0;
+      rd_start <= 1'b0;
+      rd_end <= 1'b0;
+      if (read_queue.size() != 0 && read_queue[0].ready_at <= cycle) begin
+        logic [63:0] word;
+        word = '0;
+        for (int b = 0; b < 8; b++) begin
+          if (read_word * 8 + b < read_queue[0].length) begin
+            word[8*b +: 8] = payload(read_queue[0].flow, read_queue[0].number, read_word * 8 + b);
+          end
+        end
+        rd_valid <= 1'b1;
+        rd_data <= word;
+        rd_start <= read_word == 0;
+        rd_end <= (read_word + 1) * 8 >= read_queue[0].length;
+        rd_bytes <= 11'(read_queue[0].length);
+      end
+    end
+  end
+
+  // modulator model: credit accounting
+  typedef struct {
+    int channel;
+    int blocks;
+    longint due;
+  } credit_return_t;
+
+  credit_return_t return_queue [$];
+  longint given [CHANNELS];
+  longint used [CHANNELS];
+  bit init_seen;
+  bit returns_on;
+
+  always @(posedge clk) begin
+    mod_credit_valid <= 1'b0;
+    if (reset) begin
+      init_seen = 1'b0;
+    end else if (!init_seen) begin
+      // offer returns that the unit must ignore
+      mod_credit_valid <= 1'b1;
+      mod_credit_channel <= 6'(cycle % CHANNELS);
+      mod_credit_blocks <= 8'd200;
+      if (mod_credit_init) begin
+        init_seen = 1'b1;
+        mod_credit_valid <= 1'b0;
+      end
+    end else if (returns_on && return_queue.size() != 0 && return_queue[0].due <= cycle) begin
+      credit_return_t item;
+      item = return_queue.pop_front();
+      mod_credit_valid <= 1'b1;
+      mod_credit_channel <= 6'(item.channel);
+      mod_credit_blocks <= 8'(item.blocks);
+      given[item.channel] += item.blocks;
+    end
+  end
+
+  // modulator model: frame checks
+  bit in_frame;
+  int frame_channel;
+  int frame_words;
+  logic [7:0] frame_bytes [2100];
+  longint window_first;
+  longint window_last;
+  longint window_words;
+  longint frames_dequeued;
+  longint frames_sent;
+  bit window_open;
+
+  task automatic check_frame(input int total);
+    int length;
+    int flow;
+    int blocks;
+    int expected_length;
+    int number;
+    logic [19:0] dsid;
+    logic [15:0] hcs;
+    logic [7:0] header [12];
+    for (int i = 0; i < 12; i++) begin
+      header[i] = frame_bytes[i];
+    end
+    length = total - 12;
+    blocks = (total + 63) / 64;
+    dsid = {frame_bytes[5][3:0], frame_bytes[6], frame_bytes[7]};
+    flow = -1;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (queued_count[f] != 0 && (flow_dsid[f] == dsid || flow_dsid_old[f] == dsid)) begin
+        flow = f;
+      end
+    end
+    hcs = reference_crc(header, 10);
+    if (inject == "hcs") begin
+      hcs = hcs ^ 16'h0001;
+    end
+    if (frame_bytes[0] != 8'h01 || frame_bytes[1] != 8'h06 || frame_bytes[4] != 8'h95 || frame_bytes[5][7:4] != 4'h0) begin
+      fail("fixed header bytes");
+    end
+    if ({frame_bytes[2], frame_bytes[3]} != 16'(length + 6)) begin
+      fail($sformatf("LEN %0d for %0d bytes", {frame_bytes[2], frame_bytes[3]}, length));
+    end
+    if ({frame_bytes[11], frame_bytes[10]} != hcs) begin
+      fail($sformatf("HCS %04x, expected %04x", {frame_bytes[11], frame_bytes[10]}, hcs));
+    end
+    if (flow < 0) begin
+      fail($sformatf("unknown DSID %05x", dsid));
+      return;
+    end
+    if (dsid == flow_dsid[flow]) begin
+      flow_dsid_old[flow] = flow_dsid[flow];
+    end
+    if (inject == "sequence") begin
+      expected_sequence[flow] = expected_sequence[flow] + 16'd1;
+      inject = "";
+    end
+    if ({frame_bytes[8], frame_bytes[9]} != expected_sequence[flow]) begin
+      fail($sformatf("flow %0d sequence %04x, expected %04x", flow, {frame_bytes[8], frame_bytes[9]}, expected_sequence[flow]));
+    end
+    expected_sequence[flow] = expected_sequence[flow] + 16'd1;
+    expected_length = checked_length[flow].pop_front();
+    number = sent_count[flow];
+    if (length != expected_length) begin
+      fail($sformatf("flow %0d frame %0d has %0d bytes, expected %0d", flow, number, length, expected_length));
+    end else begin
+      for (int i = 0; i < length; i++) begin
+        if (frame_bytes[12 + i] != (payload(flow, number, i) ^ 8'(inject == "payload"))) begin
+          fail($sformatf("flow %0d frame %0d byte %0d", flow, number, i));
+          break;
+        end
+      end
+    end
+    if (!group_channels[flow_group[flow]][frame_channel] || inject == "channel") begin
+      fail($sformatf("flow %0d sent on channel %0d outside its group", flow, frame_channel));
+    end
+    if (used[frame_channel] + blocks > given[frame_channel] - (inject == "overcredit" ? INITIAL_BLOCKS : 0)) begin
+      fail($sformatf("channel %0d over its credit", frame_channel));
+    end
+    used[frame_channel] += blocks;
+    return_queue.push_back('{frame_channel, blocks, cycle + RETURN_DELAY});
+    sent_count[flow]++;
+    frames_sent++;
+    sent_bytes[flow] += length;
+  endtask
+
+  bit expect_quiet;
+
+  always @(posedge clk) begin
+    if (expect_quiet && (mod_valid || deq_valid)) begin
+      fail("port or dequeue active before the credit init");
+    end
+    if (reset) begin
+      in_frame = 1'b0;
+    end else if (mod_valid) begin
+      if (mod_start) begin
+        if (in_frame) begin
+          fail("start inside a frame");
+        end
+        in_frame = 1'b1;
+        frame_channel = int'(mod_channel);
+        frame_words = 0;
+      end else if (!in_frame) begin
+        fail("word outside a frame");
+      end
+      if (int'(mod_channel) != frame_channel) begin
+        fail("channel changed inside a frame");
+      end
+      for (int b = 0; b < 8; b++) begin
+        frame_bytes[frame_words * 8 + b] = mod_data[8*b +: 8];
+      end
+      frame_words++;
+
+      // Open the window at the first frame that starts with another frame
+      // already announced or dequeued behind it, which is when the backlog
+      // exists at the unit's input.
+      if (!window_open && mod_start && (announced_count() != 0 || frames_dequeued - frames_sent > 1)) begin
+        window_open = 1'b1;
+        window_first = cycle;
+        window_words = 0;
+      end
+      if (window_open) begin
+        window_words++;
+        window_last = cycle;
+      end
+      if (mod_end) begin
+        in_frame = 1'b0;
+        check_frame((frame_words - 1) * 8 + (mod_last_bytes == 3'd0 ? 8 : int'(mod_last_bytes)));
+      end
+    end else if (in_frame) begin
+      fail("gap inside a frame");
+    end else if (window_open) begin
+      if (show_gaps) begin
+        $display("idle port at cycle %0d: %0d heads announced, %0d frames dequeued and not sent", cycle, announced_count(), frames_dequeued - frames_sent);
+      end
+    end
+  end
+
+  // register access
+  task automatic csr(input logic write, input logic [15:0] address, input logic [31:0] data, output logic [31:0] value, output logic [1:0] status);
+    @(posedge clk);
+    csr_valid <= 1'b1;
+    csr_write <= write;
+    csr_addr <= address[7:0];
+    csr_wdata <= data;
+    @(posedge clk);
+    csr_valid <= 1'b0;
+    while (!csr_done) begin
+      @(posedge clk);
+    end
+    value = csr_rdata;
+    status = csr_status;
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    logic [1:0] status;
+    csr(1'b1, address, data, value, status);
+    if (status != CSR_OK) begin
+      fail($sformatf("write of %04x answered %0d", address, status));
+    end
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    logic [1:0] status;
+    csr(1'b0, address, 32'h0, value, status);
+    if (status != CSR_OK) begin
+      fail($sformatf("read of %04x answered %0d", address, status));
+    end
+  endtask
+
+  task automatic flow_command(input int flow, input int operation);
+    logic [31:0] value;
+    write_register(16'h0300, (32'(operation) << 16) | 32'(flow));
+    do begin
+      read_register(16'h0300, value);
+    end while (value[31]);
+  endtask
+
+  task automatic program_flow(input int flow, input int group, input logic [19:0] dsid, input int quantum, input logic [15:0] sequence_number);
+    flow_group[flow] = group;
+    flow_dsid[flow] = dsid;
+    flow_dsid_old[flow] = dsid;
+    expected_sequence[flow] = sequence_number;
+    write_register(16'h0301, 32'(dsid));
+    write_register(16'h0302, 32'(sequence_number));
+    write_register(16'h0303, 32'(quantum));
+    flow_command(flow, 3);
+  endtask
+
+  task automatic program_group(input int group, input logic [CHANNELS-1:0] channels);
+    group_channels[group] = channels;
+    write_register(16'h0310 + 16'(2 * group), channels[31:0]);
+    write_register(16'h0311 + 16'(2 * group), 32'(channels[CHANNELS-1:32]));
+  endtask
+
+  // run the queued frames out and report the port's words per cycle
+  task automatic run_out(input string name);
+    real rate;
+    window_open = 1'b0;
+    while (frames_waiting != 0 || read_queue.size() != 0 || in_frame) begin
+      @(posedge clk);
+    end
+    repeat (8) @(posedge clk);
+    rate = real'(window_words) / real'(window_last - window_first + 1);
+    $display("%s: %0d words in %0d cycles, egress words per cycle %0.4f", name, window_words, window_last - window_first + 1, rate);
+    if (inject == "rate") begin
+      rate = rate - 0.001;
+    end
+    if (rate != 1.0) begin
+      fail($sformatf("%s: egress words per cycle %0.4f, expected 1.0", name, rate));
+    end
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    logic [1:0] status;
+    longint init_cycle;
+    longint bytes_small;
+    longint bytes_large;
+    int sent_before;
+
+    if (!$value$plusargs("inject=%s", inject)) begin
+      inject = "";
+    end
+    show_gaps = $test$plusargs("gaps");
+    errors = 0;
+    frames_dequeued = 0;
+    frames_sent = 0;
+    cycle = 0;
+    reset = 1'b1;
+    ready = 1'b0;
+    throttle = 1'b0;
+    csr_valid = 1'b0;
+    csr_write = 1'b0;
+    csr_addr = '0;
+    csr_wdata = '0;
+    snapshot = 1'b0;
+    returns_on = 1'b0;
+    head_valid = 1'b0;
+    for (int f = 0; f < FLOWS; f++) begin
+      announce_at[f] = 0;
+      flow_group[f] = 0;
+      flow_dsid[f] = 20'hFFFFF;
+      flow_dsid_old[f] = 20'hFFFFF;
+    end
+    for (int g = 0; g < 16; g++) begin
+      group_channels[g] = '0;
+    end
+
+    // check the HCS polynomial
+    #1;
+    $display("HCS check value %04x", check_crc);
+    if (check_crc != (inject == "check" ? 16'h906F : 16'h906E)) begin
+      fail($sformatf("CRC of 123456789 is %04x, expected 906e", check_crc));
+    end
+
+    // reset and sweep
+    repeat (4) @(posedge clk);
+    reset <= 1'b0;
+    init_cycle = cycle;
+    while (!init_done) begin
+      @(posedge clk);
+    end
+    $display("sweep took %0d cycles", cycle - init_cycle);
+    if (cycle - init_cycle < 256 || cycle - init_cycle > 260) begin
+      fail("sweep length");
+    end
+    @(posedge clk);
+    ready <= 1'b1;
+    while (!init_seen) begin
+      @(posedge clk);
+    end
+    $display("credit init seen at cycle %0d", cycle);
+
+    // credits start at zero, whatever was offered before the init pulse
+    repeat (4) @(posedge clk);
+    for (int c = 0; c < CHANNELS; c += 11) begin
+      read_register(16'h0340 + 16'(c), value);
+      if (value != (inject == "credit" ? 32'd1 : 32'd0)) begin
+        fail($sformatf("credit of channel %0d is %0d after init", c, value));
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      return_queue.push_back('{c, INITIAL_BLOCKS, cycle});
+    end
+    returns_on = 1'b1;
+
+    // registers refuse bad commands
+    write_register(16'h0303, 32'd1999);
+    csr(1'b1, 16'h0300, 32'h0002_0007, value, status);
+    if (status != CSR_ERROR) begin
+      fail("quantum below 2,000 was taken");
+    end
+    csr(1'b0, 16'h03F0, 32'h0, value, status);
+    if (status != CSR_ERROR) begin
+      fail("read of an unused address was taken");
+    end
+    read_register(16'h0305, value);
+    $display("bonding groups %0d", value);
+
+    // groups and flows
+    program_group(0, 34'h0_0000_000F);
+    program_group(1, 34'h1_0000_0030);
+    program_group(2, 34'h2_0000_0000);
+    program_flow(5, 0, 20'h10005, 2000, 16'hFFF0);
+    program_flow(9, 0, 20'h10009, 3000, 16'h0100);
+    program_flow(17, 1, 20'h10011, 2500, 16'h0000);
+    program_flow(30, 1, 20'h1001E, 4000, 16'h7FFF);
+    program_flow(200, 2, 20'h100C8, 2000, 16'h0042);
+    program_flow(40, 0, 20'h10028, 3000, 16'h0000);
+    program_flow(41, 0, 20'h10029, 3000, 16'h0000);
+    program_flow(60, 1, 20'h1003C, 2000, 16'h1234);
+
+    // one flow, shortest frames
+    queue_frames(5, 300, 33);
+    run_out("one flow, 33 bytes");
+    queue_frames(5, 200, 32);
+    run_out("one flow, 32 bytes");
+    queue_frames(5, 200, 40);
+    run_out("one flow, 40 bytes");
+    queue_frames(9, 150, 68);
+    run_out("one flow, 68 bytes");
+    queue_frames(17, 20, 2000);
+    run_out("one flow, 2000 bytes");
+
+    // mixed flows and groups, with dequeues held off now and then
+    throttle = 1'b1;
+    for (int i = 0; i < 30; i++) begin
+      queue_frames(5, 1, 33 + i);
+      queue_frames(9, 1, 68);
+      queue_frames(17, 1, i % 3 == 0 ? 2000 : 60 + i);
+      queue_frames(30, 1, 33);
+      queue_frames(200, 1, 40 + 17 * i);
+    end
+    run_out("mixed flows");
+    throttle = 1'b0;
+
+    // deficit round robin shares bytes in one group
+    queue_frames(40, 400, 64);
+    queue_frames(41, 20, 1500);
+    window_open = 1'b0;
+    while (queued_length[40].size() != 0 && queued_length[41].size() != 0) begin
+      @(posedge clk);
+    end
+    bytes_small = sent_bytes[40];
+    bytes_large = sent_bytes[41];
+    $display("round robin: flow 40 sent %0d bytes, flow 41 sent %0d bytes", bytes_small, bytes_large);
+    if (inject == "fair") begin
+      bytes_small = bytes_small + 10000;
+    end
+    if (bytes_small - bytes_large > 5000 || bytes_large - bytes_small > 5000) begin
+      fail("deficit round robin shares differ by more than a quantum and a frame");
+    end
+    run_out("two flows in one group");
+
+    // ring write of the DSID under back-to-back traffic
+    queue_frames(60, 200, 100);
+    while (sent_count[60] < 40) begin
+      @(posedge clk);
+    end
+    flow_dsid[60] = 20'h2003C;
+    write_register(16'h0301, 32'h2003C);
+    write_register(16'h0303, 32'd2600);
+    flow_command(60, 2);
+    run_out("ring write under traffic");
+    flow_command(60, 1);
+    read_register(16'h0301, value);
+    if (value != 32'h2003C) begin
+      fail($sformatf("flow 60 DSID %05x after the ring write", value));
+    end
+    read_register(16'h0302, value);
+    if (value != 32'(expected_sequence[60])) begin
+      fail($sformatf("flow 60 sequence %04x, expected %04x", value, expected_sequence[60]));
+    end
+    read_register(16'h0303, value);
+    if (value != 32'd2600) begin
+      fail($sformatf("flow 60 quantum %0d after the ring write", value));
+    end
+    if (flow_dsid_old[60] != 20'h2003C) begin
+      fail("no frame of flow 60 carried the new DSID");
+    end
+
+    // reset in mid-traffic, with an access in the first cycle after it
+    queue_frames(9, 100, 68);
+    sent_before = sent_count[9];
+    while (sent_count[9] < sent_before + 20) begin
+      @(posedge clk);
+    end
+    repeat (3) @(posedge clk);
+    $display("reset with %0d frames of flow 9 still queued", frames_waiting);
+    reset <= 1'b1;
+    ready <= 1'b0;
+
+    // the outputs fall at the first edge that sees the synchronous reset
+    @(posedge clk);
+    @(posedge clk);
+    expect_quiet = 1'b1;
+    @(posedge clk);
+    for (int f = 0; f < FLOWS; f++) begin
+      queued_length[f].delete();
+      checked_length[f].delete();
+      announced[f] = 1'b0;
+      dequeued_count[f] = 0;
+      sent_count[f] = 0;
+    end
+    read_queue.delete();
+    return_queue.delete();
+    frames_waiting = 0;
+    frames_dequeued = 0;
+    frames_sent = 0;
+    returns_on = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      given[c] = 0;
+      used[c] = 0;
+    end
+    reset <= 1'b0;
+    csr_valid <= 1'b1;
+    csr_write <= 1'b1;
+    csr_addr <= 8'h00;
+    csr_wdata <= 32'h0001_0009;
+    @(posedge clk);
+    csr_valid <= 1'b0;
+    while (!csr_done) begin
+      @(posedge clk);
+    end
+    if (csr_status != CSR_BUSY) begin
+      fail($sformatf("flow command in the first cycle after reset answered %0d", csr_status));
+    end
+    while (!init_done) begin
+      @(posedge clk);
+    end
+    @(posedge clk);
+    ready <= 1'b1;
+    while (!init_seen) begin
+      @(posedge clk);
+    end
+    expect_quiet = 1'b0;
+    $display("credit init after the reset at cycle %0d", cycle);
+    repeat (4) @(posedge clk);
+    read_register(16'h0340 + 16'd4, value);
+    if (value != 32'd0) begin
+      fail($sformatf("credit of channel 4 is %0d after the reset", value));
+    end
+    read_register(16'h0310, value);
+    if (value != 32'd0) begin
+      fail("channel set survived the reset");
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      return_queue.push_back('{c, INITIAL_BLOCKS, cycle});
+    end
+    returns_on = 1'b1;
+    program_group(0, 34'h0_0000_000F);
+    program_flow(9, 0, 20'h30009, 2000, 16'h0000);
+    queue_frames(9, 100, 68);
+    run_out("after a reset in mid-traffic");
+
+    // counters through a snapshot
+    @(posedge clk);
+    snapshot <= 1'b1;
+    @(posedge clk);
+    snapshot <= 1'b0;
+    read_register(16'h0380, value);
+    $display("frames sent %0d", value);
+
+    $display("%s: %0d errors", errors == 0 ? "PASS" : "FAIL", errors);
+    $finish;
+  end
+
+  // stop a run that hangs
+  initial begin
+    #400000;
+    $display("FAIL: timeout");
+    $finish;
+  end
+
+endmodule
