@@ -72,9 +72,10 @@ every second cycle, so the read is in cycle 1 or 2 (``r`` below).
    * - ``r`` + 2
      - Entry source selected, time count sampled, elapsed time
    * - ``r`` + 3
-     - Product of rate and elapsed time, group count and limit selected
+     - Product of rate and elapsed time added to the tokens, group count and
+       limit selected
    * - ``r`` + 4
-     - Tokens plus product capped at the depth, cell checks
+     - Sum capped at the depth, cell checks
    * - ``r`` + 5
      - Length subtracted, sign selected, verdict and write data registered
    * - ``r`` + 6
@@ -127,8 +128,8 @@ far beyond the slice's 8 KB of cells.
 The deepest bucket is 255 x 1,024 x 16 < 2^22 sixteenths, so the tokens
 never exceed 22 bits and the 24-bit field never overflows.
 
-You can shorten the time unit through ``TIME_UNIT`` down to one cycle, for
-example to test the refill over a wrap of the stamp in 65,536 cycles.
+You can shorten the time unit through ``TIME_UNIT`` down to 8 cycles, for
+example to test the refill over a wrap of the stamp in 524,288 cycles.
 The time count starts at 0 when ``reset`` ends.
 
 Decision
@@ -148,6 +149,12 @@ A conforming frame leaves refilled - 16 x ``L`` in the bucket, and a dropped
 frame leaves the refilled value.
 The time count used is the one of cycle ``r`` + 2, four cycles before the
 verdict reaches the pins.
+
+The refresh (below) updates every entry within 1,400 cycles, so at a time unit
+of 8 cycles or more fewer than 256 units ever pass between two updates of an
+entry.
+The multiplier therefore takes the elapsed time as 8 bits, clamped at 255,
+which keeps the multiply and the add to the tokens within one stage.
 
 A refilled bucket never holds more than its depth, so a frame longer than the
 depth is always dropped.
@@ -215,14 +222,18 @@ data:
      - whole entry
    * - read in ``r`` - 2
      - refilled, not yet tested
-     - stamp, rate and depth now, tokens in cycle ``r`` + 4 from the write
-       data register
+     - stamp, rate and depth now, and its refilled tokens in cycle ``r`` + 3
 
 Back-to-back frames of one flow, four cycles apart, are the second case.
 The tokens of an operation two cycles ahead are the only field that arrives
-late, and they enter at the cap, so the last stage holds only the 24-bit
-subtract, the sign select and the write data multiplexer.
-The multiply sits alone in the stage before the cap.
+late.
+They join at the add in cycle ``r`` + 3, which is exact only because that
+operation is never a descriptor: two descriptors are at least four cycles
+apart, and a ring command or the refresh is never read in the slot after a
+descriptor of the same flow (the slot stays empty).
+The last stage thus holds only the 24-bit subtract, the sign select and the
+write data multiplexer, and the multiply and the cap sit in the two stages
+before it.
 
 Ring commands and refresh
 -------------------------
@@ -238,10 +249,11 @@ The busy bit falls when the command's verdict stage ends, about ten cycles
 after it was written.
 
 The refresh walks the flows in order and takes every read slot left free.
-With descriptors in at most every second read slot, and ring commands rare, it
-visits every entry at least once in about 1,100 cycles (1.2 us).
-That is well inside the stamp's wrap, 65,536 time units, even at a time unit
-of one cycle, so the elapsed time is never ambiguous.
+Each aligned four-cycle window has two read slots and at most one descriptor,
+and a ring command takes at most one slot in 18 cycles (two ring words of
+10 ns), so the refresh visits all 256 entries within about 1,320 cycles.
+The specification rounds this up to 1,400 cycles (1.6 us), which is 175 time
+units at the shortest unit and far inside the stamp's wrap of 65,536 units.
 
 Admission
 ---------
@@ -255,10 +267,11 @@ The free count (256 at reset) and each group's count (0 at reset) are kept in
 An admitted frame takes its cells from both at its verdict.
 Each ``rel_valid`` returns ``rel_cells`` to the free count and to group
 ``rel_group``.
+The returns are registered on entry, because they come from another unit.
 Because descriptors are at least four cycles apart, each decision sees the
 cells that the one before it took.
-It sees every return taken four or more cycles before its verdict reaches the
-pins, and a later one only at the next decision.
+It sees every return taken at the ``rel_*`` inputs five or more cycles before
+its verdict reaches the pins, and a later one only at the next decision.
 
 The flow-to-group map holds ``$clog2(BONDING_GROUPS)`` bits for each of the
 256 flows in registers, written through ``FLOW_GROUPS_k``.
@@ -278,8 +291,10 @@ A start word waits six or seven cycles in the FIFO, so with one word in every
 cycle the FIFO holds up to seven words.
 
 ``disp_ready`` for the next cycle is high when the FIFO, after this cycle's
-write and read, holds 14 words or fewer, which leaves room for the word at the
-pins and the word after it.
+write, holds 14 words or fewer, which leaves room for the word at the pins and
+the word after it.
+This cycle's read is left out, so that ``enq_ready`` does not reach the
+``disp_ready`` flop.
 The nine words above the normal fill absorb the cycles in which the queue
 manager holds ``enq_ready`` low.
 ``disp_ready`` falls only when such cycles have outnumbered the idle cycles
@@ -323,5 +338,122 @@ Its runs are listed below.
      - A group limit and the free count stopping frames, and returns freeing
        them
    * - ``wrap``
-     - A flow idle for longer than the stamp's wrap at a time unit of one
-       cycle, whose next burst conforms
+     - A flow idle for longer than the stamp's wrap at a time unit of 8
+       cycles, whose next 2,000-byte frame conforms and whose second drops
+   * - ``reset``
+     - ``reset`` in mid-traffic: ports idle in reset, a register access in the
+       first cycle after it answers busy, ``disp_ready`` low through the
+       sweep, the flow swept to zero, then traffic conforms again
+
+You run them with ``make test`` in ``tests/unit/front``, which prints a line
+for each run and ends with the count of runs passed and failed.
+The model takes the time count from the shaper itself, so that it can apply
+each refill at the cycle stated above; the prescaler is checked only through
+the ``wrap`` run.
+
+.. list-table:: Unit test results
+   :header-rows: 1
+
+   * - Run
+     - Frames
+     - Conforming
+     - Worst verdict latency
+     - ``disp_ready`` low
+   * - ``back_to_back``
+     - 2,000
+     - 1,127
+     - 7 cycles
+     - 0 cycles
+   * - ``lengths``
+     - 3,000
+     - 2,294
+     - 8 cycles
+     - 2,301 cycles, with one ``enq_ready`` stall in 32 cycles
+   * - ``ring_phase``
+     - 800
+     - 800
+     - 8 cycles
+     - not watched
+   * - ``cells``
+     - 13
+     - 9
+     - 8 cycles
+     - not watched
+   * - ``wrap``
+     - 2
+     - 1
+     - 7 cycles
+     - not watched
+   * - ``reset``
+     - 51
+     - 50
+     - 8 cycles
+     - not watched
+
+Each check was seen to fail once: ``+inject=verdict``, ``data``,
+``latency``, ``counter`` and ``readback`` each corrupt one expected value,
+and the ``lengths`` run then fails on that check.
+Four copies of the shaper, each with one bypass source removed (four, two and
+six cycles ahead, and the early tokens), each fail at least one run.
+
+Timing
+------
+
+``dpe_front`` alone was synthesized at the slow corner (SS, RVT and LVT) with
+the withdrawn cells barred, a 1,111 ps clock, 33 ps of uncertainty and 300 ps
+of delay on every port.
+Synthesis sizes every path down until it just meets its own estimate of the
+layout, so the static slack of a run at 1,111 ps says little about the
+margin.
+The margin was therefore read from a second run aimed at 900 ps.
+
+The first netlist missed by 54 ps from the multiplier's top bits to the
+saturation flag, and by 33 ps through the late-token multiplexer, the add and
+the compare at the cap.
+Clamping the elapsed time to 8 bits, moving the late tokens one stage
+earlier, and comparing the whole 25-bit sum with the depth removed both.
+Registering the ``rel_*`` returns and the register requests then removed the
+port paths (99 ps short with the assumed 300 ps port delay).
+
+.. list-table:: Shaper stages, static slack of the run aimed at 900 ps
+   :header-rows: 1
+
+   * - Stage
+     - Slack at 900 ps
+     - Same netlist at 1,111 ps
+   * - select (``r`` + 2)
+     - 33 ps
+     - 244 ps
+   * - multiply and add (``r`` + 3)
+     - -51 ps
+     - 160 ps
+   * - cap (``r`` + 4)
+     - 135 ps
+     - 346 ps
+   * - subtract, sign select and write data (``r`` + 5)
+     - 64 ps
+     - 275 ps
+
+.. list-table:: Synthesis of ``dpe_front`` at 1,111 ps
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Registers
+     - Area (um2)
+     - Layout estimate
+   * - first
+     - 11,879
+     - 3,400
+     - 2,386
+     - met, static -54 ps (multiply to saturation)
+   * - final
+     - 11,722
+     - 3,434
+     - 2,380
+     - met by 8 ps
+
+The figures rest on the SRAM's typical-only view and are estimates before
+placement.
+The staging FIFO (1,056 flops) and the flow-to-group map (768 flops at eight
+groups) are the largest parts.

@@ -103,8 +103,9 @@ A frame dropped for more than one reason counts once, under the first reason
 in the order of the table.
 A ``FLOW_GROUPS_k`` write that names a group of ``BONDING_GROUPS`` or more
 answers error and changes none of its eight flows.
-A time unit of ``TIME_UNIT`` + 1 cycles runs from 1 cycle to 65,536 cycles;
-a write restarts the unit, so the next step of the time count comes
+A time unit lasts ``TIME_UNIT`` + 1 cycles, from 8 to 65,536.
+A write of less than 7 is taken as 7, and reads back as 7.
+A write restarts the unit, so the next step of the time count comes
 ``TIME_UNIT`` + 1 cycles after the write.
 
 Change a flow's group only while the flow has no frame queued.

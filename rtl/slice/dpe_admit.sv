@@ -49,6 +49,9 @@ module dpe_admit
   logic [8:0]          limit_check;
   logic [8:0]          held_select;
   logic [8:0]          limit_select;
+  logic                returned;
+  logic [GROUP_BITS-1:0] returned_group;
+  logic [6:0]          returned_cells;
 
   // look up the group and count the cells
 
@@ -98,27 +101,41 @@ module dpe_admit
 
   assign verdict_group = GROUP_BITS'(group_take);
 
+  // register the returns, which come from another unit
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      returned <= 1'b0;
+    end else begin
+      returned <= rel_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    returned_group <= rel_group;
+    returned_cells <= rel_cells;
+  end
+
   // take at the verdict, return on release
   always_ff @(posedge clk) begin
     if (reset) begin
       free_cells <= 9'd256;
     end else begin
-      free_cells <= free_cells - (take ? {2'd0, cells_take} : 9'd0) + (rel_valid ? {2'd0, rel_cells} : 9'd0);
+      free_cells <= free_cells - (take ? {2'd0, cells_take} : 9'd0) + (returned ? {2'd0, returned_cells} : 9'd0);
     end
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : group_count
     logic [8:0] added;
-    logic [8:0] returned;
+    logic [8:0] removed;
 
     assign added = take && group_take == MAP_BITS'(g) ? {2'd0, cells_take} : 9'd0;
-    assign returned = rel_valid && rel_group == GROUP_BITS'(g) ? {2'd0, rel_cells} : 9'd0;
+    assign removed = returned && returned_group == GROUP_BITS'(g) ? {2'd0, returned_cells} : 9'd0;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         group_cells[g*9 +: 9] <= '0;
       end else begin
-        group_cells[g*9 +: 9] <= group_cells[g*9 +: 9] + added - returned;
+        group_cells[g*9 +: 9] <= group_cells[g*9 +: 9] + added - removed;
       end
     end
   end

@@ -62,6 +62,10 @@ module dpe_front_regs
   // for time units of 8 cycles or more.
   localparam logic [15:0] SHORTEST_UNIT = 16'd7;
 
+  logic              request;
+  logic              request_write;
+  logic [7:0]        request_address;
+  logic [31:0]       request_data;
   logic              command_busy;
   logic [23:0]       tokens;
   logic [15:0]       stamp;
@@ -79,16 +83,31 @@ module dpe_front_regs
   logic [3:0]        group_index;
   logic              group_exists;
 
-  assign row = csr_addr[4:0];
-  assign group_index = csr_addr[3:0];
+  // register the request, which comes from the level's register block
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request <= 1'b0;
+    end else begin
+      request <= csr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_write <= csr_write;
+    request_address <= csr_addr;
+    request_data <= csr_wdata;
+  end
+
+  assign row = request_address[4:0];
+  assign group_index = request_address[3:0];
   assign group_exists = {28'd0, group_index} < GROUPS;
-  assign command_locked = command_busy && (csr_addr == RATE || csr_addr == DEPTH || csr_addr == COMMAND);
+  assign command_locked = command_busy && (request_address == RATE || request_address == DEPTH || request_address == COMMAND);
 
   // check every nibble of a group map write
   always_comb begin
     groups_allowed = 1'b1;
     for (int j = 0; j < 8; j++) begin
-      if ({28'd0, csr_wdata[4*j +: 4]} >= GROUPS) begin
+      if ({28'd0, request_data[4*j +: 4]} >= GROUPS) begin
         groups_allowed = 1'b0;
       end
     end
@@ -100,19 +119,19 @@ module dpe_front_regs
     read_data = '0;
     if (!ready) begin
       status = CSR_BUSY;
-    end else if (csr_write) begin
+    end else if (request_write) begin
       if (command_locked) begin
         status = CSR_BUSY;
-      end else if (csr_addr == RATE || csr_addr == DEPTH || csr_addr == COMMAND || csr_addr == TIME_UNIT) begin
+      end else if (request_address == RATE || request_address == DEPTH || request_address == COMMAND || request_address == TIME_UNIT) begin
         status = CSR_OK;
-      end else if (csr_addr[7:4] == GROUP_LIMIT && group_exists) begin
+      end else if (request_address[7:4] == GROUP_LIMIT && group_exists) begin
         status = CSR_OK;
-      end else if (csr_addr[7:5] == FLOW_GROUPS && groups_allowed) begin
+      end else if (request_address[7:5] == FLOW_GROUPS && groups_allowed) begin
         status = CSR_OK;
       end
     end else begin
       status = CSR_OK;
-      case (csr_addr)
+      case (request_address)
         RATE: read_data = {16'd0, command_rate};
         DEPTH: read_data = {24'd0, command_depth};
         TOKENS: read_data = {8'd0, tokens};
@@ -123,44 +142,44 @@ module dpe_front_regs
         default: status = CSR_ERROR;
       endcase
       for (int g = 0; g < GROUPS; g++) begin
-        if (csr_addr == {GROUP_LIMIT, 4'(g)}) begin
+        if (request_address == {GROUP_LIMIT, 4'(g)}) begin
           status = CSR_OK;
           read_data = {23'd0, group_limits[g*9 +: 9]};
         end
-        if (csr_addr == {GROUP_CELLS, 4'(g)}) begin
+        if (request_address == {GROUP_CELLS, 4'(g)}) begin
           status = CSR_OK;
           read_data = {23'd0, group_cells[g*9 +: 9]};
         end
       end
-      if (csr_addr[7:5] == FLOW_GROUPS) begin
+      if (request_address[7:5] == FLOW_GROUPS) begin
         status = CSR_OK;
         for (int j = 0; j < 8; j++) begin
           read_data[4*j +: 4] = 4'(flow_groups[(8*row+j)*MAP_BITS +: MAP_BITS]);
         end
       end
-      if (csr_addr[7:2] == COUNTERS) begin
+      if (request_address[7:2] == COUNTERS) begin
         status = CSR_OK;
-        read_data = copies[csr_addr[1:0]];
+        read_data = copies[request_address[1:0]];
       end
     end
   end
 
-  assign access_write = csr_valid && csr_write && status == CSR_OK;
-  assign access_read = csr_valid && !csr_write;
+  assign access_write = request && request_write && status == CSR_OK;
+  assign access_read = request && !request_write;
 
   // answer in the next cycle
   always_ff @(posedge clk) begin
     if (reset) begin
       csr_done <= 1'b0;
     end else begin
-      csr_done <= csr_valid;
+      csr_done <= request;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (csr_valid) begin
+    if (request) begin
       csr_status <= status;
-      csr_rdata <= access_read ? read_data : csr_wdata;
+      csr_rdata <= access_read ? read_data : request_data;
     end
   end
 
@@ -171,10 +190,10 @@ module dpe_front_regs
       command_depth <= '0;
       tokens <= '0;
       stamp <= '0;
-    end else if (access_write && csr_addr == RATE) begin
-      command_rate <= csr_wdata[15:0];
-    end else if (access_write && csr_addr == DEPTH) begin
-      command_depth <= csr_wdata[7:0];
+    end else if (access_write && request_address == RATE) begin
+      command_rate <= request_data[15:0];
+    end else if (access_write && request_address == DEPTH) begin
+      command_depth <= request_data[7:0];
     end else if (result_valid && !command_write) begin
       command_rate <= result_entry[23:8];
       command_depth <= result_entry[7:0];
@@ -189,11 +208,11 @@ module dpe_front_regs
       command_valid <= 1'b0;
       command_write <= 1'b0;
       command_flow <= '0;
-    end else if (access_write && csr_addr == COMMAND) begin
+    end else if (access_write && request_address == COMMAND) begin
       command_busy <= 1'b1;
       command_valid <= 1'b1;
-      command_write <= csr_wdata[16];
-      command_flow <= csr_wdata[7:0];
+      command_write <= request_data[16];
+      command_flow <= request_data[7:0];
     end else begin
       if (command_taken) begin
         command_valid <= 1'b0;
@@ -210,9 +229,9 @@ module dpe_front_regs
       time_unit <= 16'h07FF;
       time_restart <= 1'b0;
     end else begin
-      time_restart <= access_write && csr_addr == TIME_UNIT;
-      if (access_write && csr_addr == TIME_UNIT) begin
-        time_unit <= csr_wdata[15:0] < SHORTEST_UNIT ? SHORTEST_UNIT : csr_wdata[15:0];
+      time_restart <= access_write && request_address == TIME_UNIT;
+      if (access_write && request_address == TIME_UNIT) begin
+        time_unit <= request_data[15:0] < SHORTEST_UNIT ? SHORTEST_UNIT : request_data[15:0];
       end
     end
   end
@@ -222,8 +241,8 @@ module dpe_front_regs
     always_ff @(posedge clk) begin
       if (reset) begin
         group_limits[g*9 +: 9] <= 9'd256;
-      end else if (access_write && csr_addr == {GROUP_LIMIT, 4'(g)}) begin
-        group_limits[g*9 +: 9] <= csr_wdata[8:0];
+      end else if (access_write && request_address == {GROUP_LIMIT, 4'(g)}) begin
+        group_limits[g*9 +: 9] <= request_data[8:0];
       end
     end
   end
@@ -232,8 +251,8 @@ module dpe_front_regs
     always_ff @(posedge clk) begin
       if (reset) begin
         flow_groups[f*MAP_BITS +: MAP_BITS] <= '0;
-      end else if (access_write && csr_addr == {FLOW_GROUPS, 5'(f / 8)}) begin
-        flow_groups[f*MAP_BITS +: MAP_BITS] <= csr_wdata[4*(f % 8) +: MAP_BITS];
+      end else if (access_write && request_address == {FLOW_GROUPS, 5'(f / 8)}) begin
+        flow_groups[f*MAP_BITS +: MAP_BITS] <= request_data[4*(f % 8) +: MAP_BITS];
       end
     end
   end

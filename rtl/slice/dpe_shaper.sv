@@ -112,8 +112,7 @@ module dpe_shaper (
   logic [23:0] product;
   logic [21:0] multiply_source_tokens;
 
-  logic [22:0] cap_sum;
-  logic        cap_saturated;
+  logic [24:0] cap_sum;
   logic [7:0]  cap_depth;
   logic [15:0] cap_stamp;
   logic [15:0] cap_rate_out;
@@ -349,8 +348,7 @@ module dpe_shaper (
   assign multiply_source_tokens = multiply_late ? update_refilled : multiply_tokens;
 
   always_ff @(posedge clk) begin
-    cap_sum <= multiply_source_tokens + product[21:0];
-    cap_saturated <= product[23:22] != '0;
+    cap_sum <= {3'd0, multiply_source_tokens} + {1'b0, product};
     cap_depth <= multiply_depth;
     cap_stamp <= multiply_stamp;
     cap_rate_out <= multiply_rate_out;
@@ -362,7 +360,7 @@ module dpe_shaper (
 
   always_comb begin
     refilled = cap_sum[21:0];
-    if (cap_saturated || cap_sum > {1'b0, cap_limit}) begin
+    if (cap_sum > {3'd0, cap_limit}) begin
       refilled = cap_limit;
     end
   end

@@ -291,7 +291,7 @@ module front_tb;
         check(latency <= (inject == "latency" ? 6 : LATENCY_LIMIT), $sformatf("frame %0d verdict after %0d cycles", frame.id, latency));
 
         // take the returns that the decision can see
-        while (pending_releases.size() > 0 && pending_releases[0].when <= cycle - 4) begin
+        while (pending_releases.size() > 0 && pending_releases[0].when <= cycle - 5) begin
           free_count += pending_releases[0].cells;
           group_count[pending_releases[0].group] -= pending_releases[0].cells;
           void'(pending_releases.pop_front());
