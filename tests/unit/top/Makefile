@@ -37,13 +37,14 @@ $(FRAME_PATH): tb_frame_path.sv $(RTL) $(MODELS)
 	  --top-module tb_frame_path --Mdir $(BUILD)/frame_path $(RTL) $(MODELS) tb_frame_path.sv \
 	  > $(BUILD)/frame_path.build.log
 
-# mixed traffic, then clean traffic for rate, then each way of acting on ready
+# mixed traffic, clean traffic for rate, each way of acting on ready, a reset in mid-traffic
 run: $(FRAME_PATH)
 	$(FRAME_PATH) +seed=1
 	$(FRAME_PATH) +seed=2 +frames=300 +faults=0 +gaps=0 +stalls=0
 	$(FRAME_PATH) +seed=3 +late=0 +stalls=30
 	$(FRAME_PATH) +seed=4 +late=2 +stalls=40 +faults=40
 	$(FRAME_PATH) +seed=5 +frames=150 +faults=60 +gaps=0 +stalls=0
+	$(FRAME_PATH) +seed=6 +frames=200 +reset_after=60
 
 # a wrong flow in the reference must fail the run
 broken: $(FRAME_PATH)

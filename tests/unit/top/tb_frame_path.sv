@@ -45,6 +45,7 @@ module tb_frame_path;
   int stall_percent;
   int late;
   int seed;
+  int reset_after;
   logic corrupt;
   logic traffic;
 
@@ -433,7 +434,7 @@ module tb_frame_path;
   always @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       verdict_valid[s] <= 1'b0;
-      if (verdict_due[s].size() > 0 && verdict_due[s][0] <= cycle) begin
+      if (!reset && verdict_due[s].size() > 0 && verdict_due[s][0] <= cycle) begin
         void'(verdict_due[s].pop_front());
         verdict_valid[s] <= 1'b1;
         verdict_conform[s] <= verdict_pass[s].pop_front();
@@ -523,6 +524,31 @@ module tb_frame_path;
           $sformatf("CUT_FRAMES %0d, expected %0d to %0d", value, received_cut, late_faults));
   endtask
 
+  // drop every record of the run, as a reset of the clk domain does
+  task automatic forget_run();
+    frames.delete();
+    stream.delete();
+    sent_data.delete();
+    overflow_used = 0;
+    foreach (way_used[w, i]) way_used[w][i] = 1'b0;
+    words_taken = 0;
+    starts_taken = 0;
+    strays_taken = 0;
+    busy_cycles = 0;
+    first_word_cycle = -1;
+    ready_drops = 0;
+    received_cut = 0;
+    for (int s = 0; s < 4; s++) begin
+      expected[s].delete();
+      verdict_due[s].delete();
+      verdict_pass[s].delete();
+      frame_words[s].delete();
+      conforming[s] = 0;
+      dropped[s] = 0;
+      received[s] = 0;
+    end
+  endtask
+
   initial begin
     logic [31:0] value;
     logic [1:0] status;
@@ -535,6 +561,7 @@ module tb_frame_path;
     if (!$value$plusargs("stalls=%d", stall_percent)) stall_percent = 10;
     if (!$value$plusargs("late=%d", late)) late = 1;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("reset_after=%d", reset_after)) reset_after = 0;
     corrupt = $test$plusargs("corrupt");
     void'($urandom(seed));
     $display("frame path: %0d frames, faults %0d%%, gaps %0d%%, stalls %0d%%, ready acted on %0d late, seed %0d",
@@ -599,6 +626,28 @@ module tb_frame_path;
     build_run();
     traffic = 1'b1;
     $display("built %0d frames, %0d words", frames.size(), stream.size());
+
+    // reset in mid-traffic, then start over with fresh tables
+    if (reset_after > 0) begin
+      while (starts_taken < reset_after) @(negedge clk);
+      $display("reset at cycle %0d after %0d frames", cycle, starts_taken);
+      reset = 1'b1;
+      traffic = 1'b0;
+      repeat (3) @(negedge clk);
+      forget_run();
+      reset = 1'b0;
+      csr_access(0, 1'b0, 8'h00, 32'd0, value, status);
+      check(status == CSR_OK && value == 32'd0, "parser counter not 0 in the first access after reset");
+      csr_access(1, 1'b0, 8'h10, 32'd0, value, status);
+      check(status == CSR_BUSY, "classifier not busy in the sweep after reset");
+      while (!init_done) begin
+        check(!ingress_ready, "ingress_ready high before the sweep ended");
+        @(negedge clk);
+      end
+      build_run();
+      traffic = 1'b1;
+      $display("built %0d frames, %0d words after the reset", frames.size(), stream.size());
+    end
     last_activity = cycle;
     while (stream.size() > 0 || cycle - last_activity < 400) begin
       @(negedge clk);
