@@ -46,7 +46,8 @@ TOP_ENV = $(LAYOUT_ENV) LEVEL=dpe_top SDC=$(TOP_SDC) OUT=$(TOP) \
   BLOCK_CHAINS=$(SLICE)/scan_chains.txt
 
 .PHONY: all cells synth-slice synth-top floorplan-slice floorplan-top place-slice place-top place \
-  check check-cells check-floorplan check-cases bench signoff-early ci clean FORCE
+  check check-cells check-floorplan check-floorplan-slice check-cases bench signoff-early signoff-early-slice \
+  ci picture clean FORCE
 
 all: place
 
@@ -119,9 +120,9 @@ check: check-cells check-floorplan
 check-cells: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level slice $(SLICE)/3_place.def
 	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level top $(TOP)/3_place.def
-check-floorplan: $(SLICE)/3_place.odb $(TOP)/3_place.odb
-	$(PYTHON) $(FLOW)/check_floorplan.py --level dpe_slice --build $(SLICE) --flow $(FLOW)
-	$(PYTHON) $(FLOW)/check_floorplan.py --level dpe_top --build $(TOP) --flow $(FLOW)
+FLOORPLAN_LEFS := $(foreach lef,$(wordlist 2,99,$(SYNTH_LEFS)) $(SLICE)/abstract/dpe_slice.lef,--lef $(lef))
+check-floorplan: check-floorplan-slice $(TOP)/3_place.odb
+	$(PYTHON) $(FLOW)/check_floorplan.py --level dpe_top --build $(TOP) --flow $(FLOW) $(FLOORPLAN_LEFS)
 
 # Each own check must fail on its bad case
 check-cases: $(WITHDRAWN)
@@ -142,9 +143,18 @@ ci: check-cases
 	$(MAKE) place-slice check-floorplan-slice signoff-early-slice
 
 check-floorplan-slice: $(SLICE)/3_place.odb
-	$(PYTHON) $(FLOW)/check_floorplan.py --level dpe_slice --build $(SLICE) --flow $(FLOW)
+	$(PYTHON) $(FLOW)/check_floorplan.py --level dpe_slice --build $(SLICE) --flow $(FLOW) $(FLOORPLAN_LEFS)
 signoff-early-slice: $(SLICE)/3_place.odb
 	signoff run signoff/dpe_slice.toml --early $(SLICE)/3_place.def
+
+# Layout pictures of the placed levels
+picture: $(SLICE)/3_place.odb $(TOP)/3_place.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS= PICTURE_DEF=$(SLICE)/3_place.def \
+	  PICTURE=$(CURDIR)/runs/dpe_slice_place.png PICTURE_WIDTH=700 PICTURE_LAYERS="M1 M5" \
+	  openroad -gui -no_splash -exit $(FLOW)/picture.tcl > $(SLICE)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS=$(SLICE)/abstract/dpe_slice.lef \
+	  PICTURE_DEF=$(TOP)/3_place.def PICTURE=$(CURDIR)/runs/dpe_top_place.png PICTURE_WIDTH=1000 PICTURE_LAYERS="M1 M7" \
+	  openroad -gui -no_splash -exit $(FLOW)/picture.tcl > $(TOP)/picture.log 2>&1
 
 clean:
 	rm -rf $(SLICE) $(TOP) $(CELLS) $(STAMPS)

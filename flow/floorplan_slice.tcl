@@ -30,13 +30,20 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Find each macro by its master and its instance name
+# Find each macro by its master, and by its instance name where the master is shared
 proc find_macro {master pattern} {
   set found {}
+  set named {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master && [regexp -nocase $pattern [$inst getName]]} {
+    if {[[$inst getMaster] getName] eq $master} {
       lappend found $inst
+      if {[regexp -nocase $pattern [$inst getName]]} {
+        lappend named $inst
+      }
     }
+  }
+  if {[llength $found] > 1} {
+    set found $named
   }
   if {[llength $found] != 1} {
     error "floorplan: [llength $found] macros of $master match $pattern, one expected"
@@ -47,8 +54,8 @@ proc find_macro {master pattern} {
 # Pair the macros west to east, the pins of each pair facing its channel
 set pairs [list \
   [list [find_macro fakeram_256x64 {token|bucket|shaper}] [find_macro fakeram7_256x32 {link}]] \
-  [list [find_macro fakeram_256x64 {bank_?0}] [find_macro fakeram_256x64 {bank_?1}]] \
-  [list [find_macro fakeram_256x64 {bank_?2}] [find_macro fakeram_256x64 {bank_?3}]] \
+  [list [find_macro fakeram_256x64 {bank[^0-9]*0}] [find_macro fakeram_256x64 {bank[^0-9]*1}]] \
+  [list [find_macro fakeram_256x64 {bank[^0-9]*2}] [find_macro fakeram_256x64 {bank[^0-9]*3}]] \
   [list [find_macro fakeram7_256x34 {head|tail}] [find_macro fakeram_256x64 {flow_?(table|mem)|header}]]]
 
 set band_width 0.0

@@ -13,8 +13,17 @@ foreach lef [split [string trim $::env(BLOCK_LEFS)]] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells and power, without signal wires
-gui::set_display_controls "Layers/*" visible true
+# Draw cells, macros and the top straps, without signal wires
+gui::set_display_controls "Layers/*" visible false
+foreach layer $::env(PICTURE_LAYERS) {
+  gui::set_display_controls "Layers/$layer" visible true
+}
 gui::set_display_controls "Nets/Signal" visible false
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)
+
+# Give the area, because an offscreen window has no size of its own
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDefUnits]
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+  -width $::env(PICTURE_WIDTH) $::env(PICTURE)
 exit

@@ -40,19 +40,6 @@ proc net_of_port {name} {
   return $net
 }
 
-# Cut a port or pin net off its old driver, such as a tie cell
-proc free_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      $iterm disconnect
-      if {[regexp {^TIE} [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-      }
-    }
-  }
-}
-
 proc output_net {inst pin name} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -64,6 +51,9 @@ proc output_net {inst pin name} {
 }
 
 proc place_beside {inst anchor} {
+  if {$anchor eq ""} {
+    return
+  }
   lassign [$anchor getLocation] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -158,59 +148,66 @@ if {[llength $slices] > 0 && [file exists $::env(BLOCK_CHAINS)]} {
   close $handle
 }
 
-# Stitch each chain from its scan_in through own flops, then the slices in order, to its scan_out
+# Splice each chain's own flops between scan_in and what read it, with a lockup latch ahead of each slice
 set report [open $::env(OUT)/scan_chains.txt w]
-set scan_enable [$block findNet scan_en]
 set clock_nets [dict create clk [$block findNet clk] ring_clk [$block findNet ring_clk]]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
-set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+
+proc add_lockup {name clock_net data anchor} {
+  set latch [odb::dbInst_create [ord::get_db_block] $::latch_master $name]
+  [$latch findITerm CLK] connect $clock_net
+  [$latch findITerm D] connect $data
+  set output [odb::dbNet_create [ord::get_db_block] "${name}_q"]
+  [$latch findITerm Q] connect $output
+  place_beside $latch $anchor
+  return $output
+}
+
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   lassign [lindex $chains $chain] clock order
-  set signal [net_of_port "scan_in\[$chain\]"]
-  set anchor [lindex $order 0]
+  set clock_net [dict get $clock_nets $clock]
+  set input [net_of_port "scan_in\[$chain\]"]
+  set readers {}
+  foreach iterm [$input getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend readers $iterm
+    }
+  }
+  if {[llength $readers] == 0} {
+    error "scan_stitch: scan_in\[$chain\] drives nothing to splice the chain into"
+  }
+
+  # Thread the own flops, then hand the chain to the old readers
+  set signal $input
+  set anchor ""
   foreach inst $order {
     [$inst findITerm SI] connect $signal
     set signal [output_net $inst QN "scan_${chain}_[$inst getId]"]
+    set anchor $inst
   }
-  set length [llength $order]
   set lockups 0
-
-  # Pass through the slices, with a lockup latch ahead of each one
-  foreach slice $slices {
-    set slice_inst [lindex $slice 1]
-    set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_[lindex $slice 0]"]
-    [$latch findITerm CLK] connect [dict get $clock_nets $clock]
-    [$latch findITerm D] connect $signal
-    set signal [odb::dbNet_create $block "scan_${chain}_[lindex $slice 0]_in"]
-    [$latch findITerm Q] connect $signal
-    place_beside $latch $slice_inst
+  if {[llength $slices] > 0} {
+    set signal [add_lockup "scan_lockup_${chain}_[lindex $slices 0 0]" $clock_net $signal $anchor]
     incr lockups
-    set pin [$slice_inst findITerm "scan_in\[$chain\]"]
-    if {[$pin getNet] ne "NULL"} {
-      $pin disconnect
-    }
-    $pin connect $signal
-    set out_pin [$slice_inst findITerm "scan_out\[$chain\]"]
-    if {[$out_pin getNet] ne "NULL"} {
-      $out_pin disconnect
-    }
-    set signal [odb::dbNet_create $block "scan_${chain}_[lindex $slice 0]_out"]
-    $out_pin connect $signal
-    incr length [lindex $slice_lengths $chain]
-    set anchor $slice_inst
+  }
+  foreach iterm $readers {
+    $iterm disconnect
+    $iterm connect $signal
   }
 
-  # Hold scan_out low outside shift
-  set port_net [net_of_port "scan_out\[$chain\]"]
-  free_net $port_net
-  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
-  [$gate findITerm A] connect $signal
-  [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $port_net
-  place_beside $gate $anchor
+  # Hold each later slice's input for half a cycle behind the one before
+  foreach slice [lrange $slices 1 end] {
+    set pin [[lindex $slice 1] findITerm "scan_in\[$chain\]"]
+    set data [$pin getNet]
+    $pin disconnect
+    $pin connect [add_lockup "scan_lockup_${chain}_[lindex $slice 0]" $clock_net $data [lindex $slice 1]]
+    incr lockups
+  }
 
+  set length [expr {[llength $order] + [llength $slices] * [lindex $slice_lengths $chain]}]
   set inversion [expr {$length % 2 ? "inverted" : "true"}]
-  puts $report "chain $chain $clock length $length $inversion lockups $lockups first [[lindex $order 0] getName] last [[lindex $order end] getName]"
+  set ends [expr {[llength $order] ? "first [[lindex $order 0] getName] last [[lindex $order end] getName]" : "no own flops"}]
+  puts $report "chain $chain $clock length $length $inversion lockups $lockups $ends"
   puts "scan_stitch: chain $chain on $clock, $length flops, $inversion, $lockups lockup latches"
 }
 close $report

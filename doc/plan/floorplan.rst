@@ -1,0 +1,300 @@
+Floorplan, power grid and scan
+==============================
+
+The layout follows the data flow.
+In a slice, frames enter from the top's dispatch on the north edge, pass the
+shaper and the queue manager's write side, are stored in a band of eight
+SRAMs across the middle, and leave from the read side, the scheduler and
+header insertion to the modulator pins on the south edge.
+The top is a band along its north edge (ingress, parser, classifier, frame
+FIFO and dispatch) over a row of four slices, with each slice's modulator
+port on the die's south edge straight beneath it.
+The scripts find every macro, port and flop by query, so that they follow the
+RTL's names and sizes without edits.
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The width comes from the macro band, and the height from the starting
+utilization of 53%, which counts standard cells, taps and macros over the
+core.
+
+.. list-table:: Macro band, west to east
+   :header-rows: 1
+
+   * - Pair
+     - West macro, MY (pins east)
+     - East macro, R0 (pins west)
+     - Width (um)
+   * - 1
+     - token buckets, ``fakeram_256x64`` (16.72)
+     - cell links, ``fakeram7_256x32`` (8.36)
+     - 30.08
+   * - 2
+     - bank 0, ``fakeram_256x64``
+     - bank 1, ``fakeram_256x64``
+     - 38.44
+   * - 3
+     - bank 2, ``fakeram_256x64``
+     - bank 3, ``fakeram_256x64``
+     - 38.44
+   * - 4
+     - head, tail and count, ``fakeram7_256x34`` (8.93)
+     - flow table, ``fakeram_256x64``
+     - 30.65
+
+Each width includes the 5 um pin channel, so the band is 137.61 um wide, and
+the core is 137.646 um (2,549 sites).
+The band is flush with the core's west and east edges, because rows of a few
+microns beside a macro get no taps.
+The core height is then
+
+   H = (A_cells + A_macros) / (0.53 - 0.004) / 137.646 um,
+
+rounded to whole rows of 0.27 um.
+A_cells counts every flop at the area of its scan twin, since the scan swap
+follows the floorplan, and 0.4% of the core is left for taps.
+The die adds a 1.08 um margin (four rows) on every side.
+The eight macros take 4,939.6 um2, so the core height follows the synthesized
+cell area, and the top's outline follows the slice's (see below).
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+The band sits across the middle of the core, on a row boundary.
+Receive, shaper and enqueue logic place north of it, dequeue, scheduler,
+header insertion and the egress registers south of it.
+The four pin channels hold no rows, so no standard cell can sit in them: the
+taps step drops every row piece shorter than one and a half channel widths.
+Each channel's mouth, north and south, has a soft placement blockage of
+9.32 x 4.32 um (the channel and 2.16 um on each side).
+Global placement leaves it empty, and the legalizer and the repair steps can
+still put the SRAM inputs' hold buffers there, about five a pin.
+
+.. list-table:: Slice pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+   * - North, middle half
+     - ``disp_*``, ``disp_ready``, ``verdict_*``, ``rst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+   * - North, centre
+     - ``clk``
+     - M5
+   * - South, middle half
+     - ``mod_*``
+     - M5
+   * - West, above the band
+     - ``ring_in_*``, ``ring_clk``, ``ring_rst_n``
+     - M4
+   * - East, above the band
+     - ``ring_out_*``
+     - M4
+
+Signals route on M2 to M6, which leaves M7 over the slice to the top.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table:: Slice grid
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width, pitch (um)
+     - Connects to
+   * - M1, M2
+     - Follow-pins on every row boundary
+     - 0.018, 0.54
+     - each other and M5
+   * - M5
+     - Vertical straps
+     - 0.12, 5.4
+     - M2 and M6
+   * - M6
+     - Horizontal straps, the slice's supply pins
+     - 0.288, 5.4
+     - M5
+   * - M5 over each macro
+     - Vertical straps crossing the macro's M4 rails
+     - 0.12, 2.7
+     - M4 and M6
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The slices stand in a row 5 um above the south edge, 5 um apart and 5 um
+from the west and east edges, and the top band above them is 60 um tall.
+With W and H the slice's outline,
+
+   die width = 2 x 5 + 4 W + 3 x 5 um, die height = 5 + H + 60 um,
+
+each snapped to the grids below.
+A slice of 145 x 114 um gives the planned 605 x 179 um, and the outline
+follows the slice's abstract at every run.
+Slice origins snap to 0.432 um in x (sites and M5 tracks alike) and 2.16 um in
+y, so that the slices' pins lie on the top's tracks.
+
+Top band
+~~~~~~~~
+
+The classifier's four ``fakeram_256x64`` ways stand as two facing pairs (MY
+then R0, each around a 5 um pin channel with soft mouths as in the slice),
+21.6 um apart, centred under the ingress pins.
+Their top edge is 10.8 um below the core's, which leaves a strip for the
+ingress registers within 20 um of their pins.
+The parser's and frame FIFO's logic places between and below the pairs, and
+each slice's dispatch registers above its dispatch pins.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+   * - North, 60 um about the centre
+     - ``ingress_*``, ``ingress_ready``, ``rst_n``
+     - M5
+   * - North, centre
+     - ``clk``
+     - M5
+   * - South, beneath slice N
+     - ``modN_*``, each at the x of the slice pin it joins
+     - M5
+   * - West, in the band
+     - ``ring_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M4
+
+Signals route on M2 to M7, over the slices on M7 alone.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width, pitch (um)
+     - Where
+   * - M1, M2
+     - Follow-pins
+     - 0.018, 0.54
+     - Rows of the band, channels and edges
+   * - M5, M6
+     - Straps as in the slice
+     - as in the slice
+     - Top band
+   * - M7
+     - Vertical straps
+     - 0.544, 10.8
+     - Whole die, slices included
+   * - M8
+     - Horizontal straps
+     - 1.6, 20
+     - Whole die
+   * - M9
+     - Vertical straps
+     - 1.6, 20
+     - Whole die
+
+M6 and M8 both run horizontally, so the M7 straps are what joins the slices'
+M6 pins to the upper grid.
+The V6 cuts (M6 to M7) are set 0.34 by 0.08 um apart and the V8 cuts (M8 to
+M9) 0.114 um, because the default via arrays break the kit's cut spacing.
+
+Clocks
+------
+
+``clk`` enters each level at the centre of its north edge, and ``ring_clk``
+at the slice's west edge and the top's west edge.
+Placement times the clocks as ideal.
+The clock tree is built after placement, with the SRAMs' clock pins on the
+register tree, and the top's tree delivers ``clk`` to each slice early by the
+slice's own insertion delay.
+
+Scan
+----
+
+Synthesis maps every flop to ``DFFHQNx1`` to ``x3``.
+After the floorplan each is rebuilt as the ``SDFHx1`` to ``x3`` of the same
+drive and flavor, with ``SE`` on ``scan_en``.
+After a first global placement the flops are stitched by location, then
+placed again with the chains in.
+
+* The ``clk`` flops are cut into four strips of equal count, west to east, one
+  a chain. Each chain runs down the west half of its strip and back up the
+  east half.
+* The ``ring_clk`` flops form chain 4.
+* A synchronizer's second stage follows its first stage directly, so no chain
+  ends on a first stage.
+* Each chain is spliced between ``scan_in[k]`` and whatever the RTL drove from
+  it, so the RTL's gating of ``scan_out`` with ``scan_en`` stays at the end.
+* At the top, chain ``k`` runs through the top's own flops and then slices 0
+  to 3. A lockup latch (``DLLx1``, on the chain's clock) stands ahead of
+  each slice.
+
+``SDFH`` gives only ``QN``, so each flop inverts.
+The flow writes each chain's clock, length, inversion and end flops to
+``scan_chains.txt`` beside the placed database.
+
+Cell list
+---------
+
+``flow/cell_list.py`` reads the installed kit at every build and writes
+``cells/withdrawn.txt``: every cell named ``xp33``, every cell whose
+schematic netlist has four or more transistors in series between a supply
+and its output, and every SLVT flop, latch and clock gate (by the Liberty
+groups ``ff``, ``latch`` and ``clock_gating_integrated_cell``).
+A series stack is traced over transistors of one type through nodes that join
+only such channels and are neither ports nor gates.
+Synthesis and every repair step bar the list.
+
+.. list-table:: Withdrawn cells, RVT, LVT and SLVT together
+   :header-rows: 1
+
+   * - Reason
+     - Cells
+   * - One-third drive (``xp33``)
+     - 90
+   * - Four or more in series
+     - 45
+   * - SLVT flop, latch or clock gate
+     - 33
+   * - In all (a cell may have two reasons)
+     - 168 of 627
+
+Checks
+------
+
+``make check`` runs the flow's own checks on both placed levels.
+
+.. list-table:: Own checks
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``flow/check_cells.py``
+     - No withdrawn cell, SLVT at most 32% of instances (taps, fill and decap
+       not counted)
+   * - ``flow/check_floorplan.py``
+     - Slice utilization 53% +- 0.5 at the floorplan; macros R0 or MY in
+       facing pairs around 5 um channels; no rows or cells in a channel and a
+       soft blockage at each mouth; every pin on its edge and each ``modN``
+       pin beneath its slice's; four slices in R0, at most 10 um apart; the
+       floorplan's routing layers and no signal pin above the level's top
+       layer; four ``clk`` chains and one ``ring_clk`` chain, balanced, that
+       hold every scan flop and end on no synchronizer's first stage; four
+       lockup latches a chain at the top
+
+``make check-cases`` shows that ``check_cells.py`` fails on a netlist with a
+withdrawn cell and on one that is half SLVT (``tests/cases``).
