@@ -120,6 +120,7 @@ event's valid.
 
    plan/budgets
    plan/top_units
+   plan/classifier_hash
    plan/front
    plan/queue
    plan/sched
