@@ -226,11 +226,13 @@ data:
 
 Back-to-back frames of one flow, four cycles apart, are the second case.
 The tokens of an operation two cycles ahead are the only field that arrives
-late.
-They join at the add in cycle ``r`` + 3, which is exact only because that
-operation is never a descriptor: two descriptors are at least four cycles
-apart, and a ring command or the refresh is never read in the slot after a
-descriptor of the same flow (the slot stays empty).
+late, and in cycle ``r`` + 3 only as that operation's refilled value, because
+its own test runs in the same cycle.
+When that operation is a frame (the one ahead of a ring command or a refresh),
+the product is added both to its refilled tokens and to those less its
+length, and in cycle ``r`` + 4 the frame's verdict register chooses the sum.
+Two frames are never two cycles apart, so a frame always finds its tokens
+complete.
 The last stage thus holds only the 24-bit subtract, the sign select and the
 write data multiplexer, and the multiply and the cap sit in the two stages
 before it.
@@ -361,14 +363,14 @@ the ``wrap`` run.
      - ``disp_ready`` low
    * - ``back_to_back``
      - 2,000
-     - 1,127
-     - 7 cycles
+     - 1,128
+     - 8 cycles
      - 0 cycles
    * - ``lengths``
      - 3,000
-     - 2,294
+     - 2,297
      - 8 cycles
-     - 2,301 cycles, with one ``enq_ready`` stall in 32 cycles
+     - 2,280 cycles, with one ``enq_ready`` stall in 32 cycles
    * - ``ring_phase``
      - 800
      - 800
@@ -382,7 +384,7 @@ the ``wrap`` run.
    * - ``wrap``
      - 2
      - 1
-     - 7 cycles
+     - 8 cycles
      - not watched
    * - ``reset``
      - 51
@@ -390,11 +392,15 @@ the ``wrap`` run.
      - 8 cycles
      - not watched
 
+Every run also checks that a ring command's busy bit falls within 12 cycles
+of the ``COMMAND`` write (11 at most was seen, in ``ring_phase``).
+
 Each check was seen to fail once: ``+inject=verdict``, ``data``,
-``latency``, ``counter`` and ``readback`` each corrupt one expected value,
-and the ``lengths`` run then fails on that check.
-Four copies of the shaper, each with one bypass source removed (four, two and
-six cycles ahead, and the early tokens), each fail at least one run.
+``latency``, ``counter``, ``readback`` and ``command`` each corrupt one
+expected value or limit, and the run then fails on that check.
+Five copies of the shaper, each with one bypass path removed (four, two and
+six cycles ahead, the early tokens, and the verdict's choice of sum), each
+fail at least one run.
 
 Timing
 ------
@@ -414,6 +420,10 @@ Clamping the elapsed time to 8 bits, moving the late tokens one stage
 earlier, and comparing the whole 25-bit sum with the depth removed both.
 Registering the ``rel_*`` returns and the register requests then removed the
 port paths (99 ps short with the assumed 300 ps port delay).
+A first form of the early tokens kept ring commands out of the slot after a
+frame of the same flow, which the ``ring_phase`` run showed to hold a command
+back for the whole burst (560 cycles).
+The second sum replaced it.
 
 .. list-table:: Shaper stages, static slack of the run aimed at 900 ps
    :header-rows: 1
@@ -422,17 +432,17 @@ port paths (99 ps short with the assumed 300 ps port delay).
      - Slack at 900 ps
      - Same netlist at 1,111 ps
    * - select (``r`` + 2)
-     - 33 ps
-     - 244 ps
+     - 106 ps
+     - 317 ps
    * - multiply and add (``r`` + 3)
-     - -51 ps
-     - 160 ps
+     - -38 ps
+     - 173 ps
    * - cap (``r`` + 4)
-     - 135 ps
-     - 346 ps
+     - 24 ps
+     - 235 ps
    * - subtract, sign select and write data (``r`` + 5)
-     - 64 ps
-     - 275 ps
+     - 34 ps
+     - 245 ps
 
 .. list-table:: Synthesis of ``dpe_front`` at 1,111 ps
    :header-rows: 1
@@ -448,10 +458,10 @@ port paths (99 ps short with the assumed 300 ps port delay).
      - 2,386
      - met, static -54 ps (multiply to saturation)
    * - final
-     - 11,722
-     - 3,434
-     - 2,380
-     - met by 8 ps
+     - 11,897
+     - 3,460
+     - 2,399
+     - met by 8 ps, static -14 ps (multiply and add)
 
 The figures rest on the SRAM's typical-only view and are estimates before
 placement.

@@ -9,8 +9,8 @@ To read an entry, you write ``COMMAND`` with the write bit 0, wait until its
 busy bit reads 0, and read ``RATE``, ``DEPTH``, ``TOKENS`` and ``STAMP``.
 A write to ``RATE``, ``DEPTH`` or ``COMMAND`` while busy answers busy and is
 not taken.
-The command is carried out within twelve cycles of ``clk``, so the busy bit is
-normally 0 again by the time you can read it.
+The busy bit falls within 12 cycles of ``clk`` after the ``COMMAND`` write, so
+it is normally 0 again by the time you can read it.
 
 A command first refills the bucket at the rate it had, exactly as a frame's
 decision does, and then a write replaces the rate and depth.

@@ -62,8 +62,6 @@ module dpe_shaper (
 
   logic [1:0]  phase;
   logic        read_slot;
-  logic        command_clash;
-  logic        refresh_clash;
   logic        sweeping;
   logic [7:0]  sweep_flow;
   logic [7:0]  refresh_flow;
@@ -113,6 +111,9 @@ module dpe_shaper (
   logic [21:0] multiply_source_tokens;
 
   logic [24:0] cap_sum;
+  logic [24:0] cap_sum_taken;
+  logic        cap_after_frame;
+  logic [24:0] cap_total;
   logic [7:0]  cap_depth;
   logic [15:0] cap_stamp;
   logic [15:0] cap_rate_out;
@@ -193,12 +194,6 @@ module dpe_shaper (
     end
   end
 
-  // Keep ring commands and the refresh off the flow of the descriptor read two
-  // cycles before, so that tokens bypassed from two cycles ahead never carry
-  // a frame's subtraction and can join the pipeline a stage early.
-  assign command_clash = select_op.kind == OP_FRAME && select_op.flow == command_flow;
-  assign refresh_clash = select_op.kind == OP_FRAME && select_op.flow == refresh_flow;
-
   // choose the operation for a read slot
   always_comb begin
     issue = '0;
@@ -215,12 +210,12 @@ module dpe_shaper (
         issue.flow = desc_flow;
         issue.bytes = desc_bytes;
       end else if (command_valid) begin
-        issue.valid = !command_clash;
+        issue.valid = 1'b1;
         issue.kind = command_write ? OP_WRITE : OP_READ;
         issue.flow = command_flow;
-        command_taken = !command_clash;
+        command_taken = 1'b1;
       end else begin
-        issue.valid = !refresh_clash;
+        issue.valid = 1'b1;
         issue.kind = OP_REFRESH;
         issue.flow = refresh_flow;
       end
@@ -343,12 +338,16 @@ module dpe_shaper (
     multiply_depth_out <= select_depth_out;
   end
 
-  // refill, with tokens of a refresh or command two cycles ahead
+  // Refill. Tokens from the operation two cycles ahead arrive as its refilled
+  // value, before its own test, so when that operation is a frame, add the
+  // product to both outcomes and let the frame's verdict choose at the cap.
   assign product = multiply_rate * multiply_steps;
   assign multiply_source_tokens = multiply_late ? update_refilled : multiply_tokens;
 
   always_ff @(posedge clk) begin
     cap_sum <= {3'd0, multiply_source_tokens} + {1'b0, product};
+    cap_sum_taken <= {3'd0, update_remainder[21:0]} + {1'b0, product};
+    cap_after_frame <= multiply_late && update_op.kind == OP_FRAME;
     cap_depth <= multiply_depth;
     cap_stamp <= multiply_stamp;
     cap_rate_out <= multiply_rate_out;
@@ -358,9 +357,11 @@ module dpe_shaper (
   // cap at the depth
   assign cap_limit = {cap_depth, 14'd0};
 
+  assign cap_total = cap_after_frame && verdict_conform ? cap_sum_taken : cap_sum;
+
   always_comb begin
-    refilled = cap_sum[21:0];
-    if (cap_sum > {3'd0, cap_limit}) begin
+    refilled = cap_total[21:0];
+    if (cap_total > {3'd0, cap_limit}) begin
       refilled = cap_limit;
     end
   end

@@ -342,6 +342,23 @@ module front_tb;
     end
   endfunction
 
+  // time from a command write to its busy bit falling
+  localparam int COMMAND_LIMIT = 12;
+  longint command_start;
+  int worst_command = 0;
+
+  always @(posedge clk) begin
+    if (csr_valid && csr_write && csr_addr == COMMAND) begin
+      command_start = cycle;
+    end
+    if (!reset && dut.u_regs.command_busy && !dut.u_regs.command_valid && dut.result_valid) begin
+      if (int'(cycle - command_start) > worst_command) begin
+        worst_command = int'(cycle - command_start);
+      end
+      check(cycle - command_start <= (inject == "command" ? 6 : COMMAND_LIMIT), $sformatf("command took %0d cycles", cycle - command_start));
+    end
+  end
+
   // queue manager model
   int stall_one_in = 0;
   int release_delay = 8;
@@ -737,7 +754,7 @@ module front_tb;
       default: check(0, $sformatf("no test named %s", test));
     endcase
     check_counters();
-    $display("front_tb: %s: %0d verdicts, %0d conform, worst latency %0d cycles, disp_ready low %0d cycles", test, verdicts, conforming, worst_latency, ready_low);
+    $display("front_tb: %s: %0d verdicts, %0d conform, worst latency %0d cycles, disp_ready low %0d cycles, slowest command %0d cycles", test, verdicts, conforming, worst_latency, ready_low, worst_command);
     if (errors == 0) begin
       $display("front_tb: %s PASS (%0d checks)", test, checks);
     end else begin
