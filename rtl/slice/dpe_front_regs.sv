@@ -183,7 +183,7 @@ module dpe_front_regs
     end
   end
 
-  // command data and its result
+  // hold command data and load read results
   always_ff @(posedge clk) begin
     if (reset) begin
       command_rate <= '0;
@@ -223,7 +223,7 @@ module dpe_front_regs
     end
   end
 
-  // time unit
+  // set the time unit
   always_ff @(posedge clk) begin
     if (reset) begin
       time_unit <= 16'h07FF;
@@ -236,7 +236,7 @@ module dpe_front_regs
     end
   end
 
-  // group limits and the flow map
+  // write group limits and the flow map
   for (genvar g = 0; g < GROUPS; g++) begin : limit
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -257,7 +257,7 @@ module dpe_front_regs
     end
   end
 
-  // counters and their snapshot copies
+  // count verdicts and copy the counts on a snapshot
   assign events = {verdict_group_drop, verdict_cell_drop, verdict_token_drop, verdict_valid && verdict_conform};
 
   always_ff @(posedge clk) begin

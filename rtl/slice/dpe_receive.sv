@@ -106,7 +106,7 @@ module dpe_receive
   assign desc_flow = pin_flow;
   assign desc_bytes = pin_bytes;
 
-  // staging FIFO
+  // write and read the staging FIFO
   always_ff @(posedge clk) begin
     if (taken) begin
       words[write_pointer] <= pin_word;
@@ -140,7 +140,7 @@ module dpe_receive
     end
   end
 
-  // verdict queue
+  // queue the verdicts
   always_ff @(posedge clk) begin
     if (verdict_valid) begin
       verdicts[verdict_write].conform <= verdict_conform;
@@ -197,7 +197,7 @@ module dpe_receive
     end
   end
 
-  // enqueue register
+  // load the enqueue register
   always_ff @(posedge clk) begin
     if (reset) begin
       enq_valid <= 1'b0;

@@ -133,7 +133,7 @@ module dpe_shaper (
   entry_t      write_entry;
   entry_t      store_entry;
 
-  // slot phase: even cycles read, odd cycles write back
+  // count the slot phase, even cycles read and odd cycles write back
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= '0;
@@ -144,7 +144,7 @@ module dpe_shaper (
 
   assign read_slot = !phase[0];
 
-  // initialization sweep, one entry per cycle
+  // sweep the memory after reset, one entry per cycle
   always_ff @(posedge clk) begin
     if (reset) begin
       sweeping <= 1'b1;
@@ -159,7 +159,7 @@ module dpe_shaper (
 
   assign init_done = !sweeping;
 
-  // time count from the prescaler
+  // step the time count at the end of each unit
   always_ff @(posedge clk) begin
     if (reset || time_restart) begin
       unit_count <= '0;
@@ -230,7 +230,7 @@ module dpe_shaper (
     end
   end
 
-  // token memory port
+  // drive the token memory
   always_comb begin
     memory_ce = 1'b0;
     memory_we = 1'b0;
@@ -261,7 +261,7 @@ module dpe_shaper (
     .rdata(memory_rdata)
   );
 
-  // pipeline of operations
+  // advance the operations one stage a cycle
   always_ff @(posedge clk) begin
     if (reset) begin
       read_op <= '0;
@@ -392,7 +392,7 @@ module dpe_shaper (
     store_entry <= write_entry;
   end
 
-  // verdict registers, driven to the pins
+  // register the verdict for the pins
   always_ff @(posedge clk) begin
     if (reset) begin
       verdict_valid <= 1'b0;
@@ -414,7 +414,7 @@ module dpe_shaper (
     verdict_bytes <= update_op.bytes;
   end
 
-  // command results
+  // report command results
   always_ff @(posedge clk) begin
     if (reset) begin
       result_valid <= 1'b0;
@@ -425,7 +425,7 @@ module dpe_shaper (
 
   assign result_entry = write_entry;
 
-  // admission check of frames just read
+  // pass frames just read to admission
   assign check_flow = read_op.flow;
   assign check_bytes = read_op.bytes;
 
