@@ -45,8 +45,10 @@ Clocks and resets
      - Asynchronous reset of the ring domain, active low
 
 Each reset is synchronized inside each level by a two-stage synchronizer on its
-own clock, so it takes effect two or three edges after assertion and is
+own clock, so it reaches the logic two or three edges after assertion and is
 released two or three edges after deassertion.
+Registered outputs take their reset values at the edge after that, three or
+four edges after assertion, and the clock must run while the reset is applied.
 The two resets are independent, and either may be asserted alone at any time.
 
 ``clk`` reset alone
