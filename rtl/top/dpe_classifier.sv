@@ -30,22 +30,38 @@ module dpe_classifier
 );
 
   localparam int WAYS = 4;
-  localparam int OVERFLOW_ENTRIES = 8;
+  localparam int OVERFLOW_ENTRIES = 40;
   localparam logic [2:0] OVERFLOW_TABLE = 3'd4;
 
-  // Index of a key in one way: key[7:0] XOR a fold of key[60:8] that
-  // differs per way. Change the fold here only.
+  // Left rotation of chunks c0 to c4 in each way, {c4, c3, c2, c1, c0}
+  localparam logic [3:0][14:0] ROTATION = {
+    {3'd7, 3'd7, 3'd2, 3'd5, 3'd0},
+    {3'd2, 3'd1, 3'd6, 3'd3, 3'd0},
+    {3'd5, 3'd3, 3'd2, 3'd1, 3'd0},
+    15'd0
+  };
+
+  // Index of a key in one way: key[7:0] XOR the chunks of key[60:8], rotated
+  // per way, XOR one chunk shifted right in ways 1 to 3 to break the chunks'
+  // parity, which rotations alone keep equal in every way.
   function automatic logic [7:0] way_index(input int way, input logic [60:0] key);
-    logic [55:0] rest;
-    logic [7:0] part;
+    logic [6:0][7:0] chunk;
     logic [7:0] index;
-    int shift;
-    rest = {3'd0, key[60:8]};
-    index = key[7:0];
-    for (int j = 0; j < 7; j++) begin
-      part = rest[8*j +: 8];
-      shift = (way * j) % 8;
-      index = index ^ 8'(part << shift) ^ 8'(part >> (8 - shift));
+    int amount;
+    for (int j = 0; j < 6; j++) begin
+      chunk[j] = key[8*j+8 +: 8];
+    end
+    chunk[6] = {3'd0, key[60:56]};
+    index = key[7:0] ^ chunk[6];
+    for (int j = 0; j < 5; j++) begin
+      amount = int'(ROTATION[way][3*j +: 3]);
+      index = index ^ 8'(chunk[j] << amount) ^ 8'(chunk[j] >> (8 - amount));
+    end
+    for (int b = 0; b < 8; b++) begin
+      index[b] = index[b] ^ chunk[5][7 - b];
+    end
+    if (way > 0) begin
+      index = index ^ (chunk[way - 1] >> 1);
     end
     return index;
   endfunction
@@ -119,6 +135,9 @@ module dpe_classifier
   logic [OVERFLOW_ENTRIES-1:0] overflow_valid;
   logic [OVERFLOW_ENTRIES-1:0][60:0] overflow_key;
   logic [OVERFLOW_ENTRIES-1:0][9:0] overflow_flow;
+  logic        overflow_read_valid;
+  logic [60:0] overflow_read_key;
+  logic [9:0]  overflow_read_flow;
 
   // lookup stage 1: overflow compare
   logic        first_valid;
@@ -266,11 +285,13 @@ module dpe_classifier
   logic command_bad;
   logic [2:0] new_table;
   logic [7:0] new_index;
+  logic [5:0] overflow_index;
 
   assign csr_busy = sweeping | command_busy;
   assign new_table = csr_wdata[10:8];
   assign new_index = csr_wdata[7:0];
   assign command_bad = (new_table > OVERFLOW_TABLE) | ((new_table == OVERFLOW_TABLE) & (new_index >= 8'(OVERFLOW_ENTRIES)));
+  assign overflow_index = new_index[5:0];
 
   logic take_write;
   assign take_write = csr_valid & csr_write & !csr_busy;
@@ -295,9 +316,9 @@ module dpe_classifier
         end
         8'h03: begin
           if (!command_bad && (new_table == OVERFLOW_TABLE) && !csr_wdata[16]) begin
-            key_data <= overflow_key[new_index[2:0]];
-            entry_valid <= overflow_valid[new_index[2:0]];
-            entry_flow <= overflow_flow[new_index[2:0]];
+            key_data <= overflow_read_key;
+            entry_valid <= overflow_read_valid;
+            entry_flow <= overflow_read_flow;
           end
         end
         default: begin
@@ -338,7 +359,7 @@ module dpe_classifier
 
     dpe_clock_gate u_gate (
       .clk(clk),
-      .enable(reset | (overflow_write && (new_index[2:0] == 3'(i)))),
+      .enable(reset | (overflow_write && (overflow_index == 6'(i)))),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -347,21 +368,31 @@ module dpe_classifier
     logic [60:0] key_q;
     logic [9:0] flow_q;
 
+    // Only the valid bit is reset, and reads mask the rest with it, which
+    // spares a reset gate on each of the entry's 71 other bits.
     always_ff @(posedge entry_clk) begin
-      if (reset) begin
-        valid_q <= 1'b0;
-        key_q <= '0;
-        flow_q <= '0;
-      end else begin
-        valid_q <= entry_valid;
-        key_q <= key_data;
-        flow_q <= entry_flow;
-      end
+      valid_q <= !reset & entry_valid;
+      key_q <= key_data;
+      flow_q <= entry_flow;
     end
 
     assign overflow_valid[i] = valid_q;
     assign overflow_key[i] = key_q;
     assign overflow_flow[i] = flow_q;
+  end
+
+  // read an overflow entry, 0 when invalid
+  always_comb begin
+    overflow_read_valid = 1'b0;
+    overflow_read_key = '0;
+    overflow_read_flow = '0;
+    for (int i = 0; i < OVERFLOW_ENTRIES; i++) begin
+      if ((overflow_index == 6'(i)) && overflow_valid[i]) begin
+        overflow_read_valid = 1'b1;
+        overflow_read_key = overflow_key[i];
+        overflow_read_flow = overflow_flow[i];
+      end
+    end
   end
 
   // answer the register port

@@ -185,7 +185,7 @@ module tb_frame_path;
     if (way >= 0) begin
       way_used[way][indexes[8*way +: 8]] = 1'b1;
       csr_write_ok(1, 8'h03, {15'd0, 1'b1, 5'd0, 3'(way), indexes[8*way +: 8]});
-    end else if (overflow_used < 8) begin
+    end else if (overflow_used < 40) begin
       csr_write_ok(1, 8'h03, {15'd0, 1'b1, 5'd0, 3'd4, 8'(overflow_used)});
       overflow_used++;
       frame.overflow = 1'b1;
@@ -596,10 +596,16 @@ module tb_frame_path;
     check(status == CSR_ERROR, "write to a parser counter not an error");
     csr_access(1, 1'b1, 8'h03, 32'h0000_0500, value, status);
     check(status == CSR_ERROR, "command to table 5 not an error");
-    csr_access(1, 1'b1, 8'h03, 32'h0000_0408, value, status);
-    check(status == CSR_ERROR, "command to overflow entry 8 not an error");
+    csr_access(1, 1'b1, 8'h03, 32'h0000_0428, value, status);
+    check(status == CSR_ERROR, "command to overflow entry 40 not an error");
     csr_access(2, 1'b0, 8'h0D, 32'd0, value, status);
     check(status == CSR_ERROR, "read of an unused dispatch address not an error");
+
+    // the specification's example key and its four indexes
+    csr_write_ok(1, 8'h00, 32'h2B3C_4D5E);
+    csr_write_ok(1, 8'h01, 32'h1064_001A);
+    csr_read(1, 8'h04, value);
+    check(value == 32'h1624_0728, $sformatf("INDEXES of the example key %08h", value));
 
     // an entry reads back with its whole key
     csr_write_ok(1, 8'h00, 32'h1234_5678);
