@@ -37,6 +37,9 @@ port.
      - ``dpe_event_counter``
      - 32-bit event counter with its snapshot copy
 
+``dpe_frame_path`` holds every unit but the register block, and ``dpe_top``
+adds the reset synchronizers, ``dpe_top_regs`` and the four slices.
+
 Timing of one frame
 -------------------
 
@@ -136,26 +139,20 @@ Each way holds 256 entries of 64 bits in its own ``sram_256x64``:
    * - ``[9:0]``
      - Flow number: slice ``[9:8]``, flow in slice ``[7:0]``
 
-Way ``w`` places a key at index ``key[7:0] XOR fold_w(key[60:8])``.
-The fold is a function of its own for each way, so that keys sharing an index
-in one way spread over the others.
-Because the index holds the XOR of ``key[7:0]``, the stored bits ``[60:8]``
-with the index give back the whole key.
+Way ``w`` places a key at the index given in :doc:`classifier_hash`, which
+is ``key[7:0]`` XOR a fold of ``key[60:8]`` of its own for each way.
+Because the index holds ``key[7:0]`` by XOR, the stored bits ``[60:8]`` with
+the index give back the whole key.
+The folds sit in one function of ``dpe_classifier``.
 
-``fold_w`` XORs the seven bytes of ``key[60:8]`` (zero-extended to 56 bits),
-each rotated left by ``(w x j) mod 8`` bits, where ``j`` is the byte's number
-from 0 (bits ``[15:8]`` of the key) to 6.
-The function sits in one place in ``dpe_classifier`` and can be replaced
-without changing anything else.
-
-The overflow table holds 8 entries of a whole key, a valid bit and a flow
-number in flops.
-It takes keys that find a full index in every way.
+The overflow table holds 40 entries of a whole key, a valid bit and a flow
+number in flops, the size that the capacity trial needs for 1,024 flows.
+Only the valid bits are reset, and a read of an invalid entry returns 0.
 
 A lookup reads the four ways in the cycle after the parser registers the key,
 compares the overflow table one cycle later, and compares the ways when the
 read data has been registered.
-The first hit in the order way 0, 1, 2, 3, overflow entries 0 to 7 gives the
+The first hit in the order way 0, 1, 2, 3, overflow entries 0 to 39 gives the
 flow.
 A miss drops the frame and counts in ``MISSES``.
 
@@ -202,6 +199,8 @@ It takes one write from the parser, one result and one abort in each cycle,
 and gives its head to dispatch.
 An abort is applied only while the tag's entry still holds an unread start
 word, and otherwise reported to dispatch as a cut frame.
+The head pointer is one-hot, because it selects every field's read mux and
+dispatch decides on the head within the same cycle.
 
 Its depth follows from the frame timing above and from ``ingress_ready``:
 
@@ -227,7 +226,8 @@ Otherwise it sends exactly ``W`` words to slice ``flow[9:8]``, with
 ``disp_flow = flow[7:0]`` and ``disp_bytes`` on the start word.
 A frame whose last word comes before word ``W`` was cut after it began to
 leave, so dispatch fills it with zero words up to word ``W`` and ends it there.
-Such frames count in ``CUT_FRAMES``.
+``CUT_FRAMES`` counts the aborts that come after dispatch has read the start
+word, whether the frame was then sent or discarded.
 
 Dispatch launches each word from one shared register (the dispatch bus, with a
 valid for each slice).
@@ -247,6 +247,21 @@ The stage also registers ``verdict_valid`` and ``verdict_conform``, which
 count in ``CONFORMING`` and ``DROPPED`` for the port.
 ``DISPATCHED`` counts start words accepted by the stage buffer.
 
+Clock gating
+------------
+
+Register groups that load together, and are wider than a few bits, take a
+clock from ``dpe_clock_gate`` with the load as its enable and ``scan_en`` as
+its test enable.
+These are each FIFO entry's word, each word of a dispatch stage, each overflow
+entry, the lookup pipeline registers, the parser's held word and key, the
+dispatch bus and each counter and its snapshot copy.
+A gated group needs no hold mux per bit, which saved about 4,800 cells at the
+first synthesis.
+
+An event reaches its counter through a flop beside it, so a count includes an
+event two cycles after it.
+
 Integration
 -----------
 
@@ -264,6 +279,81 @@ The top's segments are empty in the RTL and are stitched by the flow.
 Verification
 ------------
 
-The unit testbenches are in ``tests/unit/top``, one for each unit that has
-behaviour of its own.
-Run ``make -C tests/unit/top`` to build and run them all with Verilator.
+The testbenches are in ``tests/unit/top`` and run with Verilator.
+Run ``make -C tests/unit/top`` to lint the units and run every test.
+
+.. list-table:: Top level tests
+   :header-rows: 1
+
+   * - Testbench
+     - What it checks
+   * - ``tb_frame_path``
+     - Frames of 32, 33, 40, 68, 2,000 and random lengths through
+       ``dpe_frame_path`` to four slice models with random ``disp_ready`` and
+       verdicts: data, flow, length and order at each slice, the drop-whole
+       rule for each fault, fill of cut frames, every counter, register errors,
+       entry read-back, the example key's indexes, a reset in mid-traffic with
+       the first access after it, and one word per cycle without stalls
+   * - ``tb_top_smoke``
+     - ``dpe_top`` with the four slices: ``ingress_ready`` after every sweep,
+       a register write and read over the ring through all four slices, and
+       the scan path
+
+``tb_frame_path`` runs with the cluster acting on ``ingress_ready`` at once,
+one cycle late and two cycles late.
+``make broken`` gives each testbench a wrong reference and expects it to fail.
+
+Synthesis
+---------
+
+The first synthesis at the slow corner, with RVT and LVT cells, the withdrawn
+list and a 1,111 ps clock, gave the counts below.
+Slices were black boxes.
+The timing figure is the synthesis tool's estimate of the layout, and the
+ideal report before repair still shows up to 200 ps of negative slack on
+unbuffered nets of high fanout (the key data registers into the overflow
+table) and on counter carry chains, which placement must confirm.
+
+.. list-table:: Top level cells at synthesis
+   :header-rows: 1
+
+   * - Module
+     - Cells
+     - Registers
+     - Estimated slack (ps)
+   * - ``dpe_ingress``
+     - 167
+     - 82
+     - 629
+   * - ``dpe_parser``
+     - 1,523
+     - 532
+     - 7
+   * - ``dpe_classifier``
+     - 13,203
+     - 3,613
+     - 5
+   * - ``dpe_frame_fifo``
+     - 2,190
+     - 1,020
+     - 79
+   * - ``dpe_dispatch``
+     - 3,160
+     - 992
+     - 10
+   * - ``dpe_dispatch_stage`` (each of four)
+     - 469
+     - 265
+     - 205
+   * - ``dpe_top_regs``
+     - 862
+     - 264
+     - 85
+   * - ``dpe_top`` (own cells, with 4 macros and 4 slices as instances)
+     - 23,107
+     - 7,567
+     - 2
+
+The top's own logic is 8,100 cells above the plan's estimate of 15,000.
+The 40-entry overflow table accounts for nearly all of it: 2,880 register
+bits, a 61-bit comparator per entry and the read-back mux.

@@ -96,8 +96,10 @@ A read of a way entry rebuilds key bits ``[7:0]`` from the index.
      - Lookups that found the key in the overflow table
      - 0
 
-A ``COMMAND`` write with table 5 to 7, or table 4 and an index of 8 or more,
+A ``COMMAND`` write with table 5 to 7, or table 4 and an index of 40 or more,
 answers error and is not taken.
+A command to the overflow table is carried out at once.
+A read of an invalid overflow entry returns 0 in every field.
 The command is carried out within three cycles of ``clk``, so the busy bit is
 normally 0 again by the time you can read it.
 
