@@ -304,6 +304,38 @@ on the dispatch port by about seven since the FIFO was last near empty.
 The verdict queue never fills, because each verdict in it belongs to a start
 word in the FIFO, and 16 words hold at most four frames.
 
+Clock gating
+------------
+
+Registers that load rarely or one entry at a time sit behind the clock gate
+wrapper, with ``scan_en`` as its test enable.
+
+.. list-table:: Gated registers
+   :header-rows: 1
+
+   * - Registers
+     - Gates
+     - Enable
+   * - Staging FIFO entries
+     - 16
+     - word written to that entry
+   * - Verdict queue entries
+     - 4
+     - verdict written to that entry
+   * - Enqueue word, enqueue descriptor
+     - 2
+     - word or start word loaded
+   * - Flow-to-group map rows
+     - 32
+     - ``reset``, or a write of that ``FLOW_GROUPS_k``
+   * - Counters, snapshot copies
+     - 4 and 1
+     - ``reset``, or the counted event, or ``snapshot``
+
+A gated register that has a reset value has ``reset`` in its enable, because
+the reset is synchronous and needs the clock.
+The token memory's clock is never gated.
+
 Counters
 --------
 
@@ -435,14 +467,14 @@ The second sum replaced it.
      - 106 ps
      - 317 ps
    * - multiply and add (``r`` + 3)
-     - -38 ps
-     - 173 ps
+     - 15 ps
+     - 226 ps
    * - cap (``r`` + 4)
-     - 24 ps
-     - 235 ps
+     - 134 ps
+     - 345 ps
    * - subtract, sign select and write data (``r`` + 5)
-     - 34 ps
-     - 245 ps
+     - 70 ps
+     - 281 ps
 
 .. list-table:: Synthesis of ``dpe_front`` at 1,111 ps
    :header-rows: 1
@@ -457,12 +489,21 @@ The second sum replaced it.
      - 3,400
      - 2,386
      - met, static -54 ps (multiply to saturation)
-   * - final
+   * - before clock gating
      - 11,897
      - 3,460
      - 2,399
      - met by 8 ps, static -14 ps (multiply and add)
+   * - final, 59 clock gates
+     - 9,781
+     - 3,460
+     - 2,227
+     - met by 6 ps, static -27 ps (``reset`` fan-out)
 
+The clock gates replaced the load multiplexers of 2,100 flops.
+The worst static path of the final netlist runs from the ``reset`` port,
+with its assumed 300 ps, through about 2,000 loads, whose buffer tree is left
+to layout.
 The figures rest on the SRAM's typical-only view and are estimates before
 placement.
 The staging FIFO (1,056 flops) and the flow-to-group map (768 flops at eight

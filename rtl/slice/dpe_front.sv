@@ -82,6 +82,7 @@ module dpe_front
   dpe_receive u_receive (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .ready(ready),
     .disp_valid(disp_valid),
     .disp_ready(disp_ready),
@@ -160,6 +161,7 @@ module dpe_front
   dpe_front_regs u_regs (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .ready(ready),
     .csr_valid(csr_valid),
     .csr_write(csr_write),

@@ -7,6 +7,7 @@ module dpe_front_regs
 ) (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    scan_en,
   input  logic                    ready,
 
   // register port
@@ -69,8 +70,9 @@ module dpe_front_regs
   logic              command_busy;
   logic [23:0]       tokens;
   logic [15:0]       stamp;
-  logic [3:0][31:0]  counts;
-  logic [3:0][31:0]  copies;
+  logic [31:0]       counts [4];
+  logic [31:0]       copies [4];
+  logic              copy_clk;
   logic [3:0]        events;
 
   logic              access_write;
@@ -238,40 +240,81 @@ module dpe_front_regs
 
   // write group limits and the flow map
   for (genvar g = 0; g < GROUPS; g++) begin : limit
+    logic [8:0] value;
+
     always_ff @(posedge clk) begin
       if (reset) begin
-        group_limits[g*9 +: 9] <= 9'd256;
+        value <= 9'd256;
       end else if (access_write && request_address == {GROUP_LIMIT, 4'(g)}) begin
-        group_limits[g*9 +: 9] <= request_data[8:0];
+        value <= request_data[8:0];
       end
     end
+
+    assign group_limits[g*9 +: 9] = value;
   end
 
-  for (genvar f = 0; f < 256; f++) begin : map
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        flow_groups[f*MAP_BITS +: MAP_BITS] <= '0;
-      end else if (access_write && request_address == {FLOW_GROUPS, 5'(f / 8)}) begin
-        flow_groups[f*MAP_BITS +: MAP_BITS] <= request_data[4*(f % 8) +: MAP_BITS];
+  for (genvar r = 0; r < 32; r++) begin : map
+    logic                      row_clk;
+    logic [8*MAP_BITS-1:0]     row_groups;
+
+    dpe_clock_gate u_gate (
+      .clk(clk),
+      .enable(reset || (access_write && request_address == {FLOW_GROUPS, 5'(r)})),
+      .scan_en(scan_en),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      for (int j = 0; j < 8; j++) begin
+        if (reset) begin
+          row_groups[j*MAP_BITS +: MAP_BITS] <= '0;
+        end else begin
+          row_groups[j*MAP_BITS +: MAP_BITS] <= request_data[4*j +: MAP_BITS];
+        end
       end
     end
+
+    assign flow_groups[r*8*MAP_BITS +: 8*MAP_BITS] = row_groups;
   end
 
   // count verdicts and copy the counts on a snapshot
   assign events = {verdict_group_drop, verdict_cell_drop, verdict_token_drop, verdict_valid && verdict_conform};
 
-  always_ff @(posedge clk) begin
+  for (genvar i = 0; i < 4; i++) begin : counter
+    logic        count_clk;
+    logic [31:0] value;
+
+    dpe_clock_gate u_gate (
+      .clk(clk),
+      .enable(reset || events[i]),
+      .scan_en(scan_en),
+      .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (reset) begin
+        value <= '0;
+      end else begin
+        value <= value + 32'd1;
+      end
+    end
+
+    assign counts[i] = value;
+  end
+
+  dpe_clock_gate u_copy_gate (
+    .clk(clk),
+    .enable(reset || snapshot),
+    .scan_en(scan_en),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     for (int i = 0; i < 4; i++) begin
       if (reset) begin
-        counts[i] <= '0;
         copies[i] <= '0;
       end else begin
-        if (events[i]) begin
-          counts[i] <= counts[i] + 32'd1;
-        end
-        if (snapshot) begin
-          copies[i] <= counts[i];
-        end
+        copies[i] <= counts[i];
       end
     end
   end

@@ -4,6 +4,7 @@ module dpe_receive
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
   input  logic                  ready,
 
   // dispatch pins
@@ -61,7 +62,7 @@ module dpe_receive
   logic [7:0]            pin_flow;
   logic                  taken;
 
-  word_t [DEPTH-1:0]     words;
+  word_t                 words [DEPTH];
   logic [3:0]            write_pointer;
   logic [3:0]            read_pointer;
   logic [4:0]            count;
@@ -69,7 +70,8 @@ module dpe_receive
   word_t                 head;
   logic                  pop;
 
-  verdict_t [3:0]        verdicts;
+  verdict_t              verdicts [4];
+  verdict_t              verdict_in;
   logic [1:0]            verdict_write;
   logic [1:0]            verdict_read;
   logic [2:0]            verdict_count;
@@ -80,6 +82,8 @@ module dpe_receive
   logic                  keep;
   logic                  output_free;
   logic                  emit;
+  logic                  data_clk;
+  logic                  header_clk;
 
   // register every pin
   always_ff @(posedge clk) begin
@@ -106,12 +110,26 @@ module dpe_receive
   assign desc_flow = pin_flow;
   assign desc_bytes = pin_bytes;
 
-  // write and read the staging FIFO
-  always_ff @(posedge clk) begin
-    if (taken) begin
-      words[write_pointer] <= pin_word;
+  // gate the clock of each FIFO entry
+  for (genvar i = 0; i < DEPTH; i++) begin : entry
+    logic  entry_clk;
+    word_t entry_word;
+
+    dpe_clock_gate u_gate (
+      .clk(clk),
+      .enable(taken && write_pointer == 4'(i)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_word <= pin_word;
     end
+
+    assign words[i] = entry_word;
   end
+
+  // read the staging FIFO
 
   assign head = words[read_pointer];
 
@@ -141,13 +159,27 @@ module dpe_receive
   end
 
   // queue the verdicts
-  always_ff @(posedge clk) begin
-    if (verdict_valid) begin
-      verdicts[verdict_write].conform <= verdict_conform;
-      verdicts[verdict_write].flow <= verdict_flow;
-      verdicts[verdict_write].bytes <= verdict_bytes;
-      verdicts[verdict_write].group <= verdict_group;
+  assign verdict_in.conform = verdict_conform;
+  assign verdict_in.flow = verdict_flow;
+  assign verdict_in.bytes = verdict_bytes;
+  assign verdict_in.group = verdict_group;
+
+  for (genvar i = 0; i < 4; i++) begin : slot
+    logic     slot_clk;
+    verdict_t slot_verdict;
+
+    dpe_clock_gate u_gate (
+      .clk(clk),
+      .enable(verdict_valid && verdict_write == 2'(i)),
+      .scan_en(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_verdict <= verdict_in;
     end
+
+    assign verdicts[i] = slot_verdict;
   end
 
   assign verdict_head = verdicts[verdict_read];
@@ -206,20 +238,30 @@ module dpe_receive
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit && pop) begin
-      enq_data <= head.data;
-      enq_start <= head.start;
-      enq_end <= head.last;
-    end
+  dpe_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(emit && pop),
+    .scan_en(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    enq_data <= head.data;
+    enq_start <= head.start;
+    enq_end <= head.last;
   end
 
-  always_ff @(posedge clk) begin
-    if (verdict_pop && emit) begin
-      enq_bytes <= verdict_head.bytes;
-      enq_flow <= verdict_head.flow;
-      enq_group <= verdict_head.group;
-    end
+  dpe_clock_gate u_header_gate (
+    .clk(clk),
+    .enable(verdict_pop && emit),
+    .scan_en(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    enq_bytes <= verdict_head.bytes;
+    enq_flow <= verdict_head.flow;
+    enq_group <= verdict_head.group;
   end
 
 endmodule

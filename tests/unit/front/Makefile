@@ -8,6 +8,8 @@ SOURCES := $(addprefix $(ROOT)/, \
   rtl/common/sram_256x64.sv \
   tb/models/sram_model.sv \
   tb/models/fakeram_256x64.sv \
+  tb/models/ICGx2_ASAP7_75t_R.sv \
+  rtl/common/dpe_clock_gate.sv \
   rtl/slice/dpe_receive.sv \
   rtl/slice/dpe_shaper.sv \
   rtl/slice/dpe_admit.sv \
@@ -30,7 +32,7 @@ $(BUILD)/Vfront_tb: $(SOURCES)
 	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module front_tb -Mdir $(BUILD) -o Vfront_tb $(SOURCES)
 
 lint:
-	verilator --lint-only -Wall --top-module dpe_front lint.vlt $(filter $(ROOT)/rtl/%,$(SOURCES)) $(ROOT)/tb/models/sram_model.sv $(ROOT)/tb/models/fakeram_256x64.sv
+	verilator --lint-only -Wall --top-module dpe_front lint.vlt $(filter $(ROOT)/rtl/%,$(SOURCES)) $(ROOT)/tb/models/sram_model.sv $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/ICGx2_ASAP7_75t_R.sv
 
 clean:
 	rm -rf $(BUILD)
