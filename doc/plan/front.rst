@@ -424,6 +424,9 @@ the ``wrap`` run.
      - 8 cycles
      - not watched
 
+All six runs also pass in a four-state simulation, so no check reads an
+unknown value after reset.
+
 Every run also checks that a ring command's busy bit falls within 12 cycles
 of the ``COMMAND`` write (11 at most was seen, in ``ring_phase``).
 
