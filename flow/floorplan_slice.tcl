@@ -83,7 +83,9 @@ source $platform/openRoad/make_tracks.tcl
 
 # Place the band across the middle, flush with the core's west and east edges
 set macro_height [expr {[[[lindex $pairs 0 0] getMaster] getHeight] / double($dbu)}]
-set band_y [expr {$core_margin + round(($core_height - $macro_height) / 2.0 / $row_height) * $row_height}]
+# Snap to 2.16 um, a whole number of rows and of M4 tracks, so the macros stay where they are put
+set band_grid 2.16
+set band_y [expr {round(($core_margin + ($core_height - $macro_height) / 2.0) / $band_grid) * $band_grid}]
 set x $core_margin
 set channels {}
 foreach pair $pairs {

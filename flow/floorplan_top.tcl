@@ -12,7 +12,7 @@ set slice_channel 5.0
 set south_gap 5.0
 set band_height 60.0
 
-# Snap slice origins to the site and M5 track grids, and to whole M4 tracks in y
+# Snap origins to the site and M5 track grids in x, and to whole rows and M4 tracks in y
 set x_grid 0.432
 set y_grid 2.16
 proc snap {value grid} {
@@ -75,7 +75,7 @@ set ingress_strip 10.8
 set pair_width [expr {2 * $way_width + $pin_channel}]
 set way_x [snap [expr {$die_width / 2.0 - $pair_width - $parser_gap / 2.0}] $x_grid]
 set way_y [expr {$core_top - $ingress_strip - $way_height}]
-set way_y [expr {$core_margin + floor(($way_y - $core_margin) / $row_height) * $row_height}]
+set way_y [expr {floor($way_y / $y_grid) * $y_grid}]
 set channels {}
 foreach {west east} [list [lindex $ways 0 1] [lindex $ways 1 1] [lindex $ways 2 1] [lindex $ways 3 1]] {
   place_macro -macro_name [$west getName] -location [list $way_x $way_y] -orientation MY
