@@ -289,18 +289,23 @@ When the word at the head of the FIFO is a start word and the queue holds a
 verdict, the frame's words go to the enqueue register with ``enq_flow``,
 ``enq_bytes`` and ``enq_group`` from the verdict, or are discarded, one word
 in each cycle.
-A start word waits six or seven cycles in the FIFO, so with one word in every
-cycle the FIFO holds up to seven words.
+A start word waits six or seven cycles in the FIFO, and the count includes
+the word being read, so with one word in every cycle the FIFO holds up to
+eight words (measured in the unit test).
 
 ``disp_ready`` for the next cycle is high when the FIFO, after this cycle's
 write, holds 14 words or fewer, which leaves room for the word at the pins and
 the word after it.
 This cycle's read is left out, so that ``enq_ready`` does not reach the
 ``disp_ready`` flop.
-The nine words above the normal fill absorb the cycles in which the queue
-manager holds ``enq_ready`` low.
-``disp_ready`` falls only when such cycles have outnumbered the idle cycles
-on the dispatch port by about seven since the FIFO was last near empty.
+The seven words between the normal fill and the 15 at which ``disp_ready``
+falls absorb the cycles in which the queue manager holds ``enq_ready`` low.
+``disp_ready`` therefore falls only when such cycles have outnumbered the idle
+cycles on the dispatch port by seven since the FIFO was last at its normal
+fill.
+Under a sustained word in every cycle, every stall of the queue manager adds
+a word that only an idle cycle removes, so the queue manager must keep such
+stalls to short bursts.
 The verdict queue never fills, because each verdict in it belongs to a start
 word in the FIFO, and 16 words hold at most four frames.
 

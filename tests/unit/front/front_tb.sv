@@ -211,6 +211,7 @@ module front_tb;
   int worst_latency = 0;
   int ready_low = 0;
   bit watch_ready = 0;
+  int deepest_fill = 0;
 
   function automatic logic [63:0] word_data(int id, int index);
     return {16'(id), 16'(index), 32'(id * 7919 + index * 104729)};
@@ -262,6 +263,10 @@ module front_tb;
       end
       if (watch_ready && !disp_ready) begin
         ready_low++;
+      end
+      check(dut.u_receive.count <= 5'd16, "staging FIFO overflows");
+      if (int'(dut.u_receive.count) > deepest_fill) begin
+        deepest_fill = int'(dut.u_receive.count);
       end
     end
   end
@@ -754,7 +759,7 @@ module front_tb;
       default: check(0, $sformatf("no test named %s", test));
     endcase
     check_counters();
-    $display("front_tb: %s: %0d verdicts, %0d conform, worst latency %0d cycles, disp_ready low %0d cycles, slowest command %0d cycles", test, verdicts, conforming, worst_latency, ready_low, worst_command);
+    $display("front_tb: %s: %0d verdicts, %0d conform, worst latency %0d cycles, disp_ready low %0d cycles, slowest command %0d cycles, FIFO fill up to %0d words", test, verdicts, conforming, worst_latency, ready_low, worst_command, deepest_fill);
     if (errors == 0) begin
       $display("front_tb: %s PASS (%0d checks)", test, checks);
     end else begin
