@@ -302,6 +302,10 @@ Run ``make -C tests/unit/top`` to lint the units and run every test.
 ``tb_frame_path`` runs with the cluster acting on ``ingress_ready`` at once,
 one cycle late and two cycles late.
 ``make broken`` gives each testbench a wrong reference and expects it to fail.
+``tb_frame_path`` also runs in the four-state simulator, where it checks that
+no control output of the frame path is unknown once reset has been applied.
+Its ``+unknown_request`` option drives an unknown register request to show
+that check failing.
 
 Synthesis
 ---------

@@ -332,6 +332,23 @@ module tb_frame_path;
     end
   end
 
+  // no control output is unknown once reset has been applied
+  logic reset_seen;
+
+  always @(posedge clk) begin
+    if (reset) reset_seen <= 1'b1;
+    if (reset_seen && !reset) begin
+      if ($isunknown({ingress_ready, disp_valid, init_done, csr_done})) begin
+        check(1'b0, "unknown control output");
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (disp_valid[s] && $isunknown({disp_start[s], disp_end[s]})) begin
+          check(1'b0, $sformatf("slice %0d: unknown start or end with valid", s));
+        end
+      end
+    end
+  end
+
   // take a word exactly as the acceptance window says
   always @(posedge clk) begin
     if (!reset && ingress_valid && (ingress_ready || ready_history[0] || ready_history[1])) begin
@@ -530,7 +547,9 @@ module tb_frame_path;
     stream.delete();
     sent_data.delete();
     overflow_used = 0;
-    foreach (way_used[w, i]) way_used[w][i] = 1'b0;
+    for (int w = 0; w < 4; w++) begin
+      for (int i = 0; i < 256; i++) way_used[w][i] = 1'b0;
+    end
     words_taken = 0;
     starts_taken = 0;
     strays_taken = 0;
@@ -570,13 +589,14 @@ module tb_frame_path;
     passed = 0;
     failed = 0;
     cycle = 0;
-    first_word_cycle = -1;
+    forget_run();
     csr_valid = '0;
     csr_write = 1'b0;
     csr_addr = '0;
     csr_wdata = '0;
     snapshot = 1'b0;
     traffic = 1'b0;
+    reset_seen = 1'b0;
     ingress_valid = 1'b0;
     for (int s = 0; s < 4; s++) verdict_conform[s] = 1'b0;
     reset = 1'b1;
@@ -590,6 +610,16 @@ module tb_frame_path;
     while (!init_done) @(negedge clk);
     start_cycle = cycle;
     $display("sweep ended at cycle %0d", start_cycle);
+
+    // An unknown register request must show as an unknown output, which only
+    // a four-state simulator can see.
+    if ($test$plusargs("unknown_request")) begin
+      @(negedge clk);
+      csr_valid = 3'bxxx;
+      @(negedge clk);
+      csr_valid = '0;
+      repeat (2) @(negedge clk);
+    end
 
     // register port errors
     csr_access(0, 1'b1, 8'h00, 32'd1, value, status);
@@ -661,7 +691,7 @@ module tb_frame_path;
       if (cycle % 20000 == 0) $display("cycle %0d: %0d words left", cycle, stream.size());
     end
     for (int s = 0; s < 4; s++) begin
-      foreach (expected[s][i]) begin
+      for (int i = 0; i < expected[s].size(); i++) begin
         check(frames[expected[s][i]].fault != GOOD, $sformatf("slice %0d: frame %0d never arrived", s, expected[s][i]));
       end
     end
