@@ -84,6 +84,7 @@ high in that cycle or in one of the two before.
 This lets the MAC cluster stop up to two cycles after ``ingress_ready`` falls.
 
 ``ingress_ready`` comes from a flop beside its pin.
+The pin registers and this flop are in ``u_frame_path.u_ingress``.
 It is high when the level is ready (classifier sweep ended, and every slice
 has raised ``disp_ready`` once since reset) and the FIFO has room.
 
@@ -243,6 +244,8 @@ When a slice holds ``disp_ready`` low, dispatch stops at that slice's next
 word, the FIFO fills, and ``ingress_ready`` falls.
 Frames for the other slices wait as well, because frames leave in order.
 
+The stage of slice ``N`` is ``u_frame_path.g_stage[N].u_stage``, and the
+floorplan keeps its cells above that slice's dispatch pins.
 The stage also registers ``verdict_valid`` and ``verdict_conform``, which
 count in ``CONFORMING`` and ``DROPPED`` for the port.
 ``DISPATCHED`` counts start words accepted by the stage buffer.
