@@ -295,7 +295,8 @@ Run ``make -C tests/unit/top`` to lint the units and run every test.
        ``dpe_frame_path`` to four slice models with random ``disp_ready`` and
        verdicts: data, flow, length and order at each slice, the drop-whole
        rule for each fault, fill of cut frames, every counter, register errors,
-       entry read-back, the example key's indexes, a reset in mid-traffic with
+       entry read-back before and during traffic (commands that meet a
+       lookup), the example key's indexes, a reset in mid-traffic with
        the first access after it, and one word per cycle without stalls
    * - ``tb_top_smoke``
      - ``dpe_top`` with the four slices: ``ingress_ready`` after every sweep,

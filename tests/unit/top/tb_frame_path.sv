@@ -169,7 +169,18 @@ module tb_frame_path;
   logic way_used[4][256];
   int overflow_used;
 
+  typedef struct {
+    logic [2:0] table_number;
+    logic [7:0] index;
+    logic [60:0] key;
+    logic [9:0] flow;
+  } entry_t;
+
+  entry_t entries[$];
+  int read_backs;
+
   task automatic install(inout frame_t frame, input logic to_overflow);
+    entry_t entry;
     logic [31:0] indexes;
     int way;
     csr_write_ok(1, 8'h00, frame.key[31:0]);
@@ -182,16 +193,43 @@ module tb_frame_path;
         if (!way_used[w][indexes[8*w +: 8]]) way = w;
       end
     end
+    entry.key = frame.key;
+    entry.flow = frame.flow;
     if (way >= 0) begin
       way_used[way][indexes[8*way +: 8]] = 1'b1;
       csr_write_ok(1, 8'h03, {15'd0, 1'b1, 5'd0, 3'(way), indexes[8*way +: 8]});
+      entry.table_number = 3'(way);
+      entry.index = indexes[8*way +: 8];
+      entries.push_back(entry);
     end else if (overflow_used < 40) begin
       csr_write_ok(1, 8'h03, {15'd0, 1'b1, 5'd0, 3'd4, 8'(overflow_used)});
+      entry.table_number = 3'd4;
+      entry.index = 8'(overflow_used);
+      entries.push_back(entry);
       overflow_used++;
       frame.overflow = 1'b1;
     end else begin
       frame.installed = 1'b0;
     end
+  endtask
+
+  // read an installed entry back while lookups take the ways
+  task automatic read_back();
+    entry_t entry;
+    logic [31:0] value;
+    logic [31:0] key_low;
+    logic [31:0] key_high;
+    entry = entries[$urandom_range(0, entries.size() - 1)];
+    csr_write_ok(1, 8'h03, {15'd0, 1'b0, 5'd0, entry.table_number, entry.index});
+    value = 32'h8000_0000;
+    while (value[31]) csr_read(1, 8'h03, value);
+    csr_read(1, 8'h00, key_low);
+    csr_read(1, 8'h01, key_high);
+    csr_read(1, 8'h02, value);
+    check({key_high[28:0], key_low} == entry.key && value == {1'b1, 21'd0, entry.flow},
+          $sformatf("table %0d index %0d read back key %08h%08h entry %08h", entry.table_number,
+                    entry.index, key_high, key_low, value));
+    read_backs++;
   endtask
 
   // build the frame's words and queue them
@@ -346,6 +384,15 @@ module tb_frame_path;
           check(1'b0, $sformatf("slice %0d: unknown start or end with valid", s));
         end
       end
+    end
+  end
+
+  // count commands that had to wait for a lookup
+  int command_waits;
+
+  always @(posedge clk) begin
+    if (dut.u_classifier.command_busy && !dut.u_classifier.read_wait && dut.u_classifier.lookup_valid) begin
+      command_waits++;
     end
   end
 
@@ -547,6 +594,8 @@ module tb_frame_path;
     stream.delete();
     sent_data.delete();
     overflow_used = 0;
+    entries.delete();
+    read_backs = 0;
     for (int w = 0; w < 4; w++) begin
       for (int i = 0; i < 256; i++) way_used[w][i] = 1'b0;
     end
@@ -686,7 +735,11 @@ module tb_frame_path;
     end
     last_activity = cycle;
     while (stream.size() > 0 || cycle - last_activity < 400) begin
-      @(negedge clk);
+      if (stream.size() > 0 && entries.size() > 0 && $urandom_range(0, 99) < 2) begin
+        read_back();
+      end else begin
+        @(negedge clk);
+      end
       if (stream.size() > 0 || (|disp_valid)) last_activity = cycle;
       if (cycle % 20000 == 0) $display("cycle %0d: %0d words left", cycle, stream.size());
     end
@@ -695,6 +748,7 @@ module tb_frame_path;
         check(frames[expected[s][i]].fault != GOOD, $sformatf("slice %0d: frame %0d never arrived", s, expected[s][i]));
       end
     end
+    $display("read back %0d entries during traffic, %0d command cycles lost to lookups", read_backs, command_waits);
     $display("ingress: %0d words in %0d cycles with valid high, ready fell %0d times",
              words_taken, busy_cycles, ready_drops);
     $display("ingress words per cycle from first to last word: %0.3f",
