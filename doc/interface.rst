@@ -303,8 +303,9 @@ Frames leave for their slices in arrival order.
 Dispatch and verdict
 --------------------
 
-The top sends each classified frame on its slice's dispatch port, unchanged,
-with ``disp_flow`` and ``disp_bytes`` on its first word.
+The top sends each classified frame on its slice's dispatch port, unchanged
+except for a cut frame (see Ingress), with ``disp_flow`` and ``disp_bytes`` on
+its first word.
 The slice accepts a word in each cycle in which ``disp_valid`` and
 ``disp_ready`` are both high, and the top may send one word in every cycle.
 Within eight cycles of a frame's first word entering the slice pins, the slice
