@@ -84,9 +84,9 @@ high in that cycle or in one of the two before.
 This lets the MAC cluster stop up to two cycles after ``ingress_ready`` falls.
 
 ``ingress_ready`` comes from a flop beside its pin.
-The pin registers and this flop are in ``u_frame_path.u_ingress``.
 It is high when the level is ready (classifier sweep ended, and every slice
 has raised ``disp_ready`` once since reset) and the FIFO has room.
+The pin registers and this flop are in ``u_frame_path.u_ingress``.
 
 Parser
 ------
@@ -259,7 +259,7 @@ its test enable.
 These are each FIFO entry's word, each word of a dispatch stage, each overflow
 entry, the lookup pipeline registers, the parser's held word and key, the
 dispatch bus and each counter and its snapshot copy.
-A gated group needs no hold mux per bit, which saved about 4,800 cells at the
+A gated group needs no hold mux per bit, which took about 4,800 cells off the
 first synthesis.
 
 An event reaches its counter through a flop beside it, so a count includes an
