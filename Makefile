@@ -47,7 +47,7 @@ TOP_ENV = $(LAYOUT_ENV) LEVEL=dpe_top SDC=$(TOP_SDC) OUT=$(TOP) \
 
 .PHONY: all cells synth-slice synth-top floorplan-slice floorplan-top place-slice place-top place \
   check check-cells check-floorplan check-floorplan-slice check-cases bench signoff-early signoff-early-slice \
-  ci picture clean FORCE
+  ci equiv-slice picture clean FORCE
 
 all: place
 
@@ -147,13 +147,17 @@ check-floorplan-slice: $(SLICE)/3_place.odb
 signoff-early-slice: $(SLICE)/3_place.odb
 	signoff run signoff/dpe_slice.toml --early $(SLICE)/3_place.def
 
+# Equivalence of the placed slice with its RTL
+equiv-slice: $(SLICE)/3_place.odb
+	$(call run_equiv,dpe_slice,$(SLICE_RTL),$(SLICE)/3_place.v,$(SLICE)/equiv,,)
+
 # Layout pictures of the placed levels
 picture: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS= PICTURE_DEF=$(SLICE)/3_place.def \
-	  PICTURE=$(CURDIR)/runs/dpe_slice_place.png PICTURE_WIDTH=700 PICTURE_LAYERS="M1 M5" \
+	  PICTURE=$(CURDIR)/runs/dpe_slice_place.png PICTURE_WIDTH=400 PICTURE_LAYERS=M5 \
 	  openroad -gui -no_splash -exit $(FLOW)/picture.tcl > $(SLICE)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS=$(SLICE)/abstract/dpe_slice.lef \
-	  PICTURE_DEF=$(TOP)/3_place.def PICTURE=$(CURDIR)/runs/dpe_top_place.png PICTURE_WIDTH=1000 PICTURE_LAYERS="M1 M7" \
+	  PICTURE_DEF=$(TOP)/3_place.def PICTURE=$(CURDIR)/runs/dpe_top_place.png PICTURE_WIDTH=900 PICTURE_LAYERS=M7 \
 	  openroad -gui -no_splash -exit $(FLOW)/picture.tcl > $(TOP)/picture.log 2>&1
 
 clean:

@@ -37,7 +37,7 @@ set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 # Size the die from the slice row and the top band
 set slice_y [snap $south_gap $y_grid]
 set edge [snap $slice_channel $x_grid]
-set pitch [snap [expr {$slice_width + $slice_channel}] $x_grid]
+set pitch [expr {ceil(($slice_width + $slice_channel) / $x_grid) * $x_grid}]
 set die_width [snap [expr {2 * $edge + 3 * $pitch + $slice_width}] $x_grid]
 set die_height [snap [expr {$slice_y + $slice_height + $band_height}] $y_grid]
 set core_top [expr {$die_height - $core_margin}]

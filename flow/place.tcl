@@ -36,3 +36,4 @@ report_tns -digits 1
 report_design_area
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(OUT)/3_place_paths.rpt
 save_stage 3_place
+write_verilog $::env(OUT)/3_place.v

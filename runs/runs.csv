@@ -1,0 +1,9 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,slvt_pct,die_um,note
+place_1,dpe_slice,synthesis,-172.8,-28063.1,,,,12521.9,59197,5.7,,13196 registers; area includes the eight macros throughout
+place_1,dpe_slice,placement,19.0,0.0,,0.0986,,14059,63888,4.5,139.8 x 189.8,worst path scan_en to scan_out; keep-out check failed (slice_band_snap)
+place_1,dpe_top,synthesis,,,,,,57127.7,23239,2.8,,7567 registers
+place_1,dpe_top,placement,-727.5,-10138.1,,0.0984,,105433,26830,19.7,584.5 x 239.8,scan_en to scan_out through four slices timed in func mode (top_scan_feedthrough)
+place_2,dpe_slice,synthesis,-80.5,-5107.0,,,,11124.5,43614,4.0,,12546 registers
+place_2,dpe_slice,placement,125.0,0.0,,0.0993,,12545,47290,4.2,139.8 x 169.8,all floorplan and scan checks pass
+place_2,dpe_top,synthesis,-402.3,-31341.5,,,,55807.8,23184,2.1,,7567 registers
+place_2,dpe_top,placement,119.2,0.0,,0.0980,,102286,26679,6.1,584.5 x 233.3,all floorplan and scan checks pass
