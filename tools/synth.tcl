@@ -54,7 +54,8 @@ set_keep_hierarchy -none
 read_sdc $::env(SYN_SDC)
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-synthesize -effort [expr {[info exists ::env(SYN_EFFORT)] ? $::env(SYN_EFFORT) : "medium"}]
+# Keep the stages as hints for the equivalence checker
+synthesize -effort [expr {[info exists ::env(SYN_EFFORT)] ? $::env(SYN_EFFORT) : "medium"}] -stages $reports/stages
 
 # Write the netlist and the reports
 write_netlist -flat $out

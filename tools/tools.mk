@@ -23,7 +23,15 @@ define run_layout
 	env HOOK_DIR=$(HOOK_DIR) $(1) $(LAYOUT_TOOL) -exit $(2) > $(3) 2>&1 || (tail -30 $(3); exit 1)
 endef
 
-# Prove a netlist equal to the RTL: $(1) job file
+# Prove a placed netlist equal to the RTL, with scan held off: $(1) top, $(2) sources, $(3) netlist, $(4) folder,
+# $(5) black boxes, $(6) their views
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with inputs below.
 define run_equiv
-	$(EQUIV_TOOL) --config $(1)
+	mkdir -p $(4)/in
+	$(PYTHON) tools/equiv_job.py --top $(1) --netlist $(3) --folder $(4) --hints $(dir $(3))synth/stages \
+	  --libs $(SYNTH_LIBS) $(MACRO_LIBS) $(6) --threads $(THREADS)
+	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	  $(foreach box,$(5) $(MACROS),--blackbox $(box)) --remove-port scan_out \
+	  -I rtl/common -o $(realpath $(4))/in/ref.v $(2) > $(4)/ref.log 2>&1 || (tail -20 $(4)/ref.log; exit 1)
+	cd $(realpath $(4)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$$$?; tail -5 run.log; exit $$$$status
 endef
