@@ -1,0 +1,87 @@
+# Top sign-off, with the four slices as one hardened block
+include = "signoff/dpe_top.limits.toml"
+design = "designs/dpe_top.json"
+
+[files]
+synth = "build/dpe_top/synth/dpe_top.v"
+def = "build/dpe_top/3_place.def"
+
+# Modes, each from the same constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/dpe_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpe_top.sdc"]
+
+# Scan ports in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Classifier ways, with the project's own model
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv", "tb/models/sram_model.sv"]
+
+# Memories inside the slices
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+# Slice, placed four times
+[[macro]]
+name = "dpe_slice"
+lef = "build/dpe_slice/abstract/dpe_slice.lef"
+gds = "build/dpe_slice/6_final.gds"
+lib = { slow = "build/dpe_slice/abstract/dpe_slice_ss.lib", typical = "build/dpe_slice/abstract/dpe_slice_tt.lib", fast = "build/dpe_slice/abstract/dpe_slice_ff.lib" }
+
+# Resets, each into a two-stage synchronizer on its own clock
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets of the clk and ring domains"
+
+# Resets with the synchronizers bypassed
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets in step with the clocks"
+
+# Ring handshake of node 0, ring side to clk side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_node.request"]
+reason = "four-phase request into the clk side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_node.write", "u_regs.u_node.header_tail", "u_regs.u_node.data"]
+reason = "held while the request is high, and copied on the synchronized request's rising edge"
+
+# Ring handshake of node 0, clk side to ring side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_regs.ready_flag", "u_regs.u_regs.active", "u_regs.u_regs.acknowledge"]
+reason = "ready flag, access and acknowledge into the ring side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_regs.response_data", "u_regs.u_regs.response_status"]
+reason = "held while the acknowledge is high, and copied once the synchronized acknowledge is seen"
+
+# Scan, stitched by the flow after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after placement"
