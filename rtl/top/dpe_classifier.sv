@@ -66,7 +66,7 @@ module dpe_classifier
     return index;
   endfunction
 
-  // initialization sweep
+  // sweep every entry after reset
   logic [8:0] sweep;
   logic sweeping;
 
@@ -139,7 +139,7 @@ module dpe_classifier
   logic [60:0] overflow_read_key;
   logic [9:0]  overflow_read_flow;
 
-  // lookup stage 1: overflow compare
+  // compare the overflow table
   logic        first_valid;
   logic [60:0] first_key;
   logic [3:0]  first_tag;
@@ -179,7 +179,7 @@ module dpe_classifier
     end
   end
 
-  // lookup stage 2: register the read data
+  // register the read data
   logic        second_valid;
   logic [52:0] second_rest;
   logic [3:0]  second_tag;
@@ -248,7 +248,7 @@ module dpe_classifier
     end
   end
 
-  // counters
+  // count hits and misses
   logic [31:0] hits_count;
   logic [31:0] misses_count;
   logic [31:0] overflow_count;
@@ -296,7 +296,7 @@ module dpe_classifier
   logic take_write;
   assign take_write = csr_valid & csr_write & !csr_busy;
 
-  // data registers, also loaded by reads of an entry
+  // load the data registers from the ring or from a read
   always_ff @(posedge clk) begin
     if (reset) begin
       key_data <= '0;
@@ -327,7 +327,7 @@ module dpe_classifier
     end
   end
 
-  // commands
+  // take and finish commands
   always_ff @(posedge clk) begin
     if (reset) begin
       command_busy <= 1'b0;
@@ -349,7 +349,7 @@ module dpe_classifier
     end
   end
 
-  // overflow entries written from the register port
+  // write overflow entries from the register port
   logic overflow_write;
 
   assign overflow_write = take_write && (csr_addr == 8'h03) && !command_bad && (new_table == OVERFLOW_TABLE) && csr_wdata[16];

@@ -203,7 +203,7 @@ module dpe_dispatch
     bus_flow <= head_flow[7:0];
   end
 
-  // counters per port
+  // count frames and verdicts per port
   logic [SLICES-1:0][31:0] dispatched_count;
   logic [SLICES-1:0][31:0] conforming_count;
   logic [SLICES-1:0][31:0] dropped_count;

@@ -24,7 +24,7 @@ module dpe_frame_path (
   input  logic [3:0]       verdict_valid,
   input  logic [3:0]       verdict_conform,
 
-  // registers: parser, classifier, dispatch
+  // registers of parser, classifier and dispatch
   input  logic [2:0]       csr_valid,
   input  logic             csr_write,
   input  logic [7:0]       csr_addr,
@@ -229,7 +229,7 @@ module dpe_frame_path (
     .snapshot(snapshot)
   );
 
-  // one stage beside each slice
+  // place one stage beside each slice
   for (genvar s = 0; s < 4; s++) begin : g_stage
     dpe_dispatch_stage u_stage (
       .clk(clk),

@@ -235,7 +235,7 @@ module dpe_parser
   // start that follows it in the same cycle can end an older frame.
   assign malformed = fault_on_open | (fifo_write & hold_start & hold_abort);
 
-  // counters
+  // count words, frames and faults
   logic [31:0] words_count;
   logic [31:0] frames_count;
   logic [31:0] length_count;

@@ -107,7 +107,7 @@ module dpe_top
   logic [4:0][31:0] ring_data;
   logic [4:0][4:0]  chain;
 
-  // resets
+  // synchronize the resets
   dpe_reset_sync u_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
