@@ -1,0 +1,953 @@
+`timescale 1ns / 1ps
+// Slice testbench
+module dpe_slice_tb;
+  import bench_pkg::*;
+
+  // clocks and resets
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+
+  bench_clocks u_clocks (
+    .clk(clk),
+    .ring_clk(ring_clk)
+  );
+
+  bench_resets u_resets (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .rst_n(rst_n),
+    .ring_rst_n(ring_rst_n)
+  );
+
+  bench_watchdog u_watchdog (
+    .clk(clk)
+  );
+
+  // pins
+  logic ring_in_valid;
+  logic [31:0] ring_in_data;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic test_mode;
+  logic scan_en;
+  logic [4:0] scan_in;
+  logic [4:0] scan_out;
+  logic disp_valid;
+  logic disp_ready;
+  logic [63:0] disp_data;
+  logic disp_start;
+  logic disp_end;
+  logic [10:0] disp_bytes;
+  logic [7:0] disp_flow;
+  logic verdict_valid;
+  logic verdict_conform;
+  logic mod_valid;
+  logic [63:0] mod_data;
+  logic mod_start;
+  logic mod_end;
+  logic [2:0] mod_last_bytes;
+  logic [5:0] mod_channel;
+  logic mod_credit_init;
+  logic mod_credit_valid;
+  logic [5:0] mod_credit_channel;
+  logic [7:0] mod_credit_blocks;
+  logic source_taken;
+  frame_t source_frame;
+
+  dpe_slice dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .disp_valid(disp_valid),
+    .disp_ready(disp_ready),
+    .disp_data(disp_data),
+    .disp_start(disp_start),
+    .disp_end(disp_end),
+    .disp_bytes(disp_bytes),
+    .disp_flow(disp_flow),
+    .verdict_valid(verdict_valid),
+    .verdict_conform(verdict_conform),
+    .mod_valid(mod_valid),
+    .mod_data(mod_data),
+    .mod_start(mod_start),
+    .mod_end(mod_end),
+    .mod_last_bytes(mod_last_bytes),
+    .mod_channel(mod_channel),
+    .mod_credit_init(mod_credit_init),
+    .mod_credit_valid(mod_credit_valid),
+    .mod_credit_channel(mod_credit_channel),
+    .mod_credit_blocks(mod_credit_blocks)
+  );
+
+  bench_source #(.SEED(32'h2468_ACE1)) u_source (
+    .clk(clk),
+    .valid(disp_valid),
+    .ready(disp_ready),
+    .data(disp_data),
+    .start(disp_start),
+    .frame_end(disp_end),
+    .bytes(disp_bytes),
+    .flow(disp_flow),
+    .taken(source_taken),
+    .current(source_frame)
+  );
+
+  bench_modulator #(.PORT(0)) u_modulator (
+    .clk(clk),
+    .mod_valid(mod_valid),
+    .mod_data(mod_data),
+    .mod_start(mod_start),
+    .mod_end(mod_end),
+    .mod_last_bytes(mod_last_bytes),
+    .mod_channel(mod_channel),
+    .mod_credit_init(mod_credit_init),
+    .mod_credit_valid(mod_credit_valid),
+    .mod_credit_channel(mod_credit_channel),
+    .mod_credit_blocks(mod_credit_blocks)
+  );
+
+  bench_ring_master #(.NODE_STEP(1)) u_ring (
+    .ring_clk(ring_clk),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  bench_admission u_admission ();
+
+  // run state
+  string test_name;
+  int errors;
+  longint cycle;
+  longint ring_cycle;
+  int slice_node;
+  logic [31:0] serial;
+  bit ready_forbidden;
+  bit reset_applied;
+  descriptor_t waiting[$];
+  longint latency_max;
+  longint verdicts;
+  longint verdicts_conform;
+  longint starts_taken;
+  longint first_start;
+  longint last_start;
+  bit measure_starts;
+  longint measured_starts;
+  real egress_rate_min;
+  real ingress_rate_min;
+  bit egress_measured;
+  longint sweep_cycles;
+  longint reset_release_cycle;
+  int flow_verdicts[256];
+  int flow_conform[256];
+  longint max_cells;
+  bit inject_verdict;
+  bit inject_latency;
+
+  // settings of the flows in use
+  int flow_group[256];
+  logic [19:0] flow_dsid[256];
+  logic [15:0] flow_sequence[256];
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  // pins at rest
+  initial begin
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    errors = 0;
+    cycle = 0;
+    ring_cycle = 0;
+    if (!$value$plusargs("node=%d", slice_node)) begin
+      slice_node = 1;
+    end
+    serial = 0;
+    ready_forbidden = 1'b1;
+    reset_applied = 1'b1;
+    latency_max = 0;
+    verdicts = 0;
+    verdicts_conform = 0;
+    starts_taken = 0;
+    first_start = -1;
+    last_start = -1;
+    measure_starts = 1'b0;
+    measured_starts = 0;
+    egress_rate_min = 1.0e9;
+    ingress_rate_min = 1.0e9;
+    egress_measured = 1'b0;
+    sweep_cycles = 0;
+    reset_release_cycle = 0;
+    max_cells = 1;
+    for (int f = 0; f < 256; f++) begin
+      flow_group[f] = 0;
+      flow_dsid[f] = '0;
+      flow_sequence[f] = '0;
+      flow_verdicts[f] = 0;
+      flow_conform[f] = 0;
+    end
+    inject_verdict = $test$plusargs("inject=verdict");
+    inject_latency = $test$plusargs("inject=latency");
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+  end
+
+  // verdict scoreboard
+  always @(posedge clk) begin
+    cycle++;
+
+    // note every start word taken
+    if (source_taken && disp_start) begin
+      descriptor_t item;
+      item.frame = source_frame;
+      item.cycle = 64'(cycle);
+      waiting.push_back(item);
+      starts_taken++;
+      if (measure_starts) begin
+        if (first_start < 0) begin
+          first_start = cycle;
+        end
+        last_start = cycle;
+        measured_starts++;
+      end
+    end
+    if (ready_forbidden && disp_ready) begin
+      fail("disp_ready high during reset or the initialization sweep");
+    end
+
+    // check each verdict against the reference
+    if (verdict_valid) begin
+      if (waiting.size() == 0) begin
+        fail("verdict_valid with no frame taken");
+      end else begin
+        descriptor_t item;
+        int flow;
+        int length;
+        int expected;
+        longint latency;
+        item = waiting.pop_front();
+        flow = int'(item.frame.flow);
+        length = int'(item.frame.length);
+        latency = cycle - longint'(item.cycle);
+        if (latency > latency_max) begin
+          latency_max = latency;
+        end
+        if (latency > (inject_latency ? 6 : 8)) begin
+          fail($sformatf("flow %0d serial %0d: verdict %0d cycles after the start word", flow, item.frame.serial,
+                         latency));
+        end
+        expected = predict_verdict(flow, length, longint'(item.cycle));
+        if (inject_verdict && expected != 2) begin
+          expected = 1 - expected;
+        end
+        if (expected != 2 && int'(verdict_conform) != expected) begin
+          fail($sformatf("flow %0d serial %0d length %0d: verdict %0d, the reference gives %0d", flow,
+                         item.frame.serial, length, verdict_conform, expected));
+        end
+        if (expected == 2) begin
+          u_admission.unchecked++;
+        end else begin
+          u_admission.checked++;
+        end
+        u_admission.commit(flow, length, longint'(item.cycle), verdict_conform);
+        verdicts++;
+        flow_verdicts[flow]++;
+        if (frame_cells(length) > max_cells) begin
+          max_cells = frame_cells(length);
+        end
+        if (verdict_conform) begin
+          verdicts_conform++;
+          flow_conform[flow]++;
+          u_modulator.expect_frame(item.frame);
+        end
+      end
+    end
+  end
+
+  // bounds on the free and group cell counts for one frame's decision
+  function automatic int predict_verdict(input int flow, input int length, input longint start_cycle);
+    longint admitted;
+    longint started;
+    longint released;
+    longint group_admitted;
+    int group;
+    longint slack;
+    group = flow_group[flow];
+    admitted = 0;
+    started = 0;
+    released = 0;
+    for (int g = 0; g < 16; g++) begin
+      admitted += u_admission.admitted_cells[g];
+      started += u_modulator.cells_started[g];
+      released += u_modulator.cells_released(g);
+    end
+    group_admitted = u_admission.admitted_cells[group];
+
+    // frames committed or read out ahead of the port may have freed their cells
+    slack = 5 * max_cells;
+    return u_admission.predict(flow, length, start_cycle,
+                               CELLS - (admitted - released),
+                               CELLS - clamp(admitted - started - slack),
+                               clamp(group_admitted - u_modulator.cells_started[group] - slack),
+                               group_admitted - u_modulator.cells_released(group));
+  endfunction
+
+  function automatic longint clamp(input longint value);
+    return (value < 0) ? 0 : value;
+  endfunction
+
+  // stop a run that has gone wrong early, to keep the runs short
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (errors + u_modulator.errors + u_ring.errors > 40) begin
+        $display("ERROR: too many errors, run stopped");
+        finish_run();
+      end
+    end
+  end
+
+  // clk reset, held for some cycles, then wait for the sweep to end
+  task automatic clk_reset(input int hold_cycles);
+    u_resets.clk_assert();
+    reset_applied = 1'b1;
+    repeat (3) @(posedge clk);
+    ready_forbidden = 1'b1;
+    u_modulator.quiet();
+    u_ring.forget_all();
+    u_source.flush();
+    waiting.delete();
+    repeat (hold_cycles) @(posedge clk);
+    u_resets.clk_release();
+    reset_release_cycle = cycle;
+  endtask
+
+  // wait for mod_credit_init and start the reference over
+  task automatic wait_sweep();
+    longint limit;
+    limit = cycle + 2000;
+    while (!mod_credit_init && cycle < limit) begin
+      @(posedge clk);
+    end
+    if (!mod_credit_init) begin
+      fail("no mod_credit_init within 2,000 cycles of the reset's end");
+      return;
+    end
+    sweep_cycles = cycle - reset_release_cycle;
+    if (sweep_cycles < 256) begin
+      fail($sformatf("mod_credit_init %0d cycles after the reset's end, before a 256-cycle sweep could end",
+                     sweep_cycles));
+    end
+    ready_forbidden = 1'b0;
+    reset_applied = 1'b0;
+    u_admission.clear(cycle);
+    for (int f = 0; f < 256; f++) begin
+      flow_group[f] = 0;
+    end
+  endtask
+
+  // both resets at once, as at power-up
+  task automatic power_up();
+    u_resets.power_up();
+    reset_release_cycle = cycle;
+    wait_sweep();
+  endtask
+
+  // a new time unit, with the reference's uncertainty about when it took effect
+  task automatic set_time_unit(input int cycles);
+    longint sent;
+    sent = cycle;
+    u_ring.write(slice_node, TIME_UNIT, 32'(cycles - 1));
+    u_admission.set_time_unit(cycles, sent, cycle);
+  endtask
+
+  // a flow's bucket, group, DSID, quantum and sequence number
+  task automatic program_flow(input int flow, input logic [15:0] rate, input logic [7:0] depth, input int group);
+    longint sent;
+    sent = cycle;
+    u_ring.set_bucket(slice_node, flow, rate, depth);
+    u_admission.set_bucket(flow, longint'(rate), longint'(depth), sent, cycle);
+    flow_dsid[flow] = {4'h5, 8'(group), 8'(flow)};
+    flow_sequence[flow] = 16'(flow * 1000 + 65000);
+    u_ring.set_flow_entry(slice_node, flow, flow_dsid[flow], 14'd2000, 1'b1, flow_sequence[flow]);
+    flow_group[flow] = group;
+    u_admission.set_group(flow, group);
+    u_modulator.set_flow(flow, flow_dsid[flow], flow_sequence[flow], group);
+  endtask
+
+  // the group map of flows 8k to 8k+7 in one write
+  task automatic write_group_map(input int k);
+    logic [31:0] value;
+    value = '0;
+    for (int j = 0; j < 8; j++) begin
+      value[4 * j +: 4] = 4'(flow_group[8 * k + j]);
+    end
+    u_ring.write(slice_node, FLOW_GROUPS + 16'(k), value);
+  endtask
+
+  task automatic set_group(input int group, input logic [33:0] channels, input int limit);
+    u_ring.set_channels(slice_node, group, channels);
+    u_ring.write(slice_node, GROUP_LIMIT + 16'(group), 32'(limit));
+    u_admission.set_limit(group, limit);
+    u_modulator.set_group_channels(group, channels);
+  endtask
+
+  // flows first to last, spread over the groups in turn
+  task automatic program_flows(input int first, input int last, input int groups, input logic [15:0] rate,
+                               input logic [7:0] depth);
+    for (int f = first; f <= last; f++) begin
+      flow_group[f] = (f - first) % groups;
+    end
+    for (int k = first / 8; k <= last / 8; k++) begin
+      write_group_map(k);
+    end
+    for (int f = first; f <= last; f++) begin
+      program_flow(f, rate, depth, (f - first) % groups);
+    end
+  endtask
+
+  function automatic frame_t make_frame(input int flow, input int length);
+    frame_t frame;
+    serial++;
+    frame.serial = serial;
+    frame.length = 11'(length);
+    frame.claim = 11'(length);
+    frame.port = 2'd0;
+    frame.flow = 8'(flow);
+    frame.dmac = {16'h0200, serial};
+    frame.vlan_tagged = serial[0];
+    frame.vid = 12'(serial * 7);
+    return frame;
+  endfunction
+
+  // wait until every admitted frame has left
+  task automatic drain(input int limit_cycles);
+    longint limit;
+    limit = cycle + limit_cycles;
+    u_source.wait_idle();
+    while ((waiting.size() != 0 || u_modulator.outstanding() != 0 || u_modulator.in_frame) && cycle < limit) begin
+      @(posedge clk);
+    end
+    repeat (8) @(posedge clk);
+    u_modulator.check_drained();
+  endtask
+
+
+  // groups 0 to count-1 on their channel sets, with the whole pool each
+  task automatic set_groups(input int count);
+    for (int g = 0; g < count; g++) begin
+      set_group(g, group_channels(g), CELLS);
+    end
+  endtask
+
+  // a flow with a full bucket whatever the traffic: 4,096 bytes every 16 cycles
+  task automatic program_open_flows(input int first, input int last, input int groups);
+    set_time_unit(16);
+    set_groups(groups);
+    program_flows(first, last, groups, 16'hFFFF, 8'd8);
+    repeat (64) @(posedge clk);
+  endtask
+
+  task automatic push_frames(input int count, input int first_flow, input int flow_count, input int length);
+    for (int i = 0; i < count; i++) begin
+      u_source.push(make_frame(first_flow + i % flow_count, length));
+    end
+  endtask
+
+  // keep the source busy for about the given number of cycles
+  task automatic push_mixed(input int cycles, input int first_flow, input int flow_count,
+                            inout logic [31:0] state);
+    int words;
+    words = 0;
+    while (words < cycles) begin
+      int length;
+      length = random_length(state);
+      state = next_random(state);
+      u_source.push(make_frame(first_flow + int'(state % flow_count), length));
+      words += ingress_words(length);
+    end
+  endtask
+
+  // egress rate over one stretch with backlog and credit
+  task automatic close_window();
+    real rate;
+    u_modulator.window_close();
+    rate = u_modulator.window_rate();
+    $display("  egress window: %0d words over cycles %0d to %0d, %0.4f words per cycle", u_modulator.window_words,
+             u_modulator.window_first, u_modulator.window_last, rate);
+    if (rate < egress_rate_min) begin
+      egress_rate_min = rate;
+    end
+    egress_measured = 1'b1;
+    if (rate < 1.0) begin
+      fail($sformatf("egress %0.4f words per cycle with a backlog and credit", rate));
+    end
+  endtask
+
+  // wait until the source has no more frames and every verdict is in
+  task automatic wait_verdicts();
+    u_source.wait_idle();
+    while (waiting.size() != 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // R1: one length, a backlog of one flow, then mixed flows with gaps
+  task automatic run_length(input int length);
+    int backlog;
+    backlog = (CELLS - 8) / frame_cells(length);
+    $display("run: %0d-byte frames, backlog of %0d frames of one flow", length, backlog);
+    u_modulator.hold_channels('1);
+    power_up();
+    program_open_flows(0, 7, 4);
+    push_frames(backlog, 0, 1, length);
+    wait_verdicts();
+    repeat (32) @(posedge clk);
+
+    // release the credit and keep ingress going at full rate
+    $display("  credit released, one flow without gaps");
+    u_modulator.window_open();
+    u_modulator.hold_channels('0);
+    push_frames(backlog, 0, 1, length);
+    u_source.wait_idle();
+    close_window();
+
+    // mixed flows with gaps, the backlog still draining
+    $display("  mixed flows with 10%% gaps");
+    u_modulator.window_open();
+    u_source.set_gaps(100);
+    push_frames(length > 1000 ? 4 : backlog / 2, 0, 8, length);
+    u_source.wait_idle();
+    close_window();
+    u_source.set_gaps(0);
+    drain(40000);
+  endtask
+
+  // sustained workload: sixteen flows in eight groups, every length
+  task automatic run_workload();
+    logic [31:0] state;
+    state = 32'h0BAD_5EED;
+    $display("run: workload, 16 flows, 8 groups, lengths 32 to 2,000 bytes");
+    u_modulator.hold_channels('1);
+    power_up();
+    program_open_flows(0, 15, 8);
+    push_mixed(1200, 0, 16, state);
+    wait_verdicts();
+    repeat (32) @(posedge clk);
+    $display("  credit released");
+    u_modulator.window_open();
+    u_modulator.hold_channels('0);
+    push_mixed(24000, 0, 16, state);
+    u_source.wait_idle();
+    close_window();
+    drain(40000);
+  endtask
+
+  // R7 and the descriptor rate: back-to-back 32-byte frames of one flow
+  task automatic run_back_to_back();
+    logic [31:0] value;
+    real interval;
+    $display("run: back-to-back 32-byte frames of flow 5, deep queue");
+    u_modulator.hold_channels('1);
+    power_up();
+    set_time_unit(16);
+    set_group(0, group_channels(0), CELLS);
+    flow_group[5] = 0;
+    program_flow(5, 16'hFFFF, 8'd8, 0);
+    repeat (64) @(posedge clk);
+
+    // fill the buffer without credit, then drain it with the traffic still on
+    measure_starts = 1'b1;
+    push_frames(300, 5, 1, 32);
+    wait_verdicts();
+    u_modulator.window_open();
+    u_modulator.hold_channels('0);
+    push_frames(300, 5, 1, 32);
+    u_source.wait_idle();
+    measure_starts = 1'b0;
+    close_window();
+    interval = real'(last_start - first_start) / real'(measured_starts - 1);
+    $display("  %0d descriptors taken, mean interval %0.3f cycles", measured_starts, interval);
+    $display("FIGURE descriptor_interval_cycles %0.3f", interval);
+    if (interval > 4.0) begin
+      fail($sformatf("mean descriptor interval %0.3f cycles, above 4", interval));
+    end
+    drain(20000);
+
+    // count, order and every cell back
+    if (u_modulator.flow_frames[5] != flow_conform[5]) begin
+      fail($sformatf("flow 5: %0d frames admitted, %0d sent", flow_conform[5], u_modulator.flow_frames[5]));
+    end
+    u_ring.read(slice_node, FREE_CELLS, value);
+    check_value("FREE_CELLS after the drain", value, CELLS);
+    u_ring.read(slice_node, QUEUE_FREE, value);
+    check_value("QUEUE_FREE after the drain", value, CELLS);
+    u_ring.read(slice_node, GROUP_CELLS, value);
+    check_value("GROUP_CELLS_0 after the drain", value, 0);
+    check_counters();
+  endtask
+
+
+  // R2: ring writes to a busy flow at four slot phases, then both field sets read back
+  task automatic run_ring_phase();
+    logic [31:0] rate;
+    logic [31:0] depth;
+    logic [31:0] tokens;
+    logic [31:0] stamp;
+    logic [31:0] dsid;
+    logic [31:0] quantum;
+    logic [31:0] sequence_number;
+    logic [15:0] new_rate;
+    logic [19:0] new_dsid;
+    longint sent;
+    $display("run: ring writes to flow 3 under back-to-back traffic");
+    power_up();
+    set_time_unit(16);
+    set_groups(1);
+    flow_group[3] = 0;
+    program_flow(3, 16'd1024, 8'd1, 0);
+    repeat (2048) @(posedge clk);
+
+    // 32-byte frames every four cycles, about half within the rate
+    push_frames(1500, 3, 1, 32);
+    repeat (200) @(posedge clk);
+    for (int phase = 0; phase < 4; phase++) begin
+      new_rate = 16'(768 + 128 * phase);
+      new_dsid = 20'h9_0000 | 20'(phase << 8) | 20'd3;
+
+      // each ring cycle of delay moves the command by one clk cycle modulo four
+      repeat (phase) @(posedge ring_clk);
+      sent = cycle;
+      u_ring.set_bucket(slice_node, 3, new_rate, 8'(1 + phase));
+      u_admission.set_bucket(3, longint'(new_rate), longint'(1 + phase), sent, cycle);
+      u_modulator.change_dsid(3, new_dsid);
+      flow_dsid[3] = new_dsid;
+      repeat (phase) @(posedge ring_clk);
+      u_ring.set_flow_entry(slice_node, 3, new_dsid, 14'(2000 + phase), 1'b0, '0);
+
+      // configuration as written, running fields within their range
+      u_ring.get_bucket(slice_node, 3, rate, depth, tokens, stamp);
+      check_value($sformatf("RATE after the write at phase %0d", phase), rate, 32'(new_rate));
+      check_value($sformatf("DEPTH after the write at phase %0d", phase), depth, 32'(1 + phase));
+      if ($signed(tokens[23:0]) > 24'sd16384 * (1 + phase) || $signed(tokens[23:0]) < -24'sd512) begin
+        fail($sformatf("TOKENS %0d outside the bucket after the write at phase %0d", $signed(tokens[23:0]), phase));
+      end
+      u_ring.get_flow_entry(slice_node, 3, dsid, quantum, sequence_number);
+      check_value($sformatf("FLOW_DSID after the write at phase %0d", phase), dsid, 32'(new_dsid));
+      check_value($sformatf("FLOW_QUANTUM after the write at phase %0d", phase), quantum, 32'(2000 + phase));
+      repeat (300) @(posedge clk);
+    end
+    drain(20000);
+    if (u_modulator.dsid_changing[3]) begin
+      fail("flow 3 never sent a frame with its last DSID");
+    end
+    check_counters();
+  endtask
+
+  // R3 and R5: clk reset alone in mid-traffic with credit outstanding
+  task automatic run_clk_reset();
+    logic [31:0] state;
+    logic [1:0] status;
+    logic [31:0] value;
+    longint access_cycles;
+    longint sent;
+    state = 32'h1357_9BDF;
+    $display("run: clk reset alone in mid-traffic, credit outstanding");
+    power_up();
+    program_open_flows(0, 7, 4);
+
+    // hold group 0's returns so that its channels have credit outstanding
+    u_modulator.hold_channels(group_channels(0));
+    push_mixed(4000, 0, 8, state);
+    repeat (3000) @(posedge clk);
+    $display("  reset with %0d frames queued at the source", u_source.queued());
+
+    // the first word waits at the pins from the first cycle after the reset
+    clk_reset(20);
+    push_frames(4, 0, 1, 64);
+    u_modulator.hold_channels('0);
+
+    // a ring access during the sweep answers busy
+    u_ring.access(1'b0, slice_node, FREE_CELLS, '0, status, value);
+    if (status != RING_BUSY) begin
+      fail($sformatf("ring read during the sweep answered status %0d, busy expected", status));
+    end
+    wait_sweep();
+    $display("  sweep ended %0d cycles after the reset", sweep_cycles);
+
+    // the queued frames are taken now; tokens are zero, so each is dropped
+    wait_verdicts();
+    u_ring.read(slice_node, FREE_CELLS, value);
+    check_value("FREE_CELLS after the reset", value, CELLS);
+    program_open_flows(0, 7, 4);
+    push_mixed(4000, 0, 8, state);
+    drain(40000);
+
+    // a ring write met by a clk reset at points across its handshake
+    sent = cycle;
+    u_ring.write(slice_node, SHAPER_RATE, 32'h0000_1111);
+    access_cycles = cycle - sent;
+    $display("  one ring write takes %0d cycles", access_cycles);
+    for (int step = 0; step < 6; step++) begin
+      logic [31:0] rate;
+      fork
+        u_ring.access(1'b1, slice_node, SHAPER_RATE, 32'h0000_2220 + 32'(step), status, value);
+        begin
+          repeat (int'(access_cycles * step / 6)) @(posedge clk);
+          clk_reset(4);
+        end
+      join
+      if (status != RING_DONE && status != RING_BUSY) begin
+        fail($sformatf("write met by a clk reset at step %0d answered status %0d", step, status));
+      end
+      u_ring.clear();
+      wait_sweep();
+      u_ring.read(slice_node, SHAPER_RATE, rate);
+      check_value($sformatf("RATE after a clk reset at step %0d (answered %0d)", step, status), rate, 0);
+    end
+  endtask
+
+
+  // ring reset alone, held for some ring cycles
+  task automatic ring_reset(input int hold_cycles);
+    u_resets.ring_assert();
+    repeat (hold_cycles) @(posedge ring_clk);
+    u_ring.clear();
+    u_resets.ring_release();
+  endtask
+
+  // R5: ring reset alone in mid-traffic, met at points across a table command
+  task automatic run_ring_reset();
+    logic [31:0] state;
+    logic [1:0] status;
+    logic [31:0] value;
+    logic [31:0] rate;
+    logic [31:0] depth;
+    logic [31:0] tokens;
+    logic [31:0] stamp;
+    logic [15:0] old_rate;
+    logic [7:0] old_depth;
+    state = 32'h2468_1357;
+    $display("run: ring reset alone in mid-traffic");
+    power_up();
+    program_open_flows(0, 7, 4);
+    u_ring.set_bucket(slice_node, 17, 16'h0200, 8'd4);
+    old_rate = 16'h0200;
+    old_depth = 8'd4;
+    push_mixed(16000, 0, 8, state);
+    repeat (500) @(posedge clk);
+
+    // the traffic must not notice any of this
+    for (int step = 0; step < 8; step++) begin
+      u_ring.write(slice_node, SHAPER_RATE, 32'h0300 + 32'(step));
+      u_ring.write(slice_node, SHAPER_DEPTH, 32'd5);
+      u_ring.post(1'b1, slice_node, SHAPER_COMMAND, 32'h0001_0011);
+      repeat (step) @(posedge ring_clk);
+      ring_reset(3);
+
+      // an access in the first ring cycle after the reset may meet the synchronizer
+      u_ring.access(1'b0, slice_node, SHAPER_RATE, '0, status, value, 0, 40);
+      if (status != RING_LOST && status != RING_DONE) begin
+        fail($sformatf("first access after a ring reset answered status %0d", status));
+      end
+      $display("  step %0d: first access after the ring reset %s", step, status == RING_DONE ? "served" : "not seen");
+
+      // entry 17 old or new, flow 0 untouched
+      u_ring.get_bucket(slice_node, 17, rate, depth, tokens, stamp);
+      if (!((rate == 32'(old_rate) && depth == 32'(old_depth)) || (rate == 32'h0300 + 32'(step) && depth == 5))) begin
+        fail($sformatf("flow 17 after a ring reset at step %0d: rate %04h depth %0d", step, rate, depth));
+      end
+      old_rate = rate[15:0];
+      old_depth = depth[7:0];
+      u_ring.get_bucket(slice_node, 0, rate, depth, tokens, stamp);
+      check_value($sformatf("flow 0 RATE after step %0d", step), rate, 32'hFFFF);
+      check_value($sformatf("flow 0 DEPTH after step %0d", step), depth, 8);
+    end
+    drain(40000);
+    check_counters();
+  endtask
+
+  // R4: group 0's only channel gets no credit, the other groups keep sending
+  task automatic run_starve();
+    logic [31:0] state;
+    logic [31:0] value;
+    state = 32'h0F0F_1234;
+    $display("run: channel 0 starved, group 0 limited to 64 cells");
+    u_modulator.hold_channels(34'h1);
+    power_up();
+    set_time_unit(16);
+    set_group(0, 34'h1, 64);
+    for (int g = 1; g < 4; g++) begin
+      set_group(g, group_channels(g), CELLS);
+    end
+    program_flows(0, 7, 4, 16'hFFFF, 8'd8);
+    repeat (64) @(posedge clk);
+    push_mixed(20000, 0, 8, state);
+    u_source.wait_idle();
+    wait_verdicts();
+    repeat (2000) @(posedge clk);
+
+    // every frame of the fed groups admitted and sent, group 0 held at its limit
+    for (int f = 0; f < 8; f++) begin
+      if (flow_group[f] != 0 && flow_conform[f] != flow_verdicts[f]) begin
+        fail($sformatf("flow %0d of group %0d: %0d of %0d frames admitted while channel 0 starved", f,
+                       flow_group[f], flow_conform[f], flow_verdicts[f]));
+      end
+      if (flow_group[f] != 0 && u_modulator.flow_frames[f] != flow_conform[f]) begin
+        fail($sformatf("flow %0d: %0d frames sent of %0d admitted", f, u_modulator.flow_frames[f],
+                       flow_conform[f]));
+      end
+    end
+    u_ring.read(slice_node, GROUP_CELLS, value);
+    $display("  group 0 holds %0d cells", value);
+    if (value > 64) begin
+      fail($sformatf("GROUP_CELLS_0 %0d above its limit of 64", value));
+    end
+    snapshot();
+    u_ring.read(slice_node, GROUP_DROPS, value);
+    if (value == 0) begin
+      fail("no frame dropped by group 0's limit");
+    end
+    u_ring.read(slice_node, CELL_DROPS, value);
+    check_value("CELL_DROPS", value, 0);
+
+    // credit for channel 0 at last: group 0's frames leave intact
+    u_modulator.hold_channels('0);
+    drain(40000);
+    check_counters();
+  endtask
+
+  // R8: a flow idle for longer than the stamp's wrap at one cycle per time unit
+  task automatic run_idle_wrap();
+    int burst_conform;
+    $display("run: flow 2 idle past the wrap of its stamp, time unit of one cycle");
+    power_up();
+    set_time_unit(1);
+    set_groups(1);
+    flow_group[2] = 0;
+    program_flow(2, 16'd16, 8'd1, 0);
+    repeat (2000) @(posedge clk);
+
+    // empty the bucket, then leave the flow alone past the wrap
+    push_frames(14, 2, 1, 100);
+    wait_verdicts();
+    $display("  first burst: %0d of 14 frames conform", flow_conform[2]);
+    repeat (70000) @(posedge clk);
+    burst_conform = flow_conform[2];
+    push_frames(14, 2, 1, 100);
+    wait_verdicts();
+    burst_conform = flow_conform[2] - burst_conform;
+    $display("  burst after %0d idle cycles: %0d of 14 frames conform", 70000, burst_conform);
+    if (burst_conform < 10) begin
+      fail($sformatf("only %0d frames of 100 bytes conform from a full 1,024-byte bucket", burst_conform));
+    end
+    drain(20000);
+    check_counters();
+  endtask
+
+  function automatic void check_value(input string name, input logic [31:0] value, input logic [31:0] expected);
+    if (value != expected) begin
+      fail($sformatf("%s reads %0d, expected %0d", name, value, expected));
+    end else begin
+      $display("  %s = %0d", name, value);
+    end
+  endfunction
+
+  // counters against the verdicts and frames seen at the pins
+  task automatic check_counters();
+    logic [31:0] value;
+    logic [31:0] drops;
+    logic [31:0] part;
+    snapshot();
+    u_ring.read(slice_node, CONFORMING, value);
+    check_value("CONFORMING", value, 32'(verdicts_conform));
+    drops = '0;
+    u_ring.read(slice_node, TOKEN_DROPS, part);
+    drops += part;
+    u_ring.read(slice_node, CELL_DROPS, part);
+    drops += part;
+    u_ring.read(slice_node, GROUP_DROPS, part);
+    drops += part;
+    check_value("drop counters together", drops, 32'(verdicts - verdicts_conform));
+    u_ring.read(slice_node, FRAMES_SENT, value);
+    check_value("FRAMES_SENT", value, 32'(u_modulator.frames_received));
+    u_ring.read(slice_node, WORDS_SENT, value);
+    check_value("WORDS_SENT", value, 32'(u_modulator.words_received));
+    u_ring.read(slice_node, ENQUEUED, value);
+    check_value("ENQUEUED", value, 32'(verdicts_conform));
+  endtask
+
+  task automatic snapshot();
+    u_ring.write(slice_node, SNAPSHOT, 32'd1);
+  endtask
+
+  // end of run: figures and verdict
+  task automatic finish_run();
+    real ingress_rate;
+    $display("  %0d verdicts, %0d conforming, %0d checked against the reference, %0d either way",
+             verdicts, verdicts_conform, u_admission.checked, u_admission.unchecked);
+    $display("  %0d frames sent, %0d discarded at credit_init", u_modulator.frames_received,
+             u_modulator.frames_discarded);
+    if (u_source.cycles_valid > 0) begin
+      ingress_rate = real'(u_source.words_taken) / real'(u_source.cycles_valid);
+      $display("FIGURE ingress_words_per_cycle %0.4f", ingress_rate);
+    end
+    if (egress_measured) begin
+      $display("FIGURE egress_words_per_cycle %0.4f", egress_rate_min);
+    end
+    $display("FIGURE decision_latency_cycles %0d", latency_max);
+    $display("FIGURE cycles %0d", cycle);
+    errors += u_modulator.errors + u_ring.errors;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("dpe_slice_tb: test %s, clk period %0.3f ns", test_name, u_clocks.period_ns);
+    if (crc16_check_value() != 16'h906E) begin
+      fail($sformatf("HCS reference gives %04h for the check string", crc16_check_value()));
+    end
+    u_modulator.set_buffer(64);
+    case (test_name)
+      "workload": run_workload();
+      "length33": run_length(33);
+      "length40": run_length(40);
+      "length68": run_length(68);
+      "length2000": run_length(2000);
+      "back_to_back": run_back_to_back();
+      "ring_phase": run_ring_phase();
+      "clk_reset": run_clk_reset();
+      "ring_reset": run_ring_reset();
+      "starve": run_starve();
+      "idle_wrap": run_idle_wrap();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

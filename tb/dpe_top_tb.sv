@@ -1,0 +1,535 @@
+`timescale 1ns / 1ps
+// Top-level testbench
+module dpe_top_tb;
+  import bench_pkg::*;
+
+  // clocks and resets
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+
+  bench_clocks u_clocks (
+    .clk(clk),
+    .ring_clk(ring_clk)
+  );
+
+  bench_resets u_resets (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .rst_n(rst_n),
+    .ring_rst_n(ring_rst_n)
+  );
+
+  bench_watchdog u_watchdog (
+    .clk(clk)
+  );
+
+  // pins
+  logic ingress_valid;
+  logic ingress_ready;
+  logic [63:0] ingress_data;
+  logic ingress_start;
+  logic ingress_end;
+  logic [10:0] ingress_bytes;
+  logic [7:0] unused_flow;
+  logic ring_in_valid;
+  logic [31:0] ring_in_data;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic test_mode;
+  logic scan_en;
+  logic [4:0] scan_in;
+  logic [4:0] scan_out;
+  logic [3:0] mod_valid;
+  logic [63:0] mod_data[4];
+  logic [3:0] mod_start;
+  logic [3:0] mod_end;
+  logic [2:0] mod_last_bytes[4];
+  logic [5:0] mod_channel[4];
+  logic [3:0] mod_credit_init;
+  logic [3:0] mod_credit_valid;
+  logic [5:0] mod_credit_channel[4];
+  logic [7:0] mod_credit_blocks[4];
+  logic source_taken;
+  frame_t source_frame;
+
+  dpe_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ingress_valid(ingress_valid),
+    .ingress_ready(ingress_ready),
+    .ingress_data(ingress_data),
+    .ingress_start(ingress_start),
+    .ingress_end(ingress_end),
+    .ingress_bytes(ingress_bytes),
+    .mod0_valid(mod_valid[0]),
+    .mod0_data(mod_data[0]),
+    .mod0_start(mod_start[0]),
+    .mod0_end(mod_end[0]),
+    .mod0_last_bytes(mod_last_bytes[0]),
+    .mod0_channel(mod_channel[0]),
+    .mod0_credit_init(mod_credit_init[0]),
+    .mod0_credit_valid(mod_credit_valid[0]),
+    .mod0_credit_channel(mod_credit_channel[0]),
+    .mod0_credit_blocks(mod_credit_blocks[0]),
+    .mod1_valid(mod_valid[1]),
+    .mod1_data(mod_data[1]),
+    .mod1_start(mod_start[1]),
+    .mod1_end(mod_end[1]),
+    .mod1_last_bytes(mod_last_bytes[1]),
+    .mod1_channel(mod_channel[1]),
+    .mod1_credit_init(mod_credit_init[1]),
+    .mod1_credit_valid(mod_credit_valid[1]),
+    .mod1_credit_channel(mod_credit_channel[1]),
+    .mod1_credit_blocks(mod_credit_blocks[1]),
+    .mod2_valid(mod_valid[2]),
+    .mod2_data(mod_data[2]),
+    .mod2_start(mod_start[2]),
+    .mod2_end(mod_end[2]),
+    .mod2_last_bytes(mod_last_bytes[2]),
+    .mod2_channel(mod_channel[2]),
+    .mod2_credit_init(mod_credit_init[2]),
+    .mod2_credit_valid(mod_credit_valid[2]),
+    .mod2_credit_channel(mod_credit_channel[2]),
+    .mod2_credit_blocks(mod_credit_blocks[2]),
+    .mod3_valid(mod_valid[3]),
+    .mod3_data(mod_data[3]),
+    .mod3_start(mod_start[3]),
+    .mod3_end(mod_end[3]),
+    .mod3_last_bytes(mod_last_bytes[3]),
+    .mod3_channel(mod_channel[3]),
+    .mod3_credit_init(mod_credit_init[3]),
+    .mod3_credit_valid(mod_credit_valid[3]),
+    .mod3_credit_channel(mod_credit_channel[3]),
+    .mod3_credit_blocks(mod_credit_blocks[3]),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  bench_source #(.SEED(32'h1357_2468), .LATE_READY(1'b1)) u_source (
+    .clk(clk),
+    .valid(ingress_valid),
+    .ready(ingress_ready),
+    .data(ingress_data),
+    .start(ingress_start),
+    .frame_end(ingress_end),
+    .bytes(ingress_bytes),
+    .flow(unused_flow),
+    .taken(source_taken),
+    .current(source_frame)
+  );
+
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    bench_modulator #(.PORT(p)) u_modulator (
+      .clk(clk),
+      .mod_valid(mod_valid[p]),
+      .mod_data(mod_data[p]),
+      .mod_start(mod_start[p]),
+      .mod_end(mod_end[p]),
+      .mod_last_bytes(mod_last_bytes[p]),
+      .mod_channel(mod_channel[p]),
+      .mod_credit_init(mod_credit_init[p]),
+      .mod_credit_valid(mod_credit_valid[p]),
+      .mod_credit_channel(mod_credit_channel[p]),
+      .mod_credit_blocks(mod_credit_blocks[p])
+    );
+  end
+
+  bench_ring_master u_ring (
+    .ring_clk(ring_clk),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  // run state
+  string test_name;
+  int errors;
+  longint cycle;
+  logic [31:0] serial;
+  bit ready_forbidden;
+  longint reset_release_cycle;
+  bit inject_count;
+
+  // keys installed in the classifier and where
+  logic [9:0] key_flow[logic [60:0]];
+  bit way_used[4][256];
+  int overflow_used;
+
+  // what the frames taken so far should have done
+  longint expect_hits;
+  longint expect_overflow_hits;
+  longint expect_misses;
+  longint expect_length_drops;
+  longint expect_malformed;
+  longint expect_frames;
+  longint expect_dispatched[4];
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  initial begin
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    errors = 0;
+    cycle = 0;
+    serial = 0;
+    ready_forbidden = 1'b1;
+    reset_release_cycle = 0;
+    overflow_used = 0;
+    inject_count = $test$plusargs("inject=count");
+    clear_expectations();
+  end
+
+  task automatic clear_expectations();
+    expect_hits = 0;
+    expect_overflow_hits = 0;
+    expect_misses = 0;
+    expect_length_drops = 0;
+    expect_malformed = 0;
+    expect_frames = 0;
+    for (int p = 0; p < 4; p++) begin
+      expect_dispatched[p] = 0;
+    end
+  endtask
+
+  // per-port calls into the modulator models
+  task automatic port_expect(input int port, input frame_t frame);
+    case (port)
+      0: g_port[0].u_modulator.expect_frame(frame);
+      1: g_port[1].u_modulator.expect_frame(frame);
+      2: g_port[2].u_modulator.expect_frame(frame);
+      default: g_port[3].u_modulator.expect_frame(frame);
+    endcase
+  endtask
+
+  task automatic port_set_flow(input int port, input int flow, input logic [19:0] dsid, input int group);
+    case (port)
+      0: g_port[0].u_modulator.set_flow(flow, dsid, '0, group);
+      1: g_port[1].u_modulator.set_flow(flow, dsid, '0, group);
+      2: g_port[2].u_modulator.set_flow(flow, dsid, '0, group);
+      default: g_port[3].u_modulator.set_flow(flow, dsid, '0, group);
+    endcase
+  endtask
+
+  task automatic port_set_channels(input int port, input int group, input logic [33:0] channels);
+    case (port)
+      0: g_port[0].u_modulator.set_group_channels(group, channels);
+      1: g_port[1].u_modulator.set_group_channels(group, channels);
+      2: g_port[2].u_modulator.set_group_channels(group, channels);
+      default: g_port[3].u_modulator.set_group_channels(group, channels);
+    endcase
+  endtask
+
+  task automatic ports_quiet();
+    g_port[0].u_modulator.quiet();
+    g_port[1].u_modulator.quiet();
+    g_port[2].u_modulator.quiet();
+    g_port[3].u_modulator.quiet();
+  endtask
+
+  function automatic int ports_outstanding();
+    return g_port[0].u_modulator.outstanding() + g_port[1].u_modulator.outstanding() +
+           g_port[2].u_modulator.outstanding() + g_port[3].u_modulator.outstanding();
+  endfunction
+
+  task automatic ports_check_drained();
+    g_port[0].u_modulator.check_drained();
+    g_port[1].u_modulator.check_drained();
+    g_port[2].u_modulator.check_drained();
+    g_port[3].u_modulator.check_drained();
+  endtask
+
+  function automatic int ports_errors();
+    return g_port[0].u_modulator.errors + g_port[1].u_modulator.errors + g_port[2].u_modulator.errors +
+           g_port[3].u_modulator.errors;
+  endfunction
+
+  function automatic longint ports_frames();
+    return g_port[0].u_modulator.frames_received + g_port[1].u_modulator.frames_received +
+           g_port[2].u_modulator.frames_received + g_port[3].u_modulator.frames_received;
+  endfunction
+
+  // what each frame taken at ingress should do
+  always @(posedge clk) begin
+    cycle++;
+    if (ready_forbidden && ingress_ready) begin
+      fail("ingress_ready high during reset or the initialization sweep");
+    end
+    if (source_taken && ingress_start) begin
+      frame_t frame;
+      logic [60:0] key;
+      frame = source_frame;
+      key = frame_key(frame);
+      expect_frames++;
+      if (frame.claim < 11'd32 || frame.claim > 11'd2000) begin
+        expect_length_drops++;
+      end else if (ingress_words(int'(frame.claim)) != ingress_words(int'(frame.length))) begin
+        expect_malformed++;
+      end else if (key_flow.exists(key)) begin
+        int port;
+        port = int'(key_flow[key][9:8]);
+        expect_hits++;
+        expect_dispatched[port]++;
+        frame.port = 2'(port);
+        frame.flow = key_flow[key][7:0];
+        port_expect(port, frame);
+      end else begin
+        expect_misses++;
+      end
+    end
+  end
+
+  // stop a run that has gone wrong early
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (errors + ports_errors() + u_ring.errors > 40) begin
+        $display("ERROR: too many errors, run stopped");
+        finish_run();
+      end
+    end
+  end
+
+  // wait for every slice's mod_credit_init after a clk reset
+  task automatic wait_sweep();
+    longint limit;
+    bit [3:0] seen;
+    limit = cycle + 3000;
+    seen = '0;
+    while (seen != 4'hF && cycle < limit) begin
+      @(posedge clk);
+      seen |= mod_credit_init;
+    end
+    if (seen != 4'hF) begin
+      fail($sformatf("mod_credit_init seen only on ports %b within 3,000 cycles", seen));
+    end
+    $display("  sweep ended %0d cycles after the reset", cycle - reset_release_cycle);
+
+    // ingress_ready may rise once the slices are ready
+    ready_forbidden = 1'b0;
+    key_flow.delete();
+    for (int w = 0; w < 4; w++) begin
+      for (int i = 0; i < 256; i++) begin
+        way_used[w][i] = 1'b0;
+      end
+    end
+    overflow_used = 0;
+  endtask
+
+  task automatic power_up();
+    u_resets.power_up();
+    reset_release_cycle = cycle;
+    wait_sweep();
+  endtask
+
+  task automatic clk_reset(input int hold_cycles);
+    u_resets.clk_assert();
+    repeat (3) @(posedge clk);
+    ready_forbidden = 1'b1;
+    ports_quiet();
+    u_ring.forget_all();
+    u_source.flush();
+    repeat (hold_cycles) @(posedge clk);
+    u_resets.clk_release();
+    reset_release_cycle = cycle;
+  endtask
+
+  task automatic ring_reset(input int hold_cycles);
+    u_resets.ring_assert();
+    repeat (hold_cycles) @(posedge ring_clk);
+    u_ring.clear();
+    u_resets.ring_release();
+  endtask
+
+  // key of flow f of a port: MAC from both, VLAN tag on odd flows
+  function automatic logic [60:0] flow_key(input int port, input int flow);
+    logic [60:0] key;
+    key[47:0] = {8'h02, 8'h5A, 8'(port), 8'(flow), 8'(port * 37 + flow * 11), 8'(flow * 3)};
+    key[60] = flow[0];
+    key[59:48] = flow[0] ? 12'(100 + 16 * port + flow) : 12'h000;
+    return key;
+  endfunction
+
+  // install a key in the first way with a free index, else the overflow table
+  task automatic install_key(input logic [60:0] key, input logic [9:0] flow);
+    for (int w = 0; w < 4; w++) begin
+      int index;
+      index = int'(way_index(key, w));
+      if (!way_used[w][index]) begin
+        u_ring.set_class_entry(w, index, key, 1'b1, flow);
+        way_used[w][index] = 1'b1;
+        key_flow[key] = flow;
+        return;
+      end
+    end
+    u_ring.set_class_entry(4, overflow_used, key, 1'b1, flow);
+    overflow_used++;
+    key_flow[key] = flow;
+  endtask
+
+  // flows 0 to count-1 of every port, open buckets, with their keys
+  task automatic program_ports(input int count);
+    for (int p = 0; p < 4; p++) begin
+      int node;
+      node = p + 1;
+      u_ring.write(node, TIME_UNIT, 32'd15);
+      for (int g = 0; g < 4; g++) begin
+        u_ring.set_channels(node, g, group_channels(g));
+        port_set_channels(p, g, group_channels(g));
+      end
+      u_ring.write(node, FLOW_GROUPS, 32'h3210_3210);
+      for (int f = 0; f < count; f++) begin
+        logic [19:0] dsid;
+        dsid = {4'h5, 2'(p), 6'(f % 4), 8'(f)};
+        u_ring.set_bucket(node, f, 16'hFFFF, 8'd8);
+        u_ring.set_flow_entry(node, f, dsid, 14'd2000, 1'b0, '0);
+        port_set_flow(p, f, dsid, f % 4);
+        install_key(flow_key(p, f), 10'(256 * p + f));
+      end
+    end
+    repeat (64) @(posedge clk);
+  endtask
+
+  function automatic frame_t make_frame(input logic [60:0] key, input int length, input int claim);
+    frame_t frame;
+    serial++;
+    frame.serial = serial;
+    frame.length = 11'(length);
+    frame.claim = 11'(claim);
+    frame.port = 2'd0;
+    frame.flow = 8'(serial);
+    frame.dmac = key[47:0];
+    frame.vlan_tagged = key[60];
+    frame.vid = key[59:48];
+    return frame;
+  endfunction
+
+  // frames for random ports and flows, about the given number of words
+  task automatic push_mixed(input int words, input int flows, inout logic [31:0] state);
+    int pushed;
+    pushed = 0;
+    while (pushed < words) begin
+      int length;
+      int port;
+      int flow;
+      length = random_length(state);
+      state = next_random(state);
+      port = int'(state % 4);
+      flow = int'((state >> 4) % flows);
+      u_source.push(make_frame(flow_key(port, flow), length, length));
+      pushed += ingress_words(length);
+    end
+  endtask
+
+  task automatic drain(input int limit_cycles);
+    longint limit;
+    limit = cycle + limit_cycles;
+    u_source.wait_idle();
+    while (ports_outstanding() != 0 && cycle < limit) begin
+      @(posedge clk);
+    end
+    repeat (16) @(posedge clk);
+    ports_check_drained();
+  endtask
+
+  function automatic void check_value(input string name, input logic [31:0] value, input logic [31:0] expected);
+    logic [31:0] wanted;
+    wanted = inject_count ? expected + 32'd1 : expected;
+    if (value != wanted) begin
+      fail($sformatf("%s reads %0d, expected %0d", name, value, wanted));
+    end else begin
+      $display("  %s = %0d", name, value);
+    end
+  endfunction
+
+  // node 0's counters against the frames sent
+  task automatic check_counters();
+    logic [31:0] value;
+    u_ring.write(0, SNAPSHOT, 32'd1);
+    u_ring.read(0, INGRESS_FRAMES, value);
+    check_value("FRAMES", value, 32'(expect_frames));
+    u_ring.read(0, LENGTH_DROPS, value);
+    check_value("LENGTH_DROPS", value, 32'(expect_length_drops));
+    u_ring.read(0, MALFORMED, value);
+    check_value("MALFORMED", value, 32'(expect_malformed));
+    u_ring.read(0, HITS, value);
+    check_value("HITS", value, 32'(expect_hits));
+    u_ring.read(0, MISSES, value);
+    check_value("MISSES", value, 32'(expect_misses));
+    u_ring.read(0, OVERFLOW_HITS, value);
+    check_value("OVERFLOW_HITS", value, 32'(expect_overflow_hits));
+    for (int p = 0; p < 4; p++) begin
+      u_ring.read(0, DISPATCHED + 16'(p), value);
+      check_value($sformatf("DISPATCHED_%0d", p), value, 32'(expect_dispatched[p]));
+      u_ring.read(0, PORT_CONFORMING + 16'(p), value);
+      check_value($sformatf("CONFORMING_%0d", p), value, 32'(expect_dispatched[p]));
+      u_ring.read(0, PORT_DROPPED + 16'(p), value);
+      check_value($sformatf("DROPPED_%0d", p), value, 0);
+    end
+  endtask
+
+  // sustained workload over all four ports
+  task automatic run_workload();
+    logic [31:0] state;
+    state = 32'hFACE_0001;
+    $display("run: workload, four ports, eight flows each, lengths 32 to 2,000 bytes");
+    power_up();
+    program_ports(8);
+    push_mixed(20000, 8, state);
+    drain(40000);
+    check_counters();
+  endtask
+
+  task automatic finish_run();
+    real ingress_rate;
+    $display("  %0d frames taken, %0d sent on the four ports", expect_frames, ports_frames());
+    if (u_source.cycles_valid > 0) begin
+      ingress_rate = real'(u_source.words_taken) / real'(u_source.cycles_valid);
+      $display("FIGURE ingress_words_per_cycle %0.4f", ingress_rate);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    errors += ports_errors() + u_ring.errors;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("dpe_top_tb: test %s, clk period %0.3f ns", test_name, u_clocks.period_ns);
+    for (int p = 0; p < 4; p++) begin
+      case (p)
+        0: g_port[0].u_modulator.set_buffer(64);
+        1: g_port[1].u_modulator.set_buffer(64);
+        2: g_port[2].u_modulator.set_buffer(64);
+        default: g_port[3].u_modulator.set_buffer(64);
+      endcase
+    end
+    case (test_name)
+      "workload": run_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
