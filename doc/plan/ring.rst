@@ -252,11 +252,14 @@ The top has the same names under its own instance of ``dpe_top_regs``.
 Verification
 ------------
 
-``tests/unit/ring`` holds a testbench of node 0 and four slice nodes in a
-chain, with a stand-in unit on every page and a stand-in for the sweep.
-Run ``make -C tests/unit/ring`` to lint the nodes, run the testbench and run
-it once more against a ``clk`` side that starts on a high request instead of
-a rising one, which must fail.
+``tests/unit/ring`` holds two testbenches.
+``tb_ring`` drives node 0 and four slice nodes in a chain, with a stand-in
+unit on every page and a stand-in for the sweep.
+``tb_ring_top`` reaches every node through the whole ``dpe_top`` with its real
+slices.
+Run ``make -C tests/unit/ring`` to lint the nodes, run both testbenches and run
+``tb_ring`` once more against a ``clk`` side that starts on a high request
+instead of a rising one, which must fail.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -281,3 +284,7 @@ a rising one, which must fail.
    * - ring reset alone
      - Reset at each of 48 cycles of a slow write, then a read of that unit in
        the first cycle after the reset: at most one write, and the read sees it
+   * - whole top
+     - Every node busy while the ``clk`` side is in reset and in the sweep,
+       then ``IDENTITY``, ``SCRATCH`` and an error answer of each node, and a
+       message to node 7 that comes back unchanged

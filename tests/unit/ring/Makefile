@@ -14,6 +14,13 @@ RTL := $(ROOT)/rtl/common/dpe_pkg.sv \
 
 BENCH := ring_unit_stub.sv tb_ring.sv
 RING := $(BUILD)/ring/Vtb_ring
+
+ALL_RTL := $(ROOT)/rtl/common/dpe_pkg.sv \
+           $(filter-out %/dpe_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/common/*.sv))) \
+           $(sort $(wildcard $(ROOT)/rtl/slice/*.sv)) \
+           $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
+MODELS := $(sort $(wildcard $(ROOT)/tb/models/*.sv))
+TOP := $(BUILD)/top/Vtb_ring_top
 BROKEN := $(BUILD)/broken/Vtb_ring
 
 .PHONY: all lint run broken clean
@@ -32,10 +39,19 @@ $(RING): $(RTL) $(BENCH)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) \
 	  --top-module tb_ring --Mdir $(BUILD)/ring $(RTL) $(BENCH) > $(BUILD)/ring.build.log
 
-run: $(RING)
+$(TOP): $(ALL_RTL) $(MODELS) tb_ring_top.sv
+	@echo "build: ring testbench of the whole top"
+	@mkdir -p $(BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) \
+	  --top-module tb_ring_top --Mdir $(BUILD)/top $(ALL_RTL) $(MODELS) tb_ring_top.sv > $(BUILD)/top.build.log 2>&1
+
+run: $(RING) $(TOP)
 	@echo "run: ring testbench"
 	$(RING) | tee $(BUILD)/ring.log
 	@grep -q "BENCH PASS" $(BUILD)/ring.log
+	@echo "run: ring testbench of the whole top"
+	$(TOP) | tee $(BUILD)/top.log
+	@grep -q "BENCH PASS" $(BUILD)/top.log
 
 # A node that starts an access on a high request instead of a rising one
 # must fail the ring reset test.
