@@ -15,6 +15,10 @@ def test_free_cells_stop_frames():
     assert verdicts == [True, True, True, True, False]
     assert admission.free == 256 - 4 * 63
     assert admission.counters.cell_drops == 1
+
+    # The last four cells fit a frame of exactly four cells.
+    assert admission.decide(True, 128, 0)
+    assert not admission.decide(True, 1, 0)
     admission.release(0, 63)
     assert admission.decide(True, 2000, 0)
 

@@ -19,6 +19,14 @@ def members_of(queues, groups):
     return members
 
 
+def one_group(quanta, channels=1):
+    scheduler = Scheduler(groups=1)
+    scheduler.state[0].channels = channels
+    for flow, quantum in quanta.items():
+        scheduler.quantum[flow] = quantum
+    return Queues(), scheduler
+
+
 def run(scheduler, queues, credits, decisions, refill=True):
     sent = {}
     for _ in range(decisions):
@@ -34,11 +42,7 @@ def run(scheduler, queues, credits, decisions, refill=True):
 
 
 def test_drr_fair_between_lengths():
-    queues = Queues()
-    scheduler = Scheduler(groups=1)
-    scheduler.state[0].channels = 1
-    scheduler.quantum[10] = 2000
-    scheduler.quantum[20] = 2000
+    queues, scheduler = one_group({10: 2000, 20: 2000})
     backlog(queues, 10, 1500, 400)
     backlog(queues, 20, 100, 6000)
     sent = run(scheduler, queues, Credits(), 2000)
@@ -47,11 +51,7 @@ def test_drr_fair_between_lengths():
 
 
 def test_drr_weighted():
-    queues = Queues()
-    scheduler = Scheduler(groups=1)
-    scheduler.state[0].channels = 1
-    scheduler.quantum[1] = 2000
-    scheduler.quantum[2] = 4000
+    queues, scheduler = one_group({1: 2000, 2: 4000})
     backlog(queues, 1, 500, 2000)
     backlog(queues, 2, 500, 2000)
     sent = run(scheduler, queues, Credits(), 900)
@@ -61,11 +61,7 @@ def test_drr_weighted():
 
 
 def test_stored_deficit_bounded():
-    queues = Queues()
-    scheduler = Scheduler(groups=1)
-    scheduler.state[0].channels = 1
-    scheduler.quantum[5] = 16000
-    scheduler.quantum[6] = 2000
+    queues, scheduler = one_group({5: 16000, 6: 2000})
     backlog(queues, 5, 64, 1)
     backlog(queues, 6, 64, 3)
     run(scheduler, queues, Credits(), 2)
@@ -73,10 +69,7 @@ def test_stored_deficit_bounded():
 
 
 def test_zero_quantum_sends_one_frame_a_visit():
-    queues = Queues()
-    scheduler = Scheduler(groups=1)
-    scheduler.state[0].channels = 1
-    scheduler.quantum[7] = 2000
+    queues, scheduler = one_group({7: 2000})
     backlog(queues, 0, 1000, 4)
     backlog(queues, 7, 1000, 4)
     order = []
@@ -91,10 +84,7 @@ def test_zero_quantum_sends_one_frame_a_visit():
 
 
 def test_credit_gates_and_counts_blocks():
-    queues = Queues()
-    scheduler = Scheduler(groups=1)
-    scheduler.state[0].channels = 1 << 4
-    scheduler.quantum[3] = 2000
+    queues, scheduler = one_group({3: 2000}, channels=1 << 4)
     backlog(queues, 3, 2000, 2)
     credits = Credits()
     credits.give_back(4, 31)
@@ -118,10 +108,7 @@ def test_credit_saturates_and_ignores_channels_above_33():
 
 
 def test_channels_taken_in_turn():
-    queues = Queues()
-    scheduler = Scheduler(groups=1)
-    scheduler.state[0].channels = (1 << 3) | (1 << 5) | (1 << 33)
-    scheduler.quantum[9] = 2000
+    queues, scheduler = one_group({9: 2000}, channels=(1 << 3) | (1 << 5) | (1 << 33))
     backlog(queues, 9, 100, 6)
     credits = Credits()
     for channel in (3, 5, 33):

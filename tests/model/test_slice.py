@@ -33,6 +33,7 @@ def test_frame_through_slice():
         sequences.append(int.from_bytes(header[8:10], "big"))
     print(f"sequence numbers {sequences}")
     assert sequences == [0xFFFE, 0xFFFF, 0x0000]
+    assert port.flows[12].sequence == 1
     assert port.admission.free == 256
     assert port.credits.blocks[32] == 0
 

@@ -59,3 +59,16 @@ def test_parser_drops():
     # A word with no frame open
     top.ingress(0, False, True, 0, 0)
     assert top.parser.counters.stray_words == 1
+
+
+def test_missing_end_counts_at_last_word():
+    top = Top()
+    words = to_words(frame(72))
+    for number, word in enumerate(words[:8]):
+        top.ingress(word, number == 0, False, 64, 0)
+    assert top.parser.counters.malformed == 1
+
+    # The rest of the frame up to its end is skipped, not counted as stray.
+    top.ingress(words[8], False, True, 0, 0)
+    assert top.parser.counters.malformed == 1
+    assert top.parser.counters.stray_words == 0
