@@ -75,7 +75,7 @@ def run_patterns(seed, max_moves):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--trials", type=int, default=1000)
+    parser.add_argument("--trials", type=int, default=10000)
     parser.add_argument("--keys", type=int, default=1024)
     parser.add_argument("--moves", type=int, default=8)
     parser.add_argument("--seed", type=int, default=2026)

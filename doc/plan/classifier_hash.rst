@@ -7,8 +7,8 @@ Each way has its own 8-bit index, so a key can sit in one of four places, one
 in each way.
 Software moves entries between ways to make room, and puts a key in the
 overflow table only when no chain of moves frees one of its places.
-With this, 1,024 random keys were installed in every trial run, so the block
-guarantees 1,024 flows.
+With this, 1,024 random keys were installed in every one of 10,000 trials,
+so the block guarantees 1,024 flows.
 
 Index folds
 -----------
@@ -168,8 +168,8 @@ To delete a key, write its entry invalid, then try steps 2 to 4 for each key
 in the overflow table, and clear an overflow entry only after its key has
 been written into a way.
 
-In the trial a bound of 8 moves needed exactly as many overflow entries as an
-unbounded search, which finds a maximum matching of keys to places.
+In 1,000 trials a bound of 8 moves needed exactly as many overflow entries as
+an unbounded search, which finds a maximum matching of keys to places.
 
 Capacity
 --------
@@ -179,36 +179,38 @@ the procedure above, counts the overflow entries used, and records how many
 keys were in when the overflow first grew past each size.
 It then looks every key up again and counts any that return the wrong flow.
 
-.. list-table:: 1,000 trials of 1,024 random keys, seed 2026
+.. list-table:: 10,000 trials of 1,024 random keys, seed 2026
    :header-rows: 1
 
    * - Overflow entries
      - Flows installed in every trial
      - Trials that needed more entries
    * - 0
-     - 984
-     - 1,000
+     - 980
+     - 10,000
    * - 16
-     - 1,001
-     - 871
+     - 999
+     - 8,653
    * - 24
-     - 1,010
-     - 212
+     - 1,008
+     - 2,241
    * - 32
-     - 1,018
-     - 8
+     - 1,016
+     - 55
    * - 36
-     - 1,022
-     - 1
+     - 1,020
+     - 7
    * - 40
      - 1,024
      - 0
 
-The overflow table used 21.2 entries on average and 38 at most, and no key
-was lost.
+The overflow table used 21.2 entries on average and 40 in the worst trial,
+and no key was lost.
 With 40 overflow entries, 1,024 random keys were installed in every one of
-the 1,000 trials, so the specification's guaranteed number of flows is 1,024
+the 10,000 trials, so the specification's guaranteed number of flows is 1,024
 for keys that behave as random.
+Note that the worst trial used all 40 entries, so a rare set of 1,024 keys
+may still need one more, and the install then reports a failure.
 The overflow table holds 40 x 72 = 2,880 register bits.
 
 Structured key sets were installed as well, since real MAC addresses come in
@@ -243,10 +245,10 @@ Run it from the repository's root:
 
 .. code-block:: console
 
-   $ python3 model/classifier_trial.py --trials 1000 --seed 2026
+   $ python3 model/classifier_trial.py --trials 10000 --seed 2026
    $ python3 model/classifier_trial.py --patterns
 
-The first command takes about a minute on two cores, and exits with 1 if any
-key was lost.
+The first command takes about eight minutes on two cores, prints its progress
+every 100 trials, and exits with 1 if any key was lost.
 ``tests/model/test_classifier.py`` runs 20 trials and checks the folds against
 their bit equation and the example above.
