@@ -47,7 +47,7 @@ TOP_ENV = $(LAYOUT_ENV) LEVEL=dpe_top SDC=$(TOP_SDC) OUT=$(TOP) \
 
 .PHONY: all cells synth-slice synth-top floorplan-slice floorplan-top place-slice place-top place \
   check check-cells check-floorplan check-floorplan-slice check-cases bench signoff-early signoff-early-slice \
-  ci equiv-slice picture clean FORCE
+  signoff-early-top-synth ci equiv-slice picture clean FORCE
 
 all: place
 
@@ -138,14 +138,17 @@ signoff-early: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	signoff run signoff/dpe_slice.toml --early $(SLICE)/3_place.def
 	signoff run signoff/dpe_top.toml --early $(TOP)/3_place.def
 
+# Landing checks: the slice (main partition) is placed, the top is judged on its netlist
 ci: check-cases
 	signoff run signoff/dpe_top.toml --only lock,design,bench
-	$(MAKE) place-slice check-floorplan-slice signoff-early-slice
+	$(MAKE) check-floorplan-slice signoff-early-slice signoff-early-top-synth equiv-slice
 
 check-floorplan-slice: $(SLICE)/3_place.odb
 	$(PYTHON) $(FLOW)/check_floorplan.py --level dpe_slice --build $(SLICE) --flow $(FLOW) $(FLOORPLAN_LEFS)
 signoff-early-slice: $(SLICE)/3_place.odb
 	signoff run signoff/dpe_slice.toml --early $(SLICE)/3_place.def
+signoff-early-top-synth: $(TOP)/synth/dpe_top.v
+	signoff run signoff/dpe_top.toml --early $(TOP)/synth/dpe_top.v
 
 # Equivalence of the placed slice with its RTL
 equiv-slice: $(SLICE)/3_place.odb

@@ -17,6 +17,16 @@ global_connect
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 save_stage 3_1_global
 
+# Stop on a timing end without constraint, and on a supply that misses a cell
+if {![check_setup -unconstrained_endpoints]} {
+  error "place: unconstrained endpoints"
+}
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "place: $net does not reach every cell"
+  }
+}
+
 # Buffer long and heavy nets, then legalize
 estimate_parasitics -placement
 repair_design
