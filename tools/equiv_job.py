@@ -34,7 +34,7 @@ def main():
     (inputs / "net.v").write_text(netlist)
     print(f"equiv_job: {args.top}: netlist copied without {', '.join(args.remove)}")
 
-    # Write the job: scan held off, both clocks, taps dropped
+    # Write the job: scan and test held off, both resets applied, both clocks, taps dropped
     libraries = ", ".join(f"'{Path(lib).resolve()}'" for lib in args.libs)
     job = [
         "input_paths:",
@@ -47,7 +47,9 @@ def main():
         "golden_x: free",
         "coarse_cells: true",
         "clock: [clk, ring_clk]",
-        "constants: {scan_en: 0}",
+        "constants: {scan_en: 0, test_mode: 0}",
+        "reset: {rst_n: 0, ring_rst_n: 0}",
+        "reset_cycles: 4",
         "control_rule: off",
         "ignored_cells: [TAPCELL_ASAP7_75t_R]",
         f"hints: ['{Path(args.hints).resolve()}']",
