@@ -34,13 +34,14 @@ set_timing_derate -late 1.10 -cell_check $memories
 
 # Hold the test inputs in each mode
 if {$mode eq "func"} {
-  # Keep the scan muxes on their functional inputs and the reset
-  # synchronizers in use.
+  # Keep the scan muxes and clock gates on their functional inputs.
   set_case_analysis 0 [get_ports scan_en]
+  # Keep the reset synchronizers in use.
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-  # Shift through the chains with the reset synchronizers bypassed.
+  # Shift through the chains.
   set_case_analysis 1 [get_ports scan_en]
+  # Bypass the reset synchronizers, as the tester drives the resets.
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -55,8 +56,8 @@ set ring [at_mean_arrival ring_clk]
 # Group the ports
 set ingress_in [get_ports {ingress_valid ingress_data[*] ingress_start ingress_end ingress_bytes[*]}]
 set ingress_out [get_ports ingress_ready]
-set modulator_in [get_ports {mod*_credit_valid mod*_credit_channel[*] mod*_credit_blocks[*]}]
-set modulator_out [get_ports {mod*_valid mod*_data[*] mod*_start mod*_end mod*_last_bytes[*] mod*_channel[*] mod*_credit_init}]
+set modulator_in [get_ports {mod?_credit_valid mod?_credit_channel[*] mod?_credit_blocks[*]}]
+set modulator_out [get_ports {mod?_valid mod?_data[*] mod?_start mod?_end mod?_last_bytes[*] mod?_channel[*] mod?_credit_init}]
 set ring_in [get_ports {ring_in_valid ring_in_data[*] ring_rst_n}]
 set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
 set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
@@ -101,22 +102,25 @@ if {$mode eq "shift"} {
   set_output_delay {*}$ring -max 5000 [get_ports {scan_out[4]}]
   set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
 
-  # Bound the core reset, which is asynchronous and reaches only the first
-  # stage of its synchronizer while test_mode is 0. One core period keeps
-  # assertion within one cycle of the synchronizer.
+  # Core reset, asynchronous here
   set_input_delay {*}$core 0 [get_ports rst_n]
+  # Bound the core reset to one core period. It reaches only the first stage
+  # of its synchronizer while test_mode is 0.
   set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
-  # The core reset is asynchronous here, so no hold check applies to it.
+  # Drop the reset's hold check, because it is asynchronous.
   set_false_path -hold -from [get_ports rst_n]
 }
 
-# Bound the ring handshake in both directions. Request, acknowledge and the
-# ready flag cross through two-stage synchronizers, and the address, data and
-# response are held while they cross, so one core period keeps every bit in
-# step with its qualifier.
+# Ring handshake
+# Bound the ring side's paths into clk to one core period. The request
+# crosses through a two-stage synchronizer, and the address and data are held
+# while it is high, so every held bit arrives within a cycle of the request.
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks ring_clk] -to [get_clocks clk]
+# Bound the clk side's paths into ring_clk alike. The ready flag and the
+# acknowledge cross through synchronizers, and the response is held while
+# the acknowledge is high.
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks ring_clk]
-# The two clocks are asynchronous, so a hold check between them means nothing.
+# Drop the hold check into clk, because the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# The same holds in the other direction.
+# Drop the hold check into ring_clk for the same reason.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
