@@ -1,5 +1,5 @@
 # Top sign-off, with the four slices as one hardened block
-include = "signoff/dpe_top.limits.toml"
+include = ["signoff/dpe_top.limits.toml", "signoff/dpe_top.power.toml"]
 design = "designs/dpe_top.json"
 
 [files]

@@ -240,11 +240,13 @@ Taken over a band of 145 x 50 um for each slice, the SRAMs alone draw about
 3.3 W/mm2, twice the density of an ordinary logic block.
 
 The top is fed only at bumps.
-Each rail has its bumps on a square grid of at most 40 um over the SRAM band,
-with the other rail's bumps offset by 20 um in both directions.
-Each bump is a pad of 16 x 16 um, and the feed model takes one source point
-at every crossing of the pad with an M9 strap of its rail, not a single point
-at the bump's centre.
+Each rail's M9 straps are 20 um apart, and its bumps sit on every second one
+of them, 40 um apart along the strap, so each rail has a bump grid of 40 um.
+The other rail's bumps sit on its straps between these, offset by 20 um along
+them.
+Each bump is a pad of 16 x 16 um, and the feed model takes source points
+every 2 um along the strap where it runs under the pad, nine points a bump,
+not a single point at the bump's centre.
 With that model, the sign-off tool's notes for this kit give 1.3% of drop
 for a grid of straps up to M9 at 1.6 W/mm2 and a 50 um pitch.
 The drop grows with the density and with the square of the pitch, so the band
