@@ -18,7 +18,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Space the V6 and V8 cuts as the kit's rules need; pdngen's own arrays stand too close.
+# Space the V6 and V8 cuts apart, because the default via arrays break the kit's cut spacing
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

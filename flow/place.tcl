@@ -17,14 +17,9 @@ global_connect
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 save_stage 3_1_global
 
-# Stop on a timing end without constraint, and on a supply that misses a cell
+# Stop on a timing end without constraint
 if {![check_setup -unconstrained_endpoints]} {
   error "place: unconstrained endpoints"
-}
-foreach net {VDD VSS} {
-  if {![check_power_grid -net $net]} {
-    error "place: $net does not reach every cell"
-  }
 }
 
 # Buffer long and heavy nets, then legalize
@@ -38,6 +33,13 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.01
 detailed_placement
 check_placement
+
+# Stop on a supply that misses a legalized cell or macro
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "place: $net does not reach every cell"
+  }
+}
 
 # Report slack and the cells
 estimate_parasitics -placement
