@@ -60,6 +60,9 @@ follows the floorplan, and 0.4% of the core is left for taps.
 The die adds a 1.08 um margin (four rows) on every side.
 The eight macros take 4,939.6 um2, so the core height follows the synthesized
 cell area, and the top's outline follows the slice's (see below).
+The first synthesis gave 7,202 um2 of cells with their scan twins, so the
+core is 137.646 x 167.670 um and the die 139.806 x 169.830 um (run
+``place_2``), against the 114 um that the plan's 24,000 cells would give.
 
 Placement regions
 ~~~~~~~~~~~~~~~~~
@@ -141,6 +144,8 @@ With W and H the slice's outline,
 each snapped to the grids below.
 A slice of 145 x 114 um gives the planned 605 x 179 um, and the outline
 follows the slice's abstract at every run.
+The slice of run ``place_2`` gives 584.496 x 233.280 um, 2.5:1, short of the
+3:1 that the requirements ask for until the slice's cell count comes down.
 Slice origins snap to 0.432 um in x (sites and M5 tracks alike) and 2.16 um in
 y, so that the slices' pins lie on the top's tracks.
 
@@ -209,6 +214,11 @@ Power grid
 
 M6 and M8 both run horizontally, so the M7 straps are what joins the slices'
 M6 pins to the upper grid.
+Each strap set is a VDD and VSS pair, so every rail has an M9 strap each
+20 um, and any bump on the 40 um grid of each rail lands on a strap of its
+own rail.
+With M7 straps of each rail every 10.8 um, each of a slice's M6 pin straps,
+about 138 um long, is fed through twelve or thirteen V6 via arrays.
 The V6 cuts (M6 to M7) are set 0.34 by 0.08 um apart and the V8 cuts (M8 to
 M9) 0.114 um, because the default via arrays break the kit's cut spacing.
 
