@@ -51,7 +51,8 @@ set_design_rules -same_polarity
 set_clock_gating -off
 set_keep_hierarchy -none
 
-read_sdc $::env(SYN_SDC)
+# Let the constraints source the sign-off helper from its own folder
+read_sdc -read_dir $::env(SYN_SDC_DIR) $::env(SYN_SDC)
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 # Keep the stages as hints for the equivalence checker
