@@ -4,6 +4,7 @@ module dpe_credit
 (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       scan_en,
   input  logic                       ready,
 
   // modulator credit pins
@@ -26,7 +27,11 @@ module dpe_credit
   logic return_valid;
   logic [5:0] return_channel;
   logic [7:0] return_blocks;
-  logic [CHANNELS-1:0][13:0] credit_sum;
+  logic counted;
+  logic same_channel;
+  logic [13:0] return_sum;
+  logic [11:0] return_value;
+  logic [11:0] take_value;
 
   // pulse the credit init once ready rises
   always_ff @(posedge clk) begin
@@ -59,29 +64,44 @@ module dpe_credit
 
   // Count a return only if it was at the pins after the init pulse, which
   // is when counting_last was already set.
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      credit_sum[c] = {2'b00, credit[c]};
-      if (return_valid && counting_last && return_channel == 6'(c)) begin
-        credit_sum[c] = credit_sum[c] + {6'b0, return_blocks};
-      end
-      if (take_valid && take_channel == 6'(c)) begin
-        credit_sum[c] = credit_sum[c] - {8'b0, take_blocks};
-      end
-    end
-  end
+  assign counted = return_valid && counting_last && return_channel < 6'(CHANNELS);
+  assign same_channel = counted && take_valid && return_channel == take_channel;
+
+  // One return and one take at most in a cycle, so two adders serve every
+  // channel. A take on the returned channel applies to the return's sum.
+  assign return_sum = {2'b00, credit[return_channel]} + {6'b0, return_blocks} - (same_channel ? {8'b0, take_blocks} : 14'd0);
 
   // saturate at 4,095 blocks
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
+  assign return_value = return_sum[13:12] != 2'b00 ? 12'hFFF : return_sum[11:0];
+  assign take_value = credit[take_channel] - {6'b0, take_blocks};
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    logic return_hit;
+    logic take_hit;
+    logic channel_clk;
+    logic [11:0] count;
+
+    assign return_hit = counted && return_channel == 6'(c);
+    assign take_hit = take_valid && take_channel == 6'(c);
+
+    dpe_clock_gate u_gate (
+      .clk(clk),
+      .enable(return_hit || take_hit || reset),
+      .scan_en(scan_en),
+      .gated_clk(channel_clk)
+    );
+
+    always_ff @(posedge channel_clk) begin
       if (reset) begin
-        credit[c] <= '0;
-      end else if (credit_sum[c][13:12] != 2'b00) begin
-        credit[c] <= 12'hFFF;
+        count <= '0;
+      end else if (return_hit) begin
+        count <= return_value;
       end else begin
-        credit[c] <= credit_sum[c][11:0];
+        count <= take_value;
       end
     end
+
+    assign credit[c] = count;
   end
 
 endmodule

@@ -25,9 +25,13 @@ module dpe_egress
   input  logic                  rd_valid,
   output logic                  rd_ready,
   input  logic [63:0]           rd_data,
-  input  logic                  rd_start,
   input  logic                  rd_end,
+  // The head event gave the frame's length already, and a frame starts with
+  // the word after rd_end, so these two are not read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                  rd_start,
   input  logic [10:0]           rd_bytes,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // modulator port, registered
   output logic                  mod_valid,
@@ -86,8 +90,6 @@ module dpe_egress
   logic [15:0] command_sequence;
   logic [13:0] command_quantum;
   logic command_done;
-  logic [19:0] result_dsid;
-  logic [15:0] result_sequence;
   logic [13:0] result_quantum;
   logic [10:0] result_deficit;
 
@@ -96,11 +98,12 @@ module dpe_egress
   ) u_scheduler (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .ready(ready),
-    .head_valid(head_valid),
-    .head_flow(head_flow),
-    .head_group(head_group),
-    .head_bytes(head_bytes),
+    .head_in_valid(head_valid),
+    .head_in_flow(head_flow),
+    .head_in_group(head_group),
+    .head_in_bytes(head_bytes),
     .deq_valid(deq_valid),
     .deq_ready(deq_ready),
     .deq_flow(deq_flow),
@@ -126,6 +129,7 @@ module dpe_egress
   dpe_credit u_credit (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .ready(ready),
     .mod_credit_init(mod_credit_init),
     .mod_credit_valid(mod_credit_valid),
@@ -140,6 +144,7 @@ module dpe_egress
   dpe_flow_table u_flow_table (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .init_done(init_done),
     .window_free(window_free),
     .op_valid(op_valid),
@@ -164,8 +169,6 @@ module dpe_egress
     .command_sequence(command_sequence),
     .command_quantum(command_quantum),
     .command_done(command_done),
-    .result_dsid(result_dsid),
-    .result_sequence(result_sequence),
     .result_quantum(result_quantum),
     .result_deficit(result_deficit)
   );
@@ -173,6 +176,7 @@ module dpe_egress
   dpe_header_insert u_header_insert (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .header_valid(header_valid),
     .header_dsid(header_dsid),
     .header_sequence(header_sequence),
@@ -196,6 +200,7 @@ module dpe_egress
   ) u_regs (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .init_done(init_done),
     .csr_valid(csr_valid),
     .csr_write(csr_write),
@@ -212,8 +217,8 @@ module dpe_egress
     .command_sequence(command_sequence),
     .command_quantum(command_quantum),
     .command_done(command_done),
-    .result_dsid(result_dsid),
-    .result_sequence(result_sequence),
+    .result_dsid(header_dsid),
+    .result_sequence(header_sequence),
     .result_quantum(result_quantum),
     .result_deficit(result_deficit),
     .channel_set(channel_set),

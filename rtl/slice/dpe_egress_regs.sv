@@ -6,6 +6,7 @@ module dpe_egress_regs
 ) (
   input  logic                            clk,
   input  logic                            reset,
+  input  logic                            scan_en,
   input  logic                            init_done,
 
   // register port
@@ -52,6 +53,11 @@ module dpe_egress_regs
   localparam logic [7:0] ADDRESS_WORDS = 8'h81;
   localparam logic [13:0] QUANTUM_MINIMUM = 14'd2000;
 
+  logic access_valid;
+  logic access_write;
+  logic [7:0] access_addr;
+  logic [31:0] access_wdata;
+  logic copy_clk;
   logic busy;
   logic [10:0] deficit;
   logic [1:0][31:0] counter;
@@ -71,19 +77,36 @@ module dpe_egress_regs
   logic [31:0] read_value;
   logic accept;
 
-  assign operation = csr_wdata[17:16];
-  assign command_access = csr_addr == ADDRESS_COMMAND;
-  assign field_access = csr_addr == ADDRESS_DSID || csr_addr == ADDRESS_SEQUENCE || csr_addr == ADDRESS_QUANTUM;
-  assign channel_access = csr_addr >= ADDRESS_CHANNELS && csr_addr < ADDRESS_CHANNELS + 8'(2 * GROUPS);
-  assign credit_access = csr_addr >= ADDRESS_CREDIT && csr_addr < ADDRESS_CREDIT + 8'(CHANNELS);
-  assign group_index = GROUP_BITS'((csr_addr - ADDRESS_CHANNELS) >> 1);
-  assign high_half = csr_addr[0];
-  assign credit_index = 6'(csr_addr - ADDRESS_CREDIT);
+  // register the access, to keep the port's wires apart from the decoder
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access_valid <= 1'b0;
+    end else begin
+      access_valid <= csr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (csr_valid) begin
+      access_write <= csr_write;
+      access_addr <= csr_addr;
+      access_wdata <= csr_wdata;
+    end
+  end
+
+  assign operation = access_wdata[17:16];
+  assign command_access = access_addr == ADDRESS_COMMAND;
+  assign field_access = access_addr == ADDRESS_DSID || access_addr == ADDRESS_SEQUENCE || access_addr == ADDRESS_QUANTUM;
+  assign channel_access = access_addr >= ADDRESS_CHANNELS && access_addr < ADDRESS_CHANNELS + 8'(2 * GROUPS);
+  assign credit_access = access_addr >= ADDRESS_CREDIT && access_addr < ADDRESS_CREDIT + 8'(CHANNELS);
+  assign group_index = GROUP_BITS'((access_addr - ADDRESS_CHANNELS) >> 1);
+  assign high_half = access_addr[0];
+  assign credit_index = 6'(access_addr - ADDRESS_CREDIT);
 
   // check the access
   always_comb begin
     status = CSR_OK;
-    if (csr_write) begin
+    if (access_write) begin
       if (command_access) begin
         if (busy || !init_done) begin
           status = CSR_BUSY;
@@ -98,53 +121,53 @@ module dpe_egress_regs
         status = CSR_ERROR;
       end
     end else begin
-      if (!(command_access || field_access || channel_access || credit_access || csr_addr == ADDRESS_DEFICIT || csr_addr == ADDRESS_GROUPS || csr_addr == ADDRESS_FRAMES || csr_addr == ADDRESS_WORDS)) begin
+      if (!(command_access || field_access || channel_access || credit_access || access_addr == ADDRESS_DEFICIT || access_addr == ADDRESS_GROUPS || access_addr == ADDRESS_FRAMES || access_addr == ADDRESS_WORDS)) begin
         status = CSR_ERROR;
       end
     end
   end
 
-  assign accept = csr_valid && csr_write && status == CSR_OK;
+  assign accept = access_valid && access_write && status == CSR_OK;
 
   // select the read data
   always_comb begin
     read_value = '0;
     if (command_access) begin
       read_value = {busy, 13'b0, command_operation, 8'b0, command_flow};
-    end else if (csr_addr == ADDRESS_DSID) begin
+    end else if (access_addr == ADDRESS_DSID) begin
       read_value = 32'(command_dsid);
-    end else if (csr_addr == ADDRESS_SEQUENCE) begin
+    end else if (access_addr == ADDRESS_SEQUENCE) begin
       read_value = 32'(command_sequence);
-    end else if (csr_addr == ADDRESS_QUANTUM) begin
+    end else if (access_addr == ADDRESS_QUANTUM) begin
       read_value = 32'(command_quantum);
-    end else if (csr_addr == ADDRESS_DEFICIT) begin
+    end else if (access_addr == ADDRESS_DEFICIT) begin
       read_value = 32'(deficit);
-    end else if (csr_addr == ADDRESS_GROUPS) begin
+    end else if (access_addr == ADDRESS_GROUPS) begin
       read_value = 32'(GROUPS);
     end else if (channel_access) begin
       read_value = high_half ? 32'(channel_set[group_index][CHANNELS-1:32]) : channel_set[group_index][31:0];
     end else if (credit_access) begin
       read_value = 32'(credit[credit_index]);
-    end else if (csr_addr == ADDRESS_FRAMES) begin
+    end else if (access_addr == ADDRESS_FRAMES) begin
       read_value = counter_copy[0];
-    end else if (csr_addr == ADDRESS_WORDS) begin
+    end else if (access_addr == ADDRESS_WORDS) begin
       read_value = counter_copy[1];
     end
   end
 
-  // answer one cycle after the access
+  // answer two cycles after the access
   always_ff @(posedge clk) begin
     if (reset) begin
       csr_done <= 1'b0;
     end else begin
-      csr_done <= csr_valid;
+      csr_done <= access_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (csr_valid) begin
+    if (access_valid) begin
       csr_status <= status;
-      csr_rdata <= csr_write ? csr_wdata : read_value;
+      csr_rdata <= access_write ? access_wdata : read_value;
     end
   end
 
@@ -164,18 +187,18 @@ module dpe_egress_regs
       if (accept && command_access) begin
         busy <= 1'b1;
         command_operation <= operation;
-        command_flow <= csr_wdata[7:0];
+        command_flow <= access_wdata[7:0];
       end else if (command_done) begin
         busy <= 1'b0;
       end
-      if (accept && csr_addr == ADDRESS_DSID) begin
-        command_dsid <= csr_wdata[19:0];
+      if (accept && access_addr == ADDRESS_DSID) begin
+        command_dsid <= access_wdata[19:0];
       end
-      if (accept && csr_addr == ADDRESS_SEQUENCE) begin
-        command_sequence <= csr_wdata[15:0];
+      if (accept && access_addr == ADDRESS_SEQUENCE) begin
+        command_sequence <= access_wdata[15:0];
       end
-      if (accept && csr_addr == ADDRESS_QUANTUM) begin
-        command_quantum <= csr_wdata[13:0];
+      if (accept && access_addr == ADDRESS_QUANTUM) begin
+        command_quantum <= access_wdata[13:0];
       end
 
       // load the entry read by the last command
@@ -195,9 +218,9 @@ module dpe_egress_regs
         channel_set[g] <= '0;
       end else if (accept && channel_access && group_index == GROUP_BITS'(g)) begin
         if (high_half) begin
-          channel_set[g][CHANNELS-1:32] <= csr_wdata[CHANNELS-33:0];
+          channel_set[g][CHANNELS-1:32] <= access_wdata[CHANNELS-33:0];
         end else begin
-          channel_set[g][31:0] <= csr_wdata;
+          channel_set[g][31:0] <= access_wdata;
         end
       end
     end
@@ -210,12 +233,25 @@ module dpe_egress_regs
     for (int i = 0; i < 2; i++) begin
       if (reset) begin
         counter[i] <= '0;
-        counter_copy[i] <= '0;
       end else begin
         counter[i] <= counter[i] + 32'(counted[i]);
-        if (snapshot) begin
-          counter_copy[i] <= counter[i];
-        end
+      end
+    end
+  end
+
+  dpe_clock_gate u_copy_gate (
+    .clk(clk),
+    .enable(snapshot || reset),
+    .scan_en(scan_en),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (reset) begin
+        counter_copy[i] <= '0;
+      end else begin
+        counter_copy[i] <= counter[i];
       end
     end
   end

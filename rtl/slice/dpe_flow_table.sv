@@ -4,6 +4,7 @@ module dpe_flow_table
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
   output logic                  init_done,
 
   // dequeue operations from the scheduler
@@ -36,8 +37,6 @@ module dpe_flow_table
   input  logic [15:0]           command_sequence,
   input  logic [13:0]           command_quantum,
   output logic                  command_done,
-  output logic [19:0]           result_dsid,
-  output logic [15:0]           result_sequence,
   output logic [13:0]           result_quantum,
   output logic [10:0]           result_deficit
 );
@@ -64,7 +63,9 @@ module dpe_flow_table
   logic entry_valid;
   logic entry_ring;
   logic [7:0] entry_flow;
-  logic [63:0] entry;
+  logic [60:0] entry;
+  logic entry_clk;
+  logic result_clk;
   logic write_valid;
   logic [7:0] write_flow;
   logic [63:0] write_entry;
@@ -85,7 +86,9 @@ module dpe_flow_table
   logic memory_write;
   logic [7:0] memory_address;
   logic [63:0] memory_data;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // sweep every entry to zero after reset
   always_ff @(posedge clk) begin
@@ -165,11 +168,19 @@ module dpe_flow_table
       data_ring <= read_valid;
       data_flow <= read_valid ? read_flow : op_flow;
     end
-    if (data_valid) begin
-      entry_ring <= data_ring;
-      entry_flow <= data_flow;
-      entry <= read_data;
-    end
+  end
+
+  dpe_clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(data_valid),
+    .scan_en(scan_en),
+    .gated_clk(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_ring <= data_ring;
+    entry_flow <= data_flow;
+    entry <= read_data[60:0];
   end
 
   assign entry_dsid = entry[19:0];
@@ -197,29 +208,30 @@ module dpe_flow_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_valid) begin
-      write_flow <= entry_flow;
-      if (entry_ring) begin
-        write_entry <= {3'b000, entry_deficit, command_quantum, ring_operation == OPERATION_SEQUENCE ? command_sequence : entry_sequence, command_dsid};
-      end else begin
-        write_entry <= {3'b000, deficit_stored, entry_quantum, entry_sequence + 16'd1, entry_dsid};
-      end
+  // The header fields double as the result of a ring read, because both are
+  // taken from the same read.
+  dpe_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(entry_valid),
+    .scan_en(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    write_flow <= entry_flow;
+    if (entry_ring) begin
+      write_entry <= {3'b000, entry_deficit, command_quantum, ring_operation == OPERATION_SEQUENCE ? command_sequence : entry_sequence, command_dsid};
+    end else begin
+      write_entry <= {3'b000, deficit_stored, entry_quantum, entry_sequence + 16'd1, entry_dsid};
     end
-    if (entry_valid && !entry_ring) begin
-      update_group <= op_group;
-      update_deficit <= deficit_left;
-      header_dsid <= entry_dsid;
-      header_sequence <= entry_sequence;
-      header_bytes <= op_bytes;
-      header_channel <= op_channel;
-    end
-    if (entry_valid && entry_ring) begin
-      result_dsid <= entry_dsid;
-      result_sequence <= entry_sequence;
-      result_quantum <= entry_quantum;
-      result_deficit <= entry_deficit;
-    end
+    update_group <= op_group;
+    update_deficit <= deficit_left;
+    header_dsid <= entry_dsid;
+    header_sequence <= entry_sequence;
+    header_bytes <= op_bytes;
+    header_channel <= op_channel;
+    result_quantum <= entry_quantum;
+    result_deficit <= entry_deficit;
   end
 
   // slot 3 writes back; the sweep owns the memory until it ends

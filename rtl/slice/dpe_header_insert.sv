@@ -4,6 +4,7 @@ module dpe_header_insert
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
 
   // header fields of each decided frame
   input  logic                  header_valid,
@@ -43,7 +44,9 @@ module dpe_header_insert
     logic [19:0] dsid;
     logic [15:0] sequence_number;
     logic [15:0] hcs;
-    logic [10:0] bytes;
+    logic [10:0] length;
+    logic tail_word;
+    logic [2:0] last_bytes;
     logic [5:0] channel;
   } header_t;
 
@@ -54,7 +57,6 @@ module dpe_header_insert
   logic [1:0] read_pointer;
   logic [2:0] count;
   logic [15:0] length_field;
-  logic [15:0] head_length;
   logic [79:0] covered_bytes;
   logic [15:0] hcs;
   logic pop;
@@ -66,7 +68,9 @@ module dpe_header_insert
   logic [2:0] last_bytes;
   logic take_word;
 
-  // compute the HCS over header bytes 0 to 9
+  // Compute the HCS over header bytes 0 to 9, and the fields that the port
+  // needs, before the header is queued. LEN fits 11 bits, because a frame
+  // has at most 2,000 bytes.
   assign length_field = 16'(header_bytes) + 16'd6;
   assign covered_bytes = {header_sequence[7:0], header_sequence[15:8], header_dsid[7:0], header_dsid[15:8], 4'b0000, header_dsid[19:16], SERVICE_EXTENSION, length_field[7:0], length_field[15:8], EXTENDED_LENGTH, FRAME_CONTROL};
 
@@ -81,15 +85,30 @@ module dpe_header_insert
     incoming.dsid = header_dsid;
     incoming.sequence_number = header_sequence;
     incoming.hcs = hcs;
-    incoming.bytes = header_bytes;
+    incoming.length = length_field[10:0];
+    incoming.tail_word = header_bytes[2:0] == 3'd0 || header_bytes[2:0] > 3'd4;
+    incoming.last_bytes = header_bytes[2:0] + 3'd4;
     incoming.channel = header_channel;
   end
 
   // queue the headers in decision order
-  always_ff @(posedge clk) begin
-    if (header_valid) begin
-      queue[write_pointer] <= incoming;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_queue
+    logic entry_clk;
+
+    dpe_clock_gate u_gate (
+      .clk(clk),
+      .enable(header_valid && write_pointer == 2'(i)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    header_t entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= incoming;
     end
+
+    assign queue[i] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -105,7 +124,6 @@ module dpe_header_insert
   end
 
   assign head = queue[read_pointer];
-  assign head_length = 16'(head.bytes) + 16'd6;
 
   // Start a frame only once its first word waits on rd_*, so the words
   // after the header follow in consecutive cycles.
@@ -140,8 +158,8 @@ module dpe_header_insert
   always_ff @(posedge clk) begin
     if (pop) begin
       carry <= {head.hcs[15:8], head.hcs[7:0], head.sequence_number[7:0], head.sequence_number[15:8]};
-      tail_word <= head.bytes[2:0] == 3'd0 || head.bytes[2:0] > 3'd4;
-      last_bytes <= head.bytes[2:0] + 3'd4;
+      tail_word <= head.tail_word;
+      last_bytes <= head.last_bytes;
     end else if (take_word) begin
       carry <= rd_data[63:32];
     end
@@ -162,7 +180,7 @@ module dpe_header_insert
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      mod_data <= {head.dsid[7:0], head.dsid[15:8], 4'b0000, head.dsid[19:16], SERVICE_EXTENSION, head_length[7:0], head_length[15:8], EXTENDED_LENGTH, FRAME_CONTROL};
+      mod_data <= {head.dsid[7:0], head.dsid[15:8], 4'b0000, head.dsid[19:16], SERVICE_EXTENSION, head.length[7:0], 5'b00000, head.length[10:8], EXTENDED_LENGTH, FRAME_CONTROL};
       mod_channel <= head.channel;
     end else if (take_word) begin
       mod_data <= {rd_data[31:0], carry};

@@ -6,13 +6,14 @@ module dpe_scheduler
 ) (
   input  logic                               clk,
   input  logic                               reset,
+  input  logic                               scan_en,
   input  logic                               ready,
 
   // head frames from the queue manager
-  input  logic                               head_valid,
-  input  logic [7:0]                         head_flow,
-  input  logic [GROUP_BITS-1:0]              head_group,
-  input  logic [10:0]                        head_bytes,
+  input  logic                               head_in_valid,
+  input  logic [7:0]                         head_in_flow,
+  input  logic [GROUP_BITS-1:0]              head_in_group,
+  input  logic [10:0]                        head_in_bytes,
 
   // dequeue to the queue manager
   output logic                               deq_valid,
@@ -48,11 +49,27 @@ module dpe_scheduler
   localparam int AHEAD_LIMIT = 4;
   localparam logic [3:0] HEAD_WAIT = 4'd8;
 
-  // head length of every flow, qualified by the waiting sets
+  localparam logic [1:0] SEARCH_IDLE = 2'd0;
+  localparam logic [1:0] SEARCH_FLOW = 2'd1;
+  localparam logic [1:0] SEARCH_FETCH = 2'd2;
+  localparam logic [1:0] SEARCH_STORE = 2'd3;
+
+  // heads, registered at the unit's edge
+  logic head_valid;
+  logic [7:0] head_flow;
+  logic [GROUP_BITS-1:0] head_group;
+  logic [10:0] head_bytes;
+
+  // flow state: announced head, its length and group
+  logic [FLOWS-1:0] waiting;
   logic [FLOWS-1:0][10:0] head_length;
+  logic [FLOWS-1:0][GROUP_BITS-1:0] flow_group;
+  logic [FLOWS-1:0] entry_write;
+  logic [FLOWS-1:0] head_write;
+  logic [FLOWS-1:0] head_clear;
 
   // group state
-  logic [GROUPS-1:0][FLOWS-1:0] waiting;
+  logic [GROUPS-1:0][8:0] waiting_count;
   logic [GROUPS-1:0] waiting_any;
   logic [GROUPS-1:0] active;
   logic [GROUPS-1:0] first;
@@ -68,6 +85,22 @@ module dpe_scheduler
   logic [GROUPS-1:0][CHANNELS-1:0] fit;
   logic [GROUPS-1:0] fit_any;
 
+  // next visit, searched ahead
+  logic [GROUPS-1:0] next_valid;
+  logic [GROUPS-1:0][7:0] next_flow;
+  logic [GROUPS-1:0][10:0] next_bytes;
+  logic [GROUPS-1:0][5:0] next_blocks;
+  logic [10:0] found_bytes;
+  logic [GROUPS-1:0] own_next;
+  logic [GROUPS-1:0] restart;
+  logic [GROUPS-1:0] handover;
+  logic [GROUPS-1:0] stale_next;
+
+  // heads that arrive in this cycle
+  logic [GROUPS-1:0] head_hit;
+  logic [5:0] head_blocks;
+  logic [CHANNELS-1:0] head_cover;
+
   // decision
   logic [GROUPS-1:0] covered;
   logic [GROUPS-1:0] eligible;
@@ -81,6 +114,7 @@ module dpe_scheduler
   logic [GROUPS-1:0] chosen_mask;
   logic [2:0] ahead;
   logic started;
+  logic decision_clk;
 
   // channel choice
   logic pick_valid;
@@ -90,77 +124,117 @@ module dpe_scheduler
   logic [5:0] pick_blocks;
   logic [5:0] pick_channel;
   logic pick_found;
+  logic pick_clk;
 
-  // next visit, searched ahead
-  logic [GROUPS-1:0] next_valid;
-  logic [GROUPS-1:0][7:0] next_flow;
-  logic [GROUPS-1:0][10:0] next_bytes;
-  logic [GROUPS-1:0] own_next;
-  logic [GROUPS-1:0] restart;
-  logic [GROUPS-1:0] handover;
-  logic [GROUPS-1:0] stale_next;
-  logic [GROUPS-1:0] head_hit;
+  // search
   logic [1:0] search_step;
   logic search_abort;
   logic [GROUPS-1:0] search_requests;
   logic [GROUP_BITS-1:0] search_group;
+  logic [7:0] search_base;
   logic [GROUP_BITS-1:0] search_last;
   logic [GROUP_BITS-1:0] search_next;
   logic search_any;
+  logic [FLOWS-1:0] search_flows;
   logic [7:0] search_flow;
   logic [7:0] found_flow;
   logic search_found;
 
-  localparam logic [1:0] SEARCH_IDLE = 2'd0;
-  localparam logic [1:0] SEARCH_FLOW = 2'd1;
-  localparam logic [1:0] SEARCH_FETCH = 2'd2;
-
+  // blocks of 64 bytes for a frame and its header, rounded up
   function automatic logic [5:0] blocks_of(input logic [10:0] bytes);
     return 6'(({1'b0, bytes} + 12'd75) >> 6);
   endfunction
 
-  // store announced head lengths
+  // register the heads, to keep the queue manager's wires off the decisions
   always_ff @(posedge clk) begin
-    for (int f = 0; f < FLOWS; f++) begin
-      if (head_valid && head_flow == 8'(f)) begin
-        head_length[f] <= head_bytes;
-      end
+    if (reset) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= head_in_valid;
     end
   end
 
-  // update the waiting sets
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int f = 0; f < FLOWS; f++) begin
-        if (reset) begin
-          waiting[g][f] <= 1'b0;
-        end else if (head_valid && head_group == GROUP_BITS'(g) && head_flow == 8'(f)) begin
-          waiting[g][f] <= 1'b1;
-        end else if (decide && chosen == GROUP_BITS'(g) && current_flow[g] == 8'(f)) begin
-          waiting[g][f] <= 1'b0;
-        end
-      end
+    head_flow <= head_in_flow;
+    head_group <= head_in_group;
+    head_bytes <= head_in_bytes;
+  end
+
+  // Store each announced head in its flow's entry, straight from the inputs
+  // so that the registered head drives only the group logic. The entries
+  // have no reset because the waiting bit, set a cycle later, qualifies them.
+  always_comb begin
+    for (int f = 0; f < FLOWS; f++) begin
+      entry_write[f] = head_in_valid && head_in_flow == 8'(f);
+      head_write[f] = head_valid && head_flow == 8'(f);
+      head_clear[f] = op_valid && op_flow == 8'(f);
+    end
+  end
+
+  for (genvar f = 0; f < FLOWS; f++) begin : g_flow
+    logic entry_clk;
+    logic [10:0] length;
+    logic [GROUP_BITS-1:0] group;
+
+    dpe_clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_write[f]),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      length <= head_in_bytes;
+      group <= head_in_group;
+    end
+
+    assign head_length[f] = length;
+    assign flow_group[f] = group;
+  end
+
+  // A decided flow leaves the waiting set one cycle late, through op_flow, so
+  // that one decoder serves every group.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waiting <= '0;
+    end else begin
+      waiting <= (waiting & ~head_clear) | head_write;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
       if (reset) begin
-        waiting_any[g] <= 1'b0;
+        waiting_count[g] <= '0;
       end else begin
-        waiting_any[g] <= |waiting[g];
+        waiting_count[g] <= waiting_count[g] + 9'(head_valid && head_group == GROUP_BITS'(g)) - 9'(op_valid && op_group == GROUP_BITS'(g));
       end
     end
   end
 
-  // list the channels whose credit covers each group's head
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      waiting_any[g] = waiting_count[g] != 9'd0;
+    end
+  end
+
+  // List the channels whose credit covers each group's head. An arriving
+  // head is compared in bytes, so that no adder lies on its path.
+  assign head_blocks = blocks_of(head_bytes);
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      head_cover[c] = credit[c] != 12'd0 && {credit[c], 6'b0} - 18'd12 >= {7'b0, head_bytes};
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (reset) begin
           fit[g][c] <= 1'b0;
         end else begin
-          fit[g][c] <= channel_set[g][c] && credit[c] >= {6'b0, head_hit[g] ? blocks_of(head_bytes) : current_blocks[g]};
+          fit[g][c] <= channel_set[g][c] && (head_hit[g] ? head_cover[c] : credit[c] >= {6'b0, current_blocks[g]});
         end
       end
     end
@@ -226,19 +300,24 @@ module dpe_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decide) begin
-      deq_flow <= current_flow[chosen];
-      op_flow <= current_flow[chosen];
-      op_bytes <= current_bytes[chosen];
-      op_first <= |(first & chosen_mask);
-      op_deficit <= deficit[chosen];
-      op_group <= chosen;
-      pick_group <= chosen;
-      pick_fit <= fit[chosen];
-      pick_last <= last_channel[chosen];
-      pick_blocks <= current_blocks[chosen];
-    end
+  dpe_clock_gate u_decision_gate (
+    .clk(clk),
+    .enable(decide),
+    .scan_en(scan_en),
+    .gated_clk(decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
+    deq_flow <= current_flow[chosen];
+    op_flow <= current_flow[chosen];
+    op_bytes <= current_bytes[chosen];
+    op_first <= |(first & chosen_mask);
+    op_deficit <= deficit[chosen];
+    op_group <= chosen;
+    pick_group <= chosen;
+    pick_fit <= fit[chosen];
+    pick_last <= last_channel[chosen];
+    pick_blocks <= current_blocks[chosen];
   end
 
   // count frames decided and not yet started on the port
@@ -269,12 +348,17 @@ module dpe_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pick_valid) begin
-      take_channel <= pick_channel;
-      take_blocks <= pick_blocks;
-      op_channel <= pick_channel;
-    end
+  dpe_clock_gate u_pick_gate (
+    .clk(clk),
+    .enable(pick_valid),
+    .scan_en(scan_en),
+    .gated_clk(pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    take_channel <= pick_channel;
+    take_blocks <= pick_blocks;
+    op_channel <= pick_channel;
   end
 
   // Search each group's next flow ahead of time, so that a visit can hand
@@ -282,6 +366,9 @@ module dpe_scheduler
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       search_requests[g] = waiting_any[g] && !next_valid[g];
+    end
+    for (int f = 0; f < FLOWS; f++) begin
+      search_flows[f] = waiting[f] && flow_group[f] == search_group;
     end
   end
 
@@ -299,8 +386,8 @@ module dpe_scheduler
     .WIDTH(FLOWS),
     .INDEX_BITS(8)
   ) u_flow_search (
-    .requests(waiting[search_group]),
-    .last(current_flow[search_group]),
+    .requests(search_flows),
+    .last(search_base),
     .found(search_found),
     .index(search_flow)
   );
@@ -322,6 +409,9 @@ module dpe_scheduler
         SEARCH_FLOW: begin
           search_step <= search_found ? SEARCH_FETCH : SEARCH_IDLE;
         end
+        SEARCH_FETCH: begin
+          search_step <= SEARCH_STORE;
+        end
         default: begin
           search_step <= SEARCH_IDLE;
         end
@@ -338,9 +428,13 @@ module dpe_scheduler
   always_ff @(posedge clk) begin
     if (search_step == SEARCH_IDLE) begin
       search_group <= search_next;
+      search_base <= current_flow[search_next];
     end
     if (search_step == SEARCH_FLOW) begin
       found_flow <= search_flow;
+    end
+    if (search_step == SEARCH_FETCH) begin
+      found_bytes <= head_length[found_flow];
     end
   end
 
@@ -354,6 +448,31 @@ module dpe_scheduler
       handover[g] = next_valid[g] && !own_next[g] && (!active[g] || visit_over[g]);
       stale_next[g] = own_next[g] && (head_valid && head_group == GROUP_BITS'(g) && head_flow != current_flow[g] || visit_over[g] && !current_head[g] && !head_hit[g]);
     end
+  end
+
+  // store the flow found ahead
+  for (genvar g = 0; g < GROUPS; g++) begin : g_next
+    logic next_clk;
+    logic [7:0] flow;
+    logic [10:0] bytes;
+    logic [5:0] blocks;
+
+    dpe_clock_gate u_gate (
+      .clk(clk),
+      .enable(search_step == SEARCH_STORE && search_group == GROUP_BITS'(g)),
+      .scan_en(scan_en),
+      .gated_clk(next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      flow <= found_flow;
+      bytes <= found_bytes;
+      blocks <= blocks_of(found_bytes);
+    end
+
+    assign next_flow[g] = flow;
+    assign next_bytes[g] = bytes;
+    assign next_blocks[g] = blocks;
   end
 
   // group registers
@@ -376,7 +495,7 @@ module dpe_scheduler
         if (head_hit[g]) begin
           current_head[g] <= 1'b1;
           current_bytes[g] <= head_bytes;
-          current_blocks[g] <= blocks_of(head_bytes);
+          current_blocks[g] <= head_blocks;
         end
 
         // commit a frame
@@ -386,11 +505,9 @@ module dpe_scheduler
           deficit_known[g] <= 1'b0;
         end
 
-        // store the flow found ahead
-        if (search_step == SEARCH_FETCH && search_group == GROUP_BITS'(g) && !(search_abort && found_flow == current_flow[g])) begin
+        // take the flow found ahead
+        if (search_step == SEARCH_STORE && search_group == GROUP_BITS'(g) && !(search_abort && found_flow == current_flow[g])) begin
           next_valid[g] <= 1'b1;
-          next_flow[g] <= found_flow;
-          next_bytes[g] <= head_length[found_flow];
         end
 
         // end the visit, start it again, or hand over to the next flow
@@ -407,7 +524,7 @@ module dpe_scheduler
           next_valid[g] <= 1'b0;
           current_flow[g] <= next_flow[g];
           current_bytes[g] <= next_bytes[g];
-          current_blocks[g] <= blocks_of(next_bytes[g]);
+          current_blocks[g] <= next_blocks[g];
         end else if (visit_over[g]) begin
           active[g] <= 1'b0;
         end

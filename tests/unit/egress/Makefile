@@ -5,6 +5,8 @@ BUILD := $(ROOT)/build/egress/unit
 SOURCES := $(addprefix $(ROOT)/, \
   rtl/common/dpe_pkg.sv \
   rtl/common/sram_256x64.sv \
+  rtl/common/dpe_clock_gate.sv \
+  tb/models/ICGx2_ASAP7_75t_R.sv \
   tb/models/sram_model.sv \
   tb/models/fakeram_256x64.sv \
   rtl/slice/dpe_find_first.sv \
@@ -27,7 +29,7 @@ $(BUILD)/Vegress_tb: $(SOURCES)
 	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module egress_tb -Mdir $(BUILD) -o Vegress_tb $(SOURCES)
 
 lint:
-	verilator --lint-only -Wall --top-module dpe_egress $(filter $(ROOT)/rtl/%,$(SOURCES)) $(ROOT)/tb/models/sram_model.sv $(ROOT)/tb/models/fakeram_256x64.sv
+	verilator --lint-only -Wall --top-module dpe_egress $(filter $(ROOT)/rtl/%,$(SOURCES)) $(ROOT)/tb/models/sram_model.sv $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/ICGx2_ASAP7_75t_R.sv
 
 clean:
 	rm -rf $(BUILD)

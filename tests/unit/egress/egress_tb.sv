@@ -189,16 +189,15 @@ module egress_tb;
     end
   endtask
 
-  // hold deq_ready low now and then when asked
+  // Drive every input at the falling edge, away from the rising edge at
+  // which the unit's gated registers sample, and sample the unit's outputs
+  // there too.
   bit throttle;
 
-  always @(posedge clk) begin
-    deq_ready <= !throttle || (cycle % 7) < 4;
-  end
-
-  // announce heads, take dequeues
-  always @(posedge clk) begin
-    head_valid <= 1'b0;
+  // hold deq_ready low now and then when asked, take dequeues, announce heads
+  always @(negedge clk) begin
+    deq_ready = !throttle || (cycle % 7) < 4;
+    head_valid = 1'b0;
     if (!reset && deq_valid && deq_ready) begin
       int flow;
       read_frame_t frame;
@@ -228,10 +227,10 @@ module egress_tb;
         int flow;
         flow = (announce_pointer + i) % FLOWS;
         if (!announced[flow] && queued_length[flow].size() != 0 && announce_at[flow] <= cycle) begin
-          head_valid <= 1'b1;
-          head_flow <= 8'(flow);
-          head_group <= GROUP_BITS'(flow_group[flow]);
-          head_bytes <= 11'(queued_length[flow][0]);
+          head_valid = 1'b1;
+          head_flow = 8'(flow);
+          head_group = GROUP_BITS'(flow_group[flow]);
+          head_bytes = 11'(queued_length[flow][0]);
           announced[flow] = 1'b1;
           announce_pointer = (flow + 1) % FLOWS;
           break;
@@ -241,12 +240,15 @@ module egress_tb;
   end
 
   // deliver frame words in dequeue order
-  always @(posedge clk) begin
+  bit read_taken;
+
+  always @(negedge clk) begin
     if (reset) begin
-      rd_valid <= 1'b0;
+      rd_valid = 1'b0;
       read_word = 0;
+      read_taken = 1'b0;
     end else begin
-      if (rd_valid && rd_ready) begin
+      if (read_taken) begin
         if (rd_end) begin
           void'(read_queue.pop_front());
           read_word = 0;
@@ -254,23 +256,22 @@ module egress_tb;
           read_word++;
         end
       end
-      rd_valid <= 1'b0;
-      rd_start <= 1'b0;
-      rd_end <= 1'b0;
+      rd_valid = 1'b0;
+      rd_start = 1'b0;
+      rd_end = 1'b0;
       if (read_queue.size() != 0 && read_queue[0].ready_at <= cycle) begin
-        logic [63:0] word;
-        word = '0;
+        rd_data = '0;
         for (int b = 0; b < 8; b++) begin
           if (read_word * 8 + b < read_queue[0].length) begin
-            word[8*b +: 8] = payload(read_queue[0].flow, read_queue[0].number, read_word * 8 + b);
+            rd_data[8*b +: 8] = payload(read_queue[0].flow, read_queue[0].number, read_word * 8 + b);
           end
         end
-        rd_valid <= 1'b1;
-        rd_data <= word;
-        rd_start <= read_word == 0;
-        rd_end <= (read_word + 1) * 8 >= read_queue[0].length;
-        rd_bytes <= 11'(read_queue[0].length);
+        rd_valid = 1'b1;
+        rd_start = read_word == 0;
+        rd_end = (read_word + 1) * 8 >= read_queue[0].length;
+        rd_bytes = 11'(read_queue[0].length);
       end
+      read_taken = rd_valid && rd_ready;
     end
   end
 
@@ -287,25 +288,23 @@ module egress_tb;
   bit init_seen;
   bit returns_on;
 
-  always @(posedge clk) begin
-    mod_credit_valid <= 1'b0;
+  // Offer returns that the unit must ignore up to and including the cycle
+  // of the init pulse, and real ones from the next cycle on.
+  always @(negedge clk) begin
+    mod_credit_valid = 1'b0;
     if (reset) begin
       init_seen = 1'b0;
     end else if (!init_seen) begin
-      // offer returns that the unit must ignore
-      mod_credit_valid <= 1'b1;
-      mod_credit_channel <= 6'(cycle % CHANNELS);
-      mod_credit_blocks <= 8'd200;
-      if (mod_credit_init) begin
-        init_seen = 1'b1;
-        mod_credit_valid <= 1'b0;
-      end
+      mod_credit_valid = 1'b1;
+      mod_credit_channel = 6'(cycle % CHANNELS);
+      mod_credit_blocks = 8'd200;
+      init_seen = mod_credit_init;
     end else if (returns_on && return_queue.size() != 0 && return_queue[0].due <= cycle) begin
       credit_return_t item;
       item = return_queue.pop_front();
-      mod_credit_valid <= 1'b1;
-      mod_credit_channel <= 6'(item.channel);
-      mod_credit_blocks <= 8'(item.blocks);
+      mod_credit_valid = 1'b1;
+      mod_credit_channel = 6'(item.channel);
+      mod_credit_blocks = 8'(item.blocks);
       given[item.channel] += item.blocks;
     end
   end
@@ -321,6 +320,8 @@ module egress_tb;
   longint frames_dequeued;
   longint frames_sent;
   bit window_open;
+  bit run_open;
+  longint run_first;
 
   task automatic check_frame(input int total);
     int length;
@@ -398,7 +399,7 @@ module egress_tb;
 
   bit expect_quiet;
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     if (expect_quiet && (mod_valid || deq_valid)) begin
       fail("port or dequeue active before the credit init");
     end
@@ -423,10 +424,14 @@ module egress_tb;
       end
       frame_words++;
 
-      // Open the window at the first frame that starts with another frame
-      // already announced or dequeued behind it, which is when the backlog
-      // exists at the unit's input.
-      if (!window_open && mod_start && (announced_count() != 0 || frames_dequeued - frames_sent > 1)) begin
+      // Open the window at the second frame of a run and keep it open to the
+      // end. The head of a flow's second frame comes late from the queue
+      // manager, which reads a link for it, so the first gap is not the
+      // unit's.
+      if (!run_open && mod_start) begin
+        run_open = 1'b1;
+        run_first = cycle;
+      end else if (!window_open && mod_start) begin
         window_open = 1'b1;
         window_first = cycle;
         window_words = 0;
@@ -450,15 +455,15 @@ module egress_tb;
 
   // register access
   task automatic csr(input logic write, input logic [15:0] address, input logic [31:0] data, output logic [31:0] value, output logic [1:0] status);
-    @(posedge clk);
-    csr_valid <= 1'b1;
-    csr_write <= write;
-    csr_addr <= address[7:0];
-    csr_wdata <= data;
-    @(posedge clk);
-    csr_valid <= 1'b0;
+    @(negedge clk);
+    csr_valid = 1'b1;
+    csr_write = write;
+    csr_addr = address[7:0];
+    csr_wdata = data;
+    @(negedge clk);
+    csr_valid = 1'b0;
     while (!csr_done) begin
-      @(posedge clk);
+      @(negedge clk);
     end
     value = csr_rdata;
     status = csr_status;
@@ -510,12 +515,13 @@ module egress_tb;
   task automatic run_out(input string name);
     real rate;
     window_open = 1'b0;
+    run_open = 1'b0;
     while (frames_waiting != 0 || read_queue.size() != 0 || in_frame) begin
-      @(posedge clk);
+      @(negedge clk);
     end
-    repeat (8) @(posedge clk);
+    repeat (8) @(negedge clk);
     rate = real'(window_words) / real'(window_last - window_first + 1);
-    $display("%s: %0d words in %0d cycles, egress words per cycle %0.4f", name, window_words, window_last - window_first + 1, rate);
+    $display("%s: %0d words in %0d cycles, egress words per cycle %0.4f (%0d cycles from the first word)", name, window_words, window_last - window_first + 1, rate, window_last - run_first + 1);
     if (inject == "rate") begin
       rate = rate - 0.001;
     end
@@ -568,25 +574,25 @@ module egress_tb;
     end
 
     // reset and sweep
-    repeat (4) @(posedge clk);
-    reset <= 1'b0;
+    repeat (4) @(negedge clk);
+    reset = 1'b0;
     init_cycle = cycle;
     while (!init_done) begin
-      @(posedge clk);
+      @(negedge clk);
     end
     $display("sweep took %0d cycles", cycle - init_cycle);
     if (cycle - init_cycle < 256 || cycle - init_cycle > 260) begin
       fail("sweep length");
     end
-    @(posedge clk);
-    ready <= 1'b1;
+    @(negedge clk);
+    ready = 1'b1;
     while (!init_seen) begin
-      @(posedge clk);
+      @(negedge clk);
     end
     $display("credit init seen at cycle %0d", cycle);
 
     // credits start at zero, whatever was offered before the init pulse
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     for (int c = 0; c < CHANNELS; c += 11) begin
       read_register(16'h0340 + 16'(c), value);
       if (value != (inject == "credit" ? 32'd1 : 32'd0)) begin
@@ -653,7 +659,7 @@ module egress_tb;
     queue_frames(41, 20, 1500);
     window_open = 1'b0;
     while (queued_length[40].size() != 0 && queued_length[41].size() != 0) begin
-      @(posedge clk);
+      @(negedge clk);
     end
     bytes_small = sent_bytes[40];
     bytes_large = sent_bytes[41];
@@ -669,7 +675,7 @@ module egress_tb;
     // ring write of the DSID under back-to-back traffic
     queue_frames(60, 200, 100);
     while (sent_count[60] < 40) begin
-      @(posedge clk);
+      @(negedge clk);
     end
     flow_dsid[60] = 20'h2003C;
     write_register(16'h0301, 32'h2003C);
@@ -697,18 +703,17 @@ module egress_tb;
     queue_frames(9, 100, 68);
     sent_before = sent_count[9];
     while (sent_count[9] < sent_before + 20) begin
-      @(posedge clk);
+      @(negedge clk);
     end
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     $display("reset with %0d frames of flow 9 still queued", frames_waiting);
-    reset <= 1'b1;
-    ready <= 1'b0;
+    reset = 1'b1;
+    ready = 1'b0;
 
     // the outputs fall at the first edge that sees the synchronous reset
-    @(posedge clk);
-    @(posedge clk);
+    @(negedge clk);
     expect_quiet = 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     for (int f = 0; f < FLOWS; f++) begin
       queued_length[f].delete();
       checked_length[f].delete();
@@ -726,30 +731,30 @@ module egress_tb;
       given[c] = 0;
       used[c] = 0;
     end
-    reset <= 1'b0;
-    csr_valid <= 1'b1;
-    csr_write <= 1'b1;
-    csr_addr <= 8'h00;
-    csr_wdata <= 32'h0001_0009;
-    @(posedge clk);
-    csr_valid <= 1'b0;
+    reset = 1'b0;
+    csr_valid = 1'b1;
+    csr_write = 1'b1;
+    csr_addr = 8'h00;
+    csr_wdata = 32'h0001_0009;
+    @(negedge clk);
+    csr_valid = 1'b0;
     while (!csr_done) begin
-      @(posedge clk);
+      @(negedge clk);
     end
     if (csr_status != CSR_BUSY) begin
       fail($sformatf("flow command in the first cycle after reset answered %0d", csr_status));
     end
     while (!init_done) begin
-      @(posedge clk);
+      @(negedge clk);
     end
-    @(posedge clk);
-    ready <= 1'b1;
+    @(negedge clk);
+    ready = 1'b1;
     while (!init_seen) begin
-      @(posedge clk);
+      @(negedge clk);
     end
     expect_quiet = 1'b0;
     $display("credit init after the reset at cycle %0d", cycle);
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     read_register(16'h0340 + 16'd4, value);
     if (value != 32'd0) begin
       fail($sformatf("credit of channel 4 is %0d after the reset", value));
@@ -768,10 +773,10 @@ module egress_tb;
     run_out("after a reset in mid-traffic");
 
     // counters through a snapshot
-    @(posedge clk);
-    snapshot <= 1'b1;
-    @(posedge clk);
-    snapshot <= 1'b0;
+    @(negedge clk);
+    snapshot = 1'b1;
+    @(negedge clk);
+    snapshot = 1'b0;
     read_register(16'h0380, value);
     $display("frames sent %0d", value);
 
