@@ -71,7 +71,7 @@ $(STAMPS)/floorplan-top.hash: FORCE
 	  $(SLICE)/abstract/dpe_slice.lef $(SLICE)/abstract/dpe_slice_ss.lib
 $(STAMPS)/place-top.hash: FORCE
 	@$(PYTHON) $(FLOW)/stamp.py $@ $(TOP)/2_floorplan.odb $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl \
-	  $(HOOK_DIR)/place.tcl "$(THREADS)"
+	  $(HOOK_DIR)/place.tcl $(SLICE)/scan_chains.txt "$(THREADS)"
 
 # Withdrawn cell list, from the installed kit
 cells: $(WITHDRAWN)
@@ -96,7 +96,7 @@ $(SLICE)/2_floorplan.odb: $(STAMPS)/floorplan-slice.hash $(SLICE)/synth/dpe_slic
 	$(call run_layout,$(SLICE_ENV) NETLIST=$(SLICE)/synth/dpe_slice.v,$(FLOW)/floorplan_slice.tcl,$(SLICE)/2_floorplan.log)
 
 place-slice: $(SLICE)/3_place.odb
-$(SLICE)/3_place.odb $(SLICE)/abstract/dpe_slice.lef $(SLICE)/abstract/dpe_slice_ss.lib &: \
+$(SLICE)/3_place.odb $(SLICE)/scan_chains.txt $(SLICE)/abstract/dpe_slice.lef $(SLICE)/abstract/dpe_slice_ss.lib &: \
   $(STAMPS)/place-slice.hash $(SLICE)/2_floorplan.odb
 	$(call run_layout,$(SLICE_ENV) INPUT_DB=$(SLICE)/2_floorplan.odb,$(FLOW)/place.tcl,$(SLICE)/3_place.log)
 	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level slice-place $(SLICE)/3_place.def | tee $(SLICE)/cells.txt
