@@ -102,14 +102,17 @@ A decision waits while a ring command of the flow table is pending, while a
 dequeue waits for ``deq_ready``, and while four frames are committed and have
 not yet started on the port.
 A flow's next frame can therefore be decided four cycles after its previous
-one, or in the cycle after its head is announced, whichever is later.
+one, or two cycles after its head is announced, whichever is later.
+The unit registers ``head_*`` before any decision logic, which costs the
+first of those two cycles.
 
 Deficit round robin
 -------------------
 
-Every bonding group keeps the set of its flows that have an announced head, and
-visits them in increasing flow number from the flow it visited last, wrapping
-at 255.
+Each flow's announced head (its length, its group and a waiting bit) is kept
+in an entry of its own, written straight from ``head_*``.
+Every bonding group visits its waiting flows in increasing flow number from
+the flow it visited last, wrapping at 255.
 A visit adds the flow's quantum to its stored deficit and sends the head frame
 at once, which the quantum always covers because it is at least 2,000 bytes.
 Each frame takes its length ``L`` in bytes from the deficit.
@@ -282,15 +285,34 @@ fields.
 Sizes
 -----
 
-The state of each bonding group is a 256-bit set of waiting flows, its current
-and next flow with their lengths, its deficit, its 34-bit channel set and the
-list of its channels with credit, about 400 flip-flops.
+The head entries of the 256 flows (16 bits each, behind one clock gate per
+flow) and the 34 credits do not depend on the number of groups.
+Each bonding group adds its current and next flow with their lengths, its
+deficit, its 34-bit channel set, the list of its channels with credit and
+their comparators, which is about 1,000 cells.
 The flow search is shared by the groups, because a group needs a new next
 flow at most once per decision.
-The head length of every flow (256 of 11 bits) and the 34 credits do not
-depend on the number of groups.
-The cell count for each value of ``BONDING_GROUPS`` is kept with the unit's
-synthesis runs.
+
+.. list-table:: Cells of ``dpe_egress`` at synthesis, slow corner, 1,111 ps
+   :header-rows: 1
+
+   * - ``BONDING_GROUPS``
+     - Cells
+     - Registers
+   * - 4
+     - 21,388
+     - 6,321
+   * - 8
+     - 25,392
+     - 6,953
+   * - 16
+     - 32,788
+     - 8,217
+
+Synthesis estimates that every value meets 1,111 ps once the layout has
+buffered the flow entries' wide fanout (``head_*`` drives 257 pins).
+Before that buffering the worst paths are 36 ps to 67 ps short: the flow
+search into ``found_flow`` and the header queue into the port registers.
 
 Verification
 ------------
