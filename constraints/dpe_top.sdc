@@ -107,7 +107,8 @@ if {$mode eq "shift"} {
   # Bound the core reset to one core period. It reaches only the first stage
   # of its synchronizer while test_mode is 0.
   set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
-  # Drop the reset's hold check, because it is asynchronous.
+  # Drop the reset's hold check, because it is asynchronous and meets only
+  # the synchronizer's first stage, which the crossing check confirms.
   set_false_path -hold -from [get_ports rst_n]
 }
 
