@@ -69,7 +69,9 @@ module dpe_queue_read
   logic [7:0] walk_next;
   logic walk_known;
   logic ask_valid;
+  logic ask_info;
   logic [7:0] ask_cell;
+  logic load_fetch;
   logic fetch_info;
   logic fetch_next;
 
@@ -126,7 +128,9 @@ module dpe_queue_read
     .count(frame_count)
   );
 
-  assign frame_pop = !walk_active && frame_count != 3'd0;
+  // load the next frame as the last cell of the one before leaves
+  assign frame_pop = (!walk_active || (push_cell && push_last)) && frame_count != 3'd0;
+  assign load_fetch = frame_pop && !frame_head.single;
 
   // Use link data in the cycle it arrives, so a long frame's walk takes one
   // cell per two cycles when slots are free and stays ahead of the reads.
@@ -147,12 +151,21 @@ module dpe_queue_read
   assign cell_entry = '{group: walk_group, bytes: bytes_now, bank: bank_now, address: cell_now};
 
   // ask for a link now or hold the request
-  assign walk_valid = ask_valid || need_fetch;
-  assign walk_cell = ask_valid ? ask_cell : cell_now;
+  assign walk_valid = ask_valid || need_fetch || load_fetch;
+
+  always_comb begin
+    walk_cell = cell_now;
+    if (ask_valid) begin
+      walk_cell = ask_cell;
+    end else if (load_fetch) begin
+      walk_cell = frame_head.first;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ask_valid <= 1'b0;
+      ask_info <= 1'b0;
       ask_cell <= '0;
       fetch_info <= 1'b0;
       fetch_next <= 1'b0;
@@ -163,15 +176,12 @@ module dpe_queue_read
       end
       if (walk_grant) begin
         ask_valid <= 1'b0;
-        fetch_info <= !info_now;
-        fetch_next <= info_now;
-      end else if (need_fetch) begin
+        fetch_info <= ask_valid ? ask_info : load_fetch;
+        fetch_next <= ask_valid ? !ask_info : !load_fetch;
+      end else if (load_fetch || need_fetch) begin
         ask_valid <= 1'b1;
-        ask_cell <= cell_now;
-      end
-      if (frame_pop) begin
-        ask_valid <= !frame_head.single;
-        ask_cell <= frame_head.first;
+        ask_info <= load_fetch;
+        ask_cell <= walk_cell;
       end
     end
   end
@@ -190,6 +200,7 @@ module dpe_queue_read
       walk_next <= '0;
       walk_known <= 1'b0;
     end else if (frame_pop) begin
+      // the last cell of the frame before is pushed in this cycle
       walk_active <= 1'b1;
       walk_group <= frame_head.group;
       walk_aux <= frame_head.aux;
@@ -242,8 +253,8 @@ module dpe_queue_read
     .count(cell_count)
   );
 
-  // Start a frame only when its last cell is queued or four cells are, so
-  // that its words leave without a gap.
+  // Start a frame only when its last cell or three of its cells are queued,
+  // so that the walk stays ahead and the words leave without a gap.
   always_ff @(posedge clk) begin
     if (reset) begin
       last_cells <= '0;
@@ -252,7 +263,7 @@ module dpe_queue_read
     end
   end
 
-  assign can_start = last_cells != 3'd0 || cell_count == 3'd4;
+  assign can_start = last_cells != 3'd0 || cell_count >= 3'd3;
 
   // read one word per cycle while the output has room
   assign words_now = in_frame ? words_left : 8'((cell_head.bytes + 11'd7) >> 3);

@@ -1,0 +1,27 @@
+#!/bin/sh
+# Break one rule in the copied RTL in folder $2.
+set -e
+case "$1" in
+  same_flow_merge)
+    # the dequeue ignores the enqueue of its own window
+    sed -i 's/if (enq_active \&\& enq_flow == deq_flow_active) begin/if (1'"'"'b0) begin/' "$2/dpe_queue_lists.sv"
+    ;;
+  writer_first)
+    # the writer takes the bank from the reader
+    sed -i 's/assign stage_written\[b\] = stage_valid\[b\] \&\& !reading\[b\];/assign stage_written[b] = stage_valid[b];/' "$2/dpe_queue_banks.sv"
+    sed -i 's/assign address = reading\[b\] ? read_cell : stage_cell\[b\];/assign address = stage_valid[b] ? stage_cell[b] : read_cell;/' "$2/dpe_queue_banks.sv"
+    sed -i 's/\.we(!reading\[b\]),/.we(stage_valid[b]),/' "$2/dpe_queue_banks.sv"
+    ;;
+  successor_stale)
+    # an enqueue no longer refreshes the successor register
+    sed -i 's/successor <= enq_frame;/successor <= successor;/' "$2/dpe_queue_lists.sv"
+    ;;
+esac
+
+# stop when the pattern no longer matches the RTL
+root=$(dirname "$0")/../../..
+if cmp -s "$2/dpe_queue_lists.sv" "$root/rtl/slice/dpe_queue_lists.sv" \
+   && cmp -s "$2/dpe_queue_banks.sv" "$root/rtl/slice/dpe_queue_banks.sv"; then
+  echo "mutant $1 changed nothing"
+  exit 1
+fi
