@@ -13,8 +13,8 @@ so the block guarantees 1,024 flows.
 Index folds
 -----------
 
-The 61-bit key (see the classification key in :doc:`../interface`) is cut
-into its low byte and seven chunks of eight bits.
+The 61-bit key, given under Classification key in the interface
+specification, is cut into its low byte and seven chunks of eight bits.
 
 .. list-table:: Key chunks
    :header-rows: 1
