@@ -7,26 +7,24 @@ Each path loses 33 ps of setup uncertainty, so 1,078 ps are left for the
 launch, the logic and the setup time.
 Cells and nets are derated by 5% early and late, and the SRAMs by 10%,
 because their views are typical only.
-This chapter derives the port budgets, the SRAM timing, the decision latency,
-the power and IR-drop shares and the expected cell counts from these numbers.
 The constraints in ``constraints/`` and the sign-off configurations in
 ``signoff/`` take their values from here.
 
-The cell figures used below come from the kit's slow-corner Liberty, read at
-an input slew of 20 ps and a small load.
+The cell figures used below come from the kit's Liberty, read at an input
+slew of 20 ps and a small load.
 
-.. list-table:: Cell figures at SS
+.. list-table:: Cell figures
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Clock to output of the scan flop (``SDFHx1``)
+   * - Clock to output of the scan flop (``SDFHx1``), SS
      - 97 ps
-   * - Setup of the scan flop's data input
+   * - Setup of the scan flop's data input, SS
      - 36 ps
-   * - Delay of ``BUFx4`` into 5.8 fF
+   * - Delay of ``BUFx4`` into 5.8 fF, SS
      - 45 ps
-   * - Clock to output of the scan flop at FF
+   * - Clock to output of the scan flop, FF
      - 48 ps
 
 Port budgets
