@@ -21,12 +21,17 @@ module dpe_queue_alloc (
   logic [15:0] group_found;
   logic [15:0][3:0] group_index;
   logic [15:0] candidates;
-  logic [3:0] last_group;
-  logic last_taken;
+  logic [3:0] quad_any;
   logic found;
+  logic [15:0] chosen_onehot;
+  logic [15:0][15:0] lowest_onehot;
+  logic [255:0] taken;
   logic [3:0] chosen_group;
+  logic [3:0] chosen_index;
   logic [7:0] chosen_cell;
   logic allocate;
+  logic pushing;
+  logic [7:0] pushed_cell;
   logic [2:0] prefetch_count;
   logic [2:0] prefetch_next;
 
@@ -42,44 +47,67 @@ module dpe_queue_alloc (
     );
   end
 
+  // A group just taken from is marked empty for one cycle, because its
+  // registered index still names the cell taken.
   always_ff @(posedge clk) begin
     if (reset) begin
       group_free <= '0;
       group_lowest <= '0;
     end else begin
-      group_free <= group_found;
+      group_free <= group_found & ~(allocate ? chosen_onehot : 16'd0);
       group_lowest <= group_index;
     end
   end
 
-  // Stage 2 skips the group it took from in the cycle before, because that
-  // group's registered index still names the cell just taken.
+  assign candidates = group_free;
+
+  // Choose the group and clear its cell through one-hot vectors, so that no
+  // encode and decode lie between the registered indexes and the map.
   always_comb begin
-    candidates = group_free;
-    if (last_taken) begin
-      candidates[last_group] = 1'b0;
+    quad_any = '0;
+    for (int q = 0; q < 4; q++) begin
+      quad_any[q] = candidates[4*q +: 4] != 4'd0;
+    end
+    chosen_onehot = '0;
+    for (int q = 0; q < 4; q++) begin
+      for (int g = 0; g < 4; g++) begin
+        if (candidates[4*q + g] && (candidates[4*q +: 4] & 4'((4'd1 << g) - 4'd1)) == 4'd0
+            && (quad_any & 4'((4'd1 << q) - 4'd1)) == 4'd0) begin
+          chosen_onehot[4*q + g] = 1'b1;
+        end
+      end
     end
   end
 
-  dpe_find_first #(
-    .WIDTH(16),
-    .INDEX_BITS(4)
-  ) u_choose_group (
-    .requests(candidates),
-    .found(found),
-    .index(chosen_group)
-  );
+  for (genvar g = 0; g < 16; g++) begin : g_lowest
+    assign lowest_onehot[g] = 16'd1 << group_lowest[g];
+    assign taken[16*g +: 16] = (allocate && chosen_onehot[g]) ? lowest_onehot[g] : 16'd0;
+  end
 
-  assign chosen_cell = {chosen_group, group_lowest[chosen_group]};
-  assign allocate = found && (prefetch_count != 3'd4 || take);
+  always_comb begin
+    chosen_group = '0;
+    chosen_index = '0;
+    for (int g = 0; g < 16; g++) begin
+      if (chosen_onehot[g]) begin
+        chosen_group = chosen_group | 4'(g);
+        chosen_index = chosen_index | group_lowest[g];
+      end
+    end
+  end
 
+  assign found = candidates != 16'd0;
+  assign chosen_cell = {chosen_group, chosen_index};
+  assign allocate = found && prefetch_count + 3'(pushing) < 3'd4;
+
+  // Push the chosen cell one cycle later, because the search leaves too
+  // little of the cycle for the buffer's write.
   always_ff @(posedge clk) begin
     if (reset) begin
-      last_group <= '0;
-      last_taken <= 1'b0;
+      pushing <= 1'b0;
+      pushed_cell <= '0;
     end else begin
-      last_group <= chosen_group;
-      last_taken <= allocate;
+      pushing <= allocate;
+      pushed_cell <= chosen_cell;
     end
   end
 
@@ -88,9 +116,7 @@ module dpe_queue_alloc (
     if (reset) begin
       free_map <= '1;
     end else begin
-      if (allocate) begin
-        free_map[chosen_cell] <= 1'b0;
-      end
+      free_map <= free_map & ~taken;
       if (release_valid) begin
         free_map[release_cell] <= 1'b1;
       end
@@ -105,14 +131,14 @@ module dpe_queue_alloc (
   ) u_prefetch (
     .clk(clk),
     .reset(reset),
-    .push(allocate),
-    .push_data(chosen_cell),
+    .push(pushing),
+    .push_data(pushed_cell),
     .pop(take),
     .head(free_cell),
     .count(prefetch_count)
   );
 
-  assign prefetch_next = prefetch_count + 3'(allocate) - 3'(take);
+  assign prefetch_next = prefetch_count + 3'(pushing) - 3'(take);
   assign cell_next_ready = prefetch_next != 3'd0;
 
   // count cells that hold no words

@@ -117,6 +117,10 @@ module dpe_queue_lists
   queue_t enq_result;
   logic enq_append;
   queue_t enq_saved;
+  logic enq_takes_result;
+  logic deq_takes_enq;
+  logic deq_takes_result;
+  logic result_takes_enq;
 
   // dequeue of this window
   logic deq_hold_valid;
@@ -189,9 +193,29 @@ module dpe_queue_lists
     end
   end
 
+  // Compare flows one slot ahead of each merge, so that only a select
+  // stands between the read data and the memories' inputs.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      enq_takes_result <= 1'b0;
+      deq_takes_enq <= 1'b0;
+      deq_takes_result <= 1'b0;
+      result_takes_enq <= 1'b0;
+    end else begin
+      if (slot == 2'd1) begin
+        enq_takes_result <= result_live && result_flow == enq_flow;
+      end
+      if (slot == 2'd2) begin
+        deq_takes_enq <= enq_active && enq_flow == deq_flow_active;
+        deq_takes_result <= result_live && result_flow == deq_flow_active;
+        result_takes_enq <= enq_active && enq_flow == result_flow;
+      end
+    end
+  end
+
   // Take the result of the window before's dequeue when it has not yet been
   // written, because its table write comes in slot 3.
-  assign enq_input = (result_live && result_flow == enq_flow) ? result_state : table_data;
+  assign enq_input = enq_takes_result ? result_state : table_data;
   assign enq_append = enq_input.nonempty;
 
   always_comb begin
@@ -250,10 +274,10 @@ module dpe_queue_lists
   // before's dequeue, whose writes come after this dequeue's read.
   always_comb begin
     deq_input = table_data;
-    if (result_live && result_flow == deq_flow_active) begin
+    if (deq_takes_result) begin
       deq_input = result_state;
     end
-    if (enq_active && enq_flow == deq_flow_active) begin
+    if (deq_takes_enq) begin
       deq_input = enq_saved;
     end
   end
@@ -302,7 +326,7 @@ module dpe_queue_lists
   end
 
   // A later enqueue of the same flow has already applied this result.
-  assign result_write = (enq_active && enq_flow == result_flow) ? enq_saved : result_state;
+  assign result_write = result_takes_enq ? enq_saved : result_state;
 
   // flow table port by slot
   always_comb begin
@@ -365,7 +389,9 @@ module dpe_queue_lists
     end
   end
 
-  // link memory port by slot
+  // Link memory port by slot. A reserved slot always reads or writes, and a
+  // read that is not needed carries no tag, which keeps the merges out of
+  // the macro's enable.
   always_comb begin
     link_ce = 1'b0;
     link_we = 1'b0;
@@ -384,7 +410,7 @@ module dpe_queue_lists
         end
         2'd1: begin
           if (result_wait && result_repeat) begin
-            link_ce = miss_fetch;
+            link_ce = 1'b1;
             link_addr = last_cell(next_head.bytes <= 11'd32, next_head.first, next_head.aux);
             link_tag = miss_fetch ? TAG_MISS_FETCH : TAG_NONE;
           end else begin
@@ -393,8 +419,8 @@ module dpe_queue_lists
         end
         2'd2: begin
           if (enq_active) begin
-            link_ce = enq_append;
-            link_we = 1'b1;
+            link_ce = 1'b1;
+            link_we = enq_append;
             link_addr = enq_input.tail;
             link_wdata = {1'b0, enq_frame};
           end else begin
@@ -403,7 +429,7 @@ module dpe_queue_lists
         end
         default: begin
           if (deq_active) begin
-            link_ce = deq_fetch;
+            link_ce = 1'b1;
             link_addr = deq_hit ? last_cell(deq_next.bytes <= 11'd32, deq_next.first, deq_next.aux) : deq_head_last;
             if (deq_fetch) begin
               link_tag = deq_hit ? TAG_HIT_FETCH : TAG_MISS_HEAD;

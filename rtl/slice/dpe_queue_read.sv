@@ -48,6 +48,7 @@ module dpe_queue_read
 
   typedef struct packed {
     logic [GROUP_BITS-1:0] group;
+    logic [7:0]            words;
     logic [10:0]           bytes;
     logic [1:0]            bank;
     logic [7:0]            address;
@@ -106,6 +107,7 @@ module dpe_queue_read
   logic [7:0] words_now;
   logic last_word;
   logic cell_done;
+  logic release_last;
   logic in_flight;
   logic flight_start;
   logic flight_end;
@@ -148,7 +150,8 @@ module dpe_queue_read
   assign push_last = walk_index == cells_now;
   assign need_fetch = push_cell && !push_last && walk_index != 7'd1 && walk_index + 7'd1 != cells_now;
 
-  assign cell_entry = '{group: walk_group, bytes: bytes_now, bank: bank_now, address: cell_now};
+  assign cell_entry = '{group: walk_group, words: 8'((bytes_now + 11'd7) >> 3), bytes: bytes_now,
+                        bank: bank_now, address: cell_now};
 
   // ask for a link now or hold the request
   assign walk_valid = ask_valid || need_fetch || load_fetch;
@@ -240,7 +243,7 @@ module dpe_queue_read
 
   // cells in order for the bank reads
   dpe_queue_fifo #(
-    .WIDTH(25),
+    .WIDTH(33),
     .DEPTH(4),
     .POINTER_BITS(2)
   ) u_cells (
@@ -266,9 +269,11 @@ module dpe_queue_read
   assign can_start = last_cells != 3'd0 || cell_count >= 3'd3;
 
   // read one word per cycle while the output has room
-  assign words_now = in_frame ? words_left : 8'((cell_head.bytes + 11'd7) >> 3);
-  assign last_word = words_now == 8'd1;
-  assign cell_done = last_word || (in_frame && word_in_cell == 2'd3);
+  assign words_now = in_frame ? words_left : cell_head.words;
+  // A frame's first word is never its last, because frames are at least
+  // four words long, so both tests use registers alone.
+  assign last_word = in_frame && words_left == 8'd1;
+  assign cell_done = in_frame && (words_left == 8'd1 || word_in_cell == 2'd3);
   assign issue = cell_count != 3'd0 && (in_frame || can_start)
                  && (out_count + 3'(in_flight)) < 3'd4;
 
@@ -296,19 +301,25 @@ module dpe_queue_read
     end
   end
 
-  // return each cell when its last word is read
-  assign release_valid = issue && cell_done;
-  assign release_cell = cell_head.address;
-
+  // Return each cell when its last word is read, and tell the front one
+  // cycle after the frame's last cell is back in the map.
   always_ff @(posedge clk) begin
     if (reset) begin
+      release_valid <= 1'b0;
+      release_cell <= '0;
+      release_last <= 1'b0;
       rel_valid <= 1'b0;
       rel_group <= '0;
       rel_cells <= '0;
     end else begin
-      rel_valid <= issue && last_word;
-      rel_group <= in_frame ? frame_group : cell_head.group;
-      rel_cells <= 7'(((in_frame ? frame_bytes : cell_head.bytes) + 11'd31) >> 5);
+      release_valid <= issue && cell_done;
+      release_cell <= cell_head.address;
+      release_last <= issue && last_word;
+      rel_valid <= release_last;
+      if (issue && last_word) begin
+        rel_group <= in_frame ? frame_group : cell_head.group;
+        rel_cells <= 7'(((in_frame ? frame_bytes : cell_head.bytes) + 11'd31) >> 5);
+      end
     end
   end
 

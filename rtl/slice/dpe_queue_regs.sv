@@ -78,8 +78,15 @@ module dpe_queue_regs
     end
   end
 
-  // count events and copy them on a snapshot
-  assign counted = {cell_wait, dequeued, enqueued};
+  // Register the events first, so each counter's carry chain starts at a
+  // flop.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      counted <= '0;
+    end else begin
+      counted <= {cell_wait, dequeued, enqueued};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -87,7 +94,9 @@ module dpe_queue_regs
       counter_copy <= '0;
     end else begin
       for (int i = 0; i < 3; i++) begin
-        counter[i] <= counter[i] + 32'(counted[i]);
+        if (counted[i]) begin
+          counter[i] <= counter[i] + 32'd1;
+        end
         if (snapshot) begin
           counter_copy[i] <= counter[i];
         end
