@@ -85,9 +85,10 @@ Cells and the free map
 The find-first is split in two cycles.
 The first registers, for each group of 16 cells, whether one is free and the
 index of the lowest.
-The second takes the lowest group that has one, other than the group it took
-from in the cycle before (whose registered index is one cycle old), clears
-that cell's flop and pushes the cell into a prefetch buffer of four cells.
+The second takes the lowest group that has one, clears that cell's flop and
+pushes the cell, one cycle later, into a prefetch buffer of four cells.
+A group just taken from counts as empty in the next cycle, because its
+registered index still names the cell taken.
 The allocator thus finds one cell per cycle, or one every second cycle when
 only one group has free cells, against the writer's need of at most two cells
 per five cycles (back-to-back 33-byte frames).
@@ -101,7 +102,7 @@ The front admits a frame only when its own free count covers the frame's
 cells, and it counts cells as free again only on ``rel_valid``.
 ``rel_valid`` leaves one cycle after the frame's last cell is back in the map,
 so every cell that the front counts as free is in the map, in the prefetch
-buffer or at most two cycles from it.
+buffer or at most three cycles from it.
 A word can therefore wait for a cell for at most a few cycles, and only when
 the pool has just run dry.
 
@@ -231,8 +232,22 @@ The writer asks for a link write at most once in four cycles and always gets
 one within three.
 The link walk takes any slot left, so it reads up to one link every two
 cycles and keeps ahead of the reader, which needs one every four cycles.
+A slot kept for an enqueue or a dequeue is used even when the operation
+turns out to need no link, as a read whose data nobody takes, so that the
+memory's enable comes from registers alone.
 During the sweep both memories are written in every cycle and nothing else
 has a slot.
+
+Two accesses to one address meet only in these cases, with these outcomes:
+
+* An enqueue writes a descriptor into a last cell in slot 2, and a dequeue
+  of the same window reads that cell in slot 3, so the dequeue sees the new
+  descriptor.
+* The reader and the writer never reach the same cell in a bank, because a
+  cell is read only after all its words are written, and written again only
+  after it has been read, released and found by the allocator.
+* The walk reads only cells of dequeued frames, and the writer writes only
+  cells of frames still arriving, so they never meet.
 
 Enqueue and dequeue can meet on one flow in many ways, so the rule is simple.
 The operations of a flow take effect in the order enqueue of window ``k``,
@@ -338,15 +353,20 @@ A one-cell frame needs no link.
 For a longer frame the walk reads the first cell's entry (second cell, start
 bank, length), then the middle cells' entries, and takes the last cell from
 the descriptor.
-The cells go into a two-entry buffer, from which the reader reads the banks,
-one word per cycle, while its four-word output buffer has room.
+The walk uses link data in the cycle it arrives, so with free slots it finds
+a cell every two cycles.
+The cells go into a four-entry buffer, from which the reader reads the
+banks, one word per cycle, while its four-word output buffer has room.
+The reader starts a frame only when the frame's last cell, or three of its
+cells, are in the buffer, so that the walk stays ahead and the frame's words
+leave without a gap.
 
-A cell goes back into the free map when the read of its last word is issued.
-Its words are already read, and a new frame can write it only after the
-allocator, prefetch buffer and staging have passed, at least three cycles
-later.
-``rel_valid`` follows the frame's last cell by one cycle, with the group from
-the descriptor and ``rel_cells`` = ``ceil(L/32)``.
+A cell goes back into the free map in the cycle after the read of its last
+word.
+A new frame can write it only after the allocator, prefetch buffer and
+staging have passed, several cycles later.
+``rel_valid`` follows the frame's last cell into the map by one cycle, with
+the group from the descriptor and ``rel_cells`` = ``ceil(L/32)``.
 
 ``rd_start`` and ``rd_bytes`` come with a frame's first word and ``rd_end``
 with its last.
@@ -367,7 +387,109 @@ Verification
 ------------
 
 The unit test in ``tests/unit/queue`` drives the queue manager alone in
-Verilator, with a model of the front and the scheduler that checks every word
-against a reference queue per flow.
-Its runs and the words per cycle they measure are listed in the test's
-README.
+Verilator (``make test`` there).
+A model of the front sends frames in order, starting each only when its
+cells are free as admission does, and a model of the scheduler takes head
+events and dequeues one announced head per four cycles, two cycles after its
+event, keeping to the flow it dequeued last while it has a head.
+The test checks every word, start, end and length on ``rd_*`` against a
+reference queue per flow, every head event and release against the frame it
+names, that no staging register is overwritten, that a frame's words leave
+without a gap, that no port is active in reset, and at the end that all 256
+cells are free again.
+
+Each run first fills the queues while the scheduler waits, then measures both
+directions over the same cycles.
+Words in are counted over the cycles in which the front offers a word, and
+words out over the cycles in which words of frames complete for 40 cycles or
+more wait to be read.
+Runs with gaps leave the front idle in a random quarter of the cycles.
+
+.. list-table:: Words per cycle measured by the unit test
+   :header-rows: 1
+
+   * - Frames
+     - Flows
+     - Gaps
+     - In
+     - Out
+   * - 32 bytes
+     - one
+     - no
+     - 1.000
+     - 0.995
+   * - 33 bytes
+     - one
+     - no
+     - 1.000
+     - 0.997
+   * - 33 bytes
+     - 16
+     - no
+     - 1.000
+     - 1.000
+   * - 33 bytes
+     - one
+     - yes
+     - 1.000
+     - 0.988
+   * - 40 bytes
+     - one
+     - no
+     - 1.000
+     - 0.997
+   * - 40 bytes
+     - 16
+     - yes
+     - 1.000
+     - 1.000
+   * - 68 bytes
+     - one
+     - no
+     - 1.000
+     - 1.000
+   * - 68 bytes
+     - 16
+     - no and yes
+     - 1.000
+     - 1.000
+   * - 2,000 bytes
+     - one
+     - no
+     - 1.000
+     - 1.000
+   * - 2,000 bytes
+     - 4
+     - yes
+     - 1.000
+     - 1.000
+   * - 32 to 2,000 bytes
+     - 16
+     - no and yes
+     - 1.000
+     - 1.000
+   * - 33, 40 and 68 bytes, deep queue
+     - one
+     - no
+     - 1.000
+     - 1.000
+
+The few words missing in the one-flow runs of short frames are lost at the
+start, where the flow's first two dequeues miss the successor register and
+take eight cycles each.
+From the third dequeue on, one flow is dequeued once per window.
+A last run over three flows with random gaps, random ``rd_ready`` (70%) and
+random decisions checks the same rules without measuring.
+``make mutants`` breaks three rules in copies of the RTL (the same-flow merge
+of the flow table, the reader's priority on the banks, and the successor
+update by an enqueue), and the test fails on each.
+
+Synthesized alone at the slow corner (RVT and LVT, withdrawn cells barred),
+the queue manager has 7,962 cells, 2,072 of them registers, besides its six
+macros, and synthesis estimates the 1.111 ns clock met with the layout's
+wires and buffers.
+Its timing report, with ideal clocks and wires by fan-out alone, shows the
+event counters' carry chains and the unbuffered ``reset`` net up to 50 ps
+late.
+The estimate counts the buffers that the layout adds, so these paths must be
+checked again after placement.
