@@ -441,6 +441,9 @@ expected value or limit, and the run then fails on that check.
 Five copies of the shaper, each with one bypass path removed (four, two and
 six cycles ahead, the early tokens, and the verdict's choice of sum), each
 fail at least one run.
+A copy of ``dpe_receive`` that keeps ``disp_ready`` high up to a full FIFO
+fails the overflow check in ``lengths``, and the run then ends at its limit
+of 2,000,000 cycles instead of hanging.
 
 Timing
 ------

@@ -107,6 +107,17 @@ module front_tb;
     cycle <= cycle + 1;
   end
 
+  // end a run that stops making progress
+  localparam longint CYCLE_LIMIT = 2_000_000;
+
+  always @(posedge clk) begin
+    if (cycle == CYCLE_LIMIT) begin
+      $display("front_tb: FAIL at cycle %0d: %s did not finish", cycle, test);
+      $display("front_tb: %s FAIL (%0d of %0d checks, and the cycle limit)", test, errors + 1, checks + 1);
+      $finish;
+    end
+  end
+
   function automatic void check(bit condition, string message);
     checks++;
     if (!condition) begin
