@@ -506,10 +506,10 @@ The second sum replaced it.
      - 2,399
      - met by 8 ps, static -14 ps (multiply and add)
    * - final, 59 clock gates
-     - 9,781
+     - 9,784
      - 3,460
-     - 2,227
-     - met by 6 ps, static -27 ps (``reset`` fan-out)
+     - 2,222
+     - met by 7 ps, static -27 ps (``reset`` fan-out)
 
 The clock gates replaced the load multiplexers of 2,100 flops.
 The worst static path of the final netlist runs from the ``reset`` port,

@@ -261,25 +261,48 @@ module dpe_shaper (
     .rdata(memory_rdata)
   );
 
-  // advance the operations one stage a cycle
+  // advance the operations one stage a cycle, resetting only valid and kind
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_op <= '0;
-      select_op <= '0;
-      multiply_op <= '0;
-      cap_op <= '0;
-      update_op <= '0;
+      read_op.valid <= 1'b0;
+      read_op.kind <= OP_REFRESH;
+      select_op.valid <= 1'b0;
+      select_op.kind <= OP_REFRESH;
+      multiply_op.valid <= 1'b0;
+      multiply_op.kind <= OP_REFRESH;
+      cap_op.valid <= 1'b0;
+      cap_op.kind <= OP_REFRESH;
+      update_op.valid <= 1'b0;
+      update_op.kind <= OP_REFRESH;
       write_valid <= 1'b0;
       store_valid <= 1'b0;
     end else begin
-      read_op <= issue;
-      select_op <= read_op;
-      multiply_op <= select_op;
-      cap_op <= multiply_op;
-      update_op <= cap_op;
+      read_op.valid <= issue.valid;
+      read_op.kind <= issue.kind;
+      select_op.valid <= read_op.valid;
+      select_op.kind <= read_op.kind;
+      multiply_op.valid <= select_op.valid;
+      multiply_op.kind <= select_op.kind;
+      cap_op.valid <= multiply_op.valid;
+      cap_op.kind <= multiply_op.kind;
+      update_op.valid <= cap_op.valid;
+      update_op.kind <= cap_op.kind;
       write_valid <= update_op.valid;
       store_valid <= write_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_op.flow <= issue.flow;
+    read_op.bytes <= issue.bytes;
+    select_op.flow <= read_op.flow;
+    select_op.bytes <= read_op.bytes;
+    multiply_op.flow <= select_op.flow;
+    multiply_op.bytes <= select_op.bytes;
+    cap_op.flow <= multiply_op.flow;
+    cap_op.bytes <= multiply_op.bytes;
+    update_op.flow <= cap_op.flow;
+    update_op.bytes <= cap_op.bytes;
   end
 
   // Register the read data, or the entry being written back in this cycle
