@@ -475,17 +475,17 @@ The second sum replaced it.
      - Slack at 900 ps
      - Same netlist at 1,111 ps
    * - select (``r`` + 2)
-     - 106 ps
-     - 317 ps
+     - 52 ps
+     - 263 ps
    * - multiply and add (``r`` + 3)
-     - 15 ps
-     - 226 ps
+     - -19 ps
+     - 192 ps
    * - cap (``r`` + 4)
-     - 134 ps
-     - 345 ps
+     - 58 ps
+     - 269 ps
    * - subtract, sign select and write data (``r`` + 5)
-     - 70 ps
-     - 281 ps
+     - 62 ps
+     - 273 ps
 
 .. list-table:: Synthesis of ``dpe_front`` at 1,111 ps
    :header-rows: 1
@@ -509,12 +509,11 @@ The second sum replaced it.
      - 9,784
      - 3,460
      - 2,222
-     - met by 7 ps, static -27 ps (``reset`` fan-out)
+     - met by 7 ps, static -10 ps (multiply and add)
 
 The clock gates replaced the load multiplexers of 2,100 flops.
-The worst static path of the final netlist runs from the ``reset`` port,
-with its assumed 300 ps, through about 2,000 loads, whose buffer tree is left
-to layout.
+The static report times every path of this netlist within 10 ps of the
+clock, and the run aimed at 900 ps above shows the margin behind that.
 The figures rest on the SRAM's typical-only view and are estimates before
 placement.
 The staging FIFO (1,056 flops) and the flow-to-group map (768 flops at eight
