@@ -247,15 +247,15 @@ depth in the data written back and in the bypass, while the tokens and stamp
 keep the values that the datapath gives them.
 A read loads ``RATE``, ``DEPTH``, ``TOKENS`` and ``STAMP`` from the refilled
 entry.
-The busy bit falls when the command's verdict stage ends, about ten cycles
-after it was written.
+The busy bit falls when the command's verdict stage ends, at most 12 cycles
+after the ``COMMAND`` write.
 
 The refresh walks the flows in order and takes every read slot left free.
 Each aligned four-cycle window has two read slots and at most one descriptor,
 and a ring command takes at most one slot in 18 cycles (two ring words of
 10 ns), so the refresh visits all 256 entries within about 1,320 cycles.
-The specification rounds this up to 1,400 cycles (1.6 us), which is 175 time
-units at the shortest unit and far inside the stamp's wrap of 65,536 units.
+Rounded up to 1,400 cycles (1.6 us), that is 175 time units at the shortest
+unit, far inside the stamp's wrap of 65,536 units.
 
 Admission
 ---------
