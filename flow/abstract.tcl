@@ -6,10 +6,11 @@ source $platform/setRC.tcl
 file mkdir $::env(OUT)/abstract
 
 # Time the views without the driving cells, which would count into every arc
+# Leave scan_en free as well, so the view keeps its scan arcs and the top can time the lockup latches after each slice.
 set source [open $::env(SDC)]
 set constraints [open $::env(OUT)/abstract/no_drivers.sdc w]
 foreach line [split [read $source] "\n"] {
-  if {![regexp {^\s*set_driving_cell} $line]} {
+  if {![regexp {^\s*set_driving_cell|^\s*set_case_analysis.*scan_en} $line]} {
     puts $constraints $line
   }
 }

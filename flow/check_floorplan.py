@@ -163,6 +163,14 @@ def main():
         report.check(not rows and not cells and len(mouths) == 2,
                      f"channel at x {x1:.1f}: {len(rows)} rows, {len(cells)} cells, {len(mouths)} soft mouths")
 
+    # Report where the data flow's halves landed, front end north and egress south
+    if args.level == "dpe_slice" and macros:
+        band_middle = sum(y + sizes[master][1] / 2 for _, y, master, _ in macros) / len(macros)
+        for pattern, side in [(r"^u_front\.|^u_queue\.u_(write|alloc)\.", "north"), (r"^u_egress\.|^u_queue\.u_read\.", "south")]:
+            members = [y for name, (_, _, y, _) in placed["components"].items() if re.search(pattern, name)]
+            share = 100.0 * sum(1 for y in members if (y > band_middle) == (side == "north")) / max(len(members), 1)
+            print(f"check_floorplan: {args.level}: {share:.0f}% of the {len(members)} named cells of {pattern} {side} of the band")
+
     # Pin sides, and at the top each modulator pin straight beneath its slice's own
     sides = SLICE_SIDES if args.level == "dpe_slice" else TOP_SIDES
     for pattern, side in sides:

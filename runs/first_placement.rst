@@ -3,13 +3,14 @@ First placement of both levels
 
 Both levels were synthesized from the RTL as it stood, floorplanned, given
 scan flops, stitched and placed with timing repair at the slow corner.
-Slack is for ideal clocks with 33 ps of setup uncertainty and 5% derates,
-scan flops and clock gates in.
-The constraints were a temporary set written for the flow's development,
-because the specification's constraints do not exist yet, so every slack
-below is provisional.
+Slack is for ideal clocks with 33 ps of setup uncertainty, 5% derates on
+cells and nets and 10% on the SRAMs, scan flops and clock gates in.
+Run ``place_3`` used the specification's constraints.
+Runs ``place_1`` and ``place_2`` came before those existed and used a
+temporary set written for the flow's development, so their slack is not
+comparable.
 
-.. list-table:: Run ``place_2`` against the targets
+.. list-table:: Run ``place_3`` against the targets
    :header-rows: 1
 
    * - Figure
@@ -18,20 +19,20 @@ below is provisional.
      - Top
    * - Placed worst slack
      - -55 ps or better
-     - +125.0 ps
-     - +119.2 ps
+     - +95.3 ps
+     - +129.6 ps
    * - Cells at synthesis
      - 24,000 slice, 15,000 top
-     - 43,614
-     - 23,184
+     - 44,121
+     - 23,127
    * - Cells after placement (no taps)
      - 
-     - 47,290
-     - 26,679
+     - 47,544
+     - 26,076
    * - SLVT share after placement
      - at most 32%
-     - 4.2%
-     - 6.1%
+     - 3.7%
+     - 4.7%
    * - Withdrawn cells
      - none
      - none
@@ -42,8 +43,8 @@ below is provisional.
      - 
    * - Outline
      - about 3:1, 605 x 190 um
-     - 139.8 x 169.8 um
-     - 584.5 x 233.3 um (2.5:1)
+     - 139.8 x 170.4 um
+     - 585.8 x 235.4 um (2.5:1)
 
 The floorplan and scan check passes on both levels: macro pairs and
 orientations, empty pin channels with soft mouths, pin sides, the modulator
@@ -56,19 +57,26 @@ Cell count and outline
 The slice synthesizes to 1.8 times the planned cells, and the top's own logic
 to 1.5 times.
 With the macro band fixing the slice's width at 139.8 um, the 53% start makes
-the slice 169.8 um tall instead of 114, and the top 233.3 um tall instead of
+the slice 170.4 um tall instead of 114, and the top 235.4 um tall instead of
 190.
 The outline misses the plan's 3:1 by the same factor.
-Placement adds 8% to the slice and 15% to the top, mostly buffers on the
+Placement adds 8% to the slice and 13% to the top, mostly buffers on the
 scan enable and on nets of high fanout.
 The slice's largest fanouts are the scheduler's per-flow group fields (256
 loads each).
+
+Data flow
+---------
+
+Nothing holds the logic to its half of the slice, and it lands only partly
+where the plan puts it: 52% of the front end's and write side's named cells
+are north of the band, and 39% of egress and the read side's are south.
+The pins and the SRAM channels are the only pull.
 
 Not run
 -------
 
 * Hold, the clock tree and routing are later stages.
-* The early sign-off run: the sign-off configurations of the two levels do
-  not exist yet.
-* Equivalence of the placed netlists with the RTL is wired in (``make
-  equiv-slice``) but has no result in this record.
+* The early sign-off runs on the placed DEFs.
+* Equivalence of the placed slice with its RTL gave no proof
+  (``slice_equivalence``).

@@ -7,3 +7,7 @@ place_2,dpe_slice,synthesis,-80.5,-5107.0,,,,11124.5,43614,4.0,,12546 registers
 place_2,dpe_slice,placement,125.0,0.0,,0.0993,,12545,47290,4.2,139.8 x 169.8,all floorplan and scan checks pass
 place_2,dpe_top,synthesis,-402.3,-31341.5,,,,55807.8,23184,2.1,,7567 registers
 place_2,dpe_top,placement,119.2,0.0,,0.0980,,102286,26679,6.1,584.5 x 233.3,all floorplan and scan checks pass
+place_3,dpe_slice,synthesis,-101.9,-10261.8,,,,11161.5,44121,2.2,,12659 registers; the specification's constraints from here on
+place_3,dpe_slice,placement,95.3,0.0,,0.0985,,12532,47544,3.7,139.8 x 170.4,all floorplan and scan checks pass
+place_3,dpe_top,synthesis,-377.6,-22027.6,,,,55748.0,23127,1.8,,7567 registers
+place_3,dpe_top,placement,129.6,0.0,,0.0991,,102535,26076,4.7,585.8 x 235.4,first try stopped on 15 untimed lockup latches (top_lockup_unconstrained)

@@ -68,8 +68,13 @@ Placement regions
 ~~~~~~~~~~~~~~~~~
 
 The band sits across the middle of the core, on a row boundary.
-Receive, shaper and enqueue logic place north of it, dequeue, scheduler,
-header insertion and the egress registers south of it.
+Receive, shaper and enqueue logic are meant to place north of it, dequeue,
+scheduler, header insertion and the egress registers south of it.
+The pins and the SRAMs' channels draw them there, with no region to hold
+them, because an inclusive region over either half leaves the unnamed
+gates no rows outside it.
+The floorplan check reports the share of each half's named cells that
+landed on its side.
 The four pin channels hold no rows, so no standard cell can sit in them: the
 taps step drops every row piece shorter than one and a half channel widths.
 Each channel's mouth, north and south, has a soft placement blockage of
