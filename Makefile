@@ -96,11 +96,14 @@ $(SLICE)/2_floorplan.odb: $(STAMPS)/floorplan-slice.hash $(SLICE)/synth/dpe_slic
 	$(call run_layout,$(SLICE_ENV) NETLIST=$(SLICE)/synth/dpe_slice.v,$(FLOW)/floorplan_slice.tcl,$(SLICE)/2_floorplan.log)
 
 place-slice: $(SLICE)/3_place.odb
-$(SLICE)/3_place.odb $(SLICE)/scan_chains.txt $(SLICE)/abstract/dpe_slice.lef $(SLICE)/abstract/dpe_slice_ss.lib &: \
+SLICE_VIEWS := $(foreach corner,ss tt ff,$(SLICE)/abstract/dpe_slice_$(corner).lib)
+$(SLICE)/3_place.odb $(SLICE)/scan_chains.txt $(SLICE)/abstract/dpe_slice.lef $(SLICE_VIEWS) &: \
   $(STAMPS)/place-slice.hash $(SLICE)/2_floorplan.odb
 	$(call run_layout,$(SLICE_ENV) INPUT_DB=$(SLICE)/2_floorplan.odb,$(FLOW)/place.tcl,$(SLICE)/3_place.log)
 	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level slice-place $(SLICE)/3_place.def | tee $(SLICE)/cells.txt
-	$(call run_layout,$(SLICE_ENV) INPUT_DB=$(SLICE)/3_place.odb,$(FLOW)/abstract.tcl,$(SLICE)/abstract.log)
+	$(call run_layout,$(SLICE_ENV) CORNER=SS INPUT_DB=$(SLICE)/3_place.odb,$(FLOW)/abstract.tcl,$(SLICE)/abstract_ss.log)
+	$(call run_layout,$(SLICE_ENV) CORNER=TT INPUT_DB=$(SLICE)/3_place.odb,$(FLOW)/abstract.tcl,$(SLICE)/abstract_tt.log)
+	$(call run_layout,$(SLICE_ENV) CORNER=FF INPUT_DB=$(SLICE)/3_place.odb,$(FLOW)/abstract.tcl,$(SLICE)/abstract_ff.log)
 
 # Top floorplan and placement
 floorplan-top: $(TOP)/2_floorplan.odb

@@ -18,8 +18,10 @@ close $source
 close $constraints
 read_sdc $::env(OUT)/abstract/no_drivers.sdc
 
-# Write the outline, pins and blockages, and the slow corner's timing
+# Write the outline, pins and blockages, and this corner's timing
+# Run one session a corner, because a view written with several corners loaded takes the slow clock-to-output.
 estimate_parasitics -placement
 write_abstract_lef -bloat_occupied_layers $::env(OUT)/abstract/dpe_slice.lef
-write_timing_model -library_name dpe_slice_ss $::env(OUT)/abstract/dpe_slice_ss.lib
-puts "abstract: wrote $::env(OUT)/abstract"
+set view dpe_slice_[string tolower $corner]
+write_timing_model -library_name $view $::env(OUT)/abstract/$view.lib
+puts "abstract: wrote $::env(OUT)/abstract/$view.lib"

@@ -15,10 +15,11 @@ foreach lef [split [string trim $::env(BLOCK_LEFS)]] {
   read_lef $lef
 }
 
-# Read the slow corner
+# Read one corner, the slow one unless told
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 foreach group {AO INVBUF OA SEQ SIMPLE} {
   foreach flavor {RVT LVT SLVT} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_2*.lib*] 0]
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_2*.lib*]] 0]
   }
 }
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_256x34} {

@@ -227,6 +227,20 @@ about 138 um long, is fed through twelve or thirteen V6 via arrays.
 The V6 cuts (M6 to M7) are set 0.34 by 0.08 um apart and the V8 cuts (M8 to
 M9) 0.114 um, because the default via arrays break the kit's cut spacing.
 
+Slice abstract
+--------------
+
+After placement the flow writes the slice's abstract for the top: a LEF with
+its outline, pins and blocked layers, and a Liberty timing view at each of
+SS, TT and FF.
+Each view is written in a session of its own with one corner loaded, and
+from the slice's constraints without their driving cells, which would
+otherwise count into every arc.
+``scan_en`` is left free in the views, so that they keep the scan arcs and
+the top can time the lockup latch that follows each slice.
+The top places with these views, so its slack rests on a placed slice with
+ideal clocks and is an estimate.
+
 Clocks
 ------
 
