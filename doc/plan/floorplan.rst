@@ -10,7 +10,10 @@ The top is a band along its north edge (ingress, parser, classifier, frame
 FIFO and dispatch) over a row of four slices, with each slice's modulator
 port on the die's south edge straight beneath it.
 The scripts find every macro, port and flop by query, so that they follow the
-RTL's names and sizes without edits.
+RTL's sizes without edits.
+A slice SRAM is told from the others of its master by its instance name,
+which must hold ``token`` (or ``bucket``, ``shaper``), ``bank`` and its
+index, or ``flow_table``.
 
 Slice
 -----
@@ -60,21 +63,22 @@ follows the floorplan, and 0.4% of the core is left for taps.
 The die adds a 1.08 um margin (four rows) on every side.
 The eight macros take 4,939.6 um2, so the core height follows the synthesized
 cell area, and the top's outline follows the slice's (see below).
-The first synthesis gave 7,202 um2 of cells with their scan twins, so the
-core is 137.646 x 167.670 um and the die 139.806 x 169.830 um (run
-``place_2``), against the 114 um that the plan's 24,000 cells would give.
+The synthesis of run ``place_3`` gave 7,247 um2 of cells with their scan
+twins, so the core is 137.646 x 168.210 um and the die 139.806 x 170.370 um,
+against the 114 um that the plan's 24,000 cells would give.
 
-Placement regions
-~~~~~~~~~~~~~~~~~
+Placement
+~~~~~~~~~
 
 The band sits across the middle of the core, on a row boundary.
 Receive, shaper and enqueue logic are meant to place north of it, dequeue,
 scheduler, header insertion and the egress registers south of it.
-The pins and the SRAMs' channels draw them there, with no region to hold
-them, because an inclusive region over either half leaves the unnamed
-gates no rows outside it.
-The floorplan check reports the share of each half's named cells that
-landed on its side.
+Only the pins and the SRAMs' channels pull them there.
+An inclusive region over either half cannot hold them, because it leaves the
+unnamed gates no rows outside it.
+The floorplan check reports the share of each half's named cells that landed
+on its side (52% and 39% in run ``place_3``).
+
 The four pin channels hold no rows, so no standard cell can sit in them: the
 taps step drops every row piece shorter than one and a half channel widths.
 Each channel's mouth, north and south, has a soft placement blockage of
@@ -140,8 +144,9 @@ Top
 Outline
 ~~~~~~~
 
-The slices stand in a row 5 um above the south edge, 5 um apart and 5 um
-from the west and east edges, and the top band above them is 60 um tall.
+The slices stand in a row about 5 um above the south edge, at least 5 um
+apart and 5 um from the west and east edges, and the top band above them is
+60 um tall.
 With W and H the slice's outline,
 
    die width = 2 x 5 + 4 W + 3 x 5 um, die height = 5 + H + 60 um,
@@ -149,10 +154,12 @@ With W and H the slice's outline,
 each snapped to the grids below.
 A slice of 145 x 114 um gives the planned 605 x 179 um, and the outline
 follows the slice's abstract at every run.
-The slice of run ``place_2`` gives 584.496 x 233.280 um, 2.5:1, short of the
+The slice of run ``place_3`` gives 585.792 x 235.440 um, 2.5:1, short of the
 3:1 that the requirements ask for until the slice's cell count comes down.
 Slice origins snap to 0.432 um in x (sites and M5 tracks alike) and 2.16 um in
 y, so that the slices' pins lie on the top's tracks.
+The row then stands 4.32 um above the south edge, and the channels are
+5.35 um wide in run ``place_3``.
 
 Top band
 ~~~~~~~~
@@ -299,7 +306,7 @@ Synthesis and every repair step bar the list.
      - 45
    * - SLVT flop, latch or clock gate
      - 33
-   * - In all (a cell may have two reasons)
+   * - In all
      - 168 of 627
 
 Checks
@@ -315,15 +322,25 @@ Checks
    * - ``flow/check_cells.py``
      - No withdrawn cell, SLVT at most 32% of instances (taps, fill and decap
        not counted)
-   * - ``flow/check_floorplan.py``
-     - Slice utilization 53% +- 0.5 at the floorplan; macros R0 or MY in
-       facing pairs around 5 um channels; no rows or cells in a channel and a
-       soft blockage at each mouth; every pin on its edge and each ``modN``
-       pin beneath its slice's; four slices in R0, at most 10 um apart; the
-       floorplan's routing layers and no signal pin above the level's top
-       layer; four ``clk`` chains and one ``ring_clk`` chain, balanced, that
-       hold every scan flop and end on no synchronizer's first stage; four
-       lockup latches a chain at the top
+   * - ``flow/check_floorplan.py``, utilization
+     - Slice at 53% +- 0.5 at the floorplan
+   * - ``flow/check_floorplan.py``, macros
+     - R0 or MY only, in facing pairs around channels of 4.5 to 5.5 um
+   * - ``flow/check_floorplan.py``, keep-outs
+     - No rows or cells in a pin channel, a soft blockage at each mouth
+   * - ``flow/check_floorplan.py``, pins
+     - Every pin on its edge, each ``modN`` pin beneath its slice's own
+   * - ``flow/check_floorplan.py``, slices
+     - Four slices at the top, all R0, at most 10 um apart
+   * - ``flow/check_floorplan.py``, layers
+     - The floorplan's routing layers are the limits file's, no signal pin
+       above the top layer
+   * - ``flow/check_floorplan.py``, chains
+     - Four ``clk`` chains and one ``ring_clk`` chain, the ``clk`` ones
+       within 2% of each other, every scan flop on one, none ending on a
+       synchronizer's first stage, four lockup latches a chain at the top
 
 ``make check-cases`` shows that ``check_cells.py`` fails on a netlist with a
 withdrawn cell and on one that is half SLVT (``tests/cases``).
+The floorplan check failed on run ``place_1``, whose macros had moved off
+their keep-outs.
