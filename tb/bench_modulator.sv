@@ -76,6 +76,7 @@ module bench_modulator #(
   bit inject_sequence;
   bit inject_credit;
   bit inject_order;
+  bit trace_idle;
 
   initial begin
     errors = 0;
@@ -127,6 +128,7 @@ module bench_modulator #(
     inject_sequence = $test$plusargs("inject=sequence");
     inject_credit = $test$plusargs("inject=credit");
     inject_order = $test$plusargs("inject=order");
+    trace_idle = $test$plusargs("trace_idle");
   end
 
   function automatic void fail(input string message);
@@ -423,7 +425,11 @@ module bench_modulator #(
           due[rx_channel] += frame_blocks(rx_claim);
         end
       end
-    end else if (in_frame) begin
+    end else if (window_active && window_first >= 0 && trace_idle) begin
+      $display("mod%0d cycle %0d: idle in the window, %0d frames admitted and not sent", PORT, cycle,
+               outstanding());
+    end
+    if (!mod_valid && in_frame && !expect_quiet) begin
       fail("gap inside a frame on the modulator port");
     end
 

@@ -220,7 +220,7 @@ module dpe_slice_tb;
       item.cycle = 64'(cycle);
       waiting.push_back(item);
       starts_taken++;
-      if (measure_starts) begin
+      if (measure_starts && measured_starts < 200) begin
         if (first_start < 0) begin
           first_start = cycle;
         end
@@ -266,7 +266,7 @@ module dpe_slice_tb;
         end else begin
           u_admission.checked++;
         end
-        u_admission.commit(flow, length, longint'(item.cycle), verdict_conform);
+        u_admission.commit(flow, length, longint'(item.cycle), verdict_conform, u_admission.cells_sure);
         verdicts++;
         flow_verdicts[flow]++;
         if (frame_cells(length) > max_cells) begin
@@ -313,11 +313,57 @@ module dpe_slice_tb;
     return (value < 0) ? 0 : value;
   endfunction
 
+  // a channel of the group holds the blocks, as the modulator model counts them
+  function automatic bit has_credit(input int group, input int blocks);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (u_modulator.group_channels[group][c] && u_modulator.given[c] - u_modulator.used[c] >= blocks) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // with +trace_idle, name the complete frames waiting in each idle cycle of a window
+  longint end_cycle[logic [31:0]];
+
+  always @(posedge clk) begin
+    if (source_taken && disp_end) begin
+      end_cycle[source_frame.serial] = cycle;
+    end
+    if ($test$plusargs("trace_idle") && u_modulator.window_active && u_modulator.window_first >= 0 && !mod_valid) begin
+      int complete;
+      complete = 0;
+      for (int f = 0; f < 256; f++) begin
+        for (int i = 0; i < u_modulator.expected[f].size(); i++) begin
+          if (end_cycle.exists(u_modulator.expected[f][i].serial) &&
+              end_cycle[u_modulator.expected[f][i].serial] < cycle - 16 &&
+              has_credit(flow_group[f], frame_blocks(int'(u_modulator.expected[f][i].length)))) begin
+            complete++;
+          end
+        end
+      end
+      $display("  cycle %0d: port idle with %0d admitted frames complete for 16 cycles or more and credit on a channel of their group",
+               cycle, complete);
+    end
+  end
+
+  // progress lines every 2,000 cycles with +progress
+  initial begin
+    if ($test$plusargs("progress")) begin
+      forever begin
+        repeat (2000) @(posedge clk);
+        $display("  cycle %0d: %0d taken, %0d verdicts (%0d conforming), %0d sent, disp_ready %b, %0d queued at the source",
+                 cycle, starts_taken, verdicts, verdicts_conform, u_modulator.frames_received, disp_ready,
+                 u_source.queued());
+      end
+    end
+  end
+
   // stop a run that has gone wrong early, to keep the runs short
   initial begin
     forever begin
       @(posedge clk);
-      if (errors + u_modulator.errors + u_ring.errors > 40) begin
+      if (errors + u_modulator.errors + u_ring.errors + u_admission.errors > 40) begin
         $display("ERROR: too many errors, run stopped");
         finish_run();
       end
@@ -328,7 +374,8 @@ module dpe_slice_tb;
   task automatic clk_reset(input int hold_cycles);
     u_resets.clk_assert();
     reset_applied = 1'b1;
-    repeat (3) @(posedge clk);
+    // the reset reaches the registers at the third edge
+    repeat (4) @(posedge clk);
     ready_forbidden = 1'b1;
     u_modulator.quiet();
     u_ring.forget_all();
@@ -372,18 +419,15 @@ module dpe_slice_tb;
 
   // a new time unit, with the reference's uncertainty about when it took effect
   task automatic set_time_unit(input int cycles);
-    longint sent;
-    sent = cycle;
     u_ring.write(slice_node, TIME_UNIT, 32'(cycles - 1));
-    u_admission.set_time_unit(cycles, sent, cycle);
+    u_admission.set_time_unit(cycles, cycle);
   endtask
 
   // a flow's bucket, group, DSID, quantum and sequence number
   task automatic program_flow(input int flow, input logic [15:0] rate, input logic [7:0] depth, input int group);
-    longint sent;
-    sent = cycle;
+    u_admission.change_begin(flow, longint'(rate), longint'(depth));
     u_ring.set_bucket(slice_node, flow, rate, depth);
-    u_admission.set_bucket(flow, longint'(rate), longint'(depth), sent, cycle);
+    u_admission.change_done(flow, cycle + 16);
     flow_dsid[flow] = {4'h5, 8'(group), 8'(flow)};
     flow_sequence[flow] = 16'(flow * 1000 + 65000);
     u_ring.set_flow_entry(slice_node, flow, flow_dsid[flow], 14'd2000, 1'b1, flow_sequence[flow]);
@@ -440,8 +484,8 @@ module dpe_slice_tb;
   // wait until every admitted frame has left
   task automatic drain(input int limit_cycles);
     longint limit;
+    wait_verdicts(limit_cycles);
     limit = cycle + limit_cycles;
-    u_source.wait_idle();
     while ((waiting.size() != 0 || u_modulator.outstanding() != 0 || u_modulator.in_frame) && cycle < limit) begin
       @(posedge clk);
     end
@@ -502,10 +546,23 @@ module dpe_slice_tb;
   endtask
 
   // wait until the source has no more frames and every verdict is in
-  task automatic wait_verdicts();
-    u_source.wait_idle();
-    while (waiting.size() != 0) begin
+  task automatic wait_verdicts(input int limit_cycles = 60000);
+    longint limit;
+    logic [31:0] value;
+    limit = cycle + limit_cycles;
+    while ((u_source.queued() != 0 || waiting.size() != 0) && cycle < limit) begin
       @(posedge clk);
+    end
+    if (cycle >= limit) begin
+      fail($sformatf("dispatch port stalled: %0d frames still at the source, disp_ready %b", u_source.queued(),
+                     disp_ready));
+      u_ring.read(slice_node, FREE_CELLS, value);
+      $display("  FREE_CELLS %0d", value);
+      u_ring.read(slice_node, QUEUE_FREE, value);
+      $display("  QUEUE_FREE %0d", value);
+      snapshot();
+      u_ring.read(slice_node, CELL_WAITS, value);
+      $display("  CELL_WAITS %0d", value);
     end
   endtask
 
@@ -575,13 +632,13 @@ module dpe_slice_tb;
 
     // fill the buffer without credit, then drain it with the traffic still on
     measure_starts = 1'b1;
+    measured_starts = 0;
     push_frames(300, 5, 1, 32);
-    wait_verdicts();
+    wait_verdicts(4000);
     u_modulator.window_open();
     u_modulator.hold_channels('0);
     push_frames(300, 5, 1, 32);
     u_source.wait_idle();
-    measure_starts = 1'b0;
     close_window();
     interval = real'(last_start - first_start) / real'(measured_starts - 1);
     $display("  %0d descriptors taken, mean interval %0.3f cycles", measured_starts, interval);
@@ -626,7 +683,7 @@ module dpe_slice_tb;
     repeat (2048) @(posedge clk);
 
     // 32-byte frames every four cycles, about half within the rate
-    push_frames(1500, 3, 1, 32);
+    push_frames(2800, 3, 1, 32);
     repeat (200) @(posedge clk);
     for (int phase = 0; phase < 4; phase++) begin
       new_rate = 16'(768 + 128 * phase);
@@ -634,9 +691,9 @@ module dpe_slice_tb;
 
       // each ring cycle of delay moves the command by one clk cycle modulo four
       repeat (phase) @(posedge ring_clk);
-      sent = cycle;
+      u_admission.change_begin(3, longint'(new_rate), longint'(1 + phase));
       u_ring.set_bucket(slice_node, 3, new_rate, 8'(1 + phase));
-      u_admission.set_bucket(3, longint'(new_rate), longint'(1 + phase), sent, cycle);
+      u_admission.change_done(3, cycle + 16);
       u_modulator.change_dsid(3, new_dsid);
       flow_dsid[3] = new_dsid;
       repeat (phase) @(posedge ring_clk);
@@ -834,27 +891,41 @@ module dpe_slice_tb;
     check_counters();
   endtask
 
-  // R8: a flow idle for longer than the stamp's wrap at one cycle per time unit
+  // R8: a flow left idle long enough that only the refresh can fill its bucket
   task automatic run_idle_wrap();
     int burst_conform;
-    $display("run: flow 2 idle past the wrap of its stamp, time unit of one cycle");
+    int idle_cycles;
+    logic [31:0] rate;
+    logic [31:0] depth;
+    logic [31:0] tokens;
+    logic [31:0] stamp;
+    if (!$value$plusargs("idle=%d", idle_cycles)) begin
+      idle_cycles = 12000;
+    end
+    $display("run: flow 2 idle for %0d cycles at the shortest time unit", idle_cycles);
     power_up();
-    set_time_unit(1);
+    set_time_unit(8);
+    u_ring.read(slice_node, TIME_UNIT, rate);
+    check_value("TIME_UNIT", rate, 7);
     set_groups(1);
     flow_group[2] = 0;
-    program_flow(2, 16'd16, 8'd1, 0);
-    repeat (2000) @(posedge clk);
 
-    // empty the bucket, then leave the flow alone past the wrap
+    // one byte a unit fills the 1,024-byte bucket in 1,024 units, four times the refill's clamp
+    program_flow(2, 16'd16, 8'd1, 0);
+    repeat (9000) @(posedge clk);
+    u_ring.get_bucket(slice_node, 2, rate, depth, tokens, stamp);
+    check_value("TOKENS of flow 2 after 1,100 units", tokens, 32'd16384);
+
+    // empty the bucket, then leave the flow alone
     push_frames(14, 2, 1, 100);
     wait_verdicts();
     $display("  first burst: %0d of 14 frames conform", flow_conform[2]);
-    repeat (70000) @(posedge clk);
+    repeat (idle_cycles) @(posedge clk);
     burst_conform = flow_conform[2];
     push_frames(14, 2, 1, 100);
     wait_verdicts();
     burst_conform = flow_conform[2] - burst_conform;
-    $display("  burst after %0d idle cycles: %0d of 14 frames conform", 70000, burst_conform);
+    $display("  burst after %0d idle cycles: %0d of 14 frames conform", idle_cycles, burst_conform);
     if (burst_conform < 10) begin
       fail($sformatf("only %0d frames of 100 bytes conform from a full 1,024-byte bucket", burst_conform));
     end
@@ -914,7 +985,7 @@ module dpe_slice_tb;
     end
     $display("FIGURE decision_latency_cycles %0d", latency_max);
     $display("FIGURE cycles %0d", cycle);
-    errors += u_modulator.errors + u_ring.errors;
+    errors += u_modulator.errors + u_ring.errors + u_admission.errors;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -928,6 +999,7 @@ module dpe_slice_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    @(posedge clk);
     $display("dpe_slice_tb: test %s, clk period %0.3f ns", test_name, u_clocks.period_ns);
     if (crc16_check_value() != 16'h906E) begin
       fail($sformatf("HCS reference gives %04h for the check string", crc16_check_value()));

@@ -338,7 +338,8 @@ module dpe_top_tb;
 
   task automatic clk_reset(input int hold_cycles);
     u_resets.clk_assert();
-    repeat (3) @(posedge clk);
+    // the reset reaches the registers at the third edge
+    repeat (4) @(posedge clk);
     ready_forbidden = 1'b1;
     ports_quiet();
     u_ring.forget_all();
@@ -516,6 +517,7 @@ module dpe_top_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    @(posedge clk);
     $display("dpe_top_tb: test %s, clk period %0.3f ns", test_name, u_clocks.period_ns);
     for (int p = 0; p < 4; p++) begin
       case (p)
