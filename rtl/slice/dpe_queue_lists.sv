@@ -149,7 +149,9 @@ module dpe_queue_lists
   descriptor_t next_head;
   logic miss_fetch;
 
-  // successor of the latest dequeued flow's head
+  // successor of one flow's head
+  logic [7:0] last_flow;
+  logic announce_enq;
   logic [7:0] successor_flow;
   logic successor_valid;
   descriptor_t successor;
@@ -263,7 +265,7 @@ module dpe_queue_lists
       deq_active <= 1'b1;
       deq_flow_active <= launch_flow;
       deq_hit <= launch_hit;
-      deq_repeat <= successor_flow == launch_flow;
+      deq_repeat <= last_flow == launch_flow;
       deq_next <= successor;
     end else if (slot == 2'd3) begin
       deq_active <= 1'b0;
@@ -303,7 +305,7 @@ module dpe_queue_lists
 
   // keep the dequeue's result until its write
   assign next_head = descriptor_t'(link_data[30:0]);
-  assign miss_fetch = result_wait && result_repeat && !deq_launch
+  assign miss_fetch = result_wait && result_repeat
                       && last_cell(next_head.bytes <= 11'd32, next_head.first, next_head.aux) != result_state.tail;
 
   always_ff @(posedge clk) begin
@@ -484,32 +486,50 @@ module dpe_queue_lists
   assign walk_data_valid = tag_data == TAG_WALK;
   assign walk_data = link_data;
 
-  // successor register
+  // The successor register names one flow and the frame after its head.
+  // Each write below is true when made, and the two events that change a
+  // head's successor, a dequeue of the flow and an enqueue behind a lone
+  // head, clear or rewrite it.
   always_ff @(posedge clk) begin
     if (reset) begin
+      last_flow <= '0;
       successor_flow <= '0;
       successor_valid <= 1'b0;
       successor <= '0;
     end else begin
       if (deq_launch) begin
-        successor_flow <= launch_flow;
-        successor_valid <= 1'b0;
-      end else if (slot == 2'd1 && result_wait && successor_flow == result_flow) begin
+        last_flow <= launch_flow;
+      end
+      if (deq_launch && successor_flow == launch_flow) begin
         successor_valid <= 1'b0;
       end
-      if (slot == 2'd2 && enq_active && enq_append && successor_flow == enq_flow
+      if (slot == 2'd1 && result_wait && successor_flow == result_flow) begin
+        successor_valid <= 1'b0;
+      end
+      if (slot == 2'd2 && enq_active && enq_append
           && last_cell(enq_input.single, enq_input.first, enq_input.aux) == enq_input.tail) begin
+        successor_flow <= enq_flow;
         successor_valid <= 1'b1;
         successor <= enq_frame;
       end
       if (tag_delayed == TAG_HIT_FETCH || tag_delayed == TAG_MISS_FETCH) begin
+        successor_flow <= tag_delayed == TAG_HIT_FETCH ? deq_flow_active : result_flow;
         successor_valid <= 1'b1;
         successor <= descriptor_t'(link_rdata[30:0]);
       end
     end
   end
 
-  // head events
+  // Head events leave in their own slots, so two never meet: a miss in slot
+  // 2, a hit in slot 3 and an enqueue in slot 0.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      announce_enq <= 1'b0;
+    end else if (slot == 2'd2) begin
+      announce_enq <= enq_active && !enq_append;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
@@ -523,13 +543,14 @@ module dpe_queue_lists
         head_flow <= result_flow;
         head_group <= next_head.group;
         head_bytes <= next_head.bytes;
-      end else if (deq_launch && launch_hit) begin
-        head_valid <= 1'b1;
-        head_flow <= launch_flow;
-        head_group <= successor.group;
-        head_bytes <= successor.bytes;
       end
-      if (slot == 2'd2 && enq_active && !enq_append) begin
+      if (slot == 2'd2 && deq_active && deq_hit) begin
+        head_valid <= 1'b1;
+        head_flow <= deq_flow_active;
+        head_group <= deq_next.group;
+        head_bytes <= deq_next.bytes;
+      end
+      if (slot == 2'd3 && announce_enq) begin
         head_valid <= 1'b1;
         head_flow <= enq_flow;
         head_group <= enq_frame.group;

@@ -59,6 +59,10 @@ module dpe_queue_write
   logic [GROUP_BITS-1:0] frame_group;
   logic [7:0] frame_first;
   logic second_taken;
+  logic frame_open;
+  logic open_next;
+  logic [1:0] cell_position_next;
+  logic needs_cell_next;
   logic single;
 
   assign accept = enq_valid && enq_ready;
@@ -74,12 +78,20 @@ module dpe_queue_write
   assign frame_group = enq_start ? enq_group : group;
   assign single = frame_bytes <= 11'd32;
 
-  // ready only when a free cell will be waiting
+  // Be ready when a free cell will be waiting or the next word fits in the
+  // current cell. Waiting for a cell there would hold the last admitted
+  // frame of a full buffer for ever.
+  assign open_next = accept ? !enq_end : frame_open;
+  assign cell_position_next = accept ? (enq_start ? 2'd1 : word_in_cell + 2'd1) : word_in_cell;
+  assign needs_cell_next = !open_next || cell_position_next == 2'd0;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       enq_ready <= 1'b0;
+      frame_open <= 1'b0;
     end else begin
-      enq_ready <= enable && cell_next_ready;
+      enq_ready <= enable && (cell_next_ready || !needs_cell_next);
+      frame_open <= open_next;
     end
   end
 

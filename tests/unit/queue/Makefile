@@ -42,7 +42,7 @@ MUTANT_DIR := $(BUILD)/mutants
 
 mutants:
 	@mkdir -p $(MUTANT_DIR)
-	@set -e; for name in same_flow_merge writer_first successor_stale; do \
+	@set -e; for name in same_flow_merge writer_first successor_stale ready_waits_for_cell; do \
 	  echo "mutant $$name"; \
 	  mkdir -p $(MUTANT_DIR)/$$name; \
 	  cp $(RTL) $(MUTANT_DIR)/$$name/; \

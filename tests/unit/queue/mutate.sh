@@ -4,13 +4,17 @@ set -e
 case "$1" in
   same_flow_merge)
     # the dequeue ignores the enqueue of its own window
-    sed -i 's/if (enq_active \&\& enq_flow == deq_flow_active) begin/if (1'"'"'b0) begin/' "$2/dpe_queue_lists.sv"
+    sed -i 's/if (deq_takes_enq) begin/if (1'"'"'b0) begin/' "$2/dpe_queue_lists.sv"
     ;;
   writer_first)
     # the writer takes the bank from the reader
     sed -i 's/assign stage_written\[b\] = stage_valid\[b\] \&\& !reading\[b\];/assign stage_written[b] = stage_valid[b];/' "$2/dpe_queue_banks.sv"
     sed -i 's/assign address = reading\[b\] ? read_cell : stage_cell\[b\];/assign address = stage_valid[b] ? stage_cell[b] : read_cell;/' "$2/dpe_queue_banks.sv"
     sed -i 's/\.we(!reading\[b\]),/.we(stage_valid[b]),/' "$2/dpe_queue_banks.sv"
+    ;;
+  ready_waits_for_cell)
+    # the writer waits for a free cell even inside one
+    sed -i 's/enq_ready <= enable \&\& (cell_next_ready || !needs_cell_next);/enq_ready <= enable \&\& cell_next_ready;/' "$2/dpe_queue_write.sv"
     ;;
   successor_stale)
     # an enqueue no longer refreshes the successor register
@@ -20,8 +24,13 @@ esac
 
 # stop when the pattern no longer matches the RTL
 root=$(dirname "$0")/../../..
-if cmp -s "$2/dpe_queue_lists.sv" "$root/rtl/slice/dpe_queue_lists.sv" \
-   && cmp -s "$2/dpe_queue_banks.sv" "$root/rtl/slice/dpe_queue_banks.sv"; then
+changed=0
+for file in "$2"/dpe_queue*.sv; do
+  if ! cmp -s "$file" "$root/rtl/slice/$(basename "$file")"; then
+    changed=1
+  fi
+done
+if [ $changed = 0 ]; then
   echo "mutant $1 changed nothing"
   exit 1
 fi

@@ -570,6 +570,21 @@ module queue_tb;
     // random back-pressure and decisions over three flows
     run("random, three flows", mixed, 3, 10, 400, 30, 70, 1'b1);
 
+    // a full buffer, filled with no dequeue, then drained
+    start_up();
+    base_id = next_id;
+    scheduler_on = 1'b0;
+    $display("running full buffer");
+    for (int i = 0; i < 128; i++) begin
+      void'(add_frame(20 + i % 3, 64, 1));
+    end
+    while ((to_send.size() != 0 || sending >= 0) && idle_cycles < 2000) @(posedge clk);
+    if (sending >= 0) begin
+      fail("full buffer: the last frame could not finish");
+    end
+    finish("full buffer");
+    tally("full buffer");
+
     // registers
     start_up();
     csr_access(1'b1, 8'h00, 32'd5, value, status);
