@@ -153,6 +153,22 @@ def main():
         spacing = [b - a - width for a, b in zip(gaps, gaps[1:])]
         report.check(all(0 < gap <= 10.0 for gap in spacing), f"slice channels {', '.join(f'{gap:.2f}' for gap in spacing)} um, at most 10")
 
+    # Dispatch stages above their slices, ingress registers under their pins
+    if args.level == "dpe_top":
+        slice_origins = {name: x for name, (master, x, _, _) in placed["components"].items() if master == "dpe_slice"}
+        band_bottom = min(y for master, _, y, _ in placed["components"].values() if master == "dpe_slice") + sizes["dpe_slice"][1]
+        for name, origin in sorted(slice_origins.items()):
+            index = name[-1]
+            members = [(x, y) for cell, (_, x, y, _) in placed["components"].items()
+                       if re.search(rf"\.g_stage\\?\[{index}\\?\]\.", cell)]
+            inside = [1 for x, y in members if origin <= x <= origin + sizes["dpe_slice"][0] and y - band_bottom <= 20.0]
+            report.check(members and len(inside) == len(members),
+                         f"{len(inside)} of {len(members)} dispatch stage {index} cells within 20 um above {name}")
+        ingress_pins = [x for pin, (_, x, _) in placed["pins"].items() if pin.startswith("ingress_")]
+        members = [(x, y) for cell, (_, x, y, _) in placed["components"].items() if ".u_ingress." in cell]
+        near = [1 for x, y in members if die[3] - y <= 20.0 and min(ingress_pins) - 20.0 <= x <= max(ingress_pins) + 20.0]
+        report.check(members and len(near) == len(members), f"{len(near)} of {len(members)} ingress cells within 20 um of their pins")
+
     # Keep-outs: no rows or cells in a pin channel, a soft blockage at each mouth
     for channel in channels:
         x1, y1, x2, y2 = channel

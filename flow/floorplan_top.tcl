@@ -96,6 +96,44 @@ foreach channel_x $channels {
   }
 }
 
+# Hold a unit's registers in a box, and let their logic follow them
+proc hold_cells {name pattern box} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set region [odb::dbRegion_create $block $name]
+  lassign $box x1 y1 x2 y2
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "floorplan: no cell matches $pattern"
+  }
+  puts [format "floorplan: %d cells of %s held in %.1f x %.1f um" $members $name [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+}
+
+# Hold each slice's dispatch stage above that slice's dispatch pins, in the middle half of its width
+set band_bottom [expr {$slice_y + $slice_height}]
+set stage_depth 10.8
+foreach slice $slices {
+  regexp {([0-9]+)$} [lindex $slice 0] -> index
+  set slice_x [expr {[lindex [[lindex $slice 1] getLocation] 0] / double($dbu)}]
+  hold_cells dispatch_stage_$index [format {\.g_stage\\?\[%d\\?\]\.} $index] \
+    [list [expr {$slice_x + $slice_width / 4.0}] [expr {$band_bottom + $row_height}] \
+      [expr {$slice_x + 3.0 * $slice_width / 4.0}] [expr {$band_bottom + $stage_depth}]]
+}
+
+# Hold the ingress registers in the strip under their pins
+hold_cells ingress {\.u_ingress\.} \
+  [list [expr {$die_width / 2.0 - 30.0}] [expr {$way_y + $way_height + $row_height}] [expr {$die_width / 2.0 + 30.0}] $core_top]
+
 # Route signals on M2 to M7, over the slices on M7 alone
 set_routing_layers -signal M2-M7 -clock M2-M7
 
@@ -127,7 +165,6 @@ foreach slice $slices {
 
 # Put ingress and the clock north, centred, and the ring and test ports west in the band
 set middle [expr {$die_width / 2.0}]
-set band_bottom [expr {$slice_y + $slice_height}]
 set_io_pin_constraint -pin_names clk -region [format "top:%.3f-%.3f" [expr {$middle - 1.0}] [expr {$middle + 1.0}]]
 set_io_pin_constraint -pin_names [port_names {ingress_* rst_n}] \
   -region [format "top:%.3f-%.3f" [expr {$middle - 30.0}] [expr {$middle + 30.0}]]

@@ -17,6 +17,7 @@ foreach inst [$block getInsts] {
 
   # Rebuild the flop under its own name, because the twin has more pins
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -29,6 +30,9 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_flop findITerm SE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   incr swapped
 }
 

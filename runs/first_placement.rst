@@ -72,11 +72,16 @@ Nothing holds the logic to its half of the slice, and it lands only partly
 where the plan puts it: 52% of the front end's and write side's named cells
 are north of the band, and 39% of egress and the read side's are south.
 The pins and the SRAM channels are the only pull.
+At the top, the dispatch stages and the ingress registers are held in place
+from run ``place_4`` on (``top_anchored_registers``).
 
 Not run
 -------
 
 * Hold, the clock tree and routing are later stages.
-* The early sign-off runs on the placed DEFs.
+* The early sign-off of the top on its placed DEF: the top's sign-off
+  configuration reads the slice's views from the shared build folder, which
+  this flow's runs did not write. The slice's early sign-off on its placed DEF
+  of run ``place_3`` passed (lock, placement, exceptions, constrained, sdc).
 * Equivalence of the placed slice with its RTL gave no proof
   (``slice_equivalence``).

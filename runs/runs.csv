@@ -11,3 +11,7 @@ place_3,dpe_slice,synthesis,-101.9,-10261.8,,,,11161.5,44121,2.2,,12659 register
 place_3,dpe_slice,placement,95.3,0.0,,0.0985,,12532,47544,3.7,139.8 x 170.4,all floorplan and scan checks pass
 place_3,dpe_top,synthesis,-377.6,-22027.6,,,,55748.0,23127,1.8,,7567 registers
 place_3,dpe_top,placement,129.6,0.0,,0.0991,,102535,26076,4.7,585.8 x 235.4,first try stopped on 15 untimed lockup latches (top_lockup_unconstrained)
+place_4,dpe_slice,synthesis,-213.9,-19795.3,,,,11198.6,44360,3.1,,12670 registers
+place_4,dpe_slice,placement,55.0,0.0,,0.0985,,12591,48045,2.5,139.8 x 170.9,all floorplan and scan checks pass
+place_4,dpe_top,synthesis,-360.2,-29505.9,,,,55979.2,23117,2.5,,7567 registers
+place_4,dpe_top,placement,126.6,0.0,,0.0921,,102895,26904,5.0,585.8 x 235.4,dispatch stages and ingress registers held in regions (top_anchored_registers)

@@ -169,8 +169,19 @@ then R0, each around a 5 um pin channel with soft mouths as in the slice),
 21.6 um apart, centred under the ingress pins.
 Their top edge is 10.8 um below the core's, which leaves a strip for the
 ingress registers within 20 um of their pins.
-The parser's and frame FIFO's logic places between and below the pairs, and
-each slice's dispatch registers above its dispatch pins.
+The parser's and frame FIFO's logic places between and below the pairs.
+
+Two kinds of register are held by inclusive regions, which are small enough
+to leave the other logic its rows:
+
+* each slice's dispatch stage (``g_stage[N]``) in a box over the middle half
+  of slice N and 10.8 um tall, right above its dispatch pins, so that the long
+  wire of the dispatch bus lies ahead of the stage and not behind it
+* the ingress registers (``u_ingress``) in the strip between the ways and the
+  north edge, 60 um wide, under their pins
+
+Left free in run ``place_3``, the placer drew all four stages toward the
+frame FIFO, and put the ``ingress_ready`` register 43 um from its pin.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -332,6 +343,9 @@ Checks
      - Every pin on its edge, each ``modN`` pin beneath its slice's own
    * - ``flow/check_floorplan.py``, slices
      - Four slices at the top, all R0, at most 10 um apart
+   * - ``flow/check_floorplan.py``, anchored registers
+     - Every dispatch stage cell over its own slice and within 20 um of it,
+       every ingress cell within 20 um of the ingress pins
    * - ``flow/check_floorplan.py``, layers
      - The floorplan's routing layers are the limits file's, no signal pin
        above the top layer
