@@ -51,7 +51,7 @@ set_design_rules -same_polarity
 set_clock_gating -off
 set_keep_hierarchy -none
 
-# Let the constraints source the sign-off helper from its own folder
+# Let the constraints source the sign-off's SDC procedures from their folder
 read_sdc -read_dir $::env(SYN_SDC_DIR) $::env(SYN_SDC)
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 

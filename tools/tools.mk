@@ -6,7 +6,7 @@ SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 HOOK_DIR := $(CURDIR)/tools/hooks
 SYNTH_SCRIPT := tools/synth.tcl
-SDC_HELPER_DIR := /opt/signoff
+SIGNOFF_SDC_DIR := /opt/signoff
 
 # Synthesize one level: $(1) top, $(2) sources, $(3) constraints, $(4) output folder, $(5) black boxes, $(6) block views
 define run_synth
@@ -14,7 +14,7 @@ define run_synth
 	SYN_TOP=$(1) SYN_FILES="$(2)" SYN_SDC=$(3) SYN_OUT=$(4)/$(1).v SYN_REPORTS=$(4) \
 	SYN_THREADS=$(THREADS) SYN_INCLUDES="rtl/common" SYN_BLACKBOXES="$(5)" \
 	SYN_LIBS="$(SYNTH_LIBS)" SYN_MACRO_LIBS="$(MACRO_LIBS) $(6)" SYN_LEFS="$(SYNTH_LEFS)" \
-	SYN_WITHDRAWN=$(WITHDRAWN) SYN_FLOW_DONT_USE="$(FLOW_DONT_USE)" SYN_SDC_DIR=$(SDC_HELPER_DIR) \
+	SYN_WITHDRAWN=$(WITHDRAWN) SYN_FLOW_DONT_USE="$(FLOW_DONT_USE)" SYN_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	$(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 || (tail -20 $(4)/synth.log; exit 1)
 	grep -h "FLOW-040\|FLOW-042" $(4)/synth.log
 endef
