@@ -154,9 +154,10 @@ three edges after the pin falls, the clock must run while it is applied, and
 no flip-flop past the pin has an asynchronous reset.
 With ``test_mode`` high the pin drives the reset directly.
 
-The synchronizers of the handshake flags have no reset.
-They follow the other side through a reset of their own domain, so the first
-request after a reset sees the true state of the other side.
+``dpe_sync`` has no reset.
+The handshake's synchronizers follow the other side through a reset of their
+own domain, so the first request after a reset sees the true state of the
+other side.
 
 .. list-table:: One domain reset during an access
    :header-rows: 1
@@ -196,8 +197,8 @@ Common blocks
      - Contents
      - Ports
    * - ``dpe_sync``
-     - Two flip-flops per bit, with an optional synchronous reset
-     - ``clk``, ``reset``, ``d[WIDTH-1:0]``, ``q[WIDTH-1:0]``
+     - Two flip-flops per bit, without a reset
+     - ``clk``, ``d[WIDTH-1:0]``, ``q[WIDTH-1:0]``
    * - ``dpe_reset_sync``
      - Two flip-flops and the ``test_mode`` bypass, active-high output
      - ``clk``, ``rst_n``, ``test_mode``, ``reset``

@@ -50,11 +50,10 @@ module dpe_node_regs
   logic [1:0] unit_status;
   logic [31:0] scratch;
 
-  // Synchronize the request without a reset and follow it through a clk
-  // reset, so that a request held across the reset is never taken as new.
+  // Follow the request through a clk reset as well, so that a request held
+  // across the reset is never taken as new.
   dpe_sync u_sync (
     .clk(clk),
-    .reset(1'b0),
     .d(request),
     .q(request_sync)
   );

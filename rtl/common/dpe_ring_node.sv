@@ -55,11 +55,10 @@ module dpe_ring_node
   logic sending;
   logic pass;
 
-  // Synchronize the clk side's flags without a reset, so that they are
-  // correct in the first cycle after a ring reset ends.
+  // Synchronize the clk side's flags, which are then correct in the first
+  // cycle after a ring reset ends.
   dpe_sync #(.WIDTH(3)) u_sync (
     .clk(ring_clk),
-    .reset(1'b0),
     .d({ready_flag, active, acknowledge}),
     .q({ready_sync, active_sync, acknowledge_sync})
   );

@@ -4,7 +4,6 @@ module dpe_sync #(
   parameter int WIDTH = 1
 ) (
   input  logic clk,
-  input  logic reset,
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
@@ -12,14 +11,11 @@ module dpe_sync #(
   logic [WIDTH-1:0] first;
   logic [WIDTH-1:0] second;
 
+  // Leave both stages without a reset, so that they follow the source through
+  // a reset of their own domain.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      first <= '0;
-      second <= '0;
-    end else begin
-      first <= d;
-      second <= first;
-    end
+    first <= d;
+    second <= first;
   end
 
   assign q = second;
