@@ -46,6 +46,10 @@ comparable.
      - 139.8 x 170.4 um
      - 585.8 x 235.4 um (2.5:1)
 
+Runs ``place_4`` and ``place_5`` repeated the flow on newer RTL, with the same
+constraints, and met at +55.0 and +41.2 ps on the slice and +126.6 and
++66.0 ps at the top (``runs.csv``).
+
 The floorplan and scan check passes on both levels: macro pairs and
 orientations, empty pin channels with soft mouths, pin sides, the modulator
 pins beneath their slices, routing layers, and five chains a level with four
@@ -82,6 +86,7 @@ Not run
 * The early sign-off of the top on its placed DEF: the top's sign-off
   configuration reads the slice's views from the shared build folder, which
   this flow's runs did not write. The slice's early sign-off on its placed DEF
-  of run ``place_3`` passed (lock, placement, exceptions, constrained, sdc).
+  of runs ``place_3`` and ``place_5`` passed (lock, placement, exceptions,
+  constrained, sdc).
 * Equivalence of the placed slice with its RTL gave no proof
   (``slice_equivalence``).

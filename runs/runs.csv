@@ -15,3 +15,7 @@ place_4,dpe_slice,synthesis,-213.9,-19795.3,,,,11198.6,44360,3.1,,12670 register
 place_4,dpe_slice,placement,55.0,0.0,,0.0985,,12591,48045,2.5,139.8 x 170.9,all floorplan and scan checks pass
 place_4,dpe_top,synthesis,-360.2,-29505.9,,,,55979.2,23117,2.5,,7567 registers
 place_4,dpe_top,placement,126.6,0.0,,0.0921,,102895,26904,5.0,585.8 x 235.4,dispatch stages and ingress registers held in regions (top_anchored_registers)
+place_5,dpe_slice,synthesis,-126.7,-11580.8,,,,11195.6,44389,2.3,,12670 registers
+place_5,dpe_slice,placement,41.2,0.0,,0.0984,,12562,48003,7.6,139.8 x 170.9,all floorplan and scan checks pass
+place_5,dpe_top,synthesis,-377.1,-18657.9,,,,55865.5,23150,2.3,,7567 registers
+place_5,dpe_top,placement,66.0,0.0,,0.0947,,102891,26798,5.9,585.8 x 235.4,all floorplan and scan checks pass
