@@ -54,7 +54,7 @@ def main():
         "ignored_cells: [TAPCELL_ASAP7_75t_R]",
         f"hints: ['{Path(args.hints).resolve()}']",
         f"threads: {args.threads}",
-        "budget_wall_s: 1200",
+        "budget_wall_s: 600",
         "report_json: report.json",
         "log_file: equiv.log",
     ]
