@@ -33,6 +33,6 @@ define run_equiv
 	  --libs $(SYNTH_LIBS) $(MACRO_LIBS) $(6) --threads $(THREADS)
 	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS) $(6),--lib $(lib)) \
 	  $(foreach box,$(5),--blackbox $(box)) --remove-port scan_out \
-	  -I rtl/common -o $(realpath $(4))/in/ref.v $(2) > $(4)/ref.log 2>&1 || (tail -20 $(4)/ref.log; exit 1)
-	cd $(realpath $(4)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+	  -I rtl/common -o $$(realpath $(4))/in/ref.v $(2) > $(4)/ref.log 2>&1 || (tail -20 $(4)/ref.log; exit 1)
+	cd $$(realpath $(4)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 endef
