@@ -71,6 +71,7 @@ module dpe_egress
   logic [GROUP_BITS-1:0] op_group;
   logic [5:0] op_channel;
   logic update_valid;
+  logic update_first;
   logic [GROUP_BITS-1:0] update_group;
   logic [14:0] update_deficit;
 
@@ -121,6 +122,7 @@ module dpe_egress
     .op_group(op_group),
     .op_channel(op_channel),
     .update_valid(update_valid),
+    .update_first(update_first),
     .update_group(update_group),
     .update_deficit(update_deficit),
     .frame_started(frame_started)
@@ -155,6 +157,7 @@ module dpe_egress
     .op_group(op_group),
     .op_channel(op_channel),
     .update_valid(update_valid),
+    .update_first(update_first),
     .update_group(update_group),
     .update_deficit(update_deficit),
     .header_valid(header_valid),

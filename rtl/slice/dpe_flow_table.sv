@@ -19,6 +19,7 @@ module dpe_flow_table
 
   // deficit back to the scheduler
   output logic                  update_valid,
+  output logic                  update_first,
   output logic [GROUP_BITS-1:0] update_group,
   output logic [14:0]           update_deficit,
 
@@ -225,6 +226,7 @@ module dpe_flow_table
       write_entry <= {3'b000, deficit_stored, entry_quantum, entry_sequence + 16'd1, entry_dsid};
     end
     update_group <= op_group;
+    update_first <= op_first;
     update_deficit <= deficit_left;
     header_dsid <= entry_dsid;
     header_sequence <= entry_sequence;

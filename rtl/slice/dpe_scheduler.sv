@@ -39,6 +39,7 @@ module dpe_scheduler
 
   // deficit after each frame
   input  logic                               update_valid,
+  input  logic                               update_first,
   input  logic [GROUP_BITS-1:0]              update_group,
   input  logic [14:0]                        update_deficit,
 
@@ -498,11 +499,18 @@ module dpe_scheduler
           current_blocks[g] <= head_blocks;
         end
 
-        // commit a frame
+        // Commit a frame. The first frame of a visit waits for the flow
+        // table's deficit, and every later one takes its length here, so that
+        // the flow's next frame never waits for the table.
         if (decide && chosen == GROUP_BITS'(g)) begin
           current_head[g] <= 1'b0;
           first[g] <= 1'b0;
-          deficit_known[g] <= 1'b0;
+          if (first[g]) begin
+            deficit_known[g] <= 1'b0;
+          end
+        end
+        if (pick_valid && !op_first && pick_group == GROUP_BITS'(g)) begin
+          deficit[g] <= op_deficit - {4'b0, op_bytes};
         end
 
         // take the flow found ahead
@@ -529,16 +537,18 @@ module dpe_scheduler
           active[g] <= 1'b0;
         end
 
-        // take the deficit left after the frame
-        if (update_valid && update_group == GROUP_BITS'(g)) begin
+        // take the deficit left after a visit's first frame
+        if (update_valid && update_first && update_group == GROUP_BITS'(g)) begin
           deficit_known[g] <= 1'b1;
           deficit[g] <= update_deficit;
         end
 
         // The queue manager announces the next head of a dequeued flow within
         // eight cycles of taking the dequeue, or not until the flow's next
-        // enqueue, so a visit waits that long before it ends for want of a head.
-        if (deq_valid && deq_ready && pick_group == GROUP_BITS'(g)) begin
+        // enqueue, so a visit waits that long before it ends for want of a
+        // head. The wait starts with the decision, and again with the
+        // handshake in case the queue manager held the dequeue off.
+        if (decide && chosen == GROUP_BITS'(g) || deq_valid && deq_ready && pick_group == GROUP_BITS'(g)) begin
           head_wait[g] <= HEAD_WAIT;
         end else if (head_wait[g] != 4'd0) begin
           head_wait[g] <= head_wait[g] - 4'd1;
