@@ -85,17 +85,18 @@ credit.
      - Choose the group and take its current flow, length and deficit
      -
    * - E+1
-     - ``deq_valid`` high; choose the channel
+     - ``deq_valid`` high; choose the channel; the group's deficit less
+       ``L`` for a frame that is not the visit's first
      - Read the flow's entry
    * - E+2
      - Take the blocks from the channel's credit
      - Register the read data
    * - E+3
      - Refresh each group's list of channels with credit
-     - New sequence number and deficit; header fields to header insertion;
-       new deficit to the group
+     - New sequence number and deficit; header fields to header insertion
    * - E+4
-     - Next decision possible
+     - Next decision possible; the deficit of a visit's first frame to its
+       group
      - Write the entry back
 
 A decision waits while a ring command of the flow table is pending, while a
@@ -133,9 +134,10 @@ empty queue at most one frame of extra service.
 A flow left with quantum 0, as after a reset, still sends one frame on each
 visit, and its deficit stays 0.
 
-A flow's deficit within a visit is held in its group's register and updated
-three cycles after each decision, so the next frame of the visit never waits
-for the flow table.
+A flow's deficit within a visit is held in its group's register.
+The first frame of a visit takes it from the flow table four cycles after the
+decision, and every later frame subtracts its own length in the cycle after
+its decision, so the flow's next frame never waits for the table.
 The stored deficit is used only at the start of a visit.
 A head that arrives is compared with the deficit in the cycle in which it
 arrives, so a visit that ends hands over at once.
@@ -300,19 +302,19 @@ flow at most once per decision.
      - Cells
      - Registers
    * - 4
-     - 21,388
-     - 6,321
+     - 21,587
+     - 6,322
    * - 8
-     - 25,392
-     - 6,953
+     - 25,526
+     - 6,954
    * - 16
-     - 32,788
-     - 8,217
+     - 33,373
+     - 8,218
 
 Synthesis estimates that every value meets 1,111 ps once the layout has
 buffered the flow entries' wide fanout (``head_*`` drives 257 pins).
-Before that buffering the worst paths are 36 ps to 67 ps short: the flow
-search into ``found_flow`` and the header queue into the port registers.
+Before that buffering the worst path, the flow search into ``found_flow``,
+is 53 ps (8 groups) to 89 ps (4 groups) short.
 
 Verification
 ------------
