@@ -32,7 +32,10 @@ package bench_pkg;
   localparam logic [1:0] RING_LOST = 2'b11;
 
   // common registers, every node
+  localparam logic [15:0] IDENTITY = 16'h0000;
+  localparam logic [15:0] STATUS = 16'h0001;
   localparam logic [15:0] SNAPSHOT = 16'h0002;
+  localparam logic [15:0] SCRATCH = 16'h0003;
 
   // shaper and admission registers, nodes 1 to 4
   localparam logic [15:0] SHAPER_RATE = 16'h0100;

@@ -139,12 +139,16 @@ module bench_ring_master #(
   logic [31:0] held_rate[5];
   logic [31:0] held_depth[5];
   logic [31:0] held_quantum[5];
+  logic [31:0] held_key_high;
 
   // a clk reset or a read command changes the data registers
   task automatic forget(input int node);
     held_rate[node] = 32'hFFFF_FFFF;
     held_depth[node] = 32'hFFFF_FFFF;
     held_quantum[node] = 32'hFFFF_FFFF;
+    if (node == 0) begin
+      held_key_high = 32'hFFFF_FFFF;
+    end
   endtask
 
   task automatic forget_all();
@@ -212,7 +216,10 @@ module bench_ring_master #(
   task automatic set_class_entry(input int table_number, input int index, input logic [60:0] key,
                                  input bit valid, input logic [9:0] flow);
     write(0, KEY_LOW, key[31:0]);
-    write(0, KEY_HIGH, 32'(key[60:32]));
+    if (held_key_high != 32'(key[60:32])) begin
+      write(0, KEY_HIGH, 32'(key[60:32]));
+      held_key_high = 32'(key[60:32]);
+    end
     write(0, CLASS_ENTRY, {valid, 21'h0, flow});
     write(0, CLASS_COMMAND, 32'h0001_0000 | (32'(table_number) << 8) | 32'(index));
   endtask

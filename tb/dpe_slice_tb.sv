@@ -155,6 +155,10 @@ module dpe_slice_tb;
   longint max_cells;
   bit inject_verdict;
   bit inject_latency;
+  bit inject_count;
+  bit inject_egress;
+  bit inject_interval;
+  bit inject_ready;
 
   // settings of the flows in use
   int flow_group[256];
@@ -203,6 +207,10 @@ module dpe_slice_tb;
     end
     inject_verdict = $test$plusargs("inject=verdict");
     inject_latency = $test$plusargs("inject=latency");
+    inject_count = $test$plusargs("inject=count");
+    inject_egress = $test$plusargs("inject=egress");
+    inject_interval = $test$plusargs("inject=interval");
+    inject_ready = $test$plusargs("inject=ready");
   end
 
   always @(posedge ring_clk) begin
@@ -375,7 +383,7 @@ module dpe_slice_tb;
     u_resets.clk_assert();
     reset_applied = 1'b1;
     // the reset reaches the registers at the third edge
-    repeat (4) @(posedge clk);
+    repeat (inject_ready ? 1 : 4) @(posedge clk);
     ready_forbidden = 1'b1;
     u_modulator.quiet();
     u_ring.forget_all();
@@ -540,7 +548,7 @@ module dpe_slice_tb;
       egress_rate_min = rate;
     end
     egress_measured = 1'b1;
-    if (rate < 1.0) begin
+    if (rate < (inject_egress ? 1.01 : 1.0)) begin
       fail($sformatf("egress %0.4f words per cycle with a backlog and credit", rate));
     end
   endtask
@@ -643,7 +651,7 @@ module dpe_slice_tb;
     interval = real'(last_start - first_start) / real'(measured_starts - 1);
     $display("  %0d descriptors taken, mean interval %0.3f cycles", measured_starts, interval);
     $display("FIGURE descriptor_interval_cycles %0.3f", interval);
-    if (interval > 4.0) begin
+    if (interval > (inject_interval ? 3.9 : 4.0)) begin
       fail($sformatf("mean descriptor interval %0.3f cycles, above 4", interval));
     end
     drain(20000);
@@ -934,8 +942,10 @@ module dpe_slice_tb;
   endtask
 
   function automatic void check_value(input string name, input logic [31:0] value, input logic [31:0] expected);
-    if (value != expected) begin
-      fail($sformatf("%s reads %0d, expected %0d", name, value, expected));
+    logic [31:0] wanted;
+    wanted = inject_count ? expected + 32'd1 : expected;
+    if (value != wanted) begin
+      fail($sformatf("%s reads %0d, expected %0d", name, value, wanted));
     end else begin
       $display("  %s = %0d", name, value);
     end

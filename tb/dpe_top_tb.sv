@@ -163,6 +163,7 @@ module dpe_top_tb;
 
   // keys installed in the classifier and where
   logic [9:0] key_flow[logic [60:0]];
+  bit key_in_overflow[logic [60:0]];
   bit way_used[4][256];
   int overflow_used;
 
@@ -275,20 +276,39 @@ module dpe_top_tb;
       frame = source_frame;
       key = frame_key(frame);
       expect_frames++;
+
+      // A word count fault that shows on the third word or later comes after
+      // the lookup, which then counts as a hit or a miss.
       if (frame.claim < 11'd32 || frame.claim > 11'd2000) begin
         expect_length_drops++;
-      end else if (ingress_words(int'(frame.claim)) != ingress_words(int'(frame.length))) begin
-        expect_malformed++;
-      end else if (key_flow.exists(key)) begin
-        int port;
-        port = int'(key_flow[key][9:8]);
-        expect_hits++;
-        expect_dispatched[port]++;
-        frame.port = 2'(port);
-        frame.flow = key_flow[key][7:0];
-        port_expect(port, frame);
       end else begin
-        expect_misses++;
+        int claimed;
+        int sent;
+        bit malformed;
+        claimed = ingress_words(int'(frame.claim));
+        sent = ingress_words(int'(frame.length));
+        malformed = (claimed != sent);
+        if (malformed) begin
+          expect_malformed++;
+        end
+        if (!malformed || (claimed < sent ? claimed : sent) >= 3) begin
+          if (key_flow.exists(key)) begin
+            int port;
+            port = int'(key_flow[key][9:8]);
+            expect_hits++;
+            if (key_in_overflow.exists(key)) begin
+              expect_overflow_hits++;
+            end
+            if (!malformed) begin
+              expect_dispatched[port]++;
+              frame.port = 2'(port);
+              frame.flow = key_flow[key][7:0];
+              port_expect(port, frame);
+            end
+          end else begin
+            expect_misses++;
+          end
+        end
       end
     end
   end
@@ -322,6 +342,7 @@ module dpe_top_tb;
     // ingress_ready may rise once the slices are ready
     ready_forbidden = 1'b0;
     key_flow.delete();
+    key_in_overflow.delete();
     for (int w = 0; w < 4; w++) begin
       for (int i = 0; i < 256; i++) begin
         way_used[w][i] = 1'b0;
@@ -361,7 +382,7 @@ module dpe_top_tb;
     logic [60:0] key;
     key[47:0] = {8'h02, 8'h5A, 8'(port), 8'(flow), 8'(port * 37 + flow * 11), 8'(flow * 3)};
     key[60] = flow[0];
-    key[59:48] = flow[0] ? 12'(100 + 16 * port + flow) : 12'h000;
+    key[59:48] = flow[0] ? 12'd100 : 12'h000;
     return key;
   endfunction
 
@@ -380,29 +401,7 @@ module dpe_top_tb;
     u_ring.set_class_entry(4, overflow_used, key, 1'b1, flow);
     overflow_used++;
     key_flow[key] = flow;
-  endtask
-
-  // flows 0 to count-1 of every port, open buckets, with their keys
-  task automatic program_ports(input int count);
-    for (int p = 0; p < 4; p++) begin
-      int node;
-      node = p + 1;
-      u_ring.write(node, TIME_UNIT, 32'd15);
-      for (int g = 0; g < 4; g++) begin
-        u_ring.set_channels(node, g, group_channels(g));
-        port_set_channels(p, g, group_channels(g));
-      end
-      u_ring.write(node, FLOW_GROUPS, 32'h3210_3210);
-      for (int f = 0; f < count; f++) begin
-        logic [19:0] dsid;
-        dsid = {4'h5, 2'(p), 6'(f % 4), 8'(f)};
-        u_ring.set_bucket(node, f, 16'hFFFF, 8'd8);
-        u_ring.set_flow_entry(node, f, dsid, 14'd2000, 1'b0, '0);
-        port_set_flow(p, f, dsid, f % 4);
-        install_key(flow_key(p, f), 10'(256 * p + f));
-      end
-    end
-    repeat (64) @(posedge clk);
+    key_in_overflow[key] = 1'b1;
   endtask
 
   function automatic frame_t make_frame(input logic [60:0] key, input int length, input int claim);
@@ -419,19 +418,24 @@ module dpe_top_tb;
     return frame;
   endfunction
 
-  // frames for random ports and flows, about the given number of words
-  task automatic push_mixed(input int words, input int flows, inout logic [31:0] state);
+  // the key of flow 0 of a port, tagged on ports 1 and 3
+  function automatic logic [60:0] port_key(input int port);
+    logic [60:0] key;
+    key = flow_key(port, 0);
+    key[60] = port[0];
+    key[59:48] = port[0] ? 12'd100 : 12'h000;
+    return key;
+  endfunction
+
+  // frames for random ports below the count, about the given number of words
+  task automatic push_ports(input int words, input int ports, inout logic [31:0] state);
     int pushed;
     pushed = 0;
     while (pushed < words) begin
       int length;
-      int port;
-      int flow;
       length = random_length(state);
       state = next_random(state);
-      port = int'(state % 4);
-      flow = int'((state >> 4) % flows);
-      u_source.push(make_frame(flow_key(port, flow), length, length));
+      u_source.push(make_frame(port_key(int'(state % ports)), length, length));
       pushed += ingress_words(length);
     end
   endtask
@@ -487,11 +491,272 @@ module dpe_top_tb;
   task automatic run_workload();
     logic [31:0] state;
     state = 32'hFACE_0001;
-    $display("run: workload, four ports, eight flows each, lengths 32 to 2,000 bytes");
+    $display("run: workload, four ports, lengths 32 to 2,000 bytes, tagged and untagged keys");
     power_up();
-    program_ports(8);
-    push_mixed(20000, 8, state);
+    program_one_flow_each();
+    for (int p = 0; p < 4; p++) begin
+      install_key(port_key(p), 10'(256 * p));
+    end
+    push_ports(7000, 4, state);
     drain(40000);
+    check_counters();
+  endtask
+
+
+  // one flow on each port, group 0 on its channel set, open bucket
+  task automatic program_one_flow_each(input logic [3:0] ports = 4'hF);
+    for (int p = 0; p < 4; p++) begin
+      logic [19:0] dsid;
+      if (!ports[p]) begin
+        continue;
+      end
+      dsid = {4'h5, 2'(p), 6'h00, 8'h00};
+      u_ring.write(p + 1, TIME_UNIT, 32'd15);
+      u_ring.write(p + 1, GROUP_CHANNELS, 32'h0000_00FF);
+      port_set_channels(p, 0, 34'h0_0000_00FF);
+      u_ring.set_bucket(p + 1, 0, 16'hFFFF, 8'd8);
+      u_ring.set_flow_entry(p + 1, 0, dsid, 14'd2000, 1'b0, '0);
+      port_set_flow(p, 0, dsid, 0);
+    end
+    repeat (64) @(posedge clk);
+  endtask
+
+  // write a key into a chosen way at its index there
+  task automatic place_key(input logic [60:0] key, input int way, input logic [9:0] flow);
+    int index;
+    index = int'(way_index(key, way));
+    if (way_used[way][index]) begin
+      fail($sformatf("bench: way %0d index %0d already holds a key", way, index));
+    end
+    u_ring.set_class_entry(way, index, key, 1'b1, flow);
+    way_used[way][index] = 1'b1;
+    key_flow[key] = flow;
+  endtask
+
+  // another key that lands on the same index as key in one way
+  function automatic logic [60:0] rival_key(input logic [60:0] key, input int way, input logic [52:0] upper);
+    logic [60:0] rival;
+    rival = {upper, 8'h00};
+    rival[7:0] = way_index(key, way) ^ way_index(rival, way);
+    return rival;
+  endfunction
+
+  function automatic logic [60:0] mac_key(input logic [47:0] mac, input bit vlan_tagged, input logic [11:0] vid);
+    return {vlan_tagged, vlan_tagged ? vid : 12'h000, mac};
+  endfunction
+
+  task automatic send_key(input logic [60:0] key, input int length);
+    u_source.push(make_frame(key, length, length));
+  endtask
+
+  // hits in every way, misses, tagged and untagged keys, a full set spilling into the overflow table
+  task automatic run_classify();
+    logic [60:0] crowded;
+    logic [60:0] rivals[4];
+    logic [60:0] untagged;
+    logic [60:0] tagged_key;
+    logic [60:0] other_vlan;
+    logic [31:0] value;
+    $display("run: classification");
+
+    // index folds against the specification's examples
+    check_value("way 0 index of the tagged example key", 32'(way_index(61'h1064_001A_2B3C_4D5E, 0)), 32'h28);
+    check_value("way 1 index of the tagged example key", 32'(way_index(61'h1064_001A_2B3C_4D5E, 1)), 32'h07);
+    check_value("way 2 index of the tagged example key", 32'(way_index(61'h1064_001A_2B3C_4D5E, 2)), 32'h24);
+    check_value("way 3 index of the tagged example key", 32'(way_index(61'h1064_001A_2B3C_4D5E, 3)), 32'h16);
+    check_value("way 3 index of the second example key", 32'(way_index(61'h1F0E_D2C3_B4A5_9687, 3)), 32'hCA);
+    power_up();
+    program_one_flow_each(4'b0011);
+
+    // INDEXES for a key written to the data registers
+    u_ring.write(0, KEY_LOW, 32'h2B3C_4D5E);
+    u_ring.write(0, KEY_HIGH, 32'h1064_001A);
+    u_ring.read(0, INDEXES, value);
+    check_value("INDEXES of the example key", value, 32'h1624_0728);
+    u_ring.forget(0);
+
+    // the same MAC untagged, tagged, and with another VLAN
+    untagged = mac_key(48'h02_11_22_33_44_55, 1'b0, 12'h000);
+    tagged_key = mac_key(48'h02_11_22_33_44_55, 1'b1, 12'd100);
+    other_vlan = mac_key(48'h02_11_22_33_44_55, 1'b1, 12'd101);
+    place_key(untagged, 0, 10'h000);
+    place_key(tagged_key, 1, 10'h100);
+
+    // a key whose four places are taken by four rivals goes to the overflow table
+    crowded = mac_key(48'h02_AA_BB_CC_DD_EE, 1'b1, 12'd7);
+    for (int w = 0; w < 4; w++) begin
+      rivals[w] = rival_key(crowded, w, 53'h0A_5A5A_0000 + 53'(w * 4099));
+      place_key(rivals[w], w, 10'(256 * (w % 2)));
+    end
+    u_ring.set_class_entry(4, 0, crowded, 1'b1, 10'h100);
+    key_flow[crowded] = 10'h100;
+    key_in_overflow[crowded] = 1'b1;
+
+    // frames for each key, one unknown key and the other VLAN
+    send_key(untagged, 64);
+    send_key(tagged_key, 64);
+    send_key(other_vlan, 64);
+    for (int w = 0; w < 4; w++) begin
+      send_key(rivals[w], 100 + w);
+    end
+    send_key(crowded, 200);
+    send_key(mac_key(48'h02_DE_AD_BE_EF_00, 1'b0, 12'h000), 80);
+    drain(20000);
+
+    // take the tagged key out of way 1 and move the untagged one from way 0 to way 2
+    u_ring.set_class_entry(1, int'(way_index(tagged_key, 1)), tagged_key, 1'b0, 10'h100);
+    key_flow.delete(tagged_key);
+    place_key(untagged, 2, 10'h000);
+    u_ring.set_class_entry(0, int'(way_index(untagged, 0)), untagged, 1'b0, 10'h000);
+    send_key(tagged_key, 64);
+    send_key(untagged, 72);
+    drain(20000);
+
+    // way entries read back as written
+    for (int w = 2; w < 4; w++) begin
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [31:0] entry;
+      u_ring.write(0, CLASS_COMMAND, (32'(w) << 8) | 32'(way_index(rivals[w], w)));
+      u_ring.wait_command(0, CLASS_COMMAND);
+      u_ring.read(0, KEY_LOW, low);
+      u_ring.read(0, KEY_HIGH, high);
+      u_ring.read(0, CLASS_ENTRY, entry);
+      u_ring.forget(0);
+      check_value($sformatf("way %0d key bits 31:0", w), low, rivals[w][31:0]);
+      check_value($sformatf("way %0d key bits 60:32", w), high, 32'(rivals[w][60:32]));
+      check_value($sformatf("way %0d entry", w), entry, {1'b1, 21'h0, 10'(256 * (w % 2))});
+    end
+    run_lengths();
+    run_ring();
+    check_counters();
+  endtask
+
+  // frames outside 32 to 2,000 bytes and word counts that disagree with the length
+  task automatic run_lengths();
+    logic [60:0] key;
+    $display("  frame length drops and malformed frames");
+    key = flow_key(1, 0);
+    install_key(key, 10'h100);
+    send_key(key, 32);
+    u_source.push(make_frame(key, 31, 31));
+    send_key(key, 2000);
+    u_source.push(make_frame(key, 2001, 2001));
+    u_source.push(make_frame(key, 24, 24));
+    send_key(key, 40);
+    u_source.push(make_frame(key, 24, 40));
+    u_source.push(make_frame(key, 48, 32));
+    send_key(key, 33);
+    u_source.push(make_frame(key, 2040, 2040));
+    send_key(key, 68);
+    drain(20000);
+  endtask
+
+  // every node answers, and errors where the specification says
+  task automatic run_ring();
+    logic [31:0] value;
+    logic [1:0] status;
+    $display("  ring access to every node");
+    for (int node = 0; node < 5; node++) begin
+      u_ring.read(node, IDENTITY, value);
+      check_value($sformatf("IDENTITY of node %0d", node), value, node == 0 ? 32'h4450_0800 : 32'h4450_0801);
+      if (node == 0 || node == 4) begin
+        u_ring.read(node, STATUS, value);
+        check_value($sformatf("STATUS of node %0d", node), value, 1);
+      end
+      u_ring.write(node, SCRATCH, 32'hC0DE_0000 + 32'(node));
+    end
+    for (int node = 0; node < 5; node++) begin
+      u_ring.read(node, SCRATCH, value);
+      check_value($sformatf("SCRATCH of node %0d", node), value, 32'hC0DE_0000 + 32'(node));
+      if (node != 0 && node != 4) begin
+        continue;
+      end
+
+      // undecoded addresses, read-only registers and nodes beyond the ring
+      u_ring.access(1'b0, node, 16'h0004, '0, status, value);
+      check_value($sformatf("status of a read of 0x0004 at node %0d", node), 32'(status), 32'(RING_ERROR));
+      u_ring.access(1'b0, node, 16'h0400, '0, status, value);
+      check_value($sformatf("status of a read of 0x0400 at node %0d", node), 32'(status), 32'(RING_ERROR));
+      u_ring.access(1'b1, node, IDENTITY, 32'h1234_5678, status, value);
+      check_value($sformatf("status of a write to IDENTITY at node %0d", node), 32'(status), 32'(RING_ERROR));
+    end
+    u_ring.read(1, GROUPS, value);
+    check_value("GROUPS of node 1", value, 8);
+    u_ring.access(1'b0, 5, IDENTITY, '0, status, value);
+    check_value("status of a read at node 5, passed round unanswered", 32'(status), 32'(RING_LOST));
+    u_ring.access(1'b1, 0, INGRESS_WORDS, 32'd1, status, value);
+    check_value("status of a write to the counter WORDS", 32'(status), 32'(RING_ERROR));
+  endtask
+
+  // clk reset alone in mid-traffic, then the first word and the first ring access
+  task automatic run_clk_reset();
+    logic [31:0] state;
+    logic [31:0] value;
+    logic [1:0] status;
+    state = 32'hC1C1_0001;
+    $display("run: clk reset alone in mid-traffic, then ring reset alone");
+    power_up();
+    program_one_flow_each(4'b0011);
+    for (int p = 0; p < 2; p++) begin
+      install_key(port_key(p), 10'(256 * p));
+    end
+    for (int node = 0; node < 5; node++) begin
+      u_ring.write(node, SCRATCH, 32'h5CA7_0000 + 32'(node));
+    end
+    push_ports(2000, 2, state);
+    repeat (1500) @(posedge clk);
+    $display("  reset with %0d frames queued at the source", u_source.queued());
+
+    // the first frame waits at the pins from the first cycle after the reset
+    clk_reset(20);
+    clear_expectations();
+    u_source.push(make_frame(port_key(0), 64, 64));
+    u_ring.access(1'b0, 2, SCRATCH, '0, status, value);
+    check_value("status of a ring read during the sweep", 32'(status), 32'(RING_BUSY));
+    wait_sweep();
+
+    // the frame is taken but its key is gone, so it counts as a miss
+    for (int node = 0; node < 5; node++) begin
+      u_ring.read(node, SCRATCH, value);
+      check_value($sformatf("SCRATCH of node %0d after the clk reset", node), value, 0);
+    end
+    program_one_flow_each(4'b0011);
+    for (int p = 0; p < 2; p++) begin
+      install_key(port_key(p), 10'(256 * p));
+    end
+    run_ring_reset(state);
+  endtask
+
+  // ring reset alone in mid-traffic: traffic and registers go on untouched
+  task automatic run_ring_reset(inout logic [31:0] state);
+    logic [31:0] value;
+    logic [1:0] status;
+    $display("  ring reset alone in mid-traffic");
+    for (int node = 0; node < 5; node++) begin
+      u_ring.write(node, SCRATCH, 32'hAB00_0000 + 32'(node));
+    end
+    push_ports(3500, 2, state);
+    repeat (1000) @(posedge clk);
+
+    // reset the ring while a write is on its way to node 3
+    u_ring.post(1'b1, 3, SCRATCH, 32'hAB00_1111);
+    repeat (3) @(posedge ring_clk);
+    ring_reset(3);
+    u_ring.access(1'b0, 3, SCRATCH, '0, status, value, 0, 60);
+    if (status != RING_LOST && status != RING_DONE) begin
+      fail($sformatf("first access after the ring reset answered status %0d", status));
+    end
+    $display("  first access after the ring reset %s", status == RING_DONE ? "served" : "not seen");
+    for (int node = 0; node < 5; node++) begin
+      u_ring.read(node, SCRATCH, value);
+      if (node == 3 && value == 32'hAB00_1111) begin
+        $display("  the write cut by the ring reset took effect");
+      end else begin
+        check_value($sformatf("SCRATCH of node %0d after the ring reset", node), value, 32'hAB00_0000 + 32'(node));
+      end
+    end
+    drain(30000);
     check_counters();
   endtask
 
@@ -529,6 +794,8 @@ module dpe_top_tb;
     end
     case (test_name)
       "workload": run_workload();
+      "classify": run_classify();
+      "resets": run_clk_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -12,7 +12,7 @@ case "$level" in
     ;;
   top)
     top=dpe_top_tb
-    runs="workload classify lengths ring clk_reset ring_reset"
+    runs="workload classify resets"
     ;;
   *)
     echo "usage: $0 slice|top [RUN ...] [-- PLUSARG ...]" >&2
