@@ -36,3 +36,13 @@ define run_equiv
 	  -I rtl/common -o $$(realpath $(4))/in/ref.v $(2) > $(4)/ref.log 2>&1 || (tail -20 $(4)/ref.log; exit 1)
 	cd $$(realpath $(4)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 endef
+
+# Simulate a netlist with the kit's cell models and their timing off: $(1) file list, $(2) top, $(3) log
+define run_netlist_sim
+	$(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --threads 4 > $(3) 2>&1 || (tail -20 $(3); exit 1)
+endef
+
+# Simulate RTL in four states: $(1) file list, $(2) top, $(3) log
+define run_rtl_sim
+	$(SIM_TOOL) sim -f $(1) --top $(2) -I rtl/common --threads 4 > $(3) 2>&1 || (tail -20 $(3); exit 1)
+endef
