@@ -128,7 +128,7 @@ check-floorplan: check-floorplan-slice $(TOP)/3_place.odb
 	$(PYTHON) $(FLOW)/check_floorplan.py --level dpe_top --build $(TOP) --flow $(FLOW) $(FLOORPLAN_LEFS)
 
 # Each own check must fail on its bad case
-check-cases: $(WITHDRAWN)
+check-cases: $(WITHDRAWN) signoff-own-cases
 	! $(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level case tests/cases/cells_withdrawn.v
 	! $(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level case tests/cases/cells_slvt.v
 
@@ -168,3 +168,6 @@ picture: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 
 clean:
 	rm -rf $(SLICE) $(TOP) $(CELLS) $(STAMPS)
+
+# Own sign-off checks, and the whole sign-off
+include checks/checks.mk

@@ -1,0 +1,138 @@
+# Own sign-off checks
+
+CHECKS_OUT ?= build/checks
+CHECK_THREADS := 4
+CELL_MODELS := $(CHECKS_OUT)/asap7_cells.v
+MACRO_MODELS := tb/models/sram_model.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_256x34.sv
+RTL_MODELS := tb/models/ICGx2_ASAP7_75t_R.sv $(MACRO_MODELS)
+SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
+
+# Final views of each level, from the last stage of the flow
+FINAL_STAGE ?= 6_final
+SLICE_FINAL := $(SLICE)/$(FINAL_STAGE)
+TOP_FINAL := $(TOP)/$(FINAL_STAGE)
+FLAT_SIGNOFF ?= 1
+FLAT_CLOCKS ?= propagated
+FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) FLOW_DIR=$(CURDIR)/$(FLOW) CHECKS_DIR=$(CURDIR)/checks \
+  BLOCK_LEFS= BLOCK_LIBS= LEVEL=dpe_top SDC=$(TOP_SDC) OUT=$(CHECKS_OUT)/flat \
+  NETLISTS="$(SLICE_FINAL).v $(TOP_FINAL).v" BLOCK_INSTANCES="$(SLICE_INSTANCES)"
+# Read parasitics once the final stage has them, per corner
+flat_spef = $(if $(wildcard $(SLICE_FINAL)_$(1).spef $(TOP_FINAL)_$(1).spef),\
+  BLOCK_SPEF=$(SLICE_FINAL)_$(1).spef TOP_SPEF=$(TOP_FINAL)_$(1).spef,BLOCK_SPEF= TOP_SPEF=)
+
+.PHONY: signoff signoff-own signoff-own-cases scan-shift scan-shift-slice scan-shift-top reset-x reset-x-slice \
+  reset-x-top flat-timing clock-arrival final-cells utilization
+
+# Whole sign-off: the command at both levels, then the own checks, each run whatever the others gave
+signoff: all
+	status=0; \
+	signoff run signoff/dpe_slice.toml || status=1; \
+	signoff run signoff/dpe_top.toml || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+OWN_CHECKS := scan-shift reset-x flat-timing clock-arrival final-cells utilization
+signoff-own:
+	@status=0; failed=; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff-own: $$check"; \
+	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-own: FAIL:$$failed"; else echo "signoff-own: PASS"; fi; \
+	exit $$status
+
+# Kit cell models in three flavors, outside the checkout
+$(CELL_MODELS): checks/kit_models.py
+	mkdir -p $(CHECKS_OUT)
+	$(PYTHON) checks/kit_models.py --models $(PLATFORM_DIR)/verilog/stdcell -o $@
+
+# Scan shift through every chain of each level's final netlist
+scan-shift: scan-shift-slice scan-shift-top
+scan-shift-slice: $(CELL_MODELS)
+	$(PYTHON) checks/scan_shift.py bench --top dpe_slice --chains $(SLICE)/scan_chains.txt --cells $(CELL_MODELS) \
+	  $(foreach model,$(MACRO_MODELS),--macro-model $(model)) --output $(CHECKS_OUT)/scan_slice $(SLICE_FINAL).v
+	$(call run_netlist_sim,$(CHECKS_OUT)/scan_slice/files.f,scan_tb,$(CHECKS_OUT)/scan_slice/sim.log)
+	$(PYTHON) checks/scan_shift.py judge --level dpe_slice --chains $(SLICE)/scan_chains.txt \
+	  --shift $(CHECKS_OUT)/scan_slice/shift.txt
+scan-shift-top: $(CELL_MODELS)
+	$(PYTHON) checks/scan_shift.py bench --top dpe_top --chains $(TOP)/scan_chains.txt --cells $(CELL_MODELS) \
+	  $(foreach model,$(MACRO_MODELS),--macro-model $(model)) $(foreach slice,$(SLICE_INSTANCES),--slice $(slice)) \
+	  --output $(CHECKS_OUT)/scan_top $(TOP_FINAL).v $(SLICE_FINAL).v
+	$(call run_netlist_sim,$(CHECKS_OUT)/scan_top/files.f,scan_tb,$(CHECKS_OUT)/scan_top/sim.log)
+	$(PYTHON) checks/scan_shift.py judge --level dpe_top --chains $(TOP)/scan_chains.txt \
+	  --slices $(words $(SLICE_INSTANCES)) --slice-chains $(SLICE)/scan_chains.txt --shift $(CHECKS_OUT)/scan_top/shift.txt
+
+# Four-state reset of each level's RTL
+reset-x: reset-x-slice reset-x-top
+reset-x-slice:
+	$(PYTHON) checks/reset_x.py bench --top dpe_slice --source rtl/slice/dpe_slice.sv \
+	  --output $(CHECKS_OUT)/reset_slice $(SLICE_RTL) $(RTL_MODELS)
+	$(call run_rtl_sim,$(CHECKS_OUT)/reset_slice/files.f,reset_x_tb,$(CHECKS_OUT)/reset_slice/sim.log)
+	$(PYTHON) checks/reset_x.py judge --level dpe_slice --output $(CHECKS_OUT)/reset_slice --log $(CHECKS_OUT)/reset_slice/sim.log
+reset-x-top:
+	$(PYTHON) checks/reset_x.py bench --top dpe_top --source rtl/top/dpe_top.sv \
+	  --output $(CHECKS_OUT)/reset_top $(TOP_RTL) $(RTL_MODELS)
+	$(call run_rtl_sim,$(CHECKS_OUT)/reset_top/files.f,reset_x_tb,$(CHECKS_OUT)/reset_top/sim.log)
+	$(PYTHON) checks/reset_x.py judge --level dpe_top --output $(CHECKS_OUT)/reset_top --log $(CHECKS_OUT)/reset_top/sim.log
+
+# Flat setup and hold at the slow and fast corners in both modes
+flat-timing:
+	@mkdir -p $(CHECKS_OUT)/flat
+	@status=0; \
+	for corner in SS FF; do \
+	  for mode in func shift; do \
+	    log=$(CHECKS_OUT)/flat/flat_$${corner}_$$mode.log; \
+	    spef=$$([ $$corner = SS ] && echo "$(call flat_spef,ss)" || echo "$(call flat_spef,ff)"); \
+	    settings="$$spef CORNER=$$corner MODE=$$mode SIGNOFF=$(FLAT_SIGNOFF) CLOCKS=$(FLAT_CLOCKS)"; \
+	    $(call run_layout,$(FLAT_ENV) $$settings,checks/flat_timing.tcl,$$log) && grep -h "^flat" $$log || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# Clock arrival at each level's registers through the built trees
+clock-arrival:
+	@mkdir -p $(CHECKS_OUT)/flat
+	@status=0; \
+	for corner in SS FF; do \
+	  log=$(CHECKS_OUT)/flat/clock_$$corner.log; \
+	  spef=$$([ $$corner = SS ] && echo "$(call flat_spef,ss)" || echo "$(call flat_spef,ff)"); \
+	  settings="$$spef CORNER=$$corner MODE=func SIGNOFF=$(FLAT_SIGNOFF) CLOCKS=propagated"; \
+	  $(call run_layout,$(FLAT_ENV) $$settings,checks/clock_arrival.tcl,$$log) && grep -h "^clock_arrival\|^flat" $$log \
+	    || status=1; \
+	done; \
+	exit $$status
+
+# Withdrawn cells and SLVT share of each level's final netlist
+final-cells:
+	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level slice-final $(SLICE_FINAL).def
+	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level top-final $(TOP_FINAL).def
+
+# Slice utilization at the floorplan, with the rest of the floorplan check
+utilization:
+	$(PYTHON) $(FLOW)/check_floorplan.py --level dpe_slice --build $(SLICE) --flow $(FLOW) $(FLOORPLAN_LEFS)
+
+# Each own check fails on its bad case
+CASES := $(CHECKS_OUT)/cases
+CASE_FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) FLOW_DIR=$(CURDIR)/$(FLOW) CHECKS_DIR=$(CURDIR)/checks \
+  BLOCK_LEFS= BLOCK_LIBS= LEVEL=case_top SDC=tests/cases/flat_case.sdc OUT=$(CASES) NETLISTS=tests/cases/flat_case.v \
+  BLOCK_INSTANCES="u_block0 u_block1" BLOCK_SPEF= TOP_SPEF= CORNER=SS MODE=func CLOCKS=propagated
+signoff-own-cases: $(CELL_MODELS)
+	mkdir -p $(CASES)
+	$(PYTHON) checks/scan_shift.py bench --top scan_case --chains tests/cases/scan_short_chains.txt --cells $(CELL_MODELS) \
+	  --output $(CASES)/scan tests/cases/scan_short.v
+	$(call run_netlist_sim,$(CASES)/scan/files.f,scan_tb,$(CASES)/scan/sim.log)
+	! $(PYTHON) checks/scan_shift.py judge --level case --chains tests/cases/scan_short_chains.txt \
+	  --shift $(CASES)/scan/shift.txt > $(CASES)/scan.txt
+	grep "chain 2 on clk: described 3 flops, inverted.*seen 2 flops true: FAIL" $(CASES)/scan.txt
+	$(PYTHON) checks/reset_x.py bench --top reset_case --source tests/cases/reset_x_unreset.sv \
+	  --output $(CASES)/reset tests/cases/reset_x_unreset.sv
+	$(call run_rtl_sim,$(CASES)/reset/files.f,reset_x_tb,$(CASES)/reset/sim.log)
+	! $(PYTHON) checks/reset_x.py judge --level case --output $(CASES)/reset --log $(CASES)/reset/sim.log > $(CASES)/reset.txt
+	grep "frame_valid unknown in [1-9][0-9]* of .*: FAIL" $(CASES)/reset.txt
+	! $(call run_layout,$(CASE_FLAT_ENV) SIGNOFF=0,checks/flat_timing.tcl,$(CASES)/flat.log)
+	grep "flat_timing: case_top SS func: negative slack" $(CASES)/flat.log
+	! $(call run_layout,$(CASE_FLAT_ENV) SIGNOFF=1,checks/flat_timing.tcl,$(CASES)/flat_signoff.log)
+	grep "no parasitics given, and sign-off needs them" $(CASES)/flat_signoff.log
+	! $(call run_layout,$(CASE_FLAT_ENV) SIGNOFF=0,checks/clock_arrival.tcl,$(CASES)/clock.log)
+	grep "u_block1: .*offset from the top +[0-9.]* ps (limit 30): FAIL" $(CASES)/clock.log
+	@echo "signoff-own-cases: every check failed on its bad case"

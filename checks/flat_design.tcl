@@ -1,0 +1,43 @@
+# Flat design of both levels
+
+source $::env(FLOW_DIR)/platform.tcl
+set mode $::env(MODE)
+
+# Read every level's netlist and link from the top
+foreach netlist [split [string trim $::env(NETLISTS)]] {
+  read_verilog $netlist
+}
+link_design $::env(LEVEL)
+set ::env(SIGNOFF_MODE) $mode
+read_sdc $::env(SDC)
+
+# Read each block's parasitics under its instances, then the top's
+set spef_files [concat [split [string trim $::env(BLOCK_SPEF)]] [split [string trim $::env(TOP_SPEF)]]]
+set parasitics none
+if {[llength $spef_files] > 0} {
+  foreach spef $spef_files {
+    if {![file exists $spef]} {
+      error "flat: no parasitics file $spef"
+    }
+  }
+  foreach instance [split [string trim $::env(BLOCK_INSTANCES)]] {
+    read_spef -path $instance $::env(BLOCK_SPEF)
+  }
+  read_spef $::env(TOP_SPEF)
+  set parasitics extracted
+} elseif {$::env(SIGNOFF) eq "1"} {
+  error "flat: no parasitics given, and sign-off needs them"
+} else {
+  puts "flat: no parasitics, so nets have no wire delay and the figures are estimates"
+}
+
+# Propagate the clocks once a tree is built
+set clocks ideal
+if {$::env(CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+  set clocks propagated
+} elseif {$::env(SIGNOFF) eq "1"} {
+  error "flat: ideal clocks, and sign-off needs the built tree"
+}
+set label "$::env(LEVEL) $corner $mode"
+puts "flat: $label: parasitics $parasitics, clocks $clocks"
