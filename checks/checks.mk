@@ -16,9 +16,9 @@ FLAT_CLOCKS ?= propagated
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) FLOW_DIR=$(CURDIR)/$(FLOW) CHECKS_DIR=$(CURDIR)/checks \
   BLOCK_LEFS= BLOCK_LIBS= LEVEL=dpe_top SDC=$(TOP_SDC) OUT=$(CHECKS_OUT)/flat \
   NETLISTS="$(SLICE_FINAL).v $(TOP_FINAL).v" BLOCK_INSTANCES="$(SLICE_INSTANCES)"
-# Read parasitics once the final stage has them, per corner
-flat_spef = $(if $(wildcard $(SLICE_FINAL)_$(1).spef $(TOP_FINAL)_$(1).spef),\
-  BLOCK_SPEF=$(SLICE_FINAL)_$(1).spef TOP_SPEF=$(TOP_FINAL)_$(1).spef,BLOCK_SPEF= TOP_SPEF=)
+# Read parasitics once the final stage has them, a corner's own where extracted per corner
+spef_of = $(firstword $(wildcard $(1)_$(2).spef $(1).spef))
+flat_spef = BLOCK_SPEF=$(call spef_of,$(SLICE_FINAL),$(1)) TOP_SPEF=$(call spef_of,$(TOP_FINAL),$(1))
 
 .PHONY: signoff signoff-own signoff-own-cases scan-shift scan-shift-slice scan-shift-top reset-x reset-x-slice \
   reset-x-top flat-timing clock-arrival final-cells utilization

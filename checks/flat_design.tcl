@@ -12,19 +12,20 @@ set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(SDC)
 
 # Read each block's parasitics under its instances, then the top's
-set spef_files [concat [split [string trim $::env(BLOCK_SPEF)]] [split [string trim $::env(TOP_SPEF)]]]
+set block_spef [string trim $::env(BLOCK_SPEF)]
+set top_spef [string trim $::env(TOP_SPEF)]
 set parasitics none
-if {[llength $spef_files] > 0} {
-  foreach spef $spef_files {
-    if {![file exists $spef]} {
-      error "flat: no parasitics file $spef"
+if {$block_spef ne "" || $top_spef ne ""} {
+  foreach spef [list $block_spef $top_spef] {
+    if {$spef eq "" || ![file exists $spef]} {
+      error "flat: parasitics of one level missing, block '$block_spef', top '$top_spef'"
     }
   }
   foreach instance [split [string trim $::env(BLOCK_INSTANCES)]] {
-    read_spef -path $instance $::env(BLOCK_SPEF)
+    read_spef -path $instance $block_spef
   }
-  read_spef $::env(TOP_SPEF)
-  set parasitics extracted
+  read_spef $top_spef
+  set parasitics "from $block_spef and $top_spef"
 } elseif {$::env(SIGNOFF) eq "1"} {
   error "flat: no parasitics given, and sign-off needs them"
 } else {

@@ -126,3 +126,4 @@ event's valid.
    plan/sched
    plan/ring
    plan/floorplan
+   plan/checks

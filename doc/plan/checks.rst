@@ -1,0 +1,174 @@
+Own sign-off checks
+===================
+
+The sign-off command judges each level alone, and the top sees each slice
+only through its abstract.
+A few things of the design are therefore checked by the project's own
+scripts in ``checks/``: scan shift through the real netlists, control outputs
+after reset, timing and clock arrival across both levels at once, and the
+cell and utilization targets of the final netlists.
+``make signoff`` rebuilds both levels, runs the sign-off command on the slice
+and the top, and then runs these checks with ``make signoff-own``.
+Every step runs whatever the others gave, and the target fails when any of
+them failed.
+
+.. list-table:: Own checks
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Input
+     - Rule
+   * - ``scan-shift``
+     - ``checks/scan_shift.py``
+     - Final netlist of each level, ``scan_chains.txt``
+     - Every chain shifts with the length and inversion that the flow wrote,
+       and at the top passes its own segment and then slices 0 to 3
+   * - ``reset-x``
+     - ``checks/reset_x.py``
+     - RTL of each level
+     - No control output is unknown after reset, in four states
+   * - ``flat-timing``
+     - ``checks/flat_timing.tcl``
+     - Final netlists and parasitics of both levels
+     - Setup and hold slack not negative at SS and FF, in ``func`` and
+       ``shift``
+   * - ``clock-arrival``
+     - ``checks/clock_arrival.tcl``
+     - Final netlists and parasitics of both levels
+     - Each slice's mean clock arrival within 30 ps of the top's
+   * - ``final-cells``
+     - ``flow/check_cells.py``
+     - Final DEF of each level
+     - No withdrawn cell, SLVT at most 32% of instances
+   * - ``utilization``
+     - ``flow/check_floorplan.py``
+     - Slice floorplan
+     - 53% at the floorplan, with the rest of the floorplan check
+
+Running the checks
+------------------
+
+Run ``make signoff-own`` from the checkout's root after a build.
+The checks read the stage named by ``FINAL_STAGE`` (``6_final`` by default)
+from the build folder (``BUILD``), and write their benches, logs and reports
+to ``build/checks``.
+The simulations use 4 threads, and the whole set takes under a minute.
+
+To check a placed build before routing, name its stage and relax the timing
+checks to estimates:
+
+.. code-block:: sh
+
+   make signoff-own FINAL_STAGE=3_place
+   make flat-timing FINAL_STAGE=3_place FLAT_SIGNOFF=0 FLAT_CLOCKS=ideal
+
+With ``FLAT_SIGNOFF=1``, the default, the timing checks refuse to pass
+without parasitics of both levels or without built clock trees.
+
+Scan shift
+----------
+
+Each level's final netlist is simulated with the kit's cell models, with
+``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns.
+Every chain gets its own pseudo-random sequence from a 16-bit LFSR, and
+``scan_out`` is sampled 1 ns before each rising edge, for the longest chain's
+length plus 256 cycles.
+The check then looks for the delay and polarity at which ``scan_out``
+repeats ``scan_in`` in every cycle after the delay.
+Exactly one must be found, and it must equal the chain's length and inversion
+in ``scan_chains.txt``.
+An unknown sample after the delay fails the chain.
+
+At the top the bench also samples each slice's ``scan_in`` pins.
+Slice ``N`` must see the chain's input after the top's own segment and ``N``
+slice chains, which shows the order of the segments and that each lockup
+latch adds no cycle.
+
+The kit ships behavioral models for its RVT cells only.
+``checks/kit_models.py`` writes them to ``build/checks/asap7_cells.v`` at run
+time, once for each flavor under the flavor's cell names, since the flavors
+differ only in timing.
+The SRAMs take the project's models from ``tb/models``.
+
+Control outputs after reset
+---------------------------
+
+Each level's RTL runs in the simulator in four states, so registers start
+unknown.
+Both resets are asserted for 10 ``ring_clk`` cycles and then released, and
+the run goes on for 600 ``clk`` cycles, past the initialization sweep.
+Every other input is held at 0, ``scan_en`` and ``test_mode`` included.
+From the fifth ``ring_clk`` cycle of the reset on, each control output is
+sampled at every falling edge of ``clk`` and must never be unknown.
+The control outputs are found by name among the level's ports:
+``*_valid``, ``*_ready``, ``*_start``, ``*_end``, ``*_credit_init``,
+``verdict_*`` and ``scan_out``.
+
+Flat timing
+-----------
+
+The final netlists of both levels are linked flat, the slice's parasitics are
+read under each of ``u_slice0`` to ``u_slice3``, and the top's are read
+beside them.
+The top's constraints set each mode, so the dispatch, modulator and scan
+paths between the levels are timed as wires and cells on both sides, the
+lockup latches included.
+Each of SS and FF in each of ``func`` and ``shift`` runs as its own session.
+A corner takes its own parasitics file (``6_final_ss.spef``) where the flow
+extracts one per corner, and the stage's single file otherwise.
+The worst setup and hold slack and the five worst paths of each group go to
+``build/checks/flat``.
+
+Without parasitics the nets have no wire delay, the output says so, and the
+figures are estimates.
+
+Clock arrival
+-------------
+
+With the built trees propagated, the check takes the clock arrival at every
+``clk`` register of each level.
+The mean is the level's insertion delay, and each slice's mean must lie within
+the 30 ps given in :doc:`budgets` of the top's mean.
+The check also reports the skew (largest less smallest arrival) over each
+level's port registers.
+These are the registers that take or drive a top port, and the slice
+registers that meet the top's own registers or ports through logic alone.
+A flat design keeps no hierarchical pins, so a slice's port registers are
+found from the top's side.
+The check stops when ``clk`` still drives more than 64 pins directly,
+because no tree has been built.
+
+Bad cases
+---------
+
+Every check is seen to fail on a bad input kept in ``tests/cases``.
+``make signoff-own-cases`` runs them and requires each failure, with its
+message, and ``make check-cases``, which the landing checks run, includes it.
+
+.. list-table:: Bad cases
+   :header-rows: 1
+
+   * - Check
+     - Case
+     - Failure
+   * - Scan shift
+     - ``scan_short.v``: chain 2 skips its second flop, against a description
+       of five 3-flop chains (``scan_short_chains.txt``)
+     - Chain 2 seen as 2 flops, true
+   * - Control outputs after reset
+     - ``reset_x_unreset.sv``: ``frame_valid`` has no reset
+     - ``frame_valid`` unknown in every sample
+   * - Flat timing
+     - ``flat_case.v`` with ``flat_case.sdc``: 25 inverters into
+       ``u_block0`` at a 100 ps clock
+     - Negative setup and hold slack
+   * - Flat timing in sign-off
+     - The same case without parasitics
+     - Refused
+   * - Clock arrival
+     - The same case: ``u_block1`` is clocked through nine buffers
+     - ``u_block1`` 205 ps late at SS
+   * - Cells
+     - ``cells_withdrawn.v``, ``cells_slvt.v`` (the flow's own cases)
+     - Withdrawn cell, SLVT share over the limit

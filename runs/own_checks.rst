@@ -1,0 +1,112 @@
+Own checks on the placed levels
+===============================
+
+The own sign-off checks were first run on the placed netlists of run
+``place_5``, before either level had a clock tree or parasitics.
+The final stage did not exist yet, so the checks read ``3_place`` in its
+place:
+
+.. code-block:: sh
+
+   make signoff-own FINAL_STAGE=3_place
+   make flat-timing FINAL_STAGE=3_place FLAT_SIGNOFF=0 FLAT_CLOCKS=ideal
+
+.. list-table:: Results, run ``place_5``
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, slice
+     - pass, chains of 3,141, 3,141, 3,140, 3,141 and 107 flops
+   * - Scan shift, top
+     - pass, chains of 14,422, 14,420, 14,416, 14,420 and 569 flops, each
+       entering slices 0 to 3 in order
+   * - Control outputs after reset
+     - pass, 9 outputs of the slice and 19 of the top
+   * - Flat timing, sign-off
+     - fail, no parasitics
+   * - Flat timing, estimate
+     - fail, hold (below)
+   * - Clock arrival
+     - fail, no clock tree
+   * - Withdrawn cells and SLVT share
+     - pass, none and 7.6% in the slice, none and 5.9% in the top
+   * - Slice utilization at the floorplan
+     - pass, 52.9%
+
+Scan shift
+----------
+
+Every chain matched its description on the first run, at both levels.
+At the top the bench saw each slice's input after the top's own segment and
+the slices before it:
+
+.. code-block:: text
+
+   scan_shift: dpe_top: chain 0 on clk: described 14422 flops, true, 4 lockup latches; seen 14422 flops true: PASS
+   scan_shift: dpe_top: chain 0: slice 0 input after 1858 flops; seen 1858 flops true: PASS
+   scan_shift: dpe_top: chain 0: slice 3 input after 11281 flops; seen 11281 flops inverted: PASS
+   scan_shift: dpe_top: chain 4 on ring_clk: described 569 flops, inverted, 4 lockup latches; seen 569 flops inverted: PASS
+
+The slice's shift took 2 seconds in the simulator and the top's 7 seconds.
+
+Flat timing
+-----------
+
+Without parasitics and with ideal clocks, the flat design meets setup at both
+corners and misses hold at both:
+
+.. list-table:: Flat slack, placed netlists, no wires, ideal clocks (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Mode
+     - Setup
+     - Hold
+   * - SS
+     - ``func``
+     - 102.1
+     - -7.9
+   * - SS
+     - ``shift``
+     - 825.9
+     - -7.9
+   * - FF
+     - ``func``
+     - 306.5
+     - -10.1
+   * - FF
+     - ``shift``
+     - 971.5
+     - -10.1
+
+The worst setup path is the shaper's refill inside each slice
+(``multiply_steps`` to ``cap_sum_taken``).
+At FF in ``func``, 1,302 endpoints miss hold, 2,968 ps in all.
+1,168 of them are SRAM inputs, which need 58 ps against about 48 ps of clock
+to output, as the budgets foresaw.
+The other 134 are port registers that take a top input through no cell at
+all, such as the credit returns:
+
+.. code-block:: text
+
+   Startpoint: mod0_credit_channel[3] (input port clocked by clk)
+   Endpoint: u_slice0/u_egress.u_credit.return_channel[3]$_DFF_P_
+     0.84    0.84 v mod0_credit_channel[3] (in)
+     0.75    8.75   library hold time
+    -7.91   slack (VIOLATED)
+
+Neither is a fault of the placed design.
+Port buffers, the clock trees and hold repair come after placement, and the
+flat run must be repeated on the routed levels with their parasitics.
+
+Not checked
+-----------
+
+* Flat timing with parasitics, and in sign-off mode, since no level was routed.
+* Clock arrival, since neither level had a tree in this run. On the placed
+  top, ``clk`` drives 22,903 pins directly, and the check stops there.
+* The cell targets on the final netlists, which the placed ones stand in for.
+
+Both timing checks stay listed as misses in ``signoff/pending`` until a
+routed run passes them.
