@@ -4,10 +4,11 @@ source $::env(FLOW_DIR)/platform.tcl
 set mode $::env(MODE)
 
 # Read every level's netlist and link from the top
+# Keep the hierarchy, because read_spef -path joins a block's nets to the top's at its ports.
 foreach netlist [split [string trim $::env(NETLISTS)]] {
   read_verilog $netlist
 }
-link_design $::env(LEVEL)
+link_design -hier $::env(LEVEL)
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(SDC)
 
