@@ -27,75 +27,70 @@ proc mean {values} {
 
 # Collect clock arrival at every clk register, by level
 set arrival [dict create]
+set clk_pins [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
   dict lappend arrival [level_of $pin] [get_property $pin arrival_max_rise]
+  dict set clk_pins [get_full_name $pin] 1
 }
 
-# Take the top's data ports, without clocks, resets and scan
-set quiet [get_ports -quiet {clk ring_clk rst_n ring_rst_n scan_en test_mode scan_in* scan_out*}]
-set quiet_names {}
-foreach port $quiet {
-  lappend quiet_names [get_full_name $port]
-}
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[lsearch -exact $quiet_names [get_full_name $port]] < 0} {
-    lappend data_inputs $port
+# Find each level's port registers on clk: those that take or drive one of its ports, clocks, resets and scan aside
+set quiet {clk ring_clk rst_n ring_rst_n scan_en test_mode scan_in* scan_out*}
+proc data_pins {level direction} {
+  if {$level eq "top"} {
+    set pins [get_ports -quiet -filter "direction == $direction" *]
+  } else {
+    set pins [get_pins -quiet -filter "direction == $direction" $level/*]
   }
-}
-set data_outputs {}
-foreach port [all_outputs] {
-  if {[lsearch -exact $quiet_names [get_full_name $port]] < 0} {
-    lappend data_outputs $port
+  set result {}
+  foreach pin $pins {
+    set name [lindex [split [get_full_name $pin] /] end]
+    set data 1
+    foreach pattern $::quiet {
+      if {[string match $pattern $name]} {
+        set data 0
+      }
+    }
+    if {$data} {
+      lappend result $pin
+    }
   }
+  return $result
 }
-
-# Find port registers: those that take or drive a top port, and block registers that meet the top's logic
-set top_outputs {}
-set top_inputs {}
-foreach pin [all_registers -clock clk -output_pins] {
-  if {[level_of $pin] eq "top"} {
-    lappend top_outputs $pin
+proc port_registers {level} {
+  set clock_pins [dict create]
+  set ends {}
+  set inputs [data_pins $level input]
+  set outputs [data_pins $level output]
+  if {[llength $inputs] > 0} {
+    set ends [get_fanout -from $inputs -endpoints_only -flat]
   }
-}
-foreach pin [all_registers -clock clk -data_pins] {
-  if {[level_of $pin] eq "top"} {
-    lappend top_inputs $pin
+  if {[llength $outputs] > 0} {
+    lappend ends {*}[get_fanin -to $outputs -startpoints_only -flat]
   }
-}
-set port_clock_pins [dict create]
-proc add_register {pin from_top} {
-  set level [level_of $pin]
-  if {$from_top && $level eq "top"} {
-    return
+  foreach pin $ends {
+    if {[level_of $pin] ne $level} {
+      continue
+    }
+    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"] {
+      if {[dict exists $::clk_pins [get_full_name $clock_pin]]} {
+        dict set clock_pins [get_full_name $clock_pin] $clock_pin
+      }
+    }
   }
-  foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"] {
-    dict set ::port_clock_pins $level [get_full_name $clock_pin] $clock_pin
-  }
-}
-foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
-  add_register $pin 0
-}
-foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
-  add_register $pin 0
-}
-foreach pin [get_fanout -from $top_outputs -endpoints_only -flat] {
-  add_register $pin 1
-}
-foreach pin [get_fanin -to $top_inputs -startpoints_only -flat] {
-  add_register $pin 1
+  return [dict values $clock_pins]
 }
 
 # Report insertion delay and port register skew per level, and check each level's offset from the top
 set top_mean [mean [dict get $arrival top]]
 set failures 0
 foreach level [concat top $blocks] {
-  if {![dict exists $arrival $level] || ![dict exists $port_clock_pins $level]} {
+  set port_pins [port_registers $level]
+  if {![dict exists $arrival $level] || [llength $port_pins] == 0} {
     error "clock_arrival: $label: no clk register or no port register found in $level"
   }
   set level_mean [mean [dict get $arrival $level]]
   set port_arrivals {}
-  foreach pin [dict values [dict get $port_clock_pins $level]] {
+  foreach pin $port_pins {
     lappend port_arrivals [get_property $pin arrival_max_rise]
   }
   set skew [expr {[tcl::mathfunc::max {*}$port_arrivals] - [tcl::mathfunc::min {*}$port_arrivals]}]

@@ -132,10 +132,9 @@ The mean is the level's insertion delay, and each slice's mean must lie within
 the 30 ps given in :doc:`budgets` of the top's mean.
 The check also reports the skew (largest less smallest arrival) over each
 level's port registers.
-These are the registers that take or drive a top port, and the slice
-registers that meet the top's own registers or ports through logic alone.
-A flat design keeps no hierarchical pins, so a slice's port registers are
-found from the top's side.
+These are the ``clk`` registers that take one of the level's inputs or drive
+one of its outputs through logic alone, with clocks, resets and scan ports
+left out.
 The check stops when ``clk`` still drives more than 64 pins directly,
 because no tree has been built.
 
