@@ -70,7 +70,7 @@ module bench_modulator #(
   longint window_first;
   longint window_last;
 
-  // error injection for the bench's own checks
+  // error injection for the bench's own checks; a credit injection counts no return
   bit inject_payload;
   bit inject_hcs;
   bit inject_sequence;
@@ -232,6 +232,8 @@ module bench_modulator #(
     frame_t frame;
     logic [95:0] header;
     logic [15:0] sequence_number;
+    logic [15:0] wanted_sequence;
+    string part;
     int mismatches;
 
     dsid = {rx_bytes[5][3:0], rx_bytes[6], rx_bytes[7]};
@@ -267,9 +269,10 @@ module bench_modulator #(
     if (dsid != dsid_now[flow] && !(dsid_changing[flow] && dsid == dsid_old[flow])) begin
       fail($sformatf("flow %0d: DSID %05h, expected %05h", flow, dsid, dsid_now[flow]));
     end
-    if (sequence_number != (inject_sequence ? sequence_next[flow] + 16'd1 : sequence_next[flow])) begin
+    wanted_sequence = inject_sequence ? sequence_next[flow] + 16'd1 : sequence_next[flow];
+    if (sequence_number != wanted_sequence) begin
       fail($sformatf("flow %0d serial %0d: sequence number %0d, expected %0d", flow, frame.serial,
-                     sequence_number, sequence_next[flow]));
+                     sequence_number, wanted_sequence));
     end
     sequence_next[flow] = sequence_number + 16'd1;
 
@@ -287,9 +290,12 @@ module bench_modulator #(
       end
       if (rx_bytes[k] != want) begin
         if (mismatches == 0) begin
+          part = "payload";
+          if (k < HEADER_BYTES) begin
+            part = (k < 10) ? "header" : "HCS";
+          end
           fail($sformatf("flow %0d serial %0d length %0d: byte %0d is %02h, expected %02h (%s)", flow,
-                         frame.serial, length, k, rx_bytes[k], want, k < 10 ? "header" :
-                         (k < HEADER_BYTES ? "HCS" : "payload")));
+                         frame.serial, length, k, rx_bytes[k], want, part));
         end
         mismatches++;
       end
@@ -307,7 +313,7 @@ module bench_modulator #(
 
     // count the return the slice samples at this edge
     if (mod_credit_valid) begin
-      given[mod_credit_channel] += longint'(mod_credit_blocks);
+      given[mod_credit_channel] += inject_credit ? 0 : longint'(mod_credit_blocks);
     end
 
     // restart credit after the slice's sweep
@@ -389,7 +395,7 @@ module bench_modulator #(
         // take the frame's blocks from the credit
         rx_claim = int'({mod_data[23:16], mod_data[31:24]}) - 6;
         used[rx_channel] += frame_blocks(rx_claim);
-        if (used[rx_channel] > given[rx_channel] - (inject_credit ? 1 : 0)) begin
+        if (used[rx_channel] > given[rx_channel]) begin
           fail($sformatf("channel %0d over-sent: %0d blocks used, %0d returned", rx_channel,
                          used[rx_channel], given[rx_channel]));
         end
