@@ -8,6 +8,8 @@ from pathlib import Path
 
 FLAVORS = ("R", "L", "SL")
 BLOCK = re.compile(r"^(primitive|module)\s+(\w+).*?^end\1\b", re.S | re.M)
+STORAGE = re.compile(r"\b(altos_(?:dff|latch)(?:_r|_s|_sr_0|_sr_1)?)\s*\(")
+OUTPUT_DELAY_NS = 0.01
 
 
 def main():
@@ -32,6 +34,15 @@ def main():
             table.setdefault(name, match.group(0))
     print(f"kit_models: {len(modules)} RVT cells, {len(primitives)} primitives from {len(files)} files")
 
+    # Delay every flop and latch output by 10 ps
+    # Without it, a flop behind more clock tree buffers than the flop before it takes that flop's new value
+    # in the same time step, which the tree's hold margin prevents in silicon.
+    delayed = 0
+    for name, text in modules.items():
+        text, count = STORAGE.subn(lambda match: f"{match.group(1)} #({OUTPUT_DELAY_NS}) (", text)
+        modules[name] = text
+        delayed += count > 0
+
     # Give the LVT and SLVT cells the RVT function under their own names
     # The kit ships behavioral models for RVT only, and the flavors differ in timing alone.
     with open(args.output, "w") as output:
@@ -44,6 +55,7 @@ def main():
                     continue
                 renamed = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavor}", text)
                 output.write(renamed + "\n\n")
+    print(f"kit_models: {delayed} flops and latches give their output after {OUTPUT_DELAY_NS} ns")
     print(f"kit_models: wrote {args.output}, {len(modules) * len(FLAVORS)} cells in three flavors")
 
 
