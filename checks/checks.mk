@@ -132,7 +132,7 @@ signoff-own-cases: $(CELL_MODELS)
 	! $(call run_layout,$(CASE_FLAT_ENV) SIGNOFF=0,checks/flat_timing.tcl,$(CASES)/flat.log)
 	grep "flat_timing: case_top SS func: negative slack" $(CASES)/flat.log
 	! $(call run_layout,$(CASE_FLAT_ENV) SIGNOFF=1,checks/flat_timing.tcl,$(CASES)/flat_signoff.log)
-	grep "no parasitics given, and sign-off needs them" $(CASES)/flat_signoff.log
+	grep "parasitics of both levels are needed in sign-off" $(CASES)/flat_signoff.log
 	! $(call run_layout,$(CASE_FLAT_ENV) SIGNOFF=0,checks/clock_arrival.tcl,$(CASES)/clock.log)
 	grep "u_block1: .*offset from the top +[0-9.]* ps (limit 30): FAIL" $(CASES)/clock.log
 	@echo "signoff-own-cases: every check failed on its bad case"

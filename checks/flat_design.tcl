@@ -13,25 +13,32 @@ set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(SDC)
 
 # Read each block's parasitics under its instances, then the top's
+# Outside sign-off, a level without parasitics is timed without wires, and the output says so.
 set block_spef [string trim $::env(BLOCK_SPEF)]
 set top_spef [string trim $::env(TOP_SPEF)]
-set parasitics none
-if {$block_spef ne "" || $top_spef ne ""} {
-  foreach spef [list $block_spef $top_spef] {
-    if {$spef eq "" || ![file exists $spef]} {
-      error "flat: parasitics of one level missing, block '$block_spef', top '$top_spef'"
-    }
+foreach spef [list $block_spef $top_spef] {
+  if {$spef ne "" && ![file exists $spef]} {
+    error "flat: no parasitics file $spef"
   }
+}
+if {$::env(SIGNOFF) eq "1" && ($block_spef eq "" || $top_spef eq "")} {
+  error "flat: parasitics of both levels are needed in sign-off, given block '$block_spef', top '$top_spef'"
+}
+set parasitics {}
+if {$block_spef ne ""} {
   foreach instance [split [string trim $::env(BLOCK_INSTANCES)]] {
     read_spef -path $instance $block_spef
   }
-  read_spef $top_spef
-  set parasitics "from $block_spef and $top_spef"
-} elseif {$::env(SIGNOFF) eq "1"} {
-  error "flat: no parasitics given, and sign-off needs them"
-} else {
-  puts "flat: no parasitics, so nets have no wire delay and the figures are estimates"
+  lappend parasitics "blocks from $block_spef"
 }
+if {$top_spef ne ""} {
+  read_spef $top_spef
+  lappend parasitics "top from $top_spef"
+}
+if {[llength $parasitics] < 2} {
+  puts "flat: a level without parasitics has no wire delay, so the figures are estimates"
+}
+set parasitics [expr {[llength $parasitics] ? [join $parasitics ", "] : "none"}]
 
 # Propagate the clocks once a tree is built
 set clocks ideal
