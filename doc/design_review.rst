@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, in
+three reads: ordinary operation, limits and mode changes, and budgets.
+Each finding below was worked through a concrete case, and the plan was
+changed as the fix column says.
+The last column names the bench run, flow run or sign-off item that covers
+the finding.
+Slice bench runs are named ``slice:test=NAME`` and top bench runs
+``top:test=NAME`` (see ``tb/README.rst``).
+Their current results are in the README's status table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With fixed bank phases (word ``k`` in bank ``k``, the writer in bank
+       ``t mod 4`` and the reader in ``t+2 mod 4``), back-to-back 33- or
+       40-byte frames of five words enter at 0.625 words per cycle and leave
+       at 0.75, and 68-byte frames at 9 words in 12.
+       Every length with ``L mod 32`` from 1 to 12 misses one word per cycle.
+     - Words rotate through the banks across cells and frames, each cell's
+       start bank is kept in its link entry, and the banks are arbitrated
+       every cycle with the reader first and the writer catching up by a
+       double write.
+     - ``slice:test=length33``, ``length40``, ``length68``, ``length2000``
+       and ``workload`` (mixed lengths, with and without ingress gaps),
+       each printing ingress and egress words per cycle.
+   * - R2
+     - high
+     - The macros have no write mask.
+       A ring write of a new rate to flow 17 while flow 17 receives a
+       descriptor every four cycles is overwritten by the next write-back, or
+       skipped by the bypass, so it never lasts.
+       The flow table's DSID and quantum behave the same against the sequence
+       number and deficit.
+     - A ring write to a shaper or flow entry enters the datapath pipeline as
+       an operation of its own.
+       The ring owns the configuration fields and the datapath the running
+       fields, and neither write undoes the other.
+     - ``slice:test=ring_phase``: rate, depth, DSID and quantum writes at
+       each of the four slot phases under back-to-back traffic of one flow,
+       with both field sets read back.
+   * - R3
+     - high
+     - After a ``clk`` reset alone the modulator still holds 36 of a
+       channel's 48 blocks.
+       Restarting credit at the programmed limit lets the slice send 84
+       blocks into 48, and restarting at zero loses the 12 blocks the slice
+       held, so after a few resets a 2,000-byte frame waits for ever.
+       A frame cut by the reset leaves a start without an end.
+     - After the sweep the slice pulses ``mod_credit_init``.
+       The modulator discards the partial frame and returns its whole free
+       space, and the slice starts credit at zero and counts from the cycle
+       after the pulse.
+     - ``slice:test=clk_reset``: reset in mid-traffic with credit
+       outstanding, then no channel over-sent or starved and the first
+       access after the reset served.
+   * - R4
+     - high
+     - The 256-cell pool is shared.
+       A bonding group on a channel with no credit fills all 256 cells in
+       about 1 ms, and every other flow of the slice is then dropped although
+       its channels have credit.
+     - A cell count and a ring-programmed cell limit for each bonding group.
+       Admission needs room under the group's limit as well as free cells
+       and tokens.
+     - ``slice:test=starve``: one channel without credit under sustained
+       traffic while the other channels keep their rate.
+   * - R5
+     - medium
+     - With request and done toggles, a ring reset alone after the ``clk``
+       side took a request flips the request back, and the ``clk`` side makes
+       a second access with reset values (a write of zero to entry 0).
+       A ``clk`` reset alone can make the ring side report an access that was
+       never made.
+     - A four-phase handshake in which work starts only on a rising request
+       with the acknowledge low, and a synchronized ``clk``-side ready flag
+       with which the ring node answers busy itself.
+     - ``slice:test=clk_reset`` and ``slice:test=ring_reset``: each domain
+       reset alone with a ring access in flight, tables checked unchanged
+       and the status busy or done.
+   * - R6
+     - high
+     - One 8-bit index for all four ways makes 256 sets of four entries.
+       1,024 random keys overfill about 37% of sets, and about 200 flows
+       cannot be installed.
+     - A different index fold for each way, software that moves entries
+       between ways, and an overflow table in registers sized by a model run,
+       with the guaranteed flow count stated.
+     - ``model/classifier_trial.py`` (result in the classifier hash chapter)
+       and ``top:test=classify``, which installs a set that overflows into
+       the overflow table.
+   * - R7
+     - high
+     - Enqueue and dequeue of one flow both read-modify-write its head, tail
+       and count word.
+       With reads in cycles 0 and 1 and writes in 2 and 3, the dequeue's
+       write restores the old tail and count, a frame is cut out of the list
+       and its cells leak.
+     - One read-modify-write stage applies the enqueue and dequeue of one
+       flow together.
+     - ``slice:test=back_to_back``: one flow at full rate with a deep queue,
+       checking frame order, count and that every cell returns to the free
+       pool.
+   * - R8
+     - medium
+     - The shaper's last-update time wraps after about 146 ms.
+       A flow idle for one wrap plus 1 ms gets 1 ms of refill instead of a
+       full bucket, and its burst is dropped.
+     - A background refresh in the token memory's spare slots visits every
+       entry well inside the wrap time, and the slot table states the
+       outcome when refresh and descriptor meet.
+     - ``slice:test=idle_wrap``: a flow idle longer than the wrap time, with
+       a short time unit set through the ring, whose next burst conforms.
+   * - R9
+     - high
+     - M6 and M8 both run horizontally, so M8 straps meet a slice's M6 pins
+       only where they lie exactly on them, and the slice pins may get no
+       vias.
+     - Vertical M7 straps over the whole die, slices included.
+       Top signals use the M7 tracks between them.
+     - The top's power grid (``flow/pdn_top.tcl``), checked by the sign-off
+       grid check and the top's IR run.
+       Not yet run: the top has been placed but not signed off.
+   * - R10
+     - high
+     - The slice's own clock insertion (about 85 ps) adds to every modulator
+       output as seen from the top's mean arrival, 583 ps plus about 40 ps of
+       port buffer against 578 ps, and the same offset needs about 1,400 hold
+       buffers on the dispatch handover.
+     - The top's tree delivers ``clk`` to each slice early by the slice's
+       insertion delay at each corner, the SRAM clock pins hang on the
+       register tree, and the dispatch has numeric budgets at the slice pins.
+     - Flat timing across both levels at the slow and fast corners, and the
+       top's port-register skew.
+       Not yet run: the clock trees are not built at this stage.
+   * - R11
+     - medium
+     - The SRAM Liberty already counts 2.55 mW at 900 MHz, so a macro power
+       of 3 mW counts 5.5 mW per SRAM, and the 32 slice SRAMs form a band of
+       about 3.3 W/mm2 that drops 2.7% or more at a 50 um bump pitch.
+     - 0.45 mW is added to each SRAM, the IR limit is split as 0.75% in the
+       slice and 2.25% in the top, and bumps lie at most 40 um apart over the
+       band.
+     - The locked limits (``power.macro_mw``, ``ir_drop_pct``) and the IR
+       runs of each level.
+       Not yet run: IR needs a routed layout.
+   * - R12
+     - medium
+     - The requirement counts placed cells, but a synthesized netlist has none
+       of the hold buffers the SRAM inputs need (about five each, some 2,650
+       per slice), nor tree and port buffers, so a count tuned at synthesis
+       lands near 132,000.
+     - Cells are counted at synthesis and after placement, and
+       ``BONDING_GROUPS`` is set by the placed count, with each level's
+       expected insertions listed.
+     - The cell-count record in ``runs/`` at synthesis and placement, and
+       the insertions in the budgets chapter.
