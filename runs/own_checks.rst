@@ -100,6 +100,33 @@ Neither is a fault of the placed design.
 Port buffers, the clock trees and hold repair come after placement, and the
 flat run must be repeated on the routed levels with their parasitics.
 
+Routed slice
+------------
+
+The first routed slice (``6_final``, with its clock tree, hold buffers and
+fill) was checked as soon as it was written:
+
+.. list-table:: Routed slice
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift
+     - pass, chains of 3,154, 3,156, 3,154, 3,154 and 107 flops, through the
+       inverter pairs and hold buffers that repair put on the chains
+   * - Withdrawn cells and SLVT share
+     - pass, none and 1.6% of 54,568 cells
+
+A netlist taken from the routed database of an earlier build, against the
+chain description of the next one, gave every ``clk`` chain 14 flops short
+(3,140 seen against 3,154 described), so the check tells apart two builds
+whose chains differ.
+
+The flat timing of the routed slices under the placed top was tried and
+gave no usable figure.
+With the clocks propagated, the top's ``clk`` still has no tree, and its
+flops show 455 ps from clock to output behind the unbuffered net.
+
 Not checked
 -----------
 
