@@ -89,15 +89,21 @@ flat-timing:
 	done; \
 	exit $$status
 
-# Clock arrival at each level's registers through the built trees
+# Clock arrival at each level's registers through the built trees, the slice alone and then both levels flat
+SLICE_ALONE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) FLOW_DIR=$(CURDIR)/$(FLOW) CHECKS_DIR=$(CURDIR)/checks \
+  BLOCK_LEFS= BLOCK_LIBS= LEVEL=dpe_slice SDC=$(SLICE_SDC) OUT=$(CHECKS_OUT)/flat NETLISTS=$(SLICE_FINAL).v BLOCK_INSTANCES=
 clock-arrival:
 	@mkdir -p $(CHECKS_OUT)/flat
 	@status=0; \
 	for corner in SS FF; do \
-	  log=$(CHECKS_OUT)/flat/clock_$$corner.log; \
 	  spef=$$([ $$corner = SS ] && echo "$(call flat_spef,ss)" || echo "$(call flat_spef,ff)"); \
-	  settings="$$spef CORNER=$$corner MODE=func SIGNOFF=$(FLAT_SIGNOFF) CLOCKS=propagated"; \
-	  $(call run_layout,$(FLAT_ENV) $$settings,checks/clock_arrival.tcl,$$log) && grep -h "^clock_arrival\|^flat" $$log \
+	  settings="CORNER=$$corner MODE=func SIGNOFF=$(FLAT_SIGNOFF) CLOCKS=propagated"; \
+	  log=$(CHECKS_OUT)/flat/clock_slice_$$corner.log; \
+	  slice_spef=$$([ $$corner = SS ] && echo "$(call spef_of,$(SLICE_FINAL),ss)" || echo "$(call spef_of,$(SLICE_FINAL),ff)"); \
+	  $(call run_layout,$(SLICE_ALONE_ENV) BLOCK_SPEF= TOP_SPEF=$$slice_spef $$settings,checks/clock_arrival.tcl,$$log) \
+	    && grep -h "^clock_arrival\|^flat" $$log || status=1; \
+	  log=$(CHECKS_OUT)/flat/clock_$$corner.log; \
+	  $(call run_layout,$(FLAT_ENV) $$spef $$settings,checks/clock_arrival.tcl,$$log) && grep -h "^clock_arrival\|^flat" $$log \
 	    || status=1; \
 	done; \
 	exit $$status

@@ -98,7 +98,7 @@ foreach level [concat top $blocks] {
   set verdict [expr {abs($offset) <= $offset_limit ? "PASS" : "FAIL"}]
   incr failures [expr {$verdict eq "FAIL"}]
   puts [format "clock_arrival: %s: %s: insertion %.1f ps over %d registers, %d port registers with skew %.1f ps, offset from the top %+.1f ps (limit %.0f): %s" \
-    $label $level $level_mean [llength [dict get $arrival $level]] [llength $port_arrivals] $skew $offset $offset_limit $verdict]
+    $label [expr {$level eq "top" ? $::env(LEVEL) : $level}] $level_mean [llength [dict get $arrival $level]] [llength $port_arrivals] $skew $offset $offset_limit $verdict]
 }
 
 if {$failures > 0} {

@@ -21,12 +21,14 @@ foreach spef [list $block_spef $top_spef] {
     error "flat: no parasitics file $spef"
   }
 }
-if {$::env(SIGNOFF) eq "1" && ($block_spef eq "" || $top_spef eq "")} {
+set instances [split [string trim $::env(BLOCK_INSTANCES)]]
+set needed [expr {[llength $instances] ? 2 : 1}]
+if {$::env(SIGNOFF) eq "1" && ($top_spef eq "" || ($needed == 2 && $block_spef eq ""))} {
   error "flat: parasitics of both levels are needed in sign-off, given block '$block_spef', top '$top_spef'"
 }
 set parasitics {}
 if {$block_spef ne ""} {
-  foreach instance [split [string trim $::env(BLOCK_INSTANCES)]] {
+  foreach instance $instances {
     read_spef -path $instance $block_spef
   }
   lappend parasitics "blocks from $block_spef"
@@ -35,7 +37,7 @@ if {$top_spef ne ""} {
   read_spef $top_spef
   lappend parasitics "top from $top_spef"
 }
-if {[llength $parasitics] < 2} {
+if {[llength $parasitics] < $needed} {
   puts "flat: a level without parasitics has no wire delay, so the figures are estimates"
 }
 set parasitics [expr {[llength $parasitics] ? [join $parasitics ", "] : "none"}]

@@ -116,6 +116,9 @@ fill) was checked as soon as it was written:
        inverter pairs and hold buffers that repair put on the chains
    * - Withdrawn cells and SLVT share
      - pass, none and 1.6% of 54,568 cells
+   * - Clock arrival, slice alone
+     - insertion 275.8 ps at SS and 161.3 ps at FF over 12,626 registers,
+       skew 18.2 and 8.1 ps over its 181 port registers
 
 A netlist taken from the routed database of an earlier build, against the
 chain description of the next one, gave every ``clk`` chain 14 flops short

@@ -127,7 +127,9 @@ Clock arrival
 -------------
 
 With the built trees propagated, the check takes the clock arrival at every
-``clk`` register of each level.
+``clk`` register of each level, at SS and FF.
+It runs on the slice alone, from its own constraints and parasitics, and
+then on both levels flat as in the timing check.
 The mean is the level's insertion delay, and each slice's mean must lie within
 the 30 ps given in :doc:`budgets` of the top's mean.
 The check also reports the skew (largest less smallest arrival) over each
