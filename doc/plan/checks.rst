@@ -36,7 +36,8 @@ them failed.
    * - ``clock-arrival``
      - ``checks/clock_arrival.tcl``
      - Final netlists and parasitics of both levels
-     - Each slice's mean clock arrival within 30 ps of the top's
+     - Insertion delay and port register skew of each level reported, each
+       slice's mean clock arrival within 30 ps of the top's
    * - ``final-cells``
      - ``flow/check_cells.py``
      - Final DEF of each level
@@ -89,6 +90,9 @@ The kit ships behavioral models for its RVT cells only.
 ``checks/kit_models.py`` writes them to ``build/checks/asap7_cells.v`` at run
 time, once for each flavor under the flavor's cell names, since the flavors
 differ only in timing.
+Every flop and latch output is delayed by 10 ps there, because in a run
+without cell delays a flop on a deeper leaf of the clock tree would take its
+neighbour's new value.
 The SRAMs take the project's models from ``tb/models``.
 
 Control outputs after reset
