@@ -123,8 +123,17 @@ module dpe_queue_lists
   logic result_takes_enq;
 
   // dequeue of this window
+  logic deq_accept;
+  logic accept_hit;
   logic deq_hold_valid;
   logic [7:0] deq_hold_flow;
+  logic deq_hold_hit;
+  descriptor_t deq_hold_next;
+  descriptor_t launch_next;
+  logic hit_pending;
+  logic [7:0] hit_flow;
+  logic [GROUP_BITS-1:0] hit_group;
+  logic [10:0] hit_bytes;
   logic deq_launch;
   logic [7:0] launch_flow;
   logic launch_hit;
@@ -151,7 +160,6 @@ module dpe_queue_lists
 
   // successor of one flow's head
   logic [7:0] last_flow;
-  logic announce_enq;
   logic [7:0] successor_flow;
   logic successor_valid;
   descriptor_t successor;
@@ -237,20 +245,31 @@ module dpe_queue_lists
   end
 
   // accept dequeues and launch them in slot 1
-  assign deq_ready = enable && !deq_hold_valid && !deq_active && out_count != 3'd4;
-  assign deq_launch = enable && slot == 2'd1 && (deq_hold_valid || (deq_valid && deq_ready));
+  // A dequeue waits out slot 0 while a successor is being fetched, so that
+  // it finds the successor register up to date.
+  assign deq_ready = enable && !deq_hold_valid && !deq_active && out_count != 3'd4
+                     && !(slot == 2'd0 && tag_delayed == TAG_HIT_FETCH);
+  assign deq_accept = deq_valid && deq_ready;
+  assign accept_hit = successor_valid && successor_flow == deq_flow;
+  assign deq_launch = enable && slot == 2'd1 && (deq_hold_valid || deq_accept);
   assign launch_flow = deq_hold_valid ? deq_hold_flow : deq_flow;
-  assign launch_hit = successor_valid && successor_flow == launch_flow;
+  assign launch_hit = deq_hold_valid ? deq_hold_hit : accept_hit;
+  assign launch_next = deq_hold_valid ? deq_hold_next : successor;
 
+  // A dequeue that waits for slot 1 keeps the successor it found.
   always_ff @(posedge clk) begin
     if (reset) begin
       deq_hold_valid <= 1'b0;
       deq_hold_flow <= '0;
+      deq_hold_hit <= 1'b0;
+      deq_hold_next <= '0;
     end else if (deq_launch) begin
       deq_hold_valid <= 1'b0;
-    end else if (deq_valid && deq_ready) begin
+    end else if (deq_accept) begin
       deq_hold_valid <= 1'b1;
       deq_hold_flow <= deq_flow;
+      deq_hold_hit <= accept_hit;
+      deq_hold_next <= successor;
     end
   end
 
@@ -266,7 +285,7 @@ module dpe_queue_lists
       deq_flow_active <= launch_flow;
       deq_hit <= launch_hit;
       deq_repeat <= last_flow == launch_flow;
-      deq_next <= successor;
+      deq_next <= launch_next;
     end else if (slot == 2'd3) begin
       deq_active <= 1'b0;
     end
@@ -500,7 +519,7 @@ module dpe_queue_lists
       if (deq_launch) begin
         last_flow <= launch_flow;
       end
-      if (deq_launch && successor_flow == launch_flow) begin
+      if (deq_accept && successor_flow == deq_flow) begin
         successor_valid <= 1'b0;
       end
       if (slot == 2'd1 && result_wait && successor_flow == result_flow) begin
@@ -520,41 +539,50 @@ module dpe_queue_lists
     end
   end
 
-  // Head events leave in their own slots, so two never meet: a miss in slot
-  // 2, a hit in slot 3 and an enqueue in slot 0.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      announce_enq <= 1'b0;
-    end else if (slot == 2'd2) begin
-      announce_enq <= enq_active && !enq_append;
-    end
-  end
-
+  // A hit announces its new head as soon as the dequeue is taken. It waits
+  // a cycle or two when a miss (slot 1) or an enqueue (slot 2) announces in
+  // the same cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
       head_flow <= '0;
       head_group <= '0;
       head_bytes <= '0;
+      hit_pending <= 1'b0;
+      hit_flow <= '0;
+      hit_group <= '0;
+      hit_bytes <= '0;
     end else begin
-      head_valid <= 1'b0;
+      head_valid <= 1'b1;
       if (slot == 2'd1 && result_wait) begin
-        head_valid <= 1'b1;
         head_flow <= result_flow;
         head_group <= next_head.group;
         head_bytes <= next_head.bytes;
-      end
-      if (slot == 2'd2 && deq_active && deq_hit) begin
-        head_valid <= 1'b1;
-        head_flow <= deq_flow_active;
-        head_group <= deq_next.group;
-        head_bytes <= deq_next.bytes;
-      end
-      if (slot == 2'd3 && announce_enq) begin
-        head_valid <= 1'b1;
+      end else if (slot == 2'd2 && enq_active && !enq_append) begin
         head_flow <= enq_flow;
         head_group <= enq_frame.group;
         head_bytes <= enq_frame.bytes;
+      end else if (hit_pending) begin
+        head_flow <= hit_flow;
+        head_group <= hit_group;
+        head_bytes <= hit_bytes;
+      end else if (deq_accept && accept_hit) begin
+        head_flow <= deq_flow;
+        head_group <= successor.group;
+        head_bytes <= successor.bytes;
+      end else begin
+        head_valid <= 1'b0;
+      end
+
+      // keep a hit that could not leave at once
+      if (deq_accept && accept_hit && ((slot == 2'd1 && result_wait)
+          || (slot == 2'd2 && enq_active && !enq_append) || hit_pending)) begin
+        hit_pending <= 1'b1;
+        hit_flow <= deq_flow;
+        hit_group <= successor.group;
+        hit_bytes <= successor.bytes;
+      end else if (!(slot == 2'd1 && result_wait) && !(slot == 2'd2 && enq_active && !enq_append)) begin
+        hit_pending <= 1'b0;
       end
     end
   end

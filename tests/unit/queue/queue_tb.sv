@@ -214,14 +214,17 @@ module queue_tb;
     end
   end
 
-  // scheduler: heads, then one decision per four cycles
+  // scheduler: one decision per four cycles, from heads seen two cycles
+  // after their events
   int last_flow;
   int last_decision;
+  int head_pending = -1;
   int pick;
 
   always @(posedge clk) begin
     if (reset) begin
       deq_valid <= 1'b0;
+      head_pending = -1;
       for (int f = 0; f < 256; f++) begin
         announced[f] = 1'b0;
       end
@@ -254,6 +257,12 @@ module queue_tb;
           end
         end
       end
+      // the slice's scheduler sees a head two cycles after its event
+      if (head_pending >= 0) begin
+        announced[head_pending] = 1'b1;
+        head_pending = -1;
+      end
+
       if (pick >= 0) begin
         deq_valid <= 1'b1;
         deq_flow <= 8'(pick);
@@ -262,7 +271,7 @@ module queue_tb;
       end
 
       if (head_valid) begin
-        if (announced[head_flow]) begin
+        if (announced[head_flow] || head_pending == int'(head_flow)) begin
           fail($sformatf("second head for flow %0d", head_flow));
         end else if (queued[head_flow].size() == 0) begin
           fail($sformatf("head for flow %0d with no complete frame", head_flow));
@@ -272,7 +281,7 @@ module queue_tb;
                          head_bytes, head_group, frame_bytes[queued[head_flow][0]],
                          frame_group[queued[head_flow][0]]));
         end
-        announced[head_flow] = 1'b1;
+        head_pending = int'(head_flow);
       end
     end
   end
