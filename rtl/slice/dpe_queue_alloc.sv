@@ -31,6 +31,8 @@ module dpe_queue_alloc (
   logic [7:0] chosen_cell;
   logic allocate;
   logic pushing;
+  logic take_seen;
+  logic release_seen;
   logic [7:0] pushed_cell;
   logic [2:0] prefetch_count;
   logic [2:0] prefetch_next;
@@ -141,12 +143,17 @@ module dpe_queue_alloc (
   assign prefetch_next = prefetch_count + 3'(pushing) - 3'(take);
   assign cell_next_ready = prefetch_next != 3'd0;
 
-  // count cells that hold no words
+  // Count cells that hold no words, a cycle after each change, which keeps
+  // the enqueue port off the adder.
   always_ff @(posedge clk) begin
     if (reset) begin
+      take_seen <= 1'b0;
+      release_seen <= 1'b0;
       free_count <= 9'd256;
     end else begin
-      free_count <= free_count + 9'(release_valid) - 9'(take);
+      take_seen <= take;
+      release_seen <= release_valid;
+      free_count <= free_count + 9'(release_seen) - 9'(take_seen);
     end
   end
 

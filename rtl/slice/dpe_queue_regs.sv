@@ -72,7 +72,7 @@ module dpe_queue_regs
       low_copy <= 9'd256;
     end else if (snapshot) begin
       low <= free_count;
-      low_copy <= free_count < low ? free_count : low;
+      low_copy <= low;
     end else if (free_count < low) begin
       low <= free_count;
     end
