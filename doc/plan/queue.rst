@@ -95,8 +95,11 @@ per five cycles (back-to-back 33-byte frames).
 
 The writer takes a cell from the prefetch buffer at the first word of a frame
 and at every fourth word after it.
-``enq_ready`` comes from a flop and is low only while the prefetch buffer is
-empty, or while ``reset`` is asserted and until ``ready`` rises.
+``enq_ready`` comes from a flop.
+It is low while the next word needs a new cell and the prefetch buffer will
+be empty, and while ``reset`` is asserted and until ``ready`` rises.
+A word that fits in the current cell is always taken, because the last
+admitted frame of a full buffer could otherwise never finish.
 Allocation never fails for an admitted frame.
 The front admits a frame only when its own free count covers the frame's
 cells, and it counts cells as free again only on ``rel_valid``.
@@ -278,7 +281,8 @@ Frames are at least four words long, so one register is enough.
    * - 2
      - Empty queue: the frame becomes head and tail, head event.
        Otherwise: write the frame's descriptor into the tail's last cell,
-       and the frame becomes the tail.
+       and the frame becomes the tail; behind a lone head, write the frame
+       into the successor register.
        Write the entry back.
    * - 3
      - ``head_valid`` for a frame that became head
@@ -290,29 +294,42 @@ sees a word that is still staged.
 Dequeue
 -------
 
-A dequeue is taken in slot 1.
-``deq_ready`` is high unless a dequeue is waiting for its slot, the reader's
-buffer of dequeued frames is full, or ``reset`` is asserted and ``ready`` has
-not risen.
-A dequeue that arrives in slot 1 starts in that cycle, and any other waits in
-a register for the next slot 1.
+A dequeue is taken in any cycle in which ``deq_ready`` is high, and starts in
+slot 1.
+``deq_ready`` is high unless a dequeue is waiting for its slot or running,
+the reader's buffer of dequeued frames is full, a successor arrives in the
+cycle (slot 0 after a hit), or ``reset`` is asserted and ``ready`` has not
+risen.
+A dequeue taken in slot 1 starts in that cycle, and any other waits in a
+register for the next slot 1.
 
 To announce the next head, the dequeue needs the head's successor, which lies
 in the link entry of the head's last cell.
-The successor register keeps the flow of the latest dequeue and, when known,
-the descriptor of the frame after that flow's head.
-A dequeue of the same flow (a hit) announces its successor in the next cycle,
-so one flow can be dequeued once per window.
-A dequeue of another flow (a miss) reads the link entry first.
+The successor register names one flow and holds the descriptor of the frame
+after that flow's head.
+Every write to it is true when it is made, and the two events that change a
+head's successor clear or rewrite it:
 
-.. list-table:: Timing of a dequeue, from the window's slot 0
+* An enqueue behind a lone head writes the new frame into it, for any flow.
+* A dequeue of the named flow clears it when taken, and a miss of that flow
+  clears it again when the new head is known.
+* A hit reads the new head's last cell and writes the frame after it, when
+  there is one.
+  A miss does the same only when the flow was also the one dequeued before.
+
+A dequeue of the named flow (a hit) announces the new head in the cycle
+after it is taken, so one flow can be dequeued once per window whatever the
+scheduler's delay up to three cycles.
+Any other dequeue (a miss) reads the link entry first.
+
+.. list-table:: Timing of a dequeue that starts in slot 1 of a window
    :header-rows: 1
 
    * - Cycle
      - Hit
      - Miss
    * - 1
-     - Read the flow's entry; successor to the head registers
+     - Read the flow's entry
      - Read the flow's entry
    * - 2
      - ``head_valid`` for the new head
@@ -322,28 +339,24 @@ A dequeue of another flow (a miss) reads the link entry first.
      - Head frame to the reader; read the head's last cell
    * - 5
      - Successor of the new head to the successor register
-     - New head known; on a repeated miss, read its last cell
+     - New head known; after a dequeue of the same flow, read its last cell
    * - 6
      -
      - ``head_valid`` for the new head
    * - 7
      - Write the entry back
      - Write the entry back; successor of the new head to the successor
-       register after a repeated miss
+       register after a dequeue of the same flow
 
 A dequeue that empties the queue writes the entry with the queue bit clear
 and makes no head event.
-A miss reads the new head's last cell only when the flow was also the one
-dequeued before, so that mixed traffic leaves the link memory's slots to the
-walk and one flow reaches the hit case from its third dequeue on.
-An enqueue that makes the head's successor, while the successor register
-holds the flow, writes the new descriptor into it as well.
+Misses fetch the next successor only for a flow dequeued twice in a row, so
+that mixed traffic leaves the link memory's slots to the walk.
 
-Head events come from three places, hit dequeues in slot 2, miss dequeues in
-slot 2 of the next window and enqueues in slot 3.
-A hit never follows a miss in the next window, because the flow of the miss
-is the flow in the successor register and its head is not yet announced, so
-no two events meet.
+Head events leave from one register.
+A miss announces in slot 2 and an enqueue in slot 3.
+A hit that is taken in a cycle that one of these uses, or while another hit
+waits, waits one or two cycles in a register of its own.
 
 Read path
 ---------
@@ -390,8 +403,8 @@ The unit test in ``tests/unit/queue`` drives the queue manager alone in
 Verilator (``make test`` there).
 A model of the front sends frames in order, starting each only when its
 cells are free as admission does, and a model of the scheduler takes head
-events and dequeues one announced head per four cycles, two cycles after its
-event, keeping to the flow it dequeued last while it has a head.
+events and dequeues one announced head per four cycles, keeping to the flow
+it dequeued last while it has a head.
 The test checks every word, start, end and length on ``rd_*`` against a
 reference queue per flow, every head event and release against the frame it
 names, that no staging register is overwritten, that a frame's words leave
@@ -417,12 +430,12 @@ Runs with gaps leave the front idle in a random quarter of the cycles.
      - one
      - no
      - 1.000
-     - 0.995
+     - 1.000
    * - 33 bytes
      - one
      - no
      - 1.000
-     - 0.997
+     - 1.000
    * - 33 bytes
      - 16
      - no
@@ -432,12 +445,12 @@ Runs with gaps leave the front idle in a random quarter of the cycles.
      - one
      - yes
      - 1.000
-     - 0.988
+     - 1.000
    * - 40 bytes
      - one
      - no
      - 1.000
-     - 0.997
+     - 1.000
    * - 40 bytes
      - 16
      - yes
@@ -474,18 +487,23 @@ Runs with gaps leave the front idle in a random quarter of the cycles.
      - 1.000
      - 1.000
 
-The few words missing in the one-flow runs of short frames are lost at the
-start, where the flow's first two dequeues miss the successor register and
-take eight cycles each.
-From the third dequeue on, one flow is dequeued once per window.
+The scheduler model raises ``deq_valid`` three cycles after a head event,
+as the slice's scheduler does, and one flow of 32-byte frames is dequeued
+once per window from its first frame on.
+The slice's own testbench, run with this queue manager, passes its length,
+back-to-back, workload, reset, ring and starvation runs with 1.0 words per
+cycle in and out.
+A run that fills all 256 cells with no dequeue and then drains them checks
+that the last frame of a full buffer finishes.
 A last run over three flows with random gaps, random ``rd_ready`` (70%) and
 random decisions checks the same rules without measuring.
-``make mutants`` breaks three rules in copies of the RTL (the same-flow merge
-of the flow table, the reader's priority on the banks, and the successor
-update by an enqueue), and the test fails on each.
+``make mutants`` breaks four rules in copies of the RTL (the same-flow merge
+of the flow table, the reader's priority on the banks, the successor update
+by an enqueue, and taking words into the current cell), and the test fails
+on each.
 
 Synthesized alone at the slow corner (RVT and LVT, withdrawn cells barred),
-the queue manager has 7,962 cells, 2,072 of them registers, besides its six
+the queue manager has 8,113 cells, 2,139 of them registers, besides its six
 macros, and synthesis estimates the 1.111 ns clock met with the layout's
 wires and buffers.
 Its timing report, with ideal clocks and wires by fan-out alone, shows the
