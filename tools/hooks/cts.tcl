@@ -1,0 +1,3 @@
+# Clock tree settings of the router
+
+set_effort normal

@@ -1,0 +1,3 @@
+# Routing settings of the router
+
+set_effort normal
