@@ -49,7 +49,7 @@ TOP_ENV = $(LAYOUT_ENV) LEVEL=dpe_top SDC=$(TOP_SDC) OUT=$(TOP) \
   check check-cells check-floorplan check-floorplan-slice check-cases bench signoff-early signoff-early-slice \
   signoff-early-top-synth ci equiv-slice picture clean FORCE
 
-all: place
+all: gds
 
 # Content stamps: each is rewritten only when its inputs' hash moves
 $(STAMPS)/cells.hash: FORCE
@@ -117,6 +117,70 @@ $(TOP)/3_place.odb: $(STAMPS)/place-top.hash $(TOP)/2_floorplan.odb
 	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level top-place $(TOP)/3_place.def | tee $(TOP)/cells.txt
 
 place: place-slice place-top
+
+# Clock tree, routing, views and GDS, the slice first and the top on the slice's routed views
+.PHONY: cts-slice route-slice views-slice gds-slice cts-top route-top gds-top gds picture-route picture-route-slice \
+  picture-route-top
+SLICE_FINAL_VIEWS := $(foreach corner,ss tt ff,$(SLICE)/final/dpe_slice_$(corner).lib)
+ROUTE_SLICE_ENV = $(SLICE_ENV) BLOCK_VIEWS=
+ROUTE_TOP_ENV = $(TOP_ENV) BLOCK_LEFS=$(SLICE)/final/dpe_slice.lef BLOCK_VIEWS=$(SLICE)/final/dpe_slice
+GDS_SCRIPT = $(PYTHON) $(FLOW)/gds.py --platform $(PLATFORM_DIR)
+$(STAMPS)/cts-slice.hash: FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(SLICE)/3_place.odb $(FLOW)/corners.tcl $(FLOW)/cts.tcl $(HOOK_DIR)/cts.tcl "$(THREADS)"
+$(STAMPS)/route-slice.hash: FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(SLICE)/4_cts.odb $(FLOW)/corners.tcl $(FLOW)/route.tcl $(HOOK_DIR)/route.tcl "$(THREADS)"
+$(STAMPS)/cts-top.hash: FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(TOP)/3_place.odb $(FLOW)/corners.tcl $(FLOW)/cts.tcl $(HOOK_DIR)/cts.tcl \
+	  $(SLICE_FINAL_VIEWS) "$(THREADS)"
+$(STAMPS)/route-top.hash: FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(TOP)/4_cts.odb $(FLOW)/corners.tcl $(FLOW)/route.tcl $(HOOK_DIR)/route.tcl "$(THREADS)"
+
+cts-slice: $(SLICE)/4_cts.odb
+$(SLICE)/4_cts.odb: $(STAMPS)/cts-slice.hash $(SLICE)/3_place.odb
+	$(call run_layout,$(ROUTE_SLICE_ENV) INPUT_DB=$(SLICE)/3_place.odb,$(FLOW)/cts.tcl,$(SLICE)/4_cts.log)
+
+route-slice: $(SLICE)/6_final.odb
+$(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef &: $(STAMPS)/route-slice.hash $(SLICE)/4_cts.odb
+	$(call run_layout,$(ROUTE_SLICE_ENV) INPUT_DB=$(SLICE)/4_cts.odb,$(FLOW)/route.tcl,$(SLICE)/5_route.log)
+	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level slice-final $(SLICE)/6_final.def | tee $(SLICE)/cells_final.txt
+
+# Write each corner's view in a session of its own, because a session with several takes the slow clock-to-output
+views-slice: $(SLICE_FINAL_VIEWS)
+$(SLICE)/final/dpe_slice.lef $(SLICE_FINAL_VIEWS) &: $(SLICE)/6_final.odb $(FLOW)/views.tcl
+	$(call run_layout,$(ROUTE_SLICE_ENV) CORNER=SS INPUT_DB=$(SLICE)/6_final.odb,$(FLOW)/views.tcl,$(SLICE)/views_ss.log)
+	$(call run_layout,$(ROUTE_SLICE_ENV) CORNER=TT INPUT_DB=$(SLICE)/6_final.odb,$(FLOW)/views.tcl,$(SLICE)/views_tt.log)
+	$(call run_layout,$(ROUTE_SLICE_ENV) CORNER=FF INPUT_DB=$(SLICE)/6_final.odb,$(FLOW)/views.tcl,$(SLICE)/views_ff.log)
+
+gds-slice: $(SLICE)/6_final.gds
+$(SLICE)/6_final.gds: $(SLICE)/6_final.def $(FLOW)/gds.py
+	$(GDS_SCRIPT) --def $(SLICE)/6_final.def --top dpe_slice -o $@ > $(SLICE)/gds.log 2>&1 || (tail -5 $(SLICE)/gds.log; exit 1)
+
+cts-top: $(TOP)/4_cts.odb
+$(TOP)/4_cts.odb: $(STAMPS)/cts-top.hash $(TOP)/3_place.odb $(SLICE_FINAL_VIEWS)
+	$(call run_layout,$(ROUTE_TOP_ENV) INPUT_DB=$(TOP)/3_place.odb,$(FLOW)/cts.tcl,$(TOP)/4_cts.log)
+
+route-top: $(TOP)/6_final.odb
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(STAMPS)/route-top.hash $(TOP)/4_cts.odb
+	$(call run_layout,$(ROUTE_TOP_ENV) INPUT_DB=$(TOP)/4_cts.odb,$(FLOW)/route.tcl,$(TOP)/5_route.log)
+	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level top-final $(TOP)/6_final.def | tee $(TOP)/cells_final.txt
+
+gds-top: $(TOP)/6_final.gds
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(SLICE)/6_final.gds $(FLOW)/gds.py
+	$(GDS_SCRIPT) --def $(TOP)/6_final.def --top dpe_top --lef $(SLICE)/final/dpe_slice.lef --gds $(SLICE)/6_final.gds \
+	  -o $@ > $(TOP)/gds.log 2>&1 || (tail -5 $(TOP)/gds.log; exit 1)
+
+gds: gds-slice views-slice gds-top
+
+# Layout pictures of the routed levels
+picture-route: picture-route-slice picture-route-top
+picture-route-slice: $(SLICE)/6_final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS= PICTURE_DEF=$(SLICE)/6_final.def \
+	  PICTURE=$(CURDIR)/runs/dpe_slice_route.png PICTURE_WIDTH=400 PICTURE_LAYERS="M5 M6" \
+	  openroad -gui -no_splash -exit $(FLOW)/picture.tcl > $(SLICE)/picture_route.log 2>&1
+picture-route-top: $(TOP)/6_final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS=$(SLICE)/final/dpe_slice.lef \
+	  PICTURE_DEF=$(TOP)/6_final.def PICTURE=$(CURDIR)/runs/dpe_top_route.png PICTURE_WIDTH=900 PICTURE_LAYERS="M7" \
+	  openroad -gui -no_splash -exit $(FLOW)/picture.tcl > $(TOP)/picture_route.log 2>&1
 
 # Own checks
 check: check-cells check-floorplan

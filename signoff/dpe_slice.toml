@@ -2,9 +2,14 @@
 include = "signoff/dpe_slice.limits.toml"
 design = "designs/dpe_slice.json"
 
+# The build folder, which a run may move with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/dpe_slice/synth/dpe_slice.v"
-def = "build/dpe_slice/3_place.def"
+synth = "$build/dpe_slice/synth/dpe_slice.v"
+def = "$build/dpe_slice/6_final.def"
+gds = "$build/dpe_slice/6_final.gds"
 
 # Modes, each from the same constraints
 [[mode]]

@@ -2,9 +2,14 @@
 include = ["signoff/dpe_top.limits.toml", "signoff/dpe_top.power.toml"]
 design = "designs/dpe_top.json"
 
+# The build folder, which a run may move with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/dpe_top/synth/dpe_top.v"
-def = "build/dpe_top/3_place.def"
+synth = "$build/dpe_top/synth/dpe_top.v"
+def = "$build/dpe_top/6_final.def"
+gds = "$build/dpe_top/6_final.gds"
 
 # Modes, each from the same constraints
 [[mode]]
@@ -39,9 +44,9 @@ model = ["tb/models/fakeram7_256x34.sv"]
 # Slice, placed four times
 [[macro]]
 name = "dpe_slice"
-lef = "build/dpe_slice/abstract/dpe_slice.lef"
-gds = "build/dpe_slice/6_final.gds"
-lib = { slow = "build/dpe_slice/abstract/dpe_slice_ss.lib", typical = "build/dpe_slice/abstract/dpe_slice_tt.lib", fast = "build/dpe_slice/abstract/dpe_slice_ff.lib" }
+lef = "$build/dpe_slice/final/dpe_slice.lef"
+gds = "$build/dpe_slice/6_final.gds"
+lib = { slow = "$build/dpe_slice/final/dpe_slice_ss.lib", typical = "$build/dpe_slice/final/dpe_slice_tt.lib", fast = "$build/dpe_slice/final/dpe_slice_ff.lib" }
 
 # Resets, each into a two-stage synchronizer on its own clock
 [[crossing]]

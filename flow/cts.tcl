@@ -1,0 +1,113 @@
+# Clock tree and repair at both corners
+
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(INPUT_DB)
+read_constraints
+bar_withdrawn
+stage_hook cts
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Take the SRAM clock pins off their net, or the tree builder gives them a macro tree of their own
+# The slices stay on the tree as sinks, so their own insertion delay is balanced out.
+set memories {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm clk]
+    lappend memories [list $pin [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+puts "cts: [llength $memories] SRAM clock pins taken off the tree"
+
+# Estimate clock wires on M5, whose resistance is well under the platform's clock figure
+set_wire_rc -clock -layer M5
+
+# Build the trees from buffers alone, so every leaf keeps the clock's polarity
+# Bound the skew to 25 ps, which leaves the port registers within the 30 ps that sign-off allows about the mean.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L -no_inverters -max_skew 25
+
+# Find the nets of a tree that drive registers, through buffers only, so no clock gate lies above them
+proc register_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[regexp {^(SDFH|DFFH)} $master]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Give each SRAM a leaf buffer of its own beside the nearest register leaf, driven from that leaf's parent
+# The pin's 25 fF on a register leaf made the SRAM clock 50 ps late, which the SRAM inputs then paid in hold buffers.
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set index 0
+foreach memory $memories {
+  lassign $memory pin net_name
+  lassign [box_centre [$pin getBBox]] pin_x pin_y
+  set nearest ""
+  set best 1e30
+  foreach leaf [register_leaves [$block findNet $net_name]] {
+    set driver [[$leaf getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $driver
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no register leaf of $net_name for [[$pin getInst] getName]"
+  }
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on its own %s, beside a leaf %.1f um away" [[$pin getInst] getName] \
+    [[$nearest getMaster] getName] [expr {$best / double($dbu)}]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# Time the ports from the built tree, then repair setup and hold at both corners
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  report_clock_latency -corner $corner -digits 1
+}
+
+# Keep 15 ps of hold in hand, since routed wires and sign-off's own extraction move hold by about that much.
+repair_timing -setup_margin 20 -hold_margin 15
+detailed_placement
+check_placement
+global_connect
+
+# Report slack at each corner, the trees and the cells
+estimate_parasitics -placement
+report_stage 4_cts
+write_stage 4_cts
