@@ -9,8 +9,6 @@ foreach netlist [split [string trim $::env(NETLISTS)]] {
   read_verilog $netlist
 }
 link_design -hier $::env(LEVEL)
-set ::env(SIGNOFF_MODE) $mode
-read_sdc $::env(SDC)
 
 # Read each block's parasitics under its instances, then the top's
 # Outside sign-off, a level without parasitics is timed without wires, and the output says so.
@@ -42,13 +40,19 @@ if {[llength $parasitics] < $needed} {
 }
 set parasitics [expr {[llength $parasitics] ? [join $parasitics ", "] : "none"}]
 
-# Propagate the clocks once a tree is built
+# Read the mode's constraints, with the clocks propagated once a tree is built
+# Mark the tree as built first, so that the port delays count from the registers' mean clock arrival.
 set clocks ideal
+set ::env(SIGNOFF_MODE) $mode
 if {$::env(CLOCKS) eq "propagated"} {
-  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
   set clocks propagated
 } elseif {$::env(SIGNOFF) eq "1"} {
   error "flat: ideal clocks, and sign-off needs the built tree"
+}
+read_sdc $::env(SDC)
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
 }
 set label "$::env(LEVEL) $corner $mode"
 puts "flat: $label: parasitics $parasitics, clocks $clocks"
