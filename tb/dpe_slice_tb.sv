@@ -605,14 +605,14 @@ module dpe_slice_tb;
     drain(40000);
   endtask
 
-  // sustained workload: sixteen flows in eight groups, every length
+  // sustained workload: sixteen flows in every bonding group, every length
   task automatic run_workload();
     logic [31:0] state;
     state = 32'h0BAD_5EED;
-    $display("run: workload, 16 flows, 8 groups, lengths 32 to 2,000 bytes");
+    $display("run: workload, 16 flows, %0d groups, lengths 32 to 2,000 bytes", dpe_pkg::BONDING_GROUPS);
     u_modulator.hold_channels('1);
     power_up();
-    program_open_flows(0, 15, 8);
+    program_open_flows(0, 15, dpe_pkg::BONDING_GROUPS);
     push_mixed(1200, 0, 16, state);
     wait_verdicts();
     repeat (32) @(posedge clk);

@@ -2,7 +2,7 @@
 package dpe_pkg;
 
   // sizing
-  parameter int BONDING_GROUPS = 8;
+  parameter int BONDING_GROUPS = 4;
   localparam int GROUP_BITS = 4;
   localparam int FLOWS = 256;
   localparam int CELLS = 256;
