@@ -119,6 +119,9 @@ The top's constraints set each mode, so the dispatch, modulator and scan
 paths between the levels are timed as wires and cells on both sides, the
 lockup latches included.
 Each of SS and FF in each of ``func`` and ``shift`` runs as its own session.
+With the trees built, the top's port delays count from the mean clock
+arrival over the registers of both levels, so a slice whose clock lands off
+the top's mean moves the budgets of the top's ports as well.
 A corner takes its own parasitics file (``6_final_ss.spef``) where the flow
 extracts one per corner, and the stage's single file otherwise.
 The worst setup and hold slack and the five worst paths of each group go to
