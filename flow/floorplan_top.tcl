@@ -137,9 +137,10 @@ hold_cells ingress {\.u_ingress\.} \
 # Route signals on M2 to M7, over the slices on M7 alone
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# Insert taps, with rows a row clear of the slices and ways
+# Insert taps, with rows a row clear of the slices and ways on every side
+# A row that ends at a way's edge puts its M1 and M2 rails against the way's blockage, which the router counts as shorts.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 0 -halo_width_y $row_height -row_min_width [expr {1.5 * $pin_channel}]
+  -halo_width_x $row_height -halo_width_y $row_height -row_min_width [expr {1.5 * $pin_channel}]
 
 # Put each modulator port on the south edge straight beneath its slice's pin
 proc port_names {patterns} {
