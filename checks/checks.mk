@@ -36,7 +36,7 @@ signoff-own:
 	@status=0; failed=; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff-own: $$check"; \
-	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
+	  $(MAKE) --no-print-directory -k $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-own: FAIL:$$failed"; else echo "signoff-own: PASS"; fi; \
 	exit $$status
