@@ -130,13 +130,81 @@ gave no usable figure.
 With the clocks propagated, the top's ``clk`` still has no tree, and its
 flops show 455 ps from clock to output behind the unbuffered net.
 
+Routed levels
+-------------
+
+The first routed top came from a slice that was rebuilt right after it, so
+the two did not fit: every ``clk`` chain of the top was described with the
+earlier slice's chain lengths, and chains 0 and 3 shifted 4 flops longer
+than described (14,477 seen against 14,473).
+Its flat timing missed by 34.5 ps at SS on the modulator outputs, through
+five hold buffers that the top's repair had put on the worst ``modN_data`` paths,
+and the slices' clocks landed 37 to 46 ps ahead of the top's registers.
+
+The top was then routed again on the current slice (``BONDING_GROUPS`` 8),
+and both timing checks passed on that pair in sign-off mode, with the
+extracted parasitics of both levels and the built trees:
+
+.. list-table:: Flat slack, routed slice and top (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Mode
+     - Setup
+     - Hold
+   * - SS
+     - ``func``
+     - 37.7
+     - 23.9
+   * - SS
+     - ``shift``
+     - 732.3
+     - 23.9
+   * - FF
+     - ``func``
+     - 214.8
+     - 11.6
+   * - FF
+     - ``shift``
+     - 934.1
+     - 11.6
+
+.. list-table:: Clock arrival at ``clk`` registers (ps)
+   :header-rows: 1
+
+   * - Level
+     - Insertion, SS
+     - Port register skew, SS
+     - Offset from the top, SS
+     - Offset from the top, FF
+   * - slice alone
+     - 247.5
+     - 13.9
+     -
+     -
+   * - top's own
+     - 380.8
+     - 6.2
+     - 0
+     - 0
+   * - ``u_slice0`` to ``u_slice3``
+     - 376.6 to 382.5
+     - 14.0
+     - -4.2 to +1.8
+     - +3.9 to +14.2
+
+The first version of the flat check counted the top's port delays from an
+ideal clock while the registers saw the propagated tree, which put 429 ps
+of insertion on every port path and gave -424 ps on the same modulator
+outputs.
+It now marks the tree as built before it reads the constraints, so the port
+delays count from the registers' mean arrival, as in each level's sign-off.
+
 Not checked
 -----------
 
-* Flat timing with parasitics, and in sign-off mode, since no level was routed.
-* Clock arrival, since neither level had a tree in this run. On the placed
-  top, ``clk`` drives 22,903 pins directly, and the check stops there.
-* The cell targets on the final netlists, which the placed ones stand in for.
-
-Both timing checks stay listed as misses in ``signoff/pending`` until a
-routed run passes them.
+* On the placed levels, flat timing with parasitics and clock arrival,
+  since neither level had a tree. On the placed top, ``clk`` drives 22,903
+  pins directly, and the check stops there.
+* The scan shift of the routed top on its own slice, since the slice was
+  rebuilt with ``BONDING_GROUPS`` 4 while the top was being checked.
