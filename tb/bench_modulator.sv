@@ -311,148 +311,152 @@ module bench_modulator #(
   always @(posedge clk) begin
     cycle++;
 
-    // count the return the slice samples at this edge
-    if (mod_credit_valid) begin
-      given[mod_credit_channel] += inject_credit ? 0 : longint'(mod_credit_blocks);
-    end
+    // outputs hold no meaning until the reset has reached every register
+    if (cycle > RESET_SETTLE_CYCLES) begin
 
-    // restart credit after the slice's sweep
-    if (mod_credit_init) begin
-      if (last_init) begin
-        fail("mod_credit_init high for more than one cycle");
+      // count the return the slice samples at this edge
+      if (mod_credit_valid) begin
+        given[mod_credit_channel] += inject_credit ? 0 : longint'(mod_credit_blocks);
       end
-      inits_seen++;
-      init_seen = 1'b1;
-      expect_quiet = 1'b0;
-      if (in_frame) begin
-        frames_discarded++;
-        in_frame = 1'b0;
-      end
-      for (int f = 0; f < FLOWS; f++) begin
-        expected[f].delete();
-        flow_known[f] = 1'b0;
-      end
-      for (int c = 0; c < CHANNELS; c++) begin
-        given[c] = 0;
-        used[c] = 0;
-        due[c] = buffer_blocks;
-      end
-      for (int g = 0; g < 16; g++) begin
-        cells_started[g] = 0;
-        cells_ended[g] = 0;
-      end
-      recent_cycle.delete();
-      recent_group.delete();
-      recent_cells.delete();
-    end
-    last_init = mod_credit_init;
 
-    // forget releases older than the margin
-    while (recent_cycle.size() != 0 && recent_cycle[0] < cycle - RELEASE_MARGIN) begin
-      void'(recent_cycle.pop_front());
-      void'(recent_group.pop_front());
-      void'(recent_cells.pop_front());
-    end
-
-    // receive words
-    if (mod_valid) begin
-      if (expect_quiet) begin
-        fail("mod_valid during reset or the initialization sweep");
-      end
-      if (!init_seen) begin
-        fail("mod_valid before the first mod_credit_init");
-      end
-      words_received++;
-      if (window_active) begin
-        window_words++;
-        if (window_first < 0) begin
-          window_first = cycle;
+      // restart credit after the slice's sweep
+      if (mod_credit_init) begin
+        if (last_init) begin
+          fail("mod_credit_init high for more than one cycle");
         end
-        window_last = cycle;
-      end
-      if (mod_start) begin
+        inits_seen++;
+        init_seen = 1'b1;
+        expect_quiet = 1'b0;
         if (in_frame) begin
-          fail("mod_start inside a frame");
-        end
-        in_frame = 1'b1;
-        rx_words = 0;
-        rx_channel = int'(mod_channel);
-        if (rx_channel >= CHANNELS) begin
-          fail($sformatf("channel %0d out of range", rx_channel));
-          rx_channel = 0;
-        end
-
-        // note the cells of the frame that starts
-        if (flow_known[int'(mod_data[63:56])] && expected[int'(mod_data[63:56])].size() != 0) begin
-          rx_flow = int'(mod_data[63:56]);
-          rx_cells = frame_cells(int'(expected[rx_flow][0].length));
-          cells_started[flow_group[rx_flow]] += rx_cells;
-        end else begin
-          rx_flow = -1;
-          rx_cells = 0;
-        end
-
-        // take the frame's blocks from the credit
-        rx_claim = int'({mod_data[23:16], mod_data[31:24]}) - 6;
-        used[rx_channel] += frame_blocks(rx_claim);
-        if (used[rx_channel] > given[rx_channel]) begin
-          fail($sformatf("channel %0d over-sent: %0d blocks used, %0d returned", rx_channel,
-                         used[rx_channel], given[rx_channel]));
-        end
-      end
-      if (!in_frame) begin
-        fail("mod_valid outside a frame");
-      end else begin
-        if (int'(mod_channel) != rx_channel) begin
-          fail("mod_channel changed inside a frame");
-        end
-        for (int b = 0; b < 8; b++) begin
-          if (rx_words * 8 + b < MAX_BYTES) begin
-            rx_bytes[rx_words * 8 + b] = mod_data[8 * b +: 8];
-          end
-        end
-        rx_words++;
-        if (mod_end) begin
-          int total;
-          total = (rx_words - 1) * 8 + (mod_last_bytes == 3'd0 ? 8 : int'(mod_last_bytes));
+          frames_discarded++;
           in_frame = 1'b0;
-          frames_received++;
-          if (total != egress_bytes(rx_claim)) begin
-            fail($sformatf("LEN gives %0d bytes, %0d words with %0d in the last sent", egress_bytes(rx_claim),
-                           rx_words, mod_last_bytes));
-          end
-          check_frame(total);
-          if (rx_flow >= 0) begin
-            cells_ended[flow_group[rx_flow]] += rx_cells;
-            recent_cycle.push_back(cycle);
-            recent_group.push_back(flow_group[rx_flow]);
-            recent_cells.push_back(rx_cells);
-          end
-          due[rx_channel] += frame_blocks(rx_claim);
         end
+        for (int f = 0; f < FLOWS; f++) begin
+          expected[f].delete();
+          flow_known[f] = 1'b0;
+        end
+        for (int c = 0; c < CHANNELS; c++) begin
+          given[c] = 0;
+          used[c] = 0;
+          due[c] = buffer_blocks;
+        end
+        for (int g = 0; g < 16; g++) begin
+          cells_started[g] = 0;
+          cells_ended[g] = 0;
+        end
+        recent_cycle.delete();
+        recent_group.delete();
+        recent_cells.delete();
       end
-    end else if (window_active && window_first >= 0 && trace_idle) begin
-      $display("mod%0d cycle %0d: idle in the window, %0d frames admitted and not sent", PORT, cycle,
-               outstanding());
-    end
-    if (!mod_valid && in_frame && !expect_quiet) begin
-      fail("gap inside a frame on the modulator port");
-    end
+      last_init = mod_credit_init;
 
-    // return one channel's due blocks a cycle
-    mod_credit_valid <= 1'b0;
-    for (int i = 0; i < CHANNELS; i++) begin
-      int channel;
-      channel = (next_channel + i) % CHANNELS;
-      if (due[channel] > 0 && !held[channel]) begin
-        longint blocks;
-        blocks = (due[channel] > 255) ? 255 : due[channel];
-        due[channel] -= blocks;
-        mod_credit_valid <= 1'b1;
-        mod_credit_channel <= 6'(channel);
-        mod_credit_blocks <= 8'(blocks);
-        next_channel = (channel + 1) % CHANNELS;
-        break;
+      // forget releases older than the margin
+      while (recent_cycle.size() != 0 && recent_cycle[0] < cycle - RELEASE_MARGIN) begin
+        void'(recent_cycle.pop_front());
+        void'(recent_group.pop_front());
+        void'(recent_cells.pop_front());
+      end
+
+      // receive words
+      if (mod_valid) begin
+        if (expect_quiet) begin
+          fail("mod_valid during reset or the initialization sweep");
+        end
+        if (!init_seen) begin
+          fail("mod_valid before the first mod_credit_init");
+        end
+        words_received++;
+        if (window_active) begin
+          window_words++;
+          if (window_first < 0) begin
+            window_first = cycle;
+          end
+          window_last = cycle;
+        end
+        if (mod_start) begin
+          if (in_frame) begin
+            fail("mod_start inside a frame");
+          end
+          in_frame = 1'b1;
+          rx_words = 0;
+          rx_channel = int'(mod_channel);
+          if (rx_channel >= CHANNELS) begin
+            fail($sformatf("channel %0d out of range", rx_channel));
+            rx_channel = 0;
+          end
+
+          // note the cells of the frame that starts
+          if (flow_known[int'(mod_data[63:56])] && expected[int'(mod_data[63:56])].size() != 0) begin
+            rx_flow = int'(mod_data[63:56]);
+            rx_cells = frame_cells(int'(expected[rx_flow][0].length));
+            cells_started[flow_group[rx_flow]] += rx_cells;
+          end else begin
+            rx_flow = -1;
+            rx_cells = 0;
+          end
+
+          // take the frame's blocks from the credit
+          rx_claim = int'({mod_data[23:16], mod_data[31:24]}) - 6;
+          used[rx_channel] += frame_blocks(rx_claim);
+          if (used[rx_channel] > given[rx_channel]) begin
+            fail($sformatf("channel %0d over-sent: %0d blocks used, %0d returned", rx_channel,
+                           used[rx_channel], given[rx_channel]));
+          end
+        end
+        if (!in_frame) begin
+          fail("mod_valid outside a frame");
+        end else begin
+          if (int'(mod_channel) != rx_channel) begin
+            fail("mod_channel changed inside a frame");
+          end
+          for (int b = 0; b < 8; b++) begin
+            if (rx_words * 8 + b < MAX_BYTES) begin
+              rx_bytes[rx_words * 8 + b] = mod_data[8 * b +: 8];
+            end
+          end
+          rx_words++;
+          if (mod_end) begin
+            int total;
+            total = (rx_words - 1) * 8 + (mod_last_bytes == 3'd0 ? 8 : int'(mod_last_bytes));
+            in_frame = 1'b0;
+            frames_received++;
+            if (total != egress_bytes(rx_claim)) begin
+              fail($sformatf("LEN gives %0d bytes, %0d words with %0d in the last sent", egress_bytes(rx_claim),
+                             rx_words, mod_last_bytes));
+            end
+            check_frame(total);
+            if (rx_flow >= 0) begin
+              cells_ended[flow_group[rx_flow]] += rx_cells;
+              recent_cycle.push_back(cycle);
+              recent_group.push_back(flow_group[rx_flow]);
+              recent_cells.push_back(rx_cells);
+            end
+            due[rx_channel] += frame_blocks(rx_claim);
+          end
+        end
+      end else if (window_active && window_first >= 0 && trace_idle) begin
+        $display("mod%0d cycle %0d: idle in the window, %0d frames admitted and not sent", PORT, cycle,
+                 outstanding());
+      end
+      if (!mod_valid && in_frame && !expect_quiet) begin
+        fail("gap inside a frame on the modulator port");
+      end
+
+      // return one channel's due blocks a cycle
+      mod_credit_valid <= 1'b0;
+      for (int i = 0; i < CHANNELS; i++) begin
+        int channel;
+        channel = (next_channel + i) % CHANNELS;
+        if (due[channel] > 0 && !held[channel]) begin
+          longint blocks;
+          blocks = (due[channel] > 255) ? 255 : due[channel];
+          due[channel] -= blocks;
+          mod_credit_valid <= 1'b1;
+          mod_credit_channel <= 6'(channel);
+          mod_credit_blocks <= 8'(blocks);
+          next_channel = (channel + 1) % CHANNELS;
+          break;
+        end
       end
     end
   end

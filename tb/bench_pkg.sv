@@ -25,6 +25,9 @@ package bench_pkg;
   localparam int CHANNELS = 34;
   localparam int CELLS = 256;
 
+  // clk or ring_clk edges from power-up until the reset holds every register
+  localparam int RESET_SETTLE_CYCLES = 5;
+
   // ring status, with 3 for no answer
   localparam logic [1:0] RING_DONE = 2'b00;
   localparam logic [1:0] RING_BUSY = 2'b01;

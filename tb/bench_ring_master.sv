@@ -233,33 +233,37 @@ module bench_ring_master #(
   always @(posedge ring_clk) begin
     ring_cycle++;
 
-    if (trace && (ring_out_valid || ring_in_valid)) begin
-      $display("ring %0d: in %b %08h out %b %08h", ring_cycle, ring_in_valid, ring_in_data, ring_out_valid,
-               ring_out_data);
-    end
+    // outputs hold no meaning until the reset has reached every register
+    if (ring_cycle > RESET_SETTLE_CYCLES) begin
 
-    // split the returning words into header and data
-    if (ring_out_valid) begin
-      if (!previous_valid || !have_header) begin
-        response_header = ring_out_data;
-        have_header = 1'b1;
+      if (trace && (ring_out_valid || ring_in_valid)) begin
+        $display("ring %0d: in %b %08h out %b %08h", ring_cycle, ring_in_valid, ring_in_data, ring_out_valid,
+                 ring_out_data);
+      end
+
+      // split the returning words into header and data
+      if (ring_out_valid) begin
+        if (!previous_valid || !have_header) begin
+          response_header = ring_out_data;
+          have_header = 1'b1;
+        end else begin
+          response_data = ring_out_data;
+          response_seen = 1'b1;
+          have_header = 1'b0;
+        end
       end else begin
-        response_data = ring_out_data;
-        response_seen = 1'b1;
         have_header = 1'b0;
       end
-    end else begin
-      have_header = 1'b0;
-    end
-    previous_valid = ring_out_valid;
+      previous_valid = ring_out_valid;
 
-    // send the next word
-    if (send.size() != 0) begin
-      ring_in_valid <= 1'b1;
-      ring_in_data <= send.pop_front();
-    end else begin
-      ring_in_valid <= 1'b0;
-      ring_in_data <= '0;
+      // send the next word
+      if (send.size() != 0) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= send.pop_front();
+      end else begin
+        ring_in_valid <= 1'b0;
+        ring_in_data <= '0;
+      end
     end
   end
 

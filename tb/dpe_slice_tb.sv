@@ -221,69 +221,73 @@ module dpe_slice_tb;
   always @(posedge clk) begin
     cycle++;
 
-    // note every start word taken
-    if (source_taken && disp_start) begin
-      descriptor_t item;
-      item.frame = source_frame;
-      item.cycle = 64'(cycle);
-      waiting.push_back(item);
-      starts_taken++;
-      if (measure_starts && measured_starts < 200) begin
-        if (first_start < 0) begin
-          first_start = cycle;
-        end
-        last_start = cycle;
-        measured_starts++;
-      end
-    end
-    if (ready_forbidden && disp_ready) begin
-      fail("disp_ready high during reset or the initialization sweep");
-    end
+    // outputs hold no meaning until the reset has reached every register
+    if (cycle > RESET_SETTLE_CYCLES) begin
 
-    // check each verdict against the reference
-    if (verdict_valid) begin
-      if (waiting.size() == 0) begin
-        fail("verdict_valid with no frame taken");
-      end else begin
+      // note every start word taken
+      if (source_taken && disp_start) begin
         descriptor_t item;
-        int flow;
-        int length;
-        int expected;
-        longint latency;
-        item = waiting.pop_front();
-        flow = int'(item.frame.flow);
-        length = int'(item.frame.length);
-        latency = cycle - longint'(item.cycle);
-        if (latency > latency_max) begin
-          latency_max = latency;
+        item.frame = source_frame;
+        item.cycle = 64'(cycle);
+        waiting.push_back(item);
+        starts_taken++;
+        if (measure_starts && measured_starts < 200) begin
+          if (first_start < 0) begin
+            first_start = cycle;
+          end
+          last_start = cycle;
+          measured_starts++;
         end
-        if (latency > (inject_latency ? 6 : 8)) begin
-          fail($sformatf("flow %0d serial %0d: verdict %0d cycles after the start word", flow, item.frame.serial,
-                         latency));
-        end
-        expected = predict_verdict(flow, length, longint'(item.cycle));
-        if (inject_verdict && expected != 2) begin
-          expected = 1 - expected;
-        end
-        if (expected != 2 && int'(verdict_conform) != expected) begin
-          fail($sformatf("flow %0d serial %0d length %0d: verdict %0d, the reference gives %0d", flow,
-                         item.frame.serial, length, verdict_conform, expected));
-        end
-        if (expected == 2) begin
-          u_admission.unchecked++;
+      end
+      if (ready_forbidden && disp_ready) begin
+        fail("disp_ready high during reset or the initialization sweep");
+      end
+
+      // check each verdict against the reference
+      if (verdict_valid) begin
+        if (waiting.size() == 0) begin
+          fail("verdict_valid with no frame taken");
         end else begin
-          u_admission.checked++;
-        end
-        u_admission.commit(flow, length, longint'(item.cycle), verdict_conform, u_admission.cells_sure);
-        verdicts++;
-        flow_verdicts[flow]++;
-        if (frame_cells(length) > max_cells) begin
-          max_cells = frame_cells(length);
-        end
-        if (verdict_conform) begin
-          verdicts_conform++;
-          flow_conform[flow]++;
-          u_modulator.expect_frame(item.frame);
+          descriptor_t item;
+          int flow;
+          int length;
+          int expected;
+          longint latency;
+          item = waiting.pop_front();
+          flow = int'(item.frame.flow);
+          length = int'(item.frame.length);
+          latency = cycle - longint'(item.cycle);
+          if (latency > latency_max) begin
+            latency_max = latency;
+          end
+          if (latency > (inject_latency ? 6 : 8)) begin
+            fail($sformatf("flow %0d serial %0d: verdict %0d cycles after the start word", flow, item.frame.serial,
+                           latency));
+          end
+          expected = predict_verdict(flow, length, longint'(item.cycle));
+          if (inject_verdict && expected != 2) begin
+            expected = 1 - expected;
+          end
+          if (expected != 2 && int'(verdict_conform) != expected) begin
+            fail($sformatf("flow %0d serial %0d length %0d: verdict %0d, the reference gives %0d", flow,
+                           item.frame.serial, length, verdict_conform, expected));
+          end
+          if (expected == 2) begin
+            u_admission.unchecked++;
+          end else begin
+            u_admission.checked++;
+          end
+          u_admission.commit(flow, length, longint'(item.cycle), verdict_conform, u_admission.cells_sure);
+          verdicts++;
+          flow_verdicts[flow]++;
+          if (frame_cells(length) > max_cells) begin
+            max_cells = frame_cells(length);
+          end
+          if (verdict_conform) begin
+            verdicts_conform++;
+            flow_conform[flow]++;
+            u_modulator.expect_frame(item.frame);
+          end
         end
       end
     end

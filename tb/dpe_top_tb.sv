@@ -267,46 +267,50 @@ module dpe_top_tb;
   // what each frame taken at ingress should do
   always @(posedge clk) begin
     cycle++;
-    if (ready_forbidden && ingress_ready) begin
-      fail("ingress_ready high during reset or the initialization sweep");
-    end
-    if (source_taken && ingress_start) begin
-      frame_t frame;
-      logic [60:0] key;
-      frame = source_frame;
-      key = frame_key(frame);
-      expect_frames++;
 
-      // A word count fault that shows on the third word or later comes after
-      // the lookup, which then counts as a hit or a miss.
-      if (frame.claim < 11'd32 || frame.claim > 11'd2000) begin
-        expect_length_drops++;
-      end else begin
-        int claimed;
-        int sent;
-        bit malformed;
-        claimed = ingress_words(int'(frame.claim));
-        sent = ingress_words(int'(frame.length));
-        malformed = (claimed != sent);
-        if (malformed) begin
-          expect_malformed++;
-        end
-        if (!malformed || (claimed < sent ? claimed : sent) >= 3) begin
-          if (key_flow.exists(key)) begin
-            int port;
-            port = int'(key_flow[key][9:8]);
-            expect_hits++;
-            if (key_in_overflow.exists(key)) begin
-              expect_overflow_hits++;
+    // outputs hold no meaning until the reset has reached every register
+    if (cycle > RESET_SETTLE_CYCLES) begin
+      if (ready_forbidden && ingress_ready) begin
+        fail("ingress_ready high during reset or the initialization sweep");
+      end
+      if (source_taken && ingress_start) begin
+        frame_t frame;
+        logic [60:0] key;
+        frame = source_frame;
+        key = frame_key(frame);
+        expect_frames++;
+
+        // A word count fault that shows on the third word or later comes after
+        // the lookup, which then counts as a hit or a miss.
+        if (frame.claim < 11'd32 || frame.claim > 11'd2000) begin
+          expect_length_drops++;
+        end else begin
+          int claimed;
+          int sent;
+          bit malformed;
+          claimed = ingress_words(int'(frame.claim));
+          sent = ingress_words(int'(frame.length));
+          malformed = (claimed != sent);
+          if (malformed) begin
+            expect_malformed++;
+          end
+          if (!malformed || (claimed < sent ? claimed : sent) >= 3) begin
+            if (key_flow.exists(key)) begin
+              int port;
+              port = int'(key_flow[key][9:8]);
+              expect_hits++;
+              if (key_in_overflow.exists(key)) begin
+                expect_overflow_hits++;
+              end
+              if (!malformed) begin
+                expect_dispatched[port]++;
+                frame.port = 2'(port);
+                frame.flow = key_flow[key][7:0];
+                port_expect(port, frame);
+              end
+            end else begin
+              expect_misses++;
             end
-            if (!malformed) begin
-              expect_dispatched[port]++;
-              frame.port = 2'(port);
-              frame.flow = key_flow[key][7:0];
-              port_expect(port, frame);
-            end
-          end else begin
-            expect_misses++;
           end
         end
       end
@@ -659,7 +663,8 @@ module dpe_top_tb;
     $display("  ring access to every node");
     for (int node = 0; node < 5; node++) begin
       u_ring.read(node, IDENTITY, value);
-      check_value($sformatf("IDENTITY of node %0d", node), value, node == 0 ? 32'h4450_0800 : 32'h4450_0801);
+      check_value($sformatf("IDENTITY of node %0d", node), value,
+                  {16'h4450, 8'(dpe_pkg::BONDING_GROUPS), node == 0 ? 8'h00 : 8'h01});
       if (node == 0 || node == 4) begin
         u_ring.read(node, STATUS, value);
         check_value($sformatf("STATUS of node %0d", node), value, 1);
@@ -682,7 +687,7 @@ module dpe_top_tb;
       check_value($sformatf("status of a write to IDENTITY at node %0d", node), 32'(status), 32'(RING_ERROR));
     end
     u_ring.read(1, GROUPS, value);
-    check_value("GROUPS of node 1", value, 8);
+    check_value("GROUPS of node 1", value, dpe_pkg::BONDING_GROUPS);
     u_ring.access(1'b0, 5, IDENTITY, '0, status, value);
     check_value("status of a read at node 5, passed round unanswered", 32'(status), 32'(RING_LOST));
     u_ring.access(1'b1, 0, INGRESS_WORDS, 32'd1, status, value);
