@@ -125,11 +125,6 @@ chain description of the next one, gave every ``clk`` chain 14 flops short
 (3,140 seen against 3,154 described), so the check tells apart two builds
 whose chains differ.
 
-The flat timing of the routed slices under the placed top was tried and
-gave no usable figure.
-With the clocks propagated, the top's ``clk`` still has no tree, and its
-flops show 455 ps from clock to output behind the unbuffered net.
-
 Routed levels
 -------------
 
@@ -138,60 +133,70 @@ the two did not fit: every ``clk`` chain of the top was described with the
 earlier slice's chain lengths, and chains 0 and 3 shifted 4 flops longer
 than described (14,477 seen against 14,473).
 Its flat timing missed by 34.5 ps at SS on the modulator outputs, through
-five hold buffers that the top's repair had put on the worst ``modN_data`` paths,
-and the slices' clocks landed 37 to 46 ps ahead of the top's registers.
+five hold buffers that the top's repair had put on the worst ``modN_data``
+paths, and the slices' clocks landed 37 to 46 ps ahead of the top's
+registers.
+The top was then routed again on its own slice, first with
+``BONDING_GROUPS`` at 8 and then at 4, and ``make signoff-own`` passed on the
+second pair, every check in sign-off mode.
 
-The top was then routed again on the current slice (``BONDING_GROUPS`` 8),
-and both timing checks passed on that pair in sign-off mode, with the
-extracted parasitics of both levels and the built trees:
-
-.. list-table:: Flat slack, routed slice and top (ps)
+.. list-table:: Flat slack in ``func`` and slice clock offset, routed pairs (ps)
    :header-rows: 1
 
-   * - Corner
-     - Mode
-     - Setup
-     - Hold
-   * - SS
-     - ``func``
+   * - Pair
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+     - Slice offset, SS
+     - Slice offset, FF
+   * - top on an earlier slice
+     - -34.5
+     - 16.5
+     - 212.6
+     - -4.6
+     - -45.6 to -37.2
+     - -31.5 to -20.6
+   * - ``BONDING_GROUPS`` 8
      - 37.7
      - 23.9
-   * - SS
-     - ``shift``
-     - 732.3
-     - 23.9
-   * - FF
-     - ``func``
      - 214.8
      - 11.6
-   * - FF
-     - ``shift``
-     - 934.1
-     - 11.6
-
-.. list-table:: Clock arrival at ``clk`` registers (ps)
-   :header-rows: 1
-
-   * - Level
-     - Insertion, SS
-     - Port register skew, SS
-     - Offset from the top, SS
-     - Offset from the top, FF
-   * - slice alone
-     - 247.5
-     - 13.9
-     -
-     -
-   * - top's own
-     - 380.8
-     - 6.2
-     - 0
-     - 0
-   * - ``u_slice0`` to ``u_slice3``
-     - 376.6 to 382.5
-     - 14.0
      - -4.2 to +1.8
      - +3.9 to +14.2
+   * - ``BONDING_GROUPS`` 4
+     - 17.4
+     - 25.7
+     - 185.7
+     - 6.9
+     - -4.9 to +4.7
+     - +15.6 to +17.5
+
+In ``shift`` every pair keeps at least 732 ps of setup, with the same hold
+as in ``func``.
+
+.. list-table:: Last pair, ``BONDING_GROUPS`` 4
+   :header-rows: 1
+
+   * - Check
+     - Slice
+     - Top
+   * - Scan shift
+     - pass, chains of 2,914, 2,914, 2,913, 2,914 and 107 flops
+     - pass, chains of 13,514, 13,512, 13,508, 13,512 and 569 flops, each
+       entering slices 0 to 3 in order
+   * - Clock insertion, SS and FF
+     - 289.5 and 184.2 ps (alone)
+     - 475.2 and 277.6 ps
+   * - Port register skew, SS and FF
+     - 9.7 and 9.1 ps
+     - 4.1 and 3.4 ps
+   * - Withdrawn cells and SLVT share
+     - none, 2.8% of 48,679
+     - none, 6.1% of 36,465
+   * - Utilization at the floorplan
+     - 52.8%
+     -
 
 The first version of the flat check counted the top's port delays from an
 ideal clock while the registers saw the propagated tree, which put 429 ps
@@ -206,5 +211,5 @@ Not checked
 * On the placed levels, flat timing with parasitics and clock arrival,
   since neither level had a tree. On the placed top, ``clk`` drives 22,903
   pins directly, and the check stops there.
-* The scan shift of the routed top on its own slice, since the slice was
-  rebuilt with ``BONDING_GROUPS`` 4 while the top was being checked.
+* Separate RC corners. The flow extracts one parasitics file a level, which
+  the flat checks read at both SS and FF.
