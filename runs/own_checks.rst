@@ -1,5 +1,5 @@
-Own checks on the placed levels
-===============================
+Own sign-off checks, placed and routed
+======================================
 
 The own sign-off checks were first run on the placed netlists of run
 ``place_5``, before either level had a clock tree or parasitics.
