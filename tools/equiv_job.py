@@ -35,6 +35,8 @@ def main():
     print(f"equiv_job: {args.top}: netlist copied without {', '.join(args.remove)}")
 
     # Write the job: scan and test held off, both resets applied, both clocks, taps dropped
+    # An x of the RTL (a read past an array's end, a case that matches nothing) must be a don't-care.
+    # Under golden_x: free the netlist would have to match every value of it, which no search settles.
     libraries = ", ".join(f"'{Path(lib).resolve()}'" for lib in args.libs)
     job = [
         "input_paths:",
@@ -44,7 +46,7 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: [{libraries}]",
         "mode: replace",
-        "golden_x: free",
+        "golden_x: dont_care",
         "coarse_cells: true",
         "clock: [clk, ring_clk]",
         "constants: {scan_en: 0, test_mode: 0}",
@@ -54,7 +56,7 @@ def main():
         "ignored_cells: [TAPCELL_ASAP7_75t_R]",
         f"hints: ['{Path(args.hints).resolve()}']",
         f"threads: {args.threads}",
-        "budget_wall_s: 600",
+        "budget_wall_s: 300",
         "report_json: report.json",
         "log_file: equiv.log",
     ]
