@@ -47,7 +47,7 @@ TOP_ENV = $(LAYOUT_ENV) LEVEL=dpe_top SDC=$(TOP_SDC) OUT=$(TOP) \
 
 .PHONY: all cells synth-slice synth-top floorplan-slice floorplan-top place-slice place-top place \
   check check-cells check-floorplan check-floorplan-slice check-cases bench signoff-early signoff-early-slice \
-  signoff-early-top-synth ci equiv-slice picture clean FORCE
+  signoff-early-top-synth ci equiv-slice equiv-top picture clean FORCE
 
 all: gds
 
@@ -220,6 +220,10 @@ signoff-early-top-synth: $(TOP)/synth/dpe_top.v
 # Equivalence of the placed slice with its RTL
 equiv-slice: $(SLICE)/3_place.odb
 	$(call run_equiv,dpe_slice,$(SLICE_RTL),$(SLICE)/3_place.v,$(SLICE)/equiv,,)
+
+# Equivalence of the placed top, with the slices as boxes
+equiv-top: $(TOP)/3_place.odb
+	$(call run_equiv,dpe_top,$(TOP_RTL),$(TOP)/3_place.v,$(TOP)/equiv,dpe_slice,$(SLICE)/abstract/dpe_slice_ss.lib,u_slice0 u_slice1 u_slice2 u_slice3)
 
 # Layout pictures of the placed levels
 picture: $(SLICE)/3_place.odb $(TOP)/3_place.odb
