@@ -2,11 +2,64 @@
 
 source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(INPUT_DB)
+
+# Time scan shift first, whose hold checks at the ports the functional constraints drop
+# The functional constraints are read after it and replace every delay it sets, so no shift exception remains.
+set ::env(SIGNOFF_MODE) shift
 read_constraints
 bar_withdrawn
 stage_hook cts
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+
+# Find the middle of a pin or a cell
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Put a buffer at every port that meets logic, because sign-off asks for one at each port that switches
+proc port_buffered {net} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    return 0
+  }
+  regexp {^(BUF|INV|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports || [port_buffered $net]} {
+    continue
+  }
+  # Keep the port on its own net and move the logic behind the buffer, so the port's net keeps its name
+  set buffer [odb::dbInst_create $block $port_master port_buffer_$index]
+  set inner [odb::dbNet_create $block port_net_$index]
+  foreach iterm [$net getITerms] {
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  lassign [box_centre [$bterm getBBox]] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts "cts: $index ports given a buffer"
 
 # Take the SRAM clock pins off their net, or the tree builder gives them a macro tree of their own
 # The slices stay on the tree as sinks, so their own insertion delay is balanced out.
@@ -56,9 +109,6 @@ proc register_leaves {root} {
 
 # Give each SRAM a leaf buffer of its own beside the nearest register leaf, driven from that leaf's parent
 # The pin's 25 fF on a register leaf made the SRAM clock 50 ps late, which the SRAM inputs then paid in hold buffers.
-proc box_centre {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 set index 0
 foreach memory $memories {
   lassign $memory pin net_name
@@ -92,7 +142,7 @@ foreach memory $memories {
 global_connect
 detailed_placement
 
-# Time the ports from the built tree, then repair setup and hold at both corners
+# Time the ports from the built tree, and repair hold in scan shift at both corners
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
@@ -100,8 +150,14 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   report_clock_latency -corner $corner -digits 1
 }
-
 # Keep 15 ps of hold in hand, since routed wires and sign-off's own extraction move hold by about that much.
+repair_timing -hold -hold_margin 15
+
+# Repair setup and hold in the functional mode
+set ::env(SIGNOFF_MODE) func
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 repair_timing -setup_margin 20 -hold_margin 15
 detailed_placement
 check_placement

@@ -66,10 +66,16 @@ foreach pair $pairs {
   set band_width [expr {$band_width + $channel_width}]
 }
 
-# Size the core from the band's width and the starting utilization
+# Size the core from the starting utilization, shaped so that the top of four slices comes to 3:1
+# The top adds 25.4 um of channels and edges to four slice widths, and 64.3 um of south gap and band to one height.
 set tap_area_share 0.004
-set core_width [expr {ceil($band_width / $site_width) * $site_width}]
+set top_aspect 3.0
+set top_extra_width 25.4
+set top_extra_height 64.32
 set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_area_share)}]
+set shape [expr {$top_aspect * ($top_extra_height + 2 * $core_margin) - $top_extra_width - 8 * $core_margin}]
+set height_guess [expr {(sqrt($shape * $shape + 16 * $top_aspect * $core_area) - $shape) / (2 * $top_aspect)}]
+set core_width [expr {max(ceil($core_area / $height_guess / $site_width), ceil($band_width / $site_width)) * $site_width}]
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -81,11 +87,13 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-# Place the band across the middle, flush with the core's west and east edges
+# Place the band across the middle, flush with the core's west and east edges, with equal gaps between the pairs
+# A gap is narrower than the shortest row kept, so it holds no cells and leaves M2 to M4 free across the band.
 set macro_height [expr {[[[lindex $pairs 0 0] getMaster] getHeight] / double($dbu)}]
 # Snap to 2.16 um, a whole number of rows and of M4 tracks, so the macros stay where they are put
 set band_grid 2.16
 set band_y [expr {round(($core_margin + ($core_height - $macro_height) / 2.0) / $band_grid) * $band_grid}]
+set pair_gap [expr {floor(($core_width - $band_width) / ([llength $pairs] - 1) / $site_width) * $site_width}]
 set x $core_margin
 set channels {}
 foreach pair $pairs {
@@ -95,7 +103,7 @@ foreach pair $pairs {
   lappend channels $x
   set x [expr {$x + $channel_width}]
   place_macro -macro_name [$east getName] -location [list $x $band_y] -orientation R0
-  set x [expr {$x + [[$east getMaster] getWidth] / double($dbu)}]
+  set x [expr {$x + [[$east getMaster] getWidth] / double($dbu) + $pair_gap}]
 }
 set band_top [expr {$band_y + $macro_height}]
 

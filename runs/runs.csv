@@ -19,3 +19,7 @@ place_5,dpe_slice,synthesis,-126.7,-11580.8,,,,11195.6,44389,2.3,,12670 register
 place_5,dpe_slice,placement,41.2,0.0,,0.0984,,12562,48003,7.6,139.8 x 170.9,all floorplan and scan checks pass
 place_5,dpe_top,synthesis,-377.1,-18657.9,,,,55865.5,23150,2.3,,7567 registers
 place_5,dpe_top,placement,66.0,0.0,,0.0947,,102891,26798,5.9,585.8 x 235.4,all floorplan and scan checks pass
+route_1,dpe_slice,route,54.8,0.0,9.2,0,0,13160,54568,1.6,,first routing; extracted by the flow at SS and FF; SRAM clocks on leaf buffers of their own (first_route)
+route_1,dpe_top,route,21.1,0.0,4.0,2,1250,103932,35858,6.9,585.8 x 235.4,every violation a supply rail against a classifier way's blockage (first_route)
+route_2,dpe_slice,route,37.7,0.0,11.2,0,0,13102,53450,2.5,139.8 x 171.5,newer queue manager RTL; whole sign-off run on it (slice_signoff)
+route_2,dpe_top,route,59.2,0.0,7.0,11,0,103776,33833,6.2,585.8 x 235.4,rows kept clear of the ways; detailed routing 15 minutes in the crowded top band

@@ -2,9 +2,10 @@
 include = ["signoff/dpe_top.limits.toml", "signoff/dpe_top.power.toml"]
 design = "designs/dpe_top.json"
 
-# The build folder, which a run may move with -D build=FOLDER
+# The build folder and the slice's own sign-off report, which a run may move with -D
 [vars]
 build = "build"
+slice_report = "build/signoff/dpe_slice/report.json"
 
 [files]
 synth = "$build/dpe_top/synth/dpe_top.v"
@@ -46,6 +47,7 @@ model = ["tb/models/fakeram7_256x34.sv"]
 name = "dpe_slice"
 lef = "$build/dpe_slice/final/dpe_slice.lef"
 gds = "$build/dpe_slice/6_final.gds"
+report = "$slice_report"
 lib = { slow = "$build/dpe_slice/final/dpe_slice_ss.lib", typical = "$build/dpe_slice/final/dpe_slice_tt.lib", fast = "$build/dpe_slice/final/dpe_slice_ff.lib" }
 
 # Resets, each into a two-stage synchronizer on its own clock

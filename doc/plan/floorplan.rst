@@ -21,9 +21,9 @@ Slice
 Outline
 ~~~~~~~
 
-The width comes from the macro band, and the height from the starting
-utilization of 53%, which counts standard cells, taps and macros over the
-core.
+The core's area comes from the starting utilization of 53%, which counts
+standard cells, taps and macros over the core, and its shape from the top,
+which must come to about 3:1 with four slices in a row.
 
 .. list-table:: Macro band, west to east
    :header-rows: 1
@@ -49,23 +49,55 @@ core.
      - flow table, ``fakeram_256x64``
      - 30.65
 
-Each width includes the 5 um pin channel, so the band is 137.61 um wide, and
-the core is 137.646 um (2,549 sites).
-The band is flush with the core's west and east edges, because rows of a few
-microns beside a macro get no taps.
-The core height is then
+Each width includes the 5 um pin channel, so the band is 137.61 um wide.
+The core's area is
 
-   H = (A_cells + A_macros) / (0.53 - 0.004) / 137.646 um,
+   A = (A_cells + A_macros) / (0.53 - 0.004).
 
-rounded to whole rows of 0.27 um.
 A_cells counts every flop at the area of its scan twin, since the scan swap
 follows the floorplan, and 0.4% of the core is left for taps.
 The die adds a 1.08 um margin (four rows) on every side.
-The eight macros take 4,939.6 um2, so the core height follows the synthesized
-cell area, and the top's outline follows the slice's (see below).
-The synthesis of run ``place_3`` gave 7,247 um2 of cells with their scan
-twins, so the core is 137.646 x 168.210 um and the die 139.806 x 170.370 um,
-against the 114 um that the plan's 24,000 cells would give.
+
+The top (see below) adds 25.4 um of channels and edges to four slice widths,
+and 64.32 um of south gap and band to one slice height.
+With W and H the core's width and height, the top comes to 3:1 when
+
+   4 (W + 2.16) + 25.4 = 3 (H + 2.16 + 64.32), that is 4 W - 3 H = 165.4 um,
+
+and W x H = A gives
+
+   H = (sqrt(165.4^2 + 48 A) - 165.4) / 6.
+
+W is then A / H in whole sites, and never under the band's width, and H is
+rounded to whole rows of 0.27 um.
+The band is flush with the core's west and east edges, because rows of a few
+microns beside a macro get no taps.
+Where the core is wider than the band, the pairs stand apart by equal gaps in
+whole sites.
+A gap under 7.5 um holds no row, so it keeps no cells and leaves M2 to M4 free
+for wires across the band.
+
+.. list-table:: Slice outline by synthesis
+   :header-rows: 1
+
+   * - Synthesis
+     - A_cells (um2)
+     - Core (um)
+     - Die (um)
+     - Top (um)
+   * - ``place_3``, 8 bonding groups, band width
+     - 7,247
+     - 137.646 x 168.210
+     - 139.806 x 170.370
+     - 585.792 x 235.440 (2.5:1)
+   * - ``route_3``, 4 bonding groups, shaped for 3:1
+     - 6,604
+     - 150.660 x 145.800
+     - 152.820 x 147.960
+     - 637.632 x 211.680 (3.0:1)
+
+Up to run ``route_2`` the band alone set the core's width, and the top came to
+2.5:1.
 
 Placement
 ~~~~~~~~~
@@ -154,8 +186,9 @@ With W and H the slice's outline,
 each snapped to the grids below.
 A slice of 145 x 114 um gives the planned 605 x 179 um, and the outline
 follows the slice's abstract at every run.
-The slice of run ``place_3`` gives 585.792 x 235.440 um, 2.5:1, short of the
-3:1 that the requirements ask for until the slice's cell count comes down.
+The slice of run ``place_3`` gave 585.792 x 235.440 um, 2.5:1.
+From run ``route_3`` the slice is shaped for the top (see the slice's outline),
+and its 152.820 x 147.960 um give 637.632 x 211.680 um, 3.0:1.
 Slice origins snap to 0.432 um in x (sites and M5 tracks alike) and 2.16 um in
 y, so that the slices' pins lie on the top's tracks.
 The row then stands 4.32 um above the south edge, and the channels are
@@ -256,8 +289,12 @@ from the slice's constraints without their driving cells, which would
 otherwise count into every arc.
 ``scan_en`` is left free in the views, so that they keep the scan arcs and
 the top can time the lockup latch that follows each slice.
-The top places with these views, so its slack rests on a placed slice with
-ideal clocks and is an estimate.
+The top places with these views, so its placed slack rests on a placed slice
+with ideal clocks and is an estimate.
+Once the slice is routed, the flow writes the same views again from the routed
+layout, with its extracted wires and its built clock tree, in ``final/``
+beside the slice's database.
+The top's clock tree, routing and sign-off use these.
 
 Clocks
 ------
@@ -265,9 +302,33 @@ Clocks
 ``clk`` enters each level at the centre of its north edge, and ``ring_clk``
 at the slice's west edge and the top's west edge.
 Placement times the clocks as ideal.
-The clock tree is built after placement, with the SRAMs' clock pins on the
-register tree, and the top's tree delivers ``clk`` to each slice early by the
-slice's own insertion delay.
+The clock tree is built after placement from LVT buffers alone, with its skew
+bounded to 25 ps, and the clock wires estimated on M5.
+
+.. list-table:: Clock tree rules
+   :header-rows: 1
+
+   * - Sinks
+     - Rule
+   * - SRAM clock pins
+     - Taken off the clock net while the tree is built, then each given a leaf
+       buffer of its own, of the nearest register leaf's size and driven from
+       that leaf's parent, so that no clock gate lies above it
+   * - Slice ``clk`` pins at the top
+     - Left on the tree as sinks, so that the tree builder takes the slice's
+       insertion delay from its routed view and delivers ``clk`` to the slice
+       early by that much
+   * - Every other register and clock gate
+     - The tree builder's own clusters
+
+An SRAM pin (25 fF) hung straight on a register leaf slowed that leaf and
+came 50 ps after the registers at SS, which its inputs paid in hold buffers
+(``first_route``).
+Setup and hold are repaired after the tree with the slow and the fast corner
+loaded, scan shift first and then the functional mode, each with 15 ps of
+hold in hand.
+Every port that meets logic gets a buffer of its own before the tree, so that
+each port that switches has one.
 
 Scan
 ----
