@@ -208,7 +208,7 @@ signoff-early: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 # Landing checks: the slice (main partition) is placed, the top is judged on its netlist
 ci: check-cases
 	signoff run signoff/dpe_top.toml --only lock,design,bench
-	$(MAKE) check-floorplan-slice signoff-early-slice signoff-early-top-synth equiv-slice
+	$(MAKE) check-floorplan-slice signoff-early-slice signoff-early-top-synth equiv-slice equiv-top
 
 check-floorplan-slice: $(SLICE)/3_place.odb
 	$(PYTHON) $(FLOW)/check_floorplan.py --level dpe_slice --build $(SLICE) --flow $(FLOW) $(FLOORPLAN_LEFS)

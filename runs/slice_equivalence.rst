@@ -1,5 +1,5 @@
-Equivalence of the placed slice
-===============================
+Equivalence of the placed levels
+================================
 
 ``make equiv-slice`` proves the placed, stitched slice netlist against a
 reference written from the RTL.
@@ -14,7 +14,9 @@ fails too.
 Result
 ------
 
-The slice now proves.
+Both levels now prove.
+``make equiv-top`` proves the placed top with the four slices as boxes, which
+are compared at their pins, and both targets are part of the landing checks.
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +37,28 @@ The slice now proves.
 The last run used 4 threads, 54 s of CPU and 1.5 GB.
 It compared 113 outputs and 538 macro pins, with 12,188 register bits in the
 reference and 12,124 in the netlist.
+
+.. list-table:: Both levels at the current RTL, 4 threads
+   :header-rows: 1
+
+   * - Level
+     - Outputs
+     - Box pins
+     - Register bits, RTL and netlist
+     - Proof
+     - Whole target from synthesis
+   * - slice
+     - 113
+     - 538
+     - 12,188 and 12,124
+     - 24 s
+     - about 2 minutes
+   * - top
+     - 342
+     - 880
+     - 7,677 and 7,697
+     - 15 s
+     - about 2 minutes
 
 Cause
 -----
@@ -91,10 +115,24 @@ A paired job (one register to one, compared cycle by cycle) was tried and
 does not serve, because the reference names each register as a word and the
 netlist names its bits, so no register pairs.
 
+At the top, the stitched chains reach each slice's ``scan_in`` through the
+top's own flops and lockup latches, where the RTL connects ``scan_in`` to the
+top's port and each slice's ``scan_out`` to the next slice.
+The first top job therefore failed at ``u_slice0.scan_in[4]``.
+Removing these pins from both designs did not serve either, because the
+checker then rejected the synthesis stages as hints and its search ran out
+after 9 minutes.
+The job now wires the slices' ``scan_in`` in the copy of the netlist as the
+RTL does.
+With ``scan_en`` held at 0 no slice reads ``scan_in`` (the slice's own proof
+leaves it free), so this changes no function.
+The 20 lockup latches are then left without a reader, and the checker reports
+them as registers that nothing depends on.
+
 Bad inputs
 ----------
 
-The check was run on three netlists with one cell changed, with the same job.
+The check was run on four netlists with one cell changed, with the same job.
 Each one failed.
 
 .. list-table::
@@ -112,8 +150,12 @@ Each one failed.
    * - One XOR of the header queue's entry made an XNOR
      - no answer, budget spent
      - 840 s (900 s budget)
+   * - Top: ``ingress_ready`` driven through a buffer in place of an
+       inverter
+     - not equivalent, with a trace at ``ingress_ready``
+     - 145 s
 
-A fault can end without an answer, as the last two did, and that also fails
+A fault can end without an answer, as two of these did, and that also fails
 the step.
 These runs are not part of the landing checks.
 
@@ -122,9 +164,3 @@ Not checked
 
 * Glitches on clocks and resets, which the checker does not look for in a
   design with two clocks, and the scan path, which is held off.
-* The top. A job with the slices as black boxes fails, because the stitched
-  chains reach each slice's ``scan_in`` through the top's own segment and its
-  lockup latches, where the RTL connects ``scan_in`` directly. Removing those
-  pins from both designs makes the checker reject the synthesis stages as
-  hints, and the search then ran out after 9 minutes. ``make equiv-top``
-  does not exist yet.
