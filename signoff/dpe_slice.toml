@@ -89,9 +89,9 @@ reason = "asynchronous resets of the clk and ring domains"
 # Resets with the synchronizers bypassed
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ring_rst_n"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets in step with the clocks"
+reason = "test_mode bypasses the reset synchronizer, and the tester drives rst_n in step with clk; the constraints time ring_rst_n as a ring input in this mode, so it is no crossing here"
 
 # Ring handshake, ring side to clk side
 [[crossing]]
