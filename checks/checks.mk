@@ -24,12 +24,15 @@ flat_spef = BLOCK_SPEF=$(call spef_of,$(SLICE_FINAL),$(1)) TOP_SPEF=$(call spef_
   reset-x-top flat-timing clock-arrival final-cells utilization
 
 # Whole sign-off: the command at both levels, then the own checks, each run whatever the others gave
+# Keep the sign-off command off the line that calls make, because make -n runs such a line.
+SIGNOFF_FAILED := $(CHECKS_OUT)/signoff_failed.txt
 signoff: all
-	status=0; \
-	signoff run signoff/dpe_slice.toml || status=1; \
-	signoff run signoff/dpe_top.toml || status=1; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
-	exit $$status
+	@mkdir -p $(CHECKS_OUT) && rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/dpe_slice.toml -D build=$(BUILD) || echo dpe_slice >> $(SIGNOFF_FAILED)
+	signoff run signoff/dpe_top.toml -D build=$(BUILD) || echo dpe_top >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory signoff-own || echo own checks >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: PASS"
 
 OWN_CHECKS := scan-shift reset-x flat-timing clock-arrival final-cells utilization
 signoff-own:

@@ -8,7 +8,8 @@ scripts in ``checks/``: scan shift through the real netlists, control outputs
 after reset, timing and clock arrival across both levels at once, and the
 cell and utilization targets of the final netlists.
 ``make signoff`` rebuilds both levels, runs the sign-off command on the slice
-and the top, and then runs these checks with ``make signoff-own``.
+and the top with the same build folder (``BUILD``), and then runs these checks
+with ``make signoff-own``.
 Every step runs whatever the others gave, and the target fails when any of
 them failed.
 
