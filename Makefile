@@ -47,7 +47,7 @@ TOP_ENV = $(LAYOUT_ENV) LEVEL=dpe_top SDC=$(TOP_SDC) OUT=$(TOP) \
 
 .PHONY: all cells synth-slice synth-top floorplan-slice floorplan-top place-slice place-top place \
   check check-cells check-floorplan check-floorplan-slice check-cases bench signoff-early signoff-early-slice \
-  signoff-early-top-synth ci equiv-slice equiv-top picture clean FORCE
+  signoff-early-top-synth ci model-tests equiv-slice equiv-top picture clean FORCE
 
 all: gds
 
@@ -206,9 +206,14 @@ signoff-early: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	signoff run signoff/dpe_top.toml --early $(TOP)/3_place.def
 
 # Landing checks: the slice (main partition) is placed, the top is judged on its netlist
-ci: check-cases
-	signoff run signoff/dpe_top.toml --only lock,design,bench
+ci: check-cases model-tests
+	signoff run signoff/dpe_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_slice
+	signoff run signoff/dpe_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
 	$(MAKE) check-floorplan-slice signoff-early-slice signoff-early-top-synth equiv-slice equiv-top
+
+# Reference model
+model-tests:
+	$(PYTHON) -m pytest -q tests/model
 
 check-floorplan-slice: $(SLICE)/3_place.odb
 	$(PYTHON) $(FLOW)/check_floorplan.py --level dpe_slice --build $(SLICE) --flow $(FLOW) $(FLOORPLAN_LEFS)
