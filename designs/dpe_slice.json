@@ -69,6 +69,7 @@
       "tb/bench_modulator.sv",
       "tb/bench_resets.sv",
       "tb/bench_ring_master.sv",
+      "tb/bench_scan.sv",
       "tb/bench_source.sv",
       "tb/bench_watchdog.sv",
       "tb/dpe_slice_tb.sv"
@@ -87,7 +88,8 @@
       "+test=clk_reset",
       "+test=ring_reset",
       "+test=starve",
-      "+test=idle_wrap"
+      "+test=idle_wrap",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

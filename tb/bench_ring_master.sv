@@ -22,6 +22,7 @@ module bench_ring_master #(
   bit trace;
   longint accesses;
   longint ring_cycle;
+  longint words_out;
 
   initial begin
     ring_in_valid = 1'b0;
@@ -34,6 +35,7 @@ module bench_ring_master #(
     errors = 0;
     accesses = 0;
     ring_cycle = 0;
+    words_out = 0;
     trace = $test$plusargs("ring_trace");
     forget_all();
   end
@@ -74,6 +76,27 @@ module bench_ring_master #(
       end
     end
     repeat (wait_cycles) @(posedge ring_clk);
+  endtask
+
+  // send two words as they are and take the next message back, whatever it holds
+  task automatic exchange(input logic [31:0] header, input logic [31:0] data, output bit seen,
+                          output logic [31:0] header_back, output logic [31:0] data_back);
+    response_seen = 1'b0;
+    send.push_back(header);
+    send.push_back(data);
+    seen = 1'b0;
+    header_back = '0;
+    data_back = '0;
+    for (int waited = 0; waited < TIMEOUT_CYCLES; waited++) begin
+      @(posedge ring_clk);
+      if (response_seen) begin
+        response_seen = 1'b0;
+        seen = 1'b1;
+        header_back = response_header;
+        data_back = response_data;
+        break;
+      end
+    end
   endtask
 
   // send a message without waiting, to meet a reset at a chosen phase
@@ -243,6 +266,7 @@ module bench_ring_master #(
 
       // split the returning words into header and data
       if (ring_out_valid) begin
+        words_out++;
         if (!previous_valid || !have_header) begin
           response_header = ring_out_data;
           have_header = 1'b1;

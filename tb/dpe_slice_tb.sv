@@ -90,6 +90,13 @@ module dpe_slice_tb;
     .mod_credit_blocks(mod_credit_blocks)
   );
 
+  bench_scan u_scan (
+    .clk(clk),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
   bench_source #(.SEED(32'h2468_ACE1)) u_source (
     .clk(clk),
     .valid(disp_valid),
@@ -164,6 +171,15 @@ module dpe_slice_tb;
   int flow_group[256];
   logic [19:0] flow_dsid[256];
   logic [15:0] flow_sequence[256];
+  int flow_quantum[256];
+
+  // flows of the workload, spread over the flow numbers and the rows of the group map
+  int workload_flows[16] = '{0, 17, 34, 51, 68, 85, 102, 117, 136, 153, 170, 187, 212, 221, 238, 255};
+
+  // current visit of each bonding group as seen on the modulator port
+  int visit_flow[16];
+  longint visit_bytes[16];
+  longint visit_start[16];
 
   function automatic void fail(input string message);
     errors++;
@@ -174,7 +190,6 @@ module dpe_slice_tb;
   initial begin
     test_mode = 1'b0;
     scan_en = 1'b0;
-    scan_in = '0;
     errors = 0;
     cycle = 0;
     ring_cycle = 0;
@@ -202,6 +217,7 @@ module dpe_slice_tb;
       flow_group[f] = 0;
       flow_dsid[f] = '0;
       flow_sequence[f] = '0;
+      flow_quantum[f] = 0;
       flow_verdicts[f] = 0;
       flow_conform[f] = 0;
     end
@@ -211,7 +227,9 @@ module dpe_slice_tb;
     inject_egress = $test$plusargs("inject=egress");
     inject_interval = $test$plusargs("inject=interval");
     inject_ready = $test$plusargs("inject=ready");
+    forget_visits();
   end
+
 
   always @(posedge ring_clk) begin
     ring_cycle++;
@@ -359,6 +377,57 @@ module dpe_slice_tb;
     end
   end
 
+  // a flow has an admitted frame whose last word was taken before the given cycle
+  function automatic bit waiting_since(input int flow, input longint settled_by);
+    logic [31:0] head_serial;
+    if (!u_modulator.flow_known[flow] || u_modulator.expected[flow].size() == 0) begin
+      return 1'b0;
+    end
+    head_serial = u_modulator.expected[flow][0].serial;
+    return end_cycle.exists(head_serial) && end_cycle[head_serial] < settled_by;
+  endfunction
+
+  function automatic void forget_visits();
+    for (int g = 0; g < 16; g++) begin
+      visit_flow[g] = -1;
+      visit_bytes[g] = 0;
+      visit_start[g] = 0;
+    end
+  endfunction
+
+  // Check each group's visits on the port: a flow whose group has another
+  // flow waiting sends at most its quantum and a stored deficit of 1,999
+  // bytes in a row. A frame counts as waiting 200 cycles after its last word
+  // was taken, which leaves time for its enqueue and its head announcement.
+  always @(posedge clk) begin
+    if (cycle > RESET_SETTLE_CYCLES && !reset_applied && mod_valid && mod_start) begin
+      int flow;
+      int group;
+      int length;
+      longint settled;
+      flow = int'(mod_data[63:56]);
+      group = flow_group[flow];
+      length = int'({mod_data[23:16], mod_data[31:24]}) - 6;
+      settled = visit_start[group] - 200;
+      if (visit_flow[group] == flow) begin
+        visit_bytes[group] += length;
+        if (visit_bytes[group] > flow_quantum[flow] + 1999) begin
+          for (int other = 0; other < 256; other++) begin
+            if (other != flow && flow_group[other] == group && waiting_since(other, settled)) begin
+              fail($sformatf("group %0d: flow %0d sent %0d bytes in one visit while flow %0d waited", group, flow,
+                             visit_bytes[group], other));
+              break;
+            end
+          end
+        end
+      end else begin
+        visit_flow[group] = flow;
+        visit_bytes[group] = length;
+        visit_start[group] = cycle;
+      end
+    end
+  end
+
   // progress lines every 2,000 cycles with +progress
   initial begin
     if ($test$plusargs("progress")) begin
@@ -375,7 +444,7 @@ module dpe_slice_tb;
   initial begin
     forever begin
       @(posedge clk);
-      if (errors + u_modulator.errors + u_ring.errors + u_admission.errors > 40) begin
+      if (errors + u_modulator.errors + u_ring.errors + u_admission.errors + u_scan.errors > 40) begin
         $display("ERROR: too many errors, run stopped");
         finish_run();
       end
@@ -419,7 +488,9 @@ module dpe_slice_tb;
     u_admission.clear(cycle);
     for (int f = 0; f < 256; f++) begin
       flow_group[f] = 0;
+      flow_quantum[f] = 0;
     end
+    forget_visits();
   endtask
 
   // both resets at once, as at power-up
@@ -443,6 +514,7 @@ module dpe_slice_tb;
     flow_dsid[flow] = {4'h5, 8'(group), 8'(flow)};
     flow_sequence[flow] = 16'(flow * 1000 + 65000);
     u_ring.set_flow_entry(slice_node, flow, flow_dsid[flow], 14'd2000, 1'b1, flow_sequence[flow]);
+    flow_quantum[flow] = 2000;
     flow_group[flow] = group;
     u_admission.set_group(flow, group);
     u_modulator.set_flow(flow, flow_dsid[flow], flow_sequence[flow], group);
@@ -616,17 +688,68 @@ module dpe_slice_tb;
     $display("run: workload, 16 flows, %0d groups, lengths 32 to 2,000 bytes", dpe_pkg::BONDING_GROUPS);
     u_modulator.hold_channels('1);
     power_up();
-    program_open_flows(0, 15, dpe_pkg::BONDING_GROUPS);
-    push_mixed(1200, 0, 16, state);
+    program_workload_flows(dpe_pkg::BONDING_GROUPS);
+    push_workload(1200, state);
     wait_verdicts();
     repeat (32) @(posedge clk);
     $display("  credit released");
     u_modulator.window_open();
     u_modulator.hold_channels('0);
-    push_mixed(24000, 0, 16, state);
+    push_workload(24000, state);
     u_source.wait_idle();
     close_window();
     drain(40000);
+    check_credits();
+    check_counters();
+  endtask
+
+  // the workload's flows, open buckets, spread over the groups in turn
+  task automatic program_workload_flows(input int groups);
+    set_time_unit(16);
+    set_groups(groups);
+    for (int i = 0; i < 16; i++) begin
+      flow_group[workload_flows[i]] = i % groups;
+    end
+    for (int i = 0; i < 16; i++) begin
+      write_group_map(workload_flows[i] / 8);
+    end
+    for (int i = 0; i < 16; i++) begin
+      program_flow(workload_flows[i], 16'hFFFF, 8'd8, i % groups);
+    end
+    repeat (64) @(posedge clk);
+  endtask
+
+  task automatic push_workload(input int cycles, inout logic [31:0] state);
+    int words;
+    words = 0;
+    while (words < cycles) begin
+      int length;
+      length = random_length(state);
+      state = next_random(state);
+      u_source.push(make_frame(workload_flows[state % 16], length));
+      words += ingress_words(length);
+    end
+  endtask
+
+  // every channel's credit against the blocks returned and taken at the pins
+  task automatic check_credits();
+    logic [31:0] value;
+    int wrong;
+    repeat (2 * CHANNELS) @(posedge clk);
+    wrong = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      longint expected;
+      expected = u_modulator.given[c] - u_modulator.used[c];
+      if (expected > 4095) begin
+        expected = 4095;
+      end
+      u_ring.read(slice_node, CREDIT + 16'(c), value);
+      if (value != 32'(expected)) begin
+        fail($sformatf("CREDIT_%0d reads %0d, the port gives %0d", c, value, expected));
+        wrong++;
+      end
+    end
+    $display("  CREDIT of %0d channels read, %0d differ from the port's count", CHANNELS, wrong);
   endtask
 
   // R7 and the descriptor rate: back-to-back 32-byte frames of one flow
@@ -670,6 +793,27 @@ module dpe_slice_tb;
     check_value("QUEUE_FREE after the drain", value, CELLS);
     u_ring.read(slice_node, GROUP_CELLS, value);
     check_value("GROUP_CELLS_0 after the drain", value, 0);
+
+    // Queue three flows of group 0 without credit, flow 9 with more than two
+    // visits' worth, so that the visit check sees each visit end in turn.
+    $display("  three flows of group 0 from a held backlog");
+    u_modulator.hold_channels('1);
+    for (int flow = 9; flow < 12; flow++) begin
+      program_flow(flow, 16'hFFFF, 8'd8, 0);
+    end
+    repeat (64) @(posedge clk);
+    push_frames(12, 9, 3, 400);
+    push_frames(7, 9, 1, 400);
+    wait_verdicts();
+    repeat (300) @(posedge clk);
+    u_modulator.hold_channels('0);
+    drain(20000);
+    for (int flow = 9; flow < 12; flow++) begin
+      if (flow_conform[flow] != flow_verdicts[flow]) begin
+        fail($sformatf("flow %0d: %0d of %0d frames admitted into an empty buffer", flow, flow_conform[flow],
+                       flow_verdicts[flow]));
+      end
+    end
     check_counters();
   endtask
 
@@ -710,6 +854,7 @@ module dpe_slice_tb;
       flow_dsid[3] = new_dsid;
       repeat (phase) @(posedge ring_clk);
       u_ring.set_flow_entry(slice_node, 3, new_dsid, 14'(2000 + phase), 1'b0, '0);
+      flow_quantum[3] = 2000 + phase;
 
       // configuration as written, running fields within their range
       u_ring.get_bucket(slice_node, 3, rate, depth, tokens, stamp);
@@ -751,7 +896,7 @@ module dpe_slice_tb;
     // the first word waits at the pins from the first cycle after the reset
     clk_reset(20);
     push_frames(4, 0, 1, 64);
-    u_modulator.hold_channels('0);
+    u_modulator.hold_channels('1);
 
     // a ring access during the sweep answers busy
     u_ring.access(1'b0, slice_node, FREE_CELLS, '0, status, value);
@@ -765,6 +910,11 @@ module dpe_slice_tb;
     wait_verdicts();
     u_ring.read(slice_node, FREE_CELLS, value);
     check_value("FREE_CELLS after the reset", value, CELLS);
+
+    // the sweep cleared flow 5's entries, and every credit starts at zero
+    check_cleared_flow(5);
+    check_credits();
+    u_modulator.hold_channels('0);
     program_open_flows(0, 7, 4);
     push_mixed(4000, 0, 8, state);
     drain(40000);
@@ -793,6 +943,211 @@ module dpe_slice_tb;
     end
   endtask
 
+
+  // a flow's shaper and flow table entries as the sweep leaves them
+  task automatic check_cleared_flow(input int flow);
+    logic [31:0] rate;
+    logic [31:0] depth;
+    logic [31:0] tokens;
+    logic [31:0] stamp;
+    logic [31:0] dsid;
+    logic [31:0] quantum;
+    logic [31:0] sequence_number;
+    logic [31:0] deficit;
+    u_ring.get_bucket(slice_node, flow, rate, depth, tokens, stamp);
+    check_value($sformatf("RATE of flow %0d after the sweep", flow), rate, 0);
+    check_value($sformatf("DEPTH of flow %0d after the sweep", flow), depth, 0);
+    check_value($sformatf("TOKENS of flow %0d after the sweep", flow), tokens, 0);
+    u_ring.get_flow_entry(slice_node, flow, dsid, quantum, sequence_number);
+    u_ring.read(slice_node, FLOW_DEFICIT, deficit);
+    check_value($sformatf("FLOW_DSID of flow %0d after the sweep", flow), dsid, 0);
+    check_value($sformatf("FLOW_QUANTUM of flow %0d after the sweep", flow), quantum, 0);
+    check_value($sformatf("FLOW_SEQUENCE of flow %0d after the sweep", flow), sequence_number, 0);
+    check_value($sformatf("FLOW_DEFICIT of flow %0d after the sweep", flow), deficit, 0);
+  endtask
+
+  // one access that must end with the given status
+  task automatic expect_status(input string name, input bit write, input logic [15:0] address,
+                               input logic [31:0] data, input logic [1:0] wanted);
+    logic [1:0] status;
+    logic [31:0] value;
+    u_ring.access(write, slice_node, address, data, status, value);
+    if (status != wanted) begin
+      fail($sformatf("%s answered status %0d, expected %0d", name, status, wanted));
+    end else begin
+      $display("  %s answered status %0d", name, status);
+    end
+  endtask
+
+  // a message that the slice must pass on with the node field one less
+  task automatic expect_passed(input string name, input logic [31:0] header, input logic [31:0] data);
+    bit seen;
+    logic [31:0] header_back;
+    logic [31:0] data_back;
+    logic [31:0] wanted;
+    wanted = header;
+    wanted[29:27] = header[29:27] - 3'd1;
+    u_ring.exchange(header, data, seen, header_back, data_back);
+    if (!seen || header_back != wanted || data_back != data) begin
+      fail($sformatf("%s: %08h %08h came back as %08h %08h (seen %0d), expected %08h %08h", name, header, data,
+                     header_back, data_back, seen, wanted, data));
+    end else begin
+      $display("  %s passed on as %08h %08h", name, header_back, data_back);
+    end
+  endtask
+
+  // group map row r as the bench writes it, every group below the count
+  function automatic logic [31:0] map_row(input int row);
+    logic [31:0] value;
+    for (int j = 0; j < 8; j++) begin
+      value[4 * j +: 4] = 4'((row + j) % dpe_pkg::BONDING_GROUPS);
+    end
+    return value;
+  endfunction
+
+  // registers, error answers and the ring path, then the test pins
+  task automatic run_registers();
+    logic [31:0] value;
+    longint words_before;
+    $display("run: registers, error answers, messages passed on, test mode");
+    u_modulator.hold_channels('1);
+    power_up();
+
+    // common registers
+    u_ring.read(slice_node, IDENTITY, value);
+    check_value("IDENTITY", value, {16'h4450, 8'(dpe_pkg::BONDING_GROUPS), 8'h01});
+    u_ring.read(slice_node, STATUS, value);
+    check_value("STATUS", value, 1);
+    u_ring.read(slice_node, SCRATCH, value);
+    check_value("SCRATCH at reset", value, 0);
+    u_ring.write(slice_node, SCRATCH, 32'hA5C3_0F96);
+    u_ring.read(slice_node, SCRATCH, value);
+    check_value("SCRATCH", value, 32'hA5C3_0F96);
+    u_ring.read(slice_node, SNAPSHOT, value);
+    check_value("SNAPSHOT read", value, 0);
+    expect_status("write of 0 to SNAPSHOT", 1'b1, SNAPSHOT, 32'd0, RING_DONE);
+    expect_status("write to IDENTITY", 1'b1, IDENTITY, 32'hFFFF_FFFF, RING_ERROR);
+    expect_status("write to STATUS", 1'b1, STATUS, 32'd0, RING_ERROR);
+    expect_status("read of 0x0004", 1'b0, 16'h0004, '0, RING_ERROR);
+    expect_status("read of 0x00FF", 1'b0, 16'h00FF, '0, RING_ERROR);
+    expect_status("read of 0x0400", 1'b0, 16'h0400, '0, RING_ERROR);
+    expect_status("write to 0xFF03", 1'b1, 16'hFF03, 32'd1, RING_ERROR);
+    u_ring.read(slice_node, IDENTITY, value);
+    check_value("IDENTITY after the refused write", value, {16'h4450, 8'(dpe_pkg::BONDING_GROUPS), 8'h01});
+    u_ring.read(slice_node, SCRATCH, value);
+    check_value("SCRATCH after the refused writes", value, 32'hA5C3_0F96);
+
+    // unit registers at their reset values, and refused accesses
+    u_ring.read(slice_node, TIME_UNIT, value);
+    check_value("TIME_UNIT at reset", value, 32'h07FF);
+    u_ring.write(slice_node, TIME_UNIT, 32'd3);
+    u_ring.read(slice_node, TIME_UNIT, value);
+    check_value("TIME_UNIT after a write of 3", value, 7);
+    u_ring.read(slice_node, FREE_CELLS, value);
+    check_value("FREE_CELLS", value, CELLS);
+    u_ring.read(slice_node, QUEUE_FREE, value);
+    check_value("QUEUE_FREE", value, CELLS);
+    snapshot();
+    u_ring.read(slice_node, QUEUE_LOW, value);
+    check_value("QUEUE_LOW", value, CELLS);
+    u_ring.read(slice_node, CELL_WAITS, value);
+    check_value("CELL_WAITS", value, 0);
+    u_ring.read(slice_node, GROUPS, value);
+    check_value("GROUPS", value, dpe_pkg::BONDING_GROUPS);
+    expect_status("write to FREE_CELLS", 1'b1, FREE_CELLS, 32'd1, RING_ERROR);
+    expect_status("write to TOKENS", 1'b1, SHAPER_TOKENS, 32'd1, RING_ERROR);
+    expect_status("write to CONFORMING", 1'b1, CONFORMING, 32'd1, RING_ERROR);
+    expect_status("read of 0x0107", 1'b0, 16'h0107, '0, RING_ERROR);
+    expect_status("write to QUEUE_FREE", 1'b1, QUEUE_FREE, 32'd1, RING_ERROR);
+    expect_status("write to ENQUEUED", 1'b1, ENQUEUED, 32'd1, RING_ERROR);
+    expect_status("write to GROUPS", 1'b1, GROUPS, 32'd1, RING_ERROR);
+    expect_status("write to CREDIT_0", 1'b1, CREDIT, 32'd1, RING_ERROR);
+    expect_status("FLOW_COMMAND with operation 0", 1'b1, FLOW_COMMAND, 32'h0000_0007, RING_ERROR);
+    u_ring.write(slice_node, FLOW_QUANTUM, 32'd1999);
+    expect_status("write command with a quantum of 1,999", 1'b1, FLOW_COMMAND, 32'h0002_0007, RING_ERROR);
+    u_ring.forget(slice_node);
+    expect_status($sformatf("write to GROUP_LIMIT_%0d", dpe_pkg::BONDING_GROUPS), 1'b1,
+                  GROUP_LIMIT + 16'(dpe_pkg::BONDING_GROUPS), 32'd10, RING_ERROR);
+
+    // group limits and every row of the group map read back as written
+    for (int g = 0; g < dpe_pkg::BONDING_GROUPS; g++) begin
+      u_ring.read(slice_node, GROUP_LIMIT + 16'(g), value);
+      check_value($sformatf("GROUP_LIMIT_%0d at reset", g), value, CELLS);
+      u_ring.write(slice_node, GROUP_LIMIT + 16'(g), 32'(100 + g));
+    end
+    for (int g = 0; g < dpe_pkg::BONDING_GROUPS; g++) begin
+      u_ring.read(slice_node, GROUP_LIMIT + 16'(g), value);
+      check_value($sformatf("GROUP_LIMIT_%0d", g), value, 32'(100 + g));
+    end
+
+    // A read of each row follows the write of the next, so that a row that
+    // takes any write data shows it.
+    u_ring.read(slice_node, FLOW_GROUPS + 16'd31, value);
+    check_value("FLOW_GROUPS_31 at reset", value, 0);
+    for (int row = 0; row < 32; row++) begin
+      u_ring.write(slice_node, FLOW_GROUPS + 16'(row), map_row(row));
+      if (row > 0) begin
+        u_ring.read(slice_node, FLOW_GROUPS + 16'(row - 1), value);
+        check_value($sformatf("FLOW_GROUPS_%0d", row - 1), value, map_row(row - 1));
+      end
+    end
+    expect_status("FLOW_GROUPS_31 naming a group beyond the count", 1'b1, FLOW_GROUPS + 16'd31,
+                  32'h0000_0F00, RING_ERROR);
+    u_ring.read(slice_node, FLOW_GROUPS + 16'd31, value);
+    check_value("FLOW_GROUPS_31 after the refused write", value, map_row(31));
+
+    // messages for other nodes, commands 00 and 11 and responses pass on
+    expect_passed("read for node 2", ring_header(2'b01, 3'd2, SCRATCH), 32'h0000_0000);
+    expect_passed("write for node 4", ring_header(2'b10, 3'd4, SCRATCH), 32'h1234_5678);
+    expect_passed("command 00 for node 1", ring_header(2'b00, 3'd1, SCRATCH), 32'h0BAD_0001);
+    expect_passed("command 11 for node 1", ring_header(2'b11, 3'd1, SCRATCH), 32'h0BAD_0002);
+    expect_passed("response for node 1", ring_header(2'b01, 3'd1, SCRATCH) | 32'h0400_0000, 32'h0BAD_0003);
+
+    // a lone request header is dropped unanswered
+    words_before = u_ring.words_out;
+    u_ring.send.push_back(ring_header(2'b10, 3'd1, SCRATCH));
+    repeat (60) @(posedge ring_clk);
+    if (u_ring.words_out != words_before) begin
+      fail($sformatf("a lone request header was answered with %0d words", u_ring.words_out - words_before));
+    end
+    u_ring.read(slice_node, SCRATCH, value);
+    check_value("SCRATCH after a lone header", value, 32'hA5C3_0F96);
+    check_test_mode();
+  endtask
+
+  // With test_mode high, rst_n reaches the logic without the synchronizer.
+  task automatic check_test_mode();
+    logic [31:0] value;
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (16) @(posedge clk);
+    if (!disp_ready) begin
+      fail("disp_ready low in test mode with rst_n high");
+    end
+    u_ring.read(slice_node, SCRATCH, value);
+    check_value("SCRATCH in test mode", value, 32'hA5C3_0F96);
+
+    // the first edge after rst_n falls resets the registers
+    u_resets.clk_assert();
+    reset_applied = 1'b1;
+    u_modulator.quiet();
+    u_ring.forget_all();
+    @(posedge clk);
+    @(negedge clk);
+    if (disp_ready) begin
+      fail("disp_ready still high one edge after rst_n fell in test mode");
+    end
+    ready_forbidden = 1'b1;
+    repeat (8) @(posedge clk);
+    u_resets.clk_release();
+    reset_release_cycle = cycle;
+    wait_sweep();
+    $display("  test mode: reset one edge after rst_n fell, sweep ended %0d cycles after release", sweep_cycles);
+    u_ring.read(slice_node, SCRATCH, value);
+    check_value("SCRATCH after the test mode reset", value, 0);
+    @(negedge clk);
+    test_mode = 1'b0;
+  endtask
 
   // ring reset alone, held for some ring cycles
   task automatic ring_reset(input int hold_cycles);
@@ -999,7 +1354,7 @@ module dpe_slice_tb;
     end
     $display("FIGURE decision_latency_cycles %0d", latency_max);
     $display("FIGURE cycles %0d", cycle);
-    errors += u_modulator.errors + u_ring.errors + u_admission.errors;
+    errors += u_modulator.errors + u_ring.errors + u_admission.errors + u_scan.errors;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1031,6 +1386,7 @@ module dpe_slice_tb;
       "ring_reset": run_ring_reset();
       "starve": run_starve();
       "idle_wrap": run_idle_wrap();
+      "registers": run_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
