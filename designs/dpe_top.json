@@ -79,6 +79,7 @@
       "tb/bench_modulator.sv",
       "tb/bench_resets.sv",
       "tb/bench_ring_master.sv",
+      "tb/bench_scan.sv",
       "tb/bench_source.sv",
       "tb/bench_watchdog.sv",
       "tb/dpe_top_tb.sv"
@@ -87,7 +88,9 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=classify",
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -115,6 +115,13 @@ module dpe_top_tb;
     .scan_out(scan_out)
   );
 
+  bench_scan u_scan (
+    .clk(clk),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
   bench_source #(.SEED(32'h1357_2468), .LATE_READY(1'b1)) u_source (
     .clk(clk),
     .valid(ingress_valid),
@@ -184,7 +191,6 @@ module dpe_top_tb;
   initial begin
     test_mode = 1'b0;
     scan_en = 1'b0;
-    scan_in = '0;
     errors = 0;
     cycle = 0;
     serial = 0;
@@ -194,6 +200,7 @@ module dpe_top_tb;
     inject_count = $test$plusargs("inject=count");
     clear_expectations();
   end
+
 
   task automatic clear_expectations();
     expect_hits = 0;
@@ -321,7 +328,7 @@ module dpe_top_tb;
   initial begin
     forever begin
       @(posedge clk);
-      if (errors + ports_errors() + u_ring.errors > 40) begin
+      if (errors + ports_errors() + u_ring.errors + u_scan.errors > 40) begin
         $display("ERROR: too many errors, run stopped");
         finish_run();
       end
@@ -763,6 +770,35 @@ module dpe_top_tb;
     end
     drain(30000);
     check_counters();
+    check_test_mode();
+  endtask
+
+  // With test_mode high, rst_n reaches the logic without the synchronizers.
+  task automatic check_test_mode();
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (8) @(posedge clk);
+    if (!ingress_ready) begin
+      fail("ingress_ready low in test mode with rst_n high");
+    end
+
+    // the first edge after rst_n falls resets the registers
+    u_resets.clk_assert();
+    ports_quiet();
+    u_ring.forget_all();
+    @(posedge clk);
+    @(negedge clk);
+    if (ingress_ready) begin
+      fail("ingress_ready still high one edge after rst_n fell in test mode");
+    end
+    ready_forbidden = 1'b1;
+    repeat (4) @(posedge clk);
+    u_resets.clk_release();
+    reset_release_cycle = cycle;
+    $display("  test mode: reset one edge after rst_n fell");
+    wait_sweep();
+    @(negedge clk);
+    test_mode = 1'b0;
   endtask
 
   task automatic finish_run();
@@ -773,7 +809,7 @@ module dpe_top_tb;
       $display("FIGURE ingress_words_per_cycle %0.4f", ingress_rate);
     end
     $display("FIGURE cycles %0d", cycle);
-    errors += ports_errors() + u_ring.errors;
+    errors += ports_errors() + u_ring.errors + u_scan.errors;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
