@@ -76,10 +76,10 @@ puts "cts: [llength $memories] SRAM clock pins taken off the tree"
 # Estimate clock wires on M5, whose resistance is well under the platform's clock figure
 set_wire_rc -clock -layer M5
 
-# Build the trees from buffers alone, so every leaf keeps the clock's polarity
-# Bound the skew to 25 ps, which leaves the port registers within the 30 ps that sign-off allows about the mean.
+# Build the trees from LVT buffers alone, so every leaf keeps the clock's polarity, with the tool's own bounds from its hook
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L -no_inverters -max_skew 25
+set tool_options [expr {[info exists ::cts_options] ? $::cts_options : {}}]
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L {*}$tool_options
 
 # Find the nets of a tree that drive registers, through buffers only, so no clock gate lies above them
 proc register_leaves {root} {

@@ -56,13 +56,10 @@ SRAM clocks
 The tree is built with the SRAM clock pins taken off the clock net, and each
 pin is then hung on the register tree.
 In the first try each pin went onto the nearest register leaf.
-Its 25 fF then slowed that leaf, and the SRAM clock arrived 50 ps after the
-latest register at SS:
-
-.. code-block:: text
-
-   Latency 268.8 - 278.3 ps, skew 9.5 ps, largest slew at a register 36.7 ps
-            329.7 network latency u_queue.u_banks.g_bank[2].u_bank.u_macro/clk
+Its 25 fF then slowed that leaf.
+The tree's registers came at 268.8 to 278.3 ps and bank 2's clock pin at
+329.7 ps at SS, so each SRAM was clocked about 50 ps after the latest register
+(``tools/logs/route.txt`` keeps the lines).
 
 Each SRAM now has a leaf buffer of its own, of the same cell as the nearest
 register leaf and driven from that leaf's parent.
@@ -80,13 +77,9 @@ Top rails against the classifier ways
 -------------------------------------
 
 The top of run ``route_1`` routed every signal, but the router left 1,250
-violations, all on the supply rails beside the four classifier ways:
-
-.. code-block:: text
-
-   violation type: Short
-     srcs: net:VSS inst:u_frame_path.u_classifier.g_way\[0\].u_way.u_macro
-     bbox = (243.6470, 181.4400) - (243.6490, 181.4490) on Layer M2
+violations, all on the supply rails beside the four classifier ways: shorts,
+spacing and end-of-line faults between a VDD or VSS rail on M1 or M2 and the
+way, 312 or 313 at each way, each at a way's west or east edge.
 
 The rows ended exactly at each way's west and east edges, so every M1 and M2
 rail touched the way's blockage, which covers M1 to M4 over the whole macro.

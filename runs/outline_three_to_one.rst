@@ -48,7 +48,7 @@ slice's abstract as before.
      - 2.2%
    * - Top detailed routing
      - 15 minutes
-     - 8 minutes
+     - 4 to 8 minutes
    * - Router violations, slice and top
      - 0, 0
      - 0, 0
