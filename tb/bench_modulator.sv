@@ -35,6 +35,7 @@ module bench_modulator #(
   longint due[CHANNELS];
   logic [CHANNELS-1:0] held;
   int buffer_blocks;
+  int buffer_step;
   int next_channel;
   bit init_seen;
   bit expect_quiet;
@@ -93,6 +94,7 @@ module bench_modulator #(
     rx_cells = 0;
     held = '0;
     buffer_blocks = 48;
+    buffer_step = 0;
     next_channel = 0;
     init_seen = 1'b0;
     expect_quiet = 1'b0;
@@ -162,8 +164,10 @@ module bench_modulator #(
     group_channels[group] = channels;
   endtask
 
-  task automatic set_buffer(input int blocks);
+  // buffer of channel c: blocks + c * step
+  task automatic set_buffer(input int blocks, input int step = 0);
     buffer_blocks = blocks;
+    buffer_step = step;
   endtask
 
   task automatic hold_channels(input logic [CHANNELS-1:0] channels);
@@ -338,7 +342,7 @@ module bench_modulator #(
         for (int c = 0; c < CHANNELS; c++) begin
           given[c] = 0;
           used[c] = 0;
-          due[c] = buffer_blocks;
+          due[c] = buffer_blocks + c * buffer_step;
         end
         for (int g = 0; g < 16; g++) begin
           cells_started[g] = 0;

@@ -794,21 +794,24 @@ module dpe_slice_tb;
     u_ring.read(slice_node, GROUP_CELLS, value);
     check_value("GROUP_CELLS_0 after the drain", value, 0);
 
-    // Queue three flows of group 0 without credit, flow 9 with more than two
-    // visits' worth, so that the visit check sees each visit end in turn.
-    $display("  three flows of group 0 from a held backlog");
+    // Queue flows 100 and 110 of group 0 without credit, flow 100 with more
+    // than two visits' worth, so that the visit check sees each visit end.
+    $display("  flows 100 and 110 of group 0 from a held backlog");
     u_modulator.hold_channels('1);
-    for (int flow = 9; flow < 12; flow++) begin
-      program_flow(flow, 16'hFFFF, 8'd8, 0);
-    end
+    program_flow(100, 16'hFFFF, 8'd8, 0);
+    program_flow(110, 16'hFFFF, 8'd8, 0);
     repeat (64) @(posedge clk);
-    push_frames(12, 9, 3, 400);
-    push_frames(7, 9, 1, 400);
+    for (int i = 0; i < 11; i++) begin
+      u_source.push(make_frame(100, 400));
+      if (i < 4) begin
+        u_source.push(make_frame(110, 400));
+      end
+    end
     wait_verdicts();
     repeat (300) @(posedge clk);
     u_modulator.hold_channels('0);
     drain(20000);
-    for (int flow = 9; flow < 12; flow++) begin
+    for (int flow = 100; flow <= 110; flow += 10) begin
       if (flow_conform[flow] != flow_verdicts[flow]) begin
         fail($sformatf("flow %0d: %0d of %0d frames admitted into an empty buffer", flow, flow_conform[flow],
                        flow_verdicts[flow]));
@@ -1373,7 +1376,9 @@ module dpe_slice_tb;
     if (crc16_check_value() != 16'h906E) begin
       fail($sformatf("HCS reference gives %04h for the check string", crc16_check_value()));
     end
-    u_modulator.set_buffer(64);
+    // Give each channel a buffer of its own size, so that a credit taken from
+    // the wrong counter shows when the port is quiet.
+    u_modulator.set_buffer(64, 1);
     case (test_name)
       "workload": run_workload();
       "length33": run_length(33);
