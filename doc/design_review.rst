@@ -34,6 +34,7 @@ Their current results are in the README's status table.
      - ``slice:test=length33``, ``length40``, ``length68``, ``length2000``
        and ``workload`` (mixed lengths, with and without ingress gaps),
        each printing ingress and egress words per cycle.
+       Result: 1.0000 in and out in every run.
    * - R2
      - high
      - The macros have no write mask.
@@ -49,6 +50,7 @@ Their current results are in the README's status table.
      - ``slice:test=ring_phase``: rate, depth, DSID and quantum writes at
        each of the four slot phases under back-to-back traffic of one flow,
        with both field sets read back.
+       Result: passes.
    * - R3
      - high
      - After a ``clk`` reset alone the modulator still holds 36 of a
@@ -64,6 +66,8 @@ Their current results are in the README's status table.
      - ``slice:test=clk_reset``: reset in mid-traffic with credit
        outstanding, then no channel over-sent or starved and the first
        access after the reset served.
+       Result: passes, with every channel's credit read back against the
+       port's count.
    * - R4
      - high
      - The 256-cell pool is shared.
@@ -75,6 +79,7 @@ Their current results are in the README's status table.
        and tokens.
      - ``slice:test=starve``: one channel without credit under sustained
        traffic while the other channels keep their rate.
+       Result: passes.
    * - R5
      - medium
      - With request and done toggles, a ring reset alone after the ``clk``
@@ -88,6 +93,8 @@ Their current results are in the README's status table.
      - ``slice:test=clk_reset`` and ``slice:test=ring_reset``: each domain
        reset alone with a ring access in flight, tables checked unchanged
        and the status busy or done.
+       Result: both pass, and the ring node's own unit test resets the ring
+       at each of 48 handshake phases.
    * - R6
      - high
      - One 8-bit index for all four ways makes 256 sets of four entries.
@@ -99,6 +106,8 @@ Their current results are in the README's status table.
      - ``model/classifier_trial.py`` (result in the classifier hash chapter)
        and ``top:test=classify``, which installs a set that overflows into
        the overflow table.
+       Result: with 40 overflow entries, 1,024 random keys installed in every
+       one of 10,000 trials, and ``classify`` passes.
    * - R7
      - high
      - Enqueue and dequeue of one flow both read-modify-write its head, tail
@@ -111,6 +120,7 @@ Their current results are in the README's status table.
      - ``slice:test=back_to_back``: one flow at full rate with a deep queue,
        checking frame order, count and that every cell returns to the free
        pool.
+       Result: passes, with a descriptor every 4.000 cycles.
    * - R8
      - medium
      - The shaper's last-update time wraps after about 146 ms.
@@ -121,6 +131,9 @@ Their current results are in the README's status table.
        outcome when refresh and descriptor meet.
      - ``slice:test=idle_wrap``: a flow idle longer than the wrap time, with
        a short time unit set through the ring, whose next burst conforms.
+       Result: passes for 12,000 idle cycles, which tests the refill's clamp.
+       A run longer than the wrap at the shortest unit (524,288 cycles) takes
+       24 s and is not in the list.
    * - R9
      - high
      - M6 and M8 both run horizontally, so M8 straps meet a slice's M6 pins
@@ -141,8 +154,10 @@ Their current results are in the README's status table.
        insertion delay at each corner, the SRAM clock pins hang on the
        register tree, and the dispatch has numeric budgets at the slice pins.
      - Flat timing across both levels at the slow and fast corners, and the
-       top's port-register skew.
-       Not yet run: the clock trees are not built at this stage.
+       top's port-register skew (``make signoff-own``).
+       Result on run ``route_3``: flat setup +17.4 ps and hold +6.9 ps, and the
+       slices' registers within 4.9 ps (SS) and 17.5 ps (FF) of the top's
+       mean clock arrival.
    * - R11
      - medium
      - The SRAM Liberty already counts 2.55 mW at 900 MHz, so a macro power
@@ -165,3 +180,5 @@ Their current results are in the README's status table.
        expected insertions listed.
      - The cell-count record in ``runs/`` at synthesis and placement, and
        the insertions in the budgets chapter.
+       Result: placed at 4 groups, 196,586 cells in all, far above 111,000
+       (``runs/bonding_groups.rst``).
