@@ -92,3 +92,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after placement"
+
+# Slices keep their own mutants
+[[mutants.keep]]
+module = "dpe_slice"
+reason = "the slice is a hardened partition whose own bench and mutant run at its level cover its logic; the top's draw is kept to the top's own units"
