@@ -1,0 +1,55 @@
+Sign-off of the routed top
+==========================
+
+The top of run ``route_3`` was signed off whole with
+``signoff run signoff/dpe_top.toml -D build=FOLDER -D slice_report=REPORT``,
+on its final DEF and GDS (the four slices' GDS merged in) and the slice's
+routed views and sign-off report of the same run.
+Every timing, routing, DRC, LVS, grid and IR check passes.
+The failures are a slew fault of the flow, a crash of OpenROAD's placement
+check, and entries that the configuration lacks for the lockup latches and
+the slices' scan inputs.
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed
+           fail latch: 20 latches not listed under [[allow]] what = "latch": scan_lockup_0_u_slice0, ...
+   FAIL  crossings    7 of 8 items passed
+           fail reset/rst_n: ring_rst_n reaches u_slice0.ring_rst_n, which is no flip-flop, ...
+   FAIL  equiv        5 of 6 items passed
+           fail macros: 20 of 880 macro inputs differ from the synthesised netlist: u_slice3/scan_in[0], ...
+   ERROR placement    3 of 4 items passed
+           error legal: check_placement gave no verdict
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 32 pins over; worst u_frame_path.u_dispatch.u_cut.u_count_gate.u_icg/SE
+           0.6051 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+
+Slew at the top
+---------------
+
+The clock tree stage puts a buffer on every port that meets logic.
+At the top, ``scan_en`` already drove a buffer tree from placement and a few
+gates besides, so it got a ``BUFx2`` of its own that then drove the whole
+enable tree across the 637 um die.
+The flow repaired timing after that, but not slew, and 32 pins ended over the
+320 ps limit at SS.
+The clock tree stage now runs ``repair_design`` right after the port buffers,
+and the routing stage runs it on the global routes ahead of timing repair.
+Run ``route_4`` takes the placed top of ``route_3`` through the changed
+stages.
+
+Placement check
+---------------
+
+OpenROAD's ``check_placement`` stops on the top's DEF with a range error
+(761 against 228), and also on the placed DEF of run ``place_5``, from before
+this flow's changes.
+The top's rows lie only in its band and in the strip south of the slices, and
+the count in the message is that of the rows.
+The router's own ``check_placement`` passes every stage of the flow, and
+stands in until the sign-off's check can read the top.
