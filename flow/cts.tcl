@@ -61,6 +61,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts: $index ports given a buffer"
 
+# Rebuffer the nets behind the new port buffers, since one of them may now drive a whole fanout tree
+# Keep 20% of each slew limit in hand, because sign-off's extraction read 348 ps where these estimates met 320.
+estimate_parasitics -placement
+repair_design -slew_margin 20
+
 # Take the SRAM clock pins off their net, or the tree builder gives them a macro tree of their own
 # The slices stay on the tree as sinks, so their own insertion delay is balanced out.
 set memories {}

@@ -15,8 +15,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair on the global routes at both corners, rerouting only what moved
+# Repair slew, load and timing on the global routes at both corners, rerouting only what moved
 global_route -start_incremental
+repair_design -slew_margin 20
 repair_timing -setup_margin 10 -hold_margin 10
 detailed_placement
 global_route -end_incremental

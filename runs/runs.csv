@@ -27,3 +27,4 @@ route_3,dpe_slice,route,88.8,0.0,5.6,0,0,12359,48047,1.9,152.8 x 148.0,four bond
 route_3,dpe_top,route,48.0,0.0,2.9,4,0,98480,35910,5.6,637.6 x 211.7,3.0:1; detailed routing 4 to 8 minutes; 3844 hold buffers added on global routes
 route_3,dpe_slice,sign-off,97.9,0.0,3.2,,0,12303,48047,1.9,152.8 x 148.0,SIGNOFF FAIL: every layout and timing check passes; the workload fails on the RTL and stops power and IR; mutants 83.3%; a crossings entry (slice_signoff)
 route_3,dpe_top,sign-off,53.6,0.0,2.6,,0,98480,35910,5.6,637.6 x 211.7,SIGNOFF FAIL: timing DRC LVS IR pass; slew after the scan_en port buffer; the placement check crashes; lockup latches and slice scan inputs not in the configuration (top_signoff)
+route_4,dpe_top,route,38.0,0.0,2.9,3,0,98742,39454,6.4,637.6 x 211.7,placed top of route_3 with slew repaired after the port buffers and on global routes; sign-off slew at SS 144 pins over, worst 347.8 ps against 320 (top_signoff)

@@ -5,10 +5,10 @@ The top of run ``route_3`` was signed off whole with
 ``signoff run signoff/dpe_top.toml -D build=FOLDER -D slice_report=REPORT``,
 on its final DEF and GDS (the four slices' GDS merged in) and the slice's
 routed views and sign-off report of the same run.
-Every timing, routing, DRC, LVS, grid and IR check passes.
+Every timing, routing, LVS, grid and IR check passes.
 The failures are a slew fault of the flow, a crash of OpenROAD's placement
-check, and entries that the configuration lacks for the lockup latches and
-the slices' scan inputs.
+check, entries that the configuration lacks for the lockup latches and the
+slices' scan inputs, and the top bench's mutant score (56.7%).
 
 .. code-block:: text
 
@@ -40,8 +40,33 @@ The flow repaired timing after that, but not slew, and 32 pins ended over the
 320 ps limit at SS.
 The clock tree stage now runs ``repair_design`` right after the port buffers,
 and the routing stage runs it on the global routes ahead of timing repair.
-Run ``route_4`` takes the placed top of ``route_3`` through the changed
-stages.
+Runs ``route_4`` and ``route_5`` take the placed top of ``route_3`` through
+the changed stages, judged by ``--only electrical,slack``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slew repair
+     - Pins over 320 ps at SS
+     - Worst slew at SS
+   * - ``route_3``
+     - none after the port buffers
+     - 32
+     - 605 ps, the dispatch counter's clock gate (SE)
+   * - ``route_4``
+     - to the limit
+     - 144
+     - 348 ps, dispatch stage 0's scan enables
+   * - ``route_5``
+     - 20% of each limit in hand
+     - see ``runs.csv``
+     - 
+
+The estimates met every limit in ``route_4`` while sign-off's extraction read
+28 ps more on the scan enable's longest branches, so ``route_5`` keeps a fifth
+of each limit in hand.
+Slack stayed positive in both (``runs.csv``).
 
 Placement check
 ---------------

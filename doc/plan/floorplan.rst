@@ -328,7 +328,9 @@ Setup and hold are repaired after the tree with the slow and the fast corner
 loaded, scan shift first and then the functional mode, each with 15 ps of
 hold in hand.
 Every port that meets logic gets a buffer of its own before the tree, so that
-each port that switches has one.
+each port that switches has one, and slew is repaired right after, with a
+fifth of each limit in hand, because a port buffer may now drive a whole
+fanout tree (``scan_en`` at the top, ``top_signoff``).
 
 Scan
 ----
