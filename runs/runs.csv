@@ -26,5 +26,6 @@ route_2,dpe_top,route,59.2,0.0,7.0,11,0,103776,33833,6.2,585.8 x 235.4,rows kept
 route_3,dpe_slice,route,88.8,0.0,5.6,0,0,12359,48047,1.9,152.8 x 148.0,four bonding groups; shaped for a 3:1 top; every port buffered; hold repaired in scan shift too (outline_three_to_one)
 route_3,dpe_top,route,48.0,0.0,2.9,4,0,98480,35910,5.6,637.6 x 211.7,3.0:1; detailed routing 4 to 8 minutes; 3844 hold buffers added on global routes
 route_3,dpe_slice,sign-off,97.9,0.0,3.2,,0,12303,48047,1.9,152.8 x 148.0,SIGNOFF FAIL: every layout and timing check passes; the workload fails on the RTL and stops power and IR; mutants 83.3%; a crossings entry (slice_signoff)
-route_3,dpe_top,sign-off,53.6,0.0,2.6,,0,98480,35910,5.6,637.6 x 211.7,SIGNOFF FAIL: timing DRC LVS IR pass; slew after the scan_en port buffer; the placement check crashes; lockup latches and slice scan inputs not in the configuration (top_signoff)
-route_4,dpe_top,route,38.0,0.0,2.9,3,0,98742,39454,6.4,637.6 x 211.7,placed top of route_3 with slew repaired after the port buffers and on global routes; sign-off slew at SS 144 pins over, worst 347.8 ps against 320 (top_signoff)
+route_3,dpe_top,sign-off,53.6,0.0,2.6,,0,98480,35910,5.6,637.6 x 211.7,SIGNOFF FAIL: timing, routing, LVS and IR pass; slew after the scan_en port buffer; the placement check crashes; lockup latches and slice scan inputs not in the configuration (top_signoff)
+route_4,dpe_top,route,38.0,0.0,2.9,3,0,98742,39454,6.4,637.6 x 211.7,placed top of route_3 with slew repaired after the port buffers and on global routes; sign-off 50.6 ps setup and 3.0 ps hold; slew at SS 144 pins over, worst 347.8 ps against 320 (top_signoff)
+route_5,dpe_top,route,41.7,0.0,2.1,2,0,98632,37729,6.1,637.6 x 211.7,as route_4 with a fifth of each slew limit in hand; sign-off 54.0 ps setup and 1.8 ps hold; slew at SS 129 pins over, worst 369.9 ps (top_signoff)

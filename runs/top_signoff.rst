@@ -60,13 +60,20 @@ the changed stages, judged by ``--only electrical,slack``.
      - 348 ps, dispatch stage 0's scan enables
    * - ``route_5``
      - 20% of each limit in hand
-     - see ``runs.csv``
-     - 
+     - 129
+     - 370 ps, a repair buffer on a classifier clock gate's enable
 
 The estimates met every limit in ``route_4`` while sign-off's extraction read
 28 ps more on the scan enable's longest branches, so ``route_5`` keeps a fifth
 of each limit in hand.
-Slack stayed positive in both (``runs.csv``).
+That cut the pins over the limit only from 144 to 129, and the worst grew to
+370 ps, so the margin alone does not close it.
+The misses sit on the scan enable's branches through the top band, whose
+wires the repair estimates shorter than they route; the next try is a
+buffer tree for ``scan_en`` built by placement, with the port buffer ahead
+of its root.
+Slack stayed positive in both, +50.6 and +54.0 ps setup, +3.0 and +1.8 ps
+hold.
 
 Placement check
 ---------------
