@@ -143,7 +143,9 @@ Their current results are in the README's status table.
        Top signals use the M7 tracks between them.
      - The top's power grid (``flow/pdn_top.tcl``), checked by the sign-off
        grid check and the top's IR run.
-       Not yet run: the top has been placed but not signed off.
+       Result on run ``route_3``: the grid check passes at the top, every
+       slice pin is fed, and the top's IR drop is 0.76% on VDD and 0.65% on
+       VSS.
    * - R10
      - high
      - The slice's own clock insertion (about 85 ps) adds to every modulator
@@ -168,7 +170,10 @@ Their current results are in the README's status table.
        band.
      - The locked limits (``power.macro_mw``, ``ir_drop_pct``) and the IR
        runs of each level.
-       Not yet run: IR needs a routed layout.
+       Result: the top's drop is 0.76% against 2.25% (``route_3``) and the
+       slice's 0.23% against 0.75% (``route_2``, eight groups).
+       The slice's drop on ``route_3`` waits for its workload on the routed
+       netlist.
    * - R12
      - medium
      - The requirement counts placed cells, but a synthesized netlist has none
