@@ -170,10 +170,8 @@ Their current results are in the README's status table.
        band.
      - The locked limits (``power.macro_mw``, ``ir_drop_pct``) and the IR
        runs of each level.
-       Result: the top's drop is 0.76% against 2.25% (``route_3``) and the
-       slice's 0.23% against 0.75% (``route_2``, eight groups).
-       The slice's drop on ``route_3`` waits for its workload on the routed
-       netlist.
+       Result on run ``route_3``: the slice's drop is 0.25% against 0.75%
+       and the top's 0.76% against 2.25%.
    * - R12
      - medium
      - The requirement counts placed cells, but a synthesized netlist has none

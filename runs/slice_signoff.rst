@@ -89,3 +89,24 @@ Not run or not judged
   the drop (0.75%) is not measured on this layout.
 * The SRAMs are timed by their typical views, so every path that touches them
   is an estimate.
+
+Rerun of gate simulation, power and IR on ``route_3``
+------------------------------------------------------
+
+Once the withdrawn visit-order check was out of the bench, gate simulation,
+power and IR drop were run again on the same layout with
+``signoff run signoff/dpe_slice.toml --only gatesim,power,ir``.
+All three pass, and their pending rows were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - gatesim
+     - every run passes on the synthesized and the routed netlist, from three
+       random starts and from all ones
+   * - power
+     - 34.5 mW on the workload (24.1 mW of it in the eight SRAMs)
+   * - ir
+     - 0.25% worst rail against 0.75%
