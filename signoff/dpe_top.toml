@@ -97,3 +97,9 @@ reason = "the flow swaps in scan flops and stitches the chains after placement"
 [[mutants.keep]]
 module = "dpe_slice"
 reason = "the slice is a hardened partition whose own bench and mutant run at its level cover its logic; the top's draw is kept to the top's own units"
+
+# Lockup latches at the end of the top's own scan segment
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain passes a lockup latch ahead of every slice, so that the slice's first flop, clocked later in the tree, captures on the next edge"
