@@ -29,3 +29,4 @@ route_3,dpe_slice,sign-off,97.9,0.0,3.2,,0,12303,48047,1.9,152.8 x 148.0,SIGNOFF
 route_3,dpe_top,sign-off,53.6,0.0,2.6,,0,98480,35910,5.6,637.6 x 211.7,SIGNOFF FAIL: timing, routing, LVS and IR pass; slew after the scan_en port buffer; the placement check crashes; lockup latches and slice scan inputs not in the configuration (top_signoff)
 route_4,dpe_top,route,38.0,0.0,2.9,3,0,98742,39454,6.4,637.6 x 211.7,placed top of route_3 with slew repaired after the port buffers and on global routes; sign-off 50.6 ps setup and 3.0 ps hold; slew at SS 144 pins over, worst 347.8 ps against 320 (top_signoff)
 route_5,dpe_top,route,41.7,0.0,2.1,2,0,98632,37729,6.1,637.6 x 211.7,as route_4 with a fifth of each slew limit in hand; sign-off 54.0 ps setup and 1.8 ps hold; slew at SS 129 pins over, worst 369.9 ps (top_signoff)
+route_3,dpe_slice,sign-off rerun,,,,,,,,,152.8 x 148.0,gatesim power and ir rerun on the same layout after the bench fix: all pass; 34.5 mW; IR 0.25%; crossings passes with rst_n alone in the shift entry (slice_signoff)
