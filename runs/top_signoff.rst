@@ -85,3 +85,16 @@ The top's rows lie only in its band and in the strip south of the slices, and
 the count in the message is that of the rows.
 The router's own ``check_placement`` passes every stage of the flow, and
 stands in until the sign-off's check can read the top.
+
+DRC, levels and goals, not completed
+------------------------------------
+
+The whole run above was cut during its DRC check.
+A run of the remaining checks alone
+(``signoff run signoff/dpe_top.toml --only drc,levels,goals``, on the same
+layout) prepared 282 windows of the die and had checked 114 of them after
+25 minutes, so it was stopped before it could give a verdict.
+The top's DRC, its level check and its goals are therefore not judged on
+``route_3``.
+The routing check, which runs the router's own rule checker on every wire,
+passed in the whole run.
