@@ -102,4 +102,4 @@ reason = "the slice is a hardened partition whose own bench and mutant run at it
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "each chain passes a lockup latch ahead of every slice, so that the slice's first flop, clocked later in the tree, captures on the next edge"
+reason = "each chain passes a lockup latch ahead of every slice, so that clock skew between the last flop before it and the slice's first flop cannot break hold in scan shift"
