@@ -61,8 +61,9 @@ Their current results are in the README's status table.
        A frame cut by the reset leaves a start without an end.
      - After the sweep the slice pulses ``mod_credit_init``.
        The modulator discards the partial frame and returns its whole free
-       space, and the slice starts credit at zero and counts from the cycle
-       after the pulse.
+       space, and the slice starts credit at zero and counts from the 17th
+       cycle after the pulse, so that returns still in the modulator's
+       registers are not counted twice.
      - ``slice:test=clk_reset``: reset in mid-traffic with credit
        outstanding, then no channel over-sent or starved and the first
        access after the reset served.

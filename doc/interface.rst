@@ -63,8 +63,8 @@ The two resets are independent, and either may be asserted alone at any time.
    accesses to ``clk``-side registers of that level are answered with status
    busy.
    When the sweep ends, each slice pulses ``modN_credit_init`` for one cycle.
-   Each channel's credit starts at zero and counts returns from the cycle after
-   that pulse.
+   Each channel's credit starts at zero and counts returns from the 17th cycle
+   after that pulse (see Top-level ports).
    Every table must then be programmed again.
 
 ``ring_clk`` reset alone
@@ -350,8 +350,15 @@ After a ``clk`` reset of the slice, the slice pulses ``mod_credit_init`` when
 its initialization sweep ends.
 The modulator must then discard any frame that it holds with a start and no
 end, and return its whole free buffer space for each channel.
-The slice starts every channel's credit at zero and counts returns from the
-cycle after the pulse.
+The slice starts every channel's credit at zero.
+If the pulse is high in cycle ``P``, the slice ignores every return on its pins
+in cycles ``P`` to ``P`` + 16 and counts returns from cycle ``P`` + 17.
+The modulator must make its free space returns in cycle ``P`` + 17 or later,
+and count that space after the last ordinary return that it has put on the
+pins.
+An ordinary return that its registers held when the pulse came is thus
+ignored by the slice and included once in the free space, which works for a
+modulator that puts returns on the pins up to 16 cycles after it decides them.
 
 .. list-table:: DOCSIS MAC header, bytes 0 to 11 of each frame on the port
    :header-rows: 1

@@ -175,8 +175,13 @@ A return and a decision on one channel in one cycle both apply.
 After reset every credit is zero.
 When ``ready`` rises at the end of the slice's initialization sweep, the unit
 pulses ``mod_credit_init`` for one cycle.
-Returns at the pins in that cycle or before are ignored, and every return from
-the next cycle on is counted.
+Returns at the pins in that cycle, before it and in the 16 cycles after it
+are ignored, and every return from the 17th cycle after the pulse on is
+counted.
+A five-bit counter, loaded by the pulse, holds off the count.
+The quiet period lets the modulator's registers empty of ordinary returns
+that it decided before it saw the pulse, which its free space report
+includes again.
 A return for a channel above 33 is ignored.
 
 Flow table

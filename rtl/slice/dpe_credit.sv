@@ -21,9 +21,11 @@ module dpe_credit
   output logic [CHANNELS-1:0][11:0]  credit
 );
 
+  localparam logic [4:0] QUIET_CYCLES = 5'd16;
+
   logic ready_seen;
+  logic [4:0] quiet;
   logic counting;
-  logic counting_last;
   logic return_valid;
   logic [5:0] return_channel;
   logic [7:0] return_blocks;
@@ -38,13 +40,26 @@ module dpe_credit
     if (reset) begin
       ready_seen <= 1'b0;
       mod_credit_init <= 1'b0;
-      counting <= 1'b0;
-      counting_last <= 1'b0;
     end else begin
       ready_seen <= ready_seen | ready;
       mod_credit_init <= ready & ~ready_seen;
-      counting <= counting | mod_credit_init;
-      counting_last <= counting;
+    end
+  end
+
+  // Ignore every return for 16 cycles after the pulse, because the
+  // modulator's registers may still hold ordinary returns that its free
+  // space report will include again.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      quiet <= '0;
+      counting <= 1'b0;
+    end else begin
+      if (mod_credit_init) begin
+        quiet <= QUIET_CYCLES + 5'd1;
+      end else if (quiet != 5'd0) begin
+        quiet <= quiet - 5'd1;
+      end
+      counting <= counting | quiet == 5'd1;
     end
   end
 
@@ -62,9 +77,8 @@ module dpe_credit
     return_blocks <= mod_credit_blocks;
   end
 
-  // Count a return only if it was at the pins after the init pulse, which
-  // is when counting_last was already set.
-  assign counted = return_valid && counting_last && return_channel < 6'(CHANNELS);
+  // count returns from the 17th cycle after the pulse
+  assign counted = return_valid && counting && return_channel < 6'(CHANNELS);
   assign same_channel = counted && take_valid && return_channel == take_channel;
 
   // One return and one take at most in a cycle, so two adders serve every
