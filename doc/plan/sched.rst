@@ -112,6 +112,11 @@ Deficit round robin
 
 Each flow's announced head (its length, its group and a waiting bit) is kept
 in an entry of its own, written straight from ``head_*``.
+The group is the one that the head frame was admitted under, so a flow whose
+group is changed under traffic is served by its old group until its first
+frame of the new group becomes the head.
+A group that is visiting the flow then sees no head of its own and ends the
+visit as for an empty queue, and the new group finds the flow waiting.
 Every bonding group visits its waiting flows in increasing flow number from
 the flow it visited last, wrapping at 255.
 A visit adds the flow's quantum to its stored deficit and sends the head frame

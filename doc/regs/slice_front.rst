@@ -108,9 +108,12 @@ A write of less than 7 is taken as 7, and reads back as 7.
 A write restarts the unit, so the next step of the time count comes
 ``TIME_UNIT`` + 1 cycles after the write.
 
-Change a flow's group only while the flow has no frame queued.
-A queued frame keeps the group it was admitted under, and its cells return to
-that group, so a change under traffic would leave one flow's queue split
-between two groups.
+A flow's group can be changed under traffic.
+A frame keeps the group that it was admitted under, which travels with it
+through the queue, so its cells return to that group's count and it is sent
+by that group on a channel of that group's set.
+Frames admitted after the write take the new group.
+The flow moves to the new group in the scheduler when its first such frame
+becomes the head, and its frames leave in order throughout.
 Lowering ``GROUP_LIMIT_g`` below ``GROUP_CELLS_g`` drops the group's frames
 until its count falls below the new limit.
