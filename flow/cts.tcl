@@ -63,6 +63,8 @@ puts "cts: $index ports given a buffer"
 
 # Rebuffer the nets behind the new port buffers, since one of them may now drive a whole fanout tree
 # Keep 20% of each slew limit in hand, because sign-off's extraction read 348 ps where these estimates met 320.
+# Free the test inputs first, because under case analysis the scan enable's tree carries no slew and goes unrepaired.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design -slew_margin 20
 

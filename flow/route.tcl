@@ -16,8 +16,12 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair slew, load and timing on the global routes at both corners, rerouting only what moved
+# Repair slew with the test inputs free, as in the clock tree stage, and time the functional mode again after it.
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20
+read_constraints
+estimate_parasitics -global_routing
 repair_timing -setup_margin 10 -hold_margin 10
 detailed_placement
 global_route -end_incremental
