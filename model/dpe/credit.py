@@ -2,6 +2,7 @@
 
 CHANNELS = 34
 CREDIT_LIMIT = 4095
+QUIET_CYCLES = 16
 
 
 class Credits:
@@ -9,13 +10,18 @@ class Credits:
 
     def __init__(self):
         self.blocks = [0] * CHANNELS
+        self.quiet_until = None
 
-    def initialize(self):
-        """The pulse of mod_credit_init: every channel starts from zero."""
+    def initialize(self, cycle=0):
+        """The pulse of mod_credit_init in this cycle: every channel starts
+        from zero, and returns up to QUIET_CYCLES cycles later are ignored."""
         self.blocks = [0] * CHANNELS
+        self.quiet_until = cycle + QUIET_CYCLES
 
-    def give_back(self, channel, blocks):
+    def give_back(self, channel, blocks, cycle=None):
         if channel >= CHANNELS:
+            return
+        if cycle is not None and self.quiet_until is not None and cycle <= self.quiet_until:
             return
         self.blocks[channel] = min(CREDIT_LIMIT, self.blocks[channel] + blocks)
 

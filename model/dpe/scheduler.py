@@ -61,6 +61,9 @@ class Scheduler:
         waiting = [flow for flow in members if queues.head(flow) is not None]
         if state.flow is not None:
             head = queues.head(state.flow)
+            # A head admitted under another group belongs to that group's visits.
+            if head is not None and head.group != group:
+                head = None
             if head is not None and (state.fresh or state.deficit >= len(head.data)):
                 return state.flow, head
             if head is None and waiting == []:

@@ -90,5 +90,9 @@ class Slice:
         entry.sequence = (entry.sequence + 1) % SEQUENCE_MODULUS
         return Sent(decision.flow, decision.channel, words)
 
-    def credit_return(self, channel, blocks):
-        self.credits.give_back(channel, blocks)
+    def credit_init(self, cycle):
+        """The slice's pulse of mod_credit_init after its sweep."""
+        self.credits.initialize(cycle)
+
+    def credit_return(self, channel, blocks, cycle=None):
+        self.credits.give_back(channel, blocks, cycle)

@@ -54,3 +54,44 @@ def test_quantum_below_minimum_refused():
     except ValueError:
         return
     raise AssertionError("a quantum of 1,999 bytes was taken")
+
+
+def test_credit_quiet_after_init():
+    port = configured_slice()
+    port.credit_return(32, 9, cycle=90)
+    port.credit_init(cycle=100)
+    assert port.credits.blocks[32] == 0
+
+    # returns in the pulse's cycle and the 16 after it are ignored
+    for cycle in range(100, 117):
+        port.credit_return(32, 4, cycle=cycle)
+    assert port.credits.blocks[32] == 0
+
+    # the free space report from the 17th cycle on counts
+    port.credit_return(32, 48, cycle=117)
+    assert port.credits.blocks[32] == 48
+
+
+def test_group_change_under_traffic():
+    port = configured_slice()
+    port.set_channels(1, 1 << 5)
+    early = [bytes([n]) * 300 for n in range(4)]
+    late = [bytes([n + 4]) * 300 for n in range(4)]
+    port.set_bucket(12, rate=16 * 64, depth=64, now=0)
+    assert all(port.dispatch(frame, 12, now=100) for frame in early)
+    assert port.admission.held[2] == 40
+
+    # move the flow to group 1 with its frames still queued
+    port.set_group(12, 1)
+    assert all(port.dispatch(frame, 12, now=100) for frame in late)
+    assert port.admission.held[2] == 40
+    assert port.admission.held[1] == 40
+
+    port.credit_return(32, 255)
+    port.credit_return(5, 255)
+    sent = [port.send() for _ in range(8)]
+    assert [s.channel for s in sent] == [32] * 4 + [5] * 4
+    payloads = [b"".join(word.to_bytes(8, "little") for word, _, _, _ in s.words)[12:312] for s in sent]
+    assert payloads == early + late
+    assert port.admission.held == [0, 0, 0, 0]
+    assert port.admission.free == 256
