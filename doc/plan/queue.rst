@@ -408,8 +408,9 @@ it dequeued last while it has a head.
 The test checks every word, start, end and length on ``rd_*`` against a
 reference queue per flow, every head event and release against the frame it
 names, that no staging register is overwritten, that a frame's words leave
-without a gap, that no port is active in reset, and at the end that all 256
-cells are free again.
+without a gap, that no port is active in reset, that every cell is taken
+from the free pool and released once for each use, and at the end that all
+256 cells are free again.
 
 Each run first fills the queues while the scheduler waits, then measures both
 directions over the same cycles.
@@ -497,10 +498,78 @@ A run that fills all 256 cells with no dequeue and then drains them checks
 that the last frame of a full buffer finishes.
 A last run over three flows with random gaps, random ``rd_ready`` (70%) and
 random decisions checks the same rules without measuring.
-``make mutants`` breaks four rules in copies of the RTL (the same-flow merge
+A directed sweep covers the dequeue of a flow's head while the flow's next
+frame arrives.
+It runs after the other runs, or alone with ``make sweep`` (the plusarg
+``+test=enq_deq_sweep``).
+The flow holds one frame, or two in the three-frame case, and its head is
+dequeued in each of the four slots while the last word of its next frame is
+taken from 16 cycles before to 16 cycles after the dequeue.
+These 132 steps start the enqueue from four windows before the dequeue's
+window to five after it, with 16 steps in each window from three before to
+three after.
+The head and the new frame are each 32 bytes (one cell) or 68 bytes (three
+cells), and the dequeue before the swept one is of another flow, a miss of
+the same flow or a hit of the same flow, so the swept dequeue takes both the
+successor register and the link read.
+Another flow keeps a frame queued throughout, and cells are reused from step
+to step, so a stale link would name a real frame.
+The queues are drained after each step, and the checks above apply to every
+frame, head event and cell.
+A step also fails when its dequeue or last word misses its cycle.
+
+.. list-table:: Swept dequeues for each of the four length pairs, 132 steps
+   :header-rows: 1
+
+   * - Frames held
+     - Dequeue before
+     - Hits
+     - Misses
+     - Failed steps
+   * - one
+     - another flow
+     - 46
+     - 86
+     - 0
+   * - one
+     - miss of the flow
+     - 36
+     - 96
+     - 0
+   * - one
+     - hit of the flow
+     - 46
+     - 86
+     - 0
+   * - two
+     - another flow
+     - 0
+     - 132
+     - 0
+   * - two
+     - miss of the flow
+     - 0
+     - 132
+     - 0
+   * - two
+     - hit of the flow
+     - 132
+     - 0
+     - 0
+
+All 3,168 steps pass in about 5 seconds.
+With one frame held, a hit comes from a new frame enqueued behind the lone
+head before the dequeue is taken.
+
+``make mutants`` breaks five rules in copies of the RTL (the same-flow merge
 of the flow table, the reader's priority on the banks, the successor update
-by an enqueue, and taking words into the current cell), and the test fails
-on each.
+by an enqueue, taking words into the current cell, and an enqueue's merge of
+the dequeue of the window before), and the test fails on each.
+Run alone, the sweep fails on the last of these in 640 steps, which are
+exactly the steps in which an enqueue takes the result of a dequeue of its
+flow from the window before.
+It also fails on the first three, and it passes on the fourth, which only a
+full buffer shows.
 
 Synthesized alone at the slow corner (RVT and LVT, withdrawn cells barred),
 the queue manager has 8,113 cells, 2,139 of them registers, besides its six

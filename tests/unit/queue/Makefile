@@ -22,10 +22,14 @@ MODELS := $(addprefix $(ROOT)/tb/models/, \
   fakeram7_256x32.sv \
   fakeram7_256x34.sv)
 
-.PHONY: test lint mutants clean
+.PHONY: test sweep lint mutants clean
 
 test: $(BUILD)/Vqueue_tb
 	$(BUILD)/Vqueue_tb $(PLUSARGS)
+
+# enqueue against dequeue of one flow, every slot and offset
+sweep: $(BUILD)/Vqueue_tb
+	$(BUILD)/Vqueue_tb +test=enq_deq_sweep
 
 $(BUILD)/Vqueue_tb: $(RTL) $(MODELS) queue_tb.sv
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module queue_tb -Mdir $(BUILD) -o Vqueue_tb $(RTL) $(MODELS) $(abspath queue_tb.sv)
@@ -37,12 +41,13 @@ clean:
 	rm -rf $(BUILD)
 
 # Each mutant breaks one rule of the specification in a copy of the RTL, and
-# the test must fail on it.
+# the test must fail on it. PLUSARGS limits the run to one test.
 MUTANT_DIR := $(BUILD)/mutants
+MUTANTS := same_flow_merge writer_first successor_stale ready_waits_for_cell enqueue_ignores_dequeue
 
 mutants:
 	@mkdir -p $(MUTANT_DIR)
-	@set -e; for name in same_flow_merge writer_first successor_stale ready_waits_for_cell; do \
+	@set -e; for name in $(MUTANTS); do \
 	  echo "mutant $$name"; \
 	  mkdir -p $(MUTANT_DIR)/$$name; \
 	  cp $(RTL) $(MUTANT_DIR)/$$name/; \
@@ -50,7 +55,7 @@ mutants:
 	  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module queue_tb \
 	    -Mdir $(MUTANT_DIR)/$$name/obj -o Vqueue_tb \
 	    $(addprefix $(MUTANT_DIR)/$$name/, $(notdir $(RTL))) $(MODELS) $(abspath queue_tb.sv) > $(MUTANT_DIR)/$$name/build.log 2>&1; \
-	  if $(MUTANT_DIR)/$$name/obj/Vqueue_tb > $(MUTANT_DIR)/$$name/run.log 2>&1; then \
+	  if $(MUTANT_DIR)/$$name/obj/Vqueue_tb $(PLUSARGS) > $(MUTANT_DIR)/$$name/run.log 2>&1; then \
 	    echo "mutant $$name survived"; exit 1; \
 	  else \
 	    grep -m 3 "ERROR" $(MUTANT_DIR)/$$name/run.log || true; \

@@ -16,6 +16,10 @@ case "$1" in
     # the writer waits for a free cell even inside one
     sed -i 's/enq_ready <= enable \&\& (cell_next_ready || !needs_cell_next);/enq_ready <= enable \&\& cell_next_ready;/' "$2/dpe_queue_write.sv"
     ;;
+  enqueue_ignores_dequeue)
+    # an enqueue reads the flow table under the window before's dequeue
+    sed -i 's/assign enq_input = enq_takes_result ? result_state : table_data;/assign enq_input = table_data;/' "$2/dpe_queue_lists.sv"
+    ;;
   successor_stale)
     # an enqueue no longer refreshes the successor register
     sed -i 's/successor <= enq_frame;/successor <= successor;/' "$2/dpe_queue_lists.sv"

@@ -220,6 +220,7 @@ module queue_tb;
   int last_decision;
   int head_pending = -1;
   int pick;
+  int manual_flow = -1;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -268,6 +269,15 @@ module queue_tb;
         deq_flow <= 8'(pick);
         last_flow = pick;
         last_decision = cycle;
+      end
+
+      // dequeue asked for by a directed test
+      if (manual_flow >= 0) begin
+        deq_valid <= 1'b1;
+        deq_flow <= 8'(manual_flow);
+        last_flow = manual_flow;
+        last_decision = cycle;
+        manual_flow = -1;
       end
 
       if (head_valid) begin
@@ -385,6 +395,31 @@ module queue_tb;
     end
   end
 
+  // Follow each cell from the free pool and back, so that a cell freed twice
+  // or handed out while in use shows at once.
+  bit cell_used [256];
+
+  always @(posedge clk) begin
+    if (reset) begin
+      for (int c = 0; c < 256; c++) begin
+        cell_used[c] = 1'b0;
+      end
+    end else begin
+      if (dut.take) begin
+        if (cell_used[dut.free_cell]) begin
+          fail($sformatf("cell %0d taken while in use", dut.free_cell));
+        end
+        cell_used[dut.free_cell] = 1'b1;
+      end
+      if (dut.release_valid) begin
+        if (!cell_used[dut.release_cell]) begin
+          fail($sformatf("cell %0d released while free", dut.release_cell));
+        end
+        cell_used[dut.release_cell] = 1'b0;
+      end
+    end
+  end
+
   // stop a run that makes no progress
   int idle_cycles;
   int frames_seen;
@@ -453,13 +488,14 @@ module queue_tb;
   endtask
 
   // drain the queues and check that every cell came back
-  task automatic finish(string name);
+  task automatic finish(string name, int limit = 400000);
     logic [31:0] value;
     logic [1:0] status;
     int waited;
+    int in_use;
     waited = 0;
     scheduler_on = 1'b1;
-    while ((to_send.size() != 0 || sending >= 0 || frames_out < next_id_base_count()) && waited < 400000) begin
+    while ((to_send.size() != 0 || sending >= 0 || frames_out < next_id_base_count()) && waited < limit) begin
       @(posedge clk);
       waited++;
     end
@@ -474,6 +510,13 @@ module queue_tb;
     if ($countones(dut.u_alloc.free_map) + int'(dut.u_alloc.u_prefetch.count) != 256) begin
       fail($sformatf("%s: %0d cells in the map and prefetch", name,
                      $countones(dut.u_alloc.free_map) + int'(dut.u_alloc.u_prefetch.count)));
+    end
+    in_use = 0;
+    for (int c = 0; c < 256; c++) begin
+      in_use += int'(cell_used[c]);
+    end
+    if (in_use != 0) begin
+      fail($sformatf("%s: %0d cells never released", name, in_use));
     end
   endtask
 
@@ -549,14 +592,334 @@ module queue_tb;
     tally(name);
   endtask
 
+  // Enqueue against dequeue sweep. The flow holds one frame (or two), and
+  // its head is dequeued in a given slot while the flow's next frame ends on
+  // enq_* a given number of cycles before or after.
+  localparam int SWEEP_SPAN = 16;
+  localparam int SWEEP_LEAD = 30;
+  localparam int SWEEP_FLOW = 40;
+  localparam int OTHER_FLOW = 41;
+  localparam int RELATIONS = 8;
+  int sweep_lengths [2] = '{32, 68};
+
+  // the dequeue before the swept one
+  localparam int PATH_OTHER = 0;
+  localparam int PATH_SAME_MISS = 1;
+  localparam int PATH_SAME_HIT = 2;
+
+  // swept pair, as the lists see it
+  bit watching;
+  bit deq_armed;
+  bit launch_wait;
+  bit enq_armed;
+  bit taken_wait;
+  int deq_cycle;
+  int deq_slot;
+  int deq_launch_cycle;
+  bit deq_was_hit;
+  int enq_cycle;
+  int enq_launch_cycle;
+
+  // merges and link reads seen on the swept flow
+  int hits;
+  int misses;
+  int uses_deq_takes_enq;
+  int uses_deq_takes_result;
+  int uses_enq_takes_result;
+  int uses_result_takes_enq;
+  int uses_head_read;
+  int uses_hit_fetch;
+  int uses_miss_fetch;
+  int relation_steps [2*RELATIONS+1];
+  bit covered [4][2*SWEEP_SPAN+1];
+
+  always @(posedge clk) begin
+    if (!reset && watching) begin
+      if (deq_armed && deq_valid && deq_ready && int'(deq_flow) == SWEEP_FLOW) begin
+        deq_cycle = cycle;
+        deq_slot = int'(dut.u_lists.slot);
+        deq_armed = 1'b0;
+        launch_wait = 1'b1;
+      end
+      if (launch_wait && dut.u_lists.deq_launch && int'(dut.u_lists.launch_flow) == SWEEP_FLOW) begin
+        deq_launch_cycle = cycle;
+        deq_was_hit = dut.u_lists.launch_hit;
+        launch_wait = 1'b0;
+      end
+      if (enq_armed && enq_valid && enq_ready && enq_end && int'(enq_flow) == SWEEP_FLOW) begin
+        enq_cycle = cycle;
+        enq_armed = 1'b0;
+        taken_wait = 1'b1;
+      end
+      if (taken_wait && dut.u_lists.frame_taken && int'(dut.u_lists.frame_flow) == SWEEP_FLOW) begin
+        enq_launch_cycle = cycle;
+        taken_wait = 1'b0;
+      end
+
+      // count the merges that the flow's operations took
+      if (dut.u_lists.slot == 2'd2 && dut.u_lists.enq_active && int'(dut.u_lists.enq_flow) == SWEEP_FLOW) begin
+        uses_enq_takes_result += int'(dut.u_lists.enq_takes_result);
+      end
+      if (dut.u_lists.slot == 2'd3 && dut.u_lists.deq_active && int'(dut.u_lists.deq_flow_active) == SWEEP_FLOW) begin
+        uses_deq_takes_enq += int'(dut.u_lists.deq_takes_enq);
+        uses_deq_takes_result += int'(dut.u_lists.deq_takes_result);
+        uses_head_read += int'(!dut.u_lists.deq_hit && dut.u_lists.deq_more);
+        uses_hit_fetch += int'(dut.u_lists.deq_hit && dut.u_lists.deq_fetch);
+      end
+      if (dut.u_lists.slot == 2'd3 && dut.u_lists.result_live && int'(dut.u_lists.result_flow) == SWEEP_FLOW) begin
+        uses_result_takes_enq += int'(dut.u_lists.result_takes_enq);
+      end
+      if (dut.u_lists.slot == 2'd1 && dut.u_lists.miss_fetch && int'(dut.u_lists.result_flow) == SWEEP_FLOW) begin
+        uses_miss_fetch++;
+      end
+    end
+  end
+
+  function automatic string path_name(int path);
+    case (path)
+      PATH_OTHER: return "after another flow";
+      PATH_SAME_MISS: return "after a miss of the flow";
+      default: return "after a hit of the flow";
+    endcase
+  endfunction
+
+  // Queue the frames that a step starts from. The order sets the successor
+  // register: the other flow's second frame, enqueued behind its lone head,
+  // takes the register from the swept flow.
+  task automatic sweep_prepare(int held, int head_bytes, int path);
+    int middle_bytes;
+    middle_bytes = head_bytes <= 32 ? 68 : 32;
+    if (path == PATH_SAME_HIT) begin
+      void'(add_frame(OTHER_FLOW, 40, 1));
+      void'(add_frame(OTHER_FLOW, 40, 1));
+      void'(add_frame(SWEEP_FLOW, 40, 3));
+    end else if (path == PATH_SAME_MISS) begin
+      void'(add_frame(SWEEP_FLOW, 40, 3));
+    end else begin
+      void'(add_frame(OTHER_FLOW, 40, 1));
+    end
+    void'(add_frame(SWEEP_FLOW, head_bytes, 2));
+    if (held == 2) begin
+      void'(add_frame(SWEEP_FLOW, middle_bytes, 3));
+    end
+    if (path == PATH_SAME_MISS) begin
+      void'(add_frame(OTHER_FLOW, 40, 1));
+      void'(add_frame(OTHER_FLOW, 40, 1));
+    end else if (path == PATH_OTHER) begin
+      void'(add_frame(OTHER_FLOW, 40, 1));
+    end
+  endtask
+
+  // One step: the dequeue of the flow's head is taken in slot phase, and the
+  // new frame's last word is taken offset cycles after it.
+  task automatic sweep_step(string name, int phase, int offset, int held, int head_bytes,
+                            int new_bytes, int path);
+    string step;
+    int waited;
+    int target;
+    int push_at;
+    int relation;
+    int errors_at_start;
+    errors_at_start = errors;
+    step = $sformatf("%s, slot %0d, offset %0d", name, phase, offset);
+    scheduler_on = 1'b0;
+    sweep_prepare(held, head_bytes, path);
+
+    // wait for both heads
+    waited = 0;
+    while ((to_send.size() != 0 || sending >= 0 || !announced[SWEEP_FLOW] || !announced[OTHER_FLOW])
+           && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 1000) begin
+      fail($sformatf("%s: heads not announced", step));
+    end
+    repeat (4) @(posedge clk);
+
+    // place the swept dequeue in its slot, far enough ahead for every offset
+    @(negedge clk);
+    target = SWEEP_LEAD;
+    while ((int'(dut.u_lists.slot) + target) % 4 != phase) begin
+      target++;
+    end
+    push_at = target + offset - words_of(new_bytes);
+    watching = 1'b1;
+    deq_armed = 1'b0;
+    enq_armed = 1'b0;
+    launch_wait = 1'b0;
+    taken_wait = 1'b0;
+    deq_cycle = -1000;
+    enq_cycle = -1000;
+    deq_launch_cycle = -1000;
+    enq_launch_cycle = -1000;
+
+    // A dequeue asked for at negedge k is taken at the following edge but
+    // one, and a frame queued at negedge k ends words_of() edges later.
+    for (int k = 0; k <= target + SWEEP_SPAN + 8; k++) begin
+      if (path == PATH_SAME_MISS && k == target - 21) begin
+        manual_flow = OTHER_FLOW;
+      end
+      if (path == PATH_SAME_MISS && k == target - 15) begin
+        manual_flow = SWEEP_FLOW;
+      end
+      if (path == PATH_SAME_HIT && k == target - 9) begin
+        manual_flow = SWEEP_FLOW;
+      end
+      if (path == PATH_OTHER && k == target - 9) begin
+        manual_flow = OTHER_FLOW;
+      end
+      if (k == push_at) begin
+        void'(add_frame(SWEEP_FLOW, new_bytes, 0));
+        enq_armed = 1'b1;
+      end
+      if (k == target - 1) begin
+        manual_flow = SWEEP_FLOW;
+        deq_armed = 1'b1;
+      end
+      @(negedge clk);
+    end
+    watching = 1'b0;
+
+    // check that the step met its own timing
+    if (deq_slot != phase || enq_cycle - deq_cycle != offset || deq_launch_cycle < 0
+        || enq_launch_cycle < 0) begin
+      fail($sformatf("%s: dequeue taken in slot %0d, frame ended %0d cycles after it", step,
+                     deq_slot, enq_cycle - deq_cycle));
+    end else begin
+      covered[phase][offset + SWEEP_SPAN] = 1'b1;
+    end
+
+    // The enqueue starts in slot 0 and the dequeue in slot 1, so this counts
+    // whole windows from the dequeue's to the enqueue's.
+    relation = (enq_launch_cycle - deq_launch_cycle + 1) / 4;
+    if (relation < -RELATIONS) begin
+      relation = -RELATIONS;
+    end
+    if (relation > RELATIONS) begin
+      relation = RELATIONS;
+    end
+    relation_steps[relation + RELATIONS]++;
+    hits += int'(deq_was_hit);
+    misses += int'(!deq_was_hit);
+
+    // drain and count the cells
+    finish(step, 2000);
+    if (errors != errors_at_start) begin
+      $display("FAIL step %s: dequeue %s in window k, enqueue in window k%s%0d", step,
+               deq_was_hit ? "hit" : "miss", relation < 0 ? "" : "+", relation);
+      $fflush();
+      start_up();
+      base_id = next_id;
+    end
+  endtask
+
+  // one case of the sweep, every slot against every offset
+  task automatic sweep_case(int held, int head_bytes, int new_bytes, int path);
+    string name;
+    string relations;
+    int errors_before_case;
+    int failed_steps;
+    int missing;
+    name = $sformatf("sweep %0d held, %0d-byte head, %0d-byte frame, %s", held, head_bytes, new_bytes,
+                     path_name(path));
+    $display("running %s", name);
+    $fflush();
+    start_up();
+    base_id = next_id;
+    gap_percent = 0;
+    ready_percent = 100;
+    scheduler_random = 1'b0;
+    measuring = 1'b0;
+    hits = 0;
+    misses = 0;
+    uses_deq_takes_enq = 0;
+    uses_deq_takes_result = 0;
+    uses_enq_takes_result = 0;
+    uses_result_takes_enq = 0;
+    uses_head_read = 0;
+    uses_hit_fetch = 0;
+    uses_miss_fetch = 0;
+    for (int r = 0; r <= 2 * RELATIONS; r++) begin
+      relation_steps[r] = 0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int d = 0; d <= 2 * SWEEP_SPAN; d++) begin
+        covered[p][d] = 1'b0;
+      end
+    end
+    errors_before_case = errors;
+    failed_steps = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int offset = -SWEEP_SPAN; offset <= SWEEP_SPAN; offset++) begin
+        int errors_at_step;
+        errors_at_step = errors;
+        sweep_step(name, phase, offset, held, head_bytes, new_bytes, path);
+        failed_steps += int'(errors != errors_at_step);
+      end
+    end
+
+    // every slot and offset must have been reached
+    missing = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int d = 0; d <= 2 * SWEEP_SPAN; d++) begin
+        missing += int'(!covered[p][d]);
+      end
+    end
+    if (missing != 0) begin
+      fail($sformatf("%s: %0d slot and offset pairs not reached", name, missing));
+    end
+    relations = "";
+    for (int r = 0; r <= 2 * RELATIONS; r++) begin
+      if (relation_steps[r] != 0) begin
+        relations = {relations, $sformatf(" %0d:%0d", r - RELATIONS, relation_steps[r])};
+      end
+    end
+    $display("SWEEP %0d steps, %0d failed, dequeue %0d hit %0d miss; windows enqueue minus dequeue%s",
+             4 * (2 * SWEEP_SPAN + 1), failed_steps, hits, misses, relations);
+    $display("SWEEP merges on the flow: enqueue into dequeue %0d, dequeue result into enqueue %0d, into the dequeue's write %0d, into the next dequeue %0d; link reads: head %0d, hit successor %0d, miss successor %0d",
+             uses_deq_takes_enq, uses_enq_takes_result, uses_result_takes_enq, uses_deq_takes_result,
+             uses_head_read, uses_hit_fetch, uses_miss_fetch);
+    $fflush();
+    tally(name);
+  endtask
+
+  // every case of the sweep
+  task automatic sweep_all();
+    for (int held = 1; held <= 2; held++) begin
+      for (int path = PATH_OTHER; path <= PATH_SAME_HIT; path++) begin
+        foreach (sweep_lengths[h]) begin
+          foreach (sweep_lengths[n]) begin
+            sweep_case(held, sweep_lengths[h], sweep_lengths[n], path);
+          end
+        end
+      end
+    end
+  endtask
+
+  // print the score and stop
+  task automatic end_run();
+    $display("%0d passed, %0d failed", passed_runs, failed_runs);
+    $fflush();
+    if (failed_runs != 0) begin
+      $fatal(1, "queue unit test failed");
+    end
+    $finish;
+  endtask
+
   initial begin
     int mixed [$];
     logic [31:0] value;
     logic [1:0] status;
+    string test_name;
     mixed = '{32, 33, 40, 64, 68, 100, 255, 511, 1000, 1518, 2000};
     if ($test$plusargs("mixed")) begin
       run("mixed lengths and flows", mixed, 16, 20, 300, 0, 100, 1'b0);
       $finish;
+    end
+    if ($value$plusargs("test=%s", test_name) && test_name == "enq_deq_sweep") begin
+      sweep_all();
+      end_run();
     end
 
     run("33 bytes, one flow", '{33}, 1, 40, 400, 0, 100, 1'b0);
@@ -634,12 +997,9 @@ module queue_tb;
     finish("reset in traffic");
     tally("reset in traffic");
 
-    $display("%0d passed, %0d failed", passed_runs, failed_runs);
-    $fflush();
-    if (failed_runs != 0) begin
-      $fatal(1, "queue unit test failed");
-    end
-    $finish;
+    // enqueue against dequeue of one flow, slot by slot
+    sweep_all();
+    end_run();
   end
 
 endmodule
