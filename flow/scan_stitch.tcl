@@ -196,11 +196,23 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   }
 
   # Hold each later slice's input for half a cycle behind the one before
-  foreach slice [lrange $slices 1 end] {
-    set pin [[lindex $slice 1] findITerm "scan_in\[$chain\]"]
-    set data [$pin getNet]
-    $pin disconnect
-    $pin connect [add_lockup "scan_lockup_${chain}_[lindex $slice 0]" $clock_net $data [lindex $slice 1]]
+  # The latch goes on the readers of the slice before's scan_out, ahead of the gate that holds the next slice's input low outside shift.
+  foreach before [lrange $slices 0 end-1] slice [lrange $slices 1 end] {
+    set data [[[lindex $before 1] findITerm "scan_out\[$chain\]"] getNet]
+    set readers {}
+    foreach iterm [$data getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend readers $iterm
+      }
+    }
+    if {[llength $readers] == 0} {
+      error "scan_stitch: [lindex $before 0] scan_out\[$chain\] drives nothing"
+    }
+    set latched [add_lockup "scan_lockup_${chain}_[lindex $slice 0]" $clock_net $data [lindex $slice 1]]
+    foreach iterm $readers {
+      $iterm disconnect
+      $iterm connect $latched
+    }
     incr lockups
   }
 

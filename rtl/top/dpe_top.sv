@@ -106,6 +106,7 @@ module dpe_top
   logic [4:0]       ring_valid;
   logic [4:0][31:0] ring_data;
   logic [4:0][4:0]  chain;
+  logic [3:0][4:0]  slice_scan_in;
 
   // synchronize the resets
   dpe_reset_sync u_reset_sync (
@@ -191,6 +192,13 @@ module dpe_top
   assign chain[0] = scan_in;
   assign scan_out = chain[4] & {5{scan_en}};
 
+  // Hold the slices' scan inputs low outside shift, so that the chain wires
+  // between the levels stay quiet and the lockup latches that the flow adds
+  // ahead of these gates never reach a slice in functional mode.
+  for (genvar s = 0; s < 4; s++) begin : g_scan_gate
+    assign slice_scan_in[s] = chain[s] & {5{scan_en}};
+  end
+
   // slices west to east
   dpe_slice u_slice0 (
     .clk(clk),
@@ -203,7 +211,7 @@ module dpe_top
     .ring_out_data(ring_data[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(chain[0]),
+    .scan_in(slice_scan_in[0]),
     .scan_out(chain[1]),
     .disp_valid(disp_valid[0]),
     .disp_ready(disp_ready[0]),
@@ -237,7 +245,7 @@ module dpe_top
     .ring_out_data(ring_data[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(chain[1]),
+    .scan_in(slice_scan_in[1]),
     .scan_out(chain[2]),
     .disp_valid(disp_valid[1]),
     .disp_ready(disp_ready[1]),
@@ -271,7 +279,7 @@ module dpe_top
     .ring_out_data(ring_data[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(chain[2]),
+    .scan_in(slice_scan_in[2]),
     .scan_out(chain[3]),
     .disp_valid(disp_valid[2]),
     .disp_ready(disp_ready[2]),
@@ -305,7 +313,7 @@ module dpe_top
     .ring_out_data(ring_data[4]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(chain[3]),
+    .scan_in(slice_scan_in[3]),
     .scan_out(chain[4]),
     .disp_valid(disp_valid[3]),
     .disp_ready(disp_ready[3]),
