@@ -50,6 +50,14 @@ gds = "$build/dpe_slice/6_final.gds"
 report = "$slice_report"
 lib = { slow = "$build/dpe_slice/final/dpe_slice_ss.lib", typical = "$build/dpe_slice/final/dpe_slice_tt.lib", fast = "$build/dpe_slice/final/dpe_slice_ff.lib" }
 
+# Resets into the slices, whose own synchronizers the slice's run judges
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
+modes = ["func"]
+reason = "each slice takes both raw resets into its own two-stage synchronizers, which the slice's crossing check passes"
+
 # Resets, each into a two-stage synchronizer on its own clock
 [[crossing]]
 scheme = "reset"
