@@ -258,9 +258,11 @@ Verification
 unit on every page and a stand-in for the sweep.
 ``tb_ring_top`` reaches every node through the whole ``dpe_top`` with its real
 slices.
-Run ``make -C tests/unit/ring`` to lint the nodes, run both testbenches and run
-``tb_ring`` once more against a ``clk`` side that starts on a high request
-instead of a rising one, which must fail.
+Run ``make -C tests/unit/ring`` to lint the nodes and run both testbenches.
+It then runs ``tb_ring`` three more times, and each run must fail: against a
+``clk`` side that starts on a high request instead of a rising one, against
+one whose ``request_last`` is cleared by the ``clk`` reset, and with an
+8-cycle stand-in sweep (``+early_sweep=8``).
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -285,7 +287,44 @@ instead of a rising one, which must fail.
    * - ring reset alone
      - Reset at each of 48 cycles of a slow write, then a read of that unit in
        the first cycle after the reset: at most one write, and the read sees it
+   * - ``clk`` reset sweep
+     - A 5 ns ``rst_n`` pulse at every 0.25 ns offset from 20 ns before the
+       request header reaches node 4 until its answer has left, for a write
+       and a read of the slow unit and a write of a fast one with the
+       256-cycle sweep, for both writes with a 20-cycle sweep, and with a
+       30 ns pulse and no sweep for the fast write. Each access is answered
+       once, busy or done, no access starts
+       from a request held across the reset or raised during it, and the unit
+       keeps its reset value unless the whole access came after the reset.
    * - whole top
      - Every node busy while the ``clk`` side is in reset and in the sweep,
        then ``IDENTITY``, ``SCRATCH`` and an error answer of each node, and a
        message to node 7 that comes back unchanged
+   * - whole top, ``clk`` reset sweep
+     - A 5 ns ``rst_n`` pulse at every 1 ns offset from 5 ns before the header
+       of a write of classifier entry 2 reaches node 0 until 85 ns after it,
+       and every 3 ns for a read. Each access is answered once, busy or done,
+       no unit access starts after the reset, ``request`` is always low again
+       before ``ready`` returns, and entry 2 then reads back invalid.
+
+The 20-cycle sweep returns ``ready`` while the ring side still holds a request
+that it raised before the reset.
+That is the case that ``request_last`` covers, because it follows the
+synchronized request through the reset.
+Clearing ``request_last`` in the reset makes a difference only when ``ready``
+is already high in the first cycle after the reset.
+Neither level does that, so only the run without a sweep can tell the two
+apart.
+
+The sweep must also outlast the ring side's reaction.
+The ring side can raise ``request`` up to two ring cycles after the ready flag
+falls, and the ``clk`` side then starts that access if ``ready`` has
+returned.
+The ring side next sees the flag low, drops the request and answers busy,
+although the write is carried out.
+With a 5 ns reset, a 16-cycle sweep (``+early_sweep=16``) still shows this
+at three offsets, and an 18-cycle one at none.
+The 256-cycle sweep leaves a wide margin at a 100 MHz ``ring_clk``, and by the
+same count it would stop being enough only below about 7 MHz.
+Without a sweep, a reset shorter than one ring cycle may pass unseen by the
+ring side, and a request that it cut is then never answered.

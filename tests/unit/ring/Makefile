@@ -12,7 +12,7 @@ RTL := $(ROOT)/rtl/common/dpe_pkg.sv \
        $(ROOT)/rtl/slice/dpe_slice_regs.sv \
        $(ROOT)/rtl/top/dpe_top_regs.sv
 
-BENCH := ring_unit_stub.sv tb_ring.sv
+BENCH := ring_unit_stub.sv ring_reset_probe.sv tb_ring.sv
 RING := $(BUILD)/ring/Vtb_ring
 
 ALL_RTL := $(ROOT)/rtl/common/dpe_pkg.sv \
@@ -22,6 +22,7 @@ ALL_RTL := $(ROOT)/rtl/common/dpe_pkg.sv \
 MODELS := $(sort $(wildcard $(ROOT)/tb/models/*.sv))
 TOP := $(BUILD)/top/Vtb_ring_top
 BROKEN := $(BUILD)/broken/Vtb_ring
+BROKEN_LAST := $(BUILD)/broken_last/Vtb_ring
 
 .PHONY: all lint run broken clean
 
@@ -37,13 +38,14 @@ $(RING): $(RTL) $(BENCH)
 	@echo "build: ring testbench"
 	@mkdir -p $(BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) \
-	  --top-module tb_ring --Mdir $(BUILD)/ring $(RTL) $(BENCH) > $(BUILD)/ring.build.log
+	  --top-module tb_ring --Mdir $(BUILD)/ring $(RTL) $(BENCH) > $(BUILD)/ring.build.log 2>&1
 
-$(TOP): $(ALL_RTL) $(MODELS) tb_ring_top.sv
+# Compile the whole top with -O2, which runs it about half again as fast.
+$(TOP): $(ALL_RTL) $(MODELS) ring_reset_probe.sv tb_ring_top.sv
 	@echo "build: ring testbench of the whole top"
 	@mkdir -p $(BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) \
-	  --top-module tb_ring_top --Mdir $(BUILD)/top $(ALL_RTL) $(MODELS) tb_ring_top.sv > $(BUILD)/top.build.log 2>&1
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) -CFLAGS -O2 --threads 2 \
+	  --top-module tb_ring_top --Mdir $(BUILD)/top $(ALL_RTL) $(MODELS) ring_reset_probe.sv tb_ring_top.sv > $(BUILD)/top.build.log 2>&1
 
 run: $(RING) $(TOP)
 	@echo "run: ring testbench"
@@ -63,13 +65,34 @@ $(BROKEN): $(RTL) $(BENCH)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) \
 	  --top-module tb_ring --Mdir $(BUILD)/broken \
 	  $(filter-out %/dpe_node_regs.sv,$(RTL)) $(BUILD)/broken_rtl/dpe_node_regs.sv $(BENCH) \
-	  > $(BUILD)/broken.build.log
+	  > $(BUILD)/broken.build.log 2>&1
 
-broken: $(BROKEN)
-	@echo "broken: the run must fail"
+# A clk side whose previous request is cleared by the clk reset must fail
+# the clk reset sweep of a level without a sweep.
+$(BROKEN_LAST): $(RTL) $(BENCH)
+	@echo "build: ring testbench with the previous request cleared by the clk reset"
+	@mkdir -p $(BUILD)/broken_last_rtl
+	sed "s/^    request_last <= request_sync;/    request_last <= reset ? 1'b0 : request_sync;/" \
+	  $(ROOT)/rtl/common/dpe_node_regs.sv > $(BUILD)/broken_last_rtl/dpe_node_regs.sv
+	@grep -q "reset ? 1'b0 : request_sync" $(BUILD)/broken_last_rtl/dpe_node_regs.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) \
+	  --top-module tb_ring --Mdir $(BUILD)/broken_last \
+	  $(filter-out %/dpe_node_regs.sv,$(RTL)) $(BUILD)/broken_last_rtl/dpe_node_regs.sv $(BENCH) \
+	  > $(BUILD)/broken_last.build.log 2>&1
+
+broken: $(BROKEN) $(BROKEN_LAST) $(RING)
+	@echo "broken: a level-started clk side, the run must fail"
 	$(BROKEN) > $(BUILD)/broken.log
 	@grep -m 3 ERROR $(BUILD)/broken.log
 	@grep -q "BENCH FAIL" $(BUILD)/broken.log
+	@echo "broken: previous request cleared by the clk reset, the run must fail"
+	$(BROKEN_LAST) > $(BUILD)/broken_last.log
+	@grep -m 3 ERROR $(BUILD)/broken_last.log
+	@grep -q "BENCH FAIL" $(BUILD)/broken_last.log
+	@echo "broken: an 8-cycle sweep, shorter than the ring side takes to see ready fall, the run must fail"
+	$(RING) +early_sweep=8 > $(BUILD)/short_sweep.log
+	@grep -m 3 ERROR $(BUILD)/short_sweep.log
+	@grep -q "BENCH FAIL" $(BUILD)/short_sweep.log
 
 clean:
 	rm -rf $(BUILD)

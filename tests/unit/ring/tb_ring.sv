@@ -17,6 +17,7 @@ module tb_ring;
   logic ready;
   int sweep;
   int sweep_cycles;
+  int early_sweep;
 
   logic ring_in_valid;
   logic [31:0] ring_in_data;
@@ -72,17 +73,17 @@ module tb_ring;
     .reset(ring_reset)
   );
 
-  // stand-in for the initialization sweep
+  // Stand in for the initialization sweep. With sweep_cycles at 0, ready is
+  // high in the first cycle after the reset, as in a level without tables.
   always_ff @(posedge clk) begin
     if (reset) begin
       sweep <= 0;
-      ready <= 1'b0;
     end else if (sweep < sweep_cycles) begin
       sweep <= sweep + 1;
-    end else begin
-      ready <= 1'b1;
     end
   end
+
+  assign ready = !reset && sweep >= sweep_cycles;
 
   dpe_top_regs u_top (
     .clk(clk),
@@ -172,6 +173,22 @@ module tb_ring;
       );
     end
   end
+
+  // probe on the node that the reset sweep uses
+  localparam int PROBE_NODE = 4;
+
+  bit watching;
+
+  ring_reset_probe u_probe (
+    .clk(clk),
+    .reset(reset),
+    .ready(ready),
+    .request(g_slice[PROBE_NODE].u_regs.u_node.request),
+    .request_sync(g_slice[PROBE_NODE].u_regs.u_regs.request_sync),
+    .state(g_slice[PROBE_NODE].u_regs.u_node.state),
+    .unit_csr_valid(csr_valid[PROBE_NODE]),
+    .watching(watching)
+  );
 
   // send queued words, one a cycle
   always @(posedge ring_clk) begin
@@ -516,15 +533,185 @@ module tb_ring;
     end
   endtask
 
+  // Pulse rst_n low at offset ns from the request header entering the
+  // probed node, and check the answer, the starts and the unit after.
+  task automatic reset_at_offset(input bit write, input int unit, input real pulse, input real offset,
+                                 output logic [1:0] status, output bit fault);
+    logic [15:0] address;
+    logic [31:0] wdata;
+    logic [31:0] earlier;
+    logic [31:0] expected;
+    logic [31:0] back_header;
+    logic [31:0] read_value;
+    logic [1:0] read_status;
+    realtime header_time;
+    string phase;
+    int errors_before;
+    int waited;
+    errors_before = errors;
+    address = 16'((unit + 1) << 8);
+    wdata = 32'hC1A0_0000 + 32'(int'(offset * 4.0));
+    earlier = 32'h0;
+    wait_ready();
+    if (!write) begin
+      earlier = 32'h0BEF_0000 + 32'(int'(offset * 4.0));
+      expect_access(1'b1, PROBE_NODE, address, earlier, RING_STATUS_OK, 32'h0, 1'b0);
+    end
+
+    // send the request and place the pulse
+    watching = 1'b1;
+    @(negedge ring_clk);
+    heard_header.delete();
+    heard_data.delete();
+    sent_queue.push_back(header(write ? RING_CMD_WRITE : RING_CMD_READ, PROBE_NODE, address));
+    sent_queue.push_back(wdata);
+
+    // The header reaches node 0 at the second rising edge, and every node
+    // passes it on a cycle later.
+    header_time = $realtime + 15.0 + 10.0 * PROBE_NODE;
+    #(header_time + offset - $realtime);
+    rst_n = 1'b0;
+    #(pulse);
+    rst_n = 1'b1;
+
+    // wait for the answer, the sweep and a little more
+    for (waited = 0; waited < TIMEOUT_RING_CYCLES && heard_data.size() == 0; waited++) begin
+      @(posedge ring_clk);
+    end
+    wait_ready();
+    repeat (8) @(posedge ring_clk);
+    watching = 1'b0;
+    phase = $sformatf("offset %0.2f ns, reset from %s to %s", offset,
+                      u_probe.state_name(u_probe.state_at_reset), u_probe.state_name(u_probe.state_at_release));
+
+    // exactly one answer, busy or done
+    status = NO_ANSWER;
+    if (heard_header.size() != 0) begin
+      back_header = heard_header[0];
+      status = back_header[25:24];
+      check(back_header == (header(write ? RING_CMD_WRITE : RING_CMD_READ, PROBE_NODE, address) | 32'h0400_0000 |
+                            {6'd0, status, 24'd0}),
+            $sformatf("%s: answer header %h", phase, back_header));
+    end
+    check(heard_header.size() == 1 && heard_data.size() == 1,
+          $sformatf("%s: %0d answers", phase, heard_header.size()));
+    check(status == RING_STATUS_OK || status == RING_STATUS_BUSY, $sformatf("%s: status %b", phase, status));
+
+    // no access from a request that was raised before the reset ended
+    check(u_probe.starts_held == 0,
+          $sformatf("%s: %0d accesses started after the reset from a request held across it", phase,
+                    u_probe.starts_held));
+    check(u_probe.starts_during == 0,
+          $sformatf("%s: %0d accesses started after the reset from a request raised in it", phase,
+                    u_probe.starts_during));
+    check(u_probe.starts_fresh == 0 || status == RING_STATUS_OK,
+          $sformatf("%s: access started after the reset answered %b", phase, status));
+
+    // A read answered done returns the value from before the reset, or the
+    // reset value when the whole access came after it.
+    expected = u_probe.starts_fresh != 0 ? 32'h0 : earlier;
+    if (!write && status == RING_STATUS_OK && heard_data.size() != 0) begin
+      check(heard_data[0] == (expected ^ {8'(unit + 1), 24'h000000}),
+            $sformatf("%s: read answered %h", phase, heard_data[0]));
+    end
+
+    // the unit holds its reset value unless the write came after the reset
+    expected = (write && u_probe.starts_fresh != 0) ? wdata : 32'h0;
+    access(1'b0, PROBE_NODE, address, 32'h0, read_status, read_value);
+    check(read_status == RING_STATUS_OK && read_value == (expected ^ {8'(unit + 1), 24'h000000}),
+          $sformatf("%s: unit reads %h with status %b afterwards, expected %h", phase, read_value, read_status,
+                    expected ^ {8'(unit + 1), 24'h000000}));
+    fault = errors != errors_before;
+  endtask
+
+  // every offset at one sweep length and pulse width
+  task automatic reset_sweep(input bit write, input int unit, input int sweep_length, input real pulse,
+                             input real first, input real last, input real step, output int held);
+    int offsets;
+    int faults;
+    int busy;
+    int done;
+    int at_release [7];
+    real first_fault;
+    real last_fault;
+    string covered;
+    $display("test: %0.0f ns clk reset during a %s of unit %0d, sweep %0d cycles, offsets %0.2f to %0.2f ns by %0.2f",
+             pulse, write ? "write" : "read", unit, sweep_length, first, last, step);
+    sweep_cycles = sweep_length;
+    offsets = 0;
+    faults = 0;
+    busy = 0;
+    done = 0;
+    held = 0;
+    at_release = '{default: 0};
+    first_fault = 0.0;
+    last_fault = 0.0;
+    for (real offset = first; offset <= last + step / 2.0; offset += step) begin
+      logic [1:0] status;
+      bit fault;
+      reset_at_offset(write, unit, pulse, offset, status, fault);
+      offsets++;
+      busy += status == RING_STATUS_BUSY ? 1 : 0;
+      done += status == RING_STATUS_OK ? 1 : 0;
+      held += u_probe.held_at_ready ? 1 : 0;
+      at_release[u_probe.state_at_release]++;
+      if (fault) begin
+        if (faults == 0) begin
+          first_fault = offset;
+        end
+        last_fault = offset;
+        faults++;
+      end
+    end
+    covered = "";
+    for (int state = 0; state < 7; state++) begin
+      covered = {covered, $sformatf(" %s %0d", u_probe.state_name(3'(state)), at_release[state])};
+    end
+    $display("  %0d offsets, %0d busy, %0d done, %0d with the request held when ready returned", offsets, busy, done,
+             held);
+    $display("  reset ended in:%s", covered);
+    if (faults != 0) begin
+      $display("  %0d offsets failed, from %0.2f to %0.2f ns", faults, first_fault, last_fault);
+    end
+    check(at_release[4] != 0, "no reset ended while the node was in RELEASE");
+    sweep_cycles = 256;
+  endtask
+
+  // short clk resets at every phase of an access
+  task automatic test_reset_sweep();
+    int held;
+    reset_sweep(1'b1, 2, 256, 5.0, -20.0, 320.0, 0.25, held);
+    reset_sweep(1'b0, 2, 256, 5.0, -20.0, 320.0, 0.5, held);
+    reset_sweep(1'b1, 0, 256, 5.0, -20.0, 100.0, 0.25, held);
+
+    // Shorten the sweep until ready returns while the ring side still holds
+    // its request, but no further, because the ring side can raise a request
+    // up to two ring cycles after the ready flag falls.
+    reset_sweep(1'b1, 2, early_sweep, 5.0, -20.0, 320.0, 0.25, held);
+    check(held != 0, "ready never returned under a held request");
+    reset_sweep(1'b1, 0, early_sweep, 5.0, -20.0, 100.0, 0.25, held);
+    check(held != 0, "ready never returned under a held request");
+
+    // Without a sweep, ready is back in the first cycle after the reset, so
+    // the reset itself must outlast the ring side's two-cycle reaction.
+    reset_sweep(1'b1, 0, 0, 30.0, -40.0, 100.0, 0.25, held);
+    check(held != 0, "ready never returned under a held request");
+  endtask
+
   initial begin
     errors = 0;
     checks = 0;
     sweep_cycles = 256;
+    early_sweep = 20;
+    if ($value$plusargs("early_sweep=%d", early_sweep)) begin
+      $display("sweep of %0d cycles where ready returns early", early_sweep);
+    end
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     ring_in_valid = 1'b0;
     ring_in_data = '0;
     last_out_header = 1'b0;
+    watching = 1'b0;
     repeat (5) @(posedge ring_clk);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -537,6 +724,7 @@ module tb_ring;
     test_framing();
     test_clk_reset();
     test_ring_reset();
+    test_reset_sweep();
 
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
@@ -549,7 +737,7 @@ module tb_ring;
 
   // watchdog
   initial begin
-    #2ms;
+    #10ms;
     $display("BENCH FAIL: watchdog");
     $finish;
   end

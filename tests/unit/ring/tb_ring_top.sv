@@ -4,6 +4,11 @@ module tb_ring_top;
   import dpe_pkg::*;
 
   localparam int TIMEOUT_RING_CYCLES = 200;
+  localparam logic [15:0] CLASSIFIER_ENTRY = 16'h0202;
+  localparam logic [15:0] CLASSIFIER_COMMAND = 16'h0203;
+  localparam logic [31:0] ENTRY_VALID = 32'h8000_0000;
+  localparam logic [31:0] COMMAND_WRITE = 32'h0001_0000;
+  localparam logic [31:0] ENTRY_INDEX = 32'h0000_0002;
 
   logic        clk;
   logic        rst_n;
@@ -81,6 +86,34 @@ module tb_ring_top;
     forever #5.0 ring_clk = !ring_clk;
   end
 
+  // probe on node 0, the classifier's node
+  bit watching;
+
+  ring_reset_probe u_probe (
+    .clk(clk),
+    .reset(dut.reset),
+    .ready(dut.init_done),
+    .request(dut.u_regs.u_node.request),
+    .request_sync(dut.u_regs.u_regs.request_sync),
+    .state(dut.u_regs.u_node.state),
+    .unit_csr_valid(dut.u_regs.u_regs.unit_csr_valid),
+    .watching(watching)
+  );
+
+  // split the words at ring_out into messages
+  logic out_after_header;
+  logic [31:0] heard_header [$];
+  logic [31:0] heard_data [$];
+
+  always @(posedge ring_clk) begin
+    if (ring_out_valid && !out_after_header) begin
+      heard_header.push_back(ring_out_data);
+    end else if (ring_out_valid) begin
+      heard_data.push_back(ring_out_data);
+    end
+    out_after_header <= ring_out_valid && !out_after_header;
+  end
+
   task automatic check(input bit condition, input string what);
     checks++;
     if (!condition) begin
@@ -125,6 +158,143 @@ module tb_ring_top;
                                         back_data, rdata));
   endtask
 
+  // Write classifier entry 2, or read back its data register, with a 5 ns
+  // clk reset at offset ns from the request header entering node 0, then
+  // check the answer, the starts and the entry.
+  task automatic reset_at_offset(input bit write, input real offset, output logic [1:0] status, output bit fault);
+    logic [31:0] entry;
+    logic [15:0] address;
+    logic [31:0] wdata;
+    logic [31:0] expected_header;
+    string phase;
+    realtime header_time;
+    int errors_before;
+    int waited;
+    errors_before = errors;
+    entry = ENTRY_VALID | 32'(int'(offset + 100.0));
+    while (!dut.init_done) begin
+      @(posedge clk);
+    end
+
+    // fill the data registers, and for a read the entry as well
+    expect_answer(RING_CMD_WRITE, 0, CLASSIFIER_ENTRY, entry, RING_STATUS_OK, entry);
+    if (write) begin
+      address = CLASSIFIER_COMMAND;
+      wdata = COMMAND_WRITE | ENTRY_INDEX;
+    end else begin
+      expect_answer(RING_CMD_WRITE, 0, CLASSIFIER_COMMAND, COMMAND_WRITE | ENTRY_INDEX, RING_STATUS_OK,
+                    COMMAND_WRITE | ENTRY_INDEX);
+      address = CLASSIFIER_ENTRY;
+      wdata = 32'h0;
+    end
+    expected_header = {write ? RING_CMD_WRITE : RING_CMD_READ, 3'd0, 1'b1, 2'b00, 8'h00, address};
+
+    // send the request and place the pulse
+    watching = 1'b1;
+    @(negedge ring_clk);
+    heard_header.delete();
+    heard_data.delete();
+    header_time = $realtime + 5.0;
+    ring_in_valid = 1'b1;
+    ring_in_data = {write ? RING_CMD_WRITE : RING_CMD_READ, 3'd0, 1'b0, 2'b00, 8'h00, address};
+    fork
+      begin
+        @(negedge ring_clk);
+        ring_in_data = wdata;
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+      end
+      begin
+        #(header_time + offset - $realtime);
+        rst_n = 1'b0;
+        #5.0;
+        rst_n = 1'b1;
+      end
+    join
+
+    // wait for the answer and the end of the sweep
+    for (waited = 0; waited < TIMEOUT_RING_CYCLES && heard_data.size() == 0; waited++) begin
+      @(posedge ring_clk);
+    end
+    while (!dut.init_done) begin
+      @(posedge clk);
+    end
+    repeat (2) @(posedge ring_clk);
+    watching = 1'b0;
+    phase = $sformatf("offset %0.1f ns, reset from %s to %s", offset,
+                      u_probe.state_name(u_probe.state_at_reset), u_probe.state_name(u_probe.state_at_release));
+
+    // exactly one answer, busy or done
+    status = 2'b11;
+    if (heard_header.size() != 0) begin
+      status = heard_header[0][25:24];
+      check(heard_header[0] == (expected_header | {6'd0, status, 24'd0}),
+            $sformatf("%s: answer header %h", phase, heard_header[0]));
+    end
+    check(heard_header.size() == 1 && heard_data.size() == 1, $sformatf("%s: %0d answers", phase, heard_header.size()));
+    check(status == RING_STATUS_OK || status == RING_STATUS_BUSY, $sformatf("%s: status %b", phase, status));
+    if (status == RING_STATUS_OK && heard_data.size() != 0) begin
+      check(heard_data[0] == (write ? wdata : entry), $sformatf("%s: answer data %h", phase, heard_data[0]));
+    end
+
+    // no access on the clk side after the reset
+    check(u_probe.starts_held == 0,
+          $sformatf("%s: %0d accesses started after the reset from a request held across it", phase,
+                    u_probe.starts_held));
+    check(u_probe.starts_during == 0,
+          $sformatf("%s: %0d accesses started after the reset from a request raised in it", phase,
+                    u_probe.starts_during));
+    check(u_probe.starts_fresh == 0,
+          $sformatf("%s: %0d accesses started after the reset from a new request", phase, u_probe.starts_fresh));
+
+    // entry 2 read back in its reset state
+    expect_answer(RING_CMD_WRITE, 0, CLASSIFIER_COMMAND, ENTRY_INDEX, RING_STATUS_OK, ENTRY_INDEX);
+    expect_answer(RING_CMD_READ, 0, CLASSIFIER_ENTRY, 32'h0, RING_STATUS_OK, 32'h0);
+    fault = errors != errors_before;
+  endtask
+
+  task automatic reset_sweep(input bit write, input real first, input real last, input real step);
+    int offsets;
+    int faults;
+    int busy;
+    int done;
+    int held;
+    int at_reset [7];
+    int at_release [7];
+    string covered;
+    $display("test: 5 ns clk reset during a %s of classifier entry 2, offsets %0.1f to %0.1f ns by %0.1f",
+             write ? "write" : "read", first, last, step);
+    offsets = 0;
+    faults = 0;
+    busy = 0;
+    done = 0;
+    held = 0;
+    at_reset = '{default: 0};
+    at_release = '{default: 0};
+    for (real offset = first; offset <= last + step / 2.0; offset += step) begin
+      logic [1:0] status;
+      bit fault;
+      reset_at_offset(write, offset, status, fault);
+      offsets++;
+      faults += fault ? 1 : 0;
+      busy += status == RING_STATUS_BUSY ? 1 : 0;
+      done += status == RING_STATUS_OK ? 1 : 0;
+      held += u_probe.held_at_ready ? 1 : 0;
+      at_reset[u_probe.state_at_reset]++;
+      at_release[u_probe.state_at_release]++;
+    end
+    covered = "";
+    for (int state = 0; state < 7; state++) begin
+      covered = {covered, $sformatf(" %s %0d/%0d", u_probe.state_name(3'(state)), at_reset[state], at_release[state])};
+    end
+    $display("  %0d offsets, %0d busy, %0d done, %0d failed", offsets, busy, done, faults);
+    $display("  reset began/ended in:%s", covered);
+    check(at_reset[2] != 0 && at_reset[3] != 0 && at_release[4] != 0 && at_release[5] != 0,
+          "the offsets missed a phase of the handshake");
+    check(held == 0, $sformatf("the request was still held when ready returned at %0d offsets", held));
+  endtask
+
   initial begin
     errors = 0;
     checks = 0;
@@ -149,6 +319,8 @@ module tb_ring_top;
     mod3_credit_blocks = '0;
     ring_in_valid = 1'b0;
     ring_in_data = '0;
+    out_after_header = 1'b0;
+    watching = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -190,6 +362,10 @@ module tb_ring_top;
             $sformatf("node 7 message came back as %h %h", back_header, back_data));
     end
 
+    // short clk resets at every phase of a classifier access
+    reset_sweep(1'b1, -5.0, 85.0, 1.0);
+    reset_sweep(1'b0, -5.0, 85.0, 3.0);
+
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -201,7 +377,7 @@ module tb_ring_top;
 
   // watchdog
   initial begin
-    #200us;
+    #1ms;
     $display("BENCH FAIL: watchdog");
     $finish;
   end
