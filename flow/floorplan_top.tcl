@@ -10,7 +10,9 @@ set row_height 0.270
 set core_margin 1.08
 set slice_channel 5.0
 set south_gap 5.0
-set band_height 60.0
+# Leave about 10 um between the slices and the classifier's ways, where the wires to the dispatch stages run under the ways.
+# With 5 um that strip overflowed in detailed routing.
+set band_height 65.0
 
 # Snap origins to the site and M5 track grids in x, and to whole rows and M4 tracks in y
 set x_grid 0.432

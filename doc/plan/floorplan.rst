@@ -178,10 +178,10 @@ Outline
 
 The slices stand in a row about 5 um above the south edge, at least 5 um
 apart and 5 um from the west and east edges, and the top band above them is
-60 um tall.
+65 um tall.
 With W and H the slice's outline,
 
-   die width = 2 x 5 + 4 W + 3 x 5 um, die height = 5 + H + 60 um,
+   die width = 2 x 5 + 4 W + 3 x 5 um, die height = 5 + H + 65 um,
 
 each snapped to the grids below.
 A slice of 145 x 114 um gives the planned 605 x 179 um, and the outline
@@ -189,6 +189,14 @@ follows the slice's abstract at every run.
 The slice of run ``place_3`` gave 585.792 x 235.440 um, 2.5:1.
 From run ``route_3`` the slice is shaped for the top (see the slice's outline),
 and its 152.820 x 147.960 um give 637.632 x 211.680 um, 3.0:1.
+The band was 60 um tall until then.
+With it, the strip between the slices and the classifier's ways is 5.4 um
+tall, and the wires from the band's middle to the dispatch stages, which run
+there under the ways, left 1,900 to 2,500 violations in detailed routing once
+the placement moved (trial placements at densities of 0.68 and 0.55 and with
+10 um pin channels).
+A 65 um band gives that strip 10.8 um, and the same netlist then routed with
+no violation, so the outline is 637.632 x 218.160 um, 2.9:1.
 Slice origins snap to 0.432 um in x (sites and M5 tracks alike) and 2.16 um in
 y, so that the slices' pins lie on the top's tracks.
 The row then stands 4.32 um above the south edge, and the channels are
