@@ -89,7 +89,9 @@
       "+test=ring_reset",
       "+test=starve",
       "+test=idle_wrap",
-      "+test=registers"
+      "+test=registers",
+      "+test=credit_init",
+      "+test=group_change"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,6 +1,7 @@
 // Modulator model and egress checker
 module bench_modulator #(
-  parameter int PORT = 0
+  parameter int PORT = 0,
+  parameter int RETURN_DELAY = 1
 ) (
   input logic clk,
   input logic mod_valid,
@@ -19,8 +20,12 @@ module bench_modulator #(
   localparam int FLOWS = 256;
   localparam int MAX_BYTES = 2048;
 
-  // expected frames and flow settings
+  // cycles after mod_credit_init in which the slice counts no return
+  localparam int QUIET_CYCLES = 16;
+
+  // expected frames, the groups they were admitted under, and flow settings
   frame_t expected[FLOWS][$];
+  int expected_group[FLOWS][$];
   logic [19:0] dsid_now[FLOWS];
   logic [19:0] dsid_old[FLOWS];
   bit dsid_changing[FLOWS];
@@ -41,12 +46,35 @@ module bench_modulator #(
   bit expect_quiet;
   bit last_init;
 
+  // Returns leave through a pipeline of up to 16 registers, and the restart
+  // acts one edge after the pulse, so returns decided before it still reach
+  // the pins. Stage 1 drives the pins.
+  int return_delay;
+  int return_limit;
+  bit pipe_valid[1:QUIET_CYCLES];
+  int pipe_channel[1:QUIET_CYCLES];
+  int pipe_blocks[1:QUIET_CYCLES];
+  int pipe_epoch[1:QUIET_CYCLES];
+  bit pin_valid;
+  int pin_channel;
+  int pin_blocks;
+  int pin_epoch;
+  int epoch;
+  bit init_registered;
+  bit restarted;
+  longint pulse_cycle;
+  longint init_cycle;
+
+  // free space reported since the restart, for the buffer check
+  longint reported[CHANNELS];
+
   // frame being received
   bit in_frame;
   int rx_channel;
   int rx_words;
   int rx_claim;
   int rx_flow;
+  int rx_group;
   int rx_cells;
   logic [7:0] rx_bytes[MAX_BYTES];
 
@@ -66,6 +94,8 @@ module bench_modulator #(
   longint frames_discarded;
   longint inits_seen;
   longint flow_frames[FLOWS];
+  longint group_frames[FLOWS][16];
+  logic [QUIET_CYCLES-1:0] quiet_returns;
   bit window_active;
   longint window_words;
   longint window_first;
@@ -77,6 +107,8 @@ module bench_modulator #(
   bit inject_sequence;
   bit inject_credit;
   bit inject_order;
+  bit inject_group;
+  bit inject_restart;
   bit trace_idle;
 
   initial begin
@@ -91,6 +123,7 @@ module bench_modulator #(
     rx_words = 0;
     rx_claim = 0;
     rx_flow = -1;
+    rx_group = 0;
     rx_cells = 0;
     held = '0;
     buffer_blocks = 48;
@@ -106,11 +139,34 @@ module bench_modulator #(
     mod_credit_valid = 1'b0;
     mod_credit_channel = '0;
     mod_credit_blocks = '0;
+    if (!$value$plusargs("return_delay=%d", return_delay)) begin
+      return_delay = RETURN_DELAY;
+    end
+    return_limit = 255;
+    for (int k = 1; k <= QUIET_CYCLES; k++) begin
+      pipe_valid[k] = 1'b0;
+      pipe_channel[k] = 0;
+      pipe_blocks[k] = 0;
+      pipe_epoch[k] = 0;
+    end
+    pin_valid = 1'b0;
+    pin_channel = 0;
+    pin_blocks = 0;
+    pin_epoch = 0;
+    epoch = 0;
+    init_registered = 1'b0;
+    restarted = 1'b0;
+    pulse_cycle = 0;
+    init_cycle = 0;
+    quiet_returns = '0;
     for (int f = 0; f < FLOWS; f++) begin
       flow_known[f] = 1'b0;
       dsid_changing[f] = 1'b0;
       flow_group[f] = 0;
       flow_frames[f] = 0;
+      for (int g = 0; g < 16; g++) begin
+        group_frames[f][g] = 0;
+      end
       sequence_next[f] = '0;
       dsid_now[f] = '0;
       dsid_old[f] = '0;
@@ -124,12 +180,15 @@ module bench_modulator #(
       given[c] = 0;
       used[c] = 0;
       due[c] = 0;
+      reported[c] = 0;
     end
     inject_payload = $test$plusargs("inject=payload");
     inject_hcs = $test$plusargs("inject=hcs");
     inject_sequence = $test$plusargs("inject=sequence");
     inject_credit = $test$plusargs("inject=credit");
     inject_order = $test$plusargs("inject=order");
+    inject_group = $test$plusargs("inject=group");
+    inject_restart = $test$plusargs("inject=restart");
     trace_idle = $test$plusargs("trace_idle");
   end
 
@@ -138,9 +197,10 @@ module bench_modulator #(
     $display("ERROR mod%0d cycle %0d: %s", PORT, cycle, message);
   endfunction
 
-  // settings from the testbench
+  // settings from the testbench; a frame keeps the group of its admission
   task automatic expect_frame(input frame_t frame);
     expected[frame.flow].push_back(frame);
+    expected_group[frame.flow].push_back(flow_group[frame.flow]);
   endtask
 
   task automatic set_flow(input int flow, input logic [19:0] dsid, input logic [15:0] sequence_number,
@@ -160,9 +220,47 @@ module bench_modulator #(
     dsid_changing[flow] = 1'b1;
   endtask
 
+  // a group change under traffic applies to frames admitted from now on
+  task automatic set_flow_group(input int flow, input int group);
+    flow_group[flow] = group;
+  endtask
+
   task automatic set_group_channels(input int group, input logic [CHANNELS-1:0] channels);
     group_channels[group] = channels;
   endtask
+
+  // cycles from a return's decision to the pins, 1 to 16
+  task automatic set_return_delay(input int cycles);
+    if (cycles < 1 || cycles > QUIET_CYCLES) begin
+      fail($sformatf("return delay of %0d cycles outside 1 to %0d", cycles, QUIET_CYCLES));
+      return;
+    end
+    return_delay = cycles;
+  endtask
+
+  // most blocks in one return
+  task automatic set_return_limit(input int blocks);
+    return_limit = blocks;
+  endtask
+
+  function automatic int capacity(input int channel);
+    return buffer_blocks + channel * buffer_step;
+  endfunction
+
+  // every block returned and no return on its way
+  function automatic bit returns_idle();
+    for (int k = 1; k <= QUIET_CYCLES; k++) begin
+      if (pipe_valid[k]) begin
+        return 1'b0;
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (due[c] != 0) begin
+        return 1'b0;
+      end
+    end
+    return !pin_valid;
+  endfunction
 
   // buffer of channel c: blocks + c * step
   task automatic set_buffer(input int blocks, input int step = 0);
@@ -232,6 +330,7 @@ module bench_modulator #(
   function automatic void check_frame(input int total_bytes);
     logic [19:0] dsid;
     int flow;
+    int group;
     int length;
     frame_t frame;
     logic [95:0] header;
@@ -255,9 +354,15 @@ module bench_modulator #(
     // take the flow's oldest admitted frame
     if (inject_order && expected[flow].size() > 1) begin
       frame = expected[flow][1];
+      group = expected_group[flow][1];
       expected[flow].delete(1);
+      expected_group[flow].delete(1);
     end else begin
       frame = expected[flow].pop_front();
+      group = expected_group[flow].pop_front();
+    end
+    if (inject_group) begin
+      group = flow_group[flow];
     end
     length = int'(frame.length);
     if (total_bytes != egress_bytes(length)) begin
@@ -305,11 +410,13 @@ module bench_modulator #(
       end
     end
 
-    // check the channel against the group's set
-    if (group_channels[flow_group[flow]] != '0 && !group_channels[flow_group[flow]][rx_channel]) begin
-      fail($sformatf("flow %0d sent on channel %0d outside group %0d", flow, rx_channel, flow_group[flow]));
+    // check the channel against the set of the group that admitted the frame
+    if (group_channels[group] != '0 && !group_channels[group][rx_channel]) begin
+      fail($sformatf("flow %0d serial %0d sent on channel %0d outside group %0d", flow, frame.serial, rx_channel,
+                     group));
     end
     flow_frames[flow]++;
+    group_frames[flow][group]++;
   endfunction
 
   always @(posedge clk) begin
@@ -318,18 +425,28 @@ module bench_modulator #(
     // outputs hold no meaning until the reset has reached every register
     if (cycle > RESET_SETTLE_CYCLES) begin
 
-      // count the return the slice samples at this edge
+      // Count a return as the slice does, from the 17th cycle after the
+      // pulse, and as free space reported only if decided after the restart.
       if (mod_credit_valid) begin
-        given[mod_credit_channel] += inject_credit ? 0 : longint'(mod_credit_blocks);
+        if (cycle - init_cycle > QUIET_CYCLES) begin
+          given[mod_credit_channel] += inject_credit ? 0 : longint'(mod_credit_blocks);
+        end else if (init_seen) begin
+          quiet_returns[cycle - init_cycle - 1] = 1'b1;
+        end
+      end
+      if (pin_valid && pin_epoch == epoch) begin
+        reported[pin_channel] += pin_blocks;
       end
 
-      // restart credit after the slice's sweep
+      // note the pulse and start the checks over
       if (mod_credit_init) begin
         if (last_init) begin
           fail("mod_credit_init high for more than one cycle");
         end
         inits_seen++;
         init_seen = 1'b1;
+        init_cycle = cycle;
+        quiet_returns = '0;
         expect_quiet = 1'b0;
         if (in_frame) begin
           frames_discarded++;
@@ -337,12 +454,12 @@ module bench_modulator #(
         end
         for (int f = 0; f < FLOWS; f++) begin
           expected[f].delete();
+          expected_group[f].delete();
           flow_known[f] = 1'b0;
         end
         for (int c = 0; c < CHANNELS; c++) begin
           given[c] = 0;
           used[c] = 0;
-          due[c] = buffer_blocks + c * buffer_step;
         end
         for (int g = 0; g < 16; g++) begin
           cells_started[g] = 0;
@@ -353,6 +470,20 @@ module bench_modulator #(
         recent_cells.delete();
       end
       last_init = mod_credit_init;
+
+      // The modulator acts on the registered pulse, one edge late. Blocks
+      // still due and returns still in the pipeline are part of the free
+      // space, which is now the whole buffer.
+      if (init_registered) begin
+        restarted = 1'b1;
+        pulse_cycle = cycle - 1;
+        epoch++;
+        for (int c = 0; c < CHANNELS; c++) begin
+          due[c] = capacity(c);
+          reported[c] = 0;
+        end
+      end
+      init_registered = mod_credit_init;
 
       // forget releases older than the margin
       while (recent_cycle.size() != 0 && recent_cycle[0] < cycle - RELEASE_MARGIN) begin
@@ -389,13 +520,15 @@ module bench_modulator #(
             rx_channel = 0;
           end
 
-          // note the cells of the frame that starts
+          // note the cells of the frame that starts, under its admission group
           if (flow_known[int'(mod_data[63:56])] && expected[int'(mod_data[63:56])].size() != 0) begin
             rx_flow = int'(mod_data[63:56]);
+            rx_group = expected_group[rx_flow][0];
             rx_cells = frame_cells(int'(expected[rx_flow][0].length));
-            cells_started[flow_group[rx_flow]] += rx_cells;
+            cells_started[rx_group] += rx_cells;
           end else begin
             rx_flow = -1;
+            rx_group = 0;
             rx_cells = 0;
           end
 
@@ -405,6 +538,10 @@ module bench_modulator #(
           if (used[rx_channel] > given[rx_channel]) begin
             fail($sformatf("channel %0d over-sent: %0d blocks used, %0d returned", rx_channel,
                            used[rx_channel], given[rx_channel]));
+          end
+          if (used[rx_channel] > reported[rx_channel]) begin
+            fail($sformatf("channel %0d buffer overrun: %0d blocks received, %0d reported free since mod_credit_init",
+                           rx_channel, used[rx_channel], reported[rx_channel]));
           end
         end
         if (!in_frame) begin
@@ -430,9 +567,9 @@ module bench_modulator #(
             end
             check_frame(total);
             if (rx_flow >= 0) begin
-              cells_ended[flow_group[rx_flow]] += rx_cells;
+              cells_ended[rx_group] += rx_cells;
               recent_cycle.push_back(cycle);
-              recent_group.push_back(flow_group[rx_flow]);
+              recent_group.push_back(rx_group);
               recent_cells.push_back(rx_cells);
             end
             due[rx_channel] += frame_blocks(rx_claim);
@@ -446,22 +583,44 @@ module bench_modulator #(
         fail("gap inside a frame on the modulator port");
       end
 
-      // return one channel's due blocks a cycle
-      mod_credit_valid <= 1'b0;
-      for (int i = 0; i < CHANNELS; i++) begin
-        int channel;
-        channel = (next_channel + i) % CHANNELS;
-        if (due[channel] > 0 && !held[channel]) begin
-          longint blocks;
-          blocks = (due[channel] > 255) ? 255 : due[channel];
-          due[channel] -= blocks;
-          mod_credit_valid <= 1'b1;
-          mod_credit_channel <= 6'(channel);
-          mod_credit_blocks <= 8'(blocks);
-          next_channel = (channel + 1) % CHANNELS;
-          break;
+      // advance the return pipeline
+      for (int k = 1; k < QUIET_CYCLES; k++) begin
+        pipe_valid[k] = pipe_valid[k + 1];
+        pipe_channel[k] = pipe_channel[k + 1];
+        pipe_blocks[k] = pipe_blocks[k + 1];
+        pipe_epoch[k] = pipe_epoch[k + 1];
+      end
+      pipe_valid[QUIET_CYCLES] = 1'b0;
+
+      // Decide one channel's return a cycle. After a restart no return is
+      // decided that would reach the pins before the 17th cycle after the pulse.
+      if (!pipe_valid[return_delay] &&
+          (inject_restart || !(restarted && cycle - pulse_cycle + return_delay <= QUIET_CYCLES))) begin
+        for (int i = 0; i < CHANNELS; i++) begin
+          int channel;
+          channel = (next_channel + i) % CHANNELS;
+          if (due[channel] > 0 && !held[channel]) begin
+            longint blocks;
+            blocks = (due[channel] > return_limit) ? return_limit : due[channel];
+            due[channel] -= blocks;
+            pipe_valid[return_delay] = 1'b1;
+            pipe_channel[return_delay] = channel;
+            pipe_blocks[return_delay] = int'(blocks);
+            pipe_epoch[return_delay] = epoch;
+            next_channel = (channel + 1) % CHANNELS;
+            break;
+          end
         end
       end
+
+      // drive the pins from the last stage
+      pin_valid = pipe_valid[1];
+      pin_channel = pipe_channel[1];
+      pin_blocks = pipe_blocks[1];
+      pin_epoch = pipe_epoch[1];
+      mod_credit_valid <= pin_valid;
+      mod_credit_channel <= 6'(pin_channel);
+      mod_credit_blocks <= 8'(pin_blocks);
     end
   end
 

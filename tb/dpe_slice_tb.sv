@@ -157,6 +157,12 @@ module dpe_slice_tb;
   bit egress_measured;
   longint sweep_cycles;
   longint reset_release_cycle;
+
+  // bench counts at the last mod_credit_init, where the slice's counters restart
+  longint base_verdicts;
+  longint base_conform;
+  longint base_frames;
+  longint base_words;
   int flow_verdicts[256];
   int flow_conform[256];
   longint max_cells;
@@ -166,6 +172,7 @@ module dpe_slice_tb;
   bit inject_egress;
   bit inject_interval;
   bit inject_ready;
+  bit inject_late;
 
   // settings of the flows in use
   int flow_group[256];
@@ -212,6 +219,10 @@ module dpe_slice_tb;
     egress_measured = 1'b0;
     sweep_cycles = 0;
     reset_release_cycle = 0;
+    base_verdicts = 0;
+    base_conform = 0;
+    base_frames = 0;
+    base_words = 0;
     max_cells = 1;
     for (int f = 0; f < 256; f++) begin
       flow_group[f] = 0;
@@ -227,6 +238,7 @@ module dpe_slice_tb;
     inject_egress = $test$plusargs("inject=egress");
     inject_interval = $test$plusargs("inject=interval");
     inject_ready = $test$plusargs("inject=ready");
+    inject_late = $test$plusargs("inject=late");
     forget_visits();
   end
 
@@ -387,6 +399,14 @@ module dpe_slice_tb;
     return end_cycle.exists(head_serial) && end_cycle[head_serial] < settled_by;
   endfunction
 
+  // the group of a flow's oldest frame not yet sent, which is the group that admitted it
+  function automatic int head_group(input int flow);
+    if (u_modulator.expected_group[flow].size() != 0) begin
+      return u_modulator.expected_group[flow][0];
+    end
+    return flow_group[flow];
+  endfunction
+
   function automatic void forget_visits();
     for (int g = 0; g < 16; g++) begin
       visit_flow[g] = -1;
@@ -406,14 +426,14 @@ module dpe_slice_tb;
       int length;
       longint settled;
       flow = int'(mod_data[63:56]);
-      group = flow_group[flow];
+      group = head_group(flow);
       length = int'({mod_data[23:16], mod_data[31:24]}) - 6;
       settled = visit_start[group] - 200;
       if (visit_flow[group] == flow) begin
         visit_bytes[group] += length;
         if (visit_bytes[group] > flow_quantum[flow] + 1999) begin
           for (int other = 0; other < 256; other++) begin
-            if (other != flow && flow_group[other] == group && waiting_since(other, settled)) begin
+            if (other != flow && head_group(other) == group && waiting_since(other, settled)) begin
               fail($sformatf("group %0d: flow %0d sent %0d bytes in one visit while flow %0d waited", group, flow,
                              visit_bytes[group], other));
               break;
@@ -485,6 +505,10 @@ module dpe_slice_tb;
     end
     ready_forbidden = 1'b0;
     reset_applied = 1'b0;
+    base_verdicts = verdicts;
+    base_conform = verdicts_conform;
+    base_frames = u_modulator.frames_received;
+    base_words = u_modulator.words_received;
     u_admission.clear(cycle);
     for (int f = 0; f < 256; f++) begin
       flow_group[f] = 0;
@@ -732,24 +756,33 @@ module dpe_slice_tb;
   endtask
 
   // every channel's credit against the blocks returned and taken at the pins
-  task automatic check_credits();
+  task automatic check_credits(input bit idle = 1'b0);
     logic [31:0] value;
+    longint limit;
     int wrong;
+
+    // with idle set, wait until every block is back and compare with the whole buffer
+    limit = cycle + 4000;
+    while (idle && (!u_modulator.returns_idle() || u_modulator.in_frame || mod_valid) && cycle < limit) begin
+      @(posedge clk);
+    end
     repeat (2 * CHANNELS) @(posedge clk);
     wrong = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       longint expected;
-      expected = u_modulator.given[c] - u_modulator.used[c];
+      expected = idle ? u_modulator.capacity(c) : u_modulator.given[c] - u_modulator.used[c];
       if (expected > 4095) begin
         expected = 4095;
       end
       u_ring.read(slice_node, CREDIT + 16'(c), value);
       if (value != 32'(expected)) begin
-        fail($sformatf("CREDIT_%0d reads %0d, the port gives %0d", c, value, expected));
+        fail($sformatf("CREDIT_%0d reads %0d, the %s %0d", c, value,
+                       idle ? "modulator's free space is" : "port gives", expected));
         wrong++;
       end
     end
-    $display("  CREDIT of %0d channels read, %0d differ from the port's count", CHANNELS, wrong);
+    $display("  CREDIT of %0d channels read, %0d differ from the %s", CHANNELS, wrong,
+             idle ? "modulator's free space" : "port's count");
   endtask
 
   // R7 and the descriptor rate: back-to-back 32-byte frames of one flow
@@ -946,6 +979,191 @@ module dpe_slice_tb;
     end
   endtask
 
+
+  // R3 with returns still on their way: clk resets at four return delays
+  task automatic run_credit_init();
+    int delays[4] = '{1, 2, 8, 16};
+    logic [31:0] state;
+    state = 32'h5EED_C0DE;
+    $display("run: clk resets with credit returns on the pins after mod_credit_init, return delays 1, 2, 8 and 16");
+    u_modulator.set_buffer(32, 1);
+    power_up();
+    program_open_flows(0, 3, 4);
+    for (int i = 0; i < 4; i++) begin
+      credit_restart(delays[i], state);
+    end
+    check_credits(1'b1);
+    check_counters();
+  endtask
+
+  // one clk reset in mid-traffic with the modulator's returns delayed by the given cycles
+  task automatic credit_restart(input int delay, inout logic [31:0] state);
+    int blocks;
+    logic [33:0] channels;
+    longint sent;
+    longint limit;
+    $display("  return delay %0d cycles", delay);
+    u_modulator.set_return_delay(delay);
+
+    // only group 1's returns flow, so blocks build up on the other channels
+    u_modulator.hold_channels(~group_channels(1));
+    push_mixed(4000, 0, 4, state);
+    repeat (2000) @(posedge clk);
+    $display("  reset with %0d frames at the source", u_source.queued());
+    clk_reset(20);
+
+    // Release group 0's blocks one at a time 24 cycles before the pulse, so
+    // that a return stands on the pins in every cycle up to P + 16 that the
+    // delay reaches. The pulse comes as many cycles after the release as at
+    // power-up.
+    repeat (sweep_cycles - (inject_late ? 8 : 24)) @(posedge clk);
+    u_modulator.set_return_limit(1);
+    u_modulator.hold_channels(~group_channels(0));
+    wait_sweep();
+    @(posedge clk);
+    u_modulator.set_return_limit(255);
+    u_modulator.hold_channels('0);
+    repeat (24) @(posedge clk);
+    $display("  returns on the pins in cycles P + 16 down to P + 1: %b", u_modulator.quiet_returns);
+    for (int k = 1; k <= delay; k++) begin
+      if (!u_modulator.quiet_returns[k - 1]) begin
+        fail($sformatf("no credit return on the pins in cycle P + %0d with a return delay of %0d", k, delay));
+      end
+    end
+
+    // idle, every credit is the modulator's whole buffer
+    program_open_flows(0, 3, 4);
+    check_credits(1'b1);
+
+    // use every block of group 0, so that a block counted twice is sent
+    blocks = 0;
+    channels = group_channels(0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (channels[c]) begin
+        blocks += u_modulator.capacity(c);
+      end
+    end
+    sent = u_modulator.flow_frames[0];
+    u_modulator.hold_channels(group_channels(0));
+    push_frames(blocks + 8, 0, 1, 40);
+    wait_verdicts();
+    limit = cycle + 4000;
+    while (u_modulator.outstanding() > 8 && cycle < limit) begin
+      @(posedge clk);
+    end
+    repeat (100) @(posedge clk);
+    sent = u_modulator.flow_frames[0] - sent;
+    $display("  group 0 sent %0d one-block frames on %0d blocks of credit", sent, blocks);
+    if (sent != blocks) begin
+      fail($sformatf("group 0 sent %0d one-block frames on %0d blocks of credit", sent, blocks));
+    end
+    u_modulator.hold_channels('0);
+    drain(20000);
+  endtask
+
+  // flow 7 moved between groups 0 and 1 with its frames queued, and back
+  task automatic run_group_change();
+    logic [31:0] state;
+    state = 32'h7B1D_0C35;
+    $display("run: flow 7 moved from group 0 to group 1 with 40 cells queued, and back");
+    power_up();
+    set_time_unit(16);
+    set_groups(4);
+    for (int f = 1; f < 4; f++) begin
+      flow_group[f] = f;
+    end
+    flow_group[7] = 0;
+    write_group_map(0);
+    program_flow(7, 16'hFFFF, 8'd8, 0);
+    for (int f = 1; f < 4; f++) begin
+      program_flow(f, 16'hFFFF, 8'd8, f);
+    end
+    repeat (64) @(posedge clk);
+    move_flow(7, 0, 1, state);
+    move_flow(7, 1, 0, state);
+    check_counters();
+  endtask
+
+  // Hold the old group's frames with an empty channel set, move the flow,
+  // then release and drain. Flows 2 and 3 keep the port busy throughout.
+  task automatic move_flow(input int flow, input int from, input int to, inout logic [31:0] state);
+    logic [31:0] value;
+    longint from_before;
+    longint to_before;
+    int conform_before;
+    int verdicts_before;
+    longint limit;
+    $display("  flow %0d from group %0d to group %0d", flow, from, to);
+    from_before = u_modulator.group_frames[flow][from];
+    to_before = u_modulator.group_frames[flow][to];
+    conform_before = flow_conform[flow];
+    verdicts_before = flow_verdicts[flow];
+    u_ring.set_channels(slice_node, from, '0);
+
+    // five frames of 8 cells queue on the old group
+    push_frames(5, flow, 1, 250);
+    push_mixed(1500, 2, 2, state);
+    limit = cycle + 4000;
+    while (flow_verdicts[flow] < verdicts_before + 5 && cycle < limit) begin
+      @(posedge clk);
+    end
+    repeat (16) @(posedge clk);
+    u_ring.read(slice_node, GROUP_CELLS + 16'(from), value);
+    check_value($sformatf("GROUP_CELLS_%0d with flow %0d queued", from, flow), value, 40);
+
+    // move the flow while the port sends flows 2 and 3
+    $display("  move with %0d frames at the source and %0d admitted frames of flows 2 and 3 not sent",
+             u_source.queued(), u_modulator.outstanding() - 5);
+    flow_group[flow] = to;
+    write_group_map(flow / 8);
+    u_admission.set_group(flow, to);
+    u_modulator.set_flow_group(flow, to);
+    u_ring.read(slice_node, GROUP_CELLS + 16'(from), value);
+    check_value($sformatf("GROUP_CELLS_%0d after the move", from), value, 40);
+    u_ring.read(slice_node, GROUP_CELLS + 16'(to), value);
+    check_value($sformatf("GROUP_CELLS_%0d after the move", to), value, 0);
+
+    // four frames of the new group wait behind the old ones
+    push_frames(4, flow, 1, 250);
+    push_mixed(1000, 2, 2, state);
+    wait_verdicts();
+    u_ring.read(slice_node, GROUP_CELLS + 16'(to), value);
+    check_value($sformatf("GROUP_CELLS_%0d with four frames of the new group", to), value, 32);
+    u_ring.read(slice_node, GROUP_CELLS + 16'(from), value);
+    check_value($sformatf("GROUP_CELLS_%0d with five frames of the old group", from), value, 40);
+
+    // release the old group and drain
+    u_ring.set_channels(slice_node, from, group_channels(from));
+    drain(20000);
+    check_value($sformatf("frames of flow %0d sent by group %0d", flow, from),
+                32'(u_modulator.group_frames[flow][from] - from_before), 5);
+    check_value($sformatf("frames of flow %0d sent by group %0d", flow, to),
+                32'(u_modulator.group_frames[flow][to] - to_before), 4);
+    check_drained_counts();
+
+    // later frames of the flow are admitted and sent by the new group
+    push_frames(6, flow, 1, 600);
+    push_mixed(600, 2, 2, state);
+    drain(20000);
+    check_value($sformatf("frames of flow %0d taken", flow), 32'(flow_verdicts[flow] - verdicts_before), 15);
+    check_value($sformatf("frames of flow %0d admitted", flow), 32'(flow_conform[flow] - conform_before), 15);
+    check_value($sformatf("frames of flow %0d sent by group %0d", flow, to),
+                32'(u_modulator.group_frames[flow][to] - to_before), 10);
+    check_drained_counts();
+  endtask
+
+  // every group's count zero and every cell free
+  task automatic check_drained_counts();
+    logic [31:0] value;
+    for (int g = 0; g < dpe_pkg::BONDING_GROUPS; g++) begin
+      u_ring.read(slice_node, GROUP_CELLS + 16'(g), value);
+      check_value($sformatf("GROUP_CELLS_%0d drained", g), value, 0);
+    end
+    u_ring.read(slice_node, FREE_CELLS, value);
+    check_value("FREE_CELLS drained", value, CELLS);
+    u_ring.read(slice_node, QUEUE_FREE, value);
+    check_value("QUEUE_FREE drained", value, CELLS);
+  endtask
 
   // a flow's shaper and flow table entries as the sweep leaves them
   task automatic check_cleared_flow(input int flow);
@@ -1320,7 +1538,7 @@ module dpe_slice_tb;
     logic [31:0] part;
     snapshot();
     u_ring.read(slice_node, CONFORMING, value);
-    check_value("CONFORMING", value, 32'(verdicts_conform));
+    check_value("CONFORMING", value, 32'(verdicts_conform - base_conform));
     drops = '0;
     u_ring.read(slice_node, TOKEN_DROPS, part);
     drops += part;
@@ -1328,13 +1546,13 @@ module dpe_slice_tb;
     drops += part;
     u_ring.read(slice_node, GROUP_DROPS, part);
     drops += part;
-    check_value("drop counters together", drops, 32'(verdicts - verdicts_conform));
+    check_value("drop counters together", drops, 32'(verdicts - base_verdicts - (verdicts_conform - base_conform)));
     u_ring.read(slice_node, FRAMES_SENT, value);
-    check_value("FRAMES_SENT", value, 32'(u_modulator.frames_received));
+    check_value("FRAMES_SENT", value, 32'(u_modulator.frames_received - base_frames));
     u_ring.read(slice_node, WORDS_SENT, value);
-    check_value("WORDS_SENT", value, 32'(u_modulator.words_received));
+    check_value("WORDS_SENT", value, 32'(u_modulator.words_received - base_words));
     u_ring.read(slice_node, ENQUEUED, value);
-    check_value("ENQUEUED", value, 32'(verdicts_conform));
+    check_value("ENQUEUED", value, 32'(verdicts_conform - base_conform));
   endtask
 
   task automatic snapshot();
@@ -1392,6 +1610,8 @@ module dpe_slice_tb;
       "starve": run_starve();
       "idle_wrap": run_idle_wrap();
       "registers": run_registers();
+      "credit_init": run_credit_init();
+      "group_change": run_group_change();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
