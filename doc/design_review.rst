@@ -186,3 +186,98 @@ Their current results are in the README's status table.
        the insertions in the budgets chapter.
        Result: placed at 4 groups, 196,586 cells in all, far above 111,000
        (``runs/bonding_groups.rst``).
+
+Second review
+-------------
+
+A second read of the plan gave four more cases.
+Each was run on the design as it stood, and only the credit restart needed a
+change of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - A flow holds one frame, and its dequeue reads the link after the
+       frame's last cell before an enqueue of the same flow writes that link.
+       The dequeue's table write would then take the stale link as the new
+       head, lose the new frame and free an unrelated cell.
+     - None needed.
+       The queue manager works in windows of four slots, and the enqueue of
+       a window writes its link in slot 2, before the dequeue's link read in
+       slot 3, and merges into that dequeue's table entry.
+       An enqueue of the next window takes the dequeue's result before its
+       table write, where the queue is already empty or its head already
+       fetched.
+       The unit test now also follows every cell through the free pool.
+     - Queue unit test ``enq_deq_sweep`` (``make -C tests/unit/queue
+       sweep``): 24 cases of one and two frames held, one- and three-cell
+       frames, and hit and miss paths, each with the enqueue at every offset
+       from -16 to +16 cycles in every slot (3,168 steps).
+       Result: all pass, and a copy whose enqueue ignores the dequeue's
+       result fails 640 steps.
+   * - S2
+     - high
+     - A flow's bonding group is changed while it has 40 cells queued.
+       If the cells were returned to the flow's new group, that group's count
+       would wrap below zero and drop all its frames, and the old group would
+       keep 40 cells that do not exist.
+     - None needed in the hardware, which carries each frame's admission group
+       in its descriptor and returns the cells to it.
+       The register chapter now allows the change under traffic and states
+       that queued frames keep their group, in the counts and in the
+       scheduler, which moves the flow when its first frame of the new group
+       becomes the head.
+       The reference model had let a group's visit send a head admitted under
+       another group, and was corrected.
+     - Model test ``test_group_change_under_traffic`` and
+       ``slice:test=group_change``: flow 7 moved from group 0 to group 1 with
+       40 cells queued, and back again under traffic.
+       Result: passes, with old frames on group 0's channels and new ones on
+       group 1's in order, and every group count 0 once drained.
+       A copy that returns every cell to group 0 fails it.
+   * - S3
+     - high
+     - The modulator registers ``mod_credit_init`` and, at the same edge,
+       loads an ordinary return that it decided before the pulse.
+       The slice counted returns from the cycle after the pulse, so it counted
+       those blocks and again the same blocks in the free space report, and a
+       later burst could overrun the modulator's buffer.
+     - The slice ignores every return in the 16 cycles after the pulse, and
+       the modulator reports its free space from the 17th cycle on, counted
+       after its last ordinary return.
+       A modulator whose returns reach the pins up to 16 cycles after it
+       decides them loses and gains nothing.
+     - Model test ``test_credit_quiet_after_init`` and
+       ``slice:test=credit_init``: a ``clk`` reset in mid-traffic with the
+       bench's modulator returning through 1, 2, 8 and 16 register stages,
+       so that returns stand on the pins in every cycle up to P + 16.
+       Result: passes, with every ``CREDIT_c`` equal to the modulator's free
+       space when idle.
+       The slice's previous credit unit fails it (``CREDIT_7`` reads 52
+       against 39 blocks free, then a buffer overrun).
+   * - S4
+     - medium
+     - A 5 ns ``clk`` reset while the ring node holds a request.
+       If the ``clk`` side reset its copy of the previous request, the held
+       request would look new after the reset and restart the access, while
+       the ring node answers busy.
+     - None needed.
+       The previous request is not reset and follows the synchronized request
+       through the reset, and an access starts only once the 256-cycle sweep
+       has ended, by which time the ring side has seen the ready flag fall
+       and dropped its request.
+       The ring chapter states how long the sweep must be (18 cycles or more
+       at a 100 MHz ``ring_clk``).
+     - Ring unit tests (``make -C tests/unit/ring``): a 5 ns reset at every
+       1 ns offset of a write to classifier entry 2 at the whole top, and at
+       every 0.25 ns of slow and fast accesses at unit level.
+       Result: no access starts after a reset and entry 2 reads back invalid
+       at every offset, and a copy with an 8-cycle sweep fails at 38 offsets.
