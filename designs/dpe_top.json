@@ -90,7 +90,8 @@
     "plusargs": [
       "+test=workload",
       "+test=classify",
-      "+test=resets"
+      "+test=resets",
+      "+test=tables"
     ]
   },
   "spec": "doc/interface.rst",

@@ -174,6 +174,10 @@ module dpe_top_tb;
   bit way_used[4][256];
   int overflow_used;
 
+  // flows programmed at the slices, and frames whose fault shows after they leave
+  bit flow_open[4][256];
+  bit late_fault[logic [31:0]];
+
   // what the frames taken so far should have done
   longint expect_hits;
   longint expect_overflow_hits;
@@ -181,7 +185,11 @@ module dpe_top_tb;
   longint expect_length_drops;
   longint expect_malformed;
   longint expect_frames;
+  longint expect_words;
+  longint expect_cut;
   longint expect_dispatched[4];
+  longint expect_conforming[4];
+  longint expect_dropped[4];
 
   function automatic void fail(input string message);
     errors++;
@@ -209,8 +217,12 @@ module dpe_top_tb;
     expect_length_drops = 0;
     expect_malformed = 0;
     expect_frames = 0;
+    expect_words = 0;
+    expect_cut = 0;
     for (int p = 0; p < 4; p++) begin
       expect_dispatched[p] = 0;
+      expect_conforming[p] = 0;
+      expect_dropped[p] = 0;
     end
   endtask
 
@@ -280,6 +292,9 @@ module dpe_top_tb;
       if (ready_forbidden && ingress_ready) begin
         fail("ingress_ready high during reset or the initialization sweep");
       end
+      if (source_taken) begin
+        expect_words++;
+      end
       if (source_taken && ingress_start) begin
         frame_t frame;
         logic [60:0] key;
@@ -295,25 +310,40 @@ module dpe_top_tb;
           int claimed;
           int sent;
           bit malformed;
+          bit cut;
           claimed = ingress_words(int'(frame.claim));
           sent = ingress_words(int'(frame.length));
           malformed = (claimed != sent);
+          cut = malformed && late_fault.exists(frame.serial);
           if (malformed) begin
             expect_malformed++;
+          end
+          if (cut) begin
+            expect_cut++;
           end
           if (!malformed || (claimed < sent ? claimed : sent) >= 3) begin
             if (key_flow.exists(key)) begin
               int port;
+              int flow;
               port = int'(key_flow[key][9:8]);
+              flow = int'(key_flow[key][7:0]);
               expect_hits++;
               if (key_in_overflow.exists(key)) begin
                 expect_overflow_hits++;
               end
-              if (!malformed) begin
+
+              // a cut frame leaves with exactly the words its length gives
+              if (!malformed || cut) begin
                 expect_dispatched[port]++;
-                frame.port = 2'(port);
-                frame.flow = key_flow[key][7:0];
-                port_expect(port, frame);
+                if (flow_open[port][flow]) begin
+                  expect_conforming[port]++;
+                  frame.port = 2'(port);
+                  frame.flow = 8'(flow);
+                  frame.length = frame.claim;
+                  port_expect(port, frame);
+                end else begin
+                  expect_dropped[port]++;
+                end
               end
             end else begin
               expect_misses++;
@@ -360,6 +390,11 @@ module dpe_top_tb;
       end
     end
     overflow_used = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int f = 0; f < 256; f++) begin
+        flow_open[p][f] = 1'b0;
+      end
+    end
   endtask
 
   task automatic power_up();
@@ -379,6 +414,20 @@ module dpe_top_tb;
     repeat (hold_cycles) @(posedge clk);
     u_resets.clk_release();
     reset_release_cycle = cycle;
+  endtask
+
+  // rst_n low across exactly one edge, which the synchronizer turns into a reset of one edge
+  task automatic short_clk_reset();
+    u_resets.clk_assert();
+    @(posedge clk);
+    u_resets.clk_release();
+    repeat (3) @(posedge clk);
+    ready_forbidden = 1'b1;
+    ports_quiet();
+    u_ring.forget_all();
+    reset_release_cycle = cycle;
+    clear_expectations();
+    wait_sweep();
   endtask
 
   task automatic ring_reset(input int hold_cycles);
@@ -492,10 +541,21 @@ module dpe_top_tb;
       u_ring.read(0, DISPATCHED + 16'(p), value);
       check_value($sformatf("DISPATCHED_%0d", p), value, 32'(expect_dispatched[p]));
       u_ring.read(0, PORT_CONFORMING + 16'(p), value);
-      check_value($sformatf("CONFORMING_%0d", p), value, 32'(expect_dispatched[p]));
+      check_value($sformatf("CONFORMING_%0d", p), value, 32'(expect_conforming[p]));
       u_ring.read(0, PORT_DROPPED + 16'(p), value);
-      check_value($sformatf("DROPPED_%0d", p), value, 0);
+      check_value($sformatf("DROPPED_%0d", p), value, 32'(expect_dropped[p]));
     end
+    u_ring.read(0, CUT_FRAMES, value);
+    check_value("CUT_FRAMES", value, 32'(expect_cut));
+  endtask
+
+  // words at the pins, in runs whose source is never cut short by a reset
+  task automatic check_word_counters();
+    logic [31:0] value;
+    u_ring.read(0, INGRESS_WORDS, value);
+    check_value("WORDS", value, 32'(expect_words));
+    u_ring.read(0, STRAY_WORDS, value);
+    check_value("STRAY_WORDS", value, 0);
   endtask
 
   // sustained workload over all four ports
@@ -510,7 +570,9 @@ module dpe_top_tb;
     end
     push_ports(7000, 4, state);
     drain(40000);
+    run_counter_burst();
     check_counters();
+    check_word_counters();
   endtask
 
 
@@ -528,6 +590,7 @@ module dpe_top_tb;
       u_ring.set_bucket(p + 1, 0, 16'hFFFF, 8'd8);
       u_ring.set_flow_entry(p + 1, 0, dsid, 14'd2000, 1'b0, '0);
       port_set_flow(p, 0, dsid, 0);
+      flow_open[p][0] = 1'b1;
     end
     repeat (64) @(posedge clk);
   endtask
@@ -638,9 +701,11 @@ module dpe_top_tb;
       check_value($sformatf("way %0d key bits 60:32", w), high, 32'(rivals[w][60:32]));
       check_value($sformatf("way %0d entry", w), entry, {1'b1, 21'h0, 10'(256 * (w % 2))});
     end
+    run_way_readback();
     run_lengths();
     run_ring();
     check_counters();
+    check_word_counters();
   endtask
 
   // frames outside 32 to 2,000 bytes and word counts that disagree with the length
@@ -660,6 +725,43 @@ module dpe_top_tb;
     send_key(key, 33);
     u_source.push(make_frame(key, 2040, 2040));
     send_key(key, 68);
+    drain(20000);
+    run_cut_frames();
+  endtask
+
+  // Faults that show well after the start word has left, sent into an empty
+  // pipeline so that dispatch has certainly read the start word.
+  task automatic run_cut_frames();
+    logic [60:0] open_key;
+    logic [60:0] closed_key;
+    logic [60:0] unknown_key;
+    frame_t frame;
+    $display("  frames cut after they began to leave");
+    open_key = flow_key(0, 0);
+    closed_key = flow_key(0, 7);
+    unknown_key = mac_key(48'h02_C0_FF_EE_00_01, 1'b0, 12'h000);
+    install_key(open_key, 10'h000);
+    install_key(closed_key, 10'h007);
+
+    // words past the stated length are left off, and the frame is sent whole
+    frame = make_frame(flow_key(1, 0), 320, 200);
+    late_fault[frame.serial] = 1'b1;
+    u_source.push(frame);
+    send_key(open_key, 48);
+    drain(20000);
+
+    // an early end is filled with zero words, so send it to a flow that drops it
+    frame = make_frame(closed_key, 100, 400);
+    late_fault[frame.serial] = 1'b1;
+    u_source.push(frame);
+    send_key(open_key, 56);
+    drain(20000);
+
+    // a missed frame is discarded, and its late fault still counts as cut
+    frame = make_frame(unknown_key, 320, 200);
+    late_fault[frame.serial] = 1'b1;
+    u_source.push(frame);
+    send_key(open_key, 40);
     drain(20000);
   endtask
 
@@ -699,6 +801,147 @@ module dpe_top_tb;
     check_value("status of a read at node 5, passed round unanswered", 32'(status), 32'(RING_LOST));
     u_ring.access(1'b1, 0, INGRESS_WORDS, 32'd1, status, value);
     check_value("status of a write to the counter WORDS", 32'(status), 32'(RING_ERROR));
+  endtask
+
+  // read a classifier entry back through the data registers, the key's upper bits only when asked
+  task automatic check_class_entry(input string name, input int table_number, input int index,
+                                   input logic [60:0] key, input bit valid, input logic [9:0] flow,
+                                   input bit with_high = 1'b1);
+    logic [31:0] value;
+    u_ring.write(0, CLASS_COMMAND, (32'(table_number) << 8) | 32'(index));
+    if (table_number < 4) begin
+      u_ring.wait_command(0, CLASS_COMMAND);
+    end
+    u_ring.forget(0);
+    u_ring.read(0, CLASS_ENTRY, value);
+    check_value({name, " entry"}, value, {valid, 21'h0, flow});
+    u_ring.read(0, KEY_LOW, value);
+    check_value({name, " key bits 31:0"}, value, key[31:0]);
+    if (with_high) begin
+      u_ring.read(0, KEY_HIGH, value);
+      check_value({name, " key bits 60:32"}, value, 32'(key[60:32]));
+    end
+  endtask
+
+  // every overflow entry written, read back, looked up, then every fourth one cleared
+  task automatic run_overflow_table();
+    logic [60:0] keys[40];
+    logic [9:0] flows[40];
+    logic [28:0] high_keys[3];
+    logic [31:0] state;
+
+    // Send the all-zero key, which the data registers hold after reset, to
+    // find a valid bit that the reset left set.
+    $display("  overflow table: the all-zero key misses after the sweep");
+    send_key('0, 64);
+
+    // key bits 60:32 of tagged keys with a VLAN ID and its complement, then untagged
+    $display("  overflow table: every entry written, read back and looked up");
+    high_keys[0] = {1'b1, 12'hA5C, 16'h3E71};
+    high_keys[1] = {1'b1, 12'h5A3, 16'hC18E};
+    high_keys[2] = {1'b0, 12'h000, 16'h0F0F};
+    state = 32'h0F10_0040;
+    for (int i = 0; i < 40; i++) begin
+      state = next_random(state);
+      keys[i][31:0] = state;
+      keys[i][60:32] = high_keys[i / 16];
+      flows[i] = {2'(i), (i < 4) ? 8'h00 : 8'(i * 53)};
+      u_ring.set_class_entry(4, i, keys[i], 1'b1, flows[i]);
+      key_flow[keys[i]] = flows[i];
+      key_in_overflow[keys[i]] = 1'b1;
+    end
+
+    // Read the upper key bits of entries 0, 16 and 32 only, to keep the run
+    // short. Between them they hold both values of every bit.
+    for (int i = 0; i < 40; i++) begin
+      check_class_entry($sformatf("overflow entry %0d", i), 4, i, keys[i], 1'b1, flows[i], i % 16 == 0);
+    end
+    for (int i = 0; i < 40; i++) begin
+      send_key(keys[i], 32 + 8 * (i % 5));
+    end
+    drain(20000);
+
+    // clear every fourth entry, which then reads 0 and misses
+    $display("  overflow table: every fourth entry cleared");
+    u_ring.write(0, CLASS_ENTRY, 32'h0000_0000);
+    for (int i = 3; i < 40; i += 4) begin
+      u_ring.write(0, CLASS_COMMAND, 32'h0001_0400 | 32'(i));
+      key_flow.delete(keys[i]);
+      key_in_overflow.delete(keys[i]);
+    end
+    for (int i = 3; i < 40; i += 4) begin
+      check_class_entry($sformatf("cleared overflow entry %0d", i), 4, i, '0, 1'b0, '0, i == 3 || i == 39);
+    end
+    for (int i = 0; i < 40; i++) begin
+      send_key(keys[i], 32);
+    end
+    drain(20000);
+
+    // A reset that lasts one edge still clears every valid bit, although each
+    // entry's gate then loads the key and flow that the data registers held.
+    check_class_entry("overflow entry 1 before the short reset", 4, 1, keys[1], 1'b1, flows[1], 1'b0);
+    short_clk_reset();
+    send_key(keys[1], 32);
+    drain(20000);
+  endtask
+
+  // a tagged key and an untagged one of the complement address in every way, read back with the low byte rebuilt
+  task automatic run_way_readback();
+    logic [60:0] keys[2];
+    logic [31:0] value;
+    logic [31:0] state;
+    $display("  way entries read back in every way");
+    state = 32'h3A7E_0011;
+    for (int w = 0; w < 4; w++) begin
+      state = next_random(state);
+      keys[0][31:0] = state;
+      state = next_random(state);
+      keys[0][60:32] = {1'b1, state[27:0]};
+      keys[1] = {13'h0000, ~keys[0][47:0]};
+      for (int k = 0; k < 2; k++) begin
+        logic [9:0] flow;
+        flow = k == 0 ? {2'(w), 8'h00} : {2'(3 - w), 8'(8'hA5 ^ 8'(w))};
+        place_key(keys[k], w, flow);
+        u_ring.read(0, INDEXES, value);
+        check_value($sformatf("INDEXES of key %0d for way %0d", k, w), value,
+                    {way_index(keys[k], 3), way_index(keys[k], 2), way_index(keys[k], 1), way_index(keys[k], 0)});
+        check_class_entry($sformatf("way %0d entry %02h", w, way_index(keys[k], w)), w,
+                          int'(way_index(keys[k], w)), keys[k], 1'b1, flow);
+        send_key(keys[k], 48 + 8 * k);
+      end
+    end
+    drain(20000);
+  endtask
+
+  // short frames to every port, half to flows that drop them, past bit 6 of each port counter
+  task automatic run_counter_burst();
+    logic [60:0] open_keys[4];
+    logic [60:0] closed_keys[4];
+    $display("  burst of short frames for the counters");
+    for (int p = 0; p < 4; p++) begin
+      open_keys[p] = port_key(p);
+      closed_keys[p] = flow_key(p, 9);
+      if (!key_flow.exists(open_keys[p])) begin
+        install_key(open_keys[p], 10'(256 * p));
+      end
+      install_key(closed_keys[p], 10'(256 * p + 9));
+    end
+    for (int n = 0; n < 70; n++) begin
+      for (int p = 0; p < 4; p++) begin
+        send_key(open_keys[p], 32);
+        send_key(closed_keys[p], 32 + 8 * (n % 3));
+      end
+    end
+    drain(30000);
+  endtask
+
+  // classifier overflow table and node 0 counters, with no flow open at the slices
+  task automatic run_tables();
+    $display("run: overflow table");
+    power_up();
+    run_overflow_table();
+    check_counters();
+    check_word_counters();
   endtask
 
   // clk reset alone in mid-traffic, then the first word and the first ring access
@@ -837,6 +1080,7 @@ module dpe_top_tb;
       "workload": run_workload();
       "classify": run_classify();
       "resets": run_clk_reset();
+      "tables": run_tables();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
