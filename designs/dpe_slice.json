@@ -79,9 +79,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=length33",
-      "+test=length40",
-      "+test=length68",
+      "+test=lengths",
       "+test=length2000",
       "+test=back_to_back",
       "+test=ring_phase",

@@ -31,7 +31,7 @@ Their current results are in the README's status table.
        start bank is kept in its link entry, and the banks are arbitrated
        every cycle with the reader first and the writer catching up by a
        double write.
-     - ``slice:test=length33``, ``length40``, ``length68``, ``length2000``
+     - ``slice:test=lengths`` (33, 40 and 68 bytes), ``length2000``
        and ``workload`` (mixed lengths, with and without ingress gaps),
        each printing ingress and egress words per cycle.
        Result: 1.0000 in and out in every run.

@@ -675,13 +675,17 @@ module dpe_slice_tb;
   endtask
 
   // R1: one length, a backlog of one flow, then mixed flows with gaps
-  task automatic run_length(input int length);
+  task automatic run_length(input int length, input bit fresh = 1'b1);
     int backlog;
     backlog = (CELLS - 8) / frame_cells(length);
     $display("run: %0d-byte frames, backlog of %0d frames of one flow", length, backlog);
     u_modulator.hold_channels('1);
-    power_up();
-    program_open_flows(0, 7, 4);
+
+    // a later length goes on from the drained slice of the one before
+    if (fresh) begin
+      power_up();
+      program_open_flows(0, 7, 4);
+    end
     push_frames(backlog, 0, 1, length);
     wait_verdicts();
     repeat (32) @(posedge clk);
@@ -1599,9 +1603,11 @@ module dpe_slice_tb;
     u_modulator.set_buffer(64, 1);
     case (test_name)
       "workload": run_workload();
-      "length33": run_length(33);
-      "length40": run_length(40);
-      "length68": run_length(68);
+      "lengths": begin
+        run_length(33);
+        run_length(40, 1'b0);
+        run_length(68, 1'b0);
+      end
       "length2000": run_length(2000);
       "back_to_back": run_back_to_back();
       "ring_phase": run_ring_phase();

@@ -8,7 +8,7 @@ shift
 case "$level" in
   slice)
     top=dpe_slice_tb
-    runs="workload length33 length40 length68 length2000 back_to_back ring_phase clk_reset ring_reset starve idle_wrap registers credit_init group_change"
+    runs="workload lengths length2000 back_to_back ring_phase clk_reset ring_reset starve idle_wrap registers credit_init group_change"
     ;;
   top)
     top=dpe_top_tb
@@ -51,7 +51,7 @@ mkdir -p "$build"
 } > "$build/files.f"
 
 echo "building $top in $build"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
+verilator --binary --timing -j ${BENCH_JOBS:-2} -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
   -Mdir "$build/obj" -o "$top" -f "$build/files.f" > "$build/build.log" 2>&1 || {
   grep -A4 '%Error' "$build/build.log" | head -40
   exit 1
