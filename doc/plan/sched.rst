@@ -340,3 +340,48 @@ exactly 1.0.
 A run is measured from the first frame that starts with another frame already
 announced or dequeued behind it, because the second frame of a burst can come
 late from the queue manager's own latency.
+
+The modulator model tests both edges of the credit restart.
+If ``mod_credit_init`` is high in cycle P, the model puts a stale return of
+200 blocks on the pins in every cycle up to P + 16, and then the free space of
+each channel, one channel a cycle from channel 0 in cycle P + 17.
+The stale return of cycle P + 16 is for channel 0 as well.
+Every channel's credit must then read exactly its free space, which fails if
+the unit counts the return of cycle P + 16 or drops the one of cycle P + 17.
+
+Every run also checks the order in which each group visits its flows.
+The testbench takes the start of a visit from the scheduler's ``handover``
+and ``restart`` signals, because a visit can start long before its first
+frame is decided.
+A visit that starts in cycle X must go to the group's first flow after the
+flow it visited last, in increasing flow number and wrapping at 255, among
+the group's flows whose head was on ``head_*`` in cycle X - 2 or earlier and
+has not been decided since.
+The flow visited last counts only when no other flow does, and its head counts
+from cycle X - 1, because a head of the visited flow is compared as it
+arrives.
+After reset, flow 0 counts as the flow visited last.
+The two cycles are the register at the ``head_*`` inputs and the register that
+holds each group's next flow: a head must reach that register, through the
+search or in place of a later flow that the search found, one cycle after it
+is registered.
+A directed run places a head of flow 120 in each cycle of a visit of flow 100
+while flow 140 is the next flow found, and the unit must take flow 120 when
+its head came two cycles before the visit ended and flow 140 when it came one
+cycle before.
+
+Decision timing is checked at the start of a visit, where the deficit comes
+from the flow table.
+A visit's second frame must be decided four cycles after its first, or two
+cycles after its head is announced, whichever is later, as stated under
+Decisions.
+A directed run starts such visits of flow 7 at each of the four phases of the
+queue manager model's window.
+
+The workload run spreads 48 flows over the flow numbers and the four groups,
+with quanta from 2,000 to 7,999 bytes, and queues three frames of 32 to 2,000
+bytes on each.
+It then adds bursts of one to four frames to random flows at about 105% of
+the port's rate for 40,000 cycles, so that flows run empty and announce heads
+in the middle of other flows' visits.
+About 200 visits are checked in it, and the seed is set with ``+seed=N``.

@@ -106,7 +106,7 @@ module egress_tb;
 
   task automatic fail(input string message);
     errors++;
-    if (errors <= 20) begin
+    if (errors <= 50) begin
       $display("ERROR cycle %0d: %s", cycle, message);
     end
   endtask
@@ -150,6 +150,21 @@ module egress_tb;
 
   read_frame_t read_queue [$];
   int read_word;
+
+  // visit order: pins cycle of each flow's announced and undecided head
+  longint head_at [FLOWS];
+  int head_group_of [FLOWS];
+  int last_visited [16];
+  int expected_visit [16];
+  longint visit_at [16];
+  longint visits_checked;
+  longint visits_restarted;
+
+  // first two decisions of a visit, and the head of the second frame
+  int spacing_flow;
+  longint spacing_first;
+  longint spacing_head;
+  longint spacing_second;
 
   function automatic logic [7:0] payload(input int flow, input int number, input int index);
     return 8'((flow * 29 + number * 7 + index * 3) & 255);
@@ -232,6 +247,11 @@ module egress_tb;
           head_group = GROUP_BITS'(flow_group[flow]);
           head_bytes = 11'(queued_length[flow][0]);
           announced[flow] = 1'b1;
+          head_at[flow] = cycle;
+          head_group_of[flow] = flow_group[flow];
+          if (flow == spacing_flow && spacing_first >= 0 && spacing_head < 0) begin
+            spacing_head = cycle;
+          end
           announce_pointer = (flow + 1) % FLOWS;
           break;
         end
@@ -287,18 +307,35 @@ module egress_tb;
   longint used [CHANNELS];
   bit init_seen;
   bit returns_on;
+  longint pulse_cycle;
+  longint first_return;
 
-  // Offer returns that the unit must ignore up to and including the cycle
-  // of the init pulse, and real ones from the next cycle on.
+  // A pulse in cycle P makes the unit ignore returns up to P + 16 and count
+  // them from P + 17 (+inject=early and +inject=stale move the model's edge
+  // by one cycle either way).
+  localparam int QUIET_CYCLES = 16;
+  int quiet_end;
+
+  function automatic bit in_quiet_period();
+    return !init_seen || cycle - pulse_cycle <= longint'(quiet_end);
+  endfunction
+
+  // Offer a stale return of 200 blocks in every cycle that the unit must
+  // ignore, and free space returns only after that. The stale return in
+  // cycle P + 16 lands on channel 0, whose free space comes in P + 17.
   always @(negedge clk) begin
     mod_credit_valid = 1'b0;
     if (reset) begin
       init_seen = 1'b0;
-    end else if (!init_seen) begin
+      first_return = -1;
+    end else if (in_quiet_period()) begin
       mod_credit_valid = 1'b1;
-      mod_credit_channel = 6'(cycle % CHANNELS);
+      mod_credit_channel = init_seen ? 6'((cycle - pulse_cycle + 18) % CHANNELS) : 6'(cycle % CHANNELS);
       mod_credit_blocks = 8'd200;
-      init_seen = mod_credit_init;
+      if (!init_seen && mod_credit_init) begin
+        init_seen = 1'b1;
+        pulse_cycle = cycle;
+      end
     end else if (returns_on && return_queue.size() != 0 && return_queue[0].due <= cycle) begin
       credit_return_t item;
       item = return_queue.pop_front();
@@ -306,6 +343,9 @@ module egress_tb;
       mod_credit_channel = 6'(item.channel);
       mod_credit_blocks = 8'(item.blocks);
       given[item.channel] += item.blocks;
+      if (first_return < 0) begin
+        first_return = cycle - pulse_cycle;
+      end
     end
   end
 
@@ -453,6 +493,81 @@ module egress_tb;
     end
   end
 
+  // A visit that starts in cycle X, by a handover or a restart, must take the
+  // group's first flow after its last visited one, with wrap, among those
+  // whose head was at the pins in cycle X - 2 or earlier and is not yet
+  // decided. The visited flow itself counts last, with a head from X - 1.
+  function automatic int first_waiting(input int group, input int base);
+    for (int i = 1; i < FLOWS; i++) begin
+      int flow;
+      flow = (base + i) % FLOWS;
+      if (head_at[flow] >= 0 && head_at[flow] <= cycle - 2 && head_group_of[flow] == group) begin
+        return flow;
+      end
+    end
+    if (head_at[base] >= 0 && head_at[base] <= cycle - 1 && head_group_of[base] == group) begin
+      return base;
+    end
+    return -1;
+  endfunction
+
+  // follow decisions and visit starts inside the unit
+  always @(negedge clk) begin
+    if (reset) begin
+      for (int g = 0; g < 16; g++) begin
+        last_visited[g] = 0;
+        expected_visit[g] = -1;
+      end
+      for (int f = 0; f < FLOWS; f++) begin
+        head_at[f] = -1;
+      end
+    end else begin
+      if (u_dut.op_valid) begin
+        int flow;
+        int group;
+        flow = int'(u_dut.op_flow);
+        group = int'(u_dut.op_group);
+        if (expected_visit[group] >= 0) begin
+          if (!u_dut.op_first) begin
+            fail($sformatf("group %0d: first frame of the visit of flow %0d not marked first", group, flow));
+          end
+          if (flow != expected_visit[group] || inject == "visit") begin
+            fail($sformatf("group %0d: visit started in cycle %0d after flow %0d took flow %0d (head at %0d), expected flow %0d (head at %0d)",
+                           group, visit_at[group], last_visited[group], flow, head_at[flow], expected_visit[group],
+                           head_at[expected_visit[group]]));
+          end
+          last_visited[group] = flow;
+          expected_visit[group] = -1;
+        end else if (u_dut.op_first) begin
+          fail($sformatf("group %0d: flow %0d starts a visit that the scheduler did not hand over", group, flow));
+        end else if (flow != last_visited[group]) begin
+          fail($sformatf("group %0d: flow %0d sent inside the visit of flow %0d", group, flow, last_visited[group]));
+        end
+        head_at[flow] = -1;
+        if (flow == spacing_flow) begin
+          if (spacing_first < 0) begin
+            spacing_first = cycle - 1;
+          end else if (spacing_second < 0) begin
+            spacing_second = cycle - 1;
+          end
+        end
+      end
+      for (int g = 0; g < BONDING_GROUPS; g++) begin
+        if (u_dut.u_scheduler.handover[g] || u_dut.u_scheduler.restart[g]) begin
+          expected_visit[g] = first_waiting(g, last_visited[g]);
+          visit_at[g] = cycle;
+          visits_checked++;
+          if (expected_visit[g] == last_visited[g]) begin
+            visits_restarted++;
+          end
+          if (expected_visit[g] < 0) begin
+            fail($sformatf("group %0d: visit started in cycle %0d with no flow waiting", g, cycle));
+          end
+        end
+      end
+    end
+  end
+
   // register access
   task automatic csr(input logic write, input logic [15:0] address, input logic [31:0] data, output logic [31:0] value, output logic [1:0] status);
     @(negedge clk);
@@ -511,11 +626,43 @@ module egress_tb;
     write_register(16'h0311 + 16'(2 * group), 32'(channels[CHANNELS-1:32]));
   endtask
 
+  // Queue every channel's free space at the pulse and read channel 0 inside
+  // the quiet period, then read every channel once the returns are in, which
+  // shows the stale return of cycle P + 16 ignored and the free space of
+  // cycle P + 17 counted.
+  task automatic restart_credit(input string name);
+    logic [31:0] value;
+    for (int c = 0; c < CHANNELS; c++) begin
+      return_queue.push_back('{c, INITIAL_BLOCKS, cycle});
+    end
+    returns_on = 1'b1;
+    read_register(16'h0340, value);
+    if (value != (inject == "credit" ? 32'd1 : 32'd0)) begin
+      fail($sformatf("%s: credit of channel 0 is %0d in cycle P + %0d", name, value, cycle - pulse_cycle));
+    end
+    while (return_queue.size() != 0) begin
+      @(negedge clk);
+    end
+    repeat (4) @(negedge clk);
+    if (first_return != longint'(quiet_end + 1)) begin
+      fail($sformatf("%s: the model's first free space return came in cycle P + %0d", name, first_return));
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_register(16'h0340 + 16'(c), value);
+      if (value != 32'(INITIAL_BLOCKS)) begin
+        fail($sformatf("%s: credit of channel %0d is %0d, expected %0d", name, c, value, INITIAL_BLOCKS));
+      end
+    end
+    $display("%s: returns up to P + 16 ignored, free space from P + 17 counted on every channel", name);
+  endtask
+
   // run the queued frames out and report the port's words per cycle
-  task automatic run_out(input string name);
+  task automatic run_out(input string name, input bit measure_from_now = 1'b1);
     real rate;
-    window_open = 1'b0;
-    run_open = 1'b0;
+    if (measure_from_now) begin
+      window_open = 1'b0;
+      run_open = 1'b0;
+    end
     while (frames_waiting != 0 || read_queue.size() != 0 || in_frame) begin
       @(negedge clk);
     end
@@ -527,6 +674,136 @@ module egress_tb;
     end
     if (rate != 1.0) begin
       fail($sformatf("%s: egress words per cycle %0.4f, expected 1.0", name, rate));
+    end
+  endtask
+
+  // xorshift, seeded from +seed
+  int unsigned random_state;
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  // Spread 48 flows over the flow numbers and the four groups, queue three
+  // frames on each, then add bursts of one to four frames to random flows at
+  // about 105% of the port's rate. The backlog lasts, while single flows run
+  // empty and announce new heads in the middle of other flows' visits.
+  task automatic run_workload(input int cycles);
+    int flows [48];
+    program_group(0, 34'h0_0000_00FF);
+    program_group(1, 34'h0_0000_FF00);
+    program_group(2, 34'h0_FFFF_0000);
+    program_group(3, 34'h3_0000_0000);
+    for (int i = 0; i < 48; i++) begin
+      flows[i] = (i * 53 + 11) % FLOWS;
+      program_flow(flows[i], i % 4, 20'h40000 | 20'(flows[i]), 2000 + int'(next_random() % 6000), 16'(next_random()));
+    end
+    window_open = 1'b0;
+    run_open = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < 48; i++) begin
+        queue_frames(flows[i], 1, 32 + int'(next_random() % 1969));
+      end
+    end
+    for (int t = 0; t < cycles; t++) begin
+      @(negedge clk);
+      if (next_random() % 330 == 0) begin
+        int flow;
+        flow = flows[next_random() % 48];
+        for (int k = 0; k <= int'(next_random() % 4); k++) begin
+          queue_frames(flow, 1, 32 + int'(next_random() % 1969));
+        end
+      end
+    end
+    run_out("workload", 1'b0);
+    $display("visit order: %0d visits checked, %0d of them restarts in place", visits_checked, visits_restarted);
+  endtask
+
+  task automatic wait_drained();
+    while (frames_waiting != 0 || read_queue.size() != 0 || in_frame) begin
+      @(negedge clk);
+    end
+    repeat (16) @(negedge clk);
+  endtask
+
+  // Queue three frames of flow 100 and one of flow 140 in group 0, and a
+  // frame of flow 120 in the cycle offset after the visit of flow 100 starts
+  // (with the others when offset is negative). Flow 140 is found ahead
+  // during the visit, and flow 120 must take its place from the cycle that
+  // the visit check gives. A frame of flow 210 first makes it the group's
+  // last visited flow, so that flow 100 comes next.
+  task automatic visit_scenario(input int offset);
+    longint start;
+    longint announced_at;
+    wait_drained();
+    queue_frames(210, 1, 100);
+    wait_drained();
+    while (cycle % 4 != 0) begin
+      @(negedge clk);
+    end
+    start = cycle;
+    queue_frames(100, 3, 500);
+    queue_frames(140, 1, 500);
+    if (offset < 0) begin
+      queue_frames(120, 1, 500);
+    end
+    while (!(visit_at[0] > start && expected_visit[0] == 100)) begin
+      @(negedge clk);
+    end
+    start = visit_at[0];
+    if (offset >= 0) begin
+      while (cycle < start + longint'(offset)) begin
+        @(negedge clk);
+      end
+      queue_frames(120, 1, 500);
+    end
+    while (head_at[120] < 0) begin
+      @(negedge clk);
+    end
+    announced_at = head_at[120];
+    while (visit_at[0] == start || expected_visit[0] >= 0) begin
+      @(negedge clk);
+    end
+    $display("visit sweep: head of flow 120 at %0d cycles before the next visit, which takes flow %0d",
+             visit_at[0] - announced_at, last_visited[0]);
+  endtask
+
+  // Queue two frames of 1,000 bytes of flow 7 on an idle unit, at each
+  // phase of the queue manager model's window. With a quantum of 2,000 bytes
+  // each pair is a visit of its own, and from the second pair on the first
+  // dequeue is a hit, so the second head comes early. The visit's second
+  // frame must be decided four cycles after its first, or two cycles after
+  // its head is announced, whichever is later.
+  task automatic decision_spacing();
+    longint wanted;
+    program_flow(7, 0, 20'h50007, 2000, 16'h0000);
+    for (int phase = 0; phase < 5; phase++) begin
+      wait_drained();
+      while (cycle % 4 != phase % 4) begin
+        @(negedge clk);
+      end
+      spacing_flow = 7;
+      spacing_first = -1;
+      spacing_head = -1;
+      spacing_second = -1;
+      queue_frames(7, 2, 1000);
+      while (spacing_second < 0) begin
+        @(negedge clk);
+      end
+      spacing_flow = -1;
+      wanted = spacing_first + 4;
+      if (spacing_head + 2 > wanted) begin
+        wanted = spacing_head + 2;
+      end
+      $display("decision spacing: head of the second frame at E + %0d, its decision at E + %0d",
+               spacing_head - spacing_first, spacing_second - spacing_first);
+      if (spacing_second != wanted || inject == "spacing") begin
+        fail($sformatf("second frame of a visit decided in cycle E + %0d, expected E + %0d", spacing_second - spacing_first,
+                       wanted - spacing_first));
+      end
     end
   endtask
 
@@ -542,6 +819,19 @@ module egress_tb;
       inject = "";
     end
     show_gaps = $test$plusargs("gaps");
+    if (!$value$plusargs("seed=%d", random_state)) begin
+      random_state = 1;
+    end
+    visits_checked = 0;
+    visits_restarted = 0;
+    spacing_flow = -1;
+    quiet_end = QUIET_CYCLES;
+    if (inject == "early") begin
+      quiet_end = QUIET_CYCLES - 1;
+    end
+    if (inject == "stale") begin
+      quiet_end = QUIET_CYCLES + 1;
+    end
     errors = 0;
     frames_dequeued = 0;
     frames_sent = 0;
@@ -589,20 +879,10 @@ module egress_tb;
     while (!init_seen) begin
       @(negedge clk);
     end
-    $display("credit init seen at cycle %0d", cycle);
+    $display("credit init seen at cycle %0d", pulse_cycle);
 
-    // credits start at zero, whatever was offered before the init pulse
-    repeat (4) @(negedge clk);
-    for (int c = 0; c < CHANNELS; c += 11) begin
-      read_register(16'h0340 + 16'(c), value);
-      if (value != (inject == "credit" ? 32'd1 : 32'd0)) begin
-        fail($sformatf("credit of channel %0d is %0d after init", c, value));
-      end
-    end
-    for (int c = 0; c < CHANNELS; c++) begin
-      return_queue.push_back('{c, INITIAL_BLOCKS, cycle});
-    end
-    returns_on = 1'b1;
+    // credits start at zero, whatever was offered before P + 17
+    restart_credit("credit init");
 
     // registers refuse bad commands
     write_register(16'h0303, 32'd1999);
@@ -699,6 +979,21 @@ module egress_tb;
       fail("no frame of flow 60 carried the new DSID");
     end
 
+    // a head that comes while its group's next flow is already found
+    program_flow(100, 0, 20'h50064, 2000, 16'h0000);
+    program_flow(120, 0, 20'h50078, 2000, 16'h0000);
+    program_flow(140, 0, 20'h5008C, 2000, 16'h0000);
+    program_flow(210, 0, 20'h500D2, 2000, 16'h0000);
+    for (int offset = -1; offset <= 24; offset++) begin
+      visit_scenario(offset);
+    end
+
+    // a visit's first two frames from an idle unit
+    decision_spacing();
+
+    // many flows in every group, with flows that run empty and come back
+    run_workload(40000);
+
     // reset in mid-traffic, with an access in the first cycle after it
     queue_frames(9, 100, 68);
     sent_before = sent_count[9];
@@ -753,20 +1048,12 @@ module egress_tb;
       @(negedge clk);
     end
     expect_quiet = 1'b0;
-    $display("credit init after the reset at cycle %0d", cycle);
-    repeat (4) @(negedge clk);
-    read_register(16'h0340 + 16'd4, value);
-    if (value != 32'd0) begin
-      fail($sformatf("credit of channel 4 is %0d after the reset", value));
-    end
+    $display("credit init after the reset at cycle %0d", pulse_cycle);
+    restart_credit("after the reset");
     read_register(16'h0310, value);
     if (value != 32'd0) begin
       fail("channel set survived the reset");
     end
-    for (int c = 0; c < CHANNELS; c++) begin
-      return_queue.push_back('{c, INITIAL_BLOCKS, cycle});
-    end
-    returns_on = 1'b1;
     program_group(0, 34'h0_0000_000F);
     program_flow(9, 0, 20'h30009, 2000, 16'h0000);
     queue_frames(9, 100, 68);
