@@ -141,8 +141,10 @@ visit, and its deficit stays 0.
 
 A flow's deficit within a visit is held in its group's register.
 The first frame of a visit takes it from the flow table four cycles after the
-decision, and every later frame subtracts its own length in the cycle after
-its decision, so the flow's next frame never waits for the table.
+decision, and a decision in that cycle compares the next head with it as it
+arrives, so the visit's second frame can follow the first after four cycles.
+Every later frame subtracts its own length in the cycle after its decision, so
+the flow's next frame never waits for the table.
 The stored deficit is used only at the start of a visit.
 A head that arrives is compared with the deficit in the cycle in which it
 arrives, so a visit that ends hands over at once.
@@ -150,6 +152,10 @@ arrives, so a visit that ends hands over at once.
 One search, shared by the groups, finds each group's next flow ahead of time
 and reads its head length, so that a visit that ends hands over to the next
 flow in the same cycle.
+A head of another flow of the group that arrives later, and lies after the
+visited flow and before the flow found, takes the found flow's place in the
+cycle after it is registered, and a search during which such a head arrives
+is made again, so no waiting flow is passed over.
 When the only flow waiting is the visited flow itself, the visit starts again
 in place with a new quantum, and the search is redone as soon as another flow
 of the group announces a head.

@@ -96,6 +96,8 @@ module dpe_scheduler
   logic [GROUPS-1:0] restart;
   logic [GROUPS-1:0] handover;
   logic [GROUPS-1:0] stale_next;
+  logic [GROUPS-1:0] head_other;
+  logic [GROUPS-1:0] head_earlier;
 
   // heads that arrive in this cycle
   logic [GROUPS-1:0] head_hit;
@@ -103,6 +105,8 @@ module dpe_scheduler
   logic [CHANNELS-1:0] head_cover;
 
   // decision
+  logic [GROUPS-1:0] update_hit;
+  logic [GROUPS-1:0][14:0] deficit_now;
   logic [GROUPS-1:0] covered;
   logic [GROUPS-1:0] eligible;
   logic [GROUPS-1:0] visit_over;
@@ -130,6 +134,7 @@ module dpe_scheduler
   // search
   logic [1:0] search_step;
   logic search_abort;
+  logic search_joined;
   logic [GROUPS-1:0] search_requests;
   logic [GROUP_BITS-1:0] search_group;
   logic [7:0] search_base;
@@ -247,12 +252,16 @@ module dpe_scheduler
     end
   end
 
-  // find the groups that can send, and the visits that end, counting a
-  // head that arrives in this cycle
+  // Find the groups that can send, and the visits that end, counting a
+  // head that arrives in this cycle. The deficit after a visit's first frame
+  // is used in the cycle it comes from the flow table, so that the visit's
+  // next frame can be decided four cycles after the first.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       head_hit[g] = head_valid && head_group == GROUP_BITS'(g) && active[g] && head_flow == current_flow[g];
-      covered[g] = deficit_known[g] && {4'b0, current_bytes[g]} <= deficit[g];
+      update_hit[g] = update_valid && update_first && update_group == GROUP_BITS'(g);
+      deficit_now[g] = update_hit[g] ? update_deficit : deficit[g];
+      covered[g] = (deficit_known[g] || update_hit[g]) && {4'b0, current_bytes[g]} <= deficit_now[g];
       eligible[g] = active[g] && current_head[g] && (first[g] || covered[g]) && fit_any[g] && !loaded[g];
       arriving_bytes[g] = head_hit[g] ? head_bytes : current_bytes[g];
       arriving_covered[g] = {4'b0, arriving_bytes[g]} <= deficit[g];
@@ -313,7 +322,7 @@ module dpe_scheduler
     op_flow <= current_flow[chosen];
     op_bytes <= current_bytes[chosen];
     op_first <= |(first & chosen_mask);
-    op_deficit <= deficit[chosen];
+    op_deficit <= deficit_now[chosen];
     op_group <= chosen;
     pick_group <= chosen;
     pick_fit <= fit[chosen];
@@ -398,10 +407,12 @@ module dpe_scheduler
       search_step <= SEARCH_IDLE;
       search_last <= GROUP_BITS'(GROUPS - 1);
       search_abort <= 1'b0;
+      search_joined <= 1'b0;
     end else begin
       case (search_step)
         SEARCH_IDLE: begin
           search_abort <= 1'b0;
+          search_joined <= 1'b0;
           if (search_any) begin
             search_step <= SEARCH_FLOW;
             search_last <= search_next;
@@ -422,6 +433,11 @@ module dpe_scheduler
       // the visited flow itself
       if (search_step != SEARCH_IDLE && head_valid && head_group == search_group) begin
         search_abort <= 1'b1;
+      end
+
+      // note a head of another flow of the group, which the search missed
+      if (search_step != SEARCH_IDLE && head_valid && head_group == search_group && head_flow != current_flow[search_group]) begin
+        search_joined <= 1'b1;
       end
     end
   end
@@ -451,6 +467,16 @@ module dpe_scheduler
     end
   end
 
+  // A head of another flow that lies after the visited flow and before the
+  // flow found ahead takes the found flow's place, because the search saw
+  // the waiting flows only once, at the start of the visit.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      head_other[g] = head_valid && head_group == GROUP_BITS'(g) && head_flow != current_flow[g];
+      head_earlier[g] = head_other[g] && next_valid[g] && 8'(head_flow - current_flow[g]) < 8'(next_flow[g] - current_flow[g]);
+    end
+  end
+
   // store the flow found ahead
   for (genvar g = 0; g < GROUPS; g++) begin : g_next
     logic next_clk;
@@ -460,15 +486,21 @@ module dpe_scheduler
 
     dpe_clock_gate u_gate (
       .clk(clk),
-      .enable(search_step == SEARCH_STORE && search_group == GROUP_BITS'(g)),
+      .enable(search_step == SEARCH_STORE && search_group == GROUP_BITS'(g) || head_earlier[g]),
       .scan_en(scan_en),
       .gated_clk(next_clk)
     );
 
     always_ff @(posedge next_clk) begin
-      flow <= found_flow;
-      bytes <= found_bytes;
-      blocks <= blocks_of(found_bytes);
+      if (head_earlier[g]) begin
+        flow <= head_flow;
+        bytes <= head_bytes;
+        blocks <= head_blocks;
+      end else begin
+        flow <= found_flow;
+        bytes <= found_bytes;
+        blocks <= blocks_of(found_bytes);
+      end
     end
 
     assign next_flow[g] = flow;
@@ -513,8 +545,9 @@ module dpe_scheduler
           deficit[g] <= op_deficit - {4'b0, op_bytes};
         end
 
-        // take the flow found ahead
-        if (search_step == SEARCH_STORE && search_group == GROUP_BITS'(g) && !(search_abort && found_flow == current_flow[g])) begin
+        // Take the flow found ahead, unless another flow of the group
+        // announced a head after the search had read the waiting flows.
+        if (search_step == SEARCH_STORE && search_group == GROUP_BITS'(g) && !(search_abort && found_flow == current_flow[g]) && !search_joined && !head_other[g]) begin
           next_valid[g] <= 1'b1;
         end
 
