@@ -30,3 +30,11 @@ route_3,dpe_top,sign-off,53.6,0.0,2.6,,0,98480,35910,5.6,637.6 x 211.7,SIGNOFF F
 route_4,dpe_top,route,38.0,0.0,2.9,3,0,98742,39454,6.4,637.6 x 211.7,placed top of route_3 with slew repaired after the port buffers and on global routes; sign-off 50.6 ps setup and 3.0 ps hold; slew at SS 144 pins over, worst 347.8 ps against 320 (top_signoff)
 route_5,dpe_top,route,41.7,0.0,2.1,2,0,98632,37729,6.1,637.6 x 211.7,as route_4 with a fifth of each slew limit in hand; sign-off 54.0 ps setup and 1.8 ps hold; slew at SS 129 pins over, worst 369.9 ps (top_signoff)
 route_3,dpe_slice,sign-off rerun,,,,,,,,,152.8 x 148.0,gatesim power and ir rerun on the same layout after the bench fix: all pass; 34.5 mW; IR 0.25%; crossings passes with rst_n alone in the shift entry (slice_signoff)
+route_6,dpe_slice,route,116.6,0.0,11.7,,0,12451,49038,1.8,152.9 x 148.0,credit quiet period and gated slice scan inputs; slew repair with scan_en free (route_7)
+route_6,dpe_top,route,-17.4,-17.4,11.4,10381,2476,,,,637.6 x 211.7,detailed routing stopped with 2476 violations in the strip under the classifier's ways; global route figures (route_7)
+route_7,dpe_slice,route,116.6,0.0,11.7,,0,12451,49038,1.8,152.9 x 148.0,same DEF as route_6
+route_7,dpe_top,route,18.5,0.0,9.5,423,0,98722,38233,4.2,637.6 x 218.2,65 um band; routes clean (route_7)
+route_7,dpe_slice,sign-off,123.6,0.0,0.3,,0,,49039,,152.9 x 148.0,every layout and timing check passes; gatesim power 34.7 mW and IR 0.28% pass; mutants 25 of 30
+route_7,dpe_top,sign-off,22.5,0.0,11.0,,0,,38233,,637.6 x 218.2,slack electrical equiv rtl crossings LVS DRC pass; placement check crashes (tool); DRC 282 windows in a run of its own
+route_8,dpe_slice,route,69.7,0.0,6.1,,0,12465,49133,3.5,153.0 x 148.2,scheduler visit order and second decision fixed
+route_8,dpe_top,route,-13.7,-95.9,10.7,,0,99014,38882,5.9,637.6 x 218.2,hold buffers on the modulator outputs leave setup 13.7 ps short after routing
