@@ -831,14 +831,17 @@ module dpe_slice_tb;
     u_ring.read(slice_node, GROUP_CELLS, value);
     check_value("GROUP_CELLS_0 after the drain", value, 0);
 
-    // Queue flows 100 and 110 of group 0 without credit, flow 100 with more
-    // than two visits' worth, so that the visit check sees each visit end.
-    $display("  flows 100 and 110 of group 0 from a held backlog");
-    u_modulator.hold_channels('1);
+    // Queue flows 20, 100 and 110 of group 0 with its channel set empty,
+    // flows 20 and 100 with more than one visit's worth, so that the visit
+    // check sees each visit end, and all three within the buffer.
+    $display("  flows 20, 100 and 110 of group 0 from a held backlog");
+    u_ring.set_channels(slice_node, 0, '0);
+    program_flow(20, 16'hFFFF, 8'd8, 0);
     program_flow(100, 16'hFFFF, 8'd8, 0);
     program_flow(110, 16'hFFFF, 8'd8, 0);
     repeat (64) @(posedge clk);
-    for (int i = 0; i < 11; i++) begin
+    for (int i = 0; i < 7; i++) begin
+      u_source.push(make_frame(20, 400));
       u_source.push(make_frame(100, 400));
       if (i < 4) begin
         u_source.push(make_frame(110, 400));
@@ -846,15 +849,42 @@ module dpe_slice_tb;
     end
     wait_verdicts();
     repeat (300) @(posedge clk);
-    u_modulator.hold_channels('0);
+    fork
+      check_visit_order();
+    join_none
+    u_ring.set_channels(slice_node, 0, group_channels(0));
     drain(20000);
-    for (int flow = 100; flow <= 110; flow += 10) begin
+    for (int flow = 20; flow <= 110; flow += 10) begin
       if (flow_conform[flow] != flow_verdicts[flow]) begin
         fail($sformatf("flow %0d: %0d of %0d frames admitted into an empty buffer", flow, flow_conform[flow],
                        flow_verdicts[flow]));
       end
     end
     check_counters();
+  endtask
+
+  // Flow 20's head comes first, so its visit starts while the channel set is
+  // empty, and the visits then go 20, 100, 110. Flow 110 must start after
+  // one visit of each of the others, which a quantum of 2,000 bytes gives
+  // five 400-byte frames.
+  task automatic check_visit_order();
+    longint before_20;
+    longint before_100;
+    longint before_110;
+    longint limit;
+    before_20 = u_modulator.flow_frames[20];
+    before_100 = u_modulator.flow_frames[100];
+    before_110 = u_modulator.flow_frames[110];
+    limit = cycle + 20000;
+    while (u_modulator.flow_frames[110] == before_110 && cycle < limit) begin
+      @(posedge clk);
+    end
+    $display("  flow 110 first sent after %0d frames of flow 20 and %0d of flow 100",
+             u_modulator.flow_frames[20] - before_20, u_modulator.flow_frames[100] - before_100);
+    if (u_modulator.flow_frames[20] - before_20 != 5 || u_modulator.flow_frames[100] - before_100 != 5) begin
+      fail($sformatf("flow 110 first sent after %0d frames of flow 20 and %0d of flow 100, five of each expected",
+                     u_modulator.flow_frames[20] - before_20, u_modulator.flow_frames[100] - before_100));
+    end
   endtask
 
 
