@@ -36,7 +36,63 @@ write_stage 5_1_grt
 
 # Route in detail
 detailed_route -output_drc $::env(OUT)/5_2_route_drc.rpt -verbose 1
+
 write_stage 5_2_route
+
+# Take hold buffers off the top's outputs that miss setup once routed, as far as hold keeps 30 ps without them
+# The clock tree stage padded the modulator outputs for hold on placement estimates: 144 ps more than the routed top needs at FF,
+# which left setup 14 ps short at SS. The slice keeps its margin, and repair on the routed top gave back no round.
+if {$::env(LEVEL) eq "dpe_top"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(OUT)/5_2_route.spef
+  read_spef -corner slow $::env(OUT)/5_2_route.spef
+  read_spef -corner fast $::env(OUT)/5_2_route.spef
+  set spare_buffers {}
+  foreach port [all_outputs] {
+    set setup_end [find_timing_paths -to $port -path_delay max -corner slow]
+    if {$setup_end eq "" || [get_property $setup_end slack] >= 10} {
+      continue
+    }
+    set hold_end [find_timing_paths -to $port -path_delay min -corner fast]
+    set spare [expr {[get_property $hold_end slack] - 30}]
+    set input_arrival {}
+    foreach point [get_property $hold_end points] {
+      set pin [get_full_name [get_property $point pin]]
+      if {[regexp {^(hold[0-9]+)/A$} $pin -> inst]} {
+        set input_arrival [get_property $point arrival]
+      } elseif {[regexp {^(hold[0-9]+)/Y$} $pin -> inst] && $input_arrival ne ""} {
+        set delay [expr {[get_property $point arrival] - $input_arrival}]
+        if {$delay <= $spare} {
+          lappend spare_buffers $inst
+          set spare [expr {$spare - $delay}]
+        }
+        set input_arrival {}
+      }
+    }
+  }
+  puts "route: [llength $spare_buffers] hold buffers taken off the outputs"
+  if {[llength $spare_buffers] > 0} {
+    set block [ord::get_db_block]
+    set touched_nets {}
+    foreach name $spare_buffers {
+      foreach pin {A Y} {
+        lappend touched_nets [[[$block findInst $name] findITerm $pin] getNet] getName]
+      }
+    }
+    global_route -start_incremental
+    remove_buffers {*}$spare_buffers
+    detailed_placement
+    foreach name [lsort -unique $touched_nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(OUT)/5_3_eco_drc.rpt -verbose 1
+    write_stage 5_3_eco
+  }
+}
 
 # Fill every gap in the rows with plain fillers
 # Decap cells are left out, because after routing their M1 can break the spacing to wires.
