@@ -38,3 +38,5 @@ route_7,dpe_slice,sign-off,123.6,0.0,0.3,,0,,49039,,152.9 x 148.0,every layout a
 route_7,dpe_top,sign-off,22.5,0.0,11.0,,0,,38233,,637.6 x 218.2,slack electrical equiv rtl crossings LVS DRC pass; placement check crashes (tool); DRC 282 windows in a run of its own
 route_8,dpe_slice,route,69.7,0.0,6.1,,0,12465,49133,3.5,153.0 x 148.2,scheduler visit order and second decision fixed
 route_8,dpe_top,route,-13.7,-95.9,10.7,,0,99014,38882,5.9,637.6 x 218.2,hold buffers on the modulator outputs leave setup 13.7 ps short after routing
+route_9,dpe_slice,route,69.7,0.0,6.1,,0,12465,49133,3.5,153.0 x 148.2,same DEF as route_8
+route_9,dpe_top,route,0.0,0.0,10.7,,0,,38534,5.9,637.6 x 218.2,348 hold buffers taken off outputs that missed setup; worst setup is a lockup latch borrowing (route_9)
