@@ -15,27 +15,6 @@ def strip_ports(text, ports):
     return re.sub(r",\s*\)\s*;", ");", text, count=1)
 
 
-def chain_boxes(text, instances):
-    # Wire the boxes' scan ports in a row, port to first box and box to box
-    outputs = {}
-    for match in re.finditer(r"\b\w+\s+\\?(\S+)\s*\(([^;]*?)\);", text, re.S):
-        found = re.search(r"\.scan_out\((\{[^}]*\}|[^)]*)\)", match.group(2))
-        if match.group(1) in instances and found:
-            outputs[match.group(1)] = found.group(1)
-    missing = [name for name in instances if name not in outputs]
-    if missing:
-        sys.exit(f"equiv_job: no scan_out on {', '.join(missing)}")
-    sources = dict(zip(instances, ["scan_in"] + [outputs[name] for name in instances[:-1]]))
-
-    def rewire(match):
-        if match.group(1) not in sources:
-            return match.group(0)
-        source = sources[match.group(1)]
-        return re.sub(r"\.scan_in\((\{[^}]*\}|[^)]*)\)", lambda _: f".scan_in({source})", match.group(0))
-
-    return re.sub(r"\b\w+\s+\\?(\S+)\s*\(([^;]*?)\);", rewire, text, flags=re.S)
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -44,7 +23,6 @@ def main():
     parser.add_argument("--hints", required=True)
     parser.add_argument("--remove", nargs="*", default=["scan_out"])
     parser.add_argument("--libs", nargs="+", required=True)
-    parser.add_argument("--chain", nargs="*", default=[])
     parser.add_argument("--threads", default="2")
     args = parser.parse_args()
     folder = Path(args.folder).resolve()
@@ -55,12 +33,6 @@ def main():
     netlist = strip_ports(Path(args.netlist).read_text(), args.remove)
     print(f"equiv_job: {args.top}: netlist copied without {', '.join(args.remove)}")
 
-    # Take the RTL's scan wiring between the boxes in the copy
-    # The stitched chains reach each box through the level's own flops and lockup latches,
-    # which the RTL leaves out. With scan_en held at 0 no box reads scan_in, so this changes no function.
-    if args.chain:
-        netlist = chain_boxes(netlist, args.chain)
-        print(f"equiv_job: {args.top}: scan_in of {', '.join(args.chain)} wired as in the RTL")
     (inputs / "net.v").write_text(netlist)
 
     # Write the job: scan and test held off, both resets applied, both clocks, taps dropped

@@ -25,12 +25,12 @@ define run_layout
 endef
 
 # Prove a placed netlist equal to the RTL, with scan held off: $(1) top, $(2) sources, $(3) netlist, $(4) folder,
-# $(5) black boxes, $(6) their views, $(7) box instances in scan order
+# $(5) black boxes, $(6) their views
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with inputs below.
 define run_equiv
 	mkdir -p $(4)/in
 	$(PYTHON) tools/equiv_job.py --top $(1) --netlist $(3) --folder $(4) --hints $(dir $(3))synth/stages \
-	  --libs $(SYNTH_LIBS) $(MACRO_LIBS) $(6) $(if $(7),--chain $(7)) --threads $(THREADS)
+	  --libs $(SYNTH_LIBS) $(MACRO_LIBS) $(6) --threads $(THREADS)
 	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS) $(6),--lib $(lib)) \
 	  $(foreach box,$(5),--blackbox $(box)) --remove-port scan_out \
 	  -I rtl/common -o $$(realpath $(4))/in/ref.v $(2) > $(4)/ref.log 2>&1 || (tail -20 $(4)/ref.log; exit 1)
