@@ -228,7 +228,7 @@ equiv-slice: $(SLICE)/3_place.odb
 
 # Equivalence of the placed top, with the slices as boxes
 equiv-top: $(TOP)/3_place.odb
-	$(call run_equiv,dpe_top,$(TOP_RTL),$(TOP)/3_place.v,$(TOP)/equiv,dpe_slice,$(SLICE)/abstract/dpe_slice_ss.lib,u_slice0 u_slice1 u_slice2 u_slice3)
+	$(call run_equiv,dpe_top,$(TOP_RTL),$(TOP)/3_place.v,$(TOP)/equiv,dpe_slice,$(SLICE)/abstract/dpe_slice_ss.lib)
 
 # Layout pictures of the placed levels
 picture: $(SLICE)/3_place.odb $(TOP)/3_place.odb
