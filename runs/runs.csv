@@ -41,4 +41,4 @@ route_8,dpe_top,route,-13.7,-95.9,10.7,,0,99014,38882,5.9,637.6 x 218.2,hold buf
 route_9,dpe_slice,route,69.7,0.0,6.1,,0,12465,49133,3.5,153.0 x 148.2,same DEF as route_8
 route_9,dpe_top,route,0.0,0.0,10.7,,0,,38534,5.9,637.6 x 218.2,348 hold buffers taken off outputs that missed setup; worst setup is a lockup latch borrowing (route_9)
 route_9,dpe_slice,sign-off,79.1,0.0,7.0,,0,,49043,3.5,153.0 x 148.2,SIGNOFF PASS: 28 checks; mutants 26 of 30; power 35.2 mW; IR 0.24%
-route_9,dpe_top,sign-off,0.0,0.0,10.8,,0,,38534,5.9,637.6 x 218.2,every check run passes (26) and levels against the slice's pass; setup 0 on a borrowing lockup latch and +63.1 at the outputs; placement check crashes (tool); DRC not ended; own flat timing -20.4 and -1.4 ps
+route_9,dpe_top,sign-off,0.0,0.0,10.8,,0,,38534,5.9,637.6 x 218.2,every check run passes (26) and levels against the slice's pass; setup 0 on a borrowing lockup latch and +63.1 at the outputs; placement check crashes (tool); DRC passes in a run of its own; own flat timing -20.4 and -1.4 ps
