@@ -50,3 +50,8 @@ max = 4.0
 [[goal]]
 figure = "bench_min_egress_words_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: 153.0 x 148.2 um, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22700

@@ -74,3 +74,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_ingress_words_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: 637.6 x 218.2 um, about 3:1
+[[goal]]
+figure = "die_area_um2"
+max = 139200
