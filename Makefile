@@ -52,24 +52,25 @@ TOP_ENV = $(LAYOUT_ENV) LEVEL=dpe_top SDC=$(TOP_SDC) OUT=$(TOP) \
 all: gds
 
 # Content stamps: each is rewritten only when its inputs' hash moves
+# A stamp waits for the files that it hashes, or a fresh build would hash them before they exist and run again.
 $(STAMPS)/cells.hash: FORCE
 	@$(PYTHON) $(FLOW)/stamp.py $@ $(FLOW)/cell_list.py $(wildcard $(KIT_NETLISTS)/*.cdl) $(SYNTH_LIBS)
-$(STAMPS)/synth-slice.hash: FORCE
+$(STAMPS)/synth-slice.hash: FORCE $(WITHDRAWN)
 	@$(PYTHON) $(FLOW)/stamp.py $@ $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) $(WITHDRAWN) "$(FLOW_DONT_USE)"
-$(STAMPS)/synth-top.hash: FORCE
+$(STAMPS)/synth-top.hash: FORCE $(WITHDRAWN) $(SLICE)/abstract/dpe_slice_ss.lib
 	@$(PYTHON) $(FLOW)/stamp.py $@ $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(WITHDRAWN) "$(FLOW_DONT_USE)" \
 	  $(SLICE)/abstract/dpe_slice_ss.lib
-$(STAMPS)/floorplan-slice.hash: FORCE
+$(STAMPS)/floorplan-slice.hash: FORCE $(SLICE)/synth/dpe_slice.v
 	@$(PYTHON) $(FLOW)/stamp.py $@ $(SLICE)/synth/dpe_slice.v $(SLICE_SDC) $(FLOW)/platform.tcl \
 	  $(FLOW)/floorplan_slice.tcl $(FLOW)/pdn_slice.tcl $(FLOW)/scan_swap.tcl $(HOOK_DIR)/floorplan.tcl
-$(STAMPS)/place-slice.hash: FORCE
+$(STAMPS)/place-slice.hash: FORCE $(SLICE)/2_floorplan.odb
 	@$(PYTHON) $(FLOW)/stamp.py $@ $(SLICE)/2_floorplan.odb $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl \
 	  $(FLOW)/abstract.tcl $(HOOK_DIR)/place.tcl "$(THREADS)"
-$(STAMPS)/floorplan-top.hash: FORCE
+$(STAMPS)/floorplan-top.hash: FORCE $(TOP)/synth/dpe_top.v $(SLICE)/abstract/dpe_slice.lef
 	@$(PYTHON) $(FLOW)/stamp.py $@ $(TOP)/synth/dpe_top.v $(TOP_SDC) $(FLOW)/platform.tcl \
 	  $(FLOW)/floorplan_top.tcl $(FLOW)/pdn_top.tcl $(FLOW)/scan_swap.tcl $(HOOK_DIR)/floorplan.tcl \
 	  $(SLICE)/abstract/dpe_slice.lef $(SLICE)/abstract/dpe_slice_ss.lib
-$(STAMPS)/place-top.hash: FORCE
+$(STAMPS)/place-top.hash: FORCE $(TOP)/2_floorplan.odb $(SLICE)/scan_chains.txt
 	@$(PYTHON) $(FLOW)/stamp.py $@ $(TOP)/2_floorplan.odb $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl \
 	  $(HOOK_DIR)/place.tcl $(SLICE)/scan_chains.txt "$(THREADS)"
 
@@ -122,18 +123,21 @@ place: place-slice place-top
 .PHONY: cts-slice route-slice views-slice gds-slice cts-top route-top gds-top gds picture-route picture-route-slice \
   picture-route-top
 SLICE_FINAL_VIEWS := $(foreach corner,ss tt ff,$(SLICE)/final/dpe_slice_$(corner).lib)
+SLICE_INSERTION := $(foreach corner,ss tt ff,$(SLICE)/final/dpe_slice_$(corner).insertion)
 ROUTE_SLICE_ENV = $(SLICE_ENV) BLOCK_VIEWS=
 ROUTE_TOP_ENV = $(TOP_ENV) BLOCK_LEFS=$(SLICE)/final/dpe_slice.lef BLOCK_VIEWS=$(SLICE)/final/dpe_slice
 GDS_SCRIPT = $(PYTHON) $(FLOW)/gds.py --platform $(PLATFORM_DIR)
-$(STAMPS)/cts-slice.hash: FORCE
+$(STAMPS)/cts-slice.hash: FORCE $(SLICE)/3_place.odb
 	@$(PYTHON) $(FLOW)/stamp.py $@ $(SLICE)/3_place.odb $(FLOW)/corners.tcl $(FLOW)/cts.tcl $(HOOK_DIR)/cts.tcl "$(THREADS)"
-$(STAMPS)/route-slice.hash: FORCE
-	@$(PYTHON) $(FLOW)/stamp.py $@ $(SLICE)/4_cts.odb $(FLOW)/corners.tcl $(FLOW)/route.tcl $(HOOK_DIR)/route.tcl "$(THREADS)"
-$(STAMPS)/cts-top.hash: FORCE
+$(STAMPS)/route-slice.hash: FORCE $(SLICE)/4_cts.odb
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(SLICE)/4_cts.odb $(FLOW)/corners.tcl $(FLOW)/route.tcl $(HOOK_DIR)/route.tcl \
+	  $(HOOK_DIR)/route_repair.tcl "$(THREADS)"
+$(STAMPS)/cts-top.hash: FORCE $(TOP)/3_place.odb $(SLICE_FINAL_VIEWS) $(SLICE_INSERTION)
 	@$(PYTHON) $(FLOW)/stamp.py $@ $(TOP)/3_place.odb $(FLOW)/corners.tcl $(FLOW)/cts.tcl $(HOOK_DIR)/cts.tcl \
-	  $(SLICE_FINAL_VIEWS) "$(THREADS)"
-$(STAMPS)/route-top.hash: FORCE
-	@$(PYTHON) $(FLOW)/stamp.py $@ $(TOP)/4_cts.odb $(FLOW)/corners.tcl $(FLOW)/route.tcl $(HOOK_DIR)/route.tcl "$(THREADS)"
+	  $(SLICE_FINAL_VIEWS) $(SLICE_INSERTION) "$(THREADS)"
+$(STAMPS)/route-top.hash: FORCE $(TOP)/4_cts.odb
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(TOP)/4_cts.odb $(FLOW)/corners.tcl $(FLOW)/route.tcl $(HOOK_DIR)/route.tcl \
+	  $(HOOK_DIR)/route_repair.tcl "$(THREADS)"
 
 cts-slice: $(SLICE)/4_cts.odb
 $(SLICE)/4_cts.odb: $(STAMPS)/cts-slice.hash $(SLICE)/3_place.odb
@@ -146,7 +150,7 @@ $(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.sp
 
 # Write each corner's view in a session of its own, because a session with several takes the slow clock-to-output
 views-slice: $(SLICE_FINAL_VIEWS)
-$(SLICE)/final/dpe_slice.lef $(SLICE_FINAL_VIEWS) &: $(SLICE)/6_final.odb $(FLOW)/views.tcl
+$(SLICE)/final/dpe_slice.lef $(SLICE_FINAL_VIEWS) $(SLICE_INSERTION) &: $(SLICE)/6_final.odb $(FLOW)/views.tcl
 	$(call run_layout,$(ROUTE_SLICE_ENV) CORNER=SS INPUT_DB=$(SLICE)/6_final.odb,$(FLOW)/views.tcl,$(SLICE)/views_ss.log)
 	$(call run_layout,$(ROUTE_SLICE_ENV) CORNER=TT INPUT_DB=$(SLICE)/6_final.odb,$(FLOW)/views.tcl,$(SLICE)/views_tt.log)
 	$(call run_layout,$(ROUTE_SLICE_ENV) CORNER=FF INPUT_DB=$(SLICE)/6_final.odb,$(FLOW)/views.tcl,$(SLICE)/views_ff.log)
@@ -156,7 +160,7 @@ $(SLICE)/6_final.gds: $(SLICE)/6_final.def $(FLOW)/gds.py
 	$(GDS_SCRIPT) --def $(SLICE)/6_final.def --top dpe_slice -o $@ > $(SLICE)/gds.log 2>&1 || (tail -5 $(SLICE)/gds.log; exit 1)
 
 cts-top: $(TOP)/4_cts.odb
-$(TOP)/4_cts.odb: $(STAMPS)/cts-top.hash $(TOP)/3_place.odb $(SLICE_FINAL_VIEWS)
+$(TOP)/4_cts.odb: $(STAMPS)/cts-top.hash $(TOP)/3_place.odb $(SLICE_FINAL_VIEWS) $(SLICE_INSERTION)
 	$(call run_layout,$(ROUTE_TOP_ENV) INPUT_DB=$(TOP)/3_place.odb,$(FLOW)/cts.tcl,$(TOP)/4_cts.log)
 
 route-top: $(TOP)/6_final.odb
@@ -171,16 +175,19 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(SLICE)/6_final.gds $(FLOW)/gds.py
 
 gds: gds-slice views-slice gds-top
 
-# Layout pictures of the routed levels
+# Layout pictures of the routed levels, registers colored by unit
+PICTURE_LEFS = $(foreach lef,$(wordlist 2,99,$(SYNTH_LEFS)) $(SLICE)/final/dpe_slice.lef,--lef $(lef))
 picture-route: picture-route-slice picture-route-top
 picture-route-slice: $(SLICE)/6_final.def
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS= PICTURE_DEF=$(SLICE)/6_final.def \
-	  PICTURE=$(CURDIR)/runs/dpe_slice_route.png PICTURE_WIDTH=400 PICTURE_LAYERS="M5 M6" \
-	  openroad -gui -no_splash -exit $(FLOW)/picture.tcl > $(SLICE)/picture_route.log 2>&1
+	$(PYTHON) $(FLOW)/picture_cells.py --level dpe_slice --def $< $(PICTURE_LEFS) --width 450 -o runs/dpe_slice_route.png
 picture-route-top: $(TOP)/6_final.def
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS=$(SLICE)/final/dpe_slice.lef \
-	  PICTURE_DEF=$(TOP)/6_final.def PICTURE=$(CURDIR)/runs/dpe_top_route.png PICTURE_WIDTH=900 PICTURE_LAYERS="M7" \
-	  openroad -gui -no_splash -exit $(FLOW)/picture.tcl > $(TOP)/picture_route.log 2>&1
+	$(PYTHON) $(FLOW)/picture_cells.py --level dpe_top --def $< $(PICTURE_LEFS) --width 900 -o runs/dpe_top_route.png
+
+# Hold buffers of each level's final netlist, by the interface that they pad
+.PHONY: hold-buffers
+hold-buffers: $(SLICE)/6_final.v $(TOP)/6_final.v
+	$(PYTHON) $(FLOW)/hold_buffers.py --level dpe_slice $(SLICE)/6_final.v
+	$(PYTHON) $(FLOW)/hold_buffers.py --level dpe_top --slice-ports $(SLICE)/6_final.v $(TOP)/6_final.v
 
 # Own checks
 check: check-cells check-floorplan
@@ -195,6 +202,8 @@ check-floorplan: check-floorplan-slice $(TOP)/3_place.odb
 check-cases: $(WITHDRAWN) signoff-own-cases
 	! $(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level case tests/cases/cells_withdrawn.v
 	! $(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level case tests/cases/cells_slvt.v
+	! $(PYTHON) $(FLOW)/unit_cells.py tests/cases/units_stray.v
+	! $(PYTHON) $(FLOW)/hold_buffers.py --level case tests/cases/hold_unread.v
 
 # Testbench and early sign-off
 bench:
@@ -205,11 +214,11 @@ signoff-early: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	signoff run signoff/dpe_slice.toml --early $(SLICE)/3_place.def
 	signoff run signoff/dpe_top.toml --early $(TOP)/3_place.def
 
-# Landing checks: the slice (main partition) is placed, the top is judged on its netlist
+# Landing checks: both levels are placed, with the floorplan and scan chain check of each, the top's early sign-off on its netlist
 ci: check-cases model-tests
 	signoff run signoff/dpe_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_slice
 	signoff run signoff/dpe_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
-	$(MAKE) check-floorplan-slice signoff-early-slice signoff-early-top-synth equiv-slice equiv-top
+	$(MAKE) check-floorplan signoff-early-slice signoff-early-top-synth equiv-slice equiv-top
 
 # Reference model
 model-tests:
@@ -232,15 +241,16 @@ equiv-top: $(TOP)/3_place.odb
 
 # Layout pictures of the placed levels
 picture: $(SLICE)/3_place.odb $(TOP)/3_place.odb
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS= PICTURE_DEF=$(SLICE)/3_place.def \
-	  PICTURE=$(CURDIR)/runs/dpe_slice_place.png PICTURE_WIDTH=400 PICTURE_LAYERS=M5 \
-	  openroad -gui -no_splash -exit $(FLOW)/picture.tcl > $(SLICE)/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS=$(SLICE)/abstract/dpe_slice.lef \
-	  PICTURE_DEF=$(TOP)/3_place.def PICTURE=$(CURDIR)/runs/dpe_top_place.png PICTURE_WIDTH=900 PICTURE_LAYERS=M7 \
-	  openroad -gui -no_splash -exit $(FLOW)/picture.tcl > $(TOP)/picture.log 2>&1
+	$(PYTHON) $(FLOW)/picture_cells.py --level dpe_slice --def $(SLICE)/3_place.def \
+	  $(foreach lef,$(wordlist 2,99,$(SYNTH_LEFS)),--lef $(lef)) --width 450 -o runs/dpe_slice_place.png
+	$(PYTHON) $(FLOW)/picture_cells.py --level dpe_top --def $(TOP)/3_place.def \
+	  $(foreach lef,$(wordlist 2,99,$(SYNTH_LEFS)) $(SLICE)/abstract/dpe_slice.lef,--lef $(lef)) --width 900 -o runs/dpe_top_place.png
 
 clean:
 	rm -rf $(SLICE) $(TOP) $(CELLS) $(STAMPS)
 
 # Own sign-off checks, and the whole sign-off
 include checks/checks.mk
+
+# Hand-off views of both levels
+include flow/handoff.mk

@@ -21,20 +21,22 @@ spef_of = $(firstword $(wildcard $(1)_$(2).spef $(1).spef))
 flat_spef = BLOCK_SPEF=$(call spef_of,$(SLICE_FINAL),$(1)) TOP_SPEF=$(call spef_of,$(TOP_FINAL),$(1))
 
 .PHONY: signoff signoff-own signoff-own-cases scan-shift scan-shift-slice scan-shift-top reset-x reset-x-slice \
-  reset-x-top flat-timing clock-arrival final-cells utilization
+  reset-x-top flat-timing clock-arrival lockup-latches final-cells utilization
 
 # Whole sign-off: the command at both levels, then the own checks, each run whatever the others gave
 # Keep the sign-off command off the line that calls make, because make -n runs such a line.
 SIGNOFF_FAILED := $(CHECKS_OUT)/signoff_failed.txt
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
 signoff: all
 	@mkdir -p $(CHECKS_OUT) && rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/dpe_slice.toml -D build=$(BUILD) || echo dpe_slice >> $(SIGNOFF_FAILED)
-	signoff run signoff/dpe_top.toml -D build=$(BUILD) || echo dpe_top >> $(SIGNOFF_FAILED)
+	signoff run signoff/dpe_slice.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || echo dpe_slice >> $(SIGNOFF_FAILED)
+	signoff run signoff/dpe_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || echo dpe_top >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory signoff-own || echo own checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: PASS"
 
-OWN_CHECKS := scan-shift reset-x flat-timing clock-arrival final-cells utilization
+OWN_CHECKS := scan-shift reset-x flat-timing clock-arrival lockup-latches final-cells utilization
 signoff-own:
 	@status=0; failed=; \
 	for check in $(OWN_CHECKS); do \
@@ -92,22 +94,33 @@ flat-timing:
 	done; \
 	exit $$status
 
-# Clock arrival at each level's registers through the built trees, the slice alone and then both levels flat
+# Clock arrival at each level's registers through the built trees at every corner, the slice alone and then both levels flat
 SLICE_ALONE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) FLOW_DIR=$(CURDIR)/$(FLOW) CHECKS_DIR=$(CURDIR)/checks \
   BLOCK_LEFS= BLOCK_LIBS= LEVEL=dpe_slice SDC=$(SLICE_SDC) OUT=$(CHECKS_OUT)/flat NETLISTS=$(SLICE_FINAL).v BLOCK_INSTANCES=
 clock-arrival:
 	@mkdir -p $(CHECKS_OUT)/flat
 	@status=0; \
-	for corner in SS FF; do \
-	  spef=$$([ $$corner = SS ] && echo "$(call flat_spef,ss)" || echo "$(call flat_spef,ff)"); \
+	for corner in SS TT FF; do \
+	  case $$corner in SS) spef="$(call flat_spef,ss)";; TT) spef="$(call flat_spef,tt)";; FF) spef="$(call flat_spef,ff)";; esac; \
 	  settings="CORNER=$$corner MODE=func SIGNOFF=$(FLAT_SIGNOFF) CLOCKS=propagated"; \
 	  log=$(CHECKS_OUT)/flat/clock_slice_$$corner.log; \
-	  slice_spef=$$([ $$corner = SS ] && echo "$(call spef_of,$(SLICE_FINAL),ss)" || echo "$(call spef_of,$(SLICE_FINAL),ff)"); \
+	  case $$corner in SS) slice_spef=$(call spef_of,$(SLICE_FINAL),ss);; TT) slice_spef=$(call spef_of,$(SLICE_FINAL),tt);; FF) slice_spef=$(call spef_of,$(SLICE_FINAL),ff);; esac; \
 	  $(call run_layout,$(SLICE_ALONE_ENV) BLOCK_SPEF= TOP_SPEF=$$slice_spef $$settings,checks/clock_arrival.tcl,$$log) \
 	    && grep -h "^clock_arrival\|^flat" $$log || status=1; \
 	  log=$(CHECKS_OUT)/flat/clock_$$corner.log; \
 	  $(call run_layout,$(FLAT_ENV) $$spef $$settings,checks/clock_arrival.tcl,$$log) && grep -h "^clock_arrival\|^flat" $$log \
 	    || status=1; \
+	done; \
+	exit $$status
+
+# Lockup latches at the top: scan inputs alone behind them in shift, and the paths into them in both modes
+lockup-latches:
+	@mkdir -p $(CHECKS_OUT)/flat
+	@status=0; \
+	for mode in shift func; do \
+	  log=$(CHECKS_OUT)/flat/lockup_$$mode.log; \
+	  $(call run_layout,$(FLAT_ENV) $(call flat_spef,ss) CORNER=SS MODE=$$mode SIGNOFF=$(FLAT_SIGNOFF) CLOCKS=propagated,checks/lockup_latches.tcl,$$log) \
+	    && grep -h "^lockup_latches" $$log || status=1; \
 	done; \
 	exit $$status
 
@@ -144,4 +157,7 @@ signoff-own-cases: $(CELL_MODELS)
 	grep "parasitics of both levels are needed in sign-off" $(CASES)/flat_signoff.log
 	! $(call run_layout,$(CASE_FLAT_ENV) SIGNOFF=0,checks/clock_arrival.tcl,$(CASES)/clock.log)
 	grep "u_block1: .*offset from the top +[0-9.]* ps (limit 30): FAIL" $(CASES)/clock.log
+	! $(call run_layout,$(CASE_FLAT_ENV) SIGNOFF=0 LEVEL=lockup_case SDC=tests/cases/lockup_case.sdc \
+	  NETLISTS=tests/cases/lockup_case.v BLOCK_INSTANCES= MODE=shift,checks/lockup_latches.tcl,$(CASES)/lockup.log)
+	grep "scan_lockup_0 drives 1 other ends, such as capture/D" $(CASES)/lockup.log
 	@echo "signoff-own-cases: every check failed on its bad case"

@@ -64,7 +64,9 @@ def read_def(path):
             pins[name.replace("\\", "")] = (layer.group(1), int(place.group(1)) / units, int(place.group(2)) / units)
     soft = [tuple(int(value) / units for value in box)
             for box in re.findall(r"PLACEMENT \+ SOFT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)]
-    return {"die": die, "rows": rows, "components": components, "pins": pins, "soft": soft}
+    hard = [tuple(int(value) / units for value in box)
+            for box in re.findall(r"PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)]
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "soft": soft, "hard": hard}
 
 
 class Report:
@@ -169,15 +171,18 @@ def main():
         near = [1 for x, y in members if die[3] - y <= 20.0 and min(ingress_pins) - 20.0 <= x <= max(ingress_pins) + 20.0]
         report.check(members and len(near) == len(members), f"{len(near)} of {len(members)} ingress cells within 20 um of their pins")
 
-    # Keep-outs: no rows or cells in a pin channel, a soft blockage at each mouth
+    # Keep-outs: no cells in a pin channel, which has no rows or a hard blockage, and a soft blockage at each mouth
     for channel in channels:
         x1, y1, x2, y2 = channel
         rows = [row for row in floorplan["rows"] if row[0] < x2 and row[0] + row[2] > x1 and y1 <= row[1] < y2]
+        blocked = any(box[0] <= x1 + 0.01 and box[2] >= x2 - 0.01 and box[1] <= y1 + 0.01 and box[3] >= y2 - 0.01
+                      for box in placed["hard"])
         cells = [name for name, (master, x, y, _) in placed["components"].items()
                  if not master.startswith(("fakeram", "dpe_slice")) and x1 <= x < x2 and y1 <= y < y2]
         mouths = [box for box in placed["soft"] if box[0] <= x1 and box[2] >= x2 and (abs(box[1] - y2) < 0.01 or abs(box[3] - y1) < 0.01)]
-        report.check(not rows and not cells and len(mouths) == 2,
-                     f"channel at x {x1:.1f}: {len(rows)} rows, {len(cells)} cells, {len(mouths)} soft mouths")
+        report.check((not rows or blocked) and not cells and len(mouths) == 2,
+                     f"channel at x {x1:.1f}: {len(rows)} rows, {'a' if blocked else 'no'} hard blockage, "
+                     f"{len(cells)} cells, {len(mouths)} soft mouths")
 
     # Report where the data flow's halves landed, front end north and egress south
     if args.level == "dpe_slice" and macros:

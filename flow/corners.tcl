@@ -35,6 +35,13 @@ proc read_constraints {} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
+  # Bound the core reset into the slices by what their synchronizers leave of its cycle, 880 ps to the pins.
+  # A slice's view counts the slice's clock insertion into the reset pin's setup, which the top's bound, ignoring clock
+  # latency, must not take: the flat path read 180 ps less slack than the top alone, and missed by 23 ps on route_11.
+  set shift [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"}]
+  if {$::env(LEVEL) eq "dpe_top" && !$shift} {
+    set_max_delay -ignore_clock_latency 880 -from [get_ports rst_n] -to [get_pins u_slice*/rst_n]
+  }
   source $::platform/setRC.tcl
   # Give M8 and M9 the extraction rules' resistance, because the platform leaves them at none.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
@@ -78,3 +85,40 @@ proc stage_hook {stage} {
     uplevel #0 [list source $::env(HOOK_DIR)/$stage.tcl]
   }
 }
+
+# Freeze or free the buffers and inverters that fan out the test inputs
+# Case analysis holds scan_en and test_mode, so timing repair sees no slew on these trees and shrinks their cells:
+# on route_11 a post-route repair took a scan_en buffer down to HB1xp67, which left 466 ps of slew at SS.
+# The slice's trees stayed within their limit on every run, so the slice is left as it signs off.
+proc freeze_test_trees {frozen} {
+  if {$::env(LEVEL) ne "dpe_top"} {
+    return
+  }
+  set block [ord::get_db_block]
+  set pending [lmap name {scan_en test_mode} {[$block findBTerm $name] getNet}]
+  set seen [dict create]
+  set count 0
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      $inst setDoNotTouch $frozen
+      incr count
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  puts "corners: [expr {$frozen ? "froze" : "freed"}] $count cells of the test input trees"
+}
+

@@ -57,6 +57,11 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  # Keep the top's output buffers as built, because area recovery took some down to HB1xp67 on route_12 and the
+  # top's share of a modulator output then passed the 100 ps that the slice's budget leaves it.
+  if {$::env(LEVEL) eq "dpe_top" && [$bterm getIoType] eq "OUTPUT"} {
+    $buffer setDoNotTouch 1
+  }
   incr index
 }
 puts "cts: $index ports given a buffer"
@@ -67,6 +72,7 @@ puts "cts: $index ports given a buffer"
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design -slew_margin 20
+freeze_test_trees 1
 
 # Take the SRAM clock pins off their net, or the tree builder gives them a macro tree of their own
 # The slices stay on the tree as sinks, so their own insertion delay is balanced out.
@@ -146,6 +152,53 @@ foreach memory $memories {
     [[$nearest getMaster] getName] [expr {$best / double($dbu)}]]
   incr index
 }
+
+# Delay each slice's clock pin until the slice's registers meet the top's mean clock arrival at SS
+# The tree builder takes a slice's insertion from its view's clock tree path (221 ps at SS, against a mean of 246 ps
+# at the slice's registers) and balances it against the top's earliest registers, which left the slices 31 to 48 ps
+# early on route_9. The mean that the slice's views were written with stands in for the path.
+if {$::env(BLOCK_VIEWS) ne ""} {
+  set handle [open $::env(BLOCK_VIEWS)_ss.insertion]
+  set slice_insertion [string trim [read $handle]]
+  close $handle
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set top_arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![string match u_slice* [get_full_name $pin]]} {
+      lappend top_arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / double([llength $top_arrivals])}]
+  set pad_master BUFx12f_ASAP7_75t_L
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dpe_slice"} {
+      continue
+    }
+    set slice [$inst getName]
+    set clock_pin [$inst findITerm clk]
+    lassign [box_centre [$clock_pin getBBox]] pin_x pin_y
+    set pads 0
+    while 1 {
+      set offset [expr {[get_property [get_pins $slice/clk] arrival_max_rise] + $slice_insertion - $top_mean}]
+      # Aim 16 ps early, since the slices came 4 to 19 ps later against the top's registers once extracted (route_11
+      # and route_12), and stop within half a pad's delay of it (21 ps a pad at SS), or at eight pads.
+      if {$offset > -26.0 || $pads == 8} {
+        break
+      }
+      set pad [insert_buffer -buffer_cell $pad_master -load_pins [list $slice/clk] \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 1.0}]] \
+        -buffer_name clkpad_${slice}_$pads -net_name clknet_pad_${slice}_$pads]
+      set_dont_touch $pad
+      detailed_placement
+      estimate_parasitics -placement
+      incr pads
+    }
+    set pin_arrival [get_property [get_pins $slice/clk] arrival_max_rise]
+    puts [format "cts: %s clocked %+.1f ps from the top's mean of %.1f ps at SS, its pin at %.1f ps behind %d pads" \
+      $slice $offset $top_mean $pin_arrival $pads]
+  }
+}
 global_connect
 detailed_placement
 
@@ -157,15 +210,17 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   report_clock_latency -corner $corner -digits 1
 }
-# Keep 15 ps of hold in hand, since routed wires and sign-off's own extraction move hold by about that much.
-repair_timing -hold -hold_margin 15
+# Keep hold in hand for what routed wires and sign-off's extraction take off it: 15 ps in the slice, and 12 ps at the
+# top, where hold on placement estimates read up to 12.2 ps better than on the extracted route_9 at 99% of its ends.
+set hold_margin [expr {$::env(LEVEL) eq "dpe_top" ? 12 : 15}]
+repair_timing -hold -hold_margin $hold_margin
 
 # Repair setup and hold in the functional mode
 set ::env(SIGNOFF_MODE) func
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-repair_timing -setup_margin 20 -hold_margin 15
+repair_timing -setup_margin 20 -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_connect

@@ -57,6 +57,20 @@ foreach slice $slices {
   set x [expr {$x + $pitch}]
 }
 
+# Keep logic softly out of the channels beside the slices, whose rows serve taps and repeaters
+# Cells placed there reach nothing but along the channel, since the slices block M2 to M6; one run overflowed there.
+foreach slice $slices {
+  set slice_x [expr {[lindex [[lindex $slice 1] getLocation] 0] / double($dbu)}]
+  foreach {x1 x2} [list [expr {$slice_x - $slice_channel - 0.5}] $slice_x \
+    [expr {$slice_x + $slice_width}] [expr {$slice_x + $slice_width + $slice_channel + 0.5}]] {
+    set x1 [expr {max($x1, 0.0)}]
+    set x2 [expr {min($x2, $die_width)}]
+    set channel [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($slice_y * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round(($slice_y + $slice_height) * $dbu)}]]
+    $channel setSoft
+  }
+}
+
 # Place the classifier's ways as two facing pairs under the ingress pins
 set ways {}
 foreach inst [$block getInsts] {
@@ -86,12 +100,14 @@ foreach {west east} [list [lindex $ways 0 1] [lindex $ways 1 1] [lindex $ways 2 
   set way_x [snap [expr {$way_x + $pair_width + $parser_gap}] $x_grid]
 }
 
-# Keep cells softly out of the ways' pin channel mouths
+# Keep cells out of the ways' pin channels, and softly out of their mouths
 set mouth_depth 4.32
 set mouth_overhang 2.16
 foreach channel_x $channels {
   set x1 [expr {round(($channel_x - $mouth_overhang) * $dbu)}]
   set x2 [expr {round(($channel_x + $pin_channel + $mouth_overhang) * $dbu)}]
+  odb::dbBlockage_create $block [expr {round($channel_x * $dbu)}] [expr {round($way_y * $dbu)}] \
+    [expr {round(($channel_x + $pin_channel) * $dbu)}] [expr {round(($way_y + $way_height) * $dbu)}]
   foreach {y1 y2} [list [expr {$way_y + $way_height}] [expr {$way_y + $way_height + $mouth_depth}] [expr {$way_y - $mouth_depth}] $way_y] {
     set mouth [odb::dbBlockage_create $block $x1 [expr {round($y1 * $dbu)}] $x2 [expr {round($y2 * $dbu)}]]
     $mouth setSoft
@@ -141,8 +157,27 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Insert taps, with rows a row clear of the slices and ways on every side
 # A row that ends at a way's edge puts its M1 and M2 rails against the way's blockage, which the router counts as shorts.
+# Row pieces stay in the slice channels and at the west and east edges, for taps and for repeaters between the slices.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $row_height -halo_width_y $row_height -row_min_width [expr {1.5 * $pin_channel}]
+  -halo_width_x $row_height -halo_width_y $row_height -row_min_width 1.0
+
+# Take the taps back out of the ways' pin channels, which the blockage keeps free of cells
+set channel_taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "TAPCELL_ASAP7_75t_R"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach channel_x $channels {
+    if {$x >= round($channel_x * $dbu) && $x < round(($channel_x + $pin_channel) * $dbu)
+        && $y >= round($way_y * $dbu) && $y < round(($way_y + $way_height) * $dbu)} {
+      odb::dbInst_destroy $inst
+      incr channel_taps
+      break
+    }
+  }
+}
+puts "floorplan: $channel_taps taps taken out of the pin channels"
 
 # Put each modulator port on the south edge straight beneath its slice's pin
 proc port_names {patterns} {
@@ -173,7 +208,9 @@ set_io_pin_constraint -pin_names [port_names {ingress_* rst_n}] \
   -region [format "top:%.3f-%.3f" [expr {$middle - 30.0}] [expr {$middle + 30.0}]]
 set_io_pin_constraint -pin_names [port_names {ring_* test_mode scan_*}] \
   -region [format "left:%.3f-%.3f" $band_bottom $die_height]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.192
+# Spread the pins over their regions, because packed at 0.192 um the ingress pins took the west 15 um of their 60 um
+# and left half of the ingress registers over 20 um from them.
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.72
 
 source $::env(FLOW_DIR)/pdn_top.tcl
 source $::env(FLOW_DIR)/scan_swap.tcl

@@ -19,10 +19,19 @@ report_worst_slack -min -digits 1
 # Repair slew with the test inputs free, as in the clock tree stage, and time the functional mode again after it.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
+freeze_test_trees 0
 repair_design -slew_margin 20
+freeze_test_trees 1
+
+# Repair only setup at the top on global routes, where its clock tree read 110 ps later than once extracted on
+# route_9, and repair the hold that routing leaves after the detailed route.
 read_constraints
 estimate_parasitics -global_routing
-repair_timing -setup_margin 10 -hold_margin 10
+if {$::env(LEVEL) eq "dpe_top"} {
+  repair_timing -setup -setup_margin 10
+} else {
+  repair_timing -setup_margin 10 -hold_margin 10
+}
 detailed_placement
 global_route -end_incremental
 check_placement
@@ -39,9 +48,10 @@ detailed_route -output_drc $::env(OUT)/5_2_route_drc.rpt -verbose 1
 
 write_stage 5_2_route
 
-# Take hold buffers off the top's outputs that miss setup once routed, as far as hold keeps 30 ps without them
-# The clock tree stage padded the modulator outputs for hold on placement estimates: 144 ps more than the routed top needs at FF,
-# which left setup 14 ps short at SS. The slice keeps its margin, and repair on the routed top gave back no round.
+# Take hold buffers off the top's outputs that miss setup once routed, or whose path from a slice pin takes more than
+# the 100 ps that the slice's budget leaves the top, as far as hold keeps 30 ps without them
+# On route_9 the modulator outputs carried 144 ps more hold padding than the routed top needed at FF, which left setup
+# 14 ps short at SS.
 if {$::env(LEVEL) eq "dpe_top"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $::env(OUT)/5_2_route.spef
@@ -50,7 +60,18 @@ if {$::env(LEVEL) eq "dpe_top"} {
   set spare_buffers {}
   foreach port [all_outputs] {
     set setup_end [find_timing_paths -to $port -path_delay max -corner slow]
-    if {$setup_end eq "" || [get_property $setup_end slack] >= 10} {
+    if {$setup_end eq ""} {
+      continue
+    }
+    set slice_arrival ""
+    foreach point [get_property $setup_end points] {
+      set port_arrival [get_property $point arrival]
+      if {[string match u_slice*/mod_* [get_full_name [get_property $point pin]]]} {
+        set slice_arrival $port_arrival
+      }
+    }
+    set share [expr {$slice_arrival eq "" ? 0 : $port_arrival - $slice_arrival}]
+    if {[get_property $setup_end slack] >= 10 && $share <= 100} {
       continue
     }
     set hold_end [find_timing_paths -to $port -path_delay min -corner fast]
@@ -79,8 +100,19 @@ if {$::env(LEVEL) eq "dpe_top"} {
         lappend touched_nets [[[$block findInst $name] findITerm $pin] getNet] getName]
       }
     }
+    # Free the output port buffers while the hold buffers beside them go, since the tool keeps both nets of a buffer
+    # next to a frozen cell.
+    set frozen_ports [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+      expr {[$inst isDoNotTouch] && [string match port_buffer_* [$inst getName]] ? [$inst getName] : ""}
+    }] port_buffer_*]
+    foreach name $frozen_ports {
+      [$block findInst $name] setDoNotTouch 0
+    }
     global_route -start_incremental
     remove_buffers {*}$spare_buffers
+    foreach name $frozen_ports {
+      [$block findInst $name] setDoNotTouch 1
+    }
     detailed_placement
     foreach name [lsort -unique $touched_nets] {
       set net [$block findNet $name]
@@ -92,6 +124,16 @@ if {$::env(LEVEL) eq "dpe_top"} {
     detailed_route -output_drc $::env(OUT)/5_3_eco_drc.rpt -verbose 1
     write_stage 5_3_eco
   }
+}
+
+# Repair the hold that the top still misses on its extracted routes, scan shift first, with the tool's own repair
+if {$::env(LEVEL) eq "dpe_top"} {
+  foreach mode {shift func} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_constraints
+    stage_hook route_repair
+  }
+  write_stage 5_4_repair
 }
 
 # Fill every gap in the rows with plain fillers

@@ -18,3 +18,12 @@ set view dpe_slice_[string tolower $corner]
 write_timing_model -library_name $view $::env(OUT)/final/$view.lib
 report_clock_latency -digits 1
 puts "views: wrote $::env(OUT)/final/$view.lib"
+
+# Write the mean clock arrival at the registers, which the top's tree aims each slice's clock pin by
+# The view's clock tree path gives the tree builder the earliest and latest register, not their mean.
+set arrivals [lmap pin [all_registers -clock clk -clock_pins] {get_property $pin arrival_max_rise}]
+set insertion [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+set handle [open $::env(OUT)/final/$view.insertion w]
+puts $handle [format "%.1f" $insertion]
+close $handle
+puts [format "views: mean clock arrival %.1f ps over %d registers" $insertion [llength $arrivals]]

@@ -2,6 +2,9 @@
 include = ["signoff/dpe_top.limits.toml", "signoff/dpe_top.power.toml"]
 design = "designs/dpe_top.json"
 
+# Give every tool three times its usual time, because the top's DRC alone takes about 96 minutes over 282 windows
+patience = 3
+
 # The build folder and the slice's own sign-off report, which a run may move with -D
 [vars]
 build = "build"

@@ -284,9 +284,10 @@ the expected insertions are listed for each level.
      - 525
      - one at every port that switches, clocks aside
    * - Lockup latches
-     - 5
-     - 25
-     - one at the end of every chain segment
+     - 0
+     - 20
+     - one at the top after each slice's segment of a chain, four a chain;
+       a slice's chains stay on one clock and need none
 
 ``BONDING_GROUPS`` is chosen from 4 to 16 by the placed count.
 After placement at the planned value of 8, you take the placed count of the

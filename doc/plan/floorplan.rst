@@ -224,6 +224,19 @@ to leave the other logic its rows:
 Left free in run ``place_3``, the placer drew all four stages toward the
 frame FIFO, and put the ``ingress_ready`` register 43 um from its pin.
 
+Rows cover the whole core and are cut around the slices and the ways with a
+halo of one row, so row pieces stay in the 5 um channels between the slices
+and along the west and east edges.
+These pieces hold taps and the repeaters of nets that run between the slices.
+A soft blockage keeps the placer's logic out of them, because a cell there can
+reach nothing but along the channel while the slices block M2 to M6 (in run
+``route_11`` the channel between slices 1 and 2 overflowed in global routing
+without it).
+The ways' pin channels keep their row pieces under a hard blockage, and their
+taps are taken out, so that no cell sits between the pins.
+Until run ``route_10`` the top had rows only in the band and the strip south of
+the slices, and the sign-off's placement check stopped on them.
+
 .. list-table:: Top pins
    :header-rows: 1
 
@@ -409,7 +422,8 @@ Checks
    * - ``flow/check_floorplan.py``, macros
      - R0 or MY only, in facing pairs around channels of 4.5 to 5.5 um
    * - ``flow/check_floorplan.py``, keep-outs
-     - No rows or cells in a pin channel, a soft blockage at each mouth
+     - No cells in a pin channel, which has no rows (slice) or a hard
+       blockage over it (top), and a soft blockage at each mouth
    * - ``flow/check_floorplan.py``, pins
      - Every pin on its edge, each ``modN`` pin beneath its slice's own
    * - ``flow/check_floorplan.py``, slices
