@@ -641,7 +641,7 @@ module front_tb;
     set_flow(20, 65535, 255);
     set_flow(21, 65535, 255);
     set_group(20, 3);
-    set_group(21, 4);
+    set_group(21, 2);
     set_limit(3, 8);
     idle(600);
 
@@ -655,7 +655,7 @@ module front_tb;
     check(value == 32'd8, $sformatf("group 3 holds %0d cells", value));
     check(model_counts[3] == 2, $sformatf("%0d group drops", model_counts[3]));
 
-    // fill the pool through group 4, then run out
+    // fill the pool through group 2, then run out
     for (int i = 0; i < 5; i++) begin
       queue_frame(21, 2000, 0);
     end
