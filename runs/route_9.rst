@@ -22,7 +22,7 @@ buffer, and had 144.5 ps of hold slack at FF.
 
 The clock tree stage adds these buffers on placement estimates, with 15 ps of
 margin.
-``repair_routed_timing`` on the routed top undid all three of its rounds,
+The router's repair on the extracted top undid all three of its rounds,
 since none of them gained.
 The routing stage of the top now takes hold buffers off every output whose
 setup slack is under 10 ps, as many as keep 30 ps of hold at FF, removes
