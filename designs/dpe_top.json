@@ -91,7 +91,8 @@
       "+test=workload",
       "+test=classify",
       "+test=resets",
-      "+test=tables"
+      "+test=tables",
+      "+test=map"
     ]
   },
   "spec": "doc/interface.rst",

@@ -173,6 +173,12 @@ module dpe_slice_tb;
   bit inject_interval;
   bit inject_ready;
   bit inject_late;
+  bit inject_first;
+
+  // when mod_credit_init rose, and when the node sampled a marked request header
+  realtime pulse_time;
+  realtime header_time;
+  logic [31:0] marked_header;
 
   // settings of the flows in use
   int flow_group[256];
@@ -239,12 +245,27 @@ module dpe_slice_tb;
     inject_interval = $test$plusargs("inject=interval");
     inject_ready = $test$plusargs("inject=ready");
     inject_late = $test$plusargs("inject=late");
+    inject_first = $test$plusargs("inject=first");
+    pulse_time = 0.0;
+    header_time = 0.0;
+    marked_header = '1;
     forget_visits();
   end
 
 
   always @(posedge ring_clk) begin
     ring_cycle++;
+  end
+
+  always @(posedge mod_credit_init) begin
+    pulse_time = $realtime;
+  end
+
+  // The node samples a header one ring cycle after the master drives it.
+  always @(ring_in_valid or ring_in_data) begin
+    if (ring_in_valid && ring_in_data == marked_header) begin
+      header_time = $realtime + 10.0;
+    end
   end
 
   // verdict scoreboard
@@ -1011,6 +1032,74 @@ module dpe_slice_tb;
       u_ring.read(slice_node, SHAPER_RATE, rate);
       check_value($sformatf("RATE after a clk reset at step %0d (answered %0d)", step, status), rate, 0);
     end
+    first_access_after_sweep();
+  endtask
+
+  // A SCRATCH write whose header reaches the node at ring edges around the
+  // end of the sweep: busy before mod_credit_init, served from the second ring
+  // edge after it, either way at the first.
+  task automatic first_access_after_sweep();
+    realtime release_time;
+    realtime sweep_ns;
+    realtime offset;
+    int first_edge_seen;
+    logic [1:0] status;
+    logic [31:0] value;
+    logic [31:0] data;
+
+    // time the sweep once
+    clk_reset(4);
+    release_time = $realtime;
+    wait_sweep();
+    sweep_ns = pulse_time - release_time;
+    $display("  first access after the sweep: mod_credit_init %0.3f ns after the release", sweep_ns);
+
+    first_edge_seen = 0;
+    for (int step = -2; step <= 2; step++) begin
+      data = 32'h00C0_0000 + 32'(step + 2);
+      marked_header = ring_header(2'b10, 3'(slice_node), SCRATCH);
+      header_time = 0.0;
+      clk_reset(4);
+      release_time = $realtime;
+      fork
+        wait_sweep();
+        begin
+          while ($realtime + 15.0 < release_time + sweep_ns + 10.0 * step + 0.5) begin
+            @(negedge ring_clk);
+          end
+          u_ring.access(1'b1, slice_node, SCRATCH, data, status, value);
+        end
+      join
+      marked_header = '1;
+      offset = header_time - pulse_time;
+      if (inject_first) begin
+        offset += 20.0;
+      end
+      $display("  header at %0.3f ns from mod_credit_init answered status %0d", offset, status);
+
+      // a busy answer starts nothing, and a served write is kept
+      u_ring.read(slice_node, SCRATCH, value);
+      if (status == RING_DONE) begin
+        check_value("SCRATCH after the served first write", value, data);
+      end else begin
+        check_value("SCRATCH after the refused first write", value, 0);
+      end
+      if (header_time == 0.0) begin
+        fail("the marked header never reached the node");
+      end else if (offset < 0.0 && status != RING_BUSY) begin
+        fail($sformatf("header %0.3f ns before mod_credit_init answered status %0d, busy expected", -offset, status));
+      end else if (offset > 10.0 && status != RING_DONE) begin
+        fail($sformatf("header %0.3f ns after mod_credit_init answered status %0d, done expected", offset, status));
+      end else if (offset >= 0.0 && offset <= 10.0) begin
+        first_edge_seen++;
+        if (status != RING_DONE && status != RING_BUSY) begin
+          fail($sformatf("header at the first ring edge after mod_credit_init answered status %0d", status));
+        end
+      end
+    end
+    if (first_edge_seen == 0) begin
+      fail("no header reached the node at the first ring edge after mod_credit_init");
+    end
   endtask
 
 
@@ -1260,6 +1349,136 @@ module dpe_slice_tb;
     return value;
   endfunction
 
+  task automatic expect_read(input string name, input logic [15:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    u_ring.read(slice_node, address, value);
+    check_value(name, value, expected);
+  endtask
+
+  // Every unit register at its reset value, every data field written and
+  // read back, and the error answers of each page.
+  task automatic walk_map();
+    string front_counters[4] = '{"CONFORMING", "TOKEN_DROPS", "CELL_DROPS", "GROUP_DROPS"};
+    int groups;
+    logic [31:0] low_sets[4] = '{32'hFFFF_FFFF, 32'h5555_5555, 32'hAAAA_AAAA, 32'h0000_0001};
+    logic [15:0] gaps[21] = '{16'h0108, 16'h010F, GROUP_LIMIT + 16'(dpe_pkg::BONDING_GROUPS),
+                               GROUP_CELLS + 16'(dpe_pkg::BONDING_GROUPS), 16'h013F, 16'h0160, 16'h017F,
+                               16'h0184, 16'h01FF, 16'h0202, 16'h027F, 16'h0283, 16'h02FF, 16'h0306,
+                               16'h030F, 16'h0310 + 16'(2 * dpe_pkg::BONDING_GROUPS), 16'h033F, 16'h0362,
+                               16'h037F, 16'h0382, 16'h03FF};
+    logic [15:0] read_only[12] = '{SHAPER_STAMP, GROUP_CELLS, TOKEN_DROPS, CELL_DROPS, GROUP_DROPS, QUEUE_LOW,
+                                   DEQUEUED, CELL_WAITS, FLOW_DEFICIT, CREDIT + 16'(CHANNELS - 1), FRAMES_SENT,
+                                   WORDS_SENT};
+    groups = dpe_pkg::BONDING_GROUPS;
+
+    $display("  map walk: reset values");
+    expect_read("RATE at reset", SHAPER_RATE, 0);
+    expect_read("DEPTH at reset", SHAPER_DEPTH, 0);
+    expect_read("TOKENS at reset", SHAPER_TOKENS, 0);
+    expect_read("STAMP at reset", SHAPER_STAMP, 0);
+    expect_read("COMMAND at reset", SHAPER_COMMAND, 0);
+    expect_read("TIME_UNIT at reset", TIME_UNIT, 32'h07FF);
+    expect_read("FREE_CELLS at reset", FREE_CELLS, CELLS);
+    for (int g = 0; g < groups; g++) begin
+      expect_read($sformatf("GROUP_LIMIT_%0d at reset", g), GROUP_LIMIT + 16'(g), CELLS);
+      expect_read($sformatf("GROUP_CELLS_%0d at reset", g), GROUP_CELLS + 16'(g), 0);
+    end
+    for (int k = 0; k < 32; k++) begin
+      expect_read($sformatf("FLOW_GROUPS_%0d at reset", k), FLOW_GROUPS + 16'(k), 0);
+    end
+    for (int i = 0; i < 4; i++) begin
+      expect_read({front_counters[i], " at reset"}, CONFORMING + 16'(i), 0);
+    end
+    expect_read("QUEUE_FREE at reset", QUEUE_FREE, CELLS);
+    expect_read("QUEUE_LOW at reset", QUEUE_LOW, CELLS);
+    expect_read("ENQUEUED at reset", ENQUEUED, 0);
+    expect_read("DEQUEUED at reset", DEQUEUED, 0);
+    expect_read("CELL_WAITS at reset", CELL_WAITS, 0);
+    expect_read("FLOW_COMMAND at reset", FLOW_COMMAND, 0);
+    expect_read("FLOW_DSID at reset", FLOW_DSID, 0);
+    expect_read("FLOW_SEQUENCE at reset", FLOW_SEQUENCE, 0);
+    expect_read("FLOW_QUANTUM at reset", FLOW_QUANTUM, 0);
+    expect_read("FLOW_DEFICIT at reset", FLOW_DEFICIT, 0);
+    expect_read("GROUPS at reset", GROUPS, groups);
+    for (int g = 0; g < groups; g++) begin
+      expect_read($sformatf("GROUP_CHANNELS_LOW_%0d at reset", g), GROUP_CHANNELS + 16'(2 * g), 0);
+      expect_read($sformatf("GROUP_CHANNELS_HIGH_%0d at reset", g), GROUP_CHANNELS + 16'(2 * g + 1), 0);
+    end
+
+    // the modulator holds every return in this run
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_read($sformatf("CREDIT_%0d at reset", c), CREDIT + 16'(c), 0);
+    end
+    expect_read("FRAMES_SENT at reset", FRAMES_SENT, 0);
+    expect_read("WORDS_SENT at reset", WORDS_SENT, 0);
+
+    // shaper data registers keep their listed bits, and a read command loads them
+    $display("  map walk: data fields written and read back");
+    u_ring.write(slice_node, SHAPER_RATE, 32'hFFFF_FFFF);
+    u_ring.write(slice_node, SHAPER_DEPTH, 32'hFFFF_FFFF);
+    expect_read("RATE", SHAPER_RATE, 32'h0000_FFFF);
+    expect_read("DEPTH", SHAPER_DEPTH, 32'h0000_00FF);
+    u_ring.write(slice_node, SHAPER_COMMAND, 32'hFFFF_FFFF);
+    expect_read("COMMAND after a write of flow 255", SHAPER_COMMAND, 32'h0001_00FF);
+    u_ring.write(slice_node, SHAPER_RATE, 32'h0000_0000);
+    u_ring.write(slice_node, SHAPER_DEPTH, 32'h0000_0000);
+    expect_read("RATE cleared", SHAPER_RATE, 0);
+    expect_read("DEPTH cleared", SHAPER_DEPTH, 0);
+    u_ring.write(slice_node, SHAPER_COMMAND, 32'h0000_00FF);
+    u_ring.wait_command(slice_node, SHAPER_COMMAND);
+    expect_read("COMMAND after a read of flow 255", SHAPER_COMMAND, 32'h0000_00FF);
+    expect_read("RATE of flow 255", SHAPER_RATE, 32'h0000_FFFF);
+    expect_read("DEPTH of flow 255", SHAPER_DEPTH, 32'h0000_00FF);
+
+    // flow table fields, written with operation 3 and read back with operation 1
+    u_ring.write(slice_node, FLOW_DSID, 32'hFFFF_FFFF);
+    u_ring.write(slice_node, FLOW_SEQUENCE, 32'hFFFF_FFFF);
+    u_ring.write(slice_node, FLOW_QUANTUM, 32'hFFFF_FFFF);
+    expect_read("FLOW_DSID", FLOW_DSID, 32'h000F_FFFF);
+    expect_read("FLOW_SEQUENCE", FLOW_SEQUENCE, 32'h0000_FFFF);
+    expect_read("FLOW_QUANTUM", FLOW_QUANTUM, 32'h0000_3FFF);
+    u_ring.write(slice_node, FLOW_COMMAND, 32'hFFFF_FFFE);
+    expect_read("FLOW_COMMAND after a write of flow 254", FLOW_COMMAND, 32'h0003_00FE);
+    u_ring.write(slice_node, FLOW_DSID, 32'h0000_0000);
+    u_ring.write(slice_node, FLOW_SEQUENCE, 32'h0000_0000);
+    u_ring.write(slice_node, FLOW_QUANTUM, 32'h0000_0000);
+    expect_read("FLOW_DSID cleared", FLOW_DSID, 0);
+    expect_read("FLOW_SEQUENCE cleared", FLOW_SEQUENCE, 0);
+    expect_read("FLOW_QUANTUM cleared", FLOW_QUANTUM, 0);
+    u_ring.write(slice_node, FLOW_COMMAND, 32'h0001_00FE);
+    u_ring.wait_command(slice_node, FLOW_COMMAND);
+    expect_read("FLOW_COMMAND after a read of flow 254", FLOW_COMMAND, 32'h0001_00FE);
+    expect_read("FLOW_DSID of flow 254", FLOW_DSID, 32'h000F_FFFF);
+    expect_read("FLOW_SEQUENCE of flow 254", FLOW_SEQUENCE, 32'h0000_FFFF);
+    expect_read("FLOW_QUANTUM of flow 254", FLOW_QUANTUM, 32'h0000_3FFF);
+    expect_read("FLOW_DEFICIT of flow 254", FLOW_DEFICIT, 0);
+    u_ring.forget(slice_node);
+
+    // each group's channel set, every group written before any is read
+    for (int g = 0; g < groups; g++) begin
+      u_ring.write(slice_node, GROUP_CHANNELS + 16'(2 * g), low_sets[g % 4]);
+      u_ring.write(slice_node, GROUP_CHANNELS + 16'(2 * g + 1), 32'hFFFF_FFFC | 32'(3 - g % 4));
+    end
+    for (int g = 0; g < groups; g++) begin
+      expect_read($sformatf("GROUP_CHANNELS_LOW_%0d", g), GROUP_CHANNELS + 16'(2 * g), low_sets[g % 4]);
+      expect_read($sformatf("GROUP_CHANNELS_HIGH_%0d", g), GROUP_CHANNELS + 16'(2 * g + 1), 32'(3 - g % 4));
+    end
+
+    // gaps of each page, writes to read-only registers and to gaps
+    $display("  map walk: error answers");
+    foreach (gaps[i]) begin
+      expect_status($sformatf("read of 0x%04h", gaps[i]), 1'b0, gaps[i], '0, RING_ERROR);
+    end
+    foreach (read_only[i]) begin
+      expect_status($sformatf("write to 0x%04h", read_only[i]), 1'b1, read_only[i], 32'hFFFF_FFFF, RING_ERROR);
+    end
+    expect_status("write to 0x0108", 1'b1, 16'h0108, 32'hFFFF_FFFF, RING_ERROR);
+    expect_status("write to 0x0202", 1'b1, 16'h0202, 32'hFFFF_FFFF, RING_ERROR);
+    expect_status("write to 0x0306", 1'b1, 16'h0306, 32'hFFFF_FFFF, RING_ERROR);
+    expect_read("GROUP_CELLS_0 after the refused write", GROUP_CELLS, 0);
+    expect_read("FLOW_DEFICIT after the refused write", FLOW_DEFICIT, 0);
+  endtask
+
   // registers, error answers and the ring path, then the test pins
   task automatic run_registers();
     logic [31:0] value;
@@ -1291,6 +1510,7 @@ module dpe_slice_tb;
     check_value("IDENTITY after the refused write", value, {16'h4450, 8'(dpe_pkg::BONDING_GROUPS), 8'h01});
     u_ring.read(slice_node, SCRATCH, value);
     check_value("SCRATCH after the refused writes", value, 32'hA5C3_0F96);
+    walk_map();
 
     // unit registers at their reset values, and refused accesses
     u_ring.read(slice_node, TIME_UNIT, value);
@@ -1459,8 +1679,44 @@ module dpe_slice_tb;
       check_value($sformatf("flow 0 RATE after step %0d", step), rate, 32'hFFFF);
       check_value($sformatf("flow 0 DEPTH after step %0d", step), depth, 8);
     end
+    first_access_after_release();
     drain(40000);
     check_counters();
+  endtask
+
+  // A SCRATCH write driven 1 to 3 ring cycles after ring_rst_n rises. The
+  // synchronizer holds the node in reset for two or three edges, so only the
+  // header sampled at the fourth edge must be served.
+  task automatic first_access_after_release();
+    logic [1:0] status;
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] data;
+    int judged;
+    for (int delay = 1; delay <= 3; delay++) begin
+      u_ring.read(slice_node, SCRATCH, previous);
+      data = 32'h00C0_0010 + 32'(delay);
+      ring_reset(3);
+      repeat (delay - 1) @(negedge ring_clk);
+      u_ring.access(1'b1, slice_node, SCRATCH, data, status, value, 0, 40);
+      if (status == RING_DONE) begin
+        $display("  write driven %0d ring cycles after the release served", delay);
+      end else begin
+        $display("  write driven %0d ring cycles after the release not seen", delay);
+      end
+      u_ring.read(slice_node, SCRATCH, value);
+      if (status == RING_DONE) begin
+        check_value("SCRATCH after the served write", value, data);
+      end else begin
+        check_value("SCRATCH after the lost write", value, previous);
+      end
+      judged = inject_first ? delay + 2 : delay;
+      if (status != RING_DONE && status != RING_LOST) begin
+        fail($sformatf("write %0d ring cycles after the release answered status %0d", delay, status));
+      end else if (judged >= 3 && status != RING_DONE) begin
+        fail($sformatf("write %0d ring cycles after the release was not served", delay));
+      end
+    end
   endtask
 
   // R4: group 0's only channel gets no credit, the other groups keep sending

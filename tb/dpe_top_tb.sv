@@ -935,6 +935,164 @@ module dpe_top_tb;
     drain(30000);
   endtask
 
+  // one access that must end with the given status
+  task automatic expect_status(input string name, input bit write, input int node, input logic [15:0] address,
+                               input logic [31:0] data, input logic [1:0] wanted);
+    logic [1:0] status;
+    logic [31:0] value;
+    u_ring.access(write, node, address, data, status, value);
+    if (status != wanted) begin
+      fail($sformatf("%s at node %0d answered status %0d, expected %0d", name, node, status, wanted));
+    end else begin
+      $display("  %s at node %0d answered status %0d", name, node, status);
+    end
+  endtask
+
+  task automatic expect_read(input string name, input int node, input logic [15:0] address,
+                             input logic [31:0] expected);
+    logic [31:0] value;
+    u_ring.read(node, address, value);
+    check_value($sformatf("%s of node %0d", name, node), value, expected);
+  endtask
+
+  function automatic int port_capacity(input int port, input int channel);
+    case (port)
+      0: return g_port[0].u_modulator.capacity(channel);
+      1: return g_port[1].u_modulator.capacity(channel);
+      2: return g_port[2].u_modulator.capacity(channel);
+      default: return g_port[3].u_modulator.capacity(channel);
+    endcase
+  endfunction
+
+  // the register map through the ring, nodes in ring order
+  task automatic run_map();
+    $display("run: register map, node 0 and then nodes 1 to 4");
+    power_up();
+    walk_node_zero();
+    walk_slice_nodes();
+  endtask
+
+  // every register of node 0 at its reset value, its data fields written back, and its holes
+  task automatic walk_node_zero();
+    string parser_names[5] = '{"WORDS", "FRAMES", "LENGTH_DROPS", "MALFORMED", "STRAY_WORDS"};
+    logic [60:0] key;
+
+    $display("  node 0: common registers");
+    expect_read("IDENTITY", 0, IDENTITY, {16'h4450, 8'(dpe_pkg::BONDING_GROUPS), 8'h00});
+    expect_read("STATUS", 0, STATUS, 1);
+    expect_read("SNAPSHOT", 0, SNAPSHOT, 0);
+    expect_read("SCRATCH at reset", 0, SCRATCH, 0);
+    u_ring.write(0, SCRATCH, 32'hFFFF_FFFF);
+    expect_read("SCRATCH", 0, SCRATCH, 32'hFFFF_FFFF);
+    expect_status("write of 0 to SNAPSHOT", 1'b1, 0, SNAPSHOT, 32'h0000_0000, RING_DONE);
+    expect_status("write to IDENTITY", 1'b1, 0, IDENTITY, 32'h0000_0000, RING_ERROR);
+    expect_status("write to STATUS", 1'b1, 0, STATUS, 32'h0000_0000, RING_ERROR);
+    expect_status("read of 0x0004", 1'b0, 0, 16'h0004, '0, RING_ERROR);
+    expect_status("write to 0x00FF", 1'b1, 0, 16'h00FF, 32'h0000_0001, RING_ERROR);
+    expect_status("read of 0x0400", 1'b0, 0, 16'h0400, '0, RING_ERROR);
+    expect_status("read of 0xFFFF", 1'b0, 0, 16'hFFFF, '0, RING_ERROR);
+
+    $display("  node 0: ingress and parser");
+    for (int i = 0; i < 5; i++) begin
+      expect_read(parser_names[i], 0, INGRESS_WORDS + 16'(i), 0);
+    end
+    expect_status("read of 0x0105", 1'b0, 0, 16'h0105, '0, RING_ERROR);
+    expect_status("write to FRAMES", 1'b1, 0, INGRESS_FRAMES, 32'h0000_0001, RING_ERROR);
+
+    $display("  node 0: classifier");
+    expect_read("KEY_LOW at reset", 0, KEY_LOW, 0);
+    expect_read("KEY_HIGH at reset", 0, KEY_HIGH, 0);
+    expect_read("ENTRY at reset", 0, CLASS_ENTRY, 0);
+    expect_read("COMMAND at reset", 0, CLASS_COMMAND, 0);
+    expect_read("INDEXES at reset", 0, INDEXES, 0);
+    expect_read("HITS", 0, HITS, 0);
+    expect_read("MISSES", 0, MISSES, 0);
+    expect_read("OVERFLOW_HITS", 0, OVERFLOW_HITS, 0);
+
+    // data registers keep only their listed bits
+    u_ring.write(0, KEY_LOW, 32'hFFFF_FFFF);
+    u_ring.write(0, KEY_HIGH, 32'hFFFF_FFFF);
+    u_ring.write(0, CLASS_ENTRY, 32'hFFFF_FFFF);
+    u_ring.forget(0);
+    expect_read("KEY_LOW", 0, KEY_LOW, 32'hFFFF_FFFF);
+    expect_read("KEY_HIGH", 0, KEY_HIGH, 32'h1FFF_FFFF);
+    expect_read("ENTRY", 0, CLASS_ENTRY, 32'h8000_03FF);
+    key = '1;
+    expect_read("INDEXES of the all-ones key", 0, INDEXES,
+                {way_index(key, 3), way_index(key, 2), way_index(key, 1), way_index(key, 0)});
+
+    // refused commands leave the command and data registers as they were
+    expect_status("COMMAND naming table 5", 1'b1, 0, CLASS_COMMAND, 32'h0001_0500, RING_ERROR);
+    expect_status("COMMAND naming overflow entry 40", 1'b1, 0, CLASS_COMMAND, 32'h0000_0428, RING_ERROR);
+    expect_read("COMMAND after the refused commands", 0, CLASS_COMMAND, 0);
+    expect_read("ENTRY after the refused commands", 0, CLASS_ENTRY, 32'h8000_03FF);
+
+    // A way read after the sweep finds an invalid entry, with the low key byte
+    // rebuilt from the index.
+    u_ring.write(0, CLASS_COMMAND, 32'hFFFE_F305);
+    u_ring.wait_command(0, CLASS_COMMAND);
+    expect_read("COMMAND after a read of way 3 entry 5", 0, CLASS_COMMAND, 32'h0000_0305);
+    expect_read("KEY_LOW of way 3 entry 5", 0, KEY_LOW, 32'(way_index(61'h05, 3)));
+    expect_read("KEY_HIGH of way 3 entry 5", 0, KEY_HIGH, 0);
+    expect_read("ENTRY of way 3 entry 5", 0, CLASS_ENTRY, 0);
+
+    // an overflow command is carried out at once, and an invalid entry reads 0
+    u_ring.write(0, CLASS_ENTRY, 32'hFFFF_FFFF);
+    u_ring.write(0, CLASS_COMMAND, 32'h0000_0427);
+    expect_read("COMMAND after a read of overflow entry 39", 0, CLASS_COMMAND, 32'h0000_0427);
+    expect_read("ENTRY of overflow entry 39", 0, CLASS_ENTRY, 0);
+    expect_status("read of 0x0205", 1'b0, 0, 16'h0205, '0, RING_ERROR);
+    expect_status("read of 0x020F", 1'b0, 0, 16'h020F, '0, RING_ERROR);
+    expect_status("read of 0x0213", 1'b0, 0, 16'h0213, '0, RING_ERROR);
+    expect_status("write to INDEXES", 1'b1, 0, INDEXES, 32'h0000_0001, RING_ERROR);
+    expect_status("write to HITS", 1'b1, 0, HITS, 32'h0000_0001, RING_ERROR);
+
+    $display("  node 0: dispatch");
+    u_ring.write(0, SNAPSHOT, 32'h0000_0001);
+    for (int p = 0; p < 4; p++) begin
+      expect_read($sformatf("DISPATCHED_%0d", p), 0, DISPATCHED + 16'(p), 0);
+      expect_read($sformatf("CONFORMING_%0d", p), 0, PORT_CONFORMING + 16'(p), 0);
+      expect_read($sformatf("DROPPED_%0d", p), 0, PORT_DROPPED + 16'(p), 0);
+    end
+    expect_read("CUT_FRAMES", 0, CUT_FRAMES, 0);
+    expect_status("read of 0x030D", 1'b0, 0, 16'h030D, '0, RING_ERROR);
+    expect_status("write to CUT_FRAMES", 1'b1, 0, CUT_FRAMES, 32'h0000_0001, RING_ERROR);
+  endtask
+
+  // Each slice node's common registers, one register of each page and the
+  // error answers. Every slice is written before any is read back, so that
+  // a value read must have come from its own node.
+  task automatic walk_slice_nodes();
+    for (int node = 1; node < 5; node++) begin
+      $display("  node %0d: reset values and writes", node);
+      expect_read("IDENTITY", node, IDENTITY, {16'h4450, 8'(dpe_pkg::BONDING_GROUPS), 8'h01});
+      expect_read("STATUS", node, STATUS, 1);
+      expect_read("SNAPSHOT", node, SNAPSHOT, 0);
+      expect_read("SCRATCH at reset", node, SCRATCH, 0);
+      u_ring.write(node, SCRATCH, 32'h5CA7_C000 + 32'(node));
+      expect_read("TIME_UNIT at reset", node, TIME_UNIT, 32'h07FF);
+      u_ring.write(node, TIME_UNIT, 32'h0000_0100 + 32'(node));
+      expect_read("FREE_CELLS", node, FREE_CELLS, CELLS);
+      expect_read("QUEUE_FREE", node, QUEUE_FREE, CELLS);
+      expect_read("GROUPS", node, GROUPS, dpe_pkg::BONDING_GROUPS);
+      expect_read("GROUP_CHANNELS_LOW_0 at reset", node, GROUP_CHANNELS, 0);
+      u_ring.write(node, GROUP_CHANNELS, 32'h8000_0001 << (node - 1));
+      expect_read($sformatf("CREDIT_%0d, the modulator's buffer", CHANNELS - node), node,
+                  CREDIT + 16'(CHANNELS - node), 32'(port_capacity(node - 1, CHANNELS - node)));
+      expect_status("read of 0x0004", 1'b0, node, 16'h0004, '0, RING_ERROR);
+      expect_status("read of 0x0107", 1'b0, node, 16'h0107, '0, RING_ERROR);
+      expect_status("write to QUEUE_FREE", 1'b1, node, QUEUE_FREE, 32'h0000_0001, RING_ERROR);
+      expect_status("read of 0x0306", 1'b0, node, 16'h0306, '0, RING_ERROR);
+      expect_status("read of 0x0400", 1'b0, node, 16'h0400, '0, RING_ERROR);
+    end
+    for (int node = 1; node < 5; node++) begin
+      $display("  node %0d: read back", node);
+      expect_read("SCRATCH", node, SCRATCH, 32'h5CA7_C000 + 32'(node));
+      expect_read("TIME_UNIT", node, TIME_UNIT, 32'h0000_0100 + 32'(node));
+      expect_read("GROUP_CHANNELS_LOW_0", node, GROUP_CHANNELS, 32'h8000_0001 << (node - 1));
+    end
+  endtask
+
   // classifier overflow table and node 0 counters, with no flow open at the slices
   task automatic run_tables();
     $display("run: overflow table");
@@ -1081,6 +1239,7 @@ module dpe_top_tb;
       "classify": run_classify();
       "resets": run_clk_reset();
       "tables": run_tables();
+      "map": run_map();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
