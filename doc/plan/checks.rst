@@ -148,6 +148,83 @@ left out.
 The check stops when ``clk`` still drives more than 64 pins directly,
 because no tree has been built.
 
+Resets, workload, scan and four states
+--------------------------------------
+
+Five tests are required of the design beside the sign-off command's checks.
+The testbench runs named here are those of Testbenches (Slice runs, Top
+runs), and the own checks are those above.
+The bench results come from the sign-off's bench check of both levels
+(``signoff run ... --only design,bench``) on the RTL of commit ``2a44305``
+with the testbenches that add the top's ``map`` run, and the four-state
+results from ``make reset-x`` on the same RTL.
+
+.. list-table:: Required tests
+   :header-rows: 1
+
+   * - Test
+     - Run
+     - Result
+   * - ``rst_n`` alone, in mid-traffic
+     - Slice ``clk_reset`` and ``credit_init``, top ``resets``
+     - Pass. Every port low until ``mod_credit_init`` (slice) or all four
+       pulses (top), a ring read busy during the sweep, every admitted frame
+       sent and no channel over-sent afterwards
+   * - ``ring_rst_n`` alone, in mid-traffic
+     - Slice ``ring_reset``, top ``resets``
+     - Pass. No frame lost, flow 17 old or new after each of eight resets
+       across a shaper command, ``SCRATCH`` of the other nodes unchanged
+   * - An access in the first cycle after ``rst_n`` ends
+     - Slice ``clk_reset``: a frame waiting at the dispatch pins and a
+       ``SCRATCH`` write timed to each of five ring edges around
+       ``mod_credit_init``; top ``resets``: a word waiting at the ingress pins;
+       slice ``credit_init``: credit returns on the pins from the first cycle
+       after the pulse
+     - Pass. The waiting frame and word were taken as ``disp_ready`` and
+       ``ingress_ready`` rose, and were dropped for want of tokens (slice)
+       and counted as a miss (top). Returns from the first cycle were
+       ignored until the 17th, and every ``CREDIT_c`` then matched the
+       modulator's buffer. Headers that reached the node
+       9.8 and 9.1 ns before the pulse were answered busy and wrote nothing,
+       the one 0.5 ns after it (the first ring edge) and those 11.2 and
+       20.8 ns after it were served
+   * - An access in the first cycle after ``ring_rst_n`` ends
+     - Slice ``ring_reset``: a read in the first ring cycle after each of
+       eight releases, then ``SCRATCH`` writes driven 1, 2 and 3 ring cycles
+       after a release; top ``resets``: the first access after a ring reset
+     - Pass. Requests driven in the first ring cycle were not seen, because
+       the node is still in reset for two edges, as the interface allows.
+       Those driven 2 and 3 cycles after the release were served
+   * - Sustained workload, throughput and activity for power
+     - Top ``workload``, slice ``workload``; the sign-off's power check takes
+       its activity from the run named ``workload``
+     - Pass. Top ingress 1.0000 words per cycle over 23,566 cycles; slice
+       egress and ingress 1.0000 over 42,433 cycles, decisions within 8
+       cycles
+   * - Scan shift through every chain
+     - ``scan-shift`` on the final netlists of both levels
+     - Not run on this RTL, since it needs a layout build (see below)
+   * - Four states, no unknown control output after reset
+     - ``reset-x`` on the RTL of both levels
+     - Pass. None of the 9 control outputs of the slice and the 19 of the
+       top was unknown in any of 644 samples
+
+.. list-table:: Final design, from ``make signoff-own`` on the final build
+   :header-rows: 1
+
+   * - Check
+     - Run
+     - Result
+   * - Scan shift, slice
+     - Final build, not yet run
+     -
+   * - Scan shift, top
+     - Final build, not yet run
+     -
+
+The last recorded layout results are those of ``route_9``, where scan shift
+passed through every chain of both levels.
+
 Bad cases
 ---------
 

@@ -7,10 +7,6 @@ To set a flow's rate and depth, you write ``RATE`` and ``DEPTH`` and then
 ``COMMAND`` with the flow and the write bit.
 To read an entry, you write ``COMMAND`` with the write bit 0, wait until its
 busy bit reads 0, and read ``RATE``, ``DEPTH``, ``TOKENS`` and ``STAMP``.
-A write to ``RATE``, ``DEPTH`` or ``COMMAND`` while busy answers busy and is
-not taken.
-The busy bit falls within 12 cycles of ``clk`` after the ``COMMAND`` write, so
-it is normally 0 again by the time you can read it.
 
 A command first refills the bucket at the rate it had, exactly as a frame's
 decision does, and then a write replaces the rate and depth.
@@ -79,30 +75,39 @@ which are 0 after a reset, and fills at its new rate.
      - 0
    * - 0x0180
      - ``CONFORMING``
-     - r
-     - Frames admitted
+     - s
+     - ``[31:0]`` frames admitted
      - 0
    * - 0x0181
      - ``TOKEN_DROPS``
-     - r
-     - Frames dropped because the bucket held less than their length
+     - s
+     - ``[31:0]`` frames dropped because the bucket held less than their
+       length
      - 0
    * - 0x0182
      - ``CELL_DROPS``
-     - r
-     - Frames dropped for want of free cells, with enough tokens
+     - s
+     - ``[31:0]`` frames dropped for want of free cells, with enough tokens
      - 0
    * - 0x0183
      - ``GROUP_DROPS``
-     - r
-     - Frames dropped by their group's limit, with enough tokens and free cells
+     - s
+     - ``[31:0]`` frames dropped by their group's limit, with enough tokens
+       and free cells
      - 0
 
 ``g`` runs from 0 to ``BONDING_GROUPS`` - 1 and ``k`` from 0 to 31.
+A ``COMMAND`` write starts the command and sets the busy bit, and the busy
+bit falls within 12 cycles of ``clk``.
+A read command loads ``RATE``, ``DEPTH``, ``TOKENS`` and ``STAMP`` from the
+entry when it ends, and a write command loads nothing.
+``RATE``, ``DEPTH`` and ``COMMAND`` answer busy to a write while a command
+runs.
+A ``FLOW_GROUPS_k`` write that names a group of ``BONDING_GROUPS`` or more in
+any of its eight fields answers error and changes none of its eight flows.
 A frame dropped for more than one reason counts once, under the first reason
 in the order of the table.
-A ``FLOW_GROUPS_k`` write that names a group of ``BONDING_GROUPS`` or more
-answers error and changes none of its eight flows.
+
 A time unit lasts ``TIME_UNIT`` + 1 cycles, from 8 to 65,536.
 A write of less than 7 is taken as 7, and reads back as 7.
 A write restarts the unit, so the next step of the time count comes

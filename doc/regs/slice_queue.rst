@@ -7,9 +7,6 @@ pass through it.
 ``QUEUE_FREE`` counts cells that hold no frame's words, so it can run ahead of
 the front's ``FREE_CELLS``, which also counts the cells of admitted frames
 that have not arrived yet.
-``QUEUE_LOW`` and the counters are copies taken by the last write to
-``SNAPSHOT``, and ``QUEUE_LOW`` restarts from ``QUEUE_FREE`` at each
-snapshot, so it gives the fewest free cells seen between two snapshots.
 
 .. list-table:: Nodes 1 to 4, 0x0200 to 0x02FF
    :header-rows: 1
@@ -26,26 +23,27 @@ snapshot, so it gives the fewest free cells seen between two snapshots.
      - 256
    * - 0x0201
      - ``QUEUE_LOW``
-     - r
+     - s
      - ``[8:0]`` fewest free cells between the last two snapshots
      - 256
    * - 0x0280
      - ``ENQUEUED``
-     - r
-     - Frames written into the buffer
+     - s
+     - ``[31:0]`` frames written into the buffer
      - 0
    * - 0x0281
      - ``DEQUEUED``
-     - r
-     - Frames dequeued by the scheduler
+     - s
+     - ``[31:0]`` frames dequeued by the scheduler
      - 0
    * - 0x0282
      - ``CELL_WAITS``
-     - r
-     - Cycles in which a word from the front waited for a free cell
+     - s
+     - ``[31:0]`` cycles in which a word from the front waited for a free
+       cell
      - 0
 
-Every register is read-only, so a write to any address of the range answers
-error and changes nothing.
+``QUEUE_LOW`` restarts from ``QUEUE_FREE`` at each snapshot, so each copy
+gives the fewest free cells seen since the snapshot before.
 Per-flow queue state is not readable from the ring, because the flow table's
 four slots belong to enqueue and dequeue at full rate.

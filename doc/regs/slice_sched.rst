@@ -9,8 +9,6 @@ Operation 3 also sets the sequence number from ``FLOW_SEQUENCE``, so the
 flow's next frame carries that number.
 To read an entry, you write ``FLOW_COMMAND`` with operation 1, wait until its
 busy bit reads 0, and read the four field registers.
-The command is carried out within twelve cycles of ``clk``, so the busy bit
-is normally 0 again by the time you can read it.
 
 The deficit is never set from the ring, and operation 2 leaves the sequence
 number as the datapath left it.
@@ -28,8 +26,8 @@ and every later frame carries the new one.
    * - 0x0300
      - ``FLOW_COMMAND``
      - rw
-     - ``[31]`` busy (read only), ``[17:16]`` operation: 1 read, 2 write DSID
-       and quantum, 3 write DSID, quantum and sequence number; ``[7:0]`` flow
+     - ``[31]`` busy (read only), ``[17:16]`` operation (1 read, 2 write DSID
+       and quantum, 3 write DSID, quantum and sequence number), ``[7:0]`` flow
      - 0
    * - 0x0301
      - ``FLOW_DSID``
@@ -55,7 +53,7 @@ and every later frame carries the new one.
      - ``GROUPS``
      - r
      - ``[4:0]`` number of bonding groups, ``BONDING_GROUPS``
-     - 8
+     - 4
    * - 0x0310 + 2g
      - ``GROUP_CHANNELS_LOW_g``
      - rw
@@ -73,23 +71,30 @@ and every later frame carries the new one.
      - 0
    * - 0x0380
      - ``FRAMES_SENT``
-     - r
-     - Frames sent on the modulator port (snapshot)
+     - s
+     - ``[31:0]`` frames sent on the modulator port
      - 0
    * - 0x0381
      - ``WORDS_SENT``
-     - r
-     - Words sent on the modulator port, headers included (snapshot)
+     - s
+     - ``[31:0]`` words sent on the modulator port, headers included
      - 0
 
 ``g`` runs from 0 to ``BONDING_GROUPS`` - 1 and ``c`` from 0 to 33.
-The flow's fields in the data registers are those of the last read command,
-or of your own writes since.
-A write to ``FLOW_COMMAND``, ``FLOW_DSID``, ``FLOW_SEQUENCE`` or
-``FLOW_QUANTUM`` while busy answers busy and is not taken.
-A write command with a quantum below 2,000 answers error and is not taken,
-and so does operation 0.
-The credits are read live, and the two counters through the node's snapshot.
+A ``FLOW_COMMAND`` write starts the command and sets the busy bit, and the
+busy bit falls within 12 cycles of ``clk``.
+A read command loads the four field registers from the entry when it ends,
+and a write command loads nothing, so the field registers hold the last read
+entry or your own writes since.
+``FLOW_COMMAND`` and the three writable field registers answer busy to a
+write while a command runs.
+A ``FLOW_COMMAND`` write with operation 0, or with operation 2 or 3 while
+``FLOW_QUANTUM`` is below 2,000, answers error and is not taken.
+
+``CREDIT_c`` is read live.
+It counts the returns on the modulator port from the 17th cycle after
+``mod_credit_init``, saturating at 4,095, and falls by the blocks of each
+frame sent on the channel.
 
 After reset every channel set is empty, so no frame leaves until you program
 the channel sets and the flow table.

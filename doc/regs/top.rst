@@ -1,31 +1,43 @@
 Node 0: ingress and parser
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every register in this range is a read-only counter.
-A write answers error.
+Every register in this range is a counter.
 
 .. list-table:: Node 0, 0x0100 to 0x01FF
    :header-rows: 1
 
    * - Address
      - Name
-     - Counts
+     - Access
+     - Fields
+     - Reset
    * - 0x0100
      - ``WORDS``
-     - Words taken at the ingress port
+     - s
+     - ``[31:0]`` words taken at the ingress port
+     - 0
    * - 0x0101
      - ``FRAMES``
-     - Start words
+     - s
+     - ``[31:0]`` start words
+     - 0
    * - 0x0102
      - ``LENGTH_DROPS``
-     - Frames dropped because ``ingress_bytes`` lies outside 32 to 2,000
+     - s
+     - ``[31:0]`` frames dropped because ``ingress_bytes`` lies outside 32
+       to 2,000
+     - 0
    * - 0x0103
      - ``MALFORMED``
-     - Frames in range whose word count disagrees with ``ingress_bytes``, or
-       that a start cut short
+     - s
+     - ``[31:0]`` frames in range whose word count disagrees with
+       ``ingress_bytes``, or that a start cut short
+     - 0
    * - 0x0104
      - ``STRAY_WORDS``
-     - Words outside a frame, ignored
+     - s
+     - ``[31:0]`` words outside a frame, ignored
+     - 0
 
 Node 0: classifier
 ~~~~~~~~~~~~~~~~~~
@@ -36,8 +48,6 @@ flow and valid bit to ``ENTRY``, and then the table, index and write bit to
 ``COMMAND``.
 To read one, you write ``COMMAND`` with the write bit 0, wait until its busy
 bit reads 0, and read the three data registers.
-A write to a data register or to ``COMMAND`` while busy answers busy and is
-not taken.
 ``INDEXES`` gives the index of the key in the data registers for each way, so
 that you can choose a way with a free index.
 
@@ -78,35 +88,40 @@ A read of a way entry rebuilds key bits ``[7:0]`` from the index.
    * - 0x0204
      - ``INDEXES``
      - r
-     - ``[8w+7:8w]`` index of the key in way ``w``
-     - from the key
+     - ``[8w+7:8w]`` index of the key in the data registers in way ``w``
+     - 0, the indexes of the all-zero key
    * - 0x0210
      - ``HITS``
-     - r
-     - Lookups that found the key
+     - s
+     - ``[31:0]`` lookups that found the key
      - 0
    * - 0x0211
      - ``MISSES``
-     - r
-     - Lookups that did not, frames dropped
+     - s
+     - ``[31:0]`` lookups that did not, frames dropped
      - 0
    * - 0x0212
      - ``OVERFLOW_HITS``
-     - r
-     - Lookups that found the key in the overflow table
+     - s
+     - ``[31:0]`` lookups that found the key in the overflow table
      - 0
 
+A ``COMMAND`` write starts the command and sets the busy bit.
+A write command copies the data registers into the entry, and a read command
+loads them from the entry when it ends.
+A command to the overflow table is carried out at once, and a read of an
+invalid overflow entry loads 0 into every field.
+A way command takes a ``clk`` cycle in which no lookup is made, and ends
+within three cycles.
+The data registers and ``COMMAND`` answer busy to a write while a command
+runs.
 A ``COMMAND`` write with table 5 to 7, or table 4 and an index of 40 or more,
-answers error and is not taken.
-A command to the overflow table is carried out at once.
-A read of an invalid overflow entry returns 0 in every field.
-The command is carried out within three cycles of ``clk``, so the busy bit is
-normally 0 again by the time you can read it.
+answers error and leaves ``COMMAND`` and the data registers unchanged.
 
 Node 0: dispatch
 ~~~~~~~~~~~~~~~~
 
-Every register in this range is a read-only counter.
+Every register in this range is a counter.
 ``N`` is the port, 0 to 3.
 
 .. list-table:: Node 0, 0x0300 to 0x03FF
@@ -114,17 +129,27 @@ Every register in this range is a read-only counter.
 
    * - Address
      - Name
-     - Counts
+     - Access
+     - Fields
+     - Reset
    * - 0x0300 + N
      - ``DISPATCHED_N``
-     - Frames sent to slice ``N``
+     - s
+     - ``[31:0]`` frames sent to slice ``N``
+     - 0
    * - 0x0304 + N
      - ``CONFORMING_N``
-     - Verdicts of slice ``N`` with ``verdict_conform`` 1
+     - s
+     - ``[31:0]`` verdicts of slice ``N`` with ``verdict_conform`` 1
+     - 0
    * - 0x0308 + N
      - ``DROPPED_N``
-     - Verdicts of slice ``N`` with ``verdict_conform`` 0
+     - s
+     - ``[31:0]`` verdicts of slice ``N`` with ``verdict_conform`` 0
+     - 0
    * - 0x030C
      - ``CUT_FRAMES``
-     - Frames whose fault was found after they began to leave, sent cut or
-       filled to their stated length
+     - s
+     - ``[31:0]`` frames whose fault was found after they began to leave,
+       sent cut or filled to their stated length
+     - 0
