@@ -281,3 +281,123 @@ change of the design.
        every 0.25 ns of slow and fast accesses at unit level.
        Result: no access starts after a reset and entry 2 reads back invalid
        at every offset, and a copy with an 8-cycle sweep fails at 38 offsets.
+
+Findings of the closure runs
+----------------------------
+
+The runs that closed the design across both levels showed five more weak
+points.
+Each is fixed, and the fix stands in the flow or the benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - ID
+     - Weak point
+     - Fix
+     - Covered by
+   * - C1
+     - The slice's view gives the tree builder the slice's clock tree path,
+       220.5 ps at SS, where its registers' mean arrival is 246.4 ps, and the
+       builder aims the slice pins at the top's earliest registers.
+       The slices came 31 to 48 ps before the top's mean at SS.
+     - The views record the slices' mean register arrival, and the top's
+       clock tree stage pads each slice's clock pin against the top's mean.
+     - Own check ``clock-arrival`` at SS, TT and FF (clock arrival record).
+   * - C2
+     - Through a slice's view, the core reset's bound of one period, which
+       ignores clock latency, takes credit for the slice's own clock
+       insertion: the top alone read 182 ps more slack than flat timing, and
+       a later layout missed by 22.7 ps flat.
+     - The layout flow bounds the reset into the slice pins at 880 ps.
+     - Own check ``flat-timing`` (flat timing record).
+   * - C3
+     - Case analysis hides the trees of ``scan_en`` and ``test_mode`` from
+       timing repair, which shrank a buffer there to ``HB1xp67`` after
+       routing and left 466 ps of slew at SS.
+     - The top freezes these trees after each repair of slew and load.
+     - Sign-off ``electrical``.
+   * - C4
+     - The top's hold repair on global routes answered a clock estimate 110 ps
+       later than the extracted one, and padded outputs and scan paths that
+       the routed top did not need: 7,887 hold buffers.
+     - Hold is repaired on placement estimates with a measured margin and
+       after detailed routing on extracted parasitics.
+     - ``make hold-buffers`` (hold buffer record).
+   * - C5
+     - The front end's unit test named bonding group 4, which a design of four
+       groups refuses, and failed since the group count was set.
+       Only the landing checks were run for each change, and they leave the
+       unit tests out.
+     - The test fills the pool through group 2.
+     - ``make -C tests/unit/front test``: six runs pass.
+
+On the final design
+-------------------
+
+Each finding above is covered on the final design as follows.
+Bench runs are judged by the sign-off's bench check in the whole sign-off of
+run ``route_15`` (``make signoff``), and the unit tests and the model test ran
+on the same RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - ID
+     - Run on the final design
+     - Result
+   * - R1
+     - ``slice:test=lengths``, ``length2000`` and ``workload``, ``route_15``
+     - Passes (slice bench check, 16 of 16 items)
+   * - R2
+     - ``slice:test=ring_phase``, ``route_15``
+     - Passes (slice bench check, 16 of 16 items)
+   * - R3
+     - ``slice:test=clk_reset``, ``route_15``
+     - Passes (slice bench check, 16 of 16 items)
+   * - R4
+     - ``slice:test=starve``, ``route_15``
+     - Passes (slice bench check, 16 of 16 items)
+   * - R5
+     - ``slice:test=clk_reset`` and ``ring_reset``, ``route_15``; ring unit
+       tests
+     - Passes (slice bench check, 16 of 16 items); the ring unit tests pass (31 offsets, 0 failed)
+   * - R6
+     - ``model/classifier_trial.py`` and ``top:test=classify``, ``route_15``
+     - The trial, rerun with 10,000 trials of 1,024 keys: 40 overflow entries at worst and every key installed in every trial; ``classify`` passes (top bench check, 9 of 9 items)
+   * - R7
+     - ``slice:test=back_to_back``, ``route_15``
+     - Passes (slice bench check, 16 of 16 items), a descriptor every 4.000 cycles
+   * - R8
+     - ``slice:test=idle_wrap``, ``route_15``
+     - Passes (slice bench check, 16 of 16 items)
+   * - R9
+     - Sign-off ``grid`` and ``ir`` of the top, ``route_15``
+     - Passes: grid check 7 of 7 items, IR drop 2.08% on VDD and 2.10% on VSS against 2.25%, with each slice counted at its own power
+   * - R10
+     - Own checks ``clock-arrival`` and ``flat-timing``, ``route_15``
+     - Pass: the slices' registers lie -20.9 to +4.1 ps from the top's mean over SS, TT and FF, and flat timing has +27.4 ps of setup and +2.3 ps of hold
+   * - R11
+     - Sign-off ``ir`` and ``power`` of both levels, ``route_15``
+     - Pass: slice 0.24% against 0.75% and 35.2 mW; top 2.10% against 2.25% and 156.2 mW for the block
+   * - R12
+     - Cell counts of ``route_15``
+     - 197,238 placed cells (4 x 42,616 + 26,774), the planned size, against the 111,000 of the estimate (cells per unit in ``runs/bonding_groups.rst``)
+   * - S1
+     - Queue unit test ``enq_deq_sweep``
+     - Passes: 24 cases, 0 failed
+   * - S2
+     - ``slice:test=group_change``, ``route_15``
+     - Passes (slice bench check, 16 of 16 items)
+   * - S3
+     - ``slice:test=credit_init``, ``route_15``
+     - Passes (slice bench check, 16 of 16 items)
+   * - S4
+     - Ring unit tests
+     - Pass: no access starts after a reset, and the 8-cycle sweep still
+       fails as it must
+   * - C1 to C5
+     - As in their rows, ``route_15``
+     - C1 and C2: own checks pass (above); C3: electrical passes at both levels; C4: 3,686 hold buffers at the top; C5: the front end unit test passes its six runs

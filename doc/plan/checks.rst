@@ -38,7 +38,12 @@ them failed.
      - ``checks/clock_arrival.tcl``
      - Final netlists and parasitics of both levels
      - Insertion delay and port register skew of each level reported, each
-       slice's mean clock arrival within 30 ps of the top's
+       slice's mean clock arrival within 30 ps of the top's at SS, TT and FF
+   * - ``lockup-latches``
+     - ``checks/lockup_latches.tcl``
+     - Final netlists and parasitics of both levels
+     - In shift every lockup latch drives scan inputs alone; the paths into
+       the latches reported in both modes with the time that they borrow
    * - ``final-cells``
      - ``flow/check_cells.py``
      - Final DEF of each level
@@ -55,7 +60,8 @@ Run ``make signoff-own`` from the checkout's root after a build.
 The checks read the stage named by ``FINAL_STAGE`` (``6_final`` by default)
 from the build folder (``BUILD``), and write their benches, logs and reports
 to ``build/checks``.
-The simulations use 4 threads, and the whole set takes under a minute.
+The simulations use 4 threads, and the whole set took about 8 minutes in run
+``route_15``, most of it in the flat timing and clock arrival sessions.
 
 To check a placed build before routing, name its stage and relax the timing
 checks to estimates:
@@ -135,7 +141,7 @@ Clock arrival
 -------------
 
 With the built trees propagated, the check takes the clock arrival at every
-``clk`` register of each level, at SS and FF.
+``clk`` register of each level, at SS, TT and FF.
 It runs on the slice alone, from its own constraints and parasitics, and
 then on both levels flat as in the timing check.
 The mean is the level's insertion delay, and each slice's mean must lie within
@@ -147,6 +153,20 @@ one of its outputs through logic alone, with clocks, resets and scan ports
 left out.
 The check stops when ``clk`` still drives more than 64 pins directly,
 because no tree has been built.
+
+Lockup latches
+--------------
+
+The top's 20 lockup latches stand behind each segment of a chain, the slices'
+segments and the top's own.
+Flat, in shift, the check follows each latch's output to the ends it reaches
+and fails on any end that is not a register's scan input or a ``scan_out``
+port, so no functional path can run through a latch.
+In both modes it writes the paths into the latches, with the time that each
+borrows, to ``build/checks/flat``.
+In the functional mode a slice holds its ``scan_out`` low, so the latches
+behind the slices have no timed path there when flat, while the top alone
+times them through the slice's view.
 
 Resets, workload, scan and four states
 --------------------------------------
@@ -216,14 +236,18 @@ results from ``make reset-x`` on the same RTL.
      - Run
      - Result
    * - Scan shift, slice
-     - Final build, not yet run
-     -
+     - ``scan-shift``, run ``route_15``
+     - Pass: four ``clk`` chains of 2,914 to 2,917 flops and one ``ring_clk``
+       chain of 107, each seen at its length and inversion
    * - Scan shift, top
-     - Final build, not yet run
-     -
-
-The last recorded layout results are those of ``route_9``, where scan shift
-passed through every chain of both levels.
+     - ``scan-shift``, run ``route_15``
+     - Pass: four ``clk`` chains of 13,512 to 13,524 flops and one
+       ``ring_clk`` chain of 569, each with four lockup latches, and each
+       slice's ``scan_in`` seen after the top's segment and the slices before
+       it
+   * - Four states, no unknown control output after reset
+     - ``reset-x``, run ``route_15``
+     - Pass: no control output unknown in any of 644 samples
 
 Bad cases
 ---------
@@ -255,6 +279,16 @@ message, and ``make check-cases``, which the landing checks run, includes it.
    * - Clock arrival
      - The same case: ``u_block1`` is clocked through nine buffers
      - ``u_block1`` 205 ps late at SS
+   * - Lockup latches
+     - ``lockup_case.v`` with ``lockup_case.sdc``: a latch into a register's
+       data input
+     - The latch drives 1 other end, ``capture/D``
    * - Cells
      - ``cells_withdrawn.v``, ``cells_slvt.v`` (the flow's own cases)
      - Withdrawn cell, SLVT share over the limit
+   * - Cells per unit (a report)
+     - ``units_stray.v``: a register outside any unit
+     - The cell is named and the total differs
+   * - Hold buffers by interface (a report)
+     - ``hold_unread.v``: a hold buffer whose output reaches no pin
+     - 1 hold buffer leads to no pin
