@@ -575,7 +575,8 @@ Open items
 ``signoff/pending`` is empty: no sign-off item is open at either level.
 The thinnest margin is the top's hold, +0.8 ps at FF on a path inside the
 classifier.
-Release 1.0 waits for the sign-off command's release runs at each level.
+Release 1.0 is commit ``a2e7516``, and the sign-off command's release runs
+passed at both levels.
 
 Hand-off views
 --------------

@@ -114,10 +114,10 @@ Not run
 -------
 
 * The sign-off command's release runs (``signoff run --release``), which
-  compare figures with ``runs/signoff.csv`` and so need a run of their own after
-  the record.
-* The lock check, which finds no locked limits beside a clone outside the
-  project's tree; CI runs it.
+  compare figures with ``runs/signoff.csv`` and so ran after the record, in
+  the same clone (``runs/release_1_0.rst``).
+* The lock check, which found no locked limits beside this clone; the
+  release runs and CI run it.
 * DRC beyond the command's draw: 48 of the slice's 240 windows and 282 of the
   top's 1,408; the markers of 12 and 16 rules that stock blocks break too are
   not judged.
