@@ -22,12 +22,14 @@ Its slices were clocked 31 to 48 ps before the top's mean at SS:
 The tree builder does take each slice's insertion from its view: it reports a
 skew of 22 ps for the tree once the slices' insertion is counted, and 292 ps
 without it.
-It reads that insertion from the view's clock tree path, which is 220.5 ps at
-SS, while the slice's registers have a mean arrival of 246.4 ps behind an
-ideal clock edge, so the path states the slice's earliest registers and not
-their mean.
-The tree builder then aims the slice pins at the top's earliest registers,
-and the top's registers behind their clock gates come up to 70 ps later.
+It reads that insertion from the view's clock tree path, which is 215.6 to
+220.5 ps at SS, while the slice's registers have a mean arrival of 246.4 ps
+behind an ideal clock edge, so the path falls 26 ps short of their mean.
+The top's registers then came out later than the tree builder's own figures
+put them, the gated ones most: its report gives latencies of 214 to 507 ps,
+the timer 520 ps for the top's mean on the same estimates.
+How the builder weighs a slice sink against the registers was read from these
+figures only, not from the tool.
 The slice pins are the farthest sinks of the top's tree and were already
 within 15 ps of its shortest latency, so the tree could not give them less.
 

@@ -86,6 +86,12 @@ closest to the routed layout, with margins measured against it:
   hand, since the top's extracted hold came within 0.1 ps of sign-off's on
   ``route_9`` (10.7 and 10.8 ps); the router reroutes after each round
 
+The margin after routing proved thinner than that measurement said.
+Sign-off read the top's hold 0.9 ps below the flow's end on ``route_12``
+(+2.5 and +1.6 ps) and 1.5 ps below it on ``route_14`` and ``route_15``
+(+2.3 and +0.8 ps), so the last 2 ps leave under a picosecond; a wider margin
+there was not tried.
+
 The step after detailed routing that takes hold buffers off outputs now also
 takes them off where the top's share of a modulator output passes the 100 ps
 that the slice's budget leaves it (see the flat timing record), as far as

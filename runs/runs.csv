@@ -45,6 +45,7 @@ route_9,dpe_top,sign-off,0.0,0.0,10.8,,0,,38534,5.9,637.6 x 218.2,every check ru
 route_10,dpe_top,route,0.0,0.0,10.7,,0,,38534,5.9,637.6 x 218.2,rebuild of route_9 on this machine with the same layout; 7887 hold buffers (3847 at the tree stage and 4387 on global routes); own checks: slices 30.9 to 47.9 ps early at SS and flat -20.4 and -1.4 ps as on route_9
 route_11,dpe_top,route,11.8,,3.4,,0,,34015,8.1,637.6 x 218.2,rows over the whole core with soft blockages in the slice channels (a first placement without them overflowed there); one BUFx4 pad at each slice clock pin left the slices 14 to 25 ps late; hold repaired on placement estimates (12 ps) and after routing (2 ps): 2887 hold buffers; flat setup -22.7 ps on rst_n into slice 0; sign-off placement check passes
 route_12,dpe_top,route,11.2,,2.5,,0,,34205,8.7,637.6 x 218.2,two BUFx12f pads a slice: slices 14.0 to 16.7 ps early at SS; reset into the slices bounded at 880 ps; pins spread over their regions; flat +24.5 and +2.5 ps; top share of a modulator output up to 115.6 ps; sign-off placement electrical and slack pass (setup +13.3 ps and hold +1.6 ps)
+route_13,dpe_top,stopped,,,,,,,,,637.6 x 218.2,stopped in the slice's flow to take in the kept output port buffers and the wider hold buffer removal before the top's clock tree stage; no result
 route_14,dpe_top,route,14.0,,2.3,,0,,34358,7.3,637.6 x 218.2,test input trees frozen against repair and output port buffers kept; 3686 hold buffers; top share of a modulator output at most 88.9 ps; flat +27.4 and +2.3 ps; slices -20.9 to +4.1 ps from the top's mean; sign-off placement electrical slack clocks pass (setup +15.3 ps and hold +0.8 ps)
 route_15,dpe_slice,sign-off,79.1,0.0,7.0,,0,,49133,3.5,153.0 x 148.2,make signoff in a fresh clone of a2e7516: SIGNOFF PASS 27 checks; mutants 26 of 30 and 19 of 20; power 35.2 mW; IR 0.24%
 route_15,dpe_top,sign-off,15.3,0.0,0.8,,0,,34358,7.3,637.6 x 218.2,make signoff in a fresh clone of a2e7516: SIGNOFF PASS 28 checks with DRC (282 of 1408 windows) and the placement check; power 156.2 mW for the block; IR 2.10%; every own check passes (flat +27.4 and +2.3 ps; slices -20.9 to +4.1 ps from the top's mean)
