@@ -107,6 +107,16 @@ if {$mode eq "shift"} {
   # Bound the core reset to one core period. It reaches only the first stage
   # of its synchronizer while test_mode is 0.
   set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
+  # Bound the core reset to the slices' pins at 880 ps, which leaves each
+  # slice 231 ps for the clock insertion at its synchronizer (about 200 ps at
+  # SS). A slice's timing view subtracts that insertion from the setup of its
+  # rst_n pin, so the period bound alone would give the top's wires time that
+  # the slice's synchronizer needs. Flat timing sees hierarchical pins here and
+  # reads the whole path against the period bound.
+  set slice_resets [get_pins -quiet u_slice*/rst_n -filter "is_hierarchical==0"]
+  if {[llength $slice_resets]} {
+    set_max_delay -ignore_clock_latency 880 -from [get_ports rst_n] -to $slice_resets
+  }
   # Drop the reset's hold check, because it is asynchronous and meets only
   # the synchronizer's first stage, which the crossing check confirms.
   set_false_path -hold -from [get_ports rst_n]

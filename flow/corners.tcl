@@ -35,13 +35,6 @@ proc read_constraints {} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
-  # Bound the core reset into the slices by what their synchronizers leave of its cycle, 880 ps to the pins.
-  # A slice's view counts the slice's clock insertion into the reset pin's setup, which the top's bound, ignoring clock
-  # latency, must not take: the flat path read 180 ps less slack than the top alone, and missed by 23 ps on route_11.
-  set shift [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"}]
-  if {$::env(LEVEL) eq "dpe_top" && !$shift} {
-    set_max_delay -ignore_clock_latency 880 -from [get_ports rst_n] -to [get_pins u_slice*/rst_n]
-  }
   source $::platform/setRC.tcl
   # Give M8 and M9 the extraction rules' resistance, because the platform leaves them at none.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
