@@ -336,6 +336,21 @@ start in the cycle after the previous one ends.
 While a slice holds frames for channels with enough credit, it sends one word
 in every cycle.
 
+Each bonding group sends its frames by deficit round robin on the channels of
+its own set, and a frame is always sent by the group that admitted it.
+A group visits the flows that have a frame waiting in increasing flow number,
+starting after the flow it visited last and wrapping at 255.
+A visit adds the flow's quantum to the deficit that the flow kept, and sends
+the flow's frames while the deficit covers them, the first frame always.
+It ends when the flow's next frame is longer than the deficit, which the flow
+keeps for its next visit (at most 1,999 bytes), or when the flow has no frame
+left and another flow of the group is waiting.
+When the visited flow is the only one waiting, the visit starts again with a
+new quantum.
+A group starts a visit as soon as a frame is waiting, even while no channel of
+its set can take it, so a group that has been held without credit or without
+channels first sends the flow whose frame arrived first.
+
 The port has no ready.
 Instead, the slice keeps a credit for each channel in 64-byte blocks.
 A frame of ``L`` bytes needs ``ceil((L + 12)/64)`` blocks, and the slice starts

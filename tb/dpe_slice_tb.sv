@@ -189,6 +189,10 @@ module dpe_slice_tb;
   // flows of the workload, spread over the flow numbers and the rows of the group map
   int workload_flows[16] = '{0, 17, 34, 51, 68, 85, 102, 117, 136, 153, 170, 187, 212, 221, 238, 255};
 
+  // flows in the order their frames started on the port, while recorded
+  bit record_order;
+  int sent_order[$];
+
   // current visit of each bonding group as seen on the modulator port
   int visit_flow[16];
   longint visit_bytes[16];
@@ -250,6 +254,7 @@ module dpe_slice_tb;
     header_time = 0.0;
     marked_header = '1;
     forget_visits();
+    record_order = 1'b0;
   end
 
 
@@ -466,6 +471,12 @@ module dpe_slice_tb;
         visit_bytes[group] = length;
         visit_start[group] = cycle;
       end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (record_order && mod_valid && mod_start) begin
+      sent_order.push_back(int'(mod_data[63:56]));
     end
   end
 
@@ -881,7 +892,96 @@ module dpe_slice_tb;
                        flow_verdicts[flow]));
       end
     end
+    check_spread_order();
     check_counters();
+  endtask
+
+  function automatic string flow_list(input int flows[$]);
+    string text;
+    text = "";
+    foreach (flows[i]) begin
+      text = {text, (i == 0) ? "" : " ", $sformatf("%0d", flows[i])};
+    end
+    return text;
+  endfunction
+
+  // Hold groups 1 to 3 with empty channel sets and queue one frame on each
+  // of their flows, spread over the flow numbers. After the release every
+  // group must send its flows once each, in increasing flow number from the
+  // flow whose head came first, wrapping at 255. A flow that the scheduler
+  // takes for another group's is sent on a channel outside its own set,
+  // which the modulator model fails.
+  task automatic check_spread_order();
+    int flows[3][$];
+    int lengths[3];
+    int expected[$];
+    int seen[$];
+    bit rows[32];
+    flows[0] = {40, 35, 130, 138, 141, 150, 157, 160, 223, 226};
+    flows[1] = {37, 235};
+    flows[2] = {240, 222};
+    lengths = '{200, 100, 300};
+    $display("  one frame on each of %0d flows of groups 1 to 3, held, then released",
+             flows[0].size() + flows[1].size() + flows[2].size());
+
+    // map and program the flows
+    for (int g = 0; g < 3; g++) begin
+      foreach (flows[g][i]) begin
+        flow_group[flows[g][i]] = g + 1;
+        rows[flows[g][i] / 8] = 1'b1;
+      end
+    end
+    foreach (rows[k]) begin
+      if (rows[k]) begin
+        write_group_map(k);
+      end
+    end
+    for (int g = 0; g < 3; g++) begin
+      foreach (flows[g][i]) begin
+        program_flow(flows[g][i], 16'hFFFF, 8'd8, g + 1);
+      end
+    end
+    repeat (64) @(posedge clk);
+
+    // queue the frames in the listed order, group 1 first
+    sent_order.delete();
+    record_order = 1'b1;
+    for (int g = 0; g < 3; g++) begin
+      foreach (flows[g][i]) begin
+        u_source.push(make_frame(flows[g][i], lengths[g]));
+      end
+    end
+    wait_verdicts();
+    repeat (300) @(posedge clk);
+
+    // release the three groups and drain
+    for (int g = 1; g <= 3; g++) begin
+      u_modulator.set_group_channels(g, group_channels(g));
+      u_ring.set_channels(slice_node, g, group_channels(g));
+    end
+    drain(20000);
+    record_order = 1'b0;
+
+    // compare each group's order with the sorted flows from its first head
+    for (int g = 0; g < 3; g++) begin
+      int first;
+      first = flows[g][0];
+      expected = flows[g];
+      expected.sort();
+      while (expected[0] != first) begin
+        expected.push_back(expected.pop_front());
+      end
+      seen.delete();
+      foreach (sent_order[i]) begin
+        if (flow_group[sent_order[i]] == g + 1) begin
+          seen.push_back(sent_order[i]);
+        end
+      end
+      $display("  group %0d sent flows %s", g + 1, flow_list(seen));
+      if (flow_list(seen) != flow_list(expected)) begin
+        fail($sformatf("group %0d sent flows %s, expected %s", g + 1, flow_list(seen), flow_list(expected)));
+      end
+    end
   endtask
 
   // Flow 20's head comes first, so its visit starts while the channel set is
