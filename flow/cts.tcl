@@ -181,9 +181,10 @@ if {$::env(BLOCK_VIEWS) ne ""} {
     set pads 0
     while 1 {
       set offset [expr {[get_property [get_pins $slice/clk] arrival_max_rise] + $slice_insertion - $top_mean}]
-      # Aim 16 ps early, since the slices came 4 to 19 ps later against the top's registers once extracted (route_11
-      # and route_12), and stop within half a pad's delay of it (21 ps a pad at SS), or at eight pads.
-      if {$offset > -26.0 || $pads == 8} {
+      # Stop above -14 ps, so that a pad (21 ps at SS) leaves the slice between -14 and +7 ps, or at eight pads.
+      # Once extracted, the slices came 12 ps earlier to 19 ps later than these estimates (route_11, route_12 and
+      # route_16), which keeps them within 26 ps of the top's mean.
+      if {$offset > -14.0 || $pads == 8} {
         break
       }
       set pad [insert_buffer -buffer_cell $pad_master -load_pins [list $slice/clk] \
