@@ -538,4 +538,7 @@ At the top, chain ``k`` runs from ``scan_in[k]`` through the top's own
 registers and then slices 0 to 3 in order to ``scan_out[k]``.
 The scan flops give only an inverted output, so a chain may invert, and the
 chain description written by the flow gives each chain's length and inversion.
+A chain on ``clk`` holds at most 16,384 flops and the chain on ``ring_clk`` at
+most 2,048, so a bit shifted in leaves ``scan_out`` within that many edges of
+its clock.
 ``scan_out`` is held low while ``scan_en`` is low.

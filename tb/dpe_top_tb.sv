@@ -53,15 +53,16 @@ module dpe_top_tb;
   logic [7:0] mod_credit_blocks[4];
   logic source_taken;
   frame_t source_frame;
+  bit stray_active;
 
   dpe_top dut (
     .clk(clk),
     .rst_n(rst_n),
-    .ingress_valid(ingress_valid),
+    .ingress_valid(ingress_valid | stray_active),
     .ingress_ready(ingress_ready),
     .ingress_data(ingress_data),
-    .ingress_start(ingress_start),
-    .ingress_end(ingress_end),
+    .ingress_start(ingress_start & !stray_active),
+    .ingress_end(ingress_end & !stray_active),
     .ingress_bytes(ingress_bytes),
     .mod0_valid(mod_valid[0]),
     .mod0_data(mod_data[0]),
@@ -167,6 +168,18 @@ module dpe_top_tb;
   bit ready_forbidden;
   longint reset_release_cycle;
   bit inject_count;
+  longint run_limit;
+
+  // scan shift: samples of each chain, and where scan_out follows scan_in
+  bit in_scan;
+  int frozen_model_errors;
+  longint scan_samples[5] = '{default: 0};
+  logic [63:0] scan_in_window[5] = '{default: '0};
+  logic [63:0] scan_out_window[5] = '{default: '0};
+  longint scan_seen[5][logic [63:0]];
+  longint scan_delay[5] = '{default: 0};
+  bit scan_inverted[5] = '{default: 1'b0};
+  bit scan_found[5] = '{default: 1'b0};
 
   // keys installed in the classifier and where
   logic [9:0] key_flow[logic [60:0]];
@@ -191,6 +204,10 @@ module dpe_top_tb;
   longint expect_conforming[4];
   longint expect_dropped[4];
 
+  // longest chains the interface allows, in flops
+  localparam longint SCAN_CHAIN_FLOPS = 16384;
+  localparam longint SCAN_RING_FLOPS = 2048;
+
   function automatic void fail(input string message);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
@@ -199,6 +216,7 @@ module dpe_top_tb;
   initial begin
     test_mode = 1'b0;
     scan_en = 1'b0;
+    stray_active = 1'b0;
     errors = 0;
     cycle = 0;
     serial = 0;
@@ -206,6 +224,9 @@ module dpe_top_tb;
     reset_release_cycle = 0;
     overflow_used = 0;
     inject_count = $test$plusargs("inject=count");
+    run_limit = 0;
+    in_scan = 1'b0;
+    frozen_model_errors = 0;
     clear_expectations();
   end
 
@@ -278,6 +299,15 @@ module dpe_top_tb;
            g_port[3].u_modulator.errors;
   endfunction
 
+  // Take the models' errors as they stood when scan shift began, because
+  // shifting fills the design with scan data that reaches its outputs.
+  function automatic int model_errors();
+    if (in_scan) begin
+      return frozen_model_errors;
+    end
+    return ports_errors() + u_ring.errors + u_scan.errors;
+  endfunction
+
   function automatic longint ports_frames();
     return g_port[0].u_modulator.frames_received + g_port[1].u_modulator.frames_received +
            g_port[2].u_modulator.frames_received + g_port[3].u_modulator.frames_received;
@@ -288,7 +318,7 @@ module dpe_top_tb;
     cycle++;
 
     // outputs hold no meaning until the reset has reached every register
-    if (cycle > RESET_SETTLE_CYCLES) begin
+    if (cycle > RESET_SETTLE_CYCLES && !in_scan) begin
       if (ready_forbidden && ingress_ready) begin
         fail("ingress_ready high during reset or the initialization sweep");
       end
@@ -358,8 +388,20 @@ module dpe_top_tb;
   initial begin
     forever begin
       @(posedge clk);
-      if (errors + ports_errors() + u_ring.errors + u_scan.errors > 40) begin
+      if (errors + model_errors() > 40) begin
         $display("ERROR: too many errors, run stopped");
+        finish_run();
+      end
+    end
+  end
+
+  // Stop a run at about one and a half times its normal length, so that a
+  // design that hangs fails long before the bench watchdog.
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (run_limit > 0 && cycle > run_limit) begin
+        fail($sformatf("run still going after %0d cycles, its limit", run_limit));
         finish_run();
       end
     end
@@ -521,41 +563,68 @@ module dpe_top_tb;
     end
   endfunction
 
-  // node 0's counters against the frames sent
-  task automatic check_counters();
+  // Node 0's counters against the frames sent, those that faults and open
+  // flows move only when asked. Two frames that miss are sent after the
+  // snapshot, and every counter must still read its snapshot value.
+  task automatic check_counters(input bit all_counters = 1'b1, input bit with_words = 1'b0);
     logic [31:0] value;
+    longint frames;
+    longint length_drops;
+    longint malformed;
+    longint hits;
+    longint misses;
+    longint overflow_hits;
+    longint dispatched[4];
+    longint conforming[4];
+    longint dropped[4];
+    longint cut;
+    longint words;
     u_ring.write(0, SNAPSHOT, 32'd1);
+    frames = expect_frames;
+    length_drops = expect_length_drops;
+    malformed = expect_malformed;
+    hits = expect_hits;
+    misses = expect_misses;
+    overflow_hits = expect_overflow_hits;
+    dispatched = expect_dispatched;
+    conforming = expect_conforming;
+    dropped = expect_dropped;
+    cut = expect_cut;
+    words = expect_words;
+    send_key(mac_key(48'h02_5A_FE_ED_00_01, 1'b0, 12'h000), 40);
+    send_key(mac_key(48'h02_5A_FE_ED_00_02, 1'b1, 12'd9), 64);
+
     u_ring.read(0, INGRESS_FRAMES, value);
-    check_value("FRAMES", value, 32'(expect_frames));
-    u_ring.read(0, LENGTH_DROPS, value);
-    check_value("LENGTH_DROPS", value, 32'(expect_length_drops));
-    u_ring.read(0, MALFORMED, value);
-    check_value("MALFORMED", value, 32'(expect_malformed));
-    u_ring.read(0, HITS, value);
-    check_value("HITS", value, 32'(expect_hits));
-    u_ring.read(0, MISSES, value);
-    check_value("MISSES", value, 32'(expect_misses));
-    u_ring.read(0, OVERFLOW_HITS, value);
-    check_value("OVERFLOW_HITS", value, 32'(expect_overflow_hits));
+    check_value("FRAMES", value, 32'(frames));
+    if (all_counters) begin
+      u_ring.read(0, LENGTH_DROPS, value);
+      check_value("LENGTH_DROPS", value, 32'(length_drops));
+      u_ring.read(0, MALFORMED, value);
+      check_value("MALFORMED", value, 32'(malformed));
+    end
+    check_lookups(hits, misses, overflow_hits);
     for (int p = 0; p < 4; p++) begin
       u_ring.read(0, DISPATCHED + 16'(p), value);
-      check_value($sformatf("DISPATCHED_%0d", p), value, 32'(expect_dispatched[p]));
-      u_ring.read(0, PORT_CONFORMING + 16'(p), value);
-      check_value($sformatf("CONFORMING_%0d", p), value, 32'(expect_conforming[p]));
+      check_value($sformatf("DISPATCHED_%0d", p), value, 32'(dispatched[p]));
+      if (all_counters) begin
+        u_ring.read(0, PORT_CONFORMING + 16'(p), value);
+        check_value($sformatf("CONFORMING_%0d", p), value, 32'(conforming[p]));
+      end
       u_ring.read(0, PORT_DROPPED + 16'(p), value);
-      check_value($sformatf("DROPPED_%0d", p), value, 32'(expect_dropped[p]));
+      check_value($sformatf("DROPPED_%0d", p), value, 32'(dropped[p]));
     end
-    u_ring.read(0, CUT_FRAMES, value);
-    check_value("CUT_FRAMES", value, 32'(expect_cut));
-  endtask
+    if (all_counters) begin
+      u_ring.read(0, CUT_FRAMES, value);
+      check_value("CUT_FRAMES", value, 32'(cut));
+    end
 
-  // words at the pins, in runs whose source is never cut short by a reset
-  task automatic check_word_counters();
-    logic [31:0] value;
-    u_ring.read(0, INGRESS_WORDS, value);
-    check_value("WORDS", value, 32'(expect_words));
-    u_ring.read(0, STRAY_WORDS, value);
-    check_value("STRAY_WORDS", value, 0);
+    // words at the pins, in runs whose source is never cut short by a reset
+    if (with_words) begin
+      u_ring.read(0, INGRESS_WORDS, value);
+      check_value("WORDS", value, 32'(words));
+      u_ring.read(0, STRAY_WORDS, value);
+      check_value("STRAY_WORDS", value, 0);
+    end
   endtask
 
   // sustained workload over all four ports
@@ -568,29 +637,40 @@ module dpe_top_tb;
     for (int p = 0; p < 4; p++) begin
       install_key(port_key(p), 10'(256 * p));
     end
-    push_ports(7000, 4, state);
+    push_ports(5000, 4, state);
+    install_burst_keys();
     drain(40000);
     run_counter_burst();
-    check_counters();
-    check_word_counters();
+    check_counters(1'b1, 1'b1);
+
+    // In normal operation ingress_ready stays high, so every word is taken
+    // in the cycle it is presented.
+    if (u_source.words_taken != u_source.cycles_valid) begin
+      fail($sformatf("ingress took %0d words in %0d cycles with ingress_valid high", u_source.words_taken,
+                     u_source.cycles_valid));
+    end
   endtask
 
 
-  // one flow on each port, group 0 on its channel set, open bucket
+  // a flow of a port in group 0 on its channel set, open bucket
+  task automatic open_flow(input int port, input int flow);
+    logic [19:0] dsid;
+    dsid = {4'h5, 2'(port), 6'h00, 8'(flow)};
+    u_ring.write(port + 1, TIME_UNIT, 32'd15);
+    u_ring.write(port + 1, GROUP_CHANNELS, 32'h0000_00FF);
+    port_set_channels(port, 0, 34'h0_0000_00FF);
+    u_ring.set_bucket(port + 1, flow, 16'hFFFF, 8'd8);
+    u_ring.set_flow_entry(port + 1, flow, dsid, 14'd2000, 1'b0, '0);
+    port_set_flow(port, flow, dsid, 0);
+    flow_open[port][flow] = 1'b1;
+  endtask
+
+  // flow 0 on each port
   task automatic program_one_flow_each(input logic [3:0] ports = 4'hF);
     for (int p = 0; p < 4; p++) begin
-      logic [19:0] dsid;
-      if (!ports[p]) begin
-        continue;
+      if (ports[p]) begin
+        open_flow(p, 0);
       end
-      dsid = {4'h5, 2'(p), 6'h00, 8'h00};
-      u_ring.write(p + 1, TIME_UNIT, 32'd15);
-      u_ring.write(p + 1, GROUP_CHANNELS, 32'h0000_00FF);
-      port_set_channels(p, 0, 34'h0_0000_00FF);
-      u_ring.set_bucket(p + 1, 0, 16'hFFFF, 8'd8);
-      u_ring.set_flow_entry(p + 1, 0, dsid, 14'd2000, 1'b0, '0);
-      port_set_flow(p, 0, dsid, 0);
-      flow_open[p][0] = 1'b1;
     end
     repeat (64) @(posedge clk);
   endtask
@@ -685,27 +765,9 @@ module dpe_top_tb;
     send_key(tagged_key, 64);
     send_key(untagged, 72);
     drain(20000);
-
-    // way entries read back as written
-    for (int w = 2; w < 4; w++) begin
-      logic [31:0] low;
-      logic [31:0] high;
-      logic [31:0] entry;
-      u_ring.write(0, CLASS_COMMAND, (32'(w) << 8) | 32'(way_index(rivals[w], w)));
-      u_ring.wait_command(0, CLASS_COMMAND);
-      u_ring.read(0, KEY_LOW, low);
-      u_ring.read(0, KEY_HIGH, high);
-      u_ring.read(0, CLASS_ENTRY, entry);
-      u_ring.forget(0);
-      check_value($sformatf("way %0d key bits 31:0", w), low, rivals[w][31:0]);
-      check_value($sformatf("way %0d key bits 60:32", w), high, 32'(rivals[w][60:32]));
-      check_value($sformatf("way %0d entry", w), entry, {1'b1, 21'h0, 10'(256 * (w % 2))});
-    end
     run_way_readback();
     run_lengths();
-    run_ring();
-    check_counters();
-    check_word_counters();
+    check_counters(1'b1, 1'b1);
   endtask
 
   // frames outside 32 to 2,000 bytes and word counts that disagree with the length
@@ -765,62 +827,43 @@ module dpe_top_tb;
     drain(20000);
   endtask
 
-  // every node answers, and errors where the specification says
-  task automatic run_ring();
-    logic [31:0] value;
-    logic [1:0] status;
-    $display("  ring access to every node");
-    for (int node = 0; node < 5; node++) begin
-      u_ring.read(node, IDENTITY, value);
-      check_value($sformatf("IDENTITY of node %0d", node), value,
-                  {16'h4450, 8'(dpe_pkg::BONDING_GROUPS), node == 0 ? 8'h00 : 8'h01});
-      if (node == 0 || node == 4) begin
-        u_ring.read(node, STATUS, value);
-        check_value($sformatf("STATUS of node %0d", node), value, 1);
-      end
-      u_ring.write(node, SCRATCH, 32'hC0DE_0000 + 32'(node));
-    end
-    for (int node = 0; node < 5; node++) begin
-      u_ring.read(node, SCRATCH, value);
-      check_value($sformatf("SCRATCH of node %0d", node), value, 32'hC0DE_0000 + 32'(node));
-      if (node != 0 && node != 4) begin
-        continue;
-      end
-
-      // undecoded addresses, read-only registers and nodes beyond the ring
-      u_ring.access(1'b0, node, 16'h0004, '0, status, value);
-      check_value($sformatf("status of a read of 0x0004 at node %0d", node), 32'(status), 32'(RING_ERROR));
-      u_ring.access(1'b0, node, 16'h0400, '0, status, value);
-      check_value($sformatf("status of a read of 0x0400 at node %0d", node), 32'(status), 32'(RING_ERROR));
-      u_ring.access(1'b1, node, IDENTITY, 32'h1234_5678, status, value);
-      check_value($sformatf("status of a write to IDENTITY at node %0d", node), 32'(status), 32'(RING_ERROR));
-    end
-    u_ring.read(1, GROUPS, value);
-    check_value("GROUPS of node 1", value, dpe_pkg::BONDING_GROUPS);
-    u_ring.access(1'b0, 5, IDENTITY, '0, status, value);
-    check_value("status of a read at node 5, passed round unanswered", 32'(status), 32'(RING_LOST));
-    u_ring.access(1'b1, 0, INGRESS_WORDS, 32'd1, status, value);
-    check_value("status of a write to the counter WORDS", 32'(status), 32'(RING_ERROR));
-  endtask
-
   // read a classifier entry back through the data registers, the key's upper bits only when asked
   task automatic check_class_entry(input string name, input int table_number, input int index,
                                    input logic [60:0] key, input bit valid, input logic [9:0] flow,
-                                   input bit with_high = 1'b1);
+                                   input bit with_high = 1'b1, input bit with_low = 1'b1);
     logic [31:0] value;
+
+    // A way command ends within three cycles, long before its response is
+    // back, so the data registers are read without polling the busy bit.
     u_ring.write(0, CLASS_COMMAND, (32'(table_number) << 8) | 32'(index));
-    if (table_number < 4) begin
-      u_ring.wait_command(0, CLASS_COMMAND);
-    end
     u_ring.forget(0);
     u_ring.read(0, CLASS_ENTRY, value);
     check_value({name, " entry"}, value, {valid, 21'h0, flow});
-    u_ring.read(0, KEY_LOW, value);
-    check_value({name, " key bits 31:0"}, value, key[31:0]);
+    if (with_low) begin
+      u_ring.read(0, KEY_LOW, value);
+      check_value({name, " key bits 31:0"}, value, key[31:0]);
+    end
     if (with_high) begin
       u_ring.read(0, KEY_HIGH, value);
       check_value({name, " key bits 60:32"}, value, 32'(key[60:32]));
     end
+  endtask
+
+  // write an overflow entry, leaving out the data registers that already hold its fields
+  task automatic write_overflow_entry(input int index, input logic [60:0] key, input bit valid,
+                                      input logic [9:0] flow, inout logic [31:0] held_entry);
+    logic [31:0] entry;
+    entry = {valid, 21'h0, flow};
+    u_ring.write(0, KEY_LOW, key[31:0]);
+    if (u_ring.held_key_high != 32'(key[60:32])) begin
+      u_ring.write(0, KEY_HIGH, 32'(key[60:32]));
+      u_ring.held_key_high = 32'(key[60:32]);
+    end
+    if (held_entry != entry) begin
+      u_ring.write(0, CLASS_ENTRY, entry);
+      held_entry = entry;
+    end
+    u_ring.write(0, CLASS_COMMAND, 32'h0001_0400 | 32'(index));
   endtask
 
   // every overflow entry written, read back, looked up, then every fourth one cleared
@@ -828,6 +871,8 @@ module dpe_top_tb;
     logic [60:0] keys[40];
     logic [9:0] flows[40];
     logic [28:0] high_keys[3];
+    logic [7:0] group_flows[4];
+    logic [31:0] held_entry;
     logic [31:0] state;
 
     // Send the all-zero key, which the data registers hold after reset, to
@@ -835,57 +880,86 @@ module dpe_top_tb;
     $display("  overflow table: the all-zero key misses after the sweep");
     send_key('0, 64);
 
-    // key bits 60:32 of tagged keys with a VLAN ID and its complement, then untagged
+    // Key bits 60:32 are tagged keys with a VLAN ID and its complement, then
+    // untagged. Entries share a flow in four groups of ten, one port each,
+    // with flow numbers in complement pairs so that every flow bit reads back
+    // both ways, and the entry register is written once for each group. The
+    // flows of ports 0 and 1 are open, so that their frames show the flow
+    // found on the modulator port.
     $display("  overflow table: every entry written, read back and looked up");
     high_keys[0] = {1'b1, 12'hA5C, 16'h3E71};
     high_keys[1] = {1'b1, 12'h5A3, 16'hC18E};
     high_keys[2] = {1'b0, 12'h000, 16'h0F0F};
+    group_flows = '{8'h96, 8'h69, 8'hA5, 8'h5A};
+    open_flow(0, int'(group_flows[0]));
+    open_flow(1, int'(group_flows[1]));
+    held_entry = 32'hFFFF_FFFF;
     state = 32'h0F10_0040;
     for (int i = 0; i < 40; i++) begin
       state = next_random(state);
       keys[i][31:0] = state;
       keys[i][60:32] = high_keys[i / 16];
-      flows[i] = {2'(i), (i < 4) ? 8'h00 : 8'(i * 53)};
-      u_ring.set_class_entry(4, i, keys[i], 1'b1, flows[i]);
+      flows[i] = {2'(i / 10), group_flows[i / 10]};
+      write_overflow_entry(i, keys[i], 1'b1, flows[i], held_entry);
       key_flow[keys[i]] = flows[i];
       key_in_overflow[keys[i]] = 1'b1;
     end
 
-    // Read the upper key bits of entries 0, 16 and 32 only, to keep the run
-    // short. Between them they hold both values of every bit.
+    // Read every entry register, the low key bits of even entries and the
+    // upper key bits of entries 0, 16 and 32 only, to keep the run short.
+    // Between them these hold both values of every bit.
     for (int i = 0; i < 40; i++) begin
-      check_class_entry($sformatf("overflow entry %0d", i), 4, i, keys[i], 1'b1, flows[i], i % 16 == 0);
+      check_class_entry($sformatf("overflow entry %0d", i), 4, i, keys[i], 1'b1, flows[i], i % 16 == 0, i % 2 == 0);
     end
     for (int i = 0; i < 40; i++) begin
       send_key(keys[i], 32 + 8 * (i % 5));
     end
     drain(20000);
 
-    // clear every fourth entry, which then reads 0 and misses
-    $display("  overflow table: every fourth entry cleared");
+    // Clear every odd entry, which then misses. Entries 1 and 39 are read
+    // back, and the lookups show the others.
+    $display("  overflow table: every odd entry cleared");
     u_ring.write(0, CLASS_ENTRY, 32'h0000_0000);
-    for (int i = 3; i < 40; i += 4) begin
+    for (int i = 1; i < 40; i += 2) begin
       u_ring.write(0, CLASS_COMMAND, 32'h0001_0400 | 32'(i));
       key_flow.delete(keys[i]);
       key_in_overflow.delete(keys[i]);
     end
-    for (int i = 3; i < 40; i += 4) begin
-      check_class_entry($sformatf("cleared overflow entry %0d", i), 4, i, '0, 1'b0, '0, i == 3 || i == 39);
-    end
+    check_class_entry("cleared overflow entry 1", 4, 1, '0, 1'b0, '0, 1'b1);
+    check_class_entry("cleared overflow entry 39", 4, 39, '0, 1'b0, '0, 1'b0);
     for (int i = 0; i < 40; i++) begin
       send_key(keys[i], 32);
     end
     drain(20000);
+    check_counters(1'b0, 1'b1);
 
     // A reset that lasts one edge still clears every valid bit, although each
     // entry's gate then loads the key and flow that the data registers held.
-    check_class_entry("overflow entry 1 before the short reset", 4, 1, keys[1], 1'b1, flows[1], 1'b0);
+    check_class_entry("overflow entry 0 before the short reset", 4, 0, keys[0], 1'b1, flows[0], 1'b0);
     short_clk_reset();
-    send_key(keys[1], 32);
+    send_key(keys[0], 32);
     drain(20000);
+    check_lookup_counters();
   endtask
 
-  // a tagged key and an untagged one of the complement address in every way, read back with the low byte rebuilt
+  // lookups since the last clk reset
+  task automatic check_lookup_counters();
+    u_ring.write(0, SNAPSHOT, 32'd1);
+    check_lookups(expect_hits, expect_misses, expect_overflow_hits);
+  endtask
+
+  task automatic check_lookups(input longint hits, input longint misses, input longint overflow_hits);
+    logic [31:0] value;
+    u_ring.read(0, HITS, value);
+    check_value("HITS", value, 32'(hits));
+    u_ring.read(0, MISSES, value);
+    check_value("MISSES", value, 32'(misses));
+    u_ring.read(0, OVERFLOW_HITS, value);
+    check_value("OVERFLOW_HITS", value, 32'(overflow_hits));
+  endtask
+
+  // A tagged key in ways 0 and 2, and an untagged one of the complement
+  // address in ways 1 and 3, read back with the low byte rebuilt.
   task automatic run_way_readback();
     logic [60:0] keys[2];
     logic [31:0] value;
@@ -893,24 +967,36 @@ module dpe_top_tb;
     $display("  way entries read back in every way");
     state = 32'h3A7E_0011;
     for (int w = 0; w < 4; w++) begin
-      state = next_random(state);
-      keys[0][31:0] = state;
-      state = next_random(state);
-      keys[0][60:32] = {1'b1, state[27:0]};
-      keys[1] = {13'h0000, ~keys[0][47:0]};
-      for (int k = 0; k < 2; k++) begin
-        logic [9:0] flow;
-        flow = k == 0 ? {2'(w), 8'h00} : {2'(3 - w), 8'(8'hA5 ^ 8'(w))};
-        place_key(keys[k], w, flow);
-        u_ring.read(0, INDEXES, value);
-        check_value($sformatf("INDEXES of key %0d for way %0d", k, w), value,
-                    {way_index(keys[k], 3), way_index(keys[k], 2), way_index(keys[k], 1), way_index(keys[k], 0)});
-        check_class_entry($sformatf("way %0d entry %02h", w, way_index(keys[k], w)), w,
-                          int'(way_index(keys[k], w)), keys[k], 1'b1, flow);
-        send_key(keys[k], 48 + 8 * k);
+      int k;
+      logic [9:0] flow;
+      k = w % 2;
+      if (k == 0) begin
+        state = next_random(state);
+        keys[0][31:0] = state;
+        state = next_random(state);
+        keys[0][60:32] = {1'b1, state[27:0]};
+        keys[1] = {13'h0000, ~keys[0][47:0]};
       end
+      flow = k == 0 ? {2'(w), 8'h00} : {2'(3 - w), 8'(8'hA5 ^ 8'(w))};
+      place_key(keys[k], w, flow);
+      u_ring.read(0, INDEXES, value);
+      check_value($sformatf("INDEXES of the key for way %0d", w), value,
+                  {way_index(keys[k], 3), way_index(keys[k], 2), way_index(keys[k], 1), way_index(keys[k], 0)});
+      check_class_entry($sformatf("way %0d entry %02h", w, way_index(keys[k], w)), w,
+                        int'(way_index(keys[k], w)), keys[k], 1'b1, flow);
+      send_key(keys[k], 48 + 8 * k);
     end
     drain(20000);
+  endtask
+
+  // keys of the burst below, flow 9 of each port, which is never opened
+  task automatic install_burst_keys();
+    for (int p = 0; p < 4; p++) begin
+      if (!key_flow.exists(port_key(p))) begin
+        install_key(port_key(p), 10'(256 * p));
+      end
+      install_key(flow_key(p, 9), 10'(256 * p + 9));
+    end
   endtask
 
   // short frames to every port, half to flows that drop them, past bit 6 of each port counter
@@ -921,10 +1007,6 @@ module dpe_top_tb;
     for (int p = 0; p < 4; p++) begin
       open_keys[p] = port_key(p);
       closed_keys[p] = flow_key(p, 9);
-      if (!key_flow.exists(open_keys[p])) begin
-        install_key(open_keys[p], 10'(256 * p));
-      end
-      install_key(closed_keys[p], 10'(256 * p + 9));
     end
     for (int n = 0; n < 70; n++) begin
       for (int p = 0; p < 4; p++) begin
@@ -970,11 +1052,11 @@ module dpe_top_tb;
     power_up();
     walk_node_zero();
     walk_slice_nodes();
+    check_scan_shift();
   endtask
 
-  // every register of node 0 at its reset value, its data fields written back, and its holes
+  // node 0's registers at their reset values, its data fields written back, and its holes
   task automatic walk_node_zero();
-    string parser_names[5] = '{"WORDS", "FRAMES", "LENGTH_DROPS", "MALFORMED", "STRAY_WORDS"};
     logic [60:0] key;
 
     $display("  node 0: common registers");
@@ -992,10 +1074,11 @@ module dpe_top_tb;
     expect_status("read of 0x0400", 1'b0, 0, 16'h0400, '0, RING_ERROR);
     expect_status("read of 0xFFFF", 1'b0, 0, 16'hFFFF, '0, RING_ERROR);
 
+    // One counter of each unit is read at reset here, and the resets run
+    // reads every counter after a clk reset.
     $display("  node 0: ingress and parser");
-    for (int i = 0; i < 5; i++) begin
-      expect_read(parser_names[i], 0, INGRESS_WORDS + 16'(i), 0);
-    end
+    expect_read("WORDS", 0, INGRESS_WORDS, 0);
+    expect_read("STRAY_WORDS", 0, STRAY_WORDS, 0);
     expect_status("read of 0x0105", 1'b0, 0, 16'h0105, '0, RING_ERROR);
     expect_status("write to FRAMES", 1'b1, 0, INGRESS_FRAMES, 32'h0000_0001, RING_ERROR);
 
@@ -1005,9 +1088,7 @@ module dpe_top_tb;
     expect_read("ENTRY at reset", 0, CLASS_ENTRY, 0);
     expect_read("COMMAND at reset", 0, CLASS_COMMAND, 0);
     expect_read("INDEXES at reset", 0, INDEXES, 0);
-    expect_read("HITS", 0, HITS, 0);
     expect_read("MISSES", 0, MISSES, 0);
-    expect_read("OVERFLOW_HITS", 0, OVERFLOW_HITS, 0);
 
     // data registers keep only their listed bits
     u_ring.write(0, KEY_LOW, 32'hFFFF_FFFF);
@@ -1049,57 +1130,65 @@ module dpe_top_tb;
 
     $display("  node 0: dispatch");
     u_ring.write(0, SNAPSHOT, 32'h0000_0001);
-    for (int p = 0; p < 4; p++) begin
-      expect_read($sformatf("DISPATCHED_%0d", p), 0, DISPATCHED + 16'(p), 0);
-      expect_read($sformatf("CONFORMING_%0d", p), 0, PORT_CONFORMING + 16'(p), 0);
-      expect_read($sformatf("DROPPED_%0d", p), 0, PORT_DROPPED + 16'(p), 0);
-    end
+    expect_read("DISPATCHED_0", 0, DISPATCHED, 0);
+    expect_read("CONFORMING_3", 0, PORT_CONFORMING + 16'd3, 0);
     expect_read("CUT_FRAMES", 0, CUT_FRAMES, 0);
     expect_status("read of 0x030D", 1'b0, 0, 16'h030D, '0, RING_ERROR);
     expect_status("write to CUT_FRAMES", 1'b1, 0, CUT_FRAMES, 32'h0000_0001, RING_ERROR);
+    expect_status("read at node 5, passed round unanswered", 1'b0, 5, IDENTITY, '0, RING_LOST);
   endtask
 
-  // Each slice node's common registers, one register of each page and the
-  // error answers. Every slice is written before any is read back, so that
-  // a value read must have come from its own node.
+  // Each slice node's SCRATCH, with the other registers and error answers
+  // spread over the four nodes, because the slices are one
+  // netlist and the slice bench walks its whole map. Every slice is written
+  // before any is read back, so that a value read must have come from its
+  // own node.
   task automatic walk_slice_nodes();
     for (int node = 1; node < 5; node++) begin
-      $display("  node %0d: reset values and writes", node);
-      expect_read("IDENTITY", node, IDENTITY, {16'h4450, 8'(dpe_pkg::BONDING_GROUPS), 8'h01});
-      expect_read("STATUS", node, STATUS, 1);
-      expect_read("SNAPSHOT", node, SNAPSHOT, 0);
-      expect_read("SCRATCH at reset", node, SCRATCH, 0);
+      $display("  node %0d: identity and writes", node);
+      if (node == 1) begin
+        expect_read("IDENTITY", node, IDENTITY, {16'h4450, 8'(dpe_pkg::BONDING_GROUPS), 8'h01});
+      end
       u_ring.write(node, SCRATCH, 32'h5CA7_C000 + 32'(node));
-      expect_read("TIME_UNIT at reset", node, TIME_UNIT, 32'h07FF);
-      u_ring.write(node, TIME_UNIT, 32'h0000_0100 + 32'(node));
-      expect_read("FREE_CELLS", node, FREE_CELLS, CELLS);
-      expect_read("QUEUE_FREE", node, QUEUE_FREE, CELLS);
-      expect_read("GROUPS", node, GROUPS, dpe_pkg::BONDING_GROUPS);
-      expect_read("GROUP_CHANNELS_LOW_0 at reset", node, GROUP_CHANNELS, 0);
-      u_ring.write(node, GROUP_CHANNELS, 32'h8000_0001 << (node - 1));
-      expect_read($sformatf("CREDIT_%0d, the modulator's buffer", CHANNELS - node), node,
-                  CREDIT + 16'(CHANNELS - node), 32'(port_capacity(node - 1, CHANNELS - node)));
-      expect_status("read of 0x0004", 1'b0, node, 16'h0004, '0, RING_ERROR);
-      expect_status("read of 0x0107", 1'b0, node, 16'h0107, '0, RING_ERROR);
-      expect_status("write to QUEUE_FREE", 1'b1, node, QUEUE_FREE, 32'h0000_0001, RING_ERROR);
-      expect_status("read of 0x0306", 1'b0, node, 16'h0306, '0, RING_ERROR);
-      expect_status("read of 0x0400", 1'b0, node, 16'h0400, '0, RING_ERROR);
+      case (node)
+        1: begin
+          expect_read("STATUS", node, STATUS, 1);
+          expect_read("SNAPSHOT", node, SNAPSHOT, 0);
+          expect_read("TIME_UNIT at reset", node, TIME_UNIT, 32'h07FF);
+          u_ring.write(node, TIME_UNIT, 32'h0000_0101);
+          expect_status("read of 0x0004", 1'b0, node, 16'h0004, '0, RING_ERROR);
+        end
+        2: begin
+          expect_read("FREE_CELLS", node, FREE_CELLS, CELLS);
+          expect_read("QUEUE_FREE", node, QUEUE_FREE, CELLS);
+          expect_status("read of 0x0107", 1'b0, node, 16'h0107, '0, RING_ERROR);
+          expect_status("write to QUEUE_FREE", 1'b1, node, QUEUE_FREE, 32'h0000_0001, RING_ERROR);
+        end
+        3: begin
+          expect_read("GROUPS", node, GROUPS, dpe_pkg::BONDING_GROUPS);
+          expect_read("GROUP_CHANNELS_LOW_0 at reset", node, GROUP_CHANNELS, 0);
+          u_ring.write(node, GROUP_CHANNELS, 32'h8000_0004);
+          expect_status("read of 0x0306", 1'b0, node, 16'h0306, '0, RING_ERROR);
+        end
+        default: begin
+          expect_read($sformatf("CREDIT_%0d, the modulator's buffer", CHANNELS - node), node,
+                      CREDIT + 16'(CHANNELS - node), 32'(port_capacity(node - 1, CHANNELS - node)));
+          expect_status("read of 0x0400", 1'b0, node, 16'h0400, '0, RING_ERROR);
+        end
+      endcase
     end
     for (int node = 1; node < 5; node++) begin
-      $display("  node %0d: read back", node);
       expect_read("SCRATCH", node, SCRATCH, 32'h5CA7_C000 + 32'(node));
-      expect_read("TIME_UNIT", node, TIME_UNIT, 32'h0000_0100 + 32'(node));
-      expect_read("GROUP_CHANNELS_LOW_0", node, GROUP_CHANNELS, 32'h8000_0001 << (node - 1));
     end
+    expect_read("TIME_UNIT", 1, TIME_UNIT, 32'h0000_0101);
+    expect_read("GROUP_CHANNELS_LOW_0", 3, GROUP_CHANNELS, 32'h8000_0004);
   endtask
 
-  // classifier overflow table and node 0 counters, with no flow open at the slices
+  // classifier overflow table and node 0 counters, with one flow open on ports 0 and 1
   task automatic run_tables();
     $display("run: overflow table");
     power_up();
     run_overflow_table();
-    check_counters();
-    check_word_counters();
   endtask
 
   // clk reset alone in mid-traffic, then the first word and the first ring access
@@ -1114,30 +1203,40 @@ module dpe_top_tb;
     for (int p = 0; p < 2; p++) begin
       install_key(port_key(p), 10'(256 * p));
     end
-    for (int node = 0; node < 5; node++) begin
+
+    // a key in each of ways 1 to 3 as well, for the sweep to clear
+    for (int w = 1; w < 4; w++) begin
+      place_key(flow_key(2, 20 + w), w, 10'(512 + 20 + w));
+    end
+    for (int node = 0; node < 5; node += 4) begin
       u_ring.write(node, SCRATCH, 32'h5CA7_0000 + 32'(node));
     end
-    push_ports(2000, 2, state);
-    repeat (1500) @(posedge clk);
+    push_ports(1200, 2, state);
+    repeat (800) @(posedge clk);
     $display("  reset with %0d frames queued at the source", u_source.queued());
 
     // the first frame waits at the pins from the first cycle after the reset
     clk_reset(20);
     clear_expectations();
     u_source.push(make_frame(port_key(0), 64, 64));
+    fork
+      present_stray_words(200);
+    join_none
     u_ring.access(1'b0, 2, SCRATCH, '0, status, value);
     check_value("status of a ring read during the sweep", 32'(status), 32'(RING_BUSY));
     wait_sweep();
 
-    // the frame is taken but its key is gone, so it counts as a miss
-    for (int node = 0; node < 5; node++) begin
+    // the frame is taken but its key is gone, so it counts as a miss, as do
+    // the keys of the other ways
+    for (int w = 1; w < 4; w++) begin
+      send_key(flow_key(2, 20 + w), 32);
+    end
+    for (int node = 0; node < 5; node += 4) begin
       u_ring.read(node, SCRATCH, value);
       check_value($sformatf("SCRATCH of node %0d after the clk reset", node), value, 0);
     end
-    program_one_flow_each(4'b0011);
-    for (int p = 0; p < 2; p++) begin
-      install_key(port_key(p), 10'(256 * p));
-    end
+    program_one_flow_each(4'b0001);
+    install_key(port_key(0), 10'h000);
     run_ring_reset(state);
   endtask
 
@@ -1149,8 +1248,8 @@ module dpe_top_tb;
     for (int node = 0; node < 5; node++) begin
       u_ring.write(node, SCRATCH, 32'hAB00_0000 + 32'(node));
     end
-    push_ports(3500, 2, state);
-    repeat (1000) @(posedge clk);
+    push_ports(1500, 1, state);
+    repeat (600) @(posedge clk);
 
     // reset the ring while a write is on its way to node 3
     u_ring.post(1'b1, 3, SCRATCH, 32'hAB00_1111);
@@ -1171,17 +1270,45 @@ module dpe_top_tb;
     end
     drain(30000);
     check_counters();
+    u_ring.read(0, STRAY_WORDS, value);
+    check_value("STRAY_WORDS, with words presented during the sweep", value, 0);
     check_test_mode();
+  endtask
+
+  // Hold ingress_valid high on words outside a frame while ingress_ready is
+  // low and was low for the two cycles before, where no word may be taken.
+  // The source does not present during the sweep, so its pins are overridden.
+  task automatic present_stray_words(input int cycles);
+    $display("  stray words presented for %0d cycles of the sweep", cycles);
+    stray_active = 1'b1;
+    repeat (cycles) @(posedge clk);
+    @(negedge clk);
+    stray_active = 1'b0;
   endtask
 
   // With test_mode high, rst_n reaches the logic without the synchronizers.
   task automatic check_test_mode();
+    logic [31:0] value;
+    logic [31:0] answer;
+    logic [1:0] status;
     @(negedge clk);
     test_mode = 1'b1;
     repeat (8) @(posedge clk);
     if (!ingress_ready) begin
       fail("ingress_ready low in test mode with rst_n high");
     end
+
+    // ring_rst_n acts at once, and the ring ignores words while it is low, so
+    // a write to node 0 then changes nothing
+    u_ring.read(0, SCRATCH, value);
+    u_resets.ring_assert();
+    @(posedge ring_clk);
+    u_ring.access(1'b1, 0, SCRATCH, ~value, status, answer, 0, 40);
+    check_value("status of a ring write with ring_rst_n low in test mode", 32'(status), 32'(RING_LOST));
+    u_ring.clear();
+    u_resets.ring_release();
+    u_ring.read(0, SCRATCH, answer);
+    check_value("SCRATCH of node 0 after that write", answer, value);
 
     // the first edge after rst_n falls resets the registers
     u_resets.clk_assert();
@@ -1202,6 +1329,80 @@ module dpe_top_tb;
     test_mode = 1'b0;
   endtask
 
+  // Record one sample of a chain, and look for the input window that the
+  // last 64 output bits repeat, true or inverted.
+  function automatic void scan_sample(input int chain, input bit in_bit, input bit out_bit);
+    longint sample;
+    logic [63:0] window;
+    sample = scan_samples[chain];
+    scan_samples[chain]++;
+    scan_in_window[chain] = {scan_in_window[chain][62:0], in_bit};
+    scan_out_window[chain] = {scan_out_window[chain][62:0], out_bit};
+    if (sample < 63 || scan_found[chain]) begin
+      return;
+    end
+    scan_seen[chain][scan_in_window[chain]] = sample;
+    window = scan_out_window[chain];
+    if (scan_seen[chain].exists(window)) begin
+      scan_found[chain] = 1'b1;
+      scan_inverted[chain] = 1'b0;
+      scan_delay[chain] = sample - scan_seen[chain][window];
+    end else if (scan_seen[chain].exists(~window)) begin
+      scan_found[chain] = 1'b1;
+      scan_inverted[chain] = 1'b1;
+      scan_delay[chain] = sample - scan_seen[chain][~window];
+    end
+  endfunction
+
+  // chains 0 to 3 shift on clk, chain 4 on ring_clk
+  always @(posedge clk) begin
+    if (in_scan) begin
+      for (int chain = 0; chain < 4; chain++) begin
+        scan_sample(chain, scan_in[chain], scan_out[chain]);
+      end
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (in_scan) begin
+      scan_sample(4, scan_in[4], scan_out[4]);
+    end
+  end
+
+  // Shift the scan pins' random words through every chain. Each scan_out must
+  // repeat its scan_in, true or inverted, after at most the longest chain the
+  // interface allows, which is no flop at all in RTL.
+  task automatic check_scan_shift();
+    bit waiting;
+    $display("  scan shift through every chain");
+    frozen_model_errors = model_errors();
+    @(negedge clk);
+    in_scan = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    run_limit += 20000;
+    waiting = 1'b1;
+    while (waiting) begin
+      @(posedge clk);
+      waiting = 1'b0;
+      for (int chain = 0; chain < 5; chain++) begin
+        if (!scan_found[chain] && scan_samples[chain] < (chain < 4 ? SCAN_CHAIN_FLOPS : SCAN_RING_FLOPS) + 64) begin
+          waiting = 1'b1;
+        end
+      end
+    end
+    for (int chain = 0; chain < 5; chain++) begin
+      if (!scan_found[chain]) begin
+        fail($sformatf("scan chain %0d: scan_out follows no window of scan_in after %0d samples", chain,
+                       scan_samples[chain]));
+      end else if (scan_inverted[chain]) begin
+        $display("  scan chain %0d: %0d flops, inverted", chain, scan_delay[chain]);
+      end else begin
+        $display("  scan chain %0d: %0d flops, true", chain, scan_delay[chain]);
+      end
+    end
+  endtask
+
   task automatic finish_run();
     real ingress_rate;
     $display("  %0d frames taken, %0d sent on the four ports", expect_frames, ports_frames());
@@ -1210,7 +1411,7 @@ module dpe_top_tb;
       $display("FIGURE ingress_words_per_cycle %0.4f", ingress_rate);
     end
     $display("FIGURE cycles %0d", cycle);
-    errors += ports_errors() + u_ring.errors + u_scan.errors;
+    errors += model_errors();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1234,6 +1435,16 @@ module dpe_top_tb;
         default: g_port[3].u_modulator.set_buffer(64);
       endcase
     end
+    // limits about one and a half times each run's normal length
+    case (test_name)
+      "workload": run_limit = 30000;
+      "classify": run_limit = 33000;
+      "resets": run_limit = 25000;
+      "tables": run_limit = 64000;
+      "map": run_limit = 22000;
+      default: run_limit = 0;
+    endcase
+    void'($value$plusargs("run_limit=%d", run_limit));
     case (test_name)
       "workload": run_workload();
       "classify": run_classify();

@@ -111,6 +111,11 @@ A write command copies the data registers into the entry, and a read command
 loads them from the entry when it ends.
 A command to the overflow table is carried out at once, and a read of an
 invalid overflow entry loads 0 into every field.
+A lookup and a write command that meet are in free order, because the ring
+does not show the ``clk`` cycle in which a command is carried out.
+A frame whose lookup falls in that cycle may find the entry as it was or as
+written, and every frame taken after the command's response has come back
+finds it as written.
 A way command takes a ``clk`` cycle in which no lookup is made, and ends
 within three cycles.
 The data registers and ``COMMAND`` answer busy to a write while a command
