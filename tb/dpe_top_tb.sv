@@ -166,6 +166,7 @@ module dpe_top_tb;
   longint cycle;
   logic [31:0] serial;
   bit ready_forbidden;
+  longint ready_low_cycles;
   longint reset_release_cycle;
   bit inject_count;
   longint run_limit;
@@ -221,6 +222,7 @@ module dpe_top_tb;
     cycle = 0;
     serial = 0;
     ready_forbidden = 1'b1;
+    ready_low_cycles = 0;
     reset_release_cycle = 0;
     overflow_used = 0;
     inject_count = $test$plusargs("inject=count");
@@ -321,6 +323,9 @@ module dpe_top_tb;
     if (cycle > RESET_SETTLE_CYCLES && !in_scan) begin
       if (ready_forbidden && ingress_ready) begin
         fail("ingress_ready high during reset or the initialization sweep");
+      end
+      if (!ready_forbidden && !ingress_ready && u_source.queued() != 0) begin
+        ready_low_cycles++;
       end
       if (source_taken) begin
         expect_words++;
@@ -643,11 +648,10 @@ module dpe_top_tb;
     run_counter_burst();
     check_counters(1'b1, 1'b1);
 
-    // In normal operation ingress_ready stays high, so every word is taken
-    // in the cycle it is presented.
-    if (u_source.words_taken != u_source.cycles_valid) begin
-      fail($sformatf("ingress took %0d words in %0d cycles with ingress_valid high", u_source.words_taken,
-                     u_source.cycles_valid));
+    // In normal operation ingress_ready stays high. The source holds back
+    // while it is low, so the ingress figure alone would not show it.
+    if (ready_low_cycles != 0) begin
+      fail($sformatf("ingress_ready low in %0d cycles with frames waiting", ready_low_cycles));
     end
   endtask
 
