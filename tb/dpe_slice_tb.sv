@@ -137,6 +137,7 @@ module dpe_slice_tb;
   // run state
   string test_name;
   int errors;
+  int length_steps[$] = '{34, 36, 48, 64, 65, 96, 100};
   longint cycle;
   longint ring_cycle;
   int slice_node;
@@ -2004,6 +2005,13 @@ module dpe_slice_tb;
       "registers": run_registers();
       "credit_init": run_credit_init();
       "group_change": run_group_change();
+      // Kept out of the listed runs, because the design fails it (tb/README.rst, Open points)
+      "length_steps": begin
+        run_length(33);
+        foreach (length_steps[i]) begin
+          run_length(length_steps[i], 1'b0);
+        end
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
