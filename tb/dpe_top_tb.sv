@@ -909,11 +909,11 @@ module dpe_top_tb;
       key_in_overflow[keys[i]] = 1'b1;
     end
 
-    // Read every entry register, the low key bits of even entries and the
+    // Read every entry register and every entry's low key bits, but the
     // upper key bits of entries 0, 16 and 32 only, to keep the run short.
     // Between them these hold both values of every bit.
     for (int i = 0; i < 40; i++) begin
-      check_class_entry($sformatf("overflow entry %0d", i), 4, i, keys[i], 1'b1, flows[i], i % 16 == 0, i % 2 == 0);
+      check_class_entry($sformatf("overflow entry %0d", i), 4, i, keys[i], 1'b1, flows[i], i % 16 == 0);
     end
     for (int i = 0; i < 40; i++) begin
       send_key(keys[i], 32 + 8 * (i % 5));
