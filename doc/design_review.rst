@@ -286,8 +286,9 @@ Findings of the closure runs
 ----------------------------
 
 The runs that closed the design across both levels showed five more weak
-points.
-Each is fixed, and the fix stands in the flow or the benches.
+points (C1 to C5), and the runs toward release 1.0.1 four more (C6 to C9).
+Each but C9 is fixed, and the fix stands in the flow, the constraints or the
+benches.
 
 .. list-table::
    :header-rows: 1
@@ -310,8 +311,11 @@ Each is fixed, and the fix stands in the flow or the benches.
        ignores clock latency, takes credit for the slice's own clock
        insertion: the top alone read 182 ps more slack than flat timing, and
        a later layout missed by 22.7 ps flat.
-     - The layout flow bounds the reset into the slice pins at 880 ps.
-     - Own check ``flat-timing`` (flat timing record).
+     - The top's constraints bound the reset into the slice pins at 880 ps,
+       which the layout flow and the sign-off command read.
+       Up to release 1.0 the bound stood in the layout flow alone.
+     - Sign-off ``slack`` and own check ``flat-timing`` (flat timing and
+       reset bound records).
    * - C3
      - Case analysis hides the trees of ``scan_en`` and ``test_mode`` from
        timing repair, which shrank a buffer there to ``HB1xp67`` after
@@ -332,13 +336,52 @@ Each is fixed, and the fix stands in the flow or the benches.
        unit tests out.
      - The test fills the pool through group 2.
      - ``make -C tests/unit/front test``: six runs pass.
+   * - C6
+     - The sign-off's mutant draw passed at both levels with survivors that
+       were test holes, and two other draws of the release 1.0 benches fell
+       below the bar: the slice's seed 12 caught 25 of 30, and the top's
+       seeds 11 and 12 caught 23 and 25 of 30, seed 12 only 11 of 20 in
+       control logic.
+       The top's runs took 66 s, over the 40 s that the gate-level and
+       mutant checks allow.
+     - The slice's ``back_to_back`` checks the visit order over a spread of
+       flows in three held groups.
+       The top's runs check overflow hits and counters before the short
+       reset, scan shift through every chain, words held on the pins during
+       the sweep, counter snapshots while frames pass, and a write in test
+       mode during the ring reset; they are shorter, and each stops at about
+       one and a half times its length.
+       Where no run can see a survivor, the mutant record gives the reason.
+     - Sign-off ``mutants`` in the sign-off draw and seeds 11 and 12 at each
+       level (mutant record).
+   * - C7
+     - Sign-off read the core reset into the slices against one period
+       through the slice's view, which takes credit for the slice's clock
+       insertion (C2); the 880 ps bound stood only in the layout flow.
+     - The bound stands in the top's constraints, with its reason, and the
+       flow sets none of its own.
+     - Sign-off ``slack`` and own check ``flat-timing`` (reset bound
+       record).
+   * - C8
+     - Sign-off's DRC judges a draw of windows: 48 of the slice's 240 and
+       282 of the top's 1,408.
+     - Two more draws at each level, run on the release layouts.
+     - Sign-off ``drc`` at seeds 11 and 12 (release 1.0.1 record).
+   * - C9
+     - Frames of 33, 34, 36, 48, 64, 65, 96 and 100 bytes in turn from one
+       power-up leave the modulator port idle for one cycle in the first
+       window of 100 bytes (0.9988 words per cycle), while admitted frames
+       have credit.
+       No listed run makes this sequence.
+     - Open: the RTL is unchanged in release 1.0.1.
+     - Slice run ``length_steps``, outside the listed runs; it fails.
 
 On the final design
 -------------------
 
 Each finding above is covered on the final design as follows.
 Bench runs are judged by the sign-off's bench check in the whole sign-off of
-run ``route_15`` (``make signoff``), and the unit tests and the model test ran
+run ``route_18`` (``make signoff`` of release 1.0.1), and the unit tests and the model test ran
 on the same RTL.
 
 .. list-table::
@@ -349,55 +392,73 @@ on the same RTL.
      - Run on the final design
      - Result
    * - R1
-     - ``slice:test=lengths``, ``length2000`` and ``workload``, ``route_15``
+     - ``slice:test=lengths``, ``length2000`` and ``workload``, ``route_18``
      - Passes (slice bench check, 16 of 16 items)
    * - R2
-     - ``slice:test=ring_phase``, ``route_15``
+     - ``slice:test=ring_phase``, ``route_18``
      - Passes (slice bench check, 16 of 16 items)
    * - R3
-     - ``slice:test=clk_reset``, ``route_15``
+     - ``slice:test=clk_reset``, ``route_18``
      - Passes (slice bench check, 16 of 16 items)
    * - R4
-     - ``slice:test=starve``, ``route_15``
+     - ``slice:test=starve``, ``route_18``
      - Passes (slice bench check, 16 of 16 items)
    * - R5
-     - ``slice:test=clk_reset`` and ``ring_reset``, ``route_15``; ring unit
+     - ``slice:test=clk_reset`` and ``ring_reset``, ``route_18``; ring unit
        tests
      - Passes (slice bench check, 16 of 16 items); the ring unit tests pass (31 offsets, 0 failed)
    * - R6
-     - ``model/classifier_trial.py`` and ``top:test=classify``, ``route_15``
+     - ``model/classifier_trial.py`` and ``top:test=classify``, ``route_18``
      - The trial, rerun with 10,000 trials of 1,024 keys: 40 overflow entries at worst and every key installed in every trial; ``classify`` passes (top bench check, 9 of 9 items)
    * - R7
-     - ``slice:test=back_to_back``, ``route_15``
+     - ``slice:test=back_to_back``, ``route_18``
      - Passes (slice bench check, 16 of 16 items), a descriptor every 4.000 cycles
    * - R8
-     - ``slice:test=idle_wrap``, ``route_15``
+     - ``slice:test=idle_wrap``, ``route_18``
      - Passes (slice bench check, 16 of 16 items)
    * - R9
-     - Sign-off ``grid`` and ``ir`` of the top, ``route_15``
+     - Sign-off ``grid`` and ``ir`` of the top, ``route_18``
      - Passes: grid check 7 of 7 items, IR drop 2.08% on VDD and 2.10% on VSS against 2.25%, with each slice counted at its own power
    * - R10
-     - Own checks ``clock-arrival`` and ``flat-timing``, ``route_15``
-     - Pass: the slices' registers lie -20.9 to +4.1 ps from the top's mean over SS, TT and FF, and flat timing has +27.4 ps of setup and +2.3 ps of hold
+     - Own checks ``clock-arrival`` and ``flat-timing``, ``route_18``
+     - Pass: the slices' registers lie -19.4 to +4.2 ps from the top's mean over SS, TT and FF, and flat timing has +18.5 ps of setup and +5.3 ps of hold
    * - R11
-     - Sign-off ``ir`` and ``power`` of both levels, ``route_15``
-     - Pass: slice 0.24% against 0.75% and 35.2 mW; top 2.10% against 2.25% and 156.2 mW for the block
+     - Sign-off ``ir`` and ``power`` of both levels, ``route_18``
+     - Pass: slice 0.24% against 0.75% and 35.2 mW; top 2.10% against 2.25% and 156.0 mW for the block
    * - R12
-     - Cell counts of ``route_15``
-     - 197,238 placed cells (4 x 42,616 + 26,774), the planned size, against the 111,000 of the estimate (cells per unit in ``runs/bonding_groups.rst``)
+     - Cell counts of ``route_18``
+     - 197,465 placed cells (4 x 42,616 + 27,001), the planned size, against the 111,000 of the estimate (cells per unit in ``runs/bonding_groups.rst``)
    * - S1
      - Queue unit test ``enq_deq_sweep``
      - Passes: 24 cases, 0 failed
    * - S2
-     - ``slice:test=group_change``, ``route_15``
+     - ``slice:test=group_change``, ``route_18``
      - Passes (slice bench check, 16 of 16 items)
    * - S3
-     - ``slice:test=credit_init``, ``route_15``
+     - ``slice:test=credit_init``, ``route_18``
      - Passes (slice bench check, 16 of 16 items)
    * - S4
      - Ring unit tests
      - Pass: no access starts after a reset, and the 8-cycle sweep still
        fails as it must
    * - C1 to C5
-     - As in their rows, ``route_15``
-     - C1 and C2: own checks pass (above); C3: electrical passes at both levels; C4: 3,686 hold buffers at the top; C5: the front end unit test passes its six runs
+     - As in their rows, ``route_18``
+     - C1 and C2: own checks pass (above); C3: electrical passes at both levels; C4: 3,431 hold buffers at the top; C5: the front end unit test passes its six runs
+   * - C6
+     - Sign-off ``mutants`` in ``route_18``, and the draws of seeds 11 and 12
+       at each level
+     - Slice 26 of 30 and 19 of 20, top 27 of 30 and 17 of 20 in the sign-off
+       draw; seeds 11 and 12 at 29 and 28 of 30 (slice) and 27 and 29 of 30
+       (top), every draw over its bar (mutant record)
+   * - C7
+     - Sign-off ``slack`` and own check ``flat-timing``, ``route_18``
+     - Sign-off reads the 880 ps bound at the slice pins; flat timing reads
+       the whole path within the period (reset bound record)
+   * - C8
+     - Sign-off ``drc`` at seeds 11 and 12 on both releases' layouts
+     - Pass, 0 violations in every draw; 105 of the slice's 240 windows and
+       532 of the top's 1,408 covered on release 1.0.1 (release 1.0.1
+       record)
+   * - C9
+     - Slice run ``length_steps``
+     - Fails: 0.9988 words per cycle in the first window of 100 bytes; open

@@ -14,8 +14,8 @@ The register ring and the test ports are on the west edge.
 Both levels are signed off: the sign-off command passes at ``dpe_slice`` and
 ``dpe_top``, and every check of the project's own passes.
 The measured figures are collected in one table at the end, each with the
-run that made it, and come from run ``route_15``: ``make signoff`` in a fresh
-clone of commit ``a2e7516``.
+run that made it, and come from run ``route_18``: ``make signoff`` in a fresh
+clone of commit ``7adf99e``, release 1.0.1.
 
 The pins, protocols and registers are specified in :doc:`Interface
 <interface>`, and the budgets behind the figures here are derived in
@@ -24,7 +24,7 @@ The pins, protocols and registers are specified in :doc:`Interface
 Outline and pins
 ----------------
 
-.. list-table:: Outline, run ``route_15``
+.. list-table:: Outline, run ``route_18``
    :header-rows: 1
 
    * - Item
@@ -573,10 +573,9 @@ Open items
 ----------
 
 ``signoff/pending`` is empty: no sign-off item is open at either level.
-The thinnest margin is the top's hold, +0.8 ps at FF on a path inside the
+The thinnest margin is the top's hold, +3.2 ps at FF on a path inside the
 classifier.
-Release 1.0 is commit ``a2e7516``, and the sign-off command's release runs
-passed at both levels.
+Release 1.0.1 is commit ``7adf99e`` (release 1.0 was ``a2e7516``).
 
 Hand-off views
 --------------
@@ -620,7 +619,7 @@ four slices merged in (``make gds``).
 Measured figures
 ----------------
 
-Every figure is from run ``route_15`` unless its row says otherwise.
+Every figure is from run ``route_18`` unless its row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -635,31 +634,32 @@ Every figure is from run ``route_15`` unless its row says otherwise.
      - sign-off ``ir``
    * - Power on the workload run, estimate
      - 35.2 mW (slice bench)
-     - 156.2 mW for the whole block, each slice counted at 35.15 mW (top bench)
+     - 156.0 mW for the whole block, each slice counted at 35.15 mW (top bench)
      - sign-off ``power``
    * - Setup slack, worst over both modes and SS, TT and FF
      - +79.1 ps
-     - +15.3 ps, from ``ingress_data[37]`` to its ingress register
+     - +36.5 ps, inside the classifier (``first_key`` to
+       ``second_overflow_flow``)
      - sign-off ``slack``
    * - Hold slack, worst over both modes and corners
      - +7.0 ps
-     - +0.8 ps at FF, inside the classifier
+     - +3.2 ps at FF, inside the classifier
      - sign-off ``slack``
    * - Slack across both levels, flat, worst over both modes
-     - Setup +27.4 ps at SS and hold +2.3 ps at FF, both levels together
+     - Setup +18.5 ps at SS and hold +5.3 ps at FF, both levels together
      -
      - own check ``flat-timing``
    * - ``clk`` insertion delay, mean over the registers, SS, TT and FF
-     - 272.9, 200.7 and 160.5 ps alone; 495.8 to 506.3, 371.3 to 384.5 and
-       301.2 to 315.6 ps inside the top
-     - 516.7, 385.5 and 311.5 ps
+     - 272.9, 200.7 and 160.5 ps alone; 475.0 to 493.6, 356.9 to 366.7 and
+       290.5 to 296.8 ps inside the top
+     - 494.4, 365.6 and 292.7 ps
      - own check ``clock-arrival``
    * - ``clk`` skew at the port registers, SS, TT and FF
      - 8.4, 7.4 and 7.2 ps (181 registers)
-     - 15.0, 11.1 and 9.4 ps (79 registers)
+     - 15.0, 17.2 and 17.2 ps (79 registers)
      - own check ``clock-arrival``
    * - Slice registers against the top's mean arrival (at most 30 ps)
-     - -20.9 to -10.3 ps at SS, -14.2 to -1.0 ps at TT, -10.4 to +4.1 ps at FF
+     - -19.4 to -0.8 ps at SS, -8.6 to +1.2 ps at TT, -2.2 to +4.2 ps at FF
      -
      - own check ``clock-arrival``
    * - Scan chains 0 to 3 (``clk``), flops
@@ -673,7 +673,7 @@ Every figure is from run ``route_15`` unless its row says otherwise.
      - own check ``scan-shift``
    * - Cells, placed and final
      - 42,616 and 49,133
-     - 26,774 and 34,358
+     - 27,001 and 34,251
      - flow's cell check
    * - Withdrawn cells in the final netlist
      - 0
@@ -681,5 +681,5 @@ Every figure is from run ``route_15`` unless its row says otherwise.
      - own check ``final-cells``
    * - SLVT share of instances (at most 32%)
      - 3.5%
-     - 7.3%
+     - 5.0%
      - own check ``final-cells``

@@ -51,3 +51,5 @@ route_15,dpe_slice,sign-off,79.1,0.0,7.0,,0,,49133,3.5,153.0 x 148.2,make signof
 route_15,dpe_top,sign-off,15.3,0.0,0.8,,0,,34358,7.3,637.6 x 218.2,make signoff in a fresh clone of a2e7516: SIGNOFF PASS 28 checks with DRC (282 of 1408 windows) and the placement check; power 156.2 mW for the block; IR 2.10%; every own check passes (flat +27.4 and +2.3 ps; slices -20.9 to +4.1 ps from the top's mean)
 route_16,dpe_top,route,19.9,,2.4,,0,,34222,6.6,637.6 x 218.2,core reset bound into the slices moved from the flow to the top's constraints; timing-driven placement moved; 3404 hold buffers; flat +59.7 and +2.4 ps; slice 0 at -37.8 ps from the top's mean at SS (clock-arrival fails); sign-off placement electrical slack clocks pass (setup +33.7 ps and hold +0.03 ps)
 route_17,dpe_top,route,18.5,,5.3,,0,,34251,5.0,637.6 x 218.2,pads stop above -14 ps and post-route hold margin 5 ps; 3431 hold buffers; flat +18.5 and +5.3 ps; slices -19.4 to +4.2 ps from the top's mean; sign-off placement electrical slack clocks pass (setup +36.5 ps and hold +3.2 ps)
+route_18,dpe_slice,sign-off,79.1,0.0,7.0,,0,,49133,3.5,153.0 x 148.2,make signoff in a fresh clone of 7adf99e: SIGNOFF PASS 28 checks; layout as route_15; mutants 26 of 30 and 19 of 20; power 35.2 mW; IR 0.24%; bench runs 34.4 s
+route_18,dpe_top,sign-off,36.5,0.0,3.2,,0,,34251,5.0,637.6 x 218.2,make signoff in a fresh clone of 7adf99e: SIGNOFF PASS 29 checks with DRC; layout as route_17; mutants 27 of 30 and 17 of 20; power 156.0 mW for the block; IR 2.10%; bench runs 57.8 s; every own check passes (flat +18.5 and +5.3 ps; slices -19.4 to +4.2 ps from the top's mean)

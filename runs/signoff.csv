@@ -17,18 +17,18 @@ dpe_slice,setup_slack_ns,0.079095
 dpe_slice,synth_cells,39827
 dpe_slice,timed_endpoints,49043
 dpe_slice,wire_length_um,341364
-dpe_top,bench_cycles,23566
+dpe_top,bench_cycles,19546
 dpe_top,bench_ingress_words_per_cycle,1
-dpe_top,cell_area_um2,5039.2
+dpe_top,cell_area_um2,5042.71
 dpe_top,core_area_um2,137262
 dpe_top,die_area_um2,139106
-dpe_top,excepted_endpoints,372
-dpe_top,exceptions,10
-dpe_top,hold_slack_ns,0.000755
-dpe_top,max_delays_ns,1.111
+dpe_top,excepted_endpoints,376
+dpe_top,exceptions,11
+dpe_top,hold_slack_ns,0.003223
+dpe_top,max_delays_ns,1.991
 dpe_top,period_ns,1.111
-dpe_top,power_mw,156.165
-dpe_top,setup_slack_ns,0.015275
+dpe_top,power_mw,156.004
+dpe_top,setup_slack_ns,0.036533
 dpe_top,synth_cells,23244
 dpe_top,timed_endpoints,32914
-dpe_top,wire_length_um,429410
+dpe_top,wire_length_um,431240

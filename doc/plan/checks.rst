@@ -236,17 +236,17 @@ results from ``make reset-x`` on the same RTL.
      - Run
      - Result
    * - Scan shift, slice
-     - ``scan-shift``, run ``route_15``
+     - ``scan-shift``, run ``route_18``
      - Pass: four ``clk`` chains of 2,914 to 2,917 flops and one ``ring_clk``
        chain of 107, each seen at its length and inversion
    * - Scan shift, top
-     - ``scan-shift``, run ``route_15``
+     - ``scan-shift``, run ``route_18``
      - Pass: four ``clk`` chains of 13,512 to 13,524 flops and one
        ``ring_clk`` chain of 569, each with four lockup latches, and each
        slice's ``scan_in`` seen after the top's segment and the slices before
        it
    * - Four states, no unknown control output after reset
-     - ``reset-x``, run ``route_15``
+     - ``reset-x``, run ``route_18``
      - Pass: no control output unknown in any of 644 samples
 
 Bad cases

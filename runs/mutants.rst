@@ -1,0 +1,356 @@
+Surviving mutants
+=================
+
+The sign-off command's mutant check draws 30 mutants over every module and 20
+more in control logic, and must catch 26 and 14 of them.
+The top's draw keeps the four slices whole, so its mutants lie in the top's
+own units.
+Up to release 1.0 only the sign-off's own draw was judged.
+Two more draws at each level (``--seed 11`` and ``--seed 12``, each with its
+own ``--out``) were then run on the release 1.0 benches, and three of the four
+fell below the bar.
+Each survivor was answered by a check written from the interface
+specification and the register map, or is listed below with the reason that
+no short run reaches it.
+The design, the draw and the mutant settings are unchanged.
+
+Scores
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and draw
+     - All, release 1.0
+     - Control, release 1.0
+     - All, now
+     - Control, now
+   * - Slice, sign-off draw
+     - 26 of 30
+     - 19 of 20
+     - 26 of 30 (1 equivalent)
+     - 19 of 20
+   * - Slice, seed 11
+     - 26 of 30
+     - 16 of 20
+     - 29 of 30
+     - 17 of 20
+   * - Slice, seed 12
+     - 25 of 30 (fails)
+     - 18 of 20
+     - 28 of 30
+     - 19 of 20
+   * - Top, sign-off draw
+     - 26 of 30
+     - 17 of 20
+     - 27 of 30
+     - 17 of 20
+   * - Top, seed 11
+     - 23 of 30 (fails)
+     - 16 of 20
+     - 27 of 30 (1 set aside)
+     - 17 of 20
+   * - Top, seed 12
+     - 25 of 30 (fails)
+     - 11 of 20 (fails)
+     - 29 of 30 (1 equivalent, 1 set aside)
+     - 17 of 20
+
+The release 1.0 figures come from ``route_15`` and from the probe runs of the
+same benches.
+The sign-off draws now come from ``route_18``, the release 1.0.1 run.
+The slice's probes now come from commit ``d7d8cd5``, whose listed runs are
+those of the release, and the top's from the release commit ``7adf99e``, each
+run as ``signoff run signoff/dpe_LEVEL.toml --only mutants --seed N --out
+DIR``.
+
+How the checks were seen to fail
+--------------------------------
+
+Each mutant that a new check answers was written by hand into a copy of the
+RTL outside the repository, selected by a plusarg so that one build runs the
+design and every mutant, and the run was seen to fail on it and to pass on
+the design.
+Where a survivor is said to change nothing at the pins, the copy printed a
+trace of every output pin in each cycle for the design and for the mutant,
+and the traces were compared.
+The testbench guide lists each new check with the failure it gave.
+
+Slice
+-----
+
+``back_to_back`` now ends with a held spread of flows.
+Groups 1 to 3 keep empty channel sets while one frame is queued on each of 14
+flows (40, 35, 130, 138, 141, 150, 157, 160, 223 and 226 in group 1, 37 and
+235 in group 2, 240 and 222 in group 3).
+The groups then get their channels together, and each must send its flows
+once, in increasing flow number from the flow whose frame came first, wrapping
+at 255.
+The interface specification (Modulator) now states that order, which the
+plan's scheduler chapter gave before.
+The flow numbers were chosen to reach the probe draws' survivors in the flow
+search and the head entries, with waiting flows on both sides of each, so a
+later draw may land on entries that these flows leave out.
+
+.. list-table:: Slice survivors
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Draw and number
+     - Place and change
+     - Now
+   * - Sign-off 0
+     - ``dpe_scheduler.sv`` line 466, ``head_hit[0]`` stuck at 1 in
+       ``stale_next``
+     - Survives. The term renews the search after a visit ends with no head.
+       A probe counted it true in none of the twelve runs, and the trace of
+       ``workload`` was the same: another waiting flow is either found by the
+       search or clears its result when its head arrives.
+   * - Sign-off 19
+     - ``dpe_queue_banks.sv`` line 28, ``stage_valid[2]`` inverted in
+       ``stage_written``
+     - Survives. Bank 2's staged word is written again in every cycle
+       without a read of bank 2, until the next word for the bank replaces
+       it. A read of bank 2 met a staged word 1,843 times in ``workload``
+       and 1,150 in ``ring_reset``, and both traces were the same, because
+       the word rewritten is the newest one for its address.
+   * - Sign-off 22
+     - ``dpe_sync.sv`` line 16 in the ring node, the synchronized
+       ``active`` stuck at 0
+     - Survives. It matters only when an access of the ``clk`` side outlives
+       a ring reset, and every unit answers within two ``clk`` cycles, while
+       a new request needs several ring cycles after the reset. The
+       coverage check lists that branch (``dpe_ring_node.sv`` line 108) as
+       never taken, and the traces of ``ring_reset``, ``clk_reset`` and
+       ``registers`` were the same. A ``clk`` below about a third of
+       ``ring_clk`` would be needed to reach it.
+   * - Sign-off 23
+     - ``sram_256x32.sv`` line 12, link memory ``wdata[31]`` stuck at 1
+     - Survives. Both kinds of link word leave bit 31 at 0 and no read uses
+       it (the walk reads bits 20 to 0, the successor bits 30 to 0), so the
+       top bit tells nothing apart. The traces of ``workload`` and
+       ``lengths`` were the same.
+   * - Sign-off 101
+     - ``dpe_queue_read.sv`` line 139, ``walk_data_valid`` stuck at 0 in
+       ``info_now``
+     - Survives. A frame's first link word is used a cycle late, which
+       delays the first word after a credit return by one to three cycles
+       and changes no rate. The specification gives no latency from a credit
+       return to the port.
+   * - Seed 11 5 and 92
+     - ``dpe_receive.sv`` line 200, ``output_free`` stuck at 1, and
+       ``!enq_valid`` inverted in it
+     - Survive. A word from the front never waits for the queue, because
+       the front admits a frame only when its cells are free. The coverage
+       check lists the receive buffer's hold (lines 210 and 211) as never
+       reached.
+   * - Seed 11 10, 14, 20 and 111
+     - The flow search and flows 35 and 157's head entries
+     - Caught by ``back_to_back`` (visit order, frame length, or a frame not
+       sent)
+   * - Seed 11 94
+     - ``dpe_queue_lists.sv`` line 584, ``!enq_append`` inverted in
+       ``hit_pending``
+     - Survives. A dequeue hit held for a miss result is dropped or
+       announced twice only when an enqueue falls in the next slot, and a
+       directed case needs the queue manager's slot phase, which the pins do
+       not show. Every run passed with it, and the trace of ``workload`` was
+       the same.
+   * - Seed 11 100
+     - ``dpe_shaper.sv`` line 160, the shaper's ``init_done`` high from
+       reset
+     - Survives. The slice is ready only when the queue manager's sweep
+       ends, one cycle after the shaper's. The traces of ``clk_reset`` and
+       ``registers`` were the same.
+   * - Seed 12 1, 6 and 93
+     - A head entry rewritten with the values it holds, the group of a
+       released frame taken from the cell queue, and the head flow output
+       loaded while no head is announced
+     - Survive. Each selects or rewrites values that are already equal, and
+       the trace of ``workload`` (and of ``group_change`` for 6) was the
+       same.
+   * - Seed 12 14, 18, 23 and 111
+     - The head entries of flows 37 and 235, and the flow search's wrapping
+       and upper finders
+     - Caught by ``back_to_back``
+
+Top
+---
+
+The top's runs were shortened and given new checks, each written from the
+interface specification and the register map:
+
+* ``map`` ends with a scan shift through every chain, in which each
+  ``scan_out`` must repeat its ``scan_in`` within the chain lengths that the
+  interface specification now bounds (16,384 flops on ``clk``, 2,048 on
+  ``ring_clk``).
+* ``tables`` opens flow 0x96 of port 0 and 0x69 of port 1, so that an
+  overflow hit's flow shows at a modulator port, clears every odd overflow
+  entry, reads every entry's ``KEY_LOW`` and reads node 0's counters before
+  the short reset clears them.
+* Every counter check sends two frames after the snapshot, and each counter
+  must still read its snapshot.
+* ``workload`` fails while ``ingress_ready`` is low with frames waiting.
+* ``resets`` keeps a key in every way across the ``clk`` reset, holds words
+  outside a frame on the pins during the sweep (none may be taken), and
+  writes node 0 while ``ring_rst_n`` is held in test mode (nothing may
+  change).
+* Each run stops at about one and a half times its length, so that a hung
+  mutant no longer runs to the 400,000-cycle watchdog.
+
+The register map now says that a lookup and an overflow write command that
+meet are in free order, since the ring does not show the ``clk`` cycle of a
+command.
+
+.. list-table:: Top survivors
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Draw and number
+     - Place and change
+     - Now
+   * - Sign-off 10
+     - ``dpe_sync.sv`` line 16, node 0's synchronized ``active`` stuck at 0
+     - Survives, for the reason given at the slice: every top unit answers
+       in the cycle after ``csr_valid``, so the ``clk`` side is active for at
+       most four cycles (4.4 ns), and only a ring reset, which takes at least
+       three ring cycles (30 ns), lets a new request meet an active access.
+   * - Sign-off 12
+     - ``dpe_top.sv`` line 199, slice 1's ``scan_in`` bit 3 stuck at 1
+     - Caught by the scan shift at the end of ``map`` (``scan chain 3:
+       scan_out follows no window of scan_in after 16448 samples``)
+   * - Sign-off 23 and 29
+     - ``dpe_clock_gate.sv`` line 10, the clock inverted at the gates of
+       overflow entry 36 and of ``MISSES``'s snapshot copy
+     - Survive. Each register loads the same data half a cycle early. Only a
+       lookup compared in that same cycle could tell for entry 36, and that
+       order is now free in the register map; the ``MISSES`` copy is read over
+       the ring many cycles later.
+   * - Sign-off 27
+     - ``dpe_classifier.sv`` line 390, one entry's key read-back condition
+       stuck at 0
+     - Caught by ``tables`` once every entry's ``KEY_LOW`` is read again
+       (it survived the shortened run that read even entries only)
+   * - Sign-off 90
+     - ``dpe_dispatch_stage.sv`` line 49, ``write[1]`` stuck at 0 in
+       ``word + 2'd1`` of stage 2
+     - Survives. The pointer takes 0, 1, 2 and 0, and only the value 3,
+       which no state reaches, gives another result.
+   * - Sign-off 92
+     - ``dpe_parser.sv`` line 163, ``hold_abort`` set where the held word is
+       written
+     - Survives. ``hold_abort`` is read only with ``hold_start``, which the
+       same branch clears.
+   * - Sign-off 107
+     - ``dpe_node_regs.sv`` line 69, ``start`` inverted as the load
+       condition of ``csr_wdata``
+     - Survives. The ring side's data is stable a ring cycle before the
+       request, so ``csr_wdata`` holds the same word at every use.
+   * - Seed 11 0, 16, 17, 22 and 23
+     - The overflow match and its flow in ``dpe_classifier.sv`` line 175,
+       and bit 5 of a stage's flow in ``dpe_dispatch_stage.sv`` line 87
+     - Caught by ``tables`` (open flows and counters before the reset),
+       except 16 (bit 7 of the match flow), which survives and was not
+       worked through further
+   * - Seed 11 14
+     - ``dpe_frame_path.sv`` line 94, ``&slice_up`` stuck at 1
+     - Survives. ``ingress_ready`` may rise a cycle early after the sweep,
+       and the interface gives no cycle between ``modN_credit_init`` and
+       ``ingress_ready``.
+   * - Seed 11 26
+     - ``dpe_parser.sv`` line 90, ``mode == WAIT_END`` in ``cut_by_start``
+     - Survives. It shows only for a frame that sends its stated words with
+       no ``ingress_end`` and is followed by a start, which the bench's
+       source never sends.
+   * - Seed 11 93 (control)
+     - ``dpe_frame_fifo.sv`` line 175, one entry's term of ``head_valid``
+       inverted
+     - Survives; not worked through.
+   * - Seed 11 100 (control)
+     - ``dpe_parser.sv`` line 103, ``hold_last | word_valid`` stuck at 1
+     - Survives. The held word is written early only in a gap inside a frame
+       with a fault, and the ingress chapter's drop rule assumes no gaps.
+   * - Seed 11 103 (control)
+     - ``dpe_ring_node.sv`` line 84, ``state == IDLE`` stuck at 1 in
+       ``take``
+     - Survives. It needs a second request on the ring while node 0 holds
+       one, which the interface forbids.
+   * - Seed 11 109 (control)
+     - ``dpe_ingress.sv`` line 54, ``ready_before`` stuck at 1
+     - Caught by ``resets`` (``STRAY_WORDS ... reads 198, expected 0``)
+   * - Seed 12 3 and 102
+     - ``dpe_ingress.sv`` lines 54 and 55, ``ready_last``
+     - Caught by ``resets`` (words held on the pins during the sweep)
+   * - Seed 12 5
+     - ``dpe_frame_fifo.sv`` line 96, bit 3 of ``head & {DEPTH{pop}}`` in
+       ``abort_taken``
+     - Survives; not worked through.
+   * - Seed 12 8
+     - ``dpe_event_counter.sv`` line 45, the enable of ``WORDS``'s snapshot
+       copy stuck at 1
+     - Caught by the counter checks (``WORDS reads 7564, expected 7551``)
+   * - Seed 12 20, 92, 95 and 98
+     - Overflow entries' keys, valid bit and compare
+     - Caught by ``tables`` (counters before the reset, odd entries cleared)
+   * - Seed 12 25
+     - ``dpe_dispatch.sv`` line 68, bit 0 of slice 3's credit in
+       ``can_send``
+     - Caught by ``workload`` at the release commit. It survived the run at
+       commit ``aa848bb``, before ``workload`` checked ``ingress_ready``
+       against waiting frames.
+   * - Seed 12 93 (control)
+     - ``dpe_classifier.sv`` line 120, ``sweeping`` stuck at 0 in way 1's
+       enable
+     - Caught by ``resets`` (a key in every way across the reset)
+   * - Seed 12 97 (control)
+     - ``dpe_reset_sync.sv`` line 21, the ring reset's test mode bypass
+     - Caught by ``resets`` (a write during the ring reset in test mode)
+   * - Seed 12 101 (control)
+     - ``dpe_node_regs.sv`` line 61, ``request_last`` inverted
+     - Survives. Every access starts one ``clk`` cycle later with the same
+       answer.
+   * - Seed 12 104 (control)
+     - ``dpe_frame_fifo.sv`` line 175, entry 10's valid bit stuck at 1 in
+       ``head_valid``
+     - Survives; not worked through.
+   * - Seed 12 106 and 107 (control)
+     - ``dpe_ring_node.sv`` line 183, ``drop_data`` set by the ring reset
+     - Survives. Only a message that reaches node 0 in the first ring cycle
+       after its reset is lost, and the top's ring reset run accepts that
+       first access lost or served.
+
+A mutant that the check sets aside is redrawn, which can move the numbers
+after it, so the ring node's ``drop_data`` of seed 12 is 107 in the release
+1.0 draw and 106 now.
+
+Bench time
+----------
+
+The sign-off's bench check counts the time of all runs of a level and notes
+a total over 40 s, which slows the gate-level and mutant checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cycles, release 1.0
+     - Seconds, release 1.0
+     - Cycles now
+     - Seconds now
+   * - Slice
+     - 318,893
+     - 31.3 (``route_15``)
+     - 328,155
+     - 34.4 (``route_18``)
+   * - Top
+     - 155,132
+     - 66 (``route_15``)
+     - 118,245
+     - 57.8 (``route_18``)
+
+The top's runs are mostly ring accesses of about 160 ``clk`` cycles each, and
+the four slices simulate at about 2,000 ``clk`` cycles a second on this
+machine, so 40 s allows about 80,000 cycles.
+A quarter of the cycles went, and cutting more would mean reading back fewer
+table entries and counters, which sign-off mutant 27 showed to cost a kill.
+The top's bench stays over 40 s, and this stands open in the README.
