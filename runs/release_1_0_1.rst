@@ -52,12 +52,20 @@ locked limits:
        rebuilt, faults, record``, ``signoff-own: PASS``; the figures went to
        ``runs/signoff.csv``
    * - ``make handoff``
-     - Running
+     - All 30 views of both levels written and read back, in 2 minutes
    * - ``signoff run signoff/dpe_slice.toml --release``
-     - Running
+     - ``SIGNOFF PASS dpe_slice: 29 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults``, with ``lock`` and ``record`` (20 of 20
+       figures within their bounds) among the passes, in 45 minutes
    * - ``signoff run signoff/dpe_top.toml --release``
-     - Running
+     - ``SIGNOFF PASS dpe_top: 30 passed; not applicable: frozen, antenna,
+       rebuilt, faults``, with ``lock``, ``levels`` and ``record`` (17 of 17
+       figures within their bounds) among the passes, in 66 minutes, DRC
+       included (282 windows)
 
+The two release runs ran side by side in the same clone after the record
+run, each with a folder of its own, and compared their figures with the
+record that it had written.
 The layout is that of ``route_17``: both levels' final DEFs have the same
 content, since the flow's inputs are the same and the tools repeat at a
 fixed thread count.
