@@ -333,8 +333,9 @@ The slice sends each admitted frame to its modulator port, prefixed with a
 ``mod_channel`` names the channel for every word of the frame.
 The words of one frame are sent in consecutive cycles, and a new frame may
 start in the cycle after the previous one ends.
-While a slice holds frames for channels with enough credit, it sends one word
-in every cycle.
+While a slice holds an admitted, complete frame whose channel, one of its
+group's set, has enough credit, it sends one word in every cycle, whatever the
+lengths of the frames before it.
 
 Each bonding group sends its frames by deficit round robin on the channels of
 its own set, and a frame is always sent by the group that admitted it.

@@ -368,11 +368,17 @@ bank, length), then the middle cells' entries, and takes the last cell from
 the descriptor.
 The walk uses link data in the cycle it arrives, so with free slots it finds
 a cell every two cycles.
-The cells go into a four-entry buffer, from which the reader reads the
+The cells go into an eight-entry buffer, from which the reader reads the
 banks, one word per cycle, while its four-word output buffer has room.
 The reader starts a frame only when the frame's last cell, or three of its
 cells, are in the buffer, so that the walk stays ahead and the frame's words
 leave without a gap.
+The buffer holds two frames of four cells, because the walk of the next frame
+must not wait on the buffer.
+With four entries, a four-cell frame whose last cell holds one word filled the
+buffer, the walk of the next frame stopped behind it, and its link read then
+waited on busy slots, so the next frame was short of three cells when the
+reader finished and the modulator port lost a cycle.
 
 A cell goes back into the free map in the cycle after the read of its last
 word.

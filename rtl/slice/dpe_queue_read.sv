@@ -92,8 +92,8 @@ module dpe_queue_read
 
   // cells waiting for the bank reads
   cell_t cell_head;
-  logic [2:0] cell_count;
-  logic [2:0] last_cells;
+  logic [3:0] cell_count;
+  logic [3:0] last_cells;
 
   // bank reads
   logic in_frame;
@@ -145,7 +145,7 @@ module dpe_queue_read
   assign known_now = walk_known || (fetch_next && walk_data_valid);
   assign cell_now = walk_known ? walk_next : walk_data[7:0];
 
-  assign cell_room = cell_count != 3'd4;
+  assign cell_room = cell_count != 4'd8;
   assign push_cell = walk_active && info_now && known_now && cell_room;
   assign push_last = walk_index == cells_now;
   assign need_fetch = push_cell && !push_last && walk_index != 7'd1 && walk_index + 7'd1 != cells_now;
@@ -241,11 +241,14 @@ module dpe_queue_read
     end
   end
 
-  // cells in order for the bank reads
+  // Queue eight cells for the bank reads, so that the walk can hold the next
+  // frame's first cells while the last cells of a four-cell frame are read.
+  // With four, the walk waited on a full queue and then on a link slot, and
+  // the next frame's start rule left the port idle for a cycle.
   dpe_queue_fifo #(
     .WIDTH(33),
-    .DEPTH(4),
-    .POINTER_BITS(2)
+    .DEPTH(8),
+    .POINTER_BITS(3)
   ) u_cells (
     .clk(clk),
     .reset(reset),
@@ -262,11 +265,11 @@ module dpe_queue_read
     if (reset) begin
       last_cells <= '0;
     end else begin
-      last_cells <= last_cells + 3'(push_cell && push_last) - 3'(issue && last_word);
+      last_cells <= last_cells + 4'(push_cell && push_last) - 4'(issue && last_word);
     end
   end
 
-  assign can_start = last_cells != 3'd0 || cell_count >= 3'd3;
+  assign can_start = last_cells != 4'd0 || cell_count >= 4'd3;
 
   // read one word per cycle while the output has room
   assign words_now = in_frame ? words_left : cell_head.words;
