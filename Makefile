@@ -139,15 +139,6 @@ $(STAMPS)/route-top.hash: FORCE $(TOP)/4_cts.odb
 	@$(PYTHON) $(FLOW)/stamp.py $@ $(TOP)/4_cts.odb $(FLOW)/corners.tcl $(FLOW)/route.tcl $(HOOK_DIR)/route.tcl \
 	  $(HOOK_DIR)/route_repair.tcl "$(THREADS)"
 
-cts-slice: $(SLICE)/4_cts.odb
-$(SLICE)/4_cts.odb: $(STAMPS)/cts-slice.hash $(SLICE)/3_place.odb
-	$(call run_layout,$(ROUTE_SLICE_ENV) INPUT_DB=$(SLICE)/3_place.odb,$(FLOW)/cts.tcl,$(SLICE)/4_cts.log)
-
-route-slice: $(SLICE)/6_final.odb
-$(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef &: $(STAMPS)/route-slice.hash $(SLICE)/4_cts.odb
-	$(call run_layout,$(ROUTE_SLICE_ENV) INPUT_DB=$(SLICE)/4_cts.odb,$(FLOW)/route.tcl,$(SLICE)/5_route.log)
-	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level slice-final $(SLICE)/6_final.def | tee $(SLICE)/cells_final.txt
-
 # Write each corner's view in a session of its own, because a session with several takes the slow clock-to-output
 views-slice: $(SLICE_FINAL_VIEWS)
 $(SLICE)/final/dpe_slice.lef $(SLICE_FINAL_VIEWS) $(SLICE_INSERTION) &: $(SLICE)/6_final.odb $(FLOW)/views.tcl
@@ -159,6 +150,27 @@ gds-slice: $(SLICE)/6_final.gds
 $(SLICE)/6_final.gds: $(SLICE)/6_final.def $(FLOW)/gds.py
 	$(GDS_SCRIPT) --def $(SLICE)/6_final.def --top dpe_slice -o $@ > $(SLICE)/gds.log 2>&1 || (tail -5 $(SLICE)/gds.log; exit 1)
 
+# Release 1.0.1 rebuilt, the start of the functional ECO
+include flow/base.mk
+
+# Layout of the clock tree and routing: the slice's functional ECO on release 1.0.1 with the top of that release
+# (LAYOUT=eco), or both levels laid out from synthesis (LAYOUT=full)
+LAYOUT ?= eco
+ifeq ($(LAYOUT),eco)
+include flow/eco.mk
+else
+SLICE_CHAINS := $(SLICE)/scan_chains.txt
+TOP_CHAINS := $(TOP)/scan_chains.txt
+FLOORPLAN_SLICE := $(SLICE)
+cts-slice: $(SLICE)/4_cts.odb
+$(SLICE)/4_cts.odb: $(STAMPS)/cts-slice.hash $(SLICE)/3_place.odb
+	$(call run_layout,$(ROUTE_SLICE_ENV) INPUT_DB=$(SLICE)/3_place.odb,$(FLOW)/cts.tcl,$(SLICE)/4_cts.log)
+
+route-slice: $(SLICE)/6_final.odb
+$(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef &: $(STAMPS)/route-slice.hash $(SLICE)/4_cts.odb
+	$(call run_layout,$(ROUTE_SLICE_ENV) INPUT_DB=$(SLICE)/4_cts.odb,$(FLOW)/route.tcl,$(SLICE)/5_route.log)
+	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level slice-final $(SLICE)/6_final.def | tee $(SLICE)/cells_final.txt
+
 cts-top: $(TOP)/4_cts.odb
 $(TOP)/4_cts.odb: $(STAMPS)/cts-top.hash $(TOP)/3_place.odb $(SLICE_FINAL_VIEWS) $(SLICE_INSERTION)
 	$(call run_layout,$(ROUTE_TOP_ENV) INPUT_DB=$(TOP)/3_place.odb,$(FLOW)/cts.tcl,$(TOP)/4_cts.log)
@@ -167,6 +179,7 @@ route-top: $(TOP)/6_final.odb
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(STAMPS)/route-top.hash $(TOP)/4_cts.odb
 	$(call run_layout,$(ROUTE_TOP_ENV) INPUT_DB=$(TOP)/4_cts.odb,$(FLOW)/route.tcl,$(TOP)/5_route.log)
 	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level top-final $(TOP)/6_final.def | tee $(TOP)/cells_final.txt
+endif
 
 gds-top: $(TOP)/6_final.gds
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(SLICE)/6_final.gds $(FLOW)/gds.py
@@ -254,3 +267,4 @@ include checks/checks.mk
 
 # Hand-off views of both levels
 include flow/handoff.mk
+

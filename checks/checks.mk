@@ -54,18 +54,18 @@ $(CELL_MODELS): checks/kit_models.py
 # Scan shift through every chain of each level's final netlist
 scan-shift: scan-shift-slice scan-shift-top
 scan-shift-slice: $(CELL_MODELS)
-	$(PYTHON) checks/scan_shift.py bench --top dpe_slice --chains $(SLICE)/scan_chains.txt --cells $(CELL_MODELS) \
+	$(PYTHON) checks/scan_shift.py bench --top dpe_slice --chains $(SLICE_CHAINS) --cells $(CELL_MODELS) \
 	  $(foreach model,$(MACRO_MODELS),--macro-model $(model)) --output $(CHECKS_OUT)/scan_slice $(SLICE_FINAL).v
 	$(call run_netlist_sim,$(CHECKS_OUT)/scan_slice/files.f,scan_tb,$(CHECKS_OUT)/scan_slice/sim.log)
-	$(PYTHON) checks/scan_shift.py judge --level dpe_slice --chains $(SLICE)/scan_chains.txt \
+	$(PYTHON) checks/scan_shift.py judge --level dpe_slice --chains $(SLICE_CHAINS) \
 	  --shift $(CHECKS_OUT)/scan_slice/shift.txt
 scan-shift-top: $(CELL_MODELS)
-	$(PYTHON) checks/scan_shift.py bench --top dpe_top --chains $(TOP)/scan_chains.txt --cells $(CELL_MODELS) \
+	$(PYTHON) checks/scan_shift.py bench --top dpe_top --chains $(TOP_CHAINS) --cells $(CELL_MODELS) \
 	  $(foreach model,$(MACRO_MODELS),--macro-model $(model)) $(foreach slice,$(SLICE_INSTANCES),--slice $(slice)) \
 	  --output $(CHECKS_OUT)/scan_top $(TOP_FINAL).v $(SLICE_FINAL).v
 	$(call run_netlist_sim,$(CHECKS_OUT)/scan_top/files.f,scan_tb,$(CHECKS_OUT)/scan_top/sim.log)
-	$(PYTHON) checks/scan_shift.py judge --level dpe_top --chains $(TOP)/scan_chains.txt \
-	  --slices $(words $(SLICE_INSTANCES)) --slice-chains $(SLICE)/scan_chains.txt --shift $(CHECKS_OUT)/scan_top/shift.txt
+	$(PYTHON) checks/scan_shift.py judge --level dpe_top --chains $(TOP_CHAINS) \
+	  --slices $(words $(SLICE_INSTANCES)) --slice-chains $(SLICE_CHAINS) --shift $(CHECKS_OUT)/scan_top/shift.txt
 
 # Four-state reset of each level's RTL
 reset-x: reset-x-slice reset-x-top
@@ -129,9 +129,9 @@ final-cells:
 	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level slice-final $(SLICE_FINAL).def
 	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level top-final $(TOP_FINAL).def
 
-# Slice utilization at the floorplan, with the rest of the floorplan check
+# Slice utilization at the floorplan, with the rest of the floorplan check; an ECO keeps its start's floorplan
 utilization:
-	$(PYTHON) $(FLOW)/check_floorplan.py --level dpe_slice --build $(SLICE) --flow $(FLOW) $(FLOORPLAN_LEFS)
+	$(PYTHON) $(FLOW)/check_floorplan.py --level dpe_slice --build $(FLOORPLAN_SLICE) --flow $(FLOW) $(FLOORPLAN_LEFS)
 
 # Each own check fails on its bad case
 CASES := $(CHECKS_OUT)/cases

@@ -5,17 +5,8 @@ read_db $::env(INPUT_DB)
 source $platform/setRC.tcl
 file mkdir $::env(OUT)/abstract
 
-# Time the views without the driving cells, which would count into every arc
-# Leave scan_en free as well, so the view keeps its scan arcs and the top can time the lockup latches after each slice.
-set source [open $::env(SDC)]
-set constraints [open $::env(OUT)/abstract/no_drivers.sdc w]
-foreach line [split [read $source] "\n"] {
-  if {![regexp {^\s*set_driving_cell|^\s*set_case_analysis.*scan_en} $line]} {
-    puts $constraints $line
-  }
-}
-close $source
-close $constraints
+# Time the views without the driving cells and with scan_en free
+write_view_constraints $::env(OUT)/abstract/no_drivers.sdc
 read_sdc $::env(OUT)/abstract/no_drivers.sdc
 
 # Write the outline, pins and blockages, and this corner's timing

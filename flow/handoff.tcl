@@ -16,19 +16,10 @@ set spef $views/${level}_$tag.spef
 write_spef $spef
 puts "handoff: wrote $spef"
 
-# Time the model without the driving cells, which would count into every arc
-# Leave scan_en free as well, so the model keeps its scan arcs, as the slice's abstract does.
+# Time the model without the driving cells and with scan_en free, as the slice's views are timed
 # Read the wires after the constraints, because a load set after them is timed wrongly until they are read again.
-set source [open $::env(SDC)]
 set model_constraints $::env(WORK)/${level}_${tag}_model.sdc
-set constraints [open $model_constraints w]
-foreach line [split [read $source] "\n"] {
-  if {![regexp {^\s*set_driving_cell|^\s*set_case_analysis.*scan_en} $line]} {
-    puts $constraints $line
-  }
-}
-close $source
-close $constraints
+write_view_constraints $model_constraints
 read_sdc $model_constraints
 set_propagated_clock [all_clocks]
 read_spef $spef

@@ -72,3 +72,17 @@ proc run_hook {stage} {
     uplevel #0 [list source $::env(HOOK_DIR)/$stage.tcl]
   }
 }
+
+# Write the constraints that the views are timed from: without the driving cells, which would count into every arc,
+# and with scan_en free, so the view keeps its scan arcs and the top can time the lockup latches after each slice
+proc write_view_constraints {path} {
+  set source [open $::env(SDC)]
+  set constraints [open $path w]
+  foreach line [split [read $source] "\n"] {
+    if {![regexp {^\s*set_driving_cell|^\s*set_case_analysis.*scan_en} $line]} {
+      puts $constraints $line
+    }
+  }
+  close $source
+  close $constraints
+}

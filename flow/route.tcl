@@ -126,26 +126,10 @@ if {$::env(LEVEL) eq "dpe_top"} {
   }
 }
 
-# Repair the hold that the top still misses on its extracted routes, scan shift first, with the tool's own repair
+# Repair the hold that the top still misses on its extracted routes
 if {$::env(LEVEL) eq "dpe_top"} {
-  foreach mode {shift func} {
-    set ::env(SIGNOFF_MODE) $mode
-    read_constraints
-    stage_hook route_repair
-  }
-  write_stage 5_4_repair
+  repair_extracted
 }
 
-# Fill every gap in the rows with plain fillers
-# Decap cells are left out, because after routing their M1 can break the spacing to wires.
-filler_placement [lmap flavor {R L SL} {format FILLER*_ASAP7_75t_%s $flavor}]
-global_connect
-check_placement
-write_stage 6_final
-write_verilog $::env(OUT)/6_final.v
-
-# Extract the routed wires and report slack at each corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(OUT)/6_final.spef
-read_spef $::env(OUT)/6_final.spef
-report_stage 6_final
+# Fill, write the final database and netlist, and extract and report it
+write_final

@@ -3,16 +3,17 @@
 source $::env(FLOW_DIR)/platform.tcl
 read_db $::env(INPUT_DB)
 
-# Time the views with the built tree, from the constraints that the placed views were written from
+# Time the views with the built tree, from the constraints that the placed views are written from as well
 # These leave out the driving cells and leave scan_en free, for the reasons given where they are written.
 set ::clock_tree_built 1
-read_sdc $::env(OUT)/abstract/no_drivers.sdc
+file mkdir $::env(OUT)/final
+write_view_constraints $::env(OUT)/final/no_drivers.sdc
+read_sdc $::env(OUT)/final/no_drivers.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 read_spef $::env(OUT)/6_final.spef
 
 # Write the outline, pins and blockages, and this corner's timing with the tree's insertion delay
-file mkdir $::env(OUT)/final
 write_abstract_lef -bloat_occupied_layers $::env(OUT)/final/dpe_slice.lef
 set view dpe_slice_[string tolower $corner]
 write_timing_model -library_name $view $::env(OUT)/final/$view.lib

@@ -114,3 +114,9 @@ reason = "the slice is a hardened partition whose own bench and mutant run at it
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain passes a lockup latch ahead of every slice, so that clock skew between the last flop before it and the slice's first flop cannot break hold in scan shift"
+
+# Release 1.0.1's top, timed with the slice's new views
+[frozen]
+start = "$build/base/src/build/dpe_top/6_final.def"
+keep = ["netlist", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 keeps release 1.0.1's routed top and changes only the slice inside it, by a functional ECO that keeps the slice's pins and outline"
