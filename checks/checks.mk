@@ -20,7 +20,7 @@ FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) FLOW_DIR=$(CURD
 spef_of = $(firstword $(wildcard $(1)_$(2).spef $(1).spef))
 flat_spef = BLOCK_SPEF=$(call spef_of,$(SLICE_FINAL),$(1)) TOP_SPEF=$(call spef_of,$(TOP_FINAL),$(1))
 
-.PHONY: signoff signoff-own signoff-own-cases scan-shift scan-shift-slice scan-shift-top reset-x reset-x-slice \
+.PHONY: signoff signoff-own signoff-own-cases equiv-final scan-shift scan-shift-slice scan-shift-top reset-x reset-x-slice \
   reset-x-top flat-timing clock-arrival lockup-latches final-cells utilization
 
 # Whole sign-off: the command at both levels, then the own checks, each run whatever the others gave
@@ -36,7 +36,7 @@ signoff: all
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: PASS"
 
-OWN_CHECKS := scan-shift reset-x flat-timing clock-arrival lockup-latches final-cells utilization
+OWN_CHECKS := scan-shift reset-x flat-timing clock-arrival lockup-latches final-cells utilization equiv-final $(LAYOUT_CHECKS)
 signoff-own:
 	@status=0; failed=; \
 	for check in $(OWN_CHECKS); do \
@@ -129,6 +129,10 @@ final-cells:
 	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level slice-final $(SLICE_FINAL).def
 	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level top-final $(TOP_FINAL).def
 
+# Equivalence of the slice's final netlist with its RTL, scan held off
+equiv-final:
+	$(call run_equiv,dpe_slice,$(SLICE_RTL),$(SLICE_FINAL).v,$(CHECKS_OUT)/equiv_slice,,)
+
 # Slice utilization at the floorplan, with the rest of the floorplan check; an ECO keeps its start's floorplan
 utilization:
 	$(PYTHON) $(FLOW)/check_floorplan.py --level dpe_slice --build $(FLOORPLAN_SLICE) --flow $(FLOW) $(FLOORPLAN_LEFS)
@@ -160,4 +164,6 @@ signoff-own-cases: $(CELL_MODELS)
 	! $(call run_layout,$(CASE_FLAT_ENV) SIGNOFF=0 LEVEL=lockup_case SDC=tests/cases/lockup_case.sdc \
 	  NETLISTS=tests/cases/lockup_case.v BLOCK_INSTANCES= MODE=shift,checks/lockup_latches.tcl,$(CASES)/lockup.log)
 	grep "scan_lockup_0 drives 1 other ends, such as capture/D" $(CASES)/lockup.log
+	$(if $(LAYOUT_CHECKS),! $(MAKE) --no-print-directory top-layout TOP_LAYOUT_DEF=tests/cases/flat_case.v > $(CASES)/top_layout.txt 2>&1)
+	$(if $(LAYOUT_CHECKS),grep "tests/cases/flat_case.v: FAILED" $(CASES)/top_layout.txt)
 	@echo "signoff-own-cases: every check failed on its bad case"

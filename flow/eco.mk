@@ -33,3 +33,12 @@ route-top: $(TOP)/6_final.odb
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(BASE_TOP)/6_final.def
 	mkdir -p $(TOP)
 	cp $(foreach suffix,odb def v spef,$(BASE_TOP)/6_final.$(suffix)) $(TOP)/
+
+# The top's final DEF is release 1.0.1's, byte for byte
+# The sign-off's frozen check refuses a start that equals the final layout, so it keeps the top's ports, netlist,
+# tree and logic against the start's netlist, and this check keeps its placement, pins and outline.
+LAYOUT_CHECKS := top-layout
+TOP_LAYOUT_DEF ?= $(TOP)/6_final.def
+.PHONY: top-layout
+top-layout:
+	echo "$$(awk '$$2 == "dpe_top/6_final.def" {print $$1}' $(BASE_HASHES))  $(TOP_LAYOUT_DEF)" | sha256sum --check
