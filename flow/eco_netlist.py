@@ -20,9 +20,6 @@ usage: eco_netlist.py --new SYNTH.v --start FINAL.v --chains CHAINS.txt --top-ch
 
 import argparse
 import re
-import sys
-
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\[[^\]]*\]|\d+'[bhdoBHDO][0-9a-fA-FxzXZ_]+|\d+|\S")
 
 
 def name_key(name):
@@ -93,7 +90,6 @@ def read_chains(path):
 
 def start_chains(start, chains):
     """Follow each chain of the start from its scan_in port through SI pins, past buffers, to its scan_out port."""
-    by_name = {inst.name: inst for inst in start}
     drivers = {}
     loads = {}
     for inst in start:
@@ -165,7 +161,7 @@ def start_chains(start, chains):
             raise SystemExit(f"eco_netlist: chain {chain['index']} reads {len(names)} flops from {names[0]} to "
                              f"{names[-1]}, against {chain['length']} from {chain['first']} to {chain['last']}")
         order[chain["index"]] = names
-    return order, by_name
+    return order
 
 
 def main():
@@ -186,7 +182,7 @@ def main():
     new = parse_instances(new_text)
     start = parse_instances(start_text)
     chains = read_chains(args.chains)
-    order, start_by_name = start_chains(start, chains)
+    order = start_chains(start, chains)
 
     # pair the new netlist's flops with the start's scan flops by name, kind suffix aside
     start_flops = {flop_base(inst.name): inst for inst in start if inst.cell.startswith("SDFH")}
