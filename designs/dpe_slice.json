@@ -80,7 +80,7 @@
     "plusargs": [
       "+test=workload",
       "+test=lengths",
-      "+test=length2000",
+      "+test=length_pairs",
       "+test=back_to_back",
       "+test=ring_phase",
       "+test=clk_reset",

@@ -31,8 +31,9 @@ Their current results are in the README's status table.
        start bank is kept in its link entry, and the banks are arbitrated
        every cycle with the reader first and the writer catching up by a
        double write.
-     - ``slice:test=lengths`` (33, 40 and 68 bytes), ``length2000``
-       and ``workload`` (mixed lengths, with and without ingress gaps),
+     - ``slice:test=lengths`` (33 to 100 bytes in eight steps, 40, 68 and
+       2,000 bytes), ``length_pairs`` and ``workload`` (mixed lengths, with
+       and without ingress gaps),
        each printing ingress and egress words per cycle.
        Result: 1.0000 in and out in every run.
    * - R2
@@ -374,7 +375,9 @@ benches.
        have credit.
        No listed run makes this sequence.
      - Open: the RTL is unchanged in release 1.0.1.
-     - Slice run ``length_steps``, outside the listed runs; it fails.
+     - Slice runs ``lengths``, which begins with this sequence, and
+       ``length_pairs``, both listed; ``lengths`` fails with the four-entry
+       reader.
 
 On the final design
 -------------------

@@ -199,6 +199,23 @@ module dpe_slice_tb;
   longint visit_bytes[16];
   longint visit_start[16];
 
+  // length classes of the pairs run: 32 bytes, 2 to 6 cells by words in the
+  // last cell, and the longest frame, which only the breaks use
+  localparam int PAIR_CLASSES = 21;
+  localparam int LONGEST = PAIR_CLASSES;
+  localparam int PAIR_PASSES = 4;
+  localparam int STOCK_HIGH = 480;
+  localparam int STOCK_LOW = 160;
+  bit pairs_active;
+  int pair_class[$];
+  int pair_tail[$];
+  int pair_started;
+  longint pair_stock;
+  int pair_idles;
+  longint pair_ingress_idle;
+  bit pair_seen[PAIR_CLASSES + 1][PAIR_CLASSES + 1][4];
+  bit pair_tail_seen[PAIR_CLASSES + 1][PAIR_CLASSES + 1][2];
+
   function automatic void fail(input string message);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
@@ -256,6 +273,7 @@ module dpe_slice_tb;
     marked_header = '1;
     forget_visits();
     record_order = 1'b0;
+    pairs_active = 1'b0;
   end
 
 
@@ -391,6 +409,33 @@ module dpe_slice_tb;
     end
     return 1'b0;
   endfunction
+
+  // pairs of classes as they start on the port, with the port phase and
+  // whether ingress ran without a gap over the 32 cycles before
+  always @(posedge clk) begin
+    if (pairs_active) begin
+      if (!disp_valid) begin
+        pair_ingress_idle = cycle;
+      end
+      if (mod_valid && mod_start) begin
+        if (pair_started > 0 && pair_started < pair_class.size() && cycle - pair_ingress_idle > 32) begin
+          pair_seen[pair_class[pair_started - 1]][pair_class[pair_started]][cycle % 4] = 1'b1;
+          pair_tail_seen[pair_class[pair_started - 1]][pair_class[pair_started]][pair_tail[pair_started - 1]] = 1'b1;
+        end
+        pair_started++;
+      end
+      if (mod_valid) begin
+        pair_stock--;
+      end
+      if (!mod_valid && u_modulator.window_active && u_modulator.window_first >= 0
+          && pair_started > 0 && pair_started < pair_class.size() && pair_idles < 10) begin
+        pair_idles++;
+        $display("  idle port cycle %0d between frame %0d (%s) and frame %0d (%s)", cycle, pair_started - 1,
+                 class_name(pair_class[pair_started - 1], pair_tail[pair_started - 1]), pair_started,
+                 class_name(pair_class[pair_started], pair_tail[pair_started]));
+      end
+    end
+  end
 
   // with +trace_idle, name the complete frames waiting in each idle cycle of a window
   longint end_cycle[logic [31:0]];
@@ -553,6 +598,7 @@ module dpe_slice_tb;
   // both resets at once, as at power-up
   task automatic power_up();
     u_resets.power_up();
+    u_ring.forget_all();
     reset_release_cycle = cycle;
     wait_sweep();
   endtask
@@ -740,6 +786,185 @@ module dpe_slice_tb;
     close_window();
     u_source.set_gaps(0);
     drain(40000);
+  endtask
+
+  function automatic string class_name(input int index, input int tail);
+    if (index == 0) begin
+      return "1 cell of 4 words";
+    end
+    if (index == LONGEST) begin
+      return "63 cells";
+    end
+    return $sformatf("%0d cells, %0d words in the last, %s tail word", (index - 1) / 4 + 2, (index - 1) % 4 + 1,
+                     tail != 0 ? "with" : "no");
+  endfunction
+
+  // Build an Eulerian circuit of the complete graph with loops over the
+  // classes, so that every class follows every class once.
+  function automatic void pair_circuit(output int circuit[$]);
+    int stack[$];
+    int next_edge[PAIR_CLASSES];
+    int order[$];
+    foreach (next_edge[k]) begin
+      next_edge[k] = 0;
+    end
+    stack.push_back(0);
+    while (stack.size() != 0) begin
+      int node;
+      node = stack[$];
+      if (next_edge[node] < PAIR_CLASSES) begin
+        stack.push_back(next_edge[node]);
+        next_edge[node]++;
+      end else begin
+        order.push_front(node);
+        void'(stack.pop_back());
+      end
+    end
+    void'(order.pop_back());
+    circuit = order;
+  endfunction
+
+  // a length of the class; the tail word comes with length mod 8 of 0 or 5 to 7
+  function automatic int class_length(input int index, input int tail, input int visit);
+    if (index == 0) begin
+      return 32;
+    end
+    return 32 * ((index - 1) / 4 + 1) + 8 * ((index - 1) % 4) + (tail != 0 ? 5 : 1) + visit % 4;
+  endfunction
+
+  // queue one frame behind the one being sent, and count its port words as stock
+  task automatic push_pair(input int index, input int length);
+    while (u_source.queued() > 1) begin
+      @(posedge clk);
+    end
+    u_source.push(make_frame(0, length));
+    pair_class.push_back(index);
+    pair_tail.push_back(length % 8 == 0 || length % 8 > 4);
+    pair_stock += egress_words(length);
+  endtask
+
+  // Send longest frames while the stock drains, and then the frame before
+  // again. Their egress words make up a multiple of four with that frame's,
+  // so that every pass keeps its port phases.
+  task automatic pair_break(input int last_index, input int last_length);
+    int residue;
+    residue = (4 - egress_words(last_length) % 4) % 4;
+    push_pair(LONGEST, 2000);
+    push_pair(LONGEST, residue == 1 || residue == 2 ? 1985 : 2000);
+    push_pair(LONGEST, residue == 1 || residue == 3 ? 1989 : 2000);
+    while (pair_stock > STOCK_LOW) begin
+      @(posedge clk);
+    end
+    push_pair(last_index, last_length);
+  endtask
+
+  // Pairs of length classes: a backlog of one flow with ingress at full rate,
+  // lengths following an Eulerian circuit of the classes four times over
+  task automatic run_length_pairs();
+    int circuit[$];
+    int lengths[$];
+    int tails[$];
+    int visits[PAIR_CLASSES];
+    int total;
+    int index;
+    int old_length;
+    int seen;
+    int tail_seen;
+    int longest_seen;
+    pair_circuit(circuit);
+    $display("run: pairs of %0d length classes, %0d frames in each of %0d passes", PAIR_CLASSES, circuit.size(),
+             PAIR_PASSES);
+
+    // lengths of one pass, tail words alternating over each class's visits
+    foreach (visits[k]) begin
+      visits[k] = 0;
+    end
+    total = 0;
+    foreach (circuit[i]) begin
+      tails.push_back(circuit[i] == 0 ? 1 : visits[circuit[i]] % 2);
+      lengths.push_back(class_length(circuit[i], tails[i], visits[circuit[i]] / 2));
+      visits[circuit[i]]++;
+      total += egress_words(lengths[i]);
+    end
+
+    // Make a pass an odd number of words long, so that four passes place
+    // every pair at every phase of the link memory's window.
+    if (total % 2 == 0) begin
+      index = circuit.size() - 1;
+      while (circuit[index] == 0) begin
+        index--;
+      end
+      old_length = lengths[index];
+      tails[index] = 1 - tails[index];
+      lengths[index] = class_length(circuit[index], tails[index], 0);
+      total += egress_words(lengths[index]) - egress_words(old_length);
+    end
+    $display("  %0d port words in a pass", total);
+
+    // backlog of one longest frame
+    u_modulator.hold_channels('1);
+    power_up();
+    program_open_flows(0, 0, 1);
+    pair_class.delete();
+    pair_tail.delete();
+    pair_stock = 0;
+    pair_started = 0;
+    pair_idles = 0;
+    pair_ingress_idle = cycle;
+    pairs_active = 1'b1;
+    push_pair(LONGEST, 2000);
+    wait_verdicts();
+    repeat (32) @(posedge clk);
+
+    // every pass with credit and ingress at full rate, breaking at the high mark
+    $display("  credit released");
+    u_modulator.window_open();
+    u_modulator.hold_channels('0);
+    for (int pass = 0; pass < PAIR_PASSES; pass++) begin
+      foreach (circuit[i]) begin
+        push_pair(circuit[i], lengths[i]);
+        if (pair_stock >= STOCK_HIGH) begin
+          pair_break(circuit[i], lengths[i]);
+        end
+      end
+      $display("  pass %0d pushed at cycle %0d", pass, cycle);
+    end
+    push_pair(circuit[0], lengths[0]);
+    push_pair(LONGEST, 2000);
+    push_pair(LONGEST, 2000);
+    drain(40000);
+    close_window();
+    pairs_active = 1'b0;
+
+    // every frame sent, and every pair seen at every phase
+    if (pair_started != pair_class.size()) begin
+      fail($sformatf("%0d of %0d frames of the pairs run sent", pair_started, pair_class.size()));
+    end
+    seen = 0;
+    tail_seen = 0;
+    for (int a = 0; a < PAIR_CLASSES; a++) begin
+      for (int b = 0; b < PAIR_CLASSES; b++) begin
+        for (int phase = 0; phase < 4; phase++) begin
+          seen += pair_seen[a][b][phase];
+        end
+        tail_seen += pair_tail_seen[a][b][0] + pair_tail_seen[a][b][1];
+      end
+    end
+    longest_seen = 0;
+    for (int a = 0; a <= PAIR_CLASSES; a++) begin
+      longest_seen += (pair_seen[a][LONGEST][0] | pair_seen[a][LONGEST][1] | pair_seen[a][LONGEST][2]
+                       | pair_seen[a][LONGEST][3]);
+      if (a != LONGEST) begin
+        longest_seen += (pair_seen[LONGEST][a][0] | pair_seen[LONGEST][a][1] | pair_seen[LONGEST][a][2]
+                         | pair_seen[LONGEST][a][3]);
+      end
+    end
+    $display("  %0d of %0d pairs and phases seen with ingress at full rate, %0d of %0d pairs and tail words",
+             seen, 4 * PAIR_CLASSES * PAIR_CLASSES, tail_seen, 2 * PAIR_CLASSES * PAIR_CLASSES);
+    $display("  %0d of %0d pairs with the longest frame", longest_seen, 2 * PAIR_CLASSES + 1);
+    if (seen != 4 * PAIR_CLASSES * PAIR_CLASSES) begin
+      fail($sformatf("only %0d of %0d pairs and phases seen", seen, 4 * PAIR_CLASSES * PAIR_CLASSES));
+    end
   endtask
 
   // sustained workload: sixteen flows in every bonding group, every length
@@ -1992,10 +2217,17 @@ module dpe_slice_tb;
       "workload": run_workload();
       "lengths": begin
         run_length(33);
+        foreach (length_steps[i]) begin
+          run_length(length_steps[i], 1'b0);
+        end
         run_length(40, 1'b0);
         run_length(68, 1'b0);
+
+        // Start the longest frames from a power-up, because from a drained
+        // slice the third frame after the release can find too few cells.
+        run_length(2000);
       end
-      "length2000": run_length(2000);
+      "length_pairs": run_length_pairs();
       "back_to_back": run_back_to_back();
       "ring_phase": run_ring_phase();
       "clk_reset": run_clk_reset();
@@ -2005,13 +2237,6 @@ module dpe_slice_tb;
       "registers": run_registers();
       "credit_init": run_credit_init();
       "group_change": run_group_change();
-      // Kept out of the listed runs, because the design fails it (tb/README.rst, Open points)
-      "length_steps": begin
-        run_length(33);
-        foreach (length_steps[i]) begin
-          run_length(length_steps[i], 1'b0);
-        end
-      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

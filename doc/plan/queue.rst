@@ -504,6 +504,22 @@ A run that fills all 256 cells with no dequeue and then drains them checks
 that the last frame of a full buffer finishes.
 A last run over three flows with random gaps, random ``rd_ready`` (70%) and
 random decisions checks the same rules without measuring.
+Ten runs check the reader across frames with header insertion's timing on
+``rd_*``: a header cycle that starts a frame only once its first word waits,
+and a tail cycle after a length of 0 or 5 to 7 mod 8.
+One flow of 100-byte frames (cells of 4, 4, 4 and 1 words, with a 101-byte
+frame in every 24) is dequeued from a backlog while ingress goes on at full
+rate, first by the scheduler model, then with each dequeue 0 to 7 cycles
+after the reader takes a frame from its buffer, and last with a 100-byte
+frame before each of 96, 68, 33, 128, 65 and 40 bytes.
+A complete frame dequeued 24 cycles before must start in the cycle after the
+header.
+The check failed (frame 5809 of 100 bytes) on a copy of the reader whose
+start also waits for an empty output buffer.
+The reader of commit ``7adf99e``, with four entries, passes these runs too.
+A trace of the steady run showed no successor fetch in slot 1, so the walk
+never waited a whole window, as it did in the slice's ``lengths`` run.
+
 A directed sweep covers the dequeue of a flow's head while the flow's next
 frame arrives.
 It runs after the other runs, or alone with ``make sweep`` (the plusarg

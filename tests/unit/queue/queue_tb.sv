@@ -115,6 +115,7 @@ module queue_tb;
   bit scheduler_on;
   bit scheduler_random;
   bit measuring;
+  bit header_model;
 
   // measured figures
   int in_cycles;
@@ -122,6 +123,12 @@ module queue_tb;
   int out_cycles;
   int out_words;
   int frames_out;
+  int rd_gaps;
+  int dequeued_cycle [int];
+  localparam int STEP_HEADER = 0;
+  localparam int STEP_BODY = 1;
+  localparam int STEP_TAIL = 2;
+  int header_step;
 
   function automatic int cells_of(int bytes);
     return (bytes + 31) / 32;
@@ -222,6 +229,17 @@ module queue_tb;
   int pick;
   int manual_flow = -1;
 
+  // Dequeue a set number of cycles after the reader takes a frame from its
+  // buffer, as the slice's scheduler does with one backlogged flow.
+  int pop_delay = -1;
+  int pop_due [$];
+
+  always @(posedge clk) begin
+    if (!reset && pop_delay >= 0 && dut.u_read.frame_pop) begin
+      pop_due.push_back(cycle + pop_delay);
+    end
+  end
+
   always @(posedge clk) begin
     if (reset) begin
       deq_valid <= 1'b0;
@@ -236,6 +254,7 @@ module queue_tb;
           fail($sformatf("dequeue of flow %0d without a head", deq_flow));
         end else begin
           id = queued[deq_flow].pop_front();
+          dequeued_cycle[id] = cycle;
           expect_out.push_back(id);
           expect_release.push_back(id);
         end
@@ -245,7 +264,13 @@ module queue_tb;
 
       // decide from the heads known before this edge
       pick = -1;
-      if (scheduler_on && !(deq_valid && !deq_ready) && cycle - last_decision >= 4) begin
+      if (pop_delay >= 0) begin
+        if (scheduler_on && !(deq_valid && !deq_ready) && cycle - last_decision >= 4 && announced[5]
+            && !(deq_valid && deq_flow == 8'd5) && pop_due.size() != 0 && pop_due[0] <= cycle) begin
+          pick = 5;
+          void'(pop_due.pop_front());
+        end
+      end else if (scheduler_on && !(deq_valid && !deq_ready) && cycle - last_decision >= 4) begin
         if (!scheduler_random && announced[last_flow] && !(deq_valid && deq_flow == 8'(last_flow))) begin
           pick = last_flow;
         end else if (!scheduler_random || $urandom_range(3) == 0) begin
@@ -366,7 +391,36 @@ module queue_tb;
           end
         end
       end
-      rd_ready <= $urandom_range(99) < ready_percent;
+
+      // Step as header insertion does: a header cycle that starts a frame
+      // only with its first word waiting, the body, and a tail cycle after a
+      // length of 0 or 5 to 7 mod 8. A complete frame dequeued 24 cycles ago
+      // must not keep the header waiting.
+      if (header_model) begin
+        case (header_step)
+          STEP_HEADER: begin
+            if (rd_valid) begin
+              header_step = STEP_BODY;
+            end else if (out_started && expect_out.size() != 0 && matured[expect_out[0]]
+                         && dequeued_cycle[expect_out[0]] + 24 <= cycle) begin
+              rd_gaps++;
+              fail($sformatf("rd idle before frame %0d of %0d bytes, after a frame of %0d bytes", expect_out[0],
+                             frame_bytes[expect_out[0]],
+                             expect_out[0] > base_id ? frame_bytes[expect_out[0] - 1] : 0));
+            end
+          end
+          STEP_BODY: begin
+            if (rd_valid && rd_ready && rd_end) begin
+              header_step = rd_bytes % 8 == 0 || rd_bytes % 8 > 4 ? STEP_TAIL : STEP_HEADER;
+            end
+          end
+          default: header_step = STEP_HEADER;
+        endcase
+        rd_ready <= header_step == STEP_BODY;
+      end else begin
+        header_step = STEP_HEADER;
+        rd_ready <= $urandom_range(99) < ready_percent;
+      end
 
       if (rel_valid) begin
         if (expect_release.size() == 0) begin
@@ -543,12 +597,8 @@ module queue_tb;
     errors_before = errors;
   endtask
 
-  // one measured run
-  task automatic run(string name, int lengths [$], int flows, int prefill, int frames,
-                     int gaps, int ready_share, bit random_scheduler);
-    int flow;
-    int length;
-    int id;
+  // reset and settle for a run that fills the queues first
+  task automatic open_run(string name, bit random_scheduler);
     $display("running %s", name);
     $fflush();
     start_up();
@@ -558,6 +608,15 @@ module queue_tb;
     scheduler_random = random_scheduler;
     scheduler_on = 1'b0;
     measuring = 1'b0;
+  endtask
+
+  // one measured run
+  task automatic run(string name, int lengths [$], int flows, int prefill, int frames,
+                     int gaps, int ready_share, bit random_scheduler);
+    int flow;
+    int length;
+    int id;
+    open_run(name, random_scheduler);
     for (int i = 0; i < prefill + frames; i++) begin
       flow = flows == 1 ? 5 : 3 + 17 * $urandom_range(flows - 1);
       length = lengths[$urandom_range(lengths.size() - 1)];
@@ -588,6 +647,38 @@ module queue_tb;
              name, in_words, in_cycles, real'(in_words) / real'(in_cycles > 0 ? in_cycles : 1),
              out_words, out_cycles, real'(out_words) / real'(out_cycles > 0 ? out_cycles : 1),
              frames_out);
+    $fflush();
+    tally(name);
+  endtask
+
+  // Reader across frames: one flow's backlog with ingress at full rate, so
+  // that the writer's link writes take their slots, and rd stepped as header
+  // insertion steps it. With a delay, each dequeue follows the reader's
+  // frame pop by that many cycles.
+  task automatic gapless(string name, int lengths [$], int prefill, int frames, int delay = -1);
+    open_run(name, 1'b0);
+    for (int i = 0; i < prefill + frames; i++) begin
+      void'(add_frame(5, lengths[i % lengths.size()], 1));
+      if (i == prefill - 1) begin
+        while ((to_send.size() != 0 || sending >= 0) && 256 - reserved >= 64) @(posedge clk);
+        repeat (8) @(posedge clk);
+      end
+    end
+
+    // dequeue from the backlog while the rest arrives
+    rd_gaps = 0;
+    out_started = 1'b0;
+    header_model = 1'b1;
+    pop_due = '{0, 0, 0, 0};
+    pop_delay = delay;
+    scheduler_on = 1'b1;
+    measuring = 1'b1;
+    while (to_send.size() != 0 || sending >= 0) @(posedge clk);
+    measuring = 1'b0;
+    pop_delay = -1;
+    finish(name);
+    header_model = 1'b0;
+    $display("RUN %-28s %0d frames, %0d idle rd cycles between frames", name, frames_out, rd_gaps);
     $fflush();
     tally(name);
   endtask
@@ -909,6 +1000,7 @@ module queue_tb;
 
   initial begin
     int mixed [$];
+    int steady [$];
     logic [31:0] value;
     logic [1:0] status;
     string test_name;
@@ -941,6 +1033,17 @@ module queue_tb;
 
     // random back-pressure and decisions over three flows
     run("random, three flows", mixed, 3, 10, 400, 30, 70, 1'b1);
+
+    // no gap after a four-cell frame with one word in its last cell
+    steady = {};
+    for (int i = 0; i < 48; i++) begin
+      steady.push_back(i == 24 || i == 47 ? 101 : 100);
+    end
+    gapless("100 bytes, steady", steady, 40, 480);
+    for (int delay = 0; delay < 8; delay++) begin
+      gapless($sformatf("100 bytes, dequeue %0d after a pop", delay), steady, 40, 96, delay);
+    end
+    gapless("100 bytes before each length", '{100, 96, 100, 68, 100, 33, 100, 128, 100, 65, 100, 40}, 40, 480);
 
     // a full buffer, filled with no dequeue, then drained
     start_up();
