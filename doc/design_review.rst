@@ -463,5 +463,5 @@ on the same RTL.
        532 of the top's 1,408 covered on release 1.0.1 (release 1.0.1
        record)
    * - C9
-     - Slice run ``length_steps``
+     - Slice run ``length_steps``, now the first eight lengths of ``lengths``
      - Fails: 0.9988 words per cycle in the first window of 100 bytes; open
