@@ -64,6 +64,15 @@ those of the release, and the top's from the release commit ``7adf99e``, each
 run as ``signoff run signoff/dpe_LEVEL.toml --only mutants --seed N --out
 DIR``.
 
+The slice's probes were run again at commit ``3eefd6d``, with the reader's
+eight-entry cell buffer, ``length_pairs`` in the listed runs and the longer
+``lengths``, with ``-j 3``.
+Seed 11 caught 29 of 30 and 17 of 20 (one set aside and one equivalent in
+control) in 611 s, and seed 12 caught 28 of 30 and 19 of 20 (two set aside
+in control) in 729 s.
+The survivors are the ones listed below for these seeds (11: 5, 92, 94 and
+100; 12: 1, 6 and 93), so the new runs caught no survivor of before.
+
 How the checks were seen to fail
 --------------------------------
 
