@@ -516,9 +516,13 @@ A complete frame dequeued 24 cycles before must start in the cycle after the
 header.
 The check failed (frame 5809 of 100 bytes) on a copy of the reader whose
 start also waits for an empty output buffer.
-The reader of commit ``7adf99e``, with four entries, passes these runs too.
-A trace of the steady run showed no successor fetch in slot 1, so the walk
-never waited a whole window, as it did in the slice's ``lengths`` run.
+The reader of commit ``7adf99e``, with four entries, passes these runs too,
+so they do not reach the fault.
+In a trace of the slice's ``lengths`` run on that reader the successor
+register was never valid, each dequeue of the flow took slot 1 for the next
+frame's descriptor, and with the writer's link writes in slots 0 and 2 the
+walk waited a whole window.
+In a trace of the steady run here slot 1 was never taken.
 
 A directed sweep covers the dequeue of a flow's head while the flow's next
 frame arrives.
