@@ -288,8 +288,8 @@ Findings of the closure runs
 
 The runs that closed the design across both levels showed five more weak
 points (C1 to C5), and the runs toward release 1.0.1 four more (C6 to C9).
-Each but C9 is fixed, and the fix stands in the flow, the constraints or the
-benches.
+Each is fixed, and the fix stands in the flow, the constraints or the
+benches, and for C9 in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -370,11 +370,15 @@ benches.
      - Sign-off ``drc`` at seeds 11 and 12 (release 1.0.1 record).
    * - C9
      - Frames of 33, 34, 36, 48, 64, 65, 96 and 100 bytes in turn from one
-       power-up leave the modulator port idle for one cycle in the first
+       power-up left the modulator port idle for one cycle in the first
        window of 100 bytes (0.9988 words per cycle), while admitted frames
-       have credit.
-       No listed run makes this sequence.
-     - Open: the RTL is unchanged in release 1.0.1.
+       had credit.
+       No listed run of release 1.0.1 made this sequence.
+     - Fixed in release 1.1: the reader's cell buffer holds eight cells, so
+       the walk of the next frame no longer waits behind a four-cell frame
+       (queue manager chapter, Read path; egress idle record).
+       The slice takes the fix by a functional ECO on release 1.0.1's
+       layout (release 1.1 record).
      - Slice runs ``lengths``, which begins with this sequence, and
        ``length_pairs``, both listed; ``lengths`` fails with the four-entry
        reader.
@@ -463,5 +467,5 @@ on the same RTL.
        532 of the top's 1,408 covered on release 1.0.1 (release 1.0.1
        record)
    * - C9
-     - Slice run ``length_steps``, now the first eight lengths of ``lengths``
-     - Fails: 0.9988 words per cycle in the first window of 100 bytes; open
+     - Slice runs ``lengths`` and ``length_pairs``
+     - Pass, 1.0000 words per cycle in every egress window (``route_20``)
