@@ -191,6 +191,7 @@ module dpe_top_tb;
   // flows programmed at the slices, and frames whose fault shows after they leave
   bit flow_open[4][256];
   bit late_fault[logic [31:0]];
+  bit either_fault[logic [31:0]];
 
   // what the frames taken so far should have done
   longint expect_hits;
@@ -201,6 +202,7 @@ module dpe_top_tb;
   longint expect_frames;
   longint expect_words;
   longint expect_cut;
+  longint expect_either[4];
   longint expect_dispatched[4];
   longint expect_conforming[4];
   longint expect_dropped[4];
@@ -208,6 +210,9 @@ module dpe_top_tb;
   // longest chains the interface allows, in flops
   localparam longint SCAN_CHAIN_FLOPS = 16384;
   localparam longint SCAN_RING_FLOPS = 2048;
+
+  // idle cycles after a lone frame, enough for the frame FIFO to empty
+  localparam int LONE_GAP_CYCLES = 6;
 
   function automatic void fail(input string message);
     errors++;
@@ -243,6 +248,7 @@ module dpe_top_tb;
     expect_words = 0;
     expect_cut = 0;
     for (int p = 0; p < 4; p++) begin
+      expect_either[p] = 0;
       expect_dispatched[p] = 0;
       expect_conforming[p] = 0;
       expect_dropped[p] = 0;
@@ -368,7 +374,9 @@ module dpe_top_tb;
               end
 
               // a cut frame leaves with exactly the words its length gives
-              if (!malformed || cut) begin
+              if (malformed && either_fault.exists(frame.serial)) begin
+                expect_either[port]++;
+              end else if (!malformed || cut) begin
                 expect_dispatched[port]++;
                 if (flow_open[port][flow]) begin
                   expect_conforming[port]++;
@@ -583,6 +591,8 @@ module dpe_top_tb;
     longint conforming[4];
     longint dropped[4];
     longint cut;
+    longint either[4];
+    longint left[4];
     longint words;
     u_ring.write(0, SNAPSHOT, 32'd1);
     frames = expect_frames;
@@ -595,6 +605,7 @@ module dpe_top_tb;
     conforming = expect_conforming;
     dropped = expect_dropped;
     cut = expect_cut;
+    either = expect_either;
     words = expect_words;
     send_key(mac_key(48'h02_5A_FE_ED_00_01, 1'b0, 12'h000), 40);
     send_key(mac_key(48'h02_5A_FE_ED_00_02, 1'b1, 12'd9), 64);
@@ -610,7 +621,17 @@ module dpe_top_tb;
     check_lookups(hits, misses, overflow_hits);
     for (int p = 0; p < 4; p++) begin
       u_ring.read(0, DISPATCHED + 16'(p), value);
-      check_value($sformatf("DISPATCHED_%0d", p), value, 32'(dispatched[p]));
+
+      // Frames whose fault may or may not find them leaving go to a flow that
+      // drops, and every one of them that was dispatched must count as cut.
+      left[p] = 0;
+      if (longint'(value) > dispatched[p] && longint'(value) <= dispatched[p] + either[p]) begin
+        left[p] = longint'(value) - dispatched[p];
+        $display("  %0d of %0d frames left for port %0d after their fault", left[p], either[p], p);
+        cut += left[p];
+        dropped[p] += left[p];
+      end
+      check_value($sformatf("DISPATCHED_%0d", p), value, 32'(dispatched[p] + left[p]));
       if (all_counters) begin
         u_ring.read(0, PORT_CONFORMING + 16'(p), value);
         check_value($sformatf("CONFORMING_%0d", p), value, 32'(conforming[p]));
@@ -813,22 +834,56 @@ module dpe_top_tb;
     frame = make_frame(flow_key(1, 0), 320, 200);
     late_fault[frame.serial] = 1'b1;
     u_source.push(frame);
-    send_key(open_key, 48);
-    drain(20000);
+    send_alone(make_frame(open_key, 48, 48));
 
     // an early end is filled with zero words, so send it to a flow that drops it
     frame = make_frame(closed_key, 100, 400);
     late_fault[frame.serial] = 1'b1;
     u_source.push(frame);
-    send_key(open_key, 56);
-    drain(20000);
+    send_alone(make_frame(open_key, 56, 56));
 
     // a missed frame is discarded, and its late fault still counts as cut
     frame = make_frame(unknown_key, 320, 200);
     late_fault[frame.serial] = 1'b1;
     u_source.push(frame);
-    send_key(open_key, 40);
-    drain(20000);
+    send_alone(make_frame(open_key, 40, 40));
+    run_leaving_faults(open_key, closed_key);
+  endtask
+
+  // Faults on the sixth word of lone frames, where the interface leaves open
+  // whether the frame is dropped whole or cut. Each round writes 5, 6 and 4
+  // words, which moves the start entry by four, so the 11 rounds start the
+  // faulty frames in every entry of the frame FIFO. After the second frame
+  // the FIFO is empty with the first one's start word at its head, and the
+  // open frame that follows must not be mixed with that old entry.
+  task automatic run_leaving_faults(input logic [60:0] open_key, input logic [60:0] closed_key);
+    frame_t frame;
+    $display("  faults on the sixth word, started in every FIFO entry");
+    for (int round = 0; round < 11; round++) begin
+      frame = make_frame(closed_key, 48, 40);
+      either_fault[frame.serial] = 1'b1;
+      send_alone(frame);
+      frame = make_frame(closed_key, 48, 56);
+      either_fault[frame.serial] = 1'b1;
+      send_alone(frame);
+      send_alone(make_frame(open_key, 32, 32));
+    end
+    drain(2000);
+  endtask
+
+  // send one frame and leave the pins idle after it
+  task automatic send_alone(input frame_t frame);
+    longint limit;
+    limit = cycle + 200;
+    u_source.push(frame);
+    while (u_source.queued() != 0 && cycle < limit) begin
+      @(posedge clk);
+    end
+    if (u_source.queued() != 0) begin
+      fail($sformatf("frame %0d not taken within 200 cycles", frame.serial));
+      finish_run();
+    end
+    repeat (LONE_GAP_CYCLES) @(posedge clk);
   endtask
 
   // read a classifier entry back through the data registers, the key's upper bits only when asked
