@@ -211,8 +211,8 @@ module dpe_top_tb;
   localparam longint SCAN_CHAIN_FLOPS = 16384;
   localparam longint SCAN_RING_FLOPS = 2048;
 
-  // idle cycles after a lone frame, enough for the frame FIFO to empty
-  localparam int LONE_GAP_CYCLES = 6;
+  // idle cycles after a frame, enough for the frame FIFO to empty
+  localparam int IDLE_GAP_CYCLES = 6;
 
   function automatic void fail(input string message);
     errors++;
@@ -834,27 +834,27 @@ module dpe_top_tb;
     frame = make_frame(flow_key(1, 0), 320, 200);
     late_fault[frame.serial] = 1'b1;
     u_source.push(frame);
-    send_alone(make_frame(open_key, 48, 48));
+    send_then_idle(make_frame(open_key, 48, 48));
 
     // an early end is filled with zero words, so send it to a flow that drops it
     frame = make_frame(closed_key, 100, 400);
     late_fault[frame.serial] = 1'b1;
     u_source.push(frame);
-    send_alone(make_frame(open_key, 56, 56));
+    send_then_idle(make_frame(open_key, 56, 56));
 
     // a missed frame is discarded, and its late fault still counts as cut
     frame = make_frame(unknown_key, 320, 200);
     late_fault[frame.serial] = 1'b1;
     u_source.push(frame);
-    send_alone(make_frame(open_key, 40, 40));
+    send_then_idle(make_frame(open_key, 40, 40));
     run_leaving_faults(open_key, closed_key);
   endtask
 
-  // Faults on the sixth word of lone frames, where the interface leaves open
-  // whether the frame is dropped whole or cut. Each round writes 5, 6 and 4
-  // words, which moves the start entry by four, so the 11 rounds start the
-  // faulty frames in every entry of the frame FIFO. After the second frame
-  // the FIFO is empty with the first one's start word at its head, and the
+  // Faults on the sixth word, which the interface lets drop the frame whole
+  // or find it leaving. Each round writes 5, 6 and 4 words into the frame
+  // FIFO, which moves the start entry by four, so the 11 rounds start the
+  // faulty frames in every entry. The pins idle after the second frame until
+  // the FIFO is empty with the first frame's start word at its head, and the
   // open frame that follows must not be mixed with that old entry.
   task automatic run_leaving_faults(input logic [60:0] open_key, input logic [60:0] closed_key);
     frame_t frame;
@@ -862,17 +862,17 @@ module dpe_top_tb;
     for (int round = 0; round < 11; round++) begin
       frame = make_frame(closed_key, 48, 40);
       either_fault[frame.serial] = 1'b1;
-      send_alone(frame);
+      u_source.push(frame);
       frame = make_frame(closed_key, 48, 56);
       either_fault[frame.serial] = 1'b1;
-      send_alone(frame);
-      send_alone(make_frame(open_key, 32, 32));
+      send_then_idle(frame);
+      u_source.push(make_frame(open_key, 32, 32));
     end
     drain(2000);
   endtask
 
-  // send one frame and leave the pins idle after it
-  task automatic send_alone(input frame_t frame);
+  // send a frame behind those queued, then leave the pins idle
+  task automatic send_then_idle(input frame_t frame);
     longint limit;
     limit = cycle + 200;
     u_source.push(frame);
@@ -883,7 +883,7 @@ module dpe_top_tb;
       fail($sformatf("frame %0d not taken within 200 cycles", frame.serial));
       finish_run();
     end
-    repeat (LONE_GAP_CYCLES) @(posedge clk);
+    repeat (IDLE_GAP_CYCLES) @(posedge clk);
   endtask
 
   // read a classifier entry back through the data registers, the key's upper bits only when asked
