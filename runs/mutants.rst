@@ -49,20 +49,20 @@ Scores
      - 23 of 30 (fails)
      - 16 of 20
      - 27 of 30 (1 set aside)
-     - 17 of 20
+     - 18 of 20
    * - Top, seed 12
      - 25 of 30 (fails)
      - 11 of 20 (fails)
-     - 29 of 30 (1 equivalent, 1 set aside)
-     - 17 of 20
+     - 30 of 30 (1 equivalent, 1 set aside)
+     - 18 of 20
 
 The release 1.0 figures come from ``route_15`` and from the probe runs of the
 same benches.
 The sign-off draws now come from ``route_18``, the release 1.0.1 run.
 The slice's probes now come from commit ``d7d8cd5``, whose listed runs are
-those of the release, and the top's from the release commit ``7adf99e``, each
-run as ``signoff run signoff/dpe_LEVEL.toml --only mutants --seed N --out
-DIR``.
+those of the release, and the top's from commit ``a3023d6``, which adds the
+faults on the sixth word to ``classify``, each run as ``signoff run
+signoff/dpe_LEVEL.toml --only mutants --seed N --out DIR``.
 
 How the checks were seen to fail
 --------------------------------
@@ -74,6 +74,11 @@ the design.
 Where a survivor is said to change nothing at the pins, the copy printed a
 trace of every output pin in each cycle for the design and for the mutant,
 and the traces were compared.
+The three frame FIFO mutants of seeds 11 and 12 were written the same way and
+run in the four-state simulator, with the FIFO's pointers and the dispatch
+bus printed to find the cycle where each one shows.
+The sign-off's mutant check of both seeds was then run again on the new
+bench, and each of the three failed there with the same messages.
 The testbench guide lists each new check with the failure it gave.
 
 Slice
@@ -197,6 +202,19 @@ interface specification and the register map:
   change).
 * Each run stops at about one and a half times its length, so that a hung
   mutant no longer runs to the 400,000-cycle watchdog.
+* ``classify`` ends with 11 rounds of three frames: one of 40 bytes sent
+  with a sixth word and one of 56 bytes that ends on its sixth word, both to
+  a flow that drops, then six idle cycles and a frame of 32 bytes to an open
+  flow.
+  The interface specification (Ingress) leaves open whether a fault on the
+  sixth word drops the frame whole or finds it leaving, so the bench takes
+  either, but every such frame that was dispatched must count in
+  ``CUT_FRAMES``.
+  A round writes 15 words into the frame FIFO, so the start entry moves by
+  four and the rounds start the faulty frames in every one of its 11
+  entries.
+  In the idle cycles the FIFO is empty, and the entry at its head holds the
+  first frame's start word, which must not be read again.
 
 The register map now says that a lookup and an overflow write command that
 meet are in free order, since the ring does not show the ``clk`` cycle of a
@@ -263,9 +281,14 @@ command.
        no ``ingress_end`` and is followed by a start, which the bench's
        source never sends.
    * - Seed 11 93 (control)
-     - ``dpe_frame_fifo.sv`` line 175, one entry's term of ``head_valid``
-       inverted
-     - Survives; not worked through.
+     - ``dpe_frame_fifo.sv`` line 175, ``head_valid`` inverted where entry
+       10's term is added
+     - Caught by ``classify`` (faults on the sixth word). With the head on
+       entry 10 the inverted zero makes ``head_valid`` 1, the same as 104 of
+       seed 12: when the FIFO drains there, dispatch sends the old start
+       word again and takes the next frame's body as its own (``flow 0
+       serial 44 length 32: byte 23 is 2f, expected 2c (payload)`` on port
+       0, then ``CONFORMING_0 reads 18, expected 19``).
    * - Seed 11 100 (control)
      - ``dpe_parser.sv`` line 103, ``hold_last | word_valid`` stuck at 1
      - Survives. The held word is written early only in a gap inside a frame
@@ -282,9 +305,12 @@ command.
      - ``dpe_ingress.sv`` lines 54 and 55, ``ready_last``
      - Caught by ``resets`` (words held on the pins during the sweep)
    * - Seed 12 5
-     - ``dpe_frame_fifo.sv`` line 96, bit 3 of ``head & {DEPTH{pop}}`` in
-       ``abort_taken``
-     - Survives; not worked through.
+     - ``dpe_frame_fifo.sv`` line 96, bit 3 of ``head & {DEPTH{pop}}``
+       stuck at 0 in ``abort_taken``
+     - Caught by ``classify`` (faults on the sixth word). An abort that meets
+       the read of a start word in entry 3 is applied to the entry that is
+       leaving and not reported as cut, so the frame is dispatched without
+       being counted (``CUT_FRAMES reads 23, expected 25``).
    * - Seed 12 8
      - ``dpe_event_counter.sv`` line 45, the enable of ``WORDS``'s snapshot
        copy stuck at 1
@@ -312,7 +338,8 @@ command.
    * - Seed 12 104 (control)
      - ``dpe_frame_fifo.sv`` line 175, entry 10's valid bit stuck at 1 in
        ``head_valid``
-     - Survives; not worked through.
+     - Caught by ``classify`` (faults on the sixth word), with the same
+       messages as 93 of seed 11.
    * - Seed 12 106 and 107 (control)
      - ``dpe_ring_node.sv`` line 183, ``drop_data`` set by the ring reset
      - Survives. Only a message that reaches node 0 in the first ring cycle
@@ -322,6 +349,9 @@ command.
 A mutant that the check sets aside is redrawn, which can move the numbers
 after it, so the ring node's ``drop_data`` of seed 12 is 107 in the release
 1.0 draw and 106 now.
+The numbers can also move between two runs of one draw, and in the runs on
+the new bench ``cut_by_start`` of seed 11 is 27, while ``request_last`` of
+seed 12 was 100 in one run and 101 in the other.
 
 Bench time
 ----------
@@ -345,8 +375,8 @@ a total over 40 s, which slows the gate-level and mutant checks.
    * - Top
      - 155,132
      - 66 (``route_15``)
-     - 118,245
-     - 57.8 (``route_18``)
+     - 118,380
+     - 57.8 (``route_18``, 118,245 cycles)
 
 The top's runs are mostly ring accesses of about 160 ``clk`` cycles each, and
 the four slices simulate at about 2,000 ``clk`` cycles a second on this
@@ -354,3 +384,42 @@ machine, so 40 s allows about 80,000 cycles.
 A quarter of the cycles went, and cutting more would mean reading back fewer
 table entries and counters, which sign-off mutant 27 showed to cost a kill.
 The top's bench stays over 40 s, and this stands open in the README.
+
+The faults on the sixth word add 135 cycles to ``classify`` (22,100 against
+21,965), fewer than they take, because the three cut frames before them now
+wait six idle cycles each instead of draining the modulators.
+The sign-off's bench check was not run on the new bench.
+Its five runs and those of the release bench, both built by
+``tb/run_bench.sh``, were timed side by side in pairs on the loaded machine
+in four rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Release bench (s)
+     - New bench (s)
+     - ``classify``, release and new (s)
+   * - 1
+     - 71.5
+     - 64.8
+     - 11.6 and 12.7
+   * - 2
+     - 70.4
+     - 69.7
+     - 13.2 and 12.7
+   * - 3
+     - 71.0
+     - 77.6
+     - 13.2 and 14.3
+   * - 4
+     - 72.9
+     - 76.9
+     - 14.0 and 14.6
+
+The totals differ by up to 10% between rounds, more than the change in
+cycles.
+On average the new bench took 0.8 s more (1.1%), and ``classify`` 0.6 s
+more, so it is not shown to be as fast as the release bench, and the frames
+through slice 0 may cost more per cycle than the ring accesses that fill the
+rest of the run.
