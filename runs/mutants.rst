@@ -102,10 +102,19 @@ later draw may land on entries that these flows leave out.
    * - Sign-off 0
      - ``dpe_scheduler.sv`` line 466, ``head_hit[0]`` stuck at 1 in
        ``stale_next``
-     - Survives. The term renews the search after a visit ends with no head.
-       A probe counted it true in none of the twelve runs, and the trace of
-       ``workload`` was the same: another waiting flow is either found by the
-       search or clears its result when its head arrives.
+     - Survives, and no run at the pins is expected to reach it. The term
+       can hold only while the search result names the visited flow and
+       another flow of the group waits. A head of another flow clears that
+       result in its own cycle through the first term, and a head that comes
+       while the search runs keeps the result from being stored, so the
+       second term is a backstop for the first. ``back_to_back`` now ends
+       with a sweep of a second flow's frame over 41 offsets after a lone
+       flow's two frames, in both flow orders, in which the second head arrived
+       while the search ran five times. It passed on the mutant, and a probe
+       in the copy found the term true in no cycle. With the first term also
+       removed for group 0, the term held once and the sweep failed with
+       ``flow 100's frame 0 cycles after flow 20's: sent flows 20 20,
+       expected 20 20 100``.
    * - Sign-off 19
      - ``dpe_queue_banks.sv`` line 28, ``stage_valid[2]`` inverted in
        ``stage_written``

@@ -1120,6 +1120,45 @@ module dpe_slice_tb;
     end
     check_spread_order();
     check_counters();
+    sweep_second_flow(20, 100);
+    sweep_second_flow(100, 20);
+  endtask
+
+  // Queue two frames of one flow of group 0, and one frame of a second flow
+  // of the group at each offset from 0 to 40 cycles after the source has
+  // taken the first flow's frames, so that the second flow's head comes
+  // during the group's search and around the end of the first flow's visit.
+  // Every trial starts drained and must send the frames in the order of
+  // their flows' visits.
+  task automatic sweep_second_flow(input int lone, input int second);
+    int wrong;
+    string expected;
+    $display("  two frames of flow %0d, then one of flow %0d at offsets 0 to 40 cycles", lone, second);
+    expected = $sformatf("%0d %0d %0d", lone, lone, second);
+    wrong = 0;
+    for (int offset = 0; offset <= 40; offset++) begin
+      longint start;
+      start = cycle;
+      sent_order.delete();
+      record_order = 1'b1;
+      push_frames(2, lone, 1, 32);
+      while (u_source.queued() != 0) begin
+        @(posedge clk);
+      end
+      repeat (offset) @(posedge clk);
+      u_source.push(make_frame(second, 32));
+      drain(2000);
+      record_order = 1'b0;
+      if (flow_list(sent_order) != expected) begin
+        fail($sformatf("flow %0d's frame %0d cycles after flow %0d's: sent flows %s, expected %s", second, offset,
+                       lone, flow_list(sent_order), expected));
+        wrong++;
+      end
+      if (offset == 0) begin
+        $display("  first trial took %0d cycles", cycle - start);
+      end
+    end
+    $display("  %0d of 41 trials sent the frames out of order or not at all", wrong);
   endtask
 
   function automatic string flow_list(input int flows[$]);
