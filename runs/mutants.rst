@@ -114,7 +114,9 @@ later draw may land on entries that these flows leave out.
        in the copy found the term true in no cycle. With the first term also
        removed for group 0, the term held once and the sweep failed with
        ``flow 100's frame 0 cycles after flow 20's: sent flows 20 20,
-       expected 20 20 100``.
+       expected 20 20 100``. The sign-off's mutant check with the sweep in
+       place gave ``25 of 30 caught (1 others proved equivalent)``, 83.333%
+       against 85, with survivors 0, 6, 19, 22 and 23 as before.
    * - Sign-off 19
      - ``dpe_queue_banks.sv`` line 28, ``stage_valid[2]`` inverted in
        ``stage_written``
