@@ -12,7 +12,8 @@ fell below the bar.
 Each survivor was answered by a check written from the interface
 specification and the register map, or is listed below with the reason that
 no short run reaches it.
-The design, the draw and the mutant settings are unchanged.
+The draw and the mutant settings are unchanged, and the design changed only by
+the fix of release 1.1.
 
 Scores
 ------
@@ -28,7 +29,7 @@ Scores
    * - Slice, sign-off draw
      - 26 of 30
      - 19 of 20
-     - 26 of 30 (1 equivalent)
+     - 25 of 30 (1 equivalent; fails, open)
      - 19 of 20
    * - Slice, seed 11
      - 26 of 30
@@ -63,6 +64,18 @@ The slice's probes now come from commit ``d7d8cd5``, whose listed runs are
 those of the release, and the top's from commit ``a3023d6``, which adds the
 faults on the sixth word to ``classify``, each run as ``signoff run
 signoff/dpe_LEVEL.toml --only mutants --seed N --out DIR``.
+
+Release 1.1 changes the slice's RTL, so the sign-off draw of the slice is a
+new one.
+It keeps the survivors 0, 19, 22, 23 and 101 of release 1.0.1 and adds
+survivor 6 in the reader's new count, where the draw of release 1.0.1 had a
+mutant that a run caught, so the slice reads 25 of 30, one short of the bar.
+Three tries did not close the gap: ``length_pairs`` and the longer
+``lengths``, which step through the reader's frame boundaries, a sweep of a
+second flow's frame in ``back_to_back`` aimed at survivor 0, and a
+comparison of port traces over all twelve runs for survivors 6 and 101,
+which showed only the latency of the first frame after an idle port move.
+The item stands in ``signoff/pending``.
 
 The slice's probes were run again at commit ``3eefd6d``, with the reader's
 eight-entry cell buffer, ``length_pairs`` in the listed runs and the longer
@@ -155,13 +168,30 @@ later draw may land on entries that these flows leave out.
        it (the walk reads bits 20 to 0, the successor bits 30 to 0), so the
        top bit tells nothing apart. The traces of ``workload`` and
        ``lengths`` were the same.
+   * - Sign-off 6 (release 1.1)
+     - ``dpe_queue_read.sv`` line 268, bit 2 of ``last_cells`` inverted at
+       the adder's input
+     - Survives. The count of frames whose last cell is queued then shows 4
+       more in every other cycle, so the reader's start rule holds in those
+       cycles, and a frame may start with one cell queued instead of three.
+       The walk finds a cell every two cycles with free slots while the
+       reader takes four cycles for each, so no run found the cell buffer
+       empty inside a frame. A copy with the change, built with a trace of
+       the modulator port in every cycle, passed all twelve runs. Its traces
+       differ from the design's from the first frame after an idle port,
+       which starts up to three cycles earlier, and later in the order that
+       the scheduler's decisions take from that timing. The specification
+       gives no latency from a dequeue or a credit return to the port.
    * - Sign-off 101
      - ``dpe_queue_read.sv`` line 139, ``walk_data_valid`` stuck at 0 in
        ``info_now``
      - Survives. A frame's first link word is used a cycle late, which
        delays the first word after a credit return by one to three cycles
        and changes no rate. The specification gives no latency from a credit
-       return to the port.
+       return to the port. With the eight-entry cell buffer a copy passed
+       all twelve runs of release 1.1, and its port traces differ from the
+       design's from the first frame after an idle port, which starts a
+       cycle later.
    * - Seed 11 5 and 92
      - ``dpe_receive.sv`` line 200, ``output_free`` stuck at 1, and
        ``!enq_valid`` inverted in it
