@@ -29,12 +29,15 @@ SIGNOFF_FAILED := $(CHECKS_OUT)/signoff_failed.txt
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 signoff: all
-	@mkdir -p $(CHECKS_OUT) && rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/dpe_slice.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || echo dpe_slice >> $(SIGNOFF_FAILED)
-	signoff run signoff/dpe_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || echo dpe_top >> $(SIGNOFF_FAILED)
+	@mkdir -p $(CHECKS_OUT) && rm -f $(SIGNOFF_FAILED) $(CHECKS_OUT)/verdict_*.txt
+	signoff run signoff/dpe_slice.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee $(CHECKS_OUT)/verdict_dpe_slice.txt \
+	  || echo dpe_slice >> $(SIGNOFF_FAILED)
+	signoff run signoff/dpe_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee $(CHECKS_OUT)/verdict_dpe_top.txt \
+	  || echo dpe_top >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory signoff-own || echo own checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "signoff: PASS"
+	@open=$$(grep -L '^SIGNOFF PASS' $(CHECKS_OUT)/verdict_*.txt | sed 's|.*/verdict_||; s|\.txt$$||' | paste -sd,); \
+	if [ -n "$$open" ]; then echo "signoff: OPEN: $$open (signoff/pending)"; else echo "signoff: PASS"; fi
 
 OWN_CHECKS := scan-shift reset-x flat-timing clock-arrival lockup-latches final-cells utilization equiv-final $(LAYOUT_CHECKS)
 signoff-own:
