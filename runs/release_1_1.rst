@@ -21,8 +21,11 @@ sha256:
    dpe_slice/6_final.def: OK
    dpe_top/6_final.def: OK
 
-Both rebuilds, in the working tree and in the fresh clone of run
-``route_19``, gave the same content.
+Three rebuilds gave the same content: in the working tree (``route_19``), in
+a fresh clone of commit ``78aa2c5`` built to GDS, and in the fresh clone of
+the release run (``route_20``).
+That clone of ``78aa2c5`` also gave the ECO's final slice DEF with the same
+sha256 as the working tree's.
 
 The ECO
 -------
@@ -43,20 +46,13 @@ The top's chain description takes each slice chain's new length four times.
 The layout stage (``flow/eco.tcl``) reads the start's routed database and
 takes the new netlist in by the router's netlist update, which pairs
 registers by name, proves which nets still carry the same signal and keeps
-the cells and wires that still serve.
-Its log:
-
-.. code-block:: text
-
-   Of 49354 inputs of registers, blocks and output ports 562 get another signal. 353 gates
-     of the new netlist come, 0 signals are mended by a few gates, 365 inputs of gates move.
-     The solver proved 3246 nets equal and gave up on 0.
-   Registers, blocks and cells that pair by name: 136 come, 0 go, 0 change their kind,
-     0 their name, 0 hold the inverse. Ports: 0 come, 0 go.
-   Of 51068 cells 89 go and 523 come; 127 pins of cells that stay change nets;
-     774 nets have other pins.
-   50735 of 51068 cells keep their places, 49227 of 50013 nets their wires, and 766 nets
-     go on from parts of theirs.
+the cells and wires that still serve (its messages are in
+``tools/logs/eco.txt``).
+Of the start's 49,354 register, block and output port inputs, 562 take
+another signal.
+The update brings 353 gates of the new netlist and the 136 new registers,
+takes 89 cells away and adds 523, and 50,735 of the start's 51,068 cells keep
+their places and 49,227 of its 50,013 nets their wires.
 
 The update hung the new flops on two tree nets near their logic, one leaf
 with 72 sinks where the start's leaves hold 13 at the median and 43 at most,
@@ -69,8 +65,18 @@ flops' scan enables hung on one buffer at 0.38 ns of slew (the limit is
 0.32 ns), which sign-off's ``electrical`` failed on the second try; the
 stage now repairs slew with the test inputs free, as the routing stage does.
 Global routing of the 1,021 changed nets left 14 tracks of overflow, which
-the router rerouted, and detailed routing closed with no violation.
+the router rerouted with the nets around them.
+The router also warned that the global routes in memory, the start's
+included, overflowed their edges by 106 tracks after the update, so the
+detailed routing was read closely: it took the changed nets from 768
+violations to none in six iterations, and the sign-off's ``routing`` and
+``drc`` checks pass on the result.
 Repair on extracted parasitics in both modes then added 139 hold buffers.
+The 136 new flops lie south (109) and north (27) of the first bank's macro,
+between x = 35 and 56 um, where the cell buffer's first entries sit
+(y = 36 to 52 um).
+The routed slice's picture (``runs/dpe_slice_route.png``) was redrawn and
+read, and at its scale shows no change of density there.
 
 .. list-table:: Slice, release 1.0.1 against the ECO
    :header-rows: 1
