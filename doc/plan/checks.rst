@@ -50,8 +50,19 @@ them failed.
      - No withdrawn cell, SLVT at most 32% of instances
    * - ``utilization``
      - ``flow/check_floorplan.py``
-     - Slice floorplan
+     - Slice floorplan, that of the ECO's start when the slice is an ECO
      - 53% at the floorplan, with the rest of the floorplan check
+   * - ``equiv-final``
+     - The equivalence job of the placed levels
+     - Final slice netlist and the slice's RTL
+     - Equal with ``scan_en`` and ``test_mode`` held at 0, scan outputs left
+       out
+   * - ``top-layout`` (an ECO release only)
+     - ``sha256sum`` in ``flow/eco.mk``
+     - Final top DEF
+     - The same content as release 1.0.1's (``runs/base_1_0_1.sha256``),
+       which stands in for the placement, pins and outline that the
+       sign-off's ``frozen`` check cannot compare with an equal start
 
 Running the checks
 ------------------
@@ -236,17 +247,17 @@ results from ``make reset-x`` on the same RTL.
      - Run
      - Result
    * - Scan shift, slice
-     - ``scan-shift``, run ``route_18``
-     - Pass: four ``clk`` chains of 2,914 to 2,917 flops and one ``ring_clk``
+     - ``scan-shift``, run ``route_20``
+     - Pass: four ``clk`` chains of 2,914 to 3,025 flops and one ``ring_clk``
        chain of 107, each seen at its length and inversion
    * - Scan shift, top
-     - ``scan-shift``, run ``route_18``
-     - Pass: four ``clk`` chains of 13,512 to 13,524 flops and one
+     - ``scan-shift``, run ``route_20``
+     - Pass: four ``clk`` chains of 13,512 to 13,956 flops and one
        ``ring_clk`` chain of 569, each with four lockup latches, and each
        slice's ``scan_in`` seen after the top's segment and the slices before
        it
    * - Four states, no unknown control output after reset
-     - ``reset-x``, run ``route_18``
+     - ``reset-x``, run ``route_20``
      - Pass: no control output unknown in any of 644 samples
 
 Bad cases
@@ -292,3 +303,11 @@ message, and ``make check-cases``, which the landing checks run, includes it.
    * - Hold buffers by interface (a report)
      - ``hold_unread.v``: a hold buffer whose output reaches no pin
      - 1 hold buffer leads to no pin
+   * - The top's kept layout (``top-layout``)
+     - ``flat_case.v`` in place of the top's final DEF
+     - The sha256 differs from release 1.0.1's
+   * - The final slice's equivalence with its RTL (``equiv-final``)
+     - Release 1.0.1's final slice against the RTL of release 1.1, run by
+       hand, not in ``check-cases``, because it takes the proof's whole time
+       budget
+     - Undecided when the budget ran out (exit 2), which fails the check
