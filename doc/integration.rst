@@ -11,11 +11,14 @@ Frames enter on the north edge and leave on the south edge, where each
 slice's modulator port sits straight beneath it.
 The register ring and the test ports are on the west edge.
 
-Both levels are signed off: the sign-off command passes at ``dpe_slice`` and
-``dpe_top``, and every check of the project's own passes.
+Release 1.1 changes the slice's read path by a functional ECO on release
+1.0.1's layout and keeps that release's top, so the pins, the outline and
+the top's layout are those of release 1.0.1.
 The measured figures are collected in one table at the end, each with the
-run that made it, and come from run ``route_18``: ``make signoff`` in a fresh
-clone of commit ``7adf99e``, release 1.0.1.
+run that made it, and come from run ``route_20``: ``make signoff`` in a fresh
+clone of commit ``a92d194``, release 1.1.
+That run ends open at both levels on the slice's mutant draw alone, and every
+check that the figures below come from passes.
 
 The pins, protocols and registers are specified in :doc:`Interface
 <interface>`, and the budgets behind the figures here are derived in
@@ -24,7 +27,7 @@ The pins, protocols and registers are specified in :doc:`Interface
 Outline and pins
 ----------------
 
-.. list-table:: Outline, run ``route_18``
+.. list-table:: Outline, run ``route_20`` (release 1.0.1's outline)
    :header-rows: 1
 
    * - Item
@@ -619,7 +622,7 @@ four slices merged in (``make gds``).
 Measured figures
 ----------------
 
-Every figure is from run ``route_18`` unless its row says otherwise.
+Every figure is from run ``route_20`` unless its row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -629,20 +632,20 @@ Every figure is from run ``route_18`` unless its row says otherwise.
      - Top
      - Source
    * - Static IR drop, worst rail (budget 0.75% and 2.25%, 3% in all)
-     - 0.24%
-     - 2.10% (VSS; VDD 2.08%), with each slice counted at its own power
+     - 0.26%
+     - 2.11% (VSS; VDD 2.09%), with each slice counted at its own power
      - sign-off ``ir``
    * - Power on the workload run, estimate
-     - 35.2 mW (slice bench)
-     - 156.0 mW for the whole block, each slice counted at 35.15 mW (top bench)
+     - 35.3 mW (slice bench)
+     - 156.8 mW for the whole block, each slice counted at 35.35 mW (top bench)
      - sign-off ``power``
    * - Setup slack, worst over both modes and SS, TT and FF
-     - +79.1 ps
+     - +49.2 ps, from the cell buffer's read pointer into a bank's address
      - +36.5 ps, inside the classifier (``first_key`` to
        ``second_overflow_flow``)
      - sign-off ``slack``
    * - Hold slack, worst over both modes and corners
-     - +7.0 ps
+     - +8.6 ps
      - +3.2 ps at FF, inside the classifier
      - sign-off ``slack``
    * - Slack across both levels, flat, worst over both modes
@@ -650,21 +653,21 @@ Every figure is from run ``route_18`` unless its row says otherwise.
      -
      - own check ``flat-timing``
    * - ``clk`` insertion delay, mean over the registers, SS, TT and FF
-     - 272.9, 200.7 and 160.5 ps alone; 475.0 to 493.6, 356.9 to 366.7 and
-       290.5 to 296.8 ps inside the top
+     - 273.2, 201.0 and 160.7 ps alone; 475.4 to 494.0, 357.2 to 367.0 and
+       290.7 to 297.0 ps inside the top
      - 494.4, 365.6 and 292.7 ps
      - own check ``clock-arrival``
    * - ``clk`` skew at the port registers, SS, TT and FF
-     - 8.4, 7.4 and 7.2 ps (181 registers)
+     - 12.0, 7.2 and 6.9 ps (181 registers)
      - 15.0, 17.2 and 17.2 ps (79 registers)
      - own check ``clock-arrival``
    * - Slice registers against the top's mean arrival (at most 30 ps)
-     - -19.4 to -0.8 ps at SS, -8.6 to +1.2 ps at TT, -2.2 to +4.2 ps at FF
+     - -19.0 to -0.4 ps at SS, -8.4 to +1.4 ps at TT, -2.0 to +4.4 ps at FF
      -
      - own check ``clock-arrival``
    * - Scan chains 0 to 3 (``clk``), flops
-     - 2,914, 2,917, 2,914 and 2,915, chains 1 and 3 inverting
-     - 13,514, 13,524, 13,512 and 13,516, slices included, four lockup
+     - 2,942, 3,025, 2,914 and 2,915, chains 1 and 3 inverting
+     - 13,626, 13,956, 13,512 and 13,516, slices included, four lockup
        latches each
      - own check ``scan-shift``
    * - Scan chain 4 (``ring_clk``), flops
@@ -672,7 +675,7 @@ Every figure is from run ``route_18`` unless its row says otherwise.
      - 569, slices included, inverting, four lockup latches
      - own check ``scan-shift``
    * - Cells, placed and final
-     - 42,616 and 49,133
+     - 42,616 at placement in release 1.0.1, and 49,740 final after the ECO
      - 27,001 and 34,251
      - flow's cell check
    * - Withdrawn cells in the final netlist

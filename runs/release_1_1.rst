@@ -140,3 +140,88 @@ new RTL with scan held off (22 s).
 Run on release 1.0.1's final netlist against the new RTL, the same check
 fails: the proof ran out of its time budget undecided (exit 2), which the
 check takes as a failure.
+
+Benches
+-------
+
+The slice's listed runs stay at twelve, the most that the sign-off takes.
+``length_steps`` of release 1.0.1 became the first eight lengths of
+``lengths``, which then runs 40 and 68 bytes and, from a power-up of its
+own, 2,000 bytes, so ``length2000`` gave its place to ``length_pairs``.
+``length_pairs`` sends every ordered pair of 21 length classes, each second
+frame at each of the four phases of the port, with a backlog and ingress at
+full rate, and checks its one egress window at 1.0000 (``tb/README.rst``,
+Length pairs).
+On the reader of release 1.0.1, ``lengths`` fails (``egress window: 806 words
+over cycles 23832 to 24638, 0.9988 words per cycle``) and ``length_pairs``
+passes, because the fault also needs the link slots that the walk meets,
+which the pins do not set.
+The queue unit test's new reader runs pass on that reader as well.
+``back_to_back`` now ends with a sweep of a second flow's frame over 41
+offsets after a lone flow's visit.
+The top's ``classify`` ends with faults on the sixth word of lone frames
+started in every entry of the frame buffer, which catches the three probe
+survivors in its head and abort logic (``runs/mutants.rst``).
+
+The fix makes a new mutant draw at the slice, and its sign-off draw catches
+25 of 30, one short of the bar, with survivors that no run at the pins tells
+apart from the design (``runs/mutants.rst``).
+The item stands in ``signoff/pending``, and the top's ``levels`` check,
+which needs the slice's run to pass, stands there with it.
+
+Runs
+----
+
+Run ``route_20`` was a fresh clone of commit ``a92d194`` with an empty build
+folder and the locked limits beside it, on this machine's 15 cores
+(``THREADS=8``, ``SIGNOFF_JOBS=6``), while ``make ci`` ran in another fresh
+clone with an empty HOME (passed in 26 minutes) and a development run of the
+top's sign-off finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make signoff SIGNOFF_ARGS=--record``
+     - ``signoff: OPEN: dpe_slice,dpe_top (signoff/pending)`` in 153
+       minutes: the build (the base, the ECO, views and GDS) took 24, the
+       slice's sign-off 43, the top's 82 and the own checks 4.
+       ``SIGNOFF OPEN dpe_slice: 28 passed; open: mutants``,
+       ``SIGNOFF OPEN dpe_top: 29 passed; open: levels``,
+       ``signoff-own: PASS``; the figures went to ``runs/signoff.csv``
+   * - ``make base-check`` on the clone's base
+     - Both final DEFs equal to ``route_18``'s; the ECO's final slice DEF
+       equal to ``route_19``'s
+   * - ``make handoff``
+     - All 30 views of both levels written and read back, in 2 minutes
+   * - ``signoff run signoff/dpe_slice.toml --release``
+     - ``SIGNOFF FAIL dpe_slice: 29 passed; failed: mutants``, in 68
+       minutes beside the top's sign-off, since a release run counts no
+       pending row; ``lock`` and ``record`` (20 of 20 figures) pass
+   * - ``signoff run signoff/dpe_top.toml --release``
+     - Not run: its ``levels`` check needs the slice's run to pass
+
+The slice's bench check noted 41.9 s for its twelve runs and the top's
+54.3 s, both over the 40 s aim.
+The draws of seeds 11 and 12 were run on the slice's release benches before
+the second-flow sweep: 29 of 30 and 17 of 20, and 28 of 30 and 19 of 20.
+The top's were run on its release bench: 27 of 30 and 18 of 20, and 30 of 30
+and 18 of 20.
+The model's tests pass (41), and the model states nothing of the reader's
+cell buffer, so it needed no change.
+
+Not done
+--------
+
+* A run that reaches every value of the reader's state at a frame boundary:
+  ``length_pairs`` steps the pairs of lengths and the port's phase, but not
+  the link slots that the walk meets, and it passes on the four-entry
+  reader; ``lengths`` keeps the failing sequence.
+* A check of the fix in the egress unit test, which has no read path, or in
+  the queue unit test, whose new reader runs also pass on the four-entry
+  reader.
+* The slice's sign-off mutant draw at its bar.
+* The top's release run.
+* DRC outside the sign-off's window draw (48 of the slice's 240 windows and
+  282 of the top's 1,408 in this run).

@@ -53,3 +53,8 @@ route_16,dpe_top,route,19.9,,2.4,,0,,34222,6.6,637.6 x 218.2,core reset bound in
 route_17,dpe_top,route,18.5,,5.3,,0,,34251,5.0,637.6 x 218.2,pads stop above -14 ps and post-route hold margin 5 ps; 3431 hold buffers; flat +18.5 and +5.3 ps; slices -19.4 to +4.2 ps from the top's mean; sign-off placement electrical slack clocks pass (setup +36.5 ps and hold +3.2 ps)
 route_18,dpe_slice,sign-off,79.1,0.0,7.0,,0,,49133,3.5,153.0 x 148.2,make signoff in a fresh clone of 7adf99e: SIGNOFF PASS 28 checks; layout as route_15; mutants 26 of 30 and 19 of 20; power 35.2 mW; IR 0.24%; bench runs 34.4 s
 route_18,dpe_top,sign-off,36.5,0.0,3.2,,0,,34251,5.0,637.6 x 218.2,make signoff in a fresh clone of 7adf99e: SIGNOFF PASS 29 checks with DRC; layout as route_17; mutants 27 of 30 and 17 of 20; power 156.0 mW for the block; IR 2.10%; bench runs 57.8 s; every own check passes (flat +18.5 and +5.3 ps; slices -19.4 to +4.2 ps from the top's mean)
+route_19,dpe_slice,eco,22.8,0.0,13.8,14,0,,49740,3.5,153.0 x 148.2,functional ECO of the eight-entry cell buffer on release 1.0.1's rebuilt slice (base DEFs equal to route_18's); flow figures after repair on extracted parasitics; 136 new flops on the nearest clock leaves with room; overflow is that of the incremental global route of the changed nets
+route_19,dpe_slice,sign-off,49.2,0.0,8.6,,0,,49740,3.5,153.0 x 148.2,every check but mutants (25 of 30 on the new draw) and record passes; frozen: 696 cells added, 89 removed, 16 resized, 244 moved, 1713 nets rerouted; power 35.3 mW; IR 0.26%
+route_19,dpe_top,sign-off,36.5,0.0,3.2,,0,,34251,5.0,637.6 x 218.2,release 1.0.1's top with the slice's ECO views and GDS in the working tree; every check but levels passes (the slice's run there failed on mutants and record); power 156.8 mW; IR 2.11%; top bench of release 1.0.1
+route_20,dpe_slice,sign-off,49.2,0.0,8.6,,0,,49740,3.5,153.0 x 148.2,make signoff --record in a fresh clone of a92d194: SIGNOFF OPEN 28 passed; open: mutants (25 of 30 and 19 of 20); base DEFs equal to route_18's; ECO DEF equal to route_19's; power 35.3 mW; IR 0.26%; bench runs 41.9 s; release run SIGNOFF FAIL on mutants alone
+route_20,dpe_top,sign-off,36.5,0.0,3.2,,0,,34251,5.0,637.6 x 218.2,make signoff --record in a fresh clone of a92d194: SIGNOFF OPEN 29 passed; open: levels; DRC 0 violations; mutants 27 of 30 and 17 of 20; power 156.8 mW; IR 2.11%; bench runs 54.3 s; every own check passes (flat +18.5 and +5.3 ps; slices -19.0 to +4.4 ps from the top's mean)
