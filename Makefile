@@ -207,7 +207,9 @@ check: check-cells check-floorplan
 check-cells: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level slice $(SLICE)/3_place.def
 	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level top $(TOP)/3_place.def
-FLOORPLAN_LEFS := $(foreach lef,$(wordlist 2,99,$(SYNTH_LEFS)) $(SLICE)/abstract/dpe_slice.lef,--lef $(lef))
+# Cell and macro LEFs with a slice abstract from the given folder, as options of the floorplan check
+floorplan_lefs = $(foreach lef,$(wordlist 2,99,$(SYNTH_LEFS)) $(1)/abstract/dpe_slice.lef,--lef $(lef))
+FLOORPLAN_LEFS := $(call floorplan_lefs,$(SLICE))
 check-floorplan: check-floorplan-slice $(TOP)/3_place.odb
 	$(PYTHON) $(FLOW)/check_floorplan.py --level dpe_top --build $(TOP) --flow $(FLOW) $(FLOORPLAN_LEFS)
 

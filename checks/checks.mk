@@ -139,7 +139,7 @@ equiv-final:
 # Slice utilization at the floorplan, with the rest of the floorplan check; an ECO keeps its start's floorplan
 utilization:
 	$(PYTHON) $(FLOW)/check_floorplan.py --level dpe_slice --build $(FLOORPLAN_SLICE) --flow $(FLOW) \
-	  $(foreach lef,$(wordlist 2,99,$(SYNTH_LEFS)) $(FLOORPLAN_SLICE)/abstract/dpe_slice.lef,--lef $(lef))
+	  $(call floorplan_lefs,$(FLOORPLAN_SLICE))
 
 # Each own check fails on its bad case
 CASES := $(CHECKS_OUT)/cases

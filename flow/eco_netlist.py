@@ -91,14 +91,10 @@ def read_chains(path):
 def start_chains(start, chains):
     """Follow each chain of the start from its scan_in port through SI pins, past buffers, to its scan_out port."""
     drivers = {}
-    loads = {}
     for inst in start:
         for pin, net in inst.pins.items():
-            key = name_key(net)
             if pin in ("Y", "QN", "Q", "GCLK"):
-                drivers[key] = (inst, pin)
-            else:
-                loads.setdefault(key, []).append((inst, pin))
+                drivers[name_key(net)] = (inst, pin)
 
     def source_of(net, through_and=False):
         """The flop or port behind a net, through buffers and inverter pairs; an odd inverter count is refused.
