@@ -44,6 +44,10 @@ Clocks and resets
    * - ``ring_rst_n``
      - Asynchronous reset of the ring domain, active low
 
+The register ring works with ``clk`` at any frequency up to 900 MHz, also below
+``ring_clk`` (for example while the core clock still runs from its reference),
+and an access then takes longer.
+
 Each reset is synchronized inside each level by a two-stage synchronizer on its
 own clock, so it reaches the logic two or three edges after assertion and is
 released two or three edges after deassertion.

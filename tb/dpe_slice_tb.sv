@@ -2047,6 +2047,55 @@ module dpe_slice_tb;
     first_access_after_release();
     drain(40000);
     check_counters();
+    slow_core_accesses();
+  endtask
+
+  // R5 with clk at about a quarter of ring_clk, as before the core clock is at
+  // speed. A SCRATCH write is cut by a ring reset 0 to 15 ring cycles after it
+  // is sent, so that the clk side is still serving it when the next request
+  // comes. That request must get its own answer.
+  task automatic slow_core_accesses();
+    logic [1:0] status;
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] data;
+    logic [31:0] identity;
+    int served;
+    real core_period;
+    identity = {16'h4450, 8'(dpe_pkg::BONDING_GROUPS), 8'h01};
+    $display("  clk period 41.1 ns: SCRATCH writes cut by a ring reset");
+    core_period = u_clocks.period_ns;
+    u_clocks.period_ns = 41.1;
+    repeat (4) @(posedge clk);
+    served = 0;
+    for (int step = 0; step < 16; step++) begin
+      previous = 32'h5100_0000 + 32'(step);
+      data = 32'h5200_0000 + 32'(step);
+      u_ring.write(slice_node, SCRATCH, previous);
+      u_ring.post(1'b1, slice_node, SCRATCH, data);
+      repeat (step) @(posedge ring_clk);
+      ring_reset(3);
+      repeat (3) @(posedge ring_clk);
+
+      // the next request reads IDENTITY, never the cut write's answer
+      u_ring.access(1'b0, slice_node, IDENTITY, '0, status, value);
+      if (status != RING_DONE) begin
+        fail($sformatf("IDENTITY read after the ring reset at step %0d answered status %0d", step, status));
+      end else if (value != identity) begin
+        fail($sformatf("IDENTITY read after the ring reset at step %0d gave %08h", step, value));
+      end
+
+      // the cut write took effect whole or not at all
+      u_ring.read(slice_node, SCRATCH, value);
+      if (value == data) begin
+        served++;
+      end else if (value != previous) begin
+        fail($sformatf("SCRATCH after the cut write at step %0d: %08h", step, value));
+      end
+    end
+    $display("  %0d of 16 cut writes took effect", served);
+    u_clocks.period_ns = core_period;
+    repeat (4) @(posedge clk);
   endtask
 
   // A SCRATCH write driven 1 to 3 ring cycles after ring_rst_n rises. The
