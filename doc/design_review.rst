@@ -388,7 +388,7 @@ On the final design
 
 Each finding above is covered on the final design as follows.
 Bench runs are judged by the sign-off's bench check in the whole sign-off of
-run ``route_20`` (``make signoff`` of release 1.1), and the unit tests and the model test ran
+run ``route_21`` (``make signoff`` of release 1.1, commit ``85abac1``), and the unit tests and the model test ran
 on the same RTL.
 
 .. list-table::
@@ -399,67 +399,68 @@ on the same RTL.
      - Run on the final design
      - Result
    * - R1
-     - ``slice:test=lengths``, ``length_pairs`` and ``workload``, ``route_20``
+     - ``slice:test=lengths``, ``length_pairs`` and ``workload``, ``route_21``
      - Passes (slice bench check, 16 of 16 items)
    * - R2
-     - ``slice:test=ring_phase``, ``route_20``
+     - ``slice:test=ring_phase``, ``route_21``
      - Passes (slice bench check, 16 of 16 items)
    * - R3
-     - ``slice:test=clk_reset``, ``route_20``
+     - ``slice:test=clk_reset``, ``route_21``
      - Passes (slice bench check, 16 of 16 items)
    * - R4
-     - ``slice:test=starve``, ``route_20``
+     - ``slice:test=starve``, ``route_21``
      - Passes (slice bench check, 16 of 16 items)
    * - R5
-     - ``slice:test=clk_reset`` and ``ring_reset``, ``route_20``; ring unit
+     - ``slice:test=clk_reset`` and ``ring_reset``, ``route_21``; ring unit
        tests
      - Passes (slice bench check, 16 of 16 items); the ring unit tests pass (31 offsets, 0 failed)
    * - R6
-     - ``model/classifier_trial.py`` and ``top:test=classify``, ``route_20``
+     - ``model/classifier_trial.py`` and ``top:test=classify``, ``route_21``
      - The trial, rerun with 10,000 trials of 1,024 keys: 40 overflow entries at worst and every key installed in every trial; ``classify`` passes (top bench check, 9 of 9 items)
    * - R7
-     - ``slice:test=back_to_back``, ``route_20``
+     - ``slice:test=back_to_back``, ``route_21``
      - Passes (slice bench check, 16 of 16 items), a descriptor every 4.000 cycles
    * - R8
-     - ``slice:test=idle_wrap``, ``route_20``
+     - ``slice:test=idle_wrap``, ``route_21``
      - Passes (slice bench check, 16 of 16 items)
    * - R9
-     - Sign-off ``grid`` and ``ir`` of the top, ``route_20``
+     - Sign-off ``grid`` and ``ir`` of the top, ``route_21``
      - Passes: grid check 7 of 7 items, IR drop 2.09% on VDD and 2.11% on VSS against 2.25%, with each slice counted at its own power
    * - R10
-     - Own checks ``clock-arrival`` and ``flat-timing``, ``route_20``
+     - Own checks ``clock-arrival`` and ``flat-timing``, ``route_21``
      - Pass: the slices' registers lie -19.0 to +4.4 ps from the top's mean over SS, TT and FF, and flat timing has +18.5 ps of setup and +5.3 ps of hold
    * - R11
-     - Sign-off ``ir`` and ``power`` of both levels, ``route_20``
+     - Sign-off ``ir`` and ``power`` of both levels, ``route_21``
      - Pass: slice 0.26% against 0.75% and 35.3 mW; top 2.11% against 2.25% and 156.8 mW for the block
    * - R12
-     - Cell counts of ``route_18`` and ``route_20``
+     - Cell counts of ``route_18`` and ``route_21``
      - 197,465 placed cells (4 x 42,616 + 27,001), the planned size, against the 111,000 of the estimate (cells per unit in ``runs/bonding_groups.rst``); 233,211 final cells after the ECO (4 x 49,740 + 34,251)
    * - S1
      - Queue unit test ``enq_deq_sweep``
      - Passes: 24 cases, 0 failed
    * - S2
-     - ``slice:test=group_change``, ``route_20``
+     - ``slice:test=group_change``, ``route_21``
      - Passes (slice bench check, 16 of 16 items)
    * - S3
-     - ``slice:test=credit_init``, ``route_20``
+     - ``slice:test=credit_init``, ``route_21``
      - Passes (slice bench check, 16 of 16 items)
    * - S4
      - Ring unit tests
      - Pass: no access starts after a reset, and the 8-cycle sweep still
        fails as it must
    * - C1 to C5
-     - As in their rows, ``route_20``
+     - As in their rows, ``route_21``
      - C1 and C2: own checks pass (above); C3: electrical passes at both levels; C4: 3,431 hold buffers at the top, the layout of release 1.0.1; C5: the front end unit test passes its six runs
    * - C6
-     - Sign-off ``mutants`` in ``route_20``, and the draws of seeds 11 and 12
+     - Sign-off ``mutants`` in ``route_21``, and the draws of seeds 11 and 12
        at each level
-     - Slice 25 of 30 (open: the fix of release 1.1 made a new draw, one
-       short of the bar) and 19 of 20, top 27 of 30 and 17 of 20 in the
-       sign-off draw; seeds 11 and 12 at 29 and 28 of 30 (slice) and 27 and
-       30 of 30 (top) (mutant record)
+     - Slice 26 of 30 and 19 of 20 (the fix of release 1.1 made a new draw,
+       whose survivor in the ring node ``ring_reset`` now catches), top 27 of
+       30 and 17 of 20 in the sign-off draw; seeds 11 and 12 at 29 and 28 of
+       30 (slice, rerun at ``85abac1``) and 27 and 30 of 30 (top) (mutant
+       record)
    * - C7
-     - Sign-off ``slack`` and own check ``flat-timing``, ``route_20``
+     - Sign-off ``slack`` and own check ``flat-timing``, ``route_21``
      - Sign-off reads the 880 ps bound at the slice pins; flat timing reads
        the whole path within the period (reset bound record)
    * - C8
@@ -469,4 +470,4 @@ on the same RTL.
        record)
    * - C9
      - Slice runs ``lengths`` and ``length_pairs``
-     - Pass, 1.0000 words per cycle in every egress window (``route_20``)
+     - Pass, 1.0000 words per cycle in every egress window (``route_21``)

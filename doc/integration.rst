@@ -15,10 +15,10 @@ Release 1.1 changes the slice's read path by a functional ECO on release
 1.0.1's layout and keeps that release's top, so the pins, the outline and
 the top's layout are those of release 1.0.1.
 The measured figures are collected in one table at the end, each with the
-run that made it, and come from run ``route_20``: ``make signoff`` in a fresh
-clone of commit ``a92d194``, release 1.1.
-That run ends open at both levels on the slice's mutant draw alone, and every
-check that the figures below come from passes.
+run that made it, and come from run ``route_21``: ``make signoff`` in a fresh
+clone of commit ``85abac1``, release 1.1.
+That run ends ``SIGNOFF PASS`` at both levels, and every own check that the
+figures below come from passes.
 
 The pins, protocols and registers are specified in :doc:`Interface
 <interface>`, and the budgets behind the figures here are derived in
@@ -27,7 +27,7 @@ The pins, protocols and registers are specified in :doc:`Interface
 Outline and pins
 ----------------
 
-.. list-table:: Outline, run ``route_20`` (release 1.0.1's outline)
+.. list-table:: Outline, run ``route_21`` (release 1.0.1's outline)
    :header-rows: 1
 
    * - Item
@@ -622,7 +622,7 @@ four slices merged in (``make gds``).
 Measured figures
 ----------------
 
-Every figure is from run ``route_20`` unless its row says otherwise.
+Every figure is from run ``route_21`` unless its row says otherwise.
 
 .. list-table::
    :header-rows: 1

@@ -29,7 +29,7 @@ Scores
    * - Slice, sign-off draw
      - 26 of 30
      - 19 of 20
-     - 25 of 30 (1 equivalent; fails, open)
+     - 26 of 30 (1 equivalent)
      - 19 of 20
    * - Slice, seed 11
      - 26 of 30
@@ -59,7 +59,10 @@ Scores
 
 The release 1.0 figures come from ``route_15`` and from the probe runs of the
 same benches.
-The sign-off draws now come from ``route_18``, the release 1.0.1 run.
+The top's sign-off draw comes from ``route_18``, the release 1.0.1 run, and
+runs ``route_20`` and ``route_21`` gave the same; the slice's comes from run
+``route_21`` at commit ``85abac1``, and the CI check of the same commit gave
+the same.
 The slice's probes now come from commit ``d7d8cd5``, whose listed runs are
 those of the release, and the top's from commit ``a3023d6``, which adds the
 faults on the sixth word to ``classify``, each run as ``signoff run
@@ -69,13 +72,20 @@ Release 1.1 changes the slice's RTL, so the sign-off draw of the slice is a
 new one.
 It keeps the survivors 0, 19, 22, 23 and 101 of release 1.0.1 and adds
 survivor 6 in the reader's new count, where the draw of release 1.0.1 had a
-mutant that a run caught, so the slice reads 25 of 30, one short of the bar.
+mutant that a run caught, so the slice read 25 of 30 at commit ``a92d194``
+(run ``route_20``), one short of the bar.
 Three tries did not close the gap: ``length_pairs`` and the longer
 ``lengths``, which step through the reader's frame boundaries, a sweep of a
 second flow's frame in ``back_to_back`` aimed at survivor 0, and a
 comparison of port traces over all twelve runs for survivors 6 and 101,
 which showed only the latency of the first frame after an idle port move.
-The item stands in ``signoff/pending``.
+A fourth answered survivor 22: the interface specification (Clocks) now
+states that the ring works with ``clk`` at any frequency up to 900 MHz, also
+below ``ring_clk``, and ``ring_reset`` ends with accesses cut by a ring reset
+at a slow ``clk`` (the row of survivor 22 below).
+Since commit ``85abac1`` the slice's sign-off draw catches 26 of 30 and 19 of
+20, at the bar, with the survivors 0, 6, 19, 23 and 101 and mutant 29 proved
+equivalent.
 
 The slice's probes were run again at commit ``3eefd6d``, with the reader's
 eight-entry cell buffer, ``length_pairs`` in the listed runs and the longer
@@ -85,6 +95,11 @@ control) in 611 s, and seed 12 caught 28 of 30 and 19 of 20 (two set aside
 in control) in 729 s.
 The survivors are the ones listed below for these seeds (11: 5, 92, 94 and
 100; 12: 1, 6 and 93), so the new runs caught no survivor of before.
+Both probes were run once more at commit ``85abac1``, on the bench with
+``back_to_back``'s second-flow sweep and ``ring_reset``'s accesses at a slow
+``clk``, with ``-j 3``, side by side while run ``route_21`` ran.
+They gave the same scores and the same survivors: seed 11 in 698 s and
+seed 12 in 741 s.
 
 How the checks were seen to fail
 --------------------------------
@@ -155,13 +170,16 @@ later draw may land on entries that these flows leave out.
    * - Sign-off 22
      - ``dpe_sync.sv`` line 16 in the ring node, the synchronized
        ``active`` stuck at 0
-     - Survives. It matters only when an access of the ``clk`` side outlives
-       a ring reset, and every unit answers within two ``clk`` cycles, while
-       a new request needs several ring cycles after the reset. The
-       coverage check lists that branch (``dpe_ring_node.sv`` line 108) as
-       never taken, and the traces of ``ring_reset``, ``clk_reset`` and
-       ``registers`` were the same. A ``clk`` below about a third of
-       ``ring_clk`` would be needed to reach it.
+     - Caught by ``ring_reset`` since commit ``85abac1``. It matters only
+       when an access of the ``clk`` side outlives a ring reset, which at
+       900 MHz no unit's access does, since each answers within two ``clk``
+       cycles while a new request needs several ring cycles after the
+       reset. The interface specification now states that the ring also
+       works with ``clk`` below ``ring_clk``, and ``ring_reset`` ends with
+       ``clk`` at 41.1 ns and 16 ``SCRATCH`` writes cut by a ring reset
+       0 to 15 ring cycles after they were sent. With ``active`` held at 0
+       in a copy of the RTL, the next request took the cut write's answer
+       (``IDENTITY read after the ring reset at step 8 gave 51000008``).
    * - Sign-off 23
      - ``sram_256x32.sv`` line 12, link memory ``wdata[31]`` stuck at 1
      - Survives. Both kinds of link word leave bit 31 at 0 and no read uses
@@ -279,10 +297,13 @@ command.
      - Now
    * - Sign-off 10
      - ``dpe_sync.sv`` line 16, node 0's synchronized ``active`` stuck at 0
-     - Survives, for the reason given at the slice: every top unit answers
-       in the cycle after ``csr_valid``, so the ``clk`` side is active for at
-       most four cycles (4.4 ns), and only a ring reset, which takes at least
-       three ring cycles (30 ns), lets a new request meet an active access.
+     - Survives. Every top unit answers in the cycle after ``csr_valid``, so
+       at 900 MHz the ``clk`` side is active for at most four cycles
+       (4.4 ns), and only a ring reset, which takes at least three ring
+       cycles (30 ns), lets a new request meet an active access. The
+       slice's ``ring_reset`` reaches the same ring node code with ``clk``
+       below ``ring_clk``, but the top's ``resets`` run keeps ``clk`` at
+       900 MHz, so node 0 is not run that way.
    * - Sign-off 12
      - ``dpe_top.sv`` line 199, slice 1's ``scan_in`` bit 3 stuck at 1
      - Caught by the scan shift at the end of ``map`` (``scan chain 3:

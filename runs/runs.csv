@@ -58,3 +58,5 @@ route_19,dpe_slice,sign-off,49.2,0.0,8.6,,0,,49740,3.5,153.0 x 148.2,every check
 route_19,dpe_top,sign-off,36.5,0.0,3.2,,0,,34251,5.0,637.6 x 218.2,release 1.0.1's top with the slice's ECO views and GDS in the working tree; every check but levels passes (the slice's run there failed on mutants and record); power 156.8 mW; IR 2.11%; top bench of release 1.0.1
 route_20,dpe_slice,sign-off,49.2,0.0,8.6,,0,,49740,3.5,153.0 x 148.2,make signoff --record in a fresh clone of a92d194: SIGNOFF OPEN 28 passed; open: mutants (25 of 30 and 19 of 20); base DEFs equal to route_18's; ECO DEF equal to route_19's; power 35.3 mW; IR 0.26%; bench runs 41.9 s; release run SIGNOFF FAIL on mutants alone
 route_20,dpe_top,sign-off,36.5,0.0,3.2,,0,,34251,5.0,637.6 x 218.2,make signoff --record in a fresh clone of a92d194: SIGNOFF OPEN 29 passed; open: levels; DRC 0 violations; mutants 27 of 30 and 17 of 20; power 156.8 mW; IR 2.11%; bench runs 54.3 s; every own check passes (flat +18.5 and +5.3 ps; slices -19.0 to +4.4 ps from the top's mean)
+route_21,dpe_slice,sign-off,49.2,0.0,8.6,,0,,49740,3.5,153.0 x 148.2,make signoff --record in a fresh clone of 85abac1: SIGNOFF PASS 29 passed; layout figures as route_20; base DEFs equal to route_18's; mutants 26 of 30 and 19 of 20 (ring_reset catches the ring node's survivor); power 35.3 mW; IR 0.26%; bench runs 34.1 s
+route_21,dpe_top,sign-off,36.5,0.0,3.2,,0,,34251,5.0,637.6 x 218.2,make signoff --record in a fresh clone of 85abac1: SIGNOFF PASS 30 passed with levels and DRC (0 violations); mutants 27 of 30 and 17 of 20; power 156.8 mW; IR 2.11%; bench runs 47.5 s; every own check passes (flat +18.5 and +5.3 ps; slices -19.0 to +4.4 ps from the top's mean)

@@ -247,17 +247,17 @@ results from ``make reset-x`` on the same RTL.
      - Run
      - Result
    * - Scan shift, slice
-     - ``scan-shift``, run ``route_20``
+     - ``scan-shift``, run ``route_21``
      - Pass: four ``clk`` chains of 2,914 to 3,025 flops and one ``ring_clk``
        chain of 107, each seen at its length and inversion
    * - Scan shift, top
-     - ``scan-shift``, run ``route_20``
+     - ``scan-shift``, run ``route_21``
      - Pass: four ``clk`` chains of 13,512 to 13,956 flops and one
        ``ring_clk`` chain of 569, each with four lockup latches, and each
        slice's ``scan_in`` seen after the top's segment and the slices before
        it
    * - Four states, no unknown control output after reset
-     - ``reset-x``, run ``route_20``
+     - ``reset-x``, run ``route_21``
      - Pass: no control output unknown in any of 644 samples
 
 Bad cases
