@@ -21,9 +21,9 @@ sha256:
    dpe_slice/6_final.def: OK
    dpe_top/6_final.def: OK
 
-Three rebuilds gave the same content: in the working tree (``route_19``), in
-a fresh clone of commit ``78aa2c5`` built to GDS, and in the fresh clone of
-the release run (``route_20``).
+Four rebuilds gave the same content: in the working tree (``route_19``), in
+a fresh clone of commit ``78aa2c5`` built to GDS, and in the fresh clones of
+runs ``route_20`` and ``route_21``.
 That clone of ``78aa2c5`` also gave the ECO's final slice DEF with the same
 sha256 as the working tree's.
 
@@ -163,20 +163,27 @@ The top's ``classify`` ends with faults on the sixth word of lone frames
 started in every entry of the frame buffer, which catches the three probe
 survivors in its head and abort logic (``runs/mutants.rst``).
 
-The fix makes a new mutant draw at the slice, and its sign-off draw catches
-25 of 30, one short of the bar, with survivors that no run at the pins tells
-apart from the design (``runs/mutants.rst``).
-The item stands in ``signoff/pending``, and the top's ``levels`` check,
-which needs the slice's run to pass, stands there with it.
+The fix makes a new mutant draw at the slice, and at commit ``a92d194`` its
+sign-off draw caught 25 of 30, one short of the bar.
+One survivor, the ring node's synchronized ``active``, matters only when an
+access of the ``clk`` side outlives a ring reset.
+The interface specification (Clocks) now states that the ring works with
+``clk`` at any frequency up to 900 MHz, also below ``ring_clk``, and
+``ring_reset`` ends with 16 ``SCRATCH`` writes cut by a ring reset while
+``clk`` runs at 41.1 ns, after which a read must get ``IDENTITY``'s own value.
+A copy of the RTL with ``active`` held at 0 fails that run with 8 errors, and
+since commit ``85abac1`` the draw catches 26 of 30, at the bar.
+The other survivors change nothing that a run at the pins can tell
+(``runs/mutants.rst``).
 
 Runs
 ----
 
-Run ``route_20`` was a fresh clone of commit ``a92d194`` with an empty build
+Run ``route_21`` was a fresh clone of commit ``85abac1`` with an empty build
 folder and the locked limits beside it, on this machine's 15 cores
 (``THREADS=8``, ``SIGNOFF_JOBS=6``), while ``make ci`` ran in another fresh
-clone with an empty HOME (passed in 26 minutes) and a development run of the
-top's sign-off finished.
+clone with an empty HOME (passed in 21 minutes) and the slice's draws of
+seeds 11 and 12 ran side by side.
 
 .. list-table::
    :header-rows: 1
@@ -184,32 +191,92 @@ top's sign-off finished.
    * - Step
      - Result
    * - ``make signoff SIGNOFF_ARGS=--record``
-     - ``signoff: OPEN: dpe_slice,dpe_top (signoff/pending)`` in 153
-       minutes: the build (the base, the ECO, views and GDS) took 24, the
-       slice's sign-off 43, the top's 82 and the own checks 4.
-       ``SIGNOFF OPEN dpe_slice: 28 passed; open: mutants``,
-       ``SIGNOFF OPEN dpe_top: 29 passed; open: levels``,
-       ``signoff-own: PASS``; the figures went to ``runs/signoff.csv``
+     - ``signoff: PASS`` in 132 minutes: the build (the base, the ECO, views
+       and GDS) took 21, the slice's sign-off 36, the top's 71 and the own
+       checks 4.
+       ``SIGNOFF PASS dpe_slice: 29 passed``,
+       ``SIGNOFF PASS dpe_top: 30 passed`` (``levels`` and ``drc`` among
+       them), ``signoff-own: PASS``; the figures written to
+       ``runs/signoff.csv`` equal those of ``route_20``
    * - ``make base-check`` on the clone's base
-     - Both final DEFs equal to ``route_18``'s; the ECO's final slice DEF
-       equal to ``route_19``'s
+     - Both final DEFs equal to ``route_18``'s
    * - ``make handoff``
-     - All 30 views of both levels written and read back, in 2 minutes
+     - All views of both levels written and read back, in 2 minutes
    * - ``signoff run signoff/dpe_slice.toml --release``
-     - ``SIGNOFF FAIL dpe_slice: 29 passed; failed: mutants``, in 68
-       minutes beside the top's sign-off, since a release run counts no
-       pending row; ``lock`` and ``record`` (20 of 20 figures) pass
+     - ``SIGNOFF PASS dpe_slice: 30 passed``, in 24 minutes; ``lock`` and
+       ``record`` (20 of 20 figures against ``runs/signoff.csv``) among them
    * - ``signoff run signoff/dpe_top.toml --release``
-     - Not run: its ``levels`` check needs the slice's run to pass
+     - ``SIGNOFF PASS dpe_top: 31 passed``, in 51 minutes; ``lock``,
+       ``levels`` against the slice's release run and ``record`` (17 of 17
+       figures) among them
 
-The slice's bench check noted 41.9 s for its twelve runs and the top's
-54.3 s, both over the 40 s aim.
-The draws of seeds 11 and 12 were run on the slice's release benches before
-the second-flow sweep: 29 of 30 and 17 of 20, and 28 of 30 and 19 of 20.
+The slice's bench check noted 34.1 s for its twelve runs and the top's
+47.5 s; in run ``route_20``, beside other runs, they were 41.9 s and 54.3 s,
+and in the CI run of ``85abac1`` 39.0 s and 60 s.
+The slice's runs therefore meet the 40 s aim only on a machine without much
+other load, and the top's do not meet it.
+The draws of seeds 11 and 12 were run on the slice's bench at ``85abac1``:
+29 of 30 and 17 of 20, and 28 of 30 and 19 of 20, as at the earlier release
+bench.
 The top's were run on its release bench: 27 of 30 and 18 of 20, and 30 of 30
 and 18 of 20.
 The model's tests pass (41), and the model states nothing of the reader's
 cell buffer, so it needed no change.
+
+Run ``route_20``, a fresh clone of commit ``a92d194``, ended ``signoff:
+OPEN`` with the slice's mutant draw at 25 of 30 and the top's ``levels``
+waiting for it; its slice release run ended ``SIGNOFF FAIL dpe_slice: 29
+passed; failed: mutants``, and its top release run was not run.
+Its layout, timing, power and IR figures are those of ``route_21``.
+
+Sign-off excerpt
+----------------
+
+The check lines of the top's sign-off in run ``route_21`` (``make signoff
+SIGNOFF_ARGS=--record``), with the seconds from the run's start:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 64 s
+   PASS  structure    7 of 7 items passed, 69 s
+   PASS  equiv        6 of 6 items passed, 138 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  rtl          6 of 6 items passed, 195 s
+   PASS  frozen       4 of 4 items passed, 199 s
+   PASS  design       14 of 14 items passed, 203 s
+   PASS  crossings    9 of 9 items passed, 315 s
+   PASS  bench        9 of 9 items passed, 629 s
+   PASS  placement    4 of 4 items passed, 695 s
+   PASS  coverage     3 of 3 items passed, 700 s
+   PASS  gatesim      10 of 10 items passed, 1007 s
+   PASS  lvs          7 of 7 items passed, 1119 s
+   PASS  grid         7 of 7 items passed, 1237 s
+   PASS  parasitics   3 of 3 items passed, 1454 s
+   PASS  electrical   13 of 13 items passed, 1454 s
+   PASS  slack        36 of 36 items passed, 1455 s
+   PASS  corners      11 of 11 items passed, 1455 s
+   PASS  power        4 of 4 items passed, 1642 s
+   PASS  macros       11 of 11 items passed, 1694 s
+   PASS  ir           2 of 2 items passed, 2352 s
+   PASS  exceptions   3 of 3 items passed, 2388 s
+   PASS  clocks       16 of 16 items passed, 2388 s
+   PASS  constrained  19 of 19 items passed, 2389 s
+   PASS  sdc          21 of 21 items passed, 2390 s
+   PASS  routing      6 of 6 items passed, 2586 s
+   PASS  mutants      3 of 3 items passed, 2874 s
+   PASS  drc          3 of 3 items passed, 4269 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dpe_top: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The slice's run in the same clone ended ``SIGNOFF PASS dpe_slice: 29
+passed; not applicable: antenna, rebuilt, levels, faults, record``, its
+mutant check with ``survivor 0``, ``6``, ``19`` and ``23`` over all modules
+and ``101`` in control logic.
 
 Not done
 --------
@@ -221,7 +288,7 @@ Not done
 * A check of the fix in the egress unit test, which has no read path, or in
   the queue unit test, whose new reader runs also pass on the four-entry
   reader.
-* The slice's sign-off mutant draw at its bar.
-* The top's release run.
+* A run of the top's ring reset at a slow ``clk``, which the top's survivor
+  in node 0's synchronized ``active`` would need.
 * DRC outside the sign-off's window draw (48 of the slice's 240 windows and
   282 of the top's 1,408 in this run).
