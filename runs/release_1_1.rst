@@ -233,7 +233,8 @@ Sign-off excerpt
 ----------------
 
 The check lines of the top's sign-off in run ``route_21`` (``make signoff
-SIGNOFF_ARGS=--record``), with the seconds from the run's start:
+SIGNOFF_ARGS=--record``), with the seconds from the start of the top's
+sign-off:
 
 .. code-block:: text
 
