@@ -127,6 +127,18 @@ lockup-latches:
 	done; \
 	exit $$status
 
+# Clock arrival difference between each scan flop and the register that feeds it, at FF in shift: a measurement for
+# the records, the slice alone and then both levels flat
+.PHONY: scan-skew
+scan-skew:
+	@mkdir -p $(CHECKS_OUT)/skew_slice $(CHECKS_OUT)/skew_flat
+	$(call run_layout,$(SLICE_ALONE_ENV) OUT=$(CHECKS_OUT)/skew_slice BLOCK_SPEF= TOP_SPEF=$(call spef_of,$(SLICE_FINAL),ff) \
+	  CORNER=FF MODE=shift SIGNOFF=$(FLAT_SIGNOFF) CLOCKS=propagated,checks/scan_skew.tcl,$(CHECKS_OUT)/skew_slice/scan_skew.log)
+	grep -h "^scan_skew" $(CHECKS_OUT)/skew_slice/scan_skew.log
+	$(call run_layout,$(FLAT_ENV) OUT=$(CHECKS_OUT)/skew_flat $(call flat_spef,ff) CORNER=FF MODE=shift SIGNOFF=$(FLAT_SIGNOFF) \
+	  CLOCKS=propagated,checks/scan_skew.tcl,$(CHECKS_OUT)/skew_flat/scan_skew.log)
+	grep -h "^scan_skew" $(CHECKS_OUT)/skew_flat/scan_skew.log | grep -v "u_slice[123]"
+
 # Withdrawn cells and SLVT share of each level's final netlist
 final-cells:
 	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level slice-final $(SLICE_FINAL).def
