@@ -128,13 +128,14 @@ ROUTE_SLICE_ENV = $(SLICE_ENV) BLOCK_VIEWS=
 ROUTE_TOP_ENV = $(TOP_ENV) BLOCK_LEFS=$(SLICE)/final/dpe_slice.lef BLOCK_VIEWS=$(SLICE)/final/dpe_slice
 GDS_SCRIPT = $(PYTHON) $(FLOW)/gds.py --platform $(PLATFORM_DIR)
 $(STAMPS)/cts-slice.hash: FORCE $(SLICE)/3_place.odb
-	@$(PYTHON) $(FLOW)/stamp.py $@ $(SLICE)/3_place.odb $(FLOW)/corners.tcl $(FLOW)/cts.tcl $(HOOK_DIR)/cts.tcl "$(THREADS)"
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(SLICE)/3_place.odb $(SLICE)/scan_chains.txt $(FLOW)/corners.tcl $(FLOW)/cts.tcl \
+	  $(FLOW)/scan_order.tcl $(HOOK_DIR)/cts.tcl "$(THREADS)"
 $(STAMPS)/route-slice.hash: FORCE $(SLICE)/4_cts.odb
 	@$(PYTHON) $(FLOW)/stamp.py $@ $(SLICE)/4_cts.odb $(FLOW)/corners.tcl $(FLOW)/route.tcl $(HOOK_DIR)/route.tcl \
 	  $(HOOK_DIR)/route_repair.tcl "$(THREADS)"
 $(STAMPS)/cts-top.hash: FORCE $(TOP)/3_place.odb $(SLICE_FINAL_VIEWS) $(SLICE_INSERTION)
-	@$(PYTHON) $(FLOW)/stamp.py $@ $(TOP)/3_place.odb $(FLOW)/corners.tcl $(FLOW)/cts.tcl $(HOOK_DIR)/cts.tcl \
-	  $(SLICE_FINAL_VIEWS) $(SLICE_INSERTION) "$(THREADS)"
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(TOP)/3_place.odb $(TOP)/scan_chains.txt $(FLOW)/corners.tcl $(FLOW)/cts.tcl \
+	  $(FLOW)/scan_order.tcl $(HOOK_DIR)/cts.tcl $(SLICE_FINAL_VIEWS) $(SLICE_INSERTION) "$(THREADS)"
 $(STAMPS)/route-top.hash: FORCE $(TOP)/4_cts.odb
 	@$(PYTHON) $(FLOW)/stamp.py $@ $(TOP)/4_cts.odb $(FLOW)/corners.tcl $(FLOW)/route.tcl $(HOOK_DIR)/route.tcl \
 	  $(HOOK_DIR)/route_repair.tcl "$(THREADS)"
@@ -150,20 +151,15 @@ gds-slice: $(SLICE)/6_final.gds
 $(SLICE)/6_final.gds: $(SLICE)/6_final.def $(FLOW)/gds.py
 	$(GDS_SCRIPT) --def $(SLICE)/6_final.def --top dpe_slice -o $@ > $(SLICE)/gds.log 2>&1 || (tail -5 $(SLICE)/gds.log; exit 1)
 
-# Release 1.0.1 rebuilt, the start of the functional ECO
-include flow/base.mk
-
-# Layout of the clock tree and routing: the slice's functional ECO on release 1.0.1 with the top of that release
-# (LAYOUT=eco), or both levels laid out from synthesis (LAYOUT=full)
-LAYOUT ?= eco
-ifeq ($(LAYOUT),eco)
-include flow/eco.mk
-else
-SLICE_CHAINS := $(SLICE)/scan_chains.txt
-TOP_CHAINS := $(TOP)/scan_chains.txt
+# Clock tree and routing of both levels, laid out from synthesis
+# (Release 1.1 changed the slice by a functional ECO on release 1.0.1's routed slice and kept that release's top; its
+# own commit still builds it that way.) The clock tree stage threads the chains again leaf by leaf and describes them
+# anew, and the checks read those descriptions.
+SLICE_CHAINS := $(SLICE)/4_cts_scan_chains.txt
+TOP_CHAINS := $(TOP)/4_cts_scan_chains.txt
 FLOORPLAN_SLICE := $(SLICE)
 cts-slice: $(SLICE)/4_cts.odb
-$(SLICE)/4_cts.odb: $(STAMPS)/cts-slice.hash $(SLICE)/3_place.odb
+$(SLICE)/4_cts.odb $(SLICE_CHAINS) &: $(STAMPS)/cts-slice.hash $(SLICE)/3_place.odb
 	$(call run_layout,$(ROUTE_SLICE_ENV) INPUT_DB=$(SLICE)/3_place.odb,$(FLOW)/cts.tcl,$(SLICE)/4_cts.log)
 
 route-slice: $(SLICE)/6_final.odb
@@ -172,14 +168,13 @@ $(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.sp
 	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level slice-final $(SLICE)/6_final.def | tee $(SLICE)/cells_final.txt
 
 cts-top: $(TOP)/4_cts.odb
-$(TOP)/4_cts.odb: $(STAMPS)/cts-top.hash $(TOP)/3_place.odb $(SLICE_FINAL_VIEWS) $(SLICE_INSERTION)
+$(TOP)/4_cts.odb $(TOP_CHAINS) &: $(STAMPS)/cts-top.hash $(TOP)/3_place.odb $(SLICE_FINAL_VIEWS) $(SLICE_INSERTION)
 	$(call run_layout,$(ROUTE_TOP_ENV) INPUT_DB=$(TOP)/3_place.odb,$(FLOW)/cts.tcl,$(TOP)/4_cts.log)
 
 route-top: $(TOP)/6_final.odb
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(STAMPS)/route-top.hash $(TOP)/4_cts.odb
 	$(call run_layout,$(ROUTE_TOP_ENV) INPUT_DB=$(TOP)/4_cts.odb,$(FLOW)/route.tcl,$(TOP)/5_route.log)
 	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level top-final $(TOP)/6_final.def | tee $(TOP)/cells_final.txt
-endif
 
 gds-top: $(TOP)/6_final.gds
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(SLICE)/6_final.gds $(FLOW)/gds.py

@@ -39,7 +39,7 @@ signoff: all
 	@open=$$(grep -L '^SIGNOFF PASS' $(CHECKS_OUT)/verdict_*.txt | sed 's|.*/verdict_||; s|\.txt$$||' | paste -sd,); \
 	if [ -n "$$open" ]; then echo "signoff: OPEN: $$open (signoff/pending)"; else echo "signoff: PASS"; fi
 
-OWN_CHECKS := scan-shift reset-x flat-timing clock-arrival lockup-latches final-cells utilization equiv-final $(LAYOUT_CHECKS)
+OWN_CHECKS := scan-shift reset-x flat-timing clock-arrival lockup-latches final-cells utilization equiv-final
 signoff-own:
 	@status=0; failed=; \
 	for check in $(OWN_CHECKS); do \
@@ -148,7 +148,7 @@ final-cells:
 equiv-final:
 	$(call run_equiv,dpe_slice,$(SLICE_RTL),$(SLICE_FINAL).v,$(CHECKS_OUT)/equiv_slice,,)
 
-# Slice utilization at the floorplan, with the rest of the floorplan check; an ECO keeps its start's floorplan
+# Slice utilization at the floorplan, with the rest of the floorplan check
 utilization:
 	$(PYTHON) $(FLOW)/check_floorplan.py --level dpe_slice --build $(FLOORPLAN_SLICE) --flow $(FLOW) \
 	  $(call floorplan_lefs,$(FLOORPLAN_SLICE))
@@ -180,6 +180,4 @@ signoff-own-cases: $(CELL_MODELS)
 	! $(call run_layout,$(CASE_FLAT_ENV) SIGNOFF=0 LEVEL=lockup_case SDC=tests/cases/lockup_case.sdc \
 	  NETLISTS=tests/cases/lockup_case.v BLOCK_INSTANCES= MODE=shift,checks/lockup_latches.tcl,$(CASES)/lockup.log)
 	grep "scan_lockup_0 drives 1 other ends, such as capture/D" $(CASES)/lockup.log
-	$(if $(LAYOUT_CHECKS),! $(MAKE) --no-print-directory top-layout TOP_LAYOUT_DEF=tests/cases/flat_case.v > $(CASES)/top_layout.txt 2>&1)
-	$(if $(LAYOUT_CHECKS),grep "tests/cases/flat_case.v: FAILED" $(CASES)/top_layout.txt)
 	@echo "signoff-own-cases: every check failed on its bad case"

@@ -120,9 +120,19 @@ proc register_leaves {root} {
   return $leaves
 }
 
-# Give each SRAM a leaf buffer of its own beside the nearest register leaf, driven from that leaf's parent
-# The pin's 25 fF on a register leaf made the SRAM clock 50 ps late, which the SRAM inputs then paid in hold buffers.
+# Give each SRAM a clock buffer of its own, tapped from the tree where the SRAM's clock arrives ahead of the
+# registers that drive its inputs
+# The SRAM views ask 50 ps of hold at every corner, against a register's clock-to-output of about half that at FF.
+# Clocked from a leaf's parent, as in release 1.1, the SRAMs' clock came 4 to 20 ps after their drivers' at FF, and
+# 793 hold buffers padded their inputs; their read paths had 466 ps of setup slack at SS and their input paths
+# 170 ps without the padding. So each SRAM's buffer starts at the parent of the nearest register leaf and climbs
+# the tree, one buffer a step, until its clock pin arrives at least the advance below ahead of its drivers' mean at
+# SS. A step is 20 to 30 ps at SS, and stopping at the nearest step left three SRAMs 27 to 29 ps ahead, whose inputs
+# kept 95 hold buffers.
+set sram_advance 40.0
+set sram_buffer BUFx12f_ASAP7_75t_L
 set index 0
+set sram_buffers {}
 foreach memory $memories {
   lassign $memory pin net_name
   lassign [box_centre [$pin getBBox]] pin_x pin_y
@@ -140,7 +150,7 @@ foreach memory $memories {
   if {$nearest eq ""} {
     error "cts: no register leaf of $net_name for [[$pin getInst] getName]"
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
@@ -148,9 +158,55 @@ foreach memory $memories {
   $pin connect $net
   $buffer setLocation {*}[$nearest getLocation]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on its own %s, beside a leaf %.1f um away" [[$pin getInst] getName] \
-    [[$nearest getMaster] getName] [expr {$best / double($dbu)}]]
+  lappend sram_buffers [list $buffer $pin]
   incr index
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# The mean clock arrival at SS of the registers that drive an SRAM's inputs
+proc driver_clock_mean {sram} {
+  set inputs [get_pins -quiet -filter "direction == input" [$sram getName]/*]
+  set arrivals {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "is_clock == 1"] {
+      set arrival [get_property $clock_pin arrival_max_rise]
+      if {$arrival ne "" && [get_full_name $clock_pin] ne "[$sram getName]/clk"} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "cts: no register drives [$sram getName]"
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
+}
+proc sram_arrival {pin} {
+  get_property [get_pins "[[$pin getInst] getName]/clk"] arrival_max_rise
+}
+foreach entry $sram_buffers {
+  lassign $entry buffer pin
+  set sram [$pin getInst]
+  set target [expr {[driver_clock_mean $sram] - $sram_advance}]
+  set arrival [sram_arrival $pin]
+  set steps 0
+  while {$arrival > $target} {
+    set tap [[$buffer findITerm A] getNet]
+    set tap_driver [$tap getFirstOutput]
+    if {$tap_driver eq "NULL" || ![regexp {^BUF} [[[$tap_driver getInst] getMaster] getName]]} {
+      break
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[[$tap_driver getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    set arrival [sram_arrival $pin]
+    incr steps
+  }
+  set arrival [sram_arrival $pin]
+  puts [format "cts: %s on its own %s, %d steps above the nearest leaf's parent, clocked %+.1f ps from its drivers' mean at SS" \
+    [$sram getName] $sram_buffer $steps [expr {$arrival - $target - $sram_advance}]]
 }
 
 # Delay each slice's clock pin until the slice's registers meet the top's mean clock arrival at SS
@@ -200,6 +256,9 @@ if {$::env(BLOCK_VIEWS) ne ""} {
       $slice $offset $top_mean $pin_arrival $pads]
   }
 }
+
+# Thread the scan chains again leaf by leaf, now that the leaves exist
+source $::env(FLOW_DIR)/scan_order.tcl
 global_connect
 detailed_placement
 
@@ -211,9 +270,10 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   report_clock_latency -corner $corner -digits 1
 }
-# Keep hold in hand for what routed wires and sign-off's extraction take off it: 15 ps in the slice, and 12 ps at the
-# top, where hold on placement estimates read up to 12.2 ps better than on the extracted route_9 at 99% of its ends.
-set hold_margin [expr {$::env(LEVEL) eq "dpe_top" ? 12 : 15}]
+# Repair only the hold that the placement estimates miss outright, since the hold margin that sign-off needs is
+# set after routing, on extracted parasitics. Release 1.1 kept 15 ps in hand here in the slice and 12 ps at the top,
+# which padded scan neighbours under one leaf whose hold the routed slice met with 14 ps or more unpadded.
+set hold_margin 0
 repair_timing -hold -hold_margin $hold_margin
 
 # Repair setup and hold in the functional mode

@@ -23,14 +23,13 @@ freeze_test_trees 0
 repair_design -slew_margin 20
 freeze_test_trees 1
 
-# Repair only setup at the top on global routes, where its clock tree read 110 ps later than once extracted on
-# route_9, and repair the hold that routing leaves after the detailed route.
+# Repair setup on global routes in the slice, and nothing at the top, whose clock tree read 110 ps later there than
+# once extracted on route_9, so that its setup repair padded ends for hold against a clock that was not there.
+# Hold waits for the extracted routes in both levels, where the clock is as routed.
 read_constraints
 estimate_parasitics -global_routing
-if {$::env(LEVEL) eq "dpe_top"} {
+if {$::env(LEVEL) ne "dpe_top"} {
   repair_timing -setup -setup_margin 10
-} else {
-  repair_timing -setup_margin 10 -hold_margin 10
 }
 detailed_placement
 global_route -end_incremental
@@ -126,10 +125,11 @@ if {$::env(LEVEL) eq "dpe_top"} {
   }
 }
 
-# Repair the hold that the top still misses on its extracted routes
-if {$::env(LEVEL) eq "dpe_top"} {
-  repair_extracted
-}
+# Repair setup and hold on the extracted routes, with the hold margin that each level's sign-off takes off the
+# flow's end: release 1.1 read 5.2 ps less hold at sign-off than at the slice's end (13.8 and 8.6 ps) and 2.1 ps
+# less at the top's (5.3 and 3.2 ps), and sign-off must read +5.0 ps or more.
+set ::routed_hold_margin [expr {$::env(LEVEL) eq "dpe_top" ? 7.5 : 10.5}]
+repair_extracted
 
 # Fill, write the final database and netlist, and extract and report it
 write_final

@@ -121,9 +121,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after placement"
-
-# Functional ECO on release 1.0.1's routed slice
-[frozen]
-start = "$build/base/src/build/dpe_slice/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.1 changes the slice by a functional ECO on release 1.0.1's routed slice, and the top keeps its layout of that release, so the slice's ports, pin shapes, pin order and outline must stay as the top reads them"

@@ -115,9 +115,3 @@ reason = "the slice is a hardened partition whose own bench and mutant run at it
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain passes a lockup latch ahead of every slice, so that clock skew between the last flop before it and the slice's first flop cannot break hold in scan shift"
-
-# Release 1.0.1's top, timed with the slice's new views
-[frozen]
-start = "$build/base/src/build/dpe_top/6_final.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "release 1.1 keeps release 1.0.1's routed top and changes only the slice inside it, by a functional ECO that keeps the slice's pins and outline; the start is the release's final netlist, because the check refuses a start DEF equal to the final one, and the own check top-layout finds the final DEF equal to the release's by sha256"

@@ -22,7 +22,8 @@ them failed.
      - Rule
    * - ``scan-shift``
      - ``checks/scan_shift.py``
-     - Final netlist of each level, ``scan_chains.txt``
+     - Final netlist of each level, ``4_cts_scan_chains.txt`` (the chains
+       as threaded again at the clock tree stage)
      - Every chain shifts with the length and inversion that the flow wrote,
        and at the top passes its own segment and then slices 0 to 3
    * - ``reset-x``
@@ -50,19 +51,13 @@ them failed.
      - No withdrawn cell, SLVT at most 32% of instances
    * - ``utilization``
      - ``flow/check_floorplan.py``
-     - Slice floorplan, that of the ECO's start when the slice is an ECO
+     - Slice floorplan
      - 53% at the floorplan, with the rest of the floorplan check
    * - ``equiv-final``
      - The equivalence job of the placed levels
      - Final slice netlist and the slice's RTL
      - Equal with ``scan_en`` and ``test_mode`` held at 0, scan outputs left
        out
-   * - ``top-layout`` (an ECO release only)
-     - ``sha256sum`` in ``flow/eco.mk``
-     - Final top DEF
-     - The same content as release 1.0.1's (``runs/base_1_0_1.sha256``),
-       which stands in for the placement, pins and outline that the
-       sign-off's ``frozen`` check cannot compare with an equal start
 
 Running the checks
 ------------------
