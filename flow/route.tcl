@@ -125,10 +125,10 @@ if {$::env(LEVEL) eq "dpe_top"} {
   }
 }
 
-# Repair setup and hold on the extracted routes, with the hold margin that each level's sign-off takes off the
-# flow's end: release 1.1 read 5.2 ps less hold at sign-off than at the slice's end (13.8 and 8.6 ps) and 2.1 ps
-# less at the top's (5.3 and 3.2 ps), and sign-off must read +5.0 ps or more.
-set ::routed_hold_margin [expr {$::env(LEVEL) eq "dpe_top" ? 7.5 : 10.5}]
+# Repair setup and hold on the extracted routes, aiming hold at +5.0 ps at sign-off plus the most that sign-off has
+# read below the flow's end at the level: 5.2 ps in the slice (release 1.1, 13.8 against 8.6 ps) and 2.6 ps at the
+# top (run route_22, 7.8 against 5.2 ps; 2.1 ps in release 1.1), each with under a picosecond in hand.
+set ::routed_hold_margin [expr {$::env(LEVEL) eq "dpe_top" ? 8.5 : 10.5}]
 repair_extracted
 
 # Fill, write the final database and netlist, and extract and report it
