@@ -10,9 +10,9 @@ patience = 3
 build = "build"
 slice_report = "build/signoff/dpe_slice/report.json"
 
-# Release 1.1 keeps release 1.0.1's top, so its netlist before layout is that release's
+# The top's netlist before layout, and its final layout
 [files]
-synth = "$build/base/src/build/dpe_top/synth/dpe_top.v"
+synth = "$build/dpe_top/synth/dpe_top.v"
 def = "$build/dpe_top/6_final.def"
 gds = "$build/dpe_top/6_final.gds"
 
