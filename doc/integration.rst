@@ -11,14 +11,16 @@ Frames enter on the north edge and leave on the south edge, where each
 slice's modulator port sits straight beneath it.
 The register ring and the test ports are on the west edge.
 
-Release 1.1 changes the slice's read path by a functional ECO on release
-1.0.1's layout and keeps that release's top, so the pins, the outline and
-the top's layout are those of release 1.0.1.
+Release 1.2 lays both levels out again from release 1.1's RTL with the
+same floorplan scripts, the slice's core kept at its outline of RTL freeze, so
+the outlines are those of release 1.1 and each pin keeps its edge and layer;
+the places of the slice's pins along its edges come out of this layout,
+and the top is laid out around them.
 The measured figures are collected in one table at the end, each with the
-run that made it, and come from run ``route_21``: ``make signoff`` in a fresh
-clone of commit ``85abac1``, release 1.1.
-That run ends ``SIGNOFF PASS`` at both levels, and every own check that the
-figures below come from passes.
+run that made it, and come from run ``route_24``: ``make signoff`` in a fresh
+clone of release 1.2's layout (``runs/release_1_2.rst``).
+That run ends ``SIGNOFF PASS`` at both levels, and every own
+check that the figures below come from passes.
 
 The pins, protocols and registers are specified in :doc:`Interface
 <interface>`, and the budgets behind the figures here are derived in
@@ -27,7 +29,7 @@ The pins, protocols and registers are specified in :doc:`Interface
 Outline and pins
 ----------------
 
-.. list-table:: Outline, run ``route_21`` (release 1.0.1's outline)
+.. list-table:: Outline, run ``route_24`` (the outline of RTL freeze)
    :header-rows: 1
 
    * - Item
@@ -193,8 +195,8 @@ Clocks
      - 900 MHz (1,111 ps)
      - 100 MHz
      - The top's tree, with each slice's ``clk`` pin as a sink, so that each
-       slice gets ``clk`` early by its own insertion delay; two pads of
-       about 21 ps each at SS stand ahead of each slice's pin, so that the
+       slice gets ``clk`` early by its own insertion delay; one or two pads
+       of about 21 ps each at SS stand ahead of each slice's pin, so that the
        slices' registers meet the top's mean arrival
    * - ``ring_clk``
      - West, M4
@@ -206,6 +208,10 @@ Both trees are built from LVT buffers, with skew bounded to 25 ps.
 Every clock gate is an ``ICGx2_ASAP7_75t_R`` with ``scan_en`` on its test
 enable.
 The SRAM clock pins are never gated.
+Each SRAM has a clock buffer of its own, tapped from the tree where the
+SRAM's clock arrives at least 40 ps at SS before the mean arrival at the
+registers that drive its inputs, since the SRAM views ask 50 ps of hold at
+every corner; the SRAMs' read paths keep their setup slack.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -458,11 +464,18 @@ The slices have no lockup latches of their own.
 The flow stitches the chains by location after a first placement.
 The ``clk`` flops are cut into four strips of equal count from west to east,
 one a chain, so the four ``clk`` chains are within 2% of each other in length.
+Once the clock tree is built, the flow threads each chain's own flops again
+leaf by leaf (``flow/scan_order.tcl``), so that neighbours on a chain share
+a clock leaf wherever they can; each chain keeps its length, its ports and,
+at the top, its lockup latches, so the order inside a chain is that of the
+tree, not of placement.
 A synchronizer's second stage always follows its first stage.
 The scan flops (``SDFHx1`` to ``x3``) give only an inverted output, so every
 flop inverts and a chain of odd length inverts.
 The flow writes each chain's clock, length, inversion, lockup latches and end
-flops to ``scan_chains.txt`` beside the placed database of each level.
+flops to ``4_cts_scan_chains.txt`` beside the clock tree stage's database of
+each level (``scan_chains.txt`` beside the placed one keeps the placement's
+order).
 The chain lengths are listed under Measured figures.
 
 To shift, set ``test_mode`` to 1 and keep it there for the whole test, set
@@ -622,7 +635,7 @@ four slices merged in (``make gds``).
 Measured figures
 ----------------
 
-Every figure is from run ``route_21`` unless its row says otherwise.
+Every figure is from run ``route_24`` unless its row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -632,57 +645,60 @@ Every figure is from run ``route_21`` unless its row says otherwise.
      - Top
      - Source
    * - Static IR drop, worst rail (budget 0.75% and 2.25%, 3% in all)
-     - 0.26%
-     - 2.11% (VSS; VDD 2.09%), with each slice counted at its own power
+     - 0.29%
+     - 2.06%, with each slice counted at its own power
      - sign-off ``ir``
    * - Power on the workload run, estimate
-     - 35.3 mW (slice bench)
-     - 156.8 mW for the whole block, each slice counted at 35.35 mW (top bench)
+     - 34.6 mW (slice bench)
+     - 153.98 mW for the whole block, each slice counted at its own
+       power (top bench)
      - sign-off ``power``
    * - Setup slack, worst over both modes and SS, TT and FF
-     - +49.2 ps, from the cell buffer's read pointer into a bank's address
-     - +36.5 ps, inside the classifier (``first_key`` to
+     - +25.7 ps, from the flow table's ``header_bytes`` into a header
+       insertion queue entry
+     - +14.4 ps, inside the classifier (``first_key`` to
        ``second_overflow_flow``)
      - sign-off ``slack``
    * - Hold slack, worst over both modes and corners
-     - +8.6 ps
-     - +3.2 ps at FF, inside the classifier
+     - +4.7 ps at FF in ``shift``, ``rst_n`` into the reset synchronizer
+     - +7.5 ps at FF, from the frame FIFO into the classifier
      - sign-off ``slack``
    * - Slack across both levels, flat, worst over both modes
-     - Setup +18.5 ps at SS and hold +5.3 ps at FF, both levels together
+     - Setup +1.8 ps at SS and hold +5.5 ps at FF, both levels together
      -
      - own check ``flat-timing``
    * - ``clk`` insertion delay, mean over the registers, SS, TT and FF
-     - 273.2, 201.0 and 160.7 ps alone; 475.4 to 494.0, 357.2 to 367.0 and
-       290.7 to 297.0 ps inside the top
-     - 494.4, 365.6 and 292.7 ps
+     - 289.8, 212.7 and 170.1 ps alone; 508.4 to 536.0, 376.5 to 395.7 and
+       302.8 to 316.8 ps inside the top
+     - 531.7, 393.7 and 315.6 ps
      - own check ``clock-arrival``
    * - ``clk`` skew at the port registers, SS, TT and FF
-     - 12.0, 7.2 and 6.9 ps (181 registers)
-     - 15.0, 17.2 and 17.2 ps (79 registers)
+     - 38.5, 31.4 and 27.6 ps (181 registers)
+     - 8.3, 8.4 and 10.1 ps (79 registers)
      - own check ``clock-arrival``
    * - Slice registers against the top's mean arrival (at most 30 ps)
-     - -19.0 to -0.4 ps at SS, -8.4 to +1.4 ps at TT, -2.0 to +4.4 ps at FF
+     - -23.3 to +4.3 ps at SS, -17.2 to +2.0 ps at TT, -12.8 to +1.3 ps at FF
      -
      - own check ``clock-arrival``
    * - Scan chains 0 to 3 (``clk``), flops
-     - 2,942, 3,025, 2,914 and 2,915, chains 1 and 3 inverting
-     - 13,626, 13,956, 13,512 and 13,516, slices included, four lockup
-       latches each
+     - 2,948, 2,951, 2,948 and 2,949, chains 1 and 3 inverting, 22 lockup
+       latches between clock leaves among them
+     - 13,650, 13,660, 13,648 and 13,652, slices included, four lockup
+       latches each ahead of the slices
      - own check ``scan-shift``
    * - Scan chain 4 (``ring_clk``), flops
      - 107, inverting
      - 569, slices included, inverting, four lockup latches
      - own check ``scan-shift``
    * - Cells, placed and final
-     - 42,616 at placement in release 1.0.1, and 49,740 final after the ECO
-     - 27,001 and 34,251
+     - 43,305 and 45,494
+     - 26,895 and 30,704
      - flow's cell check
    * - Withdrawn cells in the final netlist
      - 0
      - 0
      - own check ``final-cells``
    * - SLVT share of instances (at most 32%)
-     - 3.5%
-     - 5.0%
+     - 1.1%
+     - 4.8%
      - own check ``final-cells``

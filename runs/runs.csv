@@ -60,3 +60,9 @@ route_20,dpe_slice,sign-off,49.2,0.0,8.6,,0,,49740,3.5,153.0 x 148.2,make signof
 route_20,dpe_top,sign-off,36.5,0.0,3.2,,0,,34251,5.0,637.6 x 218.2,make signoff --record in a fresh clone of a92d194: SIGNOFF OPEN 29 passed; open: levels; DRC 0 violations; mutants 27 of 30 and 17 of 20; power 156.8 mW; IR 2.11%; bench runs 54.3 s; every own check passes (flat +18.5 and +5.3 ps; slices -19.0 to +4.4 ps from the top's mean)
 route_21,dpe_slice,sign-off,49.2,0.0,8.6,,0,,49740,3.5,153.0 x 148.2,make signoff --record in a fresh clone of 85abac1: SIGNOFF PASS 29 passed; layout figures as route_20; base DEFs equal to route_18's; mutants 26 of 30 and 19 of 20 (ring_reset catches the ring node's survivor); power 35.3 mW; IR 0.26%; bench runs 34.1 s
 route_21,dpe_top,sign-off,36.5,0.0,3.2,,0,,34251,5.0,637.6 x 218.2,make signoff --record in a fresh clone of 85abac1: SIGNOFF PASS 30 passed with levels and DRC (0 violations); mutants 27 of 30 and 17 of 20; power 156.8 mW; IR 2.11%; bench runs 47.5 s; every own check passes (flat +18.5 and +5.3 ps; slices -19.0 to +4.4 ps from the top's mean)
+route_22,dpe_slice,sign-off,38.4,0.0,12.6,,,,45156,2.3,153.4 x 148.8,trial of the release 1.2 flow in the working tree (SRAM taps at the nearest step): sign-off run --only slack clocks electrical power ir all PASS; 837 hold buffers (316 on scan inputs and 238 on SRAM inputs); power 34.88 mW; IR 0.29%; flow's end hold +12.7 ps
+route_22,dpe_top,sign-off,23.7,0.0,5.2,,,,30267,4.7,639.4 x 218.2,trial of the release 1.2 flow: sign-off run --only slack clocks electrical all PASS; 334 hold buffers (150 on scan inputs); flow's end hold +7.8 ps against +5.2 ps at sign-off; scan shift PASS at both levels
+route_23,dpe_slice,route,95.8,0.0,12.5,,,,45033,3.0,153.4 x 148.8,trial with each SRAM tap climbing until the SRAM leads its drivers by 40 ps at SS; flow figures only; 714 hold buffers (306 on scan inputs and 129 on SRAM inputs); scan neighbours within -1.7 and +1.4 ps at FF at the 1st and 99th percentiles
+route_23,dpe_top,route,44.2,0.0,7.6,,,,29323,5.4,639.4 x 218.2,trial as route_22 with the SRAM taps of route_23 and the top's margin of 7.5 ps; flow figures; 254 hold buffers (59 on scan inputs); flat +53.1 and +7.6 ps; slices +17.3 to +25.8 ps from the top's mean clock arrival; scan neighbours within -4.4 and +4.1 ps at FF
+route_24,dpe_slice,sign-off,25.7,0.0,4.7,,0,7245.9,45494,1.1,153.0 x 148.2,make signoff --record in a fresh clone of a15dd7a: SIGNOFF PASS 28 passed; 963 hold buffers (263 on scan inputs and 94 on SRAM inputs); 22 leaf lockup latches; power 34.62 mW; IR 0.29%; mutants 26 of 30 and 19 of 20; bench runs 46 s; worst hold rst_n in shift at FF and 0.3 ps under the +5.0 ps target
+route_24,dpe_top,sign-off,14.4,0.0,7.5,,0,4801.3,30704,4.8,637.6 x 218.2,make signoff --record in a fresh clone of a15dd7a with the top's sign-off run again after f7a9642: SIGNOFF PASS 29 passed with levels and DRC; 346 hold buffers (185 on scan inputs); power 153.98 mW; IR 2.06%; mutants 27 of 30 and 17 of 20; flat +1.8 and +5.5 ps; slices -23.3 to +4.3 ps from the top's mean

@@ -4,31 +4,31 @@ dpe_slice,bench_decision_latency_cycles,8
 dpe_slice,bench_descriptor_interval_cycles,4
 dpe_slice,bench_egress_words_per_cycle,1
 dpe_slice,bench_ingress_words_per_cycle,1
-dpe_slice,cell_area_um2,7556.19
+dpe_slice,cell_area_um2,7245.88
 dpe_slice,core_area_um2,22038.5
 dpe_slice,die_area_um2,22684.5
 dpe_slice,excepted_endpoints,364
 dpe_slice,exceptions,10
-dpe_slice,hold_slack_ns,0.008574
+dpe_slice,hold_slack_ns,0.004703
 dpe_slice,max_delays_ns,1.111
 dpe_slice,period_ns,1.111
-dpe_slice,power_mw,35.3491
-dpe_slice,setup_slack_ns,0.049163
+dpe_slice,power_mw,34.6152
+dpe_slice,setup_slack_ns,0.025688
 dpe_slice,synth_cells,40267
-dpe_slice,timed_endpoints,49587
-dpe_slice,wire_length_um,349110
+dpe_slice,timed_endpoints,49631
+dpe_slice,wire_length_um,344668
 dpe_top,bench_cycles,19546
 dpe_top,bench_ingress_words_per_cycle,1
-dpe_top,cell_area_um2,5042.71
+dpe_top,cell_area_um2,4801.31
 dpe_top,core_area_um2,137262
 dpe_top,die_area_um2,139106
 dpe_top,excepted_endpoints,376
 dpe_top,exceptions,11
-dpe_top,hold_slack_ns,0.003223
+dpe_top,hold_slack_ns,0.007519
 dpe_top,max_delays_ns,1.991
 dpe_top,period_ns,1.111
-dpe_top,power_mw,156.794
-dpe_top,setup_slack_ns,0.036533
-dpe_top,synth_cells,23244
+dpe_top,power_mw,153.978
+dpe_top,setup_slack_ns,0.01443
+dpe_top,synth_cells,23153
 dpe_top,timed_endpoints,32914
-dpe_top,wire_length_um,431240
+dpe_top,wire_length_um,420089
