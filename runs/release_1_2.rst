@@ -95,8 +95,6 @@ The flow's last report on extracted parasitics read the slice's hold at
 +8.6 and +3.2 ps.
 Sign-off reads hold 5.2 ps lower than the flow's end in the slice and 2.1 ps
 lower at the top.
-The flow extracts once with the typical rules and times both corners on
-that, while sign-off extracts each corner with its own.
 
 Clock arrival between scan neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -146,8 +144,7 @@ neighbours kept 14 ps of hold or more at FF in the routed slice.
 So the skew between neighbours explains the top's second and third buffers,
 not most of the buffering: that came from the 15 ps (slice) and 12 ps (top)
 of hold that the flow kept in hand on placement estimates at the clock tree
-stage, and the slice's further 10 ps on global routes, where the estimate
-read a few picoseconds below the routed layout.
+stage, and the slice's further 10 ps on global routes.
 
 SRAM inputs in the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -157,8 +154,7 @@ not committed):
 
 * The SRAM views ask 50 ps of hold and 50 ps (``fakeram7``) or 55 ps
   (``fakeram_256x64``) of setup on every input, at every corner, since the
-  macros have one view; a register's clock-to-output at FF is about half of
-  that hold.
+  macros have one view.
 * Each SRAM's clock came from a leaf buffer of its own (``BUFx4``) on the
   parent of the nearest register leaf, and with the macro pin's 25 fF that
   buffer took 59 to 67 ps at SS against 33 to 44 ps for a register leaf.
