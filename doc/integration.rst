@@ -459,7 +459,9 @@ A lockup latch (``DLLx1_ASAP7_75t_R``, on the chain's clock) stands ahead of
 each slice, four on each chain and 20 in all, so that clock skew between the
 last flop before it and the slice's first flop cannot break hold in shift.
 A lockup latch adds no cycle to the chain.
-The slices have no lockup latches of their own.
+Inside a slice, a lockup latch (``scan_lockup_leaf_*``) stands wherever a
+chain steps between clock leaves whose arrival differs by more than 30 ps at
+SS, 22 of them in release 1.2.
 
 The flow stitches the chains by location after a first placement.
 The ``clk`` flops are cut into four strips of equal count from west to east,
@@ -577,7 +579,7 @@ don't-use before any repair, so it binds the cells that clock tree
 synthesis, slew repair, setup repair and hold fixing add.
 The clock tree is built from an explicit list of LVT buffers, none of them
 withdrawn.
-The port buffers (``BUFx2_ASAP7_75t_R``), the SRAM leaf buffers and the
+The port buffers (``BUFx2_ASAP7_75t_R``), the SRAM clock buffers and the
 lockup latches (``DLLx1_ASAP7_75t_R``) that the flow's scripts insert are not
 on the list either.
 ``flow/check_cells.py`` checks the netlist after synthesis, placement and
@@ -589,9 +591,11 @@ Open items
 ----------
 
 ``signoff/pending`` is empty: no sign-off item is open at either level.
-The thinnest margin is the top's hold, +3.2 ps at FF on a path inside the
-classifier.
-Release 1.0.1 is commit ``7adf99e`` (release 1.0 was ``a2e7516``).
+The thinnest margin is the slice's hold, +4.7 ps at FF in scan shift on
+``rst_n`` into the reset synchronizer, under the +5.0 ps that release 1.2
+aims at (``runs/release_1_2.rst``); it binds only while ``test_mode`` is 1.
+Release 1.1 is commit ``85abac1``, release 1.0.1 ``7adf99e`` and release 1.0
+``a2e7516``.
 
 Hand-off views
 --------------
