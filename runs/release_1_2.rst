@@ -387,8 +387,10 @@ The clock tree stage reads shift first and padded that end only to its
 margin of 0 ps on placement estimates.
 Sign-off, which reads each mode alone, then found +4.7 ps, 0.3 ps under the
 target.
-The fix is to repair each mode after routing in a session of its own, or to
-read shift first there; neither is in this release.
+The fix is to repair each mode after routing in a session of its own;
+reading shift first instead would leave the shift constraints' port delays
+in force for the functional pass.
+It is not in this release.
 A working-tree trial that only added a last shift pass after the functional
 one (not committed) left that end where it was, which is how the cause came
 to light.
