@@ -392,8 +392,8 @@ reading shift first instead would leave the shift constraints' port delays
 in force for the functional pass.
 It is not in this release.
 A working-tree trial that only added a last shift pass after the functional
-one (not committed) left that end where it was, which is how the cause came
-to light.
+one (not committed) did not repair that end either, which is how the cause
+came to light.
 The other ends kept the margin: the release 1.1 measurement held for
 register-to-register ends.
 
@@ -412,7 +412,7 @@ Sign-off excerpts
 -----------------
 
 Run ``route_24``, from each level's verdict (``build/checks/verdict_*.txt``)
-and ``make signoff-own``:
+and ``make signoff-own``, the equivalence checker's verdict line shortened:
 
 .. code-block:: text
 
