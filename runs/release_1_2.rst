@@ -345,7 +345,10 @@ Runs
    * - ``route_24``, release runs
      - ``signoff run signoff/dpe_slice.toml --release`` in the same clone
      - ``SIGNOFF PASS dpe_slice: 29 passed`` with ``record`` 20 of 20, in 24
-       minutes; the top's release run had not ended when these records were written
+       minutes; ``signoff run signoff/dpe_top.toml --release -j 10`` was
+       stopped unfinished after 56 minutes, with the 26 checks that had ended
+       all passing and DRC, ``levels``, ``goals`` and ``record`` still to
+       come
 
 The release's own figures all come from ``route_24``.
 
