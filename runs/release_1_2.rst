@@ -277,8 +277,7 @@ Hold margins
   rounded up by under a picosecond, so 10.5 ps and 8.5 ps.
 
 The output step that took hold buffers off the top's modulator outputs
-stays, and took none off in the trials, since no repair before routing pads
-those ports any more.
+stays; it took none off in the trials or in ``route_24``.
 
 Frozen sections
 ~~~~~~~~~~~~~~~
@@ -443,7 +442,7 @@ and ``make signoff-own``, the equivalence checker's verdict line shortened:
    signoff-own: utilization
    check_floorplan: dpe_slice: pass utilization 53.2% at the floorplan, target 53%
    signoff-own: equiv-final
-   eqcheck: Verdict: EQUIVALENT (exit 0), the final slice netlist against its RTL
+   Verdict: EQUIVALENT (exit 0), the final slice netlist against its RTL
    signoff-own: PASS
 
 Not done
