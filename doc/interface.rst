@@ -67,6 +67,9 @@ The two resets are independent, and either may be asserted alone at any time.
    accesses to ``clk``-side registers of that level are answered with status
    busy.
    When the sweep ends, each slice pulses ``modN_credit_init`` for one cycle.
+   It is sampled high at the 260th or 261st ``clk`` edge after ``rst_n``
+   rises (the 258th or 259th with ``test_mode`` at 1), and ``ingress_ready``
+   is high from two edges later.
    Each channel's credit starts at zero and counts returns from the 17th cycle
    after that pulse (see Top-level ports).
    Every table must then be programmed again.
@@ -345,16 +348,17 @@ Each bonding group sends its frames by deficit round robin on the channels of
 its own set, and a frame is always sent by the group that admitted it.
 A group visits the flows that have a frame waiting in increasing flow number,
 starting after the flow it visited last and wrapping at 255.
-A visit adds the flow's quantum to the deficit that the flow kept, and sends
-the flow's frames while the deficit covers them, the first frame always.
+A visit adds the flow's quantum, as written when the visit's first frame is
+committed, to the deficit that the flow kept, and sends the flow's frames
+while the deficit covers them, the first frame always.
 It ends when the flow's next frame is longer than the deficit, which the flow
 keeps for its next visit (at most 1,999 bytes), or when the flow has no frame
 left and another flow of the group is waiting.
 When the visited flow is the only one waiting, the visit starts again with a
 new quantum.
 A group starts a visit as soon as a frame is waiting, even while no channel of
-its set can take it, so a group that has been held without credit or without
-channels first sends the flow whose frame arrived first.
+its set can take it, so which of the flows that became waiting during a hold
+the group sends first is free, and the order then follows as above.
 
 The port has no ready.
 Instead, the slice keeps a credit for each channel in 64-byte blocks.
@@ -414,8 +418,9 @@ The HCS is the CRC-16 with polynomial 0x1021, initial value 0xFFFF, input and
 output reflected and a final XOR of 0xFFFF (the X.25 CRC, whose check value
 for the ASCII string ``123456789`` is 0x906E).
 Byte 10 carries the CRC's bits 7 to 0 and byte 11 its bits 15 to 8.
-The first frame sent on a flow after its table entry is written carries the
-sequence number written.
+The first frame committed on a flow after its table entry is written carries
+the sequence number written (see the scheduler registers for when a frame is
+committed).
 
 Register ring
 -------------

@@ -108,6 +108,9 @@ edge, so the copies you then read belong together.
      - none
      - The message is lost
 
+Every answer to a write carries the write's own data word, and a busy answer
+to a read carries the read request's data word.
+
 A table command ends within 12 ``clk`` cycles of its write.
 At the stated clocks the next request reaches the ``clk`` side later than
 that, because the handshake alone crosses the clocks four times, so a table

@@ -12,8 +12,13 @@ busy bit reads 0, and read the four field registers.
 
 The deficit is never set from the ring, and operation 2 leaves the sequence
 number as the datapath left it.
-A frame already decided before the command's window carries the old DSID,
-and every later frame carries the new one.
+The scheduler commits a frame to its channel, and takes its credit, its DSID
+and its sequence number, at most four frames of the slice before the frame
+starts on the port.
+A frame committed before a write command is carried out carries the old DSID,
+and every frame committed after it the new one.
+A frame queued without credit is committed only when credit comes, so it
+carries the DSID in force then.
 
 .. list-table:: Nodes 1 to 4, 0x0300 to 0x03FF
    :header-rows: 1
