@@ -131,14 +131,14 @@ $(STAMPS)/cts-slice.hash: FORCE $(SLICE)/3_place.odb
 	@$(PYTHON) $(FLOW)/stamp.py $@ $(SLICE)/3_place.odb $(SLICE)/scan_chains.txt $(FLOW)/corners.tcl $(FLOW)/cts.tcl \
 	  $(FLOW)/scan_order.tcl $(HOOK_DIR)/cts.tcl "$(THREADS)"
 $(STAMPS)/route-slice.hash: FORCE $(SLICE)/4_cts.odb
-	@$(PYTHON) $(FLOW)/stamp.py $@ $(SLICE)/4_cts.odb $(FLOW)/corners.tcl $(FLOW)/route.tcl $(HOOK_DIR)/route.tcl \
-	  $(HOOK_DIR)/route_repair.tcl "$(THREADS)"
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(SLICE)/4_cts.odb $(FLOW)/corners.tcl $(FLOW)/route.tcl $(FLOW)/repair.tcl \
+	  $(FLOW)/final.tcl $(HOOK_DIR)/route.tcl $(HOOK_DIR)/route_repair.tcl "$(THREADS)"
 $(STAMPS)/cts-top.hash: FORCE $(TOP)/3_place.odb $(SLICE_FINAL_VIEWS) $(SLICE_INSERTION)
 	@$(PYTHON) $(FLOW)/stamp.py $@ $(TOP)/3_place.odb $(TOP)/scan_chains.txt $(FLOW)/corners.tcl $(FLOW)/cts.tcl \
 	  $(FLOW)/scan_order.tcl $(HOOK_DIR)/cts.tcl $(SLICE_FINAL_VIEWS) $(SLICE_INSERTION) "$(THREADS)"
 $(STAMPS)/route-top.hash: FORCE $(TOP)/4_cts.odb
-	@$(PYTHON) $(FLOW)/stamp.py $@ $(TOP)/4_cts.odb $(FLOW)/corners.tcl $(FLOW)/route.tcl $(HOOK_DIR)/route.tcl \
-	  $(HOOK_DIR)/route_repair.tcl "$(THREADS)"
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(TOP)/4_cts.odb $(FLOW)/corners.tcl $(FLOW)/route.tcl $(FLOW)/repair.tcl \
+	  $(FLOW)/final.tcl $(HOOK_DIR)/route.tcl $(HOOK_DIR)/route_repair.tcl "$(THREADS)"
 
 # Write each corner's view in a session of its own, because a session with several takes the slow clock-to-output
 views-slice: $(SLICE_FINAL_VIEWS)
@@ -155,6 +155,13 @@ $(SLICE)/6_final.gds: $(SLICE)/6_final.def $(FLOW)/gds.py
 # (Release 1.1 changed the slice by a functional ECO on release 1.0.1's routed slice and kept that release's top; its
 # own commit still builds it that way.) The clock tree stage threads the chains again leaf by leaf and describes them
 # anew, and the checks read those descriptions.
+# Route, repair each mode in a session of its own (functional first, scan shift last), then fill
+define route_sessions
+	$(call run_layout,$(1) INPUT_DB=$(2)/4_cts.odb,$(FLOW)/route.tcl,$(2)/5_route.log)
+	$(call run_layout,$(1) MODE=func INPUT_DB=$(2)/5_3_routed.odb,$(FLOW)/repair.tcl,$(2)/5_4_repair_func.log)
+	$(call run_layout,$(1) MODE=shift INPUT_DB=$(2)/5_4_repair_func.odb,$(FLOW)/repair.tcl,$(2)/5_4_repair_shift.log)
+	$(call run_layout,$(1) INPUT_DB=$(2)/5_4_repair_shift.odb,$(FLOW)/final.tcl,$(2)/6_final.log)
+endef
 SLICE_CHAINS := $(SLICE)/4_cts_scan_chains.txt
 TOP_CHAINS := $(TOP)/4_cts_scan_chains.txt
 FLOORPLAN_SLICE := $(SLICE)
@@ -164,7 +171,7 @@ $(SLICE)/4_cts.odb $(SLICE_CHAINS) &: $(STAMPS)/cts-slice.hash $(SLICE)/3_place.
 
 route-slice: $(SLICE)/6_final.odb
 $(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef &: $(STAMPS)/route-slice.hash $(SLICE)/4_cts.odb
-	$(call run_layout,$(ROUTE_SLICE_ENV) INPUT_DB=$(SLICE)/4_cts.odb,$(FLOW)/route.tcl,$(SLICE)/5_route.log)
+	$(call route_sessions,$(ROUTE_SLICE_ENV),$(SLICE))
 	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level slice-final $(SLICE)/6_final.def | tee $(SLICE)/cells_final.txt
 
 cts-top: $(TOP)/4_cts.odb
@@ -173,7 +180,7 @@ $(TOP)/4_cts.odb $(TOP_CHAINS) &: $(STAMPS)/cts-top.hash $(TOP)/3_place.odb $(SL
 
 route-top: $(TOP)/6_final.odb
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(STAMPS)/route-top.hash $(TOP)/4_cts.odb
-	$(call run_layout,$(ROUTE_TOP_ENV) INPUT_DB=$(TOP)/4_cts.odb,$(FLOW)/route.tcl,$(TOP)/5_route.log)
+	$(call route_sessions,$(ROUTE_TOP_ENV),$(TOP))
 	$(PYTHON) $(FLOW)/check_cells.py --withdrawn $(WITHDRAWN) --level top-final $(TOP)/6_final.def | tee $(TOP)/cells_final.txt
 
 gds-top: $(TOP)/6_final.gds

@@ -115,16 +115,6 @@ proc freeze_test_trees {frozen} {
   puts "corners: [expr {$frozen ? "froze" : "freed"}] $count cells of the test input trees"
 }
 
-# Repair on extracted parasitics, scan shift first, with the tool's own repair
-proc repair_extracted {} {
-  foreach mode {shift func} {
-    set ::env(SIGNOFF_MODE) $mode
-    read_constraints
-    stage_hook route_repair
-  }
-  write_stage 5_4_repair
-}
-
 # Fill every gap in the rows, write the final database and netlist, and extract and report them
 proc write_final {} {
   # Decap cells are left out, because after routing their M1 can break the spacing to wires.

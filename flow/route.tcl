@@ -121,15 +121,7 @@ if {$::env(LEVEL) eq "dpe_top"} {
     }
     global_route -end_incremental
     detailed_route -output_drc $::env(OUT)/5_3_eco_drc.rpt -verbose 1
-    write_stage 5_3_eco
   }
 }
 
-# Repair setup and hold on the extracted routes, aiming hold at +5.0 ps at sign-off plus the most that sign-off has
-# read below the flow's end at the level: 5.2 ps in the slice (release 1.1, 13.8 against 8.6 ps) and 2.6 ps at the
-# top (run route_22, 7.8 against 5.2 ps; 2.1 ps in release 1.1), each with under a picosecond in hand.
-set ::routed_hold_margin [expr {$::env(LEVEL) eq "dpe_top" ? 8.5 : 10.5}]
-repair_extracted
-
-# Fill, write the final database and netlist, and extract and report it
-write_final
+write_stage 5_3_routed
