@@ -59,6 +59,7 @@ module dpe_frame_fifo (
   logic [DEPTH-1:0] abort_entry;
   logic [3:0] count;
   logic abort_taken;
+  logic abort_missed;
 
   // step the pointers
   function automatic logic [3:0] next_entry(input logic [3:0] entry);
@@ -85,8 +86,10 @@ module dpe_frame_fifo (
 
   assign room = (count <= 4'(DEPTH - RESERVE));
 
-  // An abort counts only while its start word is still unread, because the
-  // frame has begun to leave once dispatch reads it.
+  // An abort is applied while its start word is still unread. Once dispatch
+  // has read it, the frame is cut only if it hit, because a missed frame is
+  // discarded. The miss bit stays in the entry after the read, and no other
+  // start word can reach that entry before the frame's last word is written.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       abort_entry[i] = (abort_tag == 4'(i));
@@ -94,7 +97,8 @@ module dpe_frame_fifo (
   end
 
   assign abort_taken = abort_valid & (|(abort_entry & entry_valid & entry_start & ~(head & {DEPTH{pop}})));
-  assign cut = abort_valid & !abort_taken;
+  assign abort_missed = |(abort_entry & entry_miss);
+  assign cut = abort_valid & !abort_taken & !abort_missed;
 
   // update the entries
   always_ff @(posedge clk) begin
