@@ -537,17 +537,22 @@ module tb_frame_path;
     int hits;
     int overflow_hits;
     int late_faults;
+    int late_misses;
     length_drops = 0;
     malformed = 0;
     lookups = 0;
     hits = 0;
     overflow_hits = 0;
     late_faults = 0;
+    late_misses = 0;
     foreach (frames[f]) begin
       if (frames[f].fault == SHORT_LENGTH || frames[f].fault == LONG_LENGTH) length_drops++;
       if (frames[f].fault == EARLY_END || frames[f].fault == OVERLONG || frames[f].fault == CUT_BY_START) begin
         malformed++;
-        if (frames[f].fault_cycle - frames[f].second_cycle > 3) late_faults++;
+        if (frames[f].fault_cycle - frames[f].second_cycle > 3) begin
+          late_faults++;
+          if (!frames[f].installed) late_misses++;
+        end
       end
       if (frames[f].lookup) begin
         lookups++;
@@ -583,9 +588,12 @@ module tb_frame_path;
       csr_read(2, 8'(8 + s), value);
       check(value == 32'(dropped[s]), $sformatf("DROPPED_%0d %0d, expected %0d", s, value, dropped[s]));
     end
+    // Only frames that reached a slice count as cut, so a late fault of a
+    // missed frame must leave CUT_FRAMES alone.
     csr_read(2, 8'h0C, value);
-    check(value >= 32'(received_cut) && value <= 32'(late_faults),
-          $sformatf("CUT_FRAMES %0d, expected %0d to %0d", value, received_cut, late_faults));
+    check(value == 32'(received_cut),
+          $sformatf("CUT_FRAMES %0d, expected %0d (late faults %0d, of missed frames %0d)", value,
+                    received_cut, late_faults, late_misses));
   endtask
 
   // drop every record of the run, as a reset of the clk domain does
