@@ -199,7 +199,12 @@ an aborted bit.
 It takes one write from the parser, one result and one abort in each cycle,
 and gives its head to dispatch.
 An abort is applied only while the tag's entry still holds an unread start
-word, and otherwise reported to dispatch as a cut frame.
+word.
+Otherwise it is reported to dispatch as a cut frame when the frame's lookup
+hit, and dropped when it missed, because dispatch discards a missed frame.
+The entry keeps its miss bit after the start word is read, and no other start
+word reaches it before the abort, since the fault that raises the abort also
+marks the frame's last word.
 The head pointer is one-hot, because it selects every field's read mux and
 dispatch decides on the head within the same cycle.
 
@@ -228,7 +233,8 @@ Otherwise it sends exactly ``W`` words to slice ``flow[9:8]``, with
 A frame whose last word comes before word ``W`` was cut after it began to
 leave, so dispatch fills it with zero words up to word ``W`` and ends it there.
 ``CUT_FRAMES`` counts the aborts that come after dispatch has read the start
-word, whether the frame was then sent or discarded.
+word of a frame that it sends, so a frame that missed counts only in
+``MISSES``.
 
 Dispatch launches each word from one shared register (the dispatch bus, with a
 valid for each slice).
