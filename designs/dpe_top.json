@@ -92,7 +92,8 @@
       "+test=classify",
       "+test=resets",
       "+test=tables",
-      "+test=map"
+      "+test=map",
+      "+test=cut_count"
     ]
   },
   "spec": "doc/interface.rst",

@@ -17,6 +17,7 @@ module bench_source #(
   import bench_pkg::*;
 
   frame_t pending[$];
+  bit without_end[logic [31:0]];
   frame_t frame;
   bit active;
   int word_index;
@@ -60,6 +61,12 @@ module bench_source #(
   end
 
   task automatic push(input frame_t item);
+    pending.push_back(item);
+  endtask
+
+  // a frame whose last word carries no end flag, so that the next start cuts it short
+  task automatic push_without_end(input frame_t item);
+    without_end[item.serial] = 1'b1;
     pending.push_back(item);
   endtask
 
@@ -122,7 +129,7 @@ module bench_source #(
         valid <= 1'b1;
         data <= frame_word(frame, word_index);
         start <= (word_index == 0);
-        frame_end <= (word_index == word_count - 1);
+        frame_end <= (word_index == word_count - 1) && !without_end.exists(frame.serial);
         bytes <= frame.claim;
         flow <= frame.flow;
         current <= frame;

@@ -359,9 +359,6 @@ module dpe_top_tb;
           if (malformed) begin
             expect_malformed++;
           end
-          if (cut) begin
-            expect_cut++;
-          end
           if (!malformed || (claimed < sent ? claimed : sent) >= 3) begin
             if (key_flow.exists(key)) begin
               int port;
@@ -378,6 +375,9 @@ module dpe_top_tb;
                 expect_either[port]++;
               end else if (!malformed || cut) begin
                 expect_dispatched[port]++;
+                if (cut) begin
+                  expect_cut++;
+                end
                 if (flow_open[port][flow]) begin
                   expect_conforming[port]++;
                   frame.port = 2'(port);
@@ -842,7 +842,7 @@ module dpe_top_tb;
     u_source.push(frame);
     send_then_idle(make_frame(open_key, 56, 56));
 
-    // a missed frame is discarded, and its late fault still counts as cut
+    // a missed frame is discarded and never leaves, so it does not count as cut
     frame = make_frame(unknown_key, 320, 200);
     late_fault[frame.serial] = 1'b1;
     u_source.push(frame);
@@ -872,15 +872,15 @@ module dpe_top_tb;
   endtask
 
   // send a frame behind those queued, then leave the pins idle
-  task automatic send_then_idle(input frame_t frame);
+  task automatic send_then_idle(input frame_t frame, input int limit_cycles = 200);
     longint limit;
-    limit = cycle + 200;
+    limit = cycle + limit_cycles;
     u_source.push(frame);
     while (u_source.queued() != 0 && cycle < limit) begin
       @(posedge clk);
     end
     if (u_source.queued() != 0) begin
-      fail($sformatf("frame %0d not taken within 200 cycles", frame.serial));
+      fail($sformatf("frame %0d not taken within %0d cycles", frame.serial, limit_cycles));
       finish_run();
     end
     repeat (IDLE_GAP_CYCLES) @(posedge clk);
@@ -1462,6 +1462,77 @@ module dpe_top_tb;
     end
   endtask
 
+  // Twelve frames whose fault shows on word 9 to 30, eight of them on keys
+  // that no entry holds and four on a flow of each port that drops them.
+  // Each is followed by a good frame to the open flow and idle cycles, so
+  // that every fault meets an empty pipeline.
+  task automatic run_cut_count();
+    logic [60:0] open_key;
+    logic [60:0] closed_keys[4];
+    int fault_words[12];
+    int hits;
+    $display("run: late faults of frames that hit and of frames that miss");
+    power_up();
+    program_one_flow_each(4'b0001);
+    open_key = port_key(0);
+    install_key(open_key, 10'h000);
+    for (int p = 0; p < 4; p++) begin
+      closed_keys[p] = flow_key(p, 7);
+      install_key(closed_keys[p], 10'(256 * p + 7));
+    end
+
+    // Frames 2, 5, 8 and 11 hit, with faults from word 13 on, where the
+    // frame has certainly begun to leave. Odd frames end without an end
+    // flag and are cut short by the next start.
+    fault_words = '{9, 10, 13, 11, 12, 17, 14, 20, 24, 26, 30, 30};
+    hits = 0;
+    for (int n = 0; n < 12; n++) begin
+      frame_t frame;
+      logic [60:0] key;
+      int claim;
+      int words;
+      string verdict;
+      claim = 400 + 145 * n;
+      words = fault_words[n];
+      if (n % 3 == 2) begin
+        key = closed_keys[hits];
+        hits++;
+      end else begin
+        key = mac_key(48'h02_C0_FF_EE_10_00 + 48'(n), n[0], 12'(20 + n));
+      end
+      verdict = key_flow.exists(key) ? "hit" : "miss";
+      if (n % 2 == 0) begin
+        frame = make_frame(key, 8 * words - n % 4, claim);
+        u_source.push(frame);
+        $display("  frame %0d: %0d bytes stated, ends on word %0d, %s", n, claim, words, verdict);
+      end else begin
+        frame = make_frame(key, 8 * (words - 1), claim);
+        u_source.push_without_end(frame);
+        $display("  frame %0d: %0d bytes stated, next start on word %0d, %s", n, claim, words, verdict);
+      end
+      if (words >= 13) begin
+        late_fault[frame.serial] = 1'b1;
+      end
+      send_then_idle(make_frame(open_key, 48 + 40 * n, 48 + 40 * n), 600);
+    end
+    drain(20000);
+    if (expect_cut != 4 || expect_misses != 8 || expect_malformed != 12) begin
+      fail($sformatf("bench: %0d cut, %0d misses and %0d malformed expected, not 4, 8 and 12", expect_cut,
+                     expect_misses, expect_malformed));
+    end
+    check_counters(1'b1, 1'b1);
+
+    // each slice admitted only the good frames and dropped its one cut frame
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] value;
+      u_ring.write(p + 1, SNAPSHOT, 32'd1);
+      u_ring.read(p + 1, CONFORMING, value);
+      check_value($sformatf("CONFORMING of node %0d", p + 1), value, p == 0 ? 32'd12 : 32'd0);
+      u_ring.read(p + 1, TOKEN_DROPS, value);
+      check_value($sformatf("TOKEN_DROPS of node %0d", p + 1), value, 32'd1);
+    end
+  endtask
+
   task automatic finish_run();
     real ingress_rate;
     $display("  %0d frames taken, %0d sent on the four ports", expect_frames, ports_frames());
@@ -1501,6 +1572,7 @@ module dpe_top_tb;
       "resets": run_limit = 25000;
       "tables": run_limit = 64000;
       "map": run_limit = 22000;
+      "cut_count": run_limit = 30000;
       default: run_limit = 0;
     endcase
     void'($value$plusargs("run_limit=%d", run_limit));
@@ -1510,6 +1582,7 @@ module dpe_top_tb;
       "resets": run_clk_reset();
       "tables": run_tables();
       "map": run_map();
+      "cut_count": run_cut_count();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
