@@ -93,7 +93,8 @@
       "+test=resets",
       "+test=tables",
       "+test=map",
-      "+test=cut_count"
+      "+test=cut_count",
+      "+test=ring_cut"
     ]
   },
   "spec": "doc/interface.rst",

@@ -24,6 +24,9 @@ module bench_ring_master #(
   longint ring_cycle;
   longint words_out;
 
+  // every message back at ring_out, header above data
+  logic [63:0] returned[$];
+
   initial begin
     ring_in_valid = 1'b0;
     ring_in_data = '0;
@@ -274,6 +277,7 @@ module bench_ring_master #(
           response_data = ring_out_data;
           response_seen = 1'b1;
           have_header = 1'b0;
+          returned.push_back({response_header, ring_out_data});
         end
       end else begin
         have_header = 1'b0;

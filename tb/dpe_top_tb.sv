@@ -169,6 +169,7 @@ module dpe_top_tb;
   longint ready_low_cycles;
   longint reset_release_cycle;
   bit inject_count;
+  bit inject_cut;
   longint run_limit;
 
   // scan shift: samples of each chain, and where scan_out follows scan_in
@@ -231,6 +232,7 @@ module dpe_top_tb;
     reset_release_cycle = 0;
     overflow_used = 0;
     inject_count = $test$plusargs("inject=count");
+    inject_cut = $test$plusargs("inject=ring_cut");
     run_limit = 0;
     in_scan = 1'b0;
     frozen_model_errors = 0;
@@ -1533,6 +1535,170 @@ module dpe_top_tb;
     end
   endtask
 
+  // frames that miss, back to back, while feeding is set
+  bit feeding;
+
+  task automatic feed_misses();
+    int n;
+    n = 0;
+    while (feeding) begin
+      if (u_source.queued() < 2) begin
+        send_key(mac_key(48'h02_BA_D0_00_00_00 + 48'(n % 97), 1'b0, 12'h000), 400 + 16 * (n % 100));
+        n++;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // R5 with clk slower than ring_clk, set here because the sign-off appends
+  // its own period. Each ring reset cuts a request that node 0 has raised.
+  task automatic run_ring_cut();
+    real periods[3];
+    periods = '{41.1, 35.0, 50.0};
+    $display("run: ring resets that cut a request of node 0, clk slower than ring_clk");
+    u_clocks.period_ns = periods[0];
+    power_up();
+    feeding = 1'b1;
+    fork
+      feed_misses();
+    join_none
+    for (int k = 0; k < 3; k++) begin
+      cut_requests(k, periods[k]);
+    end
+    feeding = 1'b0;
+    u_source.wait_idle();
+    repeat (16) @(posedge clk);
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  // Node 0 samples the header of a write of 0xDEAD0001 to the undecoded
+  // address 0x0005 at ring edge H and raises its request at H+2. ring_rst_n
+  // falls 0 to 2 ring cycles after that and is held for 4 to 8 edges. The
+  // next request, a write of 0 to SNAPSHOT or of new data to SCRATCH, reaches
+  // node 0 at the fourth to sixth edge after the release, where it must be
+  // served, and the clk phase steps through a ring cycle between trials.
+  localparam int CUT_TRIALS = 180;
+
+  task automatic cut_requests(input int block, input real period_ns);
+    logic [31:0] words_copy;
+    logic [31:0] value;
+    int snapshot_trials;
+    int scratch_trials;
+    int failed_trials;
+    u_clocks.period_ns = period_ns;
+    repeat (4) @(posedge clk);
+    $display("  clk period %0.1f ns, ring_clk 10 ns: %0d ring resets", u_clocks.period_ns, CUT_TRIALS);
+    u_ring.write(0, SNAPSHOT, 32'd1);
+    u_ring.read(0, INGRESS_WORDS, words_copy);
+    u_ring.returned.delete();
+    snapshot_trials = 0;
+    scratch_trials = 0;
+    failed_trials = 0;
+    for (int trial = 0; trial < CUT_TRIALS; trial++) begin
+      int timing;
+      int fall;
+      int hold;
+      int late;
+      int phase;
+      bit to_scratch;
+      logic [15:0] address;
+      logic [31:0] data;
+      logic [1:0] status;
+      logic [31:0] answer;
+      logic [31:0] readback;
+      int errors_before;
+      errors_before = errors + u_ring.errors;
+
+      // timing of this trial
+      to_scratch = trial[0];
+      timing = (trial / 2) % 45;
+      fall = timing % 3;
+      hold = 4 + (timing / 3) % 5;
+      late = timing / 15;
+      phase = (5 * trial + trial / 16) % 16;
+      address = to_scratch ? SCRATCH : SNAPSHOT;
+      data = to_scratch ? {8'h5C, 8'(block), 16'(trial)} : 32'h0000_0000;
+
+      // Offsets of 0.307 ns plus multiples of 0.625 ns keep every clk edge
+      // off the ring edges, because every period here is a multiple of 50 ps.
+      u_clocks.align(0.307 + 0.625 * phase);
+      @(negedge ring_clk);
+      if (u_ring.returned.size() != 0) begin
+        fail($sformatf("trial %0d: %0d messages came back between trials, first %016h", trial,
+                       u_ring.returned.size(), u_ring.returned[0]));
+        u_ring.returned.delete();
+      end
+
+      // cut request, sent so that node 0 samples its header at the second edge
+      u_ring.post(1'b1, 0, 16'h0005, 32'hDEAD_0001);
+      repeat (4 + fall) @(posedge ring_clk);
+      ring_reset(hold);
+
+      // next request, its header sampled at edge 4 + late after the release
+      repeat (2 + late) @(posedge ring_clk);
+      @(negedge ring_clk);
+      u_ring.access(1'b1, 0, address, data, status, answer);
+      if (status != RING_DONE) begin
+        fail($sformatf("trial %0d (fall %0d, hold %0d, edge %0d, phase %0d): write of %08h to %04h answered status %0d",
+                       trial, fall, hold, 4 + late, phase, data, address, status));
+      end else if (answer != data) begin
+        fail($sformatf("trial %0d (fall %0d, hold %0d, edge %0d, phase %0d): write of %08h to %04h answered with data %08h",
+                       trial, fall, hold, 4 + late, phase, data, address, answer));
+      end
+
+      // The cut data written to SCRATCH by a request of its own, which both
+      // checks below must catch.
+      if (inject_cut && to_scratch && trial == 1) begin
+        u_ring.write(0, SCRATCH, 32'hDEAD_0001);
+      end
+
+      // read back what the write may have touched
+      if (to_scratch) begin
+        scratch_trials++;
+        u_ring.read(0, SCRATCH, readback);
+        if (readback != data) begin
+          fail($sformatf("trial %0d (fall %0d, hold %0d, edge %0d, phase %0d): SCRATCH reads %08h after a write of %08h",
+                         trial, fall, hold, 4 + late, phase, readback, data));
+        end
+      end else begin
+        snapshot_trials++;
+        u_ring.read(0, INGRESS_WORDS, readback);
+        if (readback != words_copy) begin
+          fail($sformatf("trial %0d (fall %0d, hold %0d, edge %0d, phase %0d): WORDS copy moved from %0d to %0d after a write of 0 to SNAPSHOT",
+                         trial, fall, hold, 4 + late, phase, words_copy, readback));
+          words_copy = readback;
+        end
+      end
+
+      // exactly the two answers, each once
+      if (u_ring.returned.size() != 2 ||
+          u_ring.returned[0] != {ring_header(2'b10, 3'd0, address) | 32'h0400_0000, data} ||
+          u_ring.returned[1][63:32] != (ring_header(2'b01, 3'd0, to_scratch ? SCRATCH : INGRESS_WORDS) | 32'h0400_0000)) begin
+        fail($sformatf("trial %0d (fall %0d, hold %0d, edge %0d, phase %0d): %0d messages back, not the write's and the read's answers",
+                       trial, fall, hold, 4 + late, phase, u_ring.returned.size()));
+        foreach (u_ring.returned[m]) begin
+          $display("    message %0d: header %08h data %08h", m, u_ring.returned[m][63:32], u_ring.returned[m][31:0]);
+        end
+      end
+      u_ring.returned.delete();
+      if (errors + u_ring.errors != errors_before) begin
+        failed_trials++;
+      end
+      if (trial % 45 == 44) begin
+        $display("  %0d of %0d resets done, %0d failed", trial + 1, CUT_TRIALS, failed_trials);
+      end
+    end
+
+    // the counter kept moving, so a snapshot would have shown
+    u_ring.write(0, SNAPSHOT, 32'd1);
+    u_ring.read(0, INGRESS_WORDS, value);
+    if (value == words_copy) begin
+      fail($sformatf("WORDS did not move at clk period %0.1f ns", period_ns));
+    end
+    $display("  %0d SNAPSHOT and %0d SCRATCH trials, %0d failed; WORDS moved from %0d to %0d", snapshot_trials,
+             scratch_trials, failed_trials, words_copy, value);
+  endtask
+
   task automatic finish_run();
     real ingress_rate;
     $display("  %0d frames taken, %0d sent on the four ports", expect_frames, ports_frames());
@@ -1573,6 +1739,7 @@ module dpe_top_tb;
       "tables": run_limit = 64000;
       "map": run_limit = 22000;
       "cut_count": run_limit = 30000;
+      "ring_cut": run_limit = 60000;
       default: run_limit = 0;
     endcase
     void'($value$plusargs("run_limit=%d", run_limit));
@@ -1583,6 +1750,7 @@ module dpe_top_tb;
       "tables": run_tables();
       "map": run_map();
       "cut_count": run_cut_count();
+      "ring_cut": run_ring_cut();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

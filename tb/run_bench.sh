@@ -12,7 +12,7 @@ case "$level" in
     ;;
   top)
     top=dpe_top_tb
-    runs="workload classify resets tables map cut_count"
+    runs="workload classify resets tables map cut_count ring_cut"
     ;;
   *)
     echo "usage: $0 slice|top [RUN ...] [-- PLUSARG ...]" >&2
