@@ -1557,6 +1557,7 @@ module dpe_top_tb;
     periods = '{41.1, 35.0, 50.0};
     $display("run: ring resets that cut a request of node 0, clk slower than ring_clk");
     u_clocks.period_ns = periods[0];
+    u_clocks.align(0.307);
     power_up();
     feeding = 1'b1;
     fork
@@ -1586,6 +1587,7 @@ module dpe_top_tb;
     int scratch_trials;
     int failed_trials;
     u_clocks.period_ns = period_ns;
+    u_clocks.align(0.307);
     repeat (4) @(posedge clk);
     $display("  clk period %0.1f ns, ring_clk 10 ns: %0d ring resets", u_clocks.period_ns, CUT_TRIALS);
     u_ring.write(0, SNAPSHOT, 32'd1);
