@@ -85,7 +85,7 @@ reason = "four-phase request into the clk side"
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_node.write", "u_regs.u_node.header_tail", "u_regs.u_node.data"]
-reason = "held while the request is high, and copied on the synchronized request's rising edge"
+reason = "stable while the request is high and for a ring cycle after a ring reset drops it; the clk side copies them when the synchronized request rises, and carries the copy out only if the synchronized request shows the request still high at the copy's edge"
 
 # Ring handshake of node 0, clk side to ring side
 [[crossing]]

@@ -39,6 +39,9 @@ module dpe_node_regs
   logic request_sync;
   logic request_last;
   logic start;
+  logic taken;
+  logic confirm;
+  logic commit;
   logic [7:0] page;
   logic [2:0] selected;
   logic local_access;
@@ -64,7 +67,7 @@ module dpe_node_regs
 
   assign start = request_sync && !request_last && ready && !active;
 
-  // hold the access
+  // copy the request
   always_ff @(posedge clk) begin
     if (start) begin
       csr_write <= request_write;
@@ -74,13 +77,29 @@ module dpe_node_regs
     end
   end
 
+  // Carry out the copy only if the synchronizer shows the request still high
+  // at the copy's edge, two cycles later. A ring reset can drop the request
+  // before a slow clk sees it rise, and the ring side then writes the next
+  // request over the one being copied.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken <= 1'b0;
+      confirm <= 1'b0;
+    end else begin
+      taken <= start;
+      confirm <= taken;
+    end
+  end
+
+  assign commit = confirm && request_sync;
+
   // one pulse to the addressed unit
   always_ff @(posedge clk) begin
     if (reset) begin
       unit_csr_valid <= '0;
     end else begin
       for (int unit = 0; unit < 3; unit++) begin
-        unit_csr_valid[unit] <= start && request_address[15:8] == 8'(unit + 1);
+        unit_csr_valid[unit] <= commit && page == 8'(unit + 1);
       end
     end
   end
@@ -94,7 +113,7 @@ module dpe_node_regs
   // Answer everything outside the units here, the common page and pages
   // that no unit decodes.
   assign local_access = selected == '0;
-  assign local_done = active && !acknowledge && local_access;
+  assign local_done = commit && local_access;
   assign unit_done = active && !acknowledge && (unit_csr_done & selected) != '0;
 
   // common registers
@@ -166,13 +185,18 @@ module dpe_node_regs
     end
   end
 
-  // four-phase handshake
+  // Run the four-phase handshake. Active rises at the copy, while a request
+  // that will be carried out is still high, so the ring side sees it before
+  // it can take another request after a ring reset. Active falls without an
+  // access when the check fails.
   always_ff @(posedge clk) begin
     if (reset) begin
       active <= 1'b0;
       acknowledge <= 1'b0;
     end else if (start) begin
       active <= 1'b1;
+    end else if (confirm && !request_sync) begin
+      active <= 1'b0;
     end else if (local_done || unit_done) begin
       acknowledge <= 1'b1;
     end else if (acknowledge && !request_sync) begin
