@@ -18,6 +18,9 @@ module tb_ring;
   int sweep;
   int sweep_cycles;
   int early_sweep;
+  real clk_half;
+  realtime ring_edge_time;
+  int shared_edges;
 
   logic ring_in_valid;
   logic [31:0] ring_in_data;
@@ -47,16 +50,28 @@ module tb_ring;
   logic [31:0] heard_data [$];
   logic last_out_header;
 
-  // clocks, 900 MHz and 100 MHz
+  // clocks, 900 MHz and 100 MHz, clk slower for one test
   initial begin
     clk = 1'b0;
-    forever #0.5555 clk = !clk;
+    clk_half = 0.5555;
+    forever #(clk_half) clk = !clk;
   end
 
   initial begin
     ring_clk = 1'b0;
     #3.1;
     forever #5.0 ring_clk = !ring_clk;
+  end
+
+  // count clk edges that meet a ring_clk edge
+  always @(posedge ring_clk) begin
+    ring_edge_time = $realtime;
+  end
+
+  always @(posedge clk) begin
+    if ($realtime == ring_edge_time) begin
+      shared_edges++;
+    end
   end
 
   dpe_reset_sync u_reset_sync (
@@ -698,9 +713,139 @@ module tb_ring;
     check(held != 0, "ready never returned under a held request");
   endtask
 
+  // Cut a write to node 0's fast unit with a ring reset while clk runs below
+  // ring_clk, then send one request of the given kind at the given edge after
+  // ring_rst_n rises. Kind 0 writes SCRATCH, 1 writes 0 to SNAPSHOT and 2
+  // writes the fast unit. A cut request that was high for less than two clk
+  // cycles is never carried out, and a longer one at most once, before the
+  // next request.
+  task automatic cut_at_slow_clk(input int kind, input int lag, input int held, input int arrival,
+                                 input logic [31:0] tag, output bit fault, output bit carried);
+    logic [15:0] address;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    logic [1:0] status;
+    int unit_before;
+    int cut_accesses;
+    int snapshots_before;
+    int errors_before;
+    int waited;
+    string trial;
+    errors_before = errors;
+    address = kind == 0 ? 16'h0003 : kind == 1 ? 16'h0002 : 16'h0111;
+    wdata = kind == 1 ? 32'h0 : 32'h5C00_0000 | tag;
+    trial = $sformatf("clk %0.1f ns, %s, reset %0d cycles after the request for %0d edges, next header at edge %0d",
+                      2.0 * clk_half, kind == 0 ? "SCRATCH" : kind == 1 ? "SNAPSHOT" : "unit write", lag, held,
+                      arrival);
+    unit_before = accesses[0][0];
+    snapshots_before = snapshots[0][0];
+
+    // send the request that the reset cuts
+    heard_header.delete();
+    heard_data.delete();
+    sent_queue.push_back(header(RING_CMD_WRITE, 0, 16'h0111));
+    sent_queue.push_back(32'hDEAD_0001 | tag);
+    for (waited = 0; waited < TIMEOUT_RING_CYCLES && !u_top.u_node.request; waited++) begin
+      @(posedge ring_clk);
+    end
+    check(u_top.u_node.request, $sformatf("%s: the first request was never raised", trial));
+
+    // cut it
+    repeat (lag) @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b0;
+    repeat (held) @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b1;
+
+    // send the next request so that node 0 samples its header at the edge
+    repeat (arrival - 2) @(posedge ring_clk);
+    #1;
+    sent_queue.push_back(header(RING_CMD_WRITE, 0, address));
+    sent_queue.push_back(wdata);
+    for (waited = 0; waited < TIMEOUT_RING_CYCLES && heard_data.size() == 0; waited++) begin
+      @(posedge ring_clk);
+    end
+    repeat (20) @(posedge ring_clk);
+
+    // exactly one answer, done, with its own header and data
+    check(heard_header.size() == 1 && heard_data.size() == 1,
+          $sformatf("%s: %0d answers", trial, heard_header.size()));
+    if (heard_header.size() != 0) begin
+      check(heard_header[0] == (header(RING_CMD_WRITE, 0, address) | 32'h0400_0000),
+            $sformatf("%s: answer header %h", trial, heard_header[0]));
+      check(heard_data[0] == wdata, $sformatf("%s: answer data %h", trial, heard_data[0]));
+    end
+
+    // only the next request reached the node's registers and units, with
+    // the cut one before it at most
+    cut_accesses = accesses[0][0] - unit_before - (kind == 2 ? 1 : 0);
+    check(cut_accesses == 0 || (cut_accesses == 1 && 10.0 * (lag + 3) > 4.0 * clk_half),
+          $sformatf("%s: %0d accesses of the fast unit", trial, accesses[0][0] - unit_before));
+    check(snapshots[0][0] == snapshots_before,
+          $sformatf("%s: %0d snapshots", trial, snapshots[0][0] - snapshots_before));
+    if (kind == 0) begin
+      access(1'b0, 0, 16'h0003, 32'h0, status, rdata);
+      check(status == RING_STATUS_OK && rdata == wdata,
+            $sformatf("%s: SCRATCH reads %h with status %b, expected %h", trial, rdata, status, wdata));
+    end
+    if (kind == 2) begin
+      access(1'b0, 0, 16'h0122, 32'h0, status, rdata);
+      check(status == RING_STATUS_OK && rdata == (wdata ^ 32'h0100_0022),
+            $sformatf("%s: unit reads %h with status %b, expected %h", trial, rdata, status,
+                      wdata ^ 32'h0100_0022));
+    end
+    fault = errors != errors_before;
+    carried = cut_accesses == 1;
+  endtask
+
+  // every cut timing at three slow clk periods
+  task automatic test_slow_clk_ring_reset();
+    real periods [3] = '{35.0, 41.1, 50.0};
+    int lags [6] = '{0, 1, 2, 5, 8, 11};
+    foreach (periods[index]) begin
+      int trials;
+      int faults;
+      int carried_total;
+      $display("test: ring resets that cut a request with clk at %0.1f ns", periods[index]);
+      @(negedge clk);
+      clk_half = periods[index] / 2.0;
+      wait_ready();
+      repeat (4) @(posedge clk);
+      shared_edges = 0;
+      trials = 0;
+      faults = 0;
+      carried_total = 0;
+      for (int kind = 0; kind < 3; kind++) begin
+        foreach (lags[lag_index]) begin
+          int lag = lags[lag_index];
+          for (int held = 4; held <= 8; held++) begin
+            for (int arrival = 4; arrival <= 6; arrival++) begin
+              bit fault;
+              bit carried;
+              cut_at_slow_clk(kind, lag, held, arrival, 32'(trials), fault, carried);
+              trials++;
+              faults += fault ? 1 : 0;
+              carried_total += carried ? 1 : 0;
+            end
+          end
+        end
+      end
+      $display("  %0d trials, %0d failed, %0d cut requests carried out, %0d clk edges met a ring_clk edge", trials,
+               faults, carried_total, shared_edges);
+      check(carried_total != 0, $sformatf("clk at %0.1f ns: no cut request was carried out", periods[index]));
+      check(shared_edges == 0, $sformatf("clk at %0.1f ns: %0d edges shared with ring_clk", periods[index],
+                                         shared_edges));
+    end
+    @(negedge clk);
+    clk_half = 0.5555;
+    repeat (4) @(posedge clk);
+  endtask
+
   initial begin
     errors = 0;
     checks = 0;
+    shared_edges = 0;
     sweep_cycles = 256;
     early_sweep = 20;
     if ($value$plusargs("early_sweep=%d", early_sweep)) begin
@@ -725,6 +870,7 @@ module tb_ring;
     test_clk_reset();
     test_ring_reset();
     test_reset_sweep();
+    test_slow_clk_ring_reset();
 
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
