@@ -23,6 +23,8 @@ MODELS := $(sort $(wildcard $(ROOT)/tb/models/*.sv))
 TOP := $(BUILD)/top/Vtb_ring_top
 BROKEN := $(BUILD)/broken/Vtb_ring
 BROKEN_LAST := $(BUILD)/broken_last/Vtb_ring
+BROKEN_CHECK := $(BUILD)/broken_check/Vtb_ring
+BROKEN_GUARD := $(BUILD)/broken_guard/Vtb_ring
 
 .PHONY: all lint run broken clean
 
@@ -80,7 +82,35 @@ $(BROKEN_LAST): $(RTL) $(BENCH)
 	  $(filter-out %/dpe_node_regs.sv,$(RTL)) $(BUILD)/broken_last_rtl/dpe_node_regs.sv $(BENCH) \
 	  > $(BUILD)/broken_last.build.log 2>&1
 
-broken: $(BROKEN) $(BROKEN_LAST) $(RING)
+# A clk side that carries out every copy, without checking that the request
+# was still high at it, must fail the ring resets at a slow clk.
+$(BROKEN_CHECK): $(RTL) $(BENCH)
+	@echo "build: ring testbench with a clk side that never checks its copy"
+	@mkdir -p $(BUILD)/broken_check_rtl
+	sed -e 's/assign commit = confirm && request_sync;/assign commit = confirm;/' \
+	  -e "s/end else if (confirm \&\& !request_sync) begin/end else if (1'b0) begin/" \
+	  $(ROOT)/rtl/common/dpe_node_regs.sv > $(BUILD)/broken_check_rtl/dpe_node_regs.sv
+	@grep -q "assign commit = confirm;" $(BUILD)/broken_check_rtl/dpe_node_regs.sv
+	@grep -q "else if (1'b0) begin" $(BUILD)/broken_check_rtl/dpe_node_regs.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) \
+	  --top-module tb_ring --Mdir $(BUILD)/broken_check \
+	  $(filter-out %/dpe_node_regs.sv,$(RTL)) $(BUILD)/broken_check_rtl/dpe_node_regs.sv $(BENCH) \
+	  > $(BUILD)/broken_check.build.log 2>&1
+
+# A ring side that raises a request while the clk side is still active must
+# fail there too, because a cut request carried out late answers the next.
+$(BROKEN_GUARD): $(RTL) $(BENCH)
+	@echo "build: ring testbench with a ring side that ignores active"
+	@mkdir -p $(BUILD)/broken_guard_rtl
+	sed 's/!active_sync && !acknowledge_sync/!acknowledge_sync/' \
+	  $(ROOT)/rtl/common/dpe_ring_node.sv > $(BUILD)/broken_guard_rtl/dpe_ring_node.sv
+	@! grep -q "active_sync && " $(BUILD)/broken_guard_rtl/dpe_ring_node.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) \
+	  --top-module tb_ring --Mdir $(BUILD)/broken_guard \
+	  $(filter-out %/dpe_ring_node.sv,$(RTL)) $(BUILD)/broken_guard_rtl/dpe_ring_node.sv $(BENCH) \
+	  > $(BUILD)/broken_guard.build.log 2>&1
+
+broken: $(BROKEN) $(BROKEN_LAST) $(BROKEN_CHECK) $(BROKEN_GUARD) $(RING)
 	@echo "broken: a level-started clk side, the run must fail"
 	$(BROKEN) > $(BUILD)/broken.log
 	@grep -m 3 ERROR $(BUILD)/broken.log
@@ -93,6 +123,14 @@ broken: $(BROKEN) $(BROKEN_LAST) $(RING)
 	$(RING) +early_sweep=8 > $(BUILD)/short_sweep.log
 	@grep -m 3 ERROR $(BUILD)/short_sweep.log
 	@grep -q "BENCH FAIL" $(BUILD)/short_sweep.log
+	@echo "broken: a clk side that never checks its copy, the run must fail"
+	$(BROKEN_CHECK) > $(BUILD)/broken_check.log
+	@grep -m 3 ERROR $(BUILD)/broken_check.log
+	@grep -q "BENCH FAIL" $(BUILD)/broken_check.log
+	@echo "broken: a ring side that ignores active, the run must fail"
+	$(BROKEN_GUARD) > $(BUILD)/broken_guard.log
+	@grep -m 3 ERROR $(BUILD)/broken_guard.log
+	@grep -q "BENCH FAIL" $(BUILD)/broken_guard.log
 
 clean:
 	rm -rf $(BUILD)
