@@ -711,6 +711,11 @@ module tb_ring;
     // the reset itself must outlast the ring side's two-cycle reaction.
     reset_sweep(1'b1, 0, 0, 30.0, -40.0, 100.0, 0.25, held);
     check(held != 0, "ready never returned under a held request");
+
+    // Shorten the pulse so that the request is still high when the clk side
+    // checks a copy made in the first cycle after the reset.
+    reset_sweep(1'b1, 0, 0, 26.0, -40.0, 100.0, 0.25, held);
+    check(held != 0, "ready never returned under a held request");
   endtask
 
   // Cut a write to node 0's fast unit with a ring reset while clk runs below
