@@ -90,13 +90,18 @@ Their current results are in the README's status table.
        A ``clk`` reset alone can make the ring side report an access that was
        never made.
      - A four-phase handshake in which work starts only on a rising request
-       with the acknowledge low, and a synchronized ``clk``-side ready flag
-       with which the ring node answers busy itself.
+       with the acknowledge low and is carried out only if the request was
+       still high when the ``clk`` side copied it, and a synchronized
+       ``clk``-side ready flag with which the ring node answers busy itself.
      - ``slice:test=clk_reset`` and ``slice:test=ring_reset``: each domain
        reset alone with a ring access in flight, tables checked unchanged
        and the status busy or done.
-       Result: both pass, and the ring node's own unit test resets the ring
-       at each of 48 handshake phases.
+       ``top:test=ring_cut``: 180 ring resets at each ``clk`` period of 41.1,
+       35 and 50 ns, each cutting a write of node 0 and followed by a write
+       to ``SNAPSHOT`` or ``SCRATCH``, which must be carried out once with its
+       own data.
+       Result: all pass, and the ring node's own unit test resets the ring
+       at each of 48 handshake phases and in 270 slow-clock trials a period.
    * - R6
      - high
      - One 8-bit index for all four ways makes 256 sets of four entries.
@@ -411,8 +416,8 @@ on the same RTL.
      - ``slice:test=starve``, ``route_21``
      - Passes (slice bench check, 16 of 16 items)
    * - R5
-     - ``slice:test=clk_reset`` and ``ring_reset``, ``route_21``; ring unit
-       tests
+     - ``slice:test=clk_reset`` and ``ring_reset``, ``top:test=ring_cut``,
+       ``route_21``; ring unit tests
      - Passes (slice bench check, 16 of 16 items); the ring unit tests pass (31 offsets, 0 failed)
    * - R6
      - ``model/classifier_trial.py`` and ``top:test=classify``, ``route_21``

@@ -489,9 +489,9 @@ A message that reaches a node while the node holds a request may be lost.
 A node reaches its level's ``clk``-side registers through a four-phase request
 and acknowledge handshake, with the address and data held while the request
 is high.
-The ``clk`` side starts an access only on a rising request while its
-acknowledge is low, so a reset of either side ends a handshake and never starts
-an access.
+The ``clk`` side starts an access only for a request that is still high when
+it copies the request, so a reset of either side ends a handshake and never
+starts an access, and no access mixes two requests.
 The node answers busy, without starting an access, while that level's
 ``clk`` side is in reset or in its initialization sweep, and it abandons a
 request and answers busy if that happens during the access.

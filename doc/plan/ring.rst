@@ -135,14 +135,23 @@ Handshake
      - held
      - Stable while ``acknowledge`` is high
 
-The ``clk`` side starts an access on a rising synchronized ``request`` while
-``ready`` is high and no access is active.
-It copies the request, pulses the addressed unit's ``csr_valid`` in the next
-cycle, and waits for that unit's ``csr_done``.
-Common registers and undecoded pages are answered in the cycle after the
-start.
+The ``clk`` side copies the request on a rising synchronized ``request``
+while ``ready`` is high and no access is active, and raises ``active``.
+The synchronizer's first stage samples ``request`` at the same edge as the
+copy, so two cycles later the synchronized ``request`` shows whether the
+request was still high when it was copied.
+Only then is the copy carried out: the unit decoded from the copied page gets
+its ``csr_valid`` pulse in the next cycle, and common registers and undecoded
+pages are answered at once.
+If the request was already low, ``active`` falls and no access is made.
+The ring side writes ``write``, ``header_tail`` and ``data`` only while
+``request`` is low, so a copy taken while it is high holds one request, and a
+request cut by a ring reset before the copy is never carried out, alone or
+mixed with the next one.
 The answer is registered, ``acknowledge`` rises, and both ``acknowledge`` and
 ``active`` fall once ``request`` is seen low.
+The check adds two ``clk`` cycles to a unit access and one to a common
+register.
 
 Resets
 ------
@@ -179,10 +188,12 @@ other side.
      - Nothing reaches the ``clk`` side.
    * - ring
      - ``request`` high
-     - ``request`` falls. If the ``clk`` side saw it rise, the access completes
-       there, ``acknowledge`` rises and falls again at once, and the result is
-       discarded. A request taken after the reset waits in ``START`` until
-       ``active`` is low, so it never takes the earlier access's answer.
+     - ``request`` falls. If the ``clk`` side copied it while it was still
+       high, the access completes there, ``acknowledge`` rises and falls again
+       at once, and the result is discarded. A copy taken after it fell is
+       dropped without an access. A request taken after the reset waits in
+       ``START`` until ``active`` is low, so it never takes the earlier
+       access's answer.
    * - ring
      - answer being sent
      - The answer is lost.
