@@ -51,14 +51,16 @@ class Scheduler:
                 return flow
         return ordered[0]
 
-    def _end_visit(self, state):
-        self.deficit[state.flow] = min(state.deficit, DEFICIT_LIMIT)
+    def _end_visit(self, state, kept):
+        """Keep the deficit only when the next head is longer than it."""
+        self.deficit[state.flow] = min(state.deficit, DEFICIT_LIMIT) if kept else 0
         state.flow = None
 
     def _candidate(self, group, queues, members):
         """Settle the group's visit and give its flow and head, if any."""
         state = self.state[group]
         waiting = [flow for flow in members if queues.head(flow) is not None]
+        ended = None
         if state.flow is not None:
             head = queues.head(state.flow)
             # A head admitted under another group belongs to that group's visits.
@@ -68,12 +70,16 @@ class Scheduler:
                 return state.flow, head
             if head is None and waiting == []:
                 return None
-            self._end_visit(state)
+            ended = state.flow
+            self._end_visit(state, kept=head is not None)
         if not waiting:
             return None
 
-        # Start a visit with a new quantum, in place if the flow is alone
+        # Start a visit with a new quantum, in place and from no deficit if
+        # the flow is alone
         flow = self._next_flow(group, waiting)
+        if flow == ended:
+            self.deficit[flow] = 0
         state.flow = flow
         state.last_flow = flow
         state.deficit = self.deficit[flow] + self.quantum[flow]

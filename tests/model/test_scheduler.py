@@ -60,12 +60,52 @@ def test_drr_weighted():
     assert 1.95 <= ratio <= 2.05
 
 
-def test_stored_deficit_bounded():
-    queues, scheduler = one_group({5: 16000, 6: 2000})
-    backlog(queues, 5, 64, 1)
-    backlog(queues, 6, 64, 3)
+def test_emptied_flow_keeps_no_deficit():
+    queues, scheduler = one_group({10: 2000, 20: 2000})
+    backlog(queues, 10, 32, 1)
+    backlog(queues, 20, 1990, 1)
     run(scheduler, queues, Credits(), 2)
-    assert scheduler.deficit[5] == 1999
+    print(f"deficit of flow 10 {scheduler.deficit[10]}")
+    assert scheduler.deficit[10] == 0
+
+    # the next visit of flow 10 has its quantum alone
+    backlog(queues, 10, 100, 40)
+    backlog(queues, 20, 32, 10)
+    order = []
+    credits = Credits()
+    while len(order) < 30:
+        credits.give_back(0, 64)
+        decision = scheduler.decide(queues, members_of(queues, 1), credits)
+        order.append(decision.flow)
+        queues.dequeue(decision.flow)
+    first = order.index(20)
+    print(f"frames of flow 10 before flow 20 {first}")
+    assert order[:first] == [10] * 20
+
+
+def test_kept_deficit_below_next_frame():
+    queues, scheduler = one_group({5: 16000, 6: 2000})
+    backlog(queues, 5, 1000, 15)
+    backlog(queues, 5, 2000, 1)
+    backlog(queues, 6, 64, 3)
+    run(scheduler, queues, Credits(), 16)
+    print(f"deficit of flow 5 {scheduler.deficit[5]}")
+    assert scheduler.deficit[5] == 1000
+
+
+def test_restart_in_place_clears_deficit():
+    queues, scheduler = one_group({3: 2000})
+    backlog(queues, 3, 1500, 1)
+    backlog(queues, 3, 1000, 3)
+    credits = Credits()
+    for _ in range(2):
+        credits.give_back(0, 64)
+        decision = scheduler.decide(queues, members_of(queues, 1), credits)
+        queues.dequeue(decision.flow)
+    state = scheduler.state[0]
+    print(f"stored {scheduler.deficit[3]}, visit {state.deficit}")
+    assert scheduler.deficit[3] == 0
+    assert state.deficit == 1000
 
 
 def test_zero_quantum_sends_one_frame_a_visit():
