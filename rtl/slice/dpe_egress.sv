@@ -15,11 +15,16 @@ module dpe_egress
   input  logic [7:0]            head_flow,
   input  logic [GROUP_BITS-1:0] head_group,
   input  logic [10:0]           head_bytes,
+  input  logic                  head_more,
+  input  logic                  more_valid,
+  input  logic [7:0]            more_flow,
 
   // dequeue to the queue manager
   output logic                  deq_valid,
   input  logic                  deq_ready,
   output logic [7:0]            deq_flow,
+  output logic                  probe_valid,
+  output logic [7:0]            probe_flow,
 
   // frame words from the queue manager
   input  logic                  rd_valid,
@@ -67,6 +72,7 @@ module dpe_egress
   logic [7:0] op_flow;
   logic [10:0] op_bytes;
   logic op_first;
+  logic op_fresh;
   logic [14:0] op_deficit;
   logic [GROUP_BITS-1:0] op_group;
   logic [5:0] op_channel;
@@ -74,6 +80,10 @@ module dpe_egress
   logic update_first;
   logic [GROUP_BITS-1:0] update_group;
   logic [14:0] update_deficit;
+  logic [7:0] update_flow;
+  logic clear_valid;
+  logic [7:0] clear_flow;
+  logic clear_taken;
 
   // flow table to header insertion
   logic header_valid;
@@ -105,9 +115,14 @@ module dpe_egress
     .head_in_flow(head_flow),
     .head_in_group(head_group),
     .head_in_bytes(head_bytes),
+    .head_in_more(head_more),
+    .more_in_valid(more_valid),
+    .more_in_flow(more_flow),
     .deq_valid(deq_valid),
     .deq_ready(deq_ready),
     .deq_flow(deq_flow),
+    .probe_valid(probe_valid),
+    .probe_flow(probe_flow),
     .credit(credit),
     .channel_set(channel_set),
     .take_valid(take_valid),
@@ -118,13 +133,18 @@ module dpe_egress
     .op_flow(op_flow),
     .op_bytes(op_bytes),
     .op_first(op_first),
+    .op_fresh(op_fresh),
     .op_deficit(op_deficit),
     .op_group(op_group),
     .op_channel(op_channel),
     .update_valid(update_valid),
     .update_first(update_first),
     .update_group(update_group),
+    .update_flow(update_flow),
     .update_deficit(update_deficit),
+    .clear_valid(clear_valid),
+    .clear_flow(clear_flow),
+    .clear_taken(clear_taken),
     .frame_started(frame_started)
   );
 
@@ -153,13 +173,18 @@ module dpe_egress
     .op_flow(op_flow),
     .op_bytes(op_bytes),
     .op_first(op_first),
+    .op_fresh(op_fresh),
     .op_deficit(op_deficit),
     .op_group(op_group),
     .op_channel(op_channel),
     .update_valid(update_valid),
     .update_first(update_first),
     .update_group(update_group),
+    .update_flow(update_flow),
     .update_deficit(update_deficit),
+    .clear_valid(clear_valid),
+    .clear_flow(clear_flow),
+    .clear_taken(clear_taken),
     .header_valid(header_valid),
     .header_dsid(header_dsid),
     .header_sequence(header_sequence),

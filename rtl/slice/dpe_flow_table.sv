@@ -13,6 +13,7 @@ module dpe_flow_table
   input  logic [7:0]            op_flow,
   input  logic [10:0]           op_bytes,
   input  logic                  op_first,
+  input  logic                  op_fresh,
   input  logic [14:0]           op_deficit,
   input  logic [GROUP_BITS-1:0] op_group,
   input  logic [5:0]            op_channel,
@@ -21,7 +22,13 @@ module dpe_flow_table
   output logic                  update_valid,
   output logic                  update_first,
   output logic [GROUP_BITS-1:0] update_group,
+  output logic [7:0]            update_flow,
   output logic [14:0]           update_deficit,
+
+  // deficit clears of visits that end without a next head
+  input  logic                  clear_valid,
+  input  logic [7:0]            clear_flow,
+  output logic                  clear_taken,
 
   // header fields to header insertion
   output logic                  header_valid,
@@ -73,6 +80,11 @@ module dpe_flow_table
   logic [1:0] ring_operation;
   logic [7:0] ring_flow;
 
+  // deficit clear, read in one cycle and written in the next
+  logic clear_write;
+  logic [7:0] clear_write_flow;
+  logic op_cleared;
+
   // entry fields
   logic [19:0] entry_dsid;
   logic [15:0] entry_sequence;
@@ -108,7 +120,11 @@ module dpe_flow_table
 
   // Open one window in every four cycles at most. A decision reaches this
   // unit as op_valid in its window's read slot, so that cycle is closed too.
-  assign window_free = init_done && holdoff == 2'd0 && !ring_pending && !op_valid;
+  // A deficit clear takes two free cycles, which slots 1 and 2 of every
+  // window give it, and holds off a decision only on an idle table.
+  assign clear_taken = clear_valid && init_done && !ring_pending && !read_valid && !op_valid && !write_valid
+                       && !entry_valid && !(data_valid && data_ring);
+  assign window_free = init_done && holdoff == 2'd0 && !ring_pending && !op_valid && !clear_taken;
   assign ring_start = init_done && holdoff == 2'd0 && ring_pending && !op_valid;
 
   always_ff @(posedge clk) begin
@@ -189,11 +205,35 @@ module dpe_flow_table
   assign entry_quantum = entry[49:36];
   assign entry_deficit = entry[60:50];
 
+  // Clear a deficit in free cycles. A clear of the flow whose frame is in
+  // the window ends that frame's visit, so the frame's write-back stores 0.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_write <= 1'b0;
+      op_cleared <= 1'b0;
+    end else begin
+      clear_write <= clear_taken;
+      if (clear_taken && data_valid && data_flow == clear_flow) begin
+        op_cleared <= 1'b1;
+      end else if (read_valid || op_valid) begin
+        op_cleared <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_taken) begin
+      clear_write_flow <= clear_flow;
+    end
+  end
+
   // Slot 2: new sequence number and deficit, floored at zero. The op_*
-  // fields hold until the next decision, which comes after this slot.
-  assign visit_deficit = op_first ? {4'b0, entry_deficit} + {1'b0, entry_quantum} : op_deficit;
+  // fields hold until the next decision, which comes after this slot. A
+  // fresh visit starts from the quantum alone, because its flow's clear was
+  // still waiting when the entry was read.
+  assign visit_deficit = op_first ? (op_fresh ? 15'd0 : {4'b0, entry_deficit}) + {1'b0, entry_quantum} : op_deficit;
   assign deficit_left = visit_deficit > {4'b0, op_bytes} ? visit_deficit - {4'b0, op_bytes} : '0;
-  assign deficit_stored = deficit_left > DEFICIT_LIMIT ? DEFICIT_LIMIT[10:0] : deficit_left[10:0];
+  assign deficit_stored = op_cleared ? 11'd0 : deficit_left > DEFICIT_LIMIT ? DEFICIT_LIMIT[10:0] : deficit_left[10:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -226,6 +266,7 @@ module dpe_flow_table
       write_entry <= {3'b000, deficit_stored, entry_quantum, entry_sequence + 16'd1, entry_dsid};
     end
     update_group <= op_group;
+    update_flow <= entry_flow;
     update_first <= op_first;
     update_deficit <= deficit_left;
     header_dsid <= entry_dsid;
@@ -238,10 +279,11 @@ module dpe_flow_table
 
   // slot 3 writes back; the sweep owns the memory until it ends
   always_comb begin
-    memory_enable = sweeping || read_valid || op_valid || write_valid;
-    memory_write = sweeping || write_valid;
-    memory_address = sweeping ? sweep_address : write_valid ? write_flow : read_valid ? read_flow : op_flow;
-    memory_data = sweeping ? '0 : write_entry;
+    memory_enable = sweeping || read_valid || op_valid || write_valid || clear_taken || clear_write;
+    memory_write = sweeping || write_valid || clear_write;
+    memory_address = sweeping ? sweep_address : write_valid ? write_flow : read_valid ? read_flow : op_valid ? op_flow
+                     : clear_write ? clear_write_flow : clear_flow;
+    memory_data = sweeping ? '0 : clear_write ? {3'b000, 11'd0, read_data[49:0]} : write_entry;
   end
 
   sram_256x64 u_memory (

@@ -28,11 +28,16 @@ module dpe_queue
   output logic [7:0]            head_flow,
   output logic [GROUP_BITS-1:0] head_group,
   output logic [10:0]           head_bytes,
+  output logic                  head_more,
+  output logic                  more_valid,
+  output logic [7:0]            more_flow,
 
   // dequeue from the scheduler
   input  logic                  deq_valid,
   output logic                  deq_ready,
   input  logic [7:0]            deq_flow,
+  input  logic                  probe_valid,
+  input  logic [7:0]            probe_flow,
 
   // frame words to header insertion
   output logic                  rd_valid,
@@ -171,10 +176,15 @@ module dpe_queue
     .deq_valid(deq_valid),
     .deq_ready(deq_ready),
     .deq_flow(deq_flow),
+    .probe_valid(probe_valid),
+    .probe_flow(probe_flow),
     .head_valid(head_valid),
     .head_flow(head_flow),
     .head_group(head_group),
     .head_bytes(head_bytes),
+    .head_more(head_more),
+    .more_valid(more_valid),
+    .more_flow(more_flow),
     .out_valid(out_valid),
     .out_frame(out_frame),
     .out_count(out_count),

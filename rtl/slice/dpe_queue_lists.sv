@@ -20,11 +20,20 @@ module dpe_queue_lists
   output logic                  deq_ready,
   input  logic [7:0]            deq_flow,
 
+  // successor fetch for a flow whose visit starts
+  input  logic                  probe_valid,
+  input  logic [7:0]            probe_flow,
+
   // head events to the scheduler
   output logic                  head_valid,
   output logic [7:0]            head_flow,
   output logic [GROUP_BITS-1:0] head_group,
   output logic [10:0]           head_bytes,
+  output logic                  head_more,
+
+  // a frame queued behind a lone head
+  output logic                  more_valid,
+  output logic [7:0]            more_flow,
 
   // dequeued head frames to the reader
   output logic                  out_valid,
@@ -66,7 +75,8 @@ module dpe_queue_lists
     TAG_WALK,
     TAG_HIT_FETCH,
     TAG_MISS_HEAD,
-    TAG_MISS_FETCH
+    TAG_MISS_FETCH,
+    TAG_PROBE_FETCH
   } tag_t;
 
   // last cell of a frame from its first cell and aux field
@@ -134,12 +144,20 @@ module dpe_queue_lists
   logic [7:0] hit_flow;
   logic [GROUP_BITS-1:0] hit_group;
   logic [10:0] hit_bytes;
+  logic hit_more;
   logic deq_launch;
   logic [7:0] launch_flow;
   logic launch_hit;
   logic deq_active;
   logic [7:0] deq_flow_active;
   logic deq_hit;
+  logic deq_probe;
+  logic [7:0] fetch_tail;
+
+  // successor fetch without a dequeue
+  logic probe_pending;
+  logic [7:0] probe_held;
+  logic probe_launch;
   logic deq_repeat;
   descriptor_t deq_next;
   queue_t deq_input;
@@ -163,6 +181,9 @@ module dpe_queue_lists
   logic [7:0] successor_flow;
   logic successor_valid;
   descriptor_t successor;
+  logic successor_more;
+  logic enq_lone;
+  logic [7:0] successor_last;
 
   // stream slots for the writer and the walk
   logic stream_free;
@@ -248,11 +269,11 @@ module dpe_queue_lists
   // A dequeue waits out slot 0 while a successor is being fetched, so that
   // it finds the successor register up to date.
   assign deq_ready = enable && !deq_hold_valid && !deq_active && out_count != 3'd4
-                     && !(slot == 2'd0 && tag_delayed == TAG_HIT_FETCH);
+                     && !(slot == 2'd0 && (tag_delayed == TAG_HIT_FETCH || tag_delayed == TAG_PROBE_FETCH));
   assign deq_accept = deq_valid && deq_ready;
   assign accept_hit = successor_valid && successor_flow == deq_flow;
   assign deq_launch = enable && slot == 2'd1 && (deq_hold_valid || deq_accept);
-  assign launch_flow = deq_hold_valid ? deq_hold_flow : deq_flow;
+  assign launch_flow = deq_launch ? (deq_hold_valid ? deq_hold_flow : deq_flow) : probe_held;
   assign launch_hit = deq_hold_valid ? deq_hold_hit : accept_hit;
   assign launch_next = deq_hold_valid ? deq_hold_next : successor;
 
@@ -273,17 +294,36 @@ module dpe_queue_lists
     end
   end
 
+  // Read the table for a probed flow in a slot 1 that no dequeue takes, and
+  // fetch its head's successor as a hit would. The probe changes nothing else.
+  assign probe_launch = enable && slot == 2'd1 && !deq_hold_valid && !deq_accept && probe_pending
+                        && !(successor_valid && successor_flow == probe_held);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      probe_pending <= 1'b0;
+      probe_held <= '0;
+    end else if (probe_valid) begin
+      probe_pending <= 1'b1;
+      probe_held <= probe_flow;
+    end else if (probe_launch || slot == 2'd1 && probe_pending && successor_valid && successor_flow == probe_held) begin
+      probe_pending <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       deq_active <= 1'b0;
       deq_flow_active <= '0;
       deq_hit <= 1'b0;
+      deq_probe <= 1'b0;
       deq_repeat <= 1'b0;
       deq_next <= '0;
-    end else if (deq_launch) begin
+    end else if (deq_launch || probe_launch) begin
       deq_active <= 1'b1;
       deq_flow_active <= launch_flow;
-      deq_hit <= launch_hit;
+      deq_hit <= deq_launch && launch_hit;
+      deq_probe <= !deq_launch;
       deq_repeat <= last_flow == launch_flow;
       deq_next <= launch_next;
     end else if (slot == 2'd3) begin
@@ -319,7 +359,14 @@ module dpe_queue_lists
     end
   end
 
-  assign out_valid = deq_active && slot == 2'd3;
+  // keep the tail for the successor that a hit or a probe fetches
+  always_ff @(posedge clk) begin
+    if (slot == 2'd3) begin
+      fetch_tail <= deq_input.tail;
+    end
+  end
+
+  assign out_valid = deq_active && !deq_probe && slot == 2'd3;
   assign out_frame = {deq_input.single, deq_input.group, deq_input.aux, deq_input.first};
 
   // keep the dequeue's result until its write
@@ -335,10 +382,10 @@ module dpe_queue_lists
       result_wait <= 1'b0;
       result_repeat <= 1'b0;
     end else if (slot == 2'd3) begin
-      result_live <= deq_active;
+      result_live <= deq_active && !deq_probe;
       result_flow <= deq_flow_active;
       result_state <= deq_result;
-      result_wait <= deq_active && !deq_hit && deq_more;
+      result_wait <= deq_active && !deq_probe && !deq_hit && deq_more;
       result_repeat <= deq_repeat;
     end else if (slot == 2'd1 && result_wait) begin
       result_state <= with_head(result_state, next_head);
@@ -366,7 +413,7 @@ module dpe_queue_lists
           table_addr = frame_flow;
         end
         2'd1: begin
-          table_ce = deq_launch;
+          table_ce = deq_launch || probe_launch;
           table_addr = launch_flow;
         end
         2'd2: begin
@@ -453,7 +500,7 @@ module dpe_queue_lists
             link_ce = 1'b1;
             link_addr = deq_hit ? last_cell(deq_next.bytes <= 11'd32, deq_next.first, deq_next.aux) : deq_head_last;
             if (deq_fetch) begin
-              link_tag = deq_hit ? TAG_HIT_FETCH : TAG_MISS_HEAD;
+              link_tag = deq_probe ? TAG_PROBE_FETCH : deq_hit ? TAG_HIT_FETCH : TAG_MISS_HEAD;
             end
           end else begin
             stream_free = 1'b1;
@@ -509,12 +556,18 @@ module dpe_queue_lists
   // Each write below is true when made, and the two events that change a
   // head's successor, a dequeue of the flow and an enqueue behind a lone
   // head, clear or rewrite it.
+  assign enq_lone = enq_active && enq_append && last_cell(enq_input.single, enq_input.first, enq_input.aux) == enq_input.tail;
+  assign successor_last = last_cell(link_rdata[26:16] <= 11'd32, link_rdata[7:0], link_rdata[15:8]);
+
+  // The successor's more bit says that a frame lies behind the successor.
+  // An enqueue of the named flow in slot 2 always appends behind it.
   always_ff @(posedge clk) begin
     if (reset) begin
       last_flow <= '0;
       successor_flow <= '0;
       successor_valid <= 1'b0;
       successor <= '0;
+      successor_more <= 1'b0;
     end else begin
       if (deq_launch) begin
         last_flow <= launch_flow;
@@ -525,16 +578,26 @@ module dpe_queue_lists
       if (slot == 2'd1 && result_wait && successor_flow == result_flow) begin
         successor_valid <= 1'b0;
       end
-      if (slot == 2'd2 && enq_active && enq_append
-          && last_cell(enq_input.single, enq_input.first, enq_input.aux) == enq_input.tail) begin
+      if (slot == 2'd2 && enq_active && enq_append && successor_flow == enq_flow) begin
+        successor_more <= 1'b1;
+      end
+      if (slot == 2'd2 && enq_lone) begin
         successor_flow <= enq_flow;
         successor_valid <= 1'b1;
         successor <= enq_frame;
+        successor_more <= 1'b0;
       end
-      if (tag_delayed == TAG_HIT_FETCH || tag_delayed == TAG_MISS_FETCH) begin
-        successor_flow <= tag_delayed == TAG_HIT_FETCH ? deq_flow_active : result_flow;
+      if (tag_delayed == TAG_HIT_FETCH || tag_delayed == TAG_PROBE_FETCH) begin
+        successor_flow <= deq_flow_active;
         successor_valid <= 1'b1;
         successor <= descriptor_t'(link_rdata[30:0]);
+        successor_more <= successor_last != fetch_tail;
+      end
+      if (tag_delayed == TAG_MISS_FETCH) begin
+        successor_flow <= result_flow;
+        successor_valid <= 1'b1;
+        successor <= descriptor_t'(link_rdata[30:0]);
+        successor_more <= successor_last != result_state.tail || enq_active && enq_append && enq_flow == result_flow;
       end
     end
   end
@@ -548,28 +611,34 @@ module dpe_queue_lists
       head_flow <= '0;
       head_group <= '0;
       head_bytes <= '0;
+      head_more <= 1'b0;
       hit_pending <= 1'b0;
       hit_flow <= '0;
       hit_group <= '0;
       hit_bytes <= '0;
+      hit_more <= 1'b0;
     end else begin
       head_valid <= 1'b1;
       if (slot == 2'd1 && result_wait) begin
         head_flow <= result_flow;
         head_group <= next_head.group;
         head_bytes <= next_head.bytes;
+        head_more <= last_cell(next_head.bytes <= 11'd32, next_head.first, next_head.aux) != result_state.tail;
       end else if (slot == 2'd2 && enq_active && !enq_append) begin
         head_flow <= enq_flow;
         head_group <= enq_frame.group;
         head_bytes <= enq_frame.bytes;
+        head_more <= 1'b0;
       end else if (hit_pending) begin
         head_flow <= hit_flow;
         head_group <= hit_group;
         head_bytes <= hit_bytes;
+        head_more <= hit_more;
       end else if (deq_accept && accept_hit) begin
         head_flow <= deq_flow;
         head_group <= successor.group;
         head_bytes <= successor.bytes;
+        head_more <= successor_more;
       end else begin
         head_valid <= 1'b0;
       end
@@ -581,9 +650,22 @@ module dpe_queue_lists
         hit_flow <= deq_flow;
         hit_group <= successor.group;
         hit_bytes <= successor.bytes;
+        hit_more <= successor_more;
       end else if (!(slot == 2'd1 && result_wait) && !(slot == 2'd2 && enq_active && !enq_append)) begin
         hit_pending <= 1'b0;
       end
+    end
+  end
+
+  // Tell the scheduler of a frame queued behind a lone head, which is
+  // the head it was given last or the one whose dequeue is under way.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      more_valid <= 1'b0;
+      more_flow <= '0;
+    end else begin
+      more_valid <= slot == 2'd2 && enq_lone;
+      more_flow <= enq_flow;
     end
   end
 

@@ -14,11 +14,16 @@ module dpe_scheduler
   input  logic [7:0]                         head_in_flow,
   input  logic [GROUP_BITS-1:0]              head_in_group,
   input  logic [10:0]                        head_in_bytes,
+  input  logic                               head_in_more,
+  input  logic                               more_in_valid,
+  input  logic [7:0]                         more_in_flow,
 
   // dequeue to the queue manager
   output logic                               deq_valid,
   input  logic                               deq_ready,
   output logic [7:0]                         deq_flow,
+  output logic                               probe_valid,
+  output logic [7:0]                         probe_flow,
 
   // credits and channel sets
   input  logic [CHANNELS-1:0][11:0]          credit,
@@ -33,6 +38,7 @@ module dpe_scheduler
   output logic [7:0]                         op_flow,
   output logic [10:0]                        op_bytes,
   output logic                               op_first,
+  output logic                               op_fresh,
   output logic [14:0]                        op_deficit,
   output logic [GROUP_BITS-1:0]              op_group,
   output logic [5:0]                         op_channel,
@@ -41,14 +47,19 @@ module dpe_scheduler
   input  logic                               update_valid,
   input  logic                               update_first,
   input  logic [GROUP_BITS-1:0]              update_group,
+  input  logic [7:0]                         update_flow,
   input  logic [14:0]                        update_deficit,
+
+  // deficit clears to the flow table
+  output logic                               clear_valid,
+  output logic [7:0]                         clear_flow,
+  input  logic                               clear_taken,
 
   // header insertion progress
   input  logic                               frame_started
 );
 
   localparam int AHEAD_LIMIT = 4;
-  localparam logic [3:0] HEAD_WAIT = 4'd8;
 
   localparam logic [1:0] SEARCH_IDLE = 2'd0;
   localparam logic [1:0] SEARCH_FLOW = 2'd1;
@@ -60,6 +71,9 @@ module dpe_scheduler
   logic [7:0] head_flow;
   logic [GROUP_BITS-1:0] head_group;
   logic [10:0] head_bytes;
+  logic head_more;
+  logic more_valid;
+  logic [7:0] more_flow;
 
   // flow state: announced head, its length and group
   logic [FLOWS-1:0] waiting;
@@ -68,10 +82,12 @@ module dpe_scheduler
   logic [FLOWS-1:0] entry_write;
   logic [FLOWS-1:0] head_write;
   logic [FLOWS-1:0] head_clear;
+  logic [FLOWS-1:0] flow_more;
 
   // group state
   logic [GROUPS-1:0][8:0] waiting_count;
   logic [GROUPS-1:0] waiting_any;
+  logic [GROUPS-1:0] waiting_other;
   logic [GROUPS-1:0] active;
   logic [GROUPS-1:0] first;
   logic [GROUPS-1:0] current_head;
@@ -81,7 +97,11 @@ module dpe_scheduler
   logic [GROUPS-1:0][10:0] current_bytes;
   logic [GROUPS-1:0][5:0] current_blocks;
   logic [GROUPS-1:0][14:0] deficit;
-  logic [GROUPS-1:0][3:0] head_wait;
+  logic [GROUPS-1:0] current_more;
+  logic [GROUPS-1:0] drained;
+  logic [GROUPS-1:0] more_current;
+  logic [GROUPS-1:0] more_next;
+  logic [GROUPS-1:0] head_foreign;
   logic [GROUPS-1:0][5:0] last_channel;
   logic [GROUPS-1:0][CHANNELS-1:0] fit;
   logic [GROUPS-1:0] fit_any;
@@ -91,7 +111,9 @@ module dpe_scheduler
   logic [GROUPS-1:0][7:0] next_flow;
   logic [GROUPS-1:0][10:0] next_bytes;
   logic [GROUPS-1:0][5:0] next_blocks;
+  logic [GROUPS-1:0] next_more;
   logic [10:0] found_bytes;
+  logic found_more;
   logic [GROUPS-1:0] own_next;
   logic [GROUPS-1:0] restart;
   logic [GROUPS-1:0] handover;
@@ -146,6 +168,14 @@ module dpe_scheduler
   logic [7:0] found_flow;
   logic search_found;
 
+  // deficit clears
+  logic [GROUPS-1:0] clear_pending;
+  logic [GROUPS-1:0][7:0] clear_flows;
+  logic [GROUPS-1:0] clear_match;
+  logic [GROUPS-1:0] clear_end;
+  logic [GROUP_BITS-1:0] clear_last;
+  logic [GROUP_BITS-1:0] clear_group;
+
   // blocks of 64 bytes for a frame and its header, rounded up
   function automatic logic [5:0] blocks_of(input logic [10:0] bytes);
     return 6'(({1'b0, bytes} + 12'd75) >> 6);
@@ -155,8 +185,10 @@ module dpe_scheduler
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
+      more_valid <= 1'b0;
     end else begin
       head_valid <= head_in_valid;
+      more_valid <= more_in_valid;
     end
   end
 
@@ -164,6 +196,8 @@ module dpe_scheduler
     head_flow <= head_in_flow;
     head_group <= head_in_group;
     head_bytes <= head_in_bytes;
+    head_more <= head_in_more;
+    more_flow <= more_in_flow;
   end
 
   // Store each announced head in its flow's entry, straight from the inputs
@@ -196,6 +230,16 @@ module dpe_scheduler
 
     assign head_length[f] = length;
     assign flow_group[f] = group;
+
+    // A frame queued behind the head sets the bit, and a new head brings its
+    // own, which wins because it was decided later in the queue manager.
+    always_ff @(posedge clk) begin
+      if (entry_write[f]) begin
+        flow_more[f] <= head_in_more;
+      end else if (more_in_valid && more_in_flow == 8'(f)) begin
+        flow_more[f] <= 1'b1;
+      end
+    end
   end
 
   // A decided flow leaves the waiting set one cycle late, through op_flow, so
@@ -218,9 +262,12 @@ module dpe_scheduler
     end
   end
 
+  // A visit can end one cycle after its last decision, before the count has
+  // dropped the decided flow, so the end counts it out.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       waiting_any[g] = waiting_count[g] != 9'd0;
+      waiting_other[g] = waiting_count[g] > 9'(op_valid && op_group == GROUP_BITS'(g));
     end
   end
 
@@ -259,13 +306,13 @@ module dpe_scheduler
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       head_hit[g] = head_valid && head_group == GROUP_BITS'(g) && active[g] && head_flow == current_flow[g];
-      update_hit[g] = update_valid && update_first && update_group == GROUP_BITS'(g);
+      update_hit[g] = update_valid && update_first && update_group == GROUP_BITS'(g) && update_flow == current_flow[g];
       deficit_now[g] = update_hit[g] ? update_deficit : deficit[g];
       covered[g] = (deficit_known[g] || update_hit[g]) && {4'b0, current_bytes[g]} <= deficit_now[g];
       eligible[g] = active[g] && current_head[g] && (first[g] || covered[g]) && fit_any[g] && !loaded[g];
       arriving_bytes[g] = head_hit[g] ? head_bytes : current_bytes[g];
       arriving_covered[g] = {4'b0, arriving_bytes[g]} <= deficit[g];
-      visit_over[g] = active[g] && !first[g] && deficit_known[g] && (current_head[g] || head_hit[g] ? !arriving_covered[g] : head_wait[g] == 4'd0 && waiting_any[g]);
+      visit_over[g] = active[g] && !first[g] && !clear_pending[g] && (current_head[g] || head_hit[g] ? deficit_known[g] && !arriving_covered[g] : drained[g] && waiting_other[g]);
     end
   end
 
@@ -452,6 +499,7 @@ module dpe_scheduler
     end
     if (search_step == SEARCH_FETCH) begin
       found_bytes <= head_length[found_flow];
+      found_more <= flow_more[found_flow];
     end
   end
 
@@ -474,6 +522,29 @@ module dpe_scheduler
     for (int g = 0; g < GROUPS; g++) begin
       head_other[g] = head_valid && head_group == GROUP_BITS'(g) && head_flow != current_flow[g];
       head_earlier[g] = head_other[g] && next_valid[g] && 8'(head_flow - current_flow[g]) < 8'(next_flow[g] - current_flow[g]);
+    end
+  end
+
+  // Follow the more bit of each group's current and next flow. A head of
+  // the visited flow admitted under another group leaves this group without
+  // a next head.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      more_current[g] = more_valid && more_flow == current_flow[g];
+      more_next[g] = more_valid && more_flow == next_flow[g];
+      head_foreign[g] = head_valid && head_flow == current_flow[g] && head_group != GROUP_BITS'(g) && active[g];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (head_earlier[g]) begin
+        next_more[g] <= head_more;
+      end else if (search_step == SEARCH_STORE && search_group == GROUP_BITS'(g)) begin
+        next_more[g] <= found_more || more_valid && more_flow == found_flow;
+      end else if (more_next[g]) begin
+        next_more[g] <= 1'b1;
+      end
     end
   end
 
@@ -518,25 +589,39 @@ module dpe_scheduler
         deficit_known[g] <= 1'b0;
         loaded[g] <= 1'b0;
         current_flow[g] <= '0;
+        current_more[g] <= 1'b0;
+        drained[g] <= 1'b0;
         next_valid[g] <= 1'b0;
-        head_wait[g] <= '0;
         last_channel[g] <= 6'(CHANNELS - 1);
       end else begin
         loaded[g] <= 1'b0;
+
+        // a frame queued behind the visited flow's head
+        if (more_current[g]) begin
+          current_more[g] <= 1'b1;
+          drained[g] <= 1'b0;
+        end
 
         // take the next head of the visited flow
         if (head_hit[g]) begin
           current_head[g] <= 1'b1;
           current_bytes[g] <= head_bytes;
           current_blocks[g] <= head_blocks;
+          current_more[g] <= head_more;
+          drained[g] <= 1'b0;
+        end
+        if (head_foreign[g]) begin
+          drained[g] <= 1'b1;
         end
 
         // Commit a frame. The first frame of a visit waits for the flow
         // table's deficit, and every later one takes its length here, so that
-        // the flow's next frame never waits for the table.
+        // the flow's next frame never waits for the table. A frame with
+        // nothing behind it leaves the visit without a next head.
         if (decide && chosen == GROUP_BITS'(g)) begin
           current_head[g] <= 1'b0;
           first[g] <= 1'b0;
+          drained[g] <= !current_more[g] && !more_current[g];
           if (first[g]) begin
             deficit_known[g] <= 1'b0;
           end
@@ -546,8 +631,11 @@ module dpe_scheduler
         end
 
         // Take the flow found ahead, unless another flow of the group
-        // announced a head after the search had read the waiting flows.
-        if (search_step == SEARCH_STORE && search_group == GROUP_BITS'(g) && !(search_abort && found_flow == current_flow[g]) && !search_joined && !head_other[g]) begin
+        // announced a head after the search had read the waiting flows. A
+        // flow decided meanwhile is taken only as the visited flow itself,
+        // which a visit that ends without a head lets go again.
+        if (search_step == SEARCH_STORE && search_group == GROUP_BITS'(g) && !(search_abort && found_flow == current_flow[g]) && !search_joined && !head_other[g]
+            && (waiting[found_flow] && !(op_valid && op_flow == found_flow) || found_flow == current_flow[g] && active[g] && !visit_over[g])) begin
           next_valid[g] <= 1'b1;
         end
 
@@ -566,6 +654,8 @@ module dpe_scheduler
           current_flow[g] <= next_flow[g];
           current_bytes[g] <= next_bytes[g];
           current_blocks[g] <= next_blocks[g];
+          current_more[g] <= next_more[g] || more_next[g];
+          drained[g] <= 1'b0;
         end else if (visit_over[g]) begin
           active[g] <= 1'b0;
         end
@@ -576,20 +666,80 @@ module dpe_scheduler
           deficit[g] <= update_deficit;
         end
 
-        // The queue manager announces the next head of a dequeued flow within
-        // eight cycles of taking the dequeue, or not until the flow's next
-        // enqueue, so a visit waits that long before it ends for want of a
-        // head. The wait starts with the decision, and again with the
-        // handshake in case the queue manager held the dequeue off.
-        if (decide && chosen == GROUP_BITS'(g) || deq_valid && deq_ready && pick_group == GROUP_BITS'(g)) begin
-          head_wait[g] <= HEAD_WAIT;
-        end else if (head_wait[g] != 4'd0) begin
-          head_wait[g] <= head_wait[g] - 4'd1;
-        end
-
         if (take_valid && pick_group == GROUP_BITS'(g)) begin
           last_channel[g] <= take_channel;
         end
+      end
+    end
+  end
+
+  // Leave the flow of a visit that ends for want of a next head, or that
+  // starts again in place, with no deficit. Each group holds one clear until
+  // the flow table takes it, and a decision of the flow in the meantime
+  // takes the clear over as a fresh start.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      clear_end[g] = restart[g] || visit_over[g] && !current_head[g] && !head_hit[g];
+      clear_match[g] = clear_pending[g] && clear_flows[g] == op_flow;
+    end
+  end
+
+  dpe_find_next #(
+    .WIDTH(GROUPS),
+    .INDEX_BITS(GROUP_BITS)
+  ) u_clear_choice (
+    .requests(clear_pending),
+    .last(clear_last),
+    .found(clear_valid),
+    .index(clear_group)
+  );
+
+  assign clear_flow = clear_flows[clear_group];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_pending <= '0;
+      clear_last <= '0;
+      op_fresh <= 1'b0;
+    end else begin
+      if (clear_taken) begin
+        clear_last <= clear_group;
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        if (clear_taken && clear_group == GROUP_BITS'(g) || op_valid && clear_match[g]) begin
+          clear_pending[g] <= 1'b0;
+        end
+        if (clear_end[g]) begin
+          clear_pending[g] <= 1'b1;
+        end
+      end
+      if (op_valid) begin
+        op_fresh <= |clear_match;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (clear_end[g]) begin
+        clear_flows[g] <= current_flow[g];
+      end
+    end
+  end
+
+  // ask the queue manager for the successor of each flow whose visit starts
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      probe_valid <= 1'b0;
+    end else begin
+      probe_valid <= |handover;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (handover[g]) begin
+        probe_flow <= next_flow[g];
       end
     end
   end

@@ -70,9 +70,14 @@ module dpe_slice
   logic [7:0]            head_flow;
   logic [GROUP_BITS-1:0] head_group;
   logic [10:0]           head_bytes;
+  logic                  head_more;
+  logic                  more_valid;
+  logic [7:0]            more_flow;
   logic                  deq_valid;
   logic                  deq_ready;
   logic [7:0]            deq_flow;
+  logic                  probe_valid;
+  logic [7:0]            probe_flow;
   logic                  rd_valid;
   logic                  rd_ready;
   logic [63:0]           rd_data;
@@ -205,9 +210,14 @@ module dpe_slice
     .head_flow(head_flow),
     .head_group(head_group),
     .head_bytes(head_bytes),
+    .head_more(head_more),
+    .more_valid(more_valid),
+    .more_flow(more_flow),
     .deq_valid(deq_valid),
     .deq_ready(deq_ready),
     .deq_flow(deq_flow),
+    .probe_valid(probe_valid),
+    .probe_flow(probe_flow),
     .rd_valid(rd_valid),
     .rd_ready(rd_ready),
     .rd_data(rd_data),
@@ -234,9 +244,14 @@ module dpe_slice
     .head_flow(head_flow),
     .head_group(head_group),
     .head_bytes(head_bytes),
+    .head_more(head_more),
+    .more_valid(more_valid),
+    .more_flow(more_flow),
     .deq_valid(deq_valid),
     .deq_ready(deq_ready),
     .deq_flow(deq_flow),
+    .probe_valid(probe_valid),
+    .probe_flow(probe_flow),
     .rd_valid(rd_valid),
     .rd_ready(rd_ready),
     .rd_data(rd_data),

@@ -21,9 +21,14 @@ module egress_tb;
   logic [7:0] head_flow;
   logic [GROUP_BITS-1:0] head_group;
   logic [10:0] head_bytes;
+  logic head_more;
+  logic more_valid;
+  logic [7:0] more_flow;
   logic deq_valid;
   logic deq_ready;
   logic [7:0] deq_flow;
+  logic probe_valid;
+  logic [7:0] probe_flow;
   logic rd_valid;
   logic rd_ready;
   logic [63:0] rd_data;
@@ -59,9 +64,14 @@ module egress_tb;
     .head_flow(head_flow),
     .head_group(head_group),
     .head_bytes(head_bytes),
+    .head_more(head_more),
+    .more_valid(more_valid),
+    .more_flow(more_flow),
     .deq_valid(deq_valid),
     .deq_ready(deq_ready),
     .deq_flow(deq_flow),
+    .probe_valid(probe_valid),
+    .probe_flow(probe_flow),
     .rd_valid(rd_valid),
     .rd_ready(rd_ready),
     .rd_data(rd_data),
@@ -135,6 +145,7 @@ module egress_tb;
   int sent_count [FLOWS];
   longint sent_bytes [FLOWS];
   bit announced [FLOWS];
+  bit more_told [FLOWS];
   longint announce_at [FLOWS];
   int announce_pointer;
   int last_dequeued;
@@ -213,6 +224,7 @@ module egress_tb;
   always @(negedge clk) begin
     deq_ready = !throttle || (cycle % 7) < 4;
     head_valid = 1'b0;
+    more_valid = 1'b0;
     if (!reset && deq_valid && deq_ready) begin
       int flow;
       read_frame_t frame;
@@ -246,6 +258,8 @@ module egress_tb;
           head_flow = 8'(flow);
           head_group = GROUP_BITS'(flow_group[flow]);
           head_bytes = 11'(queued_length[flow][0]);
+          head_more = queued_length[flow].size() > 1;
+          more_told[flow] = head_more;
           announced[flow] = 1'b1;
           head_at[flow] = cycle;
           head_group_of[flow] = flow_group[flow];
@@ -253,6 +267,16 @@ module egress_tb;
             spacing_head = cycle;
           end
           announce_pointer = (flow + 1) % FLOWS;
+          break;
+        end
+      end
+
+      // tell of a frame queued behind a lone announced head
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        if (announced[flow] && !more_told[flow] && queued_length[flow].size() > 1 && !(head_valid && int'(head_flow) == flow)) begin
+          more_valid = 1'b1;
+          more_flow = 8'(flow);
+          more_told[flow] = 1'b1;
           break;
         end
       end
@@ -846,6 +870,7 @@ module egress_tb;
     snapshot = 1'b0;
     returns_on = 1'b0;
     head_valid = 1'b0;
+    more_valid = 1'b0;
     for (int f = 0; f < FLOWS; f++) begin
       announce_at[f] = 0;
       flow_group[f] = 0;
