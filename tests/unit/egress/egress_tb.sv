@@ -144,6 +144,7 @@ module egress_tb;
   int dequeued_count [FLOWS];
   int sent_count [FLOWS];
   longint sent_bytes [FLOWS];
+  int sent_order [$];
   bit announced [FLOWS];
   bit more_told [FLOWS];
   longint announce_at [FLOWS];
@@ -457,6 +458,7 @@ module egress_tb;
     used[frame_channel] += blocks;
     return_queue.push_back('{frame_channel, blocks, cycle + RETURN_DELAY});
     sent_count[flow]++;
+    sent_order.push_back(flow);
     frames_sent++;
     sent_bytes[flow] += length;
   endtask
@@ -836,6 +838,8 @@ module egress_tb;
     logic [1:0] status;
     longint init_cycle;
     longint bytes_small;
+    int short_flows [24];
+    int leading;
     longint bytes_large;
     int sent_before;
 
@@ -976,6 +980,56 @@ module egress_tb;
       fail("deficit round robin shares differ by more than a quantum and a frame");
     end
     run_out("two flows in one group");
+
+    // Minimum-size frames spread one per flow over 24 flows of a group on
+    // one channel, then three flows of five frames, with no idle port cycle.
+    program_group(3, 34'h0_0010_0000);
+    short_flows[0] = 0;
+    short_flows[1] = 255;
+    for (int i = 2; i < 24; i++) begin
+      short_flows[i] = 101 + 6 * i;
+    end
+    foreach (short_flows[i]) begin
+      program_flow(short_flows[i], 3, 20'h30000 | 20'(short_flows[i]), 2000, 16'(i * 100));
+    end
+    foreach (short_flows[i]) begin
+      queue_frames(short_flows[i], 1, 32 + i % 8);
+    end
+    run_out("24 flows, one frame each");
+    for (int i = 0; i < 5; i++) begin
+      for (int k = 0; k < 3; k++) begin
+        queue_frames(short_flows[k + 5], 1, 32);
+      end
+    end
+    run_out("3 flows, five 32-byte frames each");
+
+    // A flow whose queue empties keeps no deficit: flow 113 sends 32 bytes
+    // of its quantum and leaves while flow 119 waits, so its next visit
+    // sends 20 frames of 100 bytes and not 39.
+    queue_frames(113, 1, 32);
+    queue_frames(119, 1, 1990);
+    run_out("deficit left by an emptied queue");
+    flow_command(113, 1);
+    read_register(16'h0304, value);
+    $display("deficit of flow 113 after its queue emptied: %0d", value);
+    if (inject == "deficit") begin
+      value = value + 1;
+    end
+    if (value != 0) begin
+      fail($sformatf("flow 113 kept a deficit of %0d bytes after its queue emptied", value));
+    end
+    sent_order.delete();
+    queue_frames(113, 40, 100);
+    queue_frames(119, 10, 32);
+    run_out("next visit of the emptied flow");
+    leading = 0;
+    while (leading < sent_order.size() && sent_order[leading] == 113) begin
+      leading++;
+    end
+    $display("flow 113 sent %0d frames before flow 119", leading);
+    if (leading != 20) begin
+      fail($sformatf("flow 113 sent %0d frames in its visit, expected 20", leading));
+    end
 
     // ring write of the DSID under back-to-back traffic
     queue_frames(60, 200, 100);
