@@ -24,6 +24,8 @@ module queue_tb;
   logic [7:0] head_flow;
   logic [GROUP_BITS-1:0] head_group;
   logic [10:0] head_bytes;
+  logic head_more;
+  longint heads_with_more;
 
   logic deq_valid = 1'b0;
   logic deq_ready;
@@ -73,7 +75,7 @@ module queue_tb;
     .deq_flow(deq_flow),
     .probe_valid(1'b0),
     .probe_flow(8'd0),
-    .head_more(),
+    .head_more(head_more),
     .more_valid(),
     .more_flow(),
     .rd_valid(rd_valid),
@@ -320,7 +322,10 @@ module queue_tb;
           fail($sformatf("head of flow %0d has %0d bytes, group %0d; expected %0d, %0d", head_flow,
                          head_bytes, head_group, frame_bytes[queued[head_flow][0]],
                          frame_group[queued[head_flow][0]]));
+        end else if (head_more && queued[head_flow].size() < 2) begin
+          fail($sformatf("head of flow %0d says a frame lies behind it, and none does", head_flow));
         end
+        heads_with_more += longint'(head_more);
         head_pending = int'(head_flow);
       end
     end
@@ -995,6 +1000,7 @@ module queue_tb;
 
   // print the score and stop
   task automatic end_run();
+    $display("%0d heads announced with a frame behind them", heads_with_more);
     $display("%0d passed, %0d failed", passed_runs, failed_runs);
     $fflush();
     if (failed_runs != 0) begin
