@@ -322,6 +322,21 @@ after it is taken, so one flow can be dequeued once per window whatever the
 scheduler's delay up to three cycles.
 Any other dequeue (a miss) reads the link entry first.
 
+When the scheduler starts a visit, it names the flow on ``probe_valid`` and
+``probe_flow``.
+In the next slot 1 that no dequeue takes, the manager reads the flow's entry
+and fetches its head's successor into the successor register as a hit does,
+without a dequeue, so the visit's first dequeue is a hit.
+A dequeue that comes first keeps the slot, and the visit's first dequeue is
+then a miss.
+
+Every head event carries ``head_more``, set when another frame of the flow is
+queued behind the head.
+A miss takes it from the link read, a hit from a bit kept with the successor
+register, and an enqueue into an empty queue clears it.
+An enqueue behind a lone head reports its flow on ``more_valid`` and
+``more_flow`` in slot 3, since that head was announced with the bit clear.
+
 .. list-table:: Timing of a dequeue that starts in slot 1 of a window
    :header-rows: 1
 

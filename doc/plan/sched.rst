@@ -50,6 +50,15 @@ the slice.
    * - ``head_*``
      - One event for each frame that becomes the head of its flow's queue, and
        never a second one for a flow before that head is dequeued
+   * - ``head_more``
+     - Set with a head event only while another frame of the flow is queued
+       behind that head
+   * - ``more_*``
+     - One event when a frame is queued behind a lone head that was announced
+       with ``head_more`` clear
+   * - ``probe_*``
+     - The named flow's next head fetched without a dequeue, in the next free
+       slot, so that the visit's first dequeue is a hit
    * - ``head_group``
      - Below ``BONDING_GROUPS``, because the front refuses larger groups
    * - ``deq_valid``
@@ -59,12 +68,13 @@ the slice.
        cycles while ``rd_ready`` is high
    * - next head
      - Announced within eight cycles after the cycle in which the dequeue was
-       taken, or else only when the flow's next frame is enqueued
+       taken when ``head_more`` was set, and in the cycle after it for a hit
 
-The last rule lets a visit wait for the flow's next head without waiting for
-the frame itself.
-A head that comes later ends the visit early when other flows of the group
-are waiting, which costs fairness and never correctness.
+The more bit tells a visit at its decision whether the flow's next head will
+come, so a visit of a flow's last frame ends without waiting.
+A frame queued in the cycles around the decision can leave the bit clear,
+which ends the visit early and sends that frame in the flow's next visit, so
+it costs fairness and never correctness.
 A gap in a frame's words would leave a gap on the modulator port, which the
 port does not allow.
 
@@ -128,14 +138,20 @@ A visit ends in one of two ways:
 
 * the flow's next head is announced and is longer than the deficit, which the
   flow keeps for its next visit
-* the flow has no announced head eight cycles after its last dequeue was
-  taken, and another flow of the group is waiting
+* the frame just decided was the flow's last (its more bit clear), or the
+  flow's head was admitted under another group, and another flow of the group
+  is waiting
 
-The scheduler cannot see a queue empty, only a head that is not announced, so
-it cannot clear the deficit when a queue empties.
-It stores at most 1,999 bytes instead, which leaves every deficit that a visit
-ends with by the first rule unchanged and gives a flow that returns from an
-empty queue at most one frame of extra service.
+A visit that ends by the second rule leaves the flow with deficit 0, and so
+does a visit that starts again in place (below).
+The group holds the clear until the flow table has two free cycles, slots 1
+and 2 of a decision window or an idle table, where it holds off a decision by
+one cycle.
+A clear of the flow whose frame is in the window makes that frame's
+write-back store 0, and a decision of the flow while its clear waits cancels
+the clear and starts the visit from the quantum alone.
+A deficit kept by the first rule is shorter than the next frame, so the entry
+stores at most 1,999 bytes.
 A flow left with quantum 0, as after a reset, still sends one frame on each
 visit, and its deficit stays 0.
 
@@ -157,10 +173,12 @@ visited flow and before the flow found, takes the found flow's place in the
 cycle after it is registered, and a search during which such a head arrives
 is made again, so no waiting flow is passed over.
 When the only flow waiting is the visited flow itself, the visit starts again
-in place with a new quantum, and the search is redone as soon as another flow
+in place with a new quantum and no kept deficit, and the search is redone as soon as another flow
 of the group announces a head.
 The groups that can send are served in round-robin order, starting after the
 group served last.
+When a visit starts, the scheduler names the flow on ``probe_*``, so that
+its first dequeue finds the next head already fetched.
 A group can send when its current flow's head is announced, its deficit covers
 the head or the visit has just started, and a channel of its set has the
 blocks.

@@ -52,7 +52,8 @@ carries the DSID in force then.
    * - 0x0304
      - ``FLOW_DEFICIT``
      - r
-     - ``[10:0]`` deficit in bytes that the flow keeps for its next visit
+     - ``[10:0]`` deficit in bytes that the flow keeps for its next visit,
+       0 once a visit ends with no frame left or starts again in place
      - 0
    * - 0x0305
      - ``GROUPS``
