@@ -18,6 +18,13 @@ module dpe_reset_sync (
   end
 
   // Let the pin act directly in test mode
-  assign reset = test_mode ? !rst_n : !second;
+  // Keep the pin's term apart from the synchronizer's, so that case analysis on test_mode blocks rst_n in functional
+  // mode. A merged gate can carry a consensus term in which rst_n still reaches every reset flop in timing.
+  logic pin_reset;
+  logic synchronized_reset;
+
+  assign pin_reset = test_mode && !rst_n;
+  assign synchronized_reset = !test_mode && !second;
+  assign reset = pin_reset || synchronized_reset;
 
 endmodule
