@@ -55,6 +55,9 @@ set_keep_hierarchy -none
 read_sdc -read_dir $::env(SYN_SDC_DIR) $::env(SYN_SDC)
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# Keep the reset synchronizers' gates as written, so that case analysis on test_mode blocks rst_n in functional mode
+set_dont_touch [get_cells {u_reset_sync u_ring_reset_sync}]
+
 # Keep the stages as hints for the equivalence checker
 synthesize -effort [expr {[info exists ::env(SYN_EFFORT)] ? $::env(SYN_EFFORT) : "medium"}] -stages $reports/stages
 
