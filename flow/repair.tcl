@@ -18,9 +18,5 @@ set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 # That gap was 5.2 ps in the slice (release 1.1, 13.8 against 8.6 ps) and 2.6 ps at the top (run route_22, 7.8
 # against 5.2 ps), each taken with under a picosecond in hand.
 set ::routed_hold_margin [expr {$::env(LEVEL) eq "dpe_top" ? 8.5 : 10.5}]
-
-# Give setup slack back for area in the functional pass alone
-# Scan shift runs clk at 10 ns, so a recovery there would take back what the functional paths need.
-set ::routed_recover [expr {$::env(MODE) eq "func"}]
 stage_hook route_repair
 write_stage 5_4_repair_$::env(MODE)
