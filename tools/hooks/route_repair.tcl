@@ -2,8 +2,7 @@
 
 # Aim hold at the margin that the flow sets for the level (::routed_hold_margin), measured as the gap between this
 # repair's end and sign-off's reading. The tool reroutes and extracts again after each round, and undoes a round that
-# loses. Where the flow asks for it (::routed_recover), it gives setup slack over its margin back for area in the
-# first round.
-set recover [expr {$::routed_recover ? "-recover" : ""}]
-repair_routed_timing -rounds 3 -hold_margin $::routed_hold_margin {*}$recover \
+# loses. It gives no setup slack back for area: at the slice that slowed the reset tree behind the test_mode bypass
+# until the slice's view asked 547 ps of setup at rst_n, where the top's budget leaves it under 200.
+repair_routed_timing -rounds 3 -hold_margin $::routed_hold_margin \
   -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
