@@ -2,7 +2,7 @@
 
 # Aim hold at the margin that the flow sets for the level (::routed_hold_margin), measured as the gap between this
 # repair's end and sign-off's reading. The tool reroutes and extracts again after each round, and undoes a round that
-# loses. It gives no setup slack back for area: at the slice that slowed the reset tree behind the test_mode bypass
-# until the slice's view asked 547 ps of setup at rst_n, where the top's budget leaves it under 200.
+# loses. It gives no setup slack back for area, which took the slice's functional setup from +60.0 to +0.9 ps and
+# slowed its reset tree on a trial layout.
 repair_routed_timing -rounds 3 -hold_margin $::routed_hold_margin \
   -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
