@@ -121,9 +121,10 @@ module dpe_flow_table
   // Open one window in every four cycles at most. A decision reaches this
   // unit as op_valid in its window's read slot, so that cycle is closed too.
   // A deficit clear takes two free cycles, which slots 1 and 2 of every
-  // window give it, and holds off a decision only on an idle table.
+  // window give it, and holds off a decision only on an idle table. A second
+  // clear waits out the first one's write, whose data is the first one's read.
   assign clear_taken = clear_valid && init_done && !ring_pending && !read_valid && !op_valid && !write_valid
-                       && !entry_valid && !(data_valid && data_ring);
+                       && !entry_valid && !(data_valid && data_ring) && !clear_write;
   assign window_free = init_done && holdoff == 2'd0 && !ring_pending && !op_valid && !clear_taken;
   assign ring_start = init_done && holdoff == 2'd0 && ring_pending && !op_valid;
 
