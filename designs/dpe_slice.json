@@ -80,7 +80,7 @@
     "plusargs": [
       "+test=workload",
       "+test=lengths",
-      "+test=length_pairs",
+      "+test=length_pairs,many_flows",
       "+test=back_to_back",
       "+test=ring_phase",
       "+test=clk_reset",

@@ -175,6 +175,7 @@ module dpe_slice_tb;
   bit inject_ready;
   bit inject_late;
   bit inject_first;
+  bit inject_visits;
 
   // when mod_credit_init rose, and when the node sampled a marked request header
   realtime pulse_time;
@@ -215,6 +216,20 @@ module dpe_slice_tb;
   longint pair_ingress_idle;
   bit pair_seen[PAIR_CLASSES + 1][PAIR_CLASSES + 1][4];
   bit pair_tail_seen[PAIR_CLASSES + 1][PAIR_CLASSES + 1][2];
+
+  // flows of many_flows, 0 and 255 among them
+  int many_flow_list[24] = '{0, 3, 9, 14, 26, 37, 41, 58, 63, 77, 90, 101, 115, 128, 133, 149, 160, 178, 191, 204,
+                             219, 230, 247, 255};
+
+  // idle port cycles inside a measured backlog, with the frames sent before each
+  typedef struct {
+    longint cycle;
+    longint sent;
+  } idle_t;
+  bit backlog_watch;
+  longint backlog_base;
+  int backlog_frames;
+  idle_t backlog_idle[$];
 
   function automatic void fail(input string message);
     errors++;
@@ -268,12 +283,14 @@ module dpe_slice_tb;
     inject_ready = $test$plusargs("inject=ready");
     inject_late = $test$plusargs("inject=late");
     inject_first = $test$plusargs("inject=first");
+    inject_visits = $test$plusargs("inject=visits");
     pulse_time = 0.0;
     header_time = 0.0;
     marked_header = '1;
     forget_visits();
     record_order = 1'b0;
     pairs_active = 1'b0;
+    backlog_watch = 1'b0;
   end
 
 
@@ -434,6 +451,18 @@ module dpe_slice_tb;
                  class_name(pair_class[pair_started - 1], pair_tail[pair_started - 1]), pair_started,
                  class_name(pair_class[pair_started], pair_tail[pair_started]));
       end
+    end
+  end
+
+  // Note each idle port cycle after the backlog's first word and before its
+  // last frame has ended. The modulator counts a frame at its end word's edge.
+  always @(posedge clk) begin
+    if (backlog_watch && u_modulator.window_active && u_modulator.window_first >= 0 && !mod_valid
+        && u_modulator.frames_received - backlog_base < backlog_frames) begin
+      idle_t item;
+      item.cycle = cycle;
+      item.sent = u_modulator.frames_received - backlog_base;
+      backlog_idle.push_back(item);
     end
   end
 
@@ -1640,6 +1669,145 @@ module dpe_slice_tb;
     check_drained_counts();
   endtask
 
+  // Short frames of many flows of one group, queued without credit and then
+  // released on the group's one channel. Every word of the backlog must leave
+  // in consecutive cycles, in the group's visit order.
+  task automatic run_many_flows();
+    int order[$];
+    $display("run: short frames of many flows of group 0 on channel 0, time unit of 8 cycles");
+    for (int part = 0; part < 2; part++) begin
+      order.delete();
+      if (part == 0) begin
+        // 24 flows pushed out of flow order, from flow 128
+        for (int i = 0; i < 24; i++) begin
+          order.push_back(many_flow_list[(13 + 7 * i) % 24]);
+        end
+      end else begin
+        // three flows, their frames interleaved
+        order = {160, 26, 230};
+      end
+      many_flow_backlog(part == 0 ? "24 flows, one frame of 32 to 39 bytes on each" :
+                        "3 flows, five 32-byte frames on each", order, part == 0 ? 1 : 5, part == 0);
+    end
+  endtask
+
+  // Build one backlog from a power-up and measure it from its first word to
+  // its last. Each visit sends all of its flow's frames, because a quantum
+  // of 2,000 bytes covers them.
+  task automatic many_flow_backlog(input string name, input int flows[$], input int rounds, input bit varied);
+    bit rows[32];
+    int sorted[$];
+    int expected[$];
+    int count;
+    int length;
+    int cells;
+    int idle;
+    longint conform_before;
+    longint sent_before;
+    longint release_cycle;
+    logic [31:0] value;
+    $display("  %s", name);
+
+    // group 0 on channel 0 alone, every flow with a deep, fast bucket
+    u_modulator.hold_channels('1);
+    power_up();
+    set_time_unit(8);
+    set_group(0, 34'h1, CELLS);
+    foreach (flows[i]) begin
+      flow_group[flows[i]] = 0;
+      rows[flows[i] / 8] = 1'b1;
+    end
+    foreach (rows[k]) begin
+      if (rows[k]) begin
+        write_group_map(k);
+      end
+    end
+    foreach (flows[i]) begin
+      program_flow(flows[i], 16'hFFFF, 8'd255, 0);
+    end
+    repeat (64) @(posedge clk);
+    $display("  %0d flows programmed at cycle %0d", flows.size(), cycle);
+
+    // Frames back to back with no credit on the channel, after the first
+    // frame has started its flow's visit. The first frame goes alone because
+    // the pins do not show when a head reaches the scheduler.
+    conform_before = verdicts_conform;
+    sent_before = u_modulator.frames_received;
+    count = 0;
+    cells = 0;
+    for (int r = 0; r < rounds; r++) begin
+      foreach (flows[i]) begin
+        if (count == 1) begin
+          wait_verdicts();
+          repeat (100) @(posedge clk);
+        end
+        length = varied ? 32 + count % 8 : 32;
+        u_source.push(make_frame(flows[i], length));
+        cells += frame_cells(length);
+        count++;
+      end
+    end
+    wait_verdicts();
+    repeat (300) @(posedge clk);
+    check_value("frames of the backlog admitted", 32'(verdicts_conform - conform_before), 32'(count));
+    check_value("frames sent before the credit", 32'(u_modulator.frames_received - sent_before), 0);
+    u_ring.read(slice_node, GROUP_CELLS, value);
+    check_value("GROUP_CELLS_0 with the backlog queued", value, 32'(cells));
+
+    // The first frame's flow has its visit first, and the group then goes up
+    // in flow number from it, wrapping at 255.
+    sorted = flows;
+    sorted.sort();
+    while (sorted[0] != flows[0]) begin
+      sorted.push_back(sorted.pop_front());
+    end
+    if (inject_visits) begin
+      sorted.push_back(sorted.pop_front());
+    end
+    foreach (sorted[i]) begin
+      for (int r = 0; r < rounds; r++) begin
+        expected.push_back(sorted[i]);
+      end
+    end
+
+    // credit for every frame, and the window over the whole backlog
+    $display("  credit released with %0d frames queued", count);
+    backlog_idle.delete();
+    backlog_base = sent_before;
+    backlog_frames = count;
+    backlog_watch = 1'b1;
+    sent_order.delete();
+    record_order = 1'b1;
+    release_cycle = cycle;
+    u_modulator.window_open();
+    u_modulator.hold_channels('0);
+    drain(4000);
+    record_order = 1'b0;
+    backlog_watch = 1'b0;
+    $display("  first word %0d cycles after the credit was released", u_modulator.window_first - release_cycle);
+    close_window();
+
+    // no idle cycle from the first word to the last
+    idle = int'(u_modulator.window_last - u_modulator.window_first + 1 - u_modulator.window_words);
+    foreach (backlog_idle[i]) begin
+      if (i < 12) begin
+        $display("  idle port cycle %0d, %0d of %0d frames sent", backlog_idle[i].cycle, backlog_idle[i].sent,
+                 count);
+      end
+    end
+    $display("  %0d frames in %0d cycles, %0d of them idle", count,
+             u_modulator.window_last - u_modulator.window_first + 1, idle);
+    if (idle != 0) begin
+      fail($sformatf("%0d idle cycles inside a backlog of %0d frames (%s)", idle, count, name));
+    end
+
+    // visit order
+    $display("  group 0 sent flows %s", flow_list(sent_order));
+    if (flow_list(sent_order) != flow_list(expected)) begin
+      fail($sformatf("group 0 sent flows %s, expected %s", flow_list(sent_order), flow_list(expected)));
+    end
+  endtask
+
   // every group's count zero and every cell free
   task automatic check_drained_counts();
     logic [31:0] value;
@@ -2289,19 +2457,24 @@ module dpe_slice_tb;
     $finish;
   endtask
 
+  // Carry out this run in a process of its own, and call the main process's
+  // runs from one place outside any loop. The simulator builds each process
+  // as one function, and the main one is already so large that the bench's
+  // build took about three times as long with this run inside it.
+  bit many_flows_go = 1'b0;
+
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    @(posedge clk);
-    $display("dpe_slice_tb: test %s, clk period %0.3f ns", test_name, u_clocks.period_ns);
-    if (crc16_check_value() != 16'h906E) begin
-      fail($sformatf("HCS reference gives %04h for the check string", crc16_check_value()));
-    end
+    wait (many_flows_go);
+    run_many_flows();
+    many_flows_go = 1'b0;
+  end
+
+  // one run of the list
+  task automatic run_part(input string name);
     // Give each channel a buffer of its own size, so that a credit taken from
     // the wrong counter shows when the port is quiet.
     u_modulator.set_buffer(64, 1);
-    case (test_name)
+    case (name)
       "workload": run_workload();
       "lengths": begin
         run_length(33);
@@ -2325,8 +2498,48 @@ module dpe_slice_tb;
       "registers": run_registers();
       "credit_init": run_credit_init();
       "group_change": run_group_change();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: run_apart(name);
     endcase
+  endtask
+
+  // one run of its own process
+  task automatic run_apart(input string name);
+    u_modulator.set_buffer(64, 1);
+    case (name)
+      "many_flows": begin
+        many_flows_go = 1'b1;
+        wait (!many_flows_go);
+      end
+      default: fail($sformatf("unknown test %s, or one that cannot follow another in a list", name));
+    endcase
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    @(posedge clk);
+    $display("dpe_slice_tb: test %s, clk period %0.3f ns", test_name, u_clocks.period_ns);
+    if (crc16_check_value() != 16'h906E) begin
+      fail($sformatf("HCS reference gives %04h for the check string", crc16_check_value()));
+    end
+    // A list of runs separated by commas runs each in turn, each from its own
+    // power-up. Only the runs of their own processes may follow the first.
+    begin
+      string names[$];
+      int first;
+      first = 0;
+      for (int k = 0; k <= test_name.len(); k++) begin
+        if (k == test_name.len() || test_name[k] == ",") begin
+          names.push_back(test_name.substr(first, k - 1));
+          first = k + 1;
+        end
+      end
+      run_part(names[0]);
+      for (int k = 1; k < names.size(); k++) begin
+        run_apart(names[k]);
+      end
+    end
     finish_run();
   end
 

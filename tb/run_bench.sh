@@ -8,7 +8,7 @@ shift
 case "$level" in
   slice)
     top=dpe_slice_tb
-    runs="workload lengths length_pairs back_to_back ring_phase clk_reset ring_reset starve idle_wrap registers credit_init group_change"
+    runs="workload lengths length_pairs,many_flows back_to_back ring_phase clk_reset ring_reset starve idle_wrap registers credit_init group_change"
     ;;
   top)
     top=dpe_top_tb
@@ -65,7 +65,7 @@ for run in $runs; do
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$build/$run.log" | tail -1 || true)
   figures=$(grep '^FIGURE' "$build/$run.log" | sed 's/^FIGURE //' | tr '\n' ' ' || true)
-  printf '%-14s %-11s %6.2fs  %s\n' "$run" "${verdict:-NO VERDICT}" "$seconds" "$figures"
+  printf '%-24s %-11s %6.2fs  %s\n' "$run" "${verdict:-NO VERDICT}" "$seconds" "$figures"
   if [ "$(tail -1 "$build/$run.log")" != "BENCH PASS" ] && ! tail -3 "$build/$run.log" | grep -q '^BENCH PASS'; then
     failed=1
   fi
