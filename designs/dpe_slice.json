@@ -87,7 +87,7 @@
       "+test=ring_reset",
       "+test=starve",
       "+test=idle_wrap",
-      "+test=registers",
+      "+test=registers,drr_deficit",
       "+test=credit_init",
       "+test=group_change"
     ]

@@ -51,6 +51,9 @@ module bench_modulator #(
   // the pins. Stage 1 drives the pins.
   int return_delay;
   int return_limit;
+
+  // blocks each channel may still return, or -1 for no limit
+  longint allowance[CHANNELS];
   bit pipe_valid[1:QUIET_CYCLES];
   int pipe_channel[1:QUIET_CYCLES];
   int pipe_blocks[1:QUIET_CYCLES];
@@ -181,6 +184,7 @@ module bench_modulator #(
       used[c] = 0;
       due[c] = 0;
       reported[c] = 0;
+      allowance[c] = -1;
     end
     inject_payload = $test$plusargs("inject=payload");
     inject_hcs = $test$plusargs("inject=hcs");
@@ -241,6 +245,12 @@ module bench_modulator #(
   // most blocks in one return
   task automatic set_return_limit(input int blocks);
     return_limit = blocks;
+  endtask
+
+  // Return no more than the given blocks on a channel from now on, so that
+  // the slice gets credit for chosen frames only; -1 lifts the limit.
+  task automatic limit_returns(input int channel, input longint blocks);
+    allowance[channel] = blocks;
   endtask
 
   function automatic int capacity(input int channel);
@@ -599,9 +609,15 @@ module bench_modulator #(
         for (int i = 0; i < CHANNELS; i++) begin
           int channel;
           channel = (next_channel + i) % CHANNELS;
-          if (due[channel] > 0 && !held[channel]) begin
+          if (due[channel] > 0 && !held[channel] && allowance[channel] != 0) begin
             longint blocks;
             blocks = (due[channel] > return_limit) ? return_limit : due[channel];
+            if (allowance[channel] > 0 && blocks > allowance[channel]) begin
+              blocks = allowance[channel];
+            end
+            if (allowance[channel] > 0) begin
+              allowance[channel] -= blocks;
+            end
             due[channel] -= blocks;
             pipe_valid[return_delay] = 1'b1;
             pipe_channel[return_delay] = channel;

@@ -231,6 +231,10 @@ module dpe_slice_tb;
   int backlog_frames;
   idle_t backlog_idle[$];
 
+  // flows of drr_deficit, A below B
+  localparam int DEFICIT_A = 10;
+  localparam int DEFICIT_B = 20;
+
   function automatic void fail(input string message);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
@@ -1808,6 +1812,139 @@ module dpe_slice_tb;
     end
   endtask
 
+  // a flow's FLOW_DEFICIT, read through a read command of its entry, must be 0
+  task automatic check_deficit(input int flow, input string when);
+    logic [31:0] dsid;
+    logic [31:0] quantum;
+    logic [31:0] sequence_number;
+    logic [31:0] deficit;
+    u_ring.get_flow_entry(slice_node, flow, dsid, quantum, sequence_number);
+    u_ring.read(slice_node, FLOW_DEFICIT, deficit);
+    check_value($sformatf("FLOW_DEFICIT of flow %0d %s", flow, when), deficit, 0);
+  endtask
+
+  // runs of one flow in a list of flows, "10x1 20x1 10x20"
+  function automatic string flow_runs(input int flows[$]);
+    string text;
+    int run_length;
+    text = "";
+    run_length = 0;
+    foreach (flows[i]) begin
+      run_length++;
+      if (i == flows.size() - 1 || flows[i + 1] != flows[i]) begin
+        text = {text, (text == "") ? "" : " ", $sformatf("%0dx%0d", flows[i], run_length)};
+        run_length = 0;
+      end
+    end
+    return text;
+  endfunction
+
+  // DRR deficits at the pins, flows A and B of group 0 on channel 0, each
+  // part from a power-up.
+  //
+  // Parts 0 and 1: A sends one 32-byte frame on credit for that frame alone
+  // while B's 1,990-byte frame waits, so A's visit ends on an empty queue and
+  // A must keep no deficit. With credit for all, B's long frame leaves B 10
+  // bytes, and A's next visit holds one quantum: 20 frames of 100 bytes with
+  // a quantum of 2,000, and 15 of 256 bytes with 4,000. B's next visit then
+  // covers its 32-byte frames, and A sends the rest alone.
+  //
+  // Part 2: A alone queues six 700-byte frames and gets credit for two, so its
+  // visit ends at the third frame with 600 bytes left and starts again in
+  // place. B's frame comes before the rest of the credit, and the new visit
+  // holds one quantum, two frames, before B.
+  task automatic run_drr_deficit();
+    int quantum[3] = '{2000, 4000, 2000};
+    int first_frames[3] = '{1, 1, 6};
+    int first_length[3] = '{32, 32, 700};
+    int credit_frames[3] = '{1, 1, 2};
+    int a_frames[3] = '{40, 20, 0};
+    int a_length[3] = '{100, 256, 100};
+    int b_frames[3] = '{10, 4, 1};
+    string expected[3] = '{"10x1 20x1 10x20 20x10 10x20", "10x1 20x1 10x15 20x4 10x5", "10x4 20x1 10x2"};
+    $display("run: DRR deficit of flows %0d and %0d of group 0 on channel 0", DEFICIT_A, DEFICIT_B);
+    for (int part = 0; part < 3; part++) begin
+      deficit_part(quantum[part], first_frames[part], first_length[part], part < 2, credit_frames[part],
+                   a_frames[part], a_length[part], b_frames[part], expected[part]);
+    end
+  endtask
+
+  task automatic deficit_part(input int quantum, input int first_frames, input int first_length, input bit long_b,
+                              input int credit_frames, input int a_frames, input int a_length, input int b_frames,
+                              input string expected);
+    longint a_before;
+    longint b_before;
+    longint limit;
+    $display("  flow %0d: quantum %0d, %0d of %0d bytes queued first; flow %0d: quantum 2000, %0d of 1,990 bytes",
+             DEFICIT_A, quantum, first_frames, first_length, DEFICIT_B, long_b);
+
+    // both flows from a power-up, A with its own quantum
+    u_modulator.hold_channels('1);
+    power_up();
+    set_time_unit(16);
+    set_group(0, 34'h1, CELLS);
+    program_flow(DEFICIT_A, 16'hFFFF, 8'd8, 0);
+    program_flow(DEFICIT_B, 16'hFFFF, 8'd8, 0);
+    if (quantum != 2000) begin
+      u_ring.set_flow_entry(slice_node, DEFICIT_A, flow_dsid[DEFICIT_A], 14'(quantum), 1'b0, '0);
+      flow_quantum[DEFICIT_A] = quantum;
+    end
+    repeat (64) @(posedge clk);
+    a_before = u_modulator.flow_frames[DEFICIT_A];
+    b_before = u_modulator.flow_frames[DEFICIT_B];
+    sent_order.delete();
+    record_order = 1'b1;
+
+    // A's frames first, so that its visit starts before B's frame comes
+    push_frames(first_frames, DEFICIT_A, 1, first_length);
+    if (long_b) begin
+      wait_verdicts();
+      repeat (100) @(posedge clk);
+      u_source.push(make_frame(DEFICIT_B, 1990));
+    end
+    wait_verdicts();
+    repeat (300) @(posedge clk);
+
+    // credit for the first of A's frames alone
+    $display("  credit for %0d of flow %0d's frames", credit_frames, DEFICIT_A);
+    u_modulator.limit_returns(0, credit_frames * frame_blocks(first_length));
+    u_modulator.hold_channels('0);
+    limit = cycle + 4000;
+    while (u_modulator.flow_frames[DEFICIT_A] < a_before + credit_frames && cycle < limit) begin
+      @(posedge clk);
+    end
+    repeat (300) @(posedge clk);
+    check_value($sformatf("frames of flow %0d sent", DEFICIT_A), 32'(u_modulator.flow_frames[DEFICIT_A] - a_before),
+                32'(credit_frames));
+    check_value($sformatf("frames of flow %0d sent", DEFICIT_B), 32'(u_modulator.flow_frames[DEFICIT_B] - b_before),
+                0);
+
+    // a visit that ended on an empty queue leaves nothing
+    if (long_b) begin
+      check_deficit(DEFICIT_A, $sformatf("after its queue emptied, quantum %0d", quantum));
+    end
+
+    // more frames on both, or B's alone, then credit for all
+    push_frames(a_frames, DEFICIT_A, 1, a_length);
+    push_frames(b_frames, DEFICIT_B, 1, 32);
+    wait_verdicts();
+    repeat (300) @(posedge clk);
+    $display("  %0d frames of %0d bytes on flow %0d and %0d of 32 bytes on flow %0d queued, credit for all",
+             a_frames, a_length, DEFICIT_A, b_frames, DEFICIT_B);
+    u_modulator.limit_returns(0, -1);
+    drain(20000);
+    record_order = 1'b0;
+
+    // order of the visits, and no deficit left once drained
+    $display("  sent %s", flow_runs(sent_order));
+    if (flow_runs(sent_order) != expected) begin
+      fail($sformatf("quantum %0d: sent %s, expected %s", quantum, flow_runs(sent_order), expected));
+    end
+    for (int flow = DEFICIT_A; flow <= DEFICIT_B; flow += DEFICIT_B - DEFICIT_A) begin
+      check_deficit(flow, "once drained");
+    end
+  endtask
+
   // every group's count zero and every cell free
   task automatic check_drained_counts();
     logic [31:0] value;
@@ -2457,16 +2594,23 @@ module dpe_slice_tb;
     $finish;
   endtask
 
-  // Carry out this run in a process of its own, and call the main process's
-  // runs from one place outside any loop. The simulator builds each process
-  // as one function, and the main one is already so large that the bench's
-  // build took about three times as long with this run inside it.
+  // Carry out these two runs in processes of their own, and call the main
+  // process's runs from one place outside any loop. The simulator builds each
+  // process as one function, and the main one is already so large that the
+  // bench's build took about three times as long with these runs inside it.
   bit many_flows_go = 1'b0;
+  bit drr_deficit_go = 1'b0;
 
   initial begin
     wait (many_flows_go);
     run_many_flows();
     many_flows_go = 1'b0;
+  end
+
+  initial begin
+    wait (drr_deficit_go);
+    run_drr_deficit();
+    drr_deficit_go = 1'b0;
   end
 
   // one run of the list
@@ -2509,6 +2653,10 @@ module dpe_slice_tb;
       "many_flows": begin
         many_flows_go = 1'b1;
         wait (!many_flows_go);
+      end
+      "drr_deficit": begin
+        drr_deficit_go = 1'b1;
+        wait (!drr_deficit_go);
       end
       default: fail($sformatf("unknown test %s, or one that cannot follow another in a list", name));
     endcase

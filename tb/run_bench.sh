@@ -8,7 +8,7 @@ shift
 case "$level" in
   slice)
     top=dpe_slice_tb
-    runs="workload lengths length_pairs,many_flows back_to_back ring_phase clk_reset ring_reset starve idle_wrap registers credit_init group_change"
+    runs="workload lengths length_pairs,many_flows back_to_back ring_phase clk_reset ring_reset starve idle_wrap registers,drr_deficit credit_init group_change"
     ;;
   top)
     top=dpe_top_tb
