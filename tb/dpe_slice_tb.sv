@@ -2263,6 +2263,7 @@ module dpe_slice_tb;
   // With test_mode high, rst_n reaches the logic without the synchronizer.
   task automatic check_test_mode();
     logic [31:0] value;
+    logic [1:0] status;
     @(negedge clk);
     test_mode = 1'b1;
     repeat (16) @(posedge clk);
@@ -2290,6 +2291,20 @@ module dpe_slice_tb;
     $display("  test mode: reset one edge after rst_n fell, sweep ended %0d cycles after release", sweep_cycles);
     u_ring.read(slice_node, SCRATCH, value);
     check_value("SCRATCH after the test mode reset", value, 0);
+
+    // the ring pin holds the ring side in reset directly as well
+    u_resets.ring_assert();
+    repeat (2) @(posedge ring_clk);
+    u_ring.access(1'b1, slice_node, SCRATCH, 32'h5A5A_0001, status, value, 0, 40);
+    if (status != 2'b11) begin
+      fail($sformatf("a write was answered with status %0d while ring_rst_n was low in test mode", status));
+    end
+    u_resets.ring_release();
+    u_ring.forget_all();
+    repeat (4) @(posedge ring_clk);
+    u_ring.read(slice_node, SCRATCH, value);
+    check_value("SCRATCH after a write sent during a test mode ring reset", value, 0);
+    $display("  test mode: a write sent while ring_rst_n was low was lost");
     @(negedge clk);
     test_mode = 1'b0;
   endtask
