@@ -68,8 +68,6 @@ class Scheduler:
                 head = None
             if head is not None and (state.fresh or state.deficit >= len(head.data)):
                 return state.flow, head
-            if head is None and waiting == []:
-                return None
             ended = state.flow
             self._end_visit(state, kept=head is not None)
         if not waiting:

@@ -83,6 +83,21 @@ def test_emptied_flow_keeps_no_deficit():
     assert order[:first] == [10] * 20
 
 
+def test_flow_drained_alone_keeps_no_deficit():
+    queues, scheduler = one_group({10: 2000})
+    backlog(queues, 10, 100, 3)
+    run(scheduler, queues, Credits(), 4)
+    print(f"deficit of flow 10 {scheduler.deficit[10]}")
+    assert scheduler.deficit[10] == 0
+
+    # a later frame starts a new visit from the quantum alone
+    backlog(queues, 10, 100, 1)
+    run(scheduler, queues, Credits(), 1)
+    state = scheduler.state[0]
+    print(f"visit deficit after one frame {state.deficit}")
+    assert state.deficit == 1900
+
+
 def test_kept_deficit_below_next_frame():
     queues, scheduler = one_group({5: 16000, 6: 2000})
     backlog(queues, 5, 1000, 15)
