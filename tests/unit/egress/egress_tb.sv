@@ -1031,6 +1031,16 @@ module egress_tb;
       fail($sformatf("flow 113 sent %0d frames in its visit, expected 20", leading));
     end
 
+    // drain flow 113 while no other flow of its group waits
+    queue_frames(113, 3, 100);
+    run_out("emptied queue with no other flow waiting");
+    flow_command(113, 1);
+    read_register(16'h0304, value);
+    $display("deficit of flow 113 after it drained alone: %0d", value);
+    if (value != 0) begin
+      fail($sformatf("flow 113 kept a deficit of %0d bytes after it drained alone", value));
+    end
+
     // ring write of the DSID under back-to-back traffic
     queue_frames(60, 200, 100);
     while (sent_count[60] < 40) begin
