@@ -87,7 +87,6 @@ module dpe_scheduler
   // group state
   logic [GROUPS-1:0][8:0] waiting_count;
   logic [GROUPS-1:0] waiting_any;
-  logic [GROUPS-1:0] waiting_other;
   logic [GROUPS-1:0] active;
   logic [GROUPS-1:0] first;
   logic [GROUPS-1:0] current_head;
@@ -262,12 +261,9 @@ module dpe_scheduler
     end
   end
 
-  // A visit can end one cycle after its last decision, before the count has
-  // dropped the decided flow, so the end counts it out.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       waiting_any[g] = waiting_count[g] != 9'd0;
-      waiting_other[g] = waiting_count[g] > 9'(op_valid && op_group == GROUP_BITS'(g));
     end
   end
 
@@ -312,7 +308,7 @@ module dpe_scheduler
       eligible[g] = active[g] && current_head[g] && (first[g] || covered[g]) && fit_any[g] && !loaded[g];
       arriving_bytes[g] = head_hit[g] ? head_bytes : current_bytes[g];
       arriving_covered[g] = {4'b0, arriving_bytes[g]} <= deficit[g];
-      visit_over[g] = active[g] && !first[g] && !clear_pending[g] && (current_head[g] || head_hit[g] ? deficit_known[g] && !arriving_covered[g] : drained[g] && waiting_other[g]);
+      visit_over[g] = active[g] && !first[g] && !clear_pending[g] && (current_head[g] || head_hit[g] ? deficit_known[g] && !arriving_covered[g] : drained[g]);
     end
   end
 
