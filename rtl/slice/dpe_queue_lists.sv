@@ -183,6 +183,7 @@ module dpe_queue_lists
   descriptor_t successor;
   logic successor_more;
   logic enq_lone;
+  logic successor_kept;
   logic [7:0] successor_last;
 
   // stream slots for the writer and the walk
@@ -557,6 +558,9 @@ module dpe_queue_lists
   // head's successor, a dequeue of the flow and an enqueue behind a lone
   // head, clear or rewrite it.
   assign enq_lone = enq_active && enq_append && last_cell(enq_input.single, enq_input.first, enq_input.aux) == enq_input.tail;
+  // Keep the visited flow's successor against a lone head of another flow,
+  // so that the visit's dequeues stay hits.
+  assign successor_kept = successor_valid && successor_flow == probe_held && enq_flow != probe_held;
   assign successor_last = last_cell(link_rdata[26:16] <= 11'd32, link_rdata[7:0], link_rdata[15:8]);
 
   // The successor's more bit says that a frame lies behind the successor.
@@ -581,7 +585,7 @@ module dpe_queue_lists
       if (slot == 2'd2 && enq_active && enq_append && successor_flow == enq_flow) begin
         successor_more <= 1'b1;
       end
-      if (slot == 2'd2 && enq_lone) begin
+      if (slot == 2'd2 && enq_lone && !successor_kept) begin
         successor_flow <= enq_flow;
         successor_valid <= 1'b1;
         successor <= enq_frame;
