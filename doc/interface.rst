@@ -353,8 +353,7 @@ committed, to the deficit that the flow kept, and sends the flow's frames
 while the deficit covers them, the first frame always.
 It ends when the flow's next frame is longer than the deficit, which the flow
 keeps for its next visit (at most 1,999 bytes), or when the flow has no frame
-left and another flow of the group is waiting, which leaves the flow no
-deficit.
+left, which leaves the flow no deficit.
 When the visited flow is the only one waiting, the visit starts again with a
 new quantum and no deficit kept.
 A group starts a visit as soon as a frame is waiting, even while no channel of

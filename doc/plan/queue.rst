@@ -310,7 +310,10 @@ after that flow's head.
 Every write to it is true when it is made, and the two events that change a
 head's successor clear or rewrite it:
 
-* An enqueue behind a lone head writes the new frame into it, for any flow.
+* An enqueue behind a lone head writes the new frame into it, for any flow,
+  except that while it names the flow last probed at a visit's start, an
+  enqueue of another flow leaves it as it is, since that enqueue does not
+  change the probed flow's successor.
 * A dequeue of the named flow clears it when taken, and a miss of that flow
   clears it again when the new head is known.
 * A hit reads the new head's last cell and writes the frame after it, when

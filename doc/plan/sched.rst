@@ -139,8 +139,8 @@ A visit ends in one of two ways:
 * the flow's next head is announced and is longer than the deficit, which the
   flow keeps for its next visit
 * the frame just decided was the flow's last (its more bit clear), or the
-  flow's head was admitted under another group, and another flow of the group
-  is waiting
+  flow's head was admitted under another group, whether or not another flow
+  of the group is waiting; the visit ends one cycle after that decision
 
 A visit that ends by the second rule leaves the flow with deficit 0, and so
 does a visit that starts again in place (below).
