@@ -26,6 +26,7 @@ test: $(BUILD)/Vegress_tb
 	$(BUILD)/Vegress_tb $(PLUSARGS)
 
 $(BUILD)/Vegress_tb: $(SOURCES)
+	@mkdir -p $(BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module egress_tb -Mdir $(BUILD) -o Vegress_tb $(SOURCES)
 
 lint:

@@ -29,6 +29,7 @@ test: $(BUILD)/Vfront_tb
 	test $$failed -eq 0
 
 $(BUILD)/Vfront_tb: $(SOURCES)
+	@mkdir -p $(BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module front_tb -Mdir $(BUILD) -o Vfront_tb $(SOURCES)
 
 lint:

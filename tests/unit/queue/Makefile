@@ -32,6 +32,7 @@ sweep: $(BUILD)/Vqueue_tb
 	$(BUILD)/Vqueue_tb +test=enq_deq_sweep
 
 $(BUILD)/Vqueue_tb: $(RTL) $(MODELS) queue_tb.sv
+	@mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module queue_tb -Mdir $(BUILD) -o Vqueue_tb $(RTL) $(MODELS) $(abspath queue_tb.sv)
 
 lint:
