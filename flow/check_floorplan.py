@@ -130,7 +130,9 @@ def main():
             macro_area += width * height
         else:
             cell_area += width * height
-    core_box = (die[2] - die[0] - 2 * 1.08) * (die[3] - die[1] - 2 * 1.08)
+    # The core is the rows' bounding box, since rows start at the core's edges above and below the band
+    core_box = ((max(x + width for x, _, width in floorplan["rows"]) - min(x for x, _, _ in floorplan["rows"]))
+                * (max(y for _, y, _ in floorplan["rows"]) + 0.27 - min(y for _, y, _ in floorplan["rows"])))
     utilization = 100.0 * (cell_area + macro_area) / core_box
     if args.level == "dpe_slice":
         report.check(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,

@@ -10,6 +10,7 @@ set site_width 0.054
 set row_height 0.270
 set utilization 0.53
 set channel_width 5.0
+# Core margin that the sizing estimate below assumes; the frozen die sets the margin used
 set core_margin 1.08
 
 # Sum the cells as they will stand after the scan swap, and the macros
@@ -80,23 +81,27 @@ set core_height [expr {round($core_area / $core_width / $row_height) * $row_heig
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core for %.0f%% %.3f x %.3f um" \
   $cell_area $macro_area [expr {100 * $utilization}] $core_width $core_height]
 
-# Keep the core frozen at RTL freeze (release 1.0), whose outline the top's floorplan and the die area goal take
-# Release 1.1's RTL has 136 registers more than release 1.0.1's, which the sizing above meets with a die of
-# 153.414 x 148.770 um, over the 22,700 um2 goal; the frozen core holds them at 53.3%, within the floorplan check's
-# half a point of 53%.
-set frozen_core {150.876 146.070}
-if {$core_width * $core_height > [tcl::mathop::* {*}$frozen_core] + 1.0} {
-  puts [format "floorplan: the core for %.0f%% exceeds the frozen core, which is kept" [expr {100 * $utilization}]]
+# Keep the die frozen at RTL freeze (release 1.0), whose outline the top's floorplan and the die area goal take,
+# and let the core fill it to a margin of two sites at the west and east edges and one row at the north and south
+# The logic has outgrown the core that the sizing above gives inside that die at the first margin, so the core
+# margin gives way: the pins stand 84 nm deep at the die's edge, and the top keeps its own rows a row clear of a
+# slice, so two sites and one row leave both clear.
+set frozen_die {153.036 148.230}
+set core_margin_x 0.108
+set core_margin_y 0.270
+lassign $frozen_die die_width die_height
+set sized_core [expr {$core_width * $core_height}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+if {$sized_core > $core_width * $core_height + 1.0} {
+  puts [format "floorplan: the core for %.0f%% exceeds the frozen die's core, which is kept" [expr {100 * $utilization}]]
 }
-lassign $frozen_core core_width core_height
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
   $die_width $die_height [expr {100 * (($cell_area + $macro_area) / ($core_width * $core_height) + $tap_area_share)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
 # Place the band across the middle, flush with the core's west and east edges, with equal gaps between the pairs
@@ -104,9 +109,9 @@ source $platform/openRoad/make_tracks.tcl
 set macro_height [expr {[[[lindex $pairs 0 0] getMaster] getHeight] / double($dbu)}]
 # Snap to 2.16 um, a whole number of rows and of M4 tracks, so the macros stay where they are put
 set band_grid 2.16
-set band_y [expr {round(($core_margin + ($core_height - $macro_height) / 2.0) / $band_grid) * $band_grid}]
+set band_y [expr {round(($core_margin_y + ($core_height - $macro_height) / 2.0) / $band_grid) * $band_grid}]
 set pair_gap [expr {floor(($core_width - $band_width) / ([llength $pairs] - 1) / $site_width) * $site_width}]
-set x $core_margin
+set x $core_margin_x
 set channels {}
 foreach pair $pairs {
   lassign $pair west east
