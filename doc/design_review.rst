@@ -416,9 +416,9 @@ on the same RTL.
      - ``slice:test=starve``, ``route_21``
      - Passes (slice bench check, 16 of 16 items)
    * - R5
-     - ``slice:test=clk_reset`` and ``ring_reset``, ``top:test=ring_cut``,
-       ``route_21``; ring unit tests
-     - Passes (slice bench check, 16 of 16 items); the ring unit tests pass (31 offsets, 0 failed)
+     - ``slice:test=clk_reset`` and ``ring_reset``, ``route_21``; ring unit
+       tests; ``top:test=ring_cut`` in ``route_29``
+     - Passes (slice bench check, 16 of 16 items); the ring unit tests pass (31 offsets, 0 failed); ``ring_cut`` passes (top bench check of ``route_29``, 11 of 11 items)
    * - R6
      - ``model/classifier_trial.py`` and ``top:test=classify``, ``route_21``
      - The trial, rerun with 10,000 trials of 1,024 keys: 40 overflow entries at worst and every key installed in every trial; ``classify`` passes (top bench check, 9 of 9 items)

@@ -66,3 +66,20 @@ route_23,dpe_slice,route,95.8,0.0,12.5,,,,45033,3.0,153.4 x 148.8,trial with eac
 route_23,dpe_top,route,44.2,0.0,7.6,,,,29323,5.4,639.4 x 218.2,trial as route_22 with the SRAM taps of route_23 and the top's margin of 7.5 ps; flow figures; 254 hold buffers (59 on scan inputs); flat +53.1 and +7.6 ps; slices +17.3 to +25.8 ps from the top's mean clock arrival; scan neighbours within -4.4 and +4.1 ps at FF
 route_24,dpe_slice,sign-off,25.7,0.0,4.7,,0,7245.9,45494,1.1,153.0 x 148.2,make signoff --record in a fresh clone of a15dd7a: SIGNOFF PASS 28 passed; 963 hold buffers (263 on scan inputs and 94 on SRAM inputs); 22 leaf lockup latches; power 34.62 mW; IR 0.29%; mutants 26 of 30 and 19 of 20; bench runs 46 s; worst hold rst_n in shift at FF and 0.3 ps under the +5.0 ps target
 route_24,dpe_top,sign-off,14.4,0.0,7.5,,0,4801.3,30704,4.8,637.6 x 218.2,make signoff --record in a fresh clone of a15dd7a with the top's sign-off run again after f7a9642: SIGNOFF PASS 29 passed with levels and DRC; 346 hold buffers (185 on scan inputs); power 153.98 mW; IR 2.06%; mutants 27 of 30 and 17 of 20; flat +1.8 and +5.5 ps; slices -23.3 to +4.3 ps from the top's mean
+route_25,dpe_slice,route,93.9,0.0,14.4,,,,,,153.0 x 148.2,release 1.2's routed slice repaired again with each mode in a session of its own; the shift session found rst_n at -9.8 ps and added 27 buffers; flow figures only
+route_25,dpe_top,route,5.7,0.0,8.7,,,,,,637.6 x 218.2,release 1.2's routed top repaired with each mode in a session of its own; flow figures only
+route_26,dpe_slice,route,1.5,0.0,12.9,,,,,,153.0 x 148.2,mended RTL with area recovery in the functional pass (3635 cells resized); sign-off slack check +15.6 and +12.8 ps
+route_26,dpe_top,route,-386.0,-1331.0,8.8,,,,,,637.6 x 218.2,mended RTL; rst_n into the slices' pins over the 880 ps bound because the slice view asked 547 ps of setup at rst_n
+route_27,dpe_slice,route,60.6,0.0,12.8,,,,,,153.0 x 148.2,no area recovery
+route_27,dpe_top,route,-267.0,-834.5,8.7,,,,,,637.6 x 218.2,no area recovery; the slice view still asked 416 to 425 ps at rst_n through the merged test-mode bypass
+route_28,dpe_slice,route,43.6,0.0,12.6,,,,48303,2.2,153.0 x 148.2,reset bypass kept as separate gates; sign-off slack electrical and clocks pass with +55.4 and +12.6 ps; 754 hold buffers (283 on scan inputs and 162 on SRAM inputs)
+route_28,dpe_top,route,3.8,0.0,8.6,,,,30709,7.1,637.6 x 218.2,reset bypass kept apart; sign-off slack electrical and clocks pass with +16.8 and +7.6 ps; flat +3.8 and +8.6 ps on flow parasitics; 402 hold buffers (214 on scan inputs)
+route_29,dpe_slice,sign-off,55.4,0.0,12.6,,0,7575.2,48303,2.2,153.0 x 148.2,make signoff --record in a fresh clone of 8feaba9: SIGNOFF FAIL on mutants alone (24 of 30 caught and 80% against 85; 19 of 20 in control logic); power 35.43 mW; IR 0.27%; utilization own check 54.6% at the floorplan against 53 +- 0.5
+route_29,dpe_top,sign-off,16.8,0.0,7.6,,0,4811.8,30709,7.1,637.6 x 218.2,make signoff --record in a fresh clone of 8feaba9: SIGNOFF FAIL on levels alone (the slice's run failed); 28 passed with DRC; mutants 26 of 30 and 17 of 20; power 157.20 mW; IR 2.11%; flat +3.8 and +8.6 ps; slices -12.1 to +11.8 ps from the top's mean
+route_30,dpe_slice,bench,,,,,,,,,,working tree at 47f6a57: signoff --only design bench coverage mutants; bench FAIL on many_flows (0.9574 words per cycle) and drr_deficit
+route_31,dpe_slice,bench,,,,,,,,,,68afb9a at -O0 in a scratch copy: all 12 slice bench entries pass with egress 1.0000 words per cycle; egress unit test 0 errors; queue unit test 52 of 52; model tests 44 passed
+route_31,dpe_top,bench,,,,,,,,,,68afb9a at -O0 in a scratch copy: all 7 top bench runs pass (ring_cut and cut_count among them)
+route_32,dpe_slice,route,103.3,0.0,11.9,,,,,,153.0 x 148.2,layout of 68afb9a on the frozen core; utilization 54.6% at the floorplan
+route_32,dpe_top,route,5.8,0.0,8.2,,,,,,637.6 x 218.2,layout of 68afb9a
+route_33,dpe_slice,route,46.1,0.0,13.7,,,,48644,1.7,153.0 x 148.2,5da210c: frozen die with core margins of two sites and one row; utilization 53.3% at the floorplan
+route_33,dpe_top,route,12.2,0.0,8.5,,,,,,637.6 x 218.2,5da210c: top laid out on route_33's slice
