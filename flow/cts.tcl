@@ -59,7 +59,9 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   # Keep the top's output buffers as built, because area recovery took some down to HB1xp67 on route_12 and the
   # top's share of a modulator output then passed the 100 ps that the slice's budget leaves it.
-  if {$::env(LEVEL) eq "dpe_top" && [$bterm getIoType] eq "OUTPUT"} {
+  # Keep every slice port buffer, because the repair below removed the one on rst_n in route_33 and left the port
+  # on the reset bypass's gate.
+  if {$::env(LEVEL) eq "dpe_slice" || [$bterm getIoType] eq "OUTPUT"} {
     $buffer setDoNotTouch 1
   }
   incr index
