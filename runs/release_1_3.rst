@@ -3,8 +3,8 @@ Release 1.3, first layouts
 
 Release 1.3 mends four defects of release 1.2 in the RTL and lays both levels
 out again.
-This record covers the layouts of the mended RTL up to run ``route_34``, a
-whole sign-off in a fresh clone of ``5da210c``.
+This record covers the layouts of the mended RTL up to run ``route_36``, a
+whole sign-off in a fresh clone of ``d53c7d9``.
 Release 1.3 is not signed off, and release 1.2 (``f7a9642``, run
 ``route_24``) stays the last release.
 
@@ -218,11 +218,47 @@ slice.
 after repair on the flow's parasitics, 48,644 placed cells at the end, 1.7%
 SLVT; top +12.2 and +8.5 ps.
 
+``route_34`` and ``route_35``
+-----------------------------
+
+On ``route_33``'s slice, ``signoff run signoff/dpe_slice.toml --only
+slack,electrical,clocks`` passed slack (+57.3 ps setup, +13.4 ps hold) and
+clocks, and failed electrical:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 181 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+
+The clock tree stage puts a buffer on every port that meets logic, and its
+repair then removed 228 buffers, the one on ``rst_n`` among them, so the port
+drove the reset synchronizer's first stage and the bypass's NOR2 directly.
+A whole sign-off of ``5da210c`` started in a fresh clone was stopped for it
+before it reached a verdict.
+Commit ``d53c7d9`` makes every slice port buffer dont-touch, as the top's
+output buffers already were.
+
+``route_35`` laid out ``d53c7d9``: slice +43.7 / +13.7 ps and top +1.9 /
++8.6 ps of setup and hold after repair on the flow's parasitics.
+Sign-off's slack, electrical and clocks checks passed at both levels:
+
+.. code-block:: text
+
+   dpe_slice  PASS electrical 13 of 13, slack 36 of 36, clocks 16 of 16; setup_slack_ns=0.059866 hold_slack_ns=0.013411
+   dpe_top    PASS electrical 13 of 13, slack 36 of 36, clocks 16 of 16; setup_slack_ns=0.016937 hold_slack_ns=0.00769
+
+On the same RTL, ``signoff run signoff/dpe_slice.toml --only
+design,bench,coverage,mutants`` passed all four: bench 16 of 16, and the
+mutant draw caught 27 of 30 (90%, at least 85) and 20 of 20 in control
+logic.
+The three survivors are the queue reader's ``last_cells`` count, the bank
+stage's ``stage_valid`` and bit 31 of the link memory's write data.
+
 Not run or open
 ---------------
 
-* ``route_34``, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
-  ``5da210c``, was started; this record holds no result of it.
+* ``route_36``, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+  ``d53c7d9``, was started; this record holds no result of it yet.
 * Release 1.3's ``make handoff`` and ``--release`` runs were not started.
 * No run exercises two deficit clears in consecutive cycles.
 * The interface gives no bound on the cycles from a credit return to the

@@ -83,3 +83,6 @@ route_32,dpe_slice,route,103.3,0.0,11.9,,,,,,153.0 x 148.2,layout of 68afb9a on 
 route_32,dpe_top,route,5.8,0.0,8.2,,,,,,637.6 x 218.2,layout of 68afb9a
 route_33,dpe_slice,route,46.1,0.0,13.7,,,,48644,1.7,153.0 x 148.2,5da210c: frozen die with core margins of two sites and one row; utilization 53.3% at the floorplan
 route_33,dpe_top,route,12.2,0.0,8.5,,,,,,637.6 x 218.2,5da210c: top laid out on route_33's slice
+route_34,dpe_slice,route,46.1,0.0,13.7,,,,48644,1.7,153.0 x 148.2,route_33's slice: signoff --only slack electrical clocks: electrical FAIL on port_buffers (rst_n met logic with no buffer after the clock tree stage's repair removed its port buffer); slack and clocks pass with +57.3 and +13.4 ps
+route_35,dpe_slice,route,43.7,0.0,13.7,,,,,,153.0 x 148.2,d53c7d9 (slice port buffers dont-touch): signoff slack electrical clocks pass with +59.9 and +13.4 ps; design bench coverage mutants pass (bench 16 of 16; mutants 27 of 30 and 90%; control 20 of 20)
+route_35,dpe_top,route,1.9,0.0,8.6,,,,,,637.6 x 218.2,d53c7d9: signoff slack electrical clocks pass with +16.9 and +7.7 ps
