@@ -115,12 +115,6 @@ scheme = "qualified"
 from = ["u_regs.u_regs.response_data", "u_regs.u_regs.response_status"]
 reason = "held while the acknowledge is high, and copied once the synchronized acknowledge is seen"
 
-# Lockup latches inside the slice's chains, where the chains cross between clock leaves
-[[allow]]
-what = "latch"
-names = ["scan_lockup_leaf_*"]
-reason = "the flow threads each chain again by clock leaf after the tree is built, and where two neighbours sit under leaves whose clock arrival at SS differs by more than 30 ps it puts a lockup latch on the earlier leaf between them, so that the skew cannot break hold in scan shift; each latch drives one scan input alone"
-
 # Scan, stitched by the flow after placement
 [[inserted]]
 hold = { scan_en = 0 }
