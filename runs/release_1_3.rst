@@ -254,11 +254,63 @@ logic.
 The three survivors are the queue reader's ``last_cells`` count, the bank
 stage's ``stage_valid`` and bit 31 of the link memory's write data.
 
+``route_36``
+------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of ``d53c7d9`` with
+an empty build folder, on 15 cores with ``THREADS=8`` and ``SIGNOFF_JOBS=8``.
+
+.. code-block:: text
+
+   FAIL  structure    6 of 7 items passed, 31 s
+           fail listed: 1 [[allow]] names that match no finding: latch scan_lockup_leaf_*
+   SIGNOFF FAIL dpe_slice (not signed off): 27 passed; failed: structure; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL dpe_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff-own: PASS
+   signoff: FAIL: dpe_slice,dpe_top
+
+The slice's chains, threaded again by clock leaf after the tree, met no pair
+of neighbours whose SS arrivals differ by more than 30 ps, so the flow put no
+lockup latch into the slice, and the configuration's allowance for them
+matched nothing.
+Commit ``b99858e`` removes the allowance; it changes no build input.
+Every other check of both levels passed, DRC and mutants among them, and so
+did every own check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dpe_slice``
+     - ``dpe_top``
+   * - Setup and hold, worst over modes and corners
+     - +59.9 and +13.4 ps
+     - +16.9 and +7.7 ps
+   * - Flat timing, SS functional and FF
+     -
+     - +1.9 ps setup and +25.8 ps hold at SS; +8.6 ps hold at FF
+   * - Die and core area
+     - 22,685 and 22,570 um2
+     - 139,110 and 137,260 um2
+   * - Standard-cell area
+     - 7,611.2 um2
+     - 4,789.0 um2
+   * - Power
+     - 35.20 mW
+     - 156.19 mW
+   * - Mutants
+     - pass (27 of 30 in ``route_35``'s run of the same RTL)
+     - pass
+   * - Utilization at the floorplan (own check)
+     - 53.3%
+     -
+
 Not run or open
 ---------------
 
-* ``route_36``, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
-  ``d53c7d9``, was started; this record holds no result of it yet.
+* The sign-off of both levels was started again in ``route_36``'s clone
+  after ``b99858e`` (``route_37``); this record holds no result of it.
 * Release 1.3's ``make handoff`` and ``--release`` runs were not started.
 * No run exercises two deficit clears in consecutive cycles.
 * The interface gives no bound on the cycles from a credit return to the

@@ -86,3 +86,5 @@ route_33,dpe_top,route,12.2,0.0,8.5,,,,,,637.6 x 218.2,5da210c: top laid out on 
 route_34,dpe_slice,route,46.1,0.0,13.7,,,,48644,1.7,153.0 x 148.2,route_33's slice: signoff --only slack electrical clocks: electrical FAIL on port_buffers (rst_n met logic with no buffer after the clock tree stage's repair removed its port buffer); slack and clocks pass with +57.3 and +13.4 ps
 route_35,dpe_slice,route,43.7,0.0,13.7,,,,,,153.0 x 148.2,d53c7d9 (slice port buffers dont-touch): signoff slack electrical clocks pass with +59.9 and +13.4 ps; design bench coverage mutants pass (bench 16 of 16; mutants 27 of 30 and 90%; control 20 of 20)
 route_35,dpe_top,route,1.9,0.0,8.6,,,,,,637.6 x 218.2,d53c7d9: signoff slack electrical clocks pass with +16.9 and +7.7 ps
+route_36,dpe_slice,sign-off,59.9,0.0,13.4,,0,7611.2,,1.7,153.0 x 148.2,make signoff --record in a fresh clone of d53c7d9: SIGNOFF FAIL on structure alone (the lockup latch allowance matched no latch); 27 passed; power 35.20 mW; own checks all pass (utilization 53.3%)
+route_36,dpe_top,sign-off,16.9,0.0,7.7,,0,4789.0,,,637.6 x 218.2,make signoff --record in a fresh clone of d53c7d9: SIGNOFF FAIL on levels alone (the slice's run failed); 28 passed with DRC; power 156.19 mW; flat SS func +1.9 ps setup and +25.8 ps hold; FF hold +8.6 ps
