@@ -306,11 +306,25 @@ did every own check.
      - 53.3%
      -
 
+``route_37``
+------------
+
+In ``route_36``'s clone, pulled to ``b99858e``, which changes no build
+input, ``signoff run signoff/dpe_slice.toml -D build=build -j 8 --record``
+and then the same for ``dpe_top``:
+
+.. code-block:: text
+
+   SIGNOFF PASS dpe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dpe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks were not run again; they had passed on the same build in
+``route_36``.
+
 Not run or open
 ---------------
 
-* The sign-off of both levels was started again in ``route_36``'s clone
-  after ``b99858e`` (``route_37``); this record holds no result of it.
+* ``make handoff`` and the ``--release`` runs of release 1.3 were not run.
 * Release 1.3's ``make handoff`` and ``--release`` runs were not started.
 * No run exercises two deficit clears in consecutive cycles.
 * The interface gives no bound on the cycles from a credit return to the

@@ -88,3 +88,5 @@ route_35,dpe_slice,route,43.7,0.0,13.7,,,,,,153.0 x 148.2,d53c7d9 (slice port bu
 route_35,dpe_top,route,1.9,0.0,8.6,,,,,,637.6 x 218.2,d53c7d9: signoff slack electrical clocks pass with +16.9 and +7.7 ps
 route_36,dpe_slice,sign-off,59.9,0.0,13.4,,0,7611.2,,1.7,153.0 x 148.2,make signoff --record in a fresh clone of d53c7d9: SIGNOFF FAIL on structure alone (the lockup latch allowance matched no latch); 27 passed; power 35.20 mW; own checks all pass (utilization 53.3%)
 route_36,dpe_top,sign-off,16.9,0.0,7.7,,0,4789.0,,,637.6 x 218.2,make signoff --record in a fresh clone of d53c7d9: SIGNOFF FAIL on levels alone (the slice's run failed); 28 passed with DRC; power 156.19 mW; flat SS func +1.9 ps setup and +25.8 ps hold; FF hold +8.6 ps
+route_37,dpe_slice,sign-off,59.9,0.0,13.4,,0,7611.2,,1.7,153.0 x 148.2,signoff --record at both levels in route_36's clone after b99858e (no build input changed): SIGNOFF PASS dpe_slice 28 passed
+route_37,dpe_top,sign-off,16.9,0.0,7.7,,0,4789.0,,,637.6 x 218.2,signoff --record in route_36's clone after b99858e: SIGNOFF PASS dpe_top 29 passed with levels and DRC
