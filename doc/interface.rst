@@ -343,6 +343,8 @@ start in the cycle after the previous one ends.
 While a slice holds an admitted, complete frame whose channel, one of its
 group's set, has enough credit, it sends one word in every cycle, whatever the
 lengths of the frames before it.
+A credit return counts toward this from the 32nd cycle after it is on the
+pins.
 
 Each bonding group sends its frames by deficit round robin on the channels of
 its own set, and a frame is always sent by the group that admitted it.
