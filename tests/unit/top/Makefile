@@ -40,12 +40,14 @@ lint:
 
 $(SMOKE): tb_top_smoke.sv $(ALL_RTL) $(ALL_MODELS)
 	@echo "build: top wiring testbench"
+	@mkdir -p $(BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) \
 	  --top-module tb_top_smoke --Mdir $(BUILD)/smoke $(ALL_RTL) $(ALL_MODELS) tb_top_smoke.sv \
 	  > $(BUILD)/smoke.build.log
 
 $(FRAME_PATH): tb_frame_path.sv $(RTL) $(MODELS)
 	@echo "build: frame path testbench"
+	@mkdir -p $(BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) \
 	  --top-module tb_frame_path --Mdir $(BUILD)/frame_path $(RTL) $(MODELS) tb_frame_path.sv \
 	  > $(BUILD)/frame_path.build.log
