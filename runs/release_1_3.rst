@@ -3,10 +3,9 @@ Release 1.3, first layouts
 
 Release 1.3 mends four defects of release 1.2 in the RTL and lays both levels
 out again.
-This record covers the layouts of the mended RTL up to run ``route_36``, a
-whole sign-off in a fresh clone of ``d53c7d9``.
-Release 1.3 is not signed off, and release 1.2 (``f7a9642``, run
-``route_24``) stays the last release.
+This record covers the layouts of the mended RTL up to run ``route_38``, the
+whole sign-off of ``33cd475`` in a fresh clone, its hand-off views and the
+release runs of both levels.
 
 The defects and their tests
 ---------------------------
@@ -321,11 +320,100 @@ and then the same for ``dpe_top``:
 The own checks were not run again; they had passed on the same build in
 ``route_36``.
 
+``route_38``
+------------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=8`` in a fresh
+clone of ``33cd475`` with an empty build folder, on 15 cores, with a scratch
+bench build sharing the machine for part of the time; 107 minutes in all.
+
+.. code-block:: text
+
+   SIGNOFF PASS dpe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dpe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff-own: PASS
+   signoff: PASS
+
+The build inputs are those of ``route_36`` (``d53c7d9``), and at eight
+threads the layout came out the same: slack, area and power equal
+``route_36``'s.
+Its ``runs/signoff.csv`` is committed as ``71698ee``, which with
+``a7fc7ca`` (a sentence of the interface) changes no build input; the clone
+was pulled to ``71698ee`` for the hand-off and the release runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dpe_slice``
+     - ``dpe_top``
+   * - Setup and hold, worst over modes and SS, TT and FF
+     - +59.9 and +13.4 ps
+     - +16.9 and +7.7 ps
+   * - Flat timing across both levels (own check)
+     -
+     - +1.9 ps setup (SS, functional) and +8.6 ps hold (FF)
+   * - Each slice's registers from the top's mean clock arrival (own check)
+     -
+     - -10.4 to +3.3 ps at SS, -2.4 to +8.9 ps at TT, +2.3 to +11.8 ps at FF
+   * - Placed cells and standard-cell area
+     - 48,797 and 7,611.2 um2
+     - 30,440 and 4,789.0 um2
+   * - Hold buffers (scan inputs, SRAM inputs)
+     - 818 (312, 118)
+     - 326 (168)
+   * - Lockup latches
+     - none
+     - 20
+   * - SLVT share of instances (own check)
+     - 2.4%
+     - 6.4%
+   * - Power and IR drop
+     - 35.20 mW and 0.31% (release run)
+     - 156.19 mW and 2.05%
+   * - Mutants caught, all and in control logic
+     - 27 of 30 and 20 of 20 (release run)
+     - 26 of 30 and 17 of 20
+   * - Utilization at the floorplan (own check)
+     - 53.3%
+     -
+
+Hand-off and release runs
+-------------------------
+
+In ``route_38``'s clone at ``71698ee``:
+
+* ``make handoff THREADS=8`` wrote and read back the 15 views of each
+  level and listed them in ``build/handoff/manifest.csv``.
+* ``signoff run signoff/dpe_slice.toml -D build=build -j 8 --release`` ended
+  ``SIGNOFF PASS dpe_slice: 29 passed``, ``record`` 20 of 20 against the
+  committed ``runs/signoff.csv``, in 34 minutes.
+* ``signoff run signoff/dpe_top.toml -D build=build -j 10 --release`` then
+  ended ``SIGNOFF PASS dpe_top: 30 passed``, with ``levels``, DRC and
+  ``record`` 17 of 17, in 63 minutes.
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dpe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 3776 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dpe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.3 is these runs: signed off on ``33cd475`` and released at
+``71698ee``.
+
+Beside these runs, on the same RTL at ``-O0``: ``make run`` in
+``tests/unit/ring`` passed (52,946 checks in the ring test and 2,085 in the
+top's ring test, 0 errors), and ``make run broken`` in ``tests/unit/top``
+passed its wiring test and six frame path runs, with both corrupted
+references failing as they must, once its Makefile made its build folder.
+
 Not run or open
 ---------------
 
-* ``make handoff`` and the ``--release`` runs of release 1.3 were not run.
-* Release 1.3's ``make handoff`` and ``--release`` runs were not started.
 * No run exercises two deficit clears in consecutive cycles.
-* The interface gives no bound on the cycles from a credit return to the
-  frame that it lets start.
+* The interface's bound of 32 cycles from a credit return on the pins comes
+  from the pipeline's stages; a scratch bench run (not kept) measured 13 to
+  22 cycles over 1,290 held frames, and no kept test checks the bound.

@@ -90,3 +90,8 @@ route_36,dpe_slice,sign-off,59.9,0.0,13.4,,0,7611.2,,1.7,153.0 x 148.2,make sign
 route_36,dpe_top,sign-off,16.9,0.0,7.7,,0,4789.0,,,637.6 x 218.2,make signoff --record in a fresh clone of d53c7d9: SIGNOFF FAIL on levels alone (the slice's run failed); 28 passed with DRC; power 156.19 mW; flat SS func +1.9 ps setup and +25.8 ps hold; FF hold +8.6 ps
 route_37,dpe_slice,sign-off,59.9,0.0,13.4,,0,7611.2,,1.7,153.0 x 148.2,signoff --record at both levels in route_36's clone after b99858e (no build input changed): SIGNOFF PASS dpe_slice 28 passed
 route_37,dpe_top,sign-off,16.9,0.0,7.7,,0,4789.0,,,637.6 x 218.2,signoff --record in route_36's clone after b99858e: SIGNOFF PASS dpe_top 29 passed with levels and DRC
+route_38,dpe_slice,sign-off,59.9,0.0,13.4,,0,7611.2,48797,2.4,153.0 x 148.2,make signoff --record in a fresh clone of 33cd475 with an empty build folder: SIGNOFF PASS 28 passed; 818 hold buffers (312 on scan inputs and 118 on SRAM inputs); no lockup latch; power 35.20 mW; IR 0.31%; own checks all pass (utilization 53.3%); slack, area and power as in route_36
+route_38,dpe_top,sign-off,16.9,0.0,7.7,,0,4789.0,30440,6.4,637.6 x 218.2,make signoff --record in a fresh clone of 33cd475: SIGNOFF PASS 29 passed with levels and DRC; 326 hold buffers (168 on scan inputs); 20 lockup latches; power 156.19 mW; IR 2.05%; mutants 26 of 30 and 17 of 20; flat +1.9 ps setup and +8.6 ps hold (FF); slices -10.4 to +11.8 ps from the top's mean; signoff-own PASS
+route_38,both,hand-off,,,,,,,,,,make handoff in route_38's clone pulled to 71698ee (no build input changed): 15 views a level written and read back
+route_38,dpe_slice,release,59.9,0.0,13.4,,0,7611.2,48797,2.4,153.0 x 148.2,signoff run --release in route_38's clone at 71698ee: SIGNOFF PASS dpe_slice 29 passed with record 20 of 20; mutants 27 of 30 and 20 of 20; 34 minutes
+route_38,dpe_top,release,16.9,0.0,7.7,,0,4789.0,30440,6.4,637.6 x 218.2,signoff run --release -j 10 in route_38's clone at 71698ee: SIGNOFF PASS dpe_top 30 passed with levels and DRC and record 17 of 17; mutants 26 of 30 and 17 of 20; 63 minutes
