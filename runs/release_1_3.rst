@@ -1,5 +1,5 @@
-Release 1.3, first layouts
-==========================
+Release 1.3
+===========
 
 Release 1.3 mends four defects of release 1.2 in the RTL and lays both levels
 out again.
